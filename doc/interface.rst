@@ -1,0 +1,345 @@
+FBCD interface
+==============
+
+FBCD takes texture requests for quads of 16x16 RGBA8 tiles, fetches each tile's
+header and compressed payload over AXI4, decodes the tile into its tile buffer
+and returns every requested quad, in request order, on the texel port.
+This document gives everything that is seen at the ports: the pins, the
+configuration registers, the tile format in memory, the return order and
+latency, what happens where two requests meet on one tile or resource, and
+what each reset does. The testbench is written from it.
+
+Clocks, resets and modes
+------------------------
+
+=========  =====  ==========================================================
+Port       Dir    Description
+=========  =====  ==========================================================
+clk        in     Core clock, 850 MHz (1.176 ns). Every ``req_`` and ``tex_``
+                  port is timed on its rising edge.
+rst_n      in     Core reset, active low, asynchronous to both clocks.
+aclk       in     AXI fabric clock, 600 MHz (1.666 ns), asynchronous to
+                  ``clk``. Every ``axi_`` port is timed on its rising edge.
+arst_n     in     Fabric reset, active low, asynchronous to both clocks. The
+                  AXI slave must be reset by the same signal.
+scan_mode  in     1 in test modes. 0 in normal operation.
+scan_en    in     Scan shift enable. 0 in normal operation.
+scan_in    in     ``[7:0]``, scan chain inputs.
+scan_out   out    ``[7:0]``, scan chain outputs. Driven low in the RTL; the
+                  chains are stitched in the layout.
+=========  =====  ==========================================================
+
+In the ``func`` mode ``scan_mode`` and ``scan_en`` are 0. In the ``shift``
+mode both are 1 and both clocks run at 100 MHz.
+
+Request port
+------------
+
+The request port is a valid/ready channel on ``clk``. A transfer takes place
+on a rising edge where ``req_valid`` and ``req_ready`` are both 1. While
+``req_valid`` is 1 and ``req_ready`` is 0 the requester holds every ``req_``
+input stable. ``req_ready`` is 0 while the core domain is in reset.
+
+=========  =====  ===========  ================================================
+Port       Dir    Width        Description
+=========  =====  ===========  ================================================
+req_valid  in     1            A request is offered.
+req_ready  out    1            FBCD takes the request on this edge.
+req_kind   in     1            0: texture request. 1: configuration packet.
+req_data   in     44           Fields below.
+=========  =====  ===========  ================================================
+
+Texture request (``req_kind`` = 0):
+
+============  =============================================================
+Bits          Field
+============  =============================================================
+[19:0]        Tile index ``i``.
+[22:20]       Quad column ``qx``, 0 to 7. The quad covers pixel columns
+              ``2*qx`` and ``2*qx+1`` of the tile.
+[25:23]       Quad row ``qy``, 0 to 7. The quad covers pixel rows ``2*qy``
+              and ``2*qy+1``.
+[43:26]       Reserved, ignored.
+============  =============================================================
+
+Configuration packet (``req_kind`` = 1):
+
+============  =============================================================
+Bits          Field
+============  =============================================================
+[43:40]       Register number.
+[39:0]        Value.
+============  =============================================================
+
+Configuration registers
+-----------------------
+
+Every register resets to 0 with the core domain. A packet with a register
+number not in this table has no effect on any register, but it still acts as
+a barrier and still invalidates both caches.
+
+======  ============  ======  ===============================================
+Number  Name          Bits    Meaning
+======  ============  ======  ===============================================
+0       HEADER_BASE   [39:6]  Byte address of the header of tile 0. Bits
+                              [5:0] of the value are ignored (64-byte
+                              alignment).
+1       PAYLOAD_BASE  [39:6]  Byte address of the payload of tile 0. Bits
+                              [5:0] are ignored.
+2       TILE_PITCH    [9:0]   Distance between the payloads of two
+                              consecutive tiles, in 64-byte units. The
+                              payload regions of a tile's four quadrants
+                              are ``TILE_PITCH * 16`` bytes apart.
+3       QUANT_MODE    [1:0]   Quantizer mode ``m``. A step code ``s`` of
+                              the header gives a shift of ``s + m``.
+======  ============  ======  ===============================================
+
+Value bits outside the listed field are ignored. Addresses wrap modulo 2^40.
+
+A configuration packet is a barrier. It is taken from the request port like a
+texture request, but it is applied only once every texture request taken
+before it has returned its texel and no tile fill is in flight. While it
+waits, ``req_ready`` is 0. When it is applied, the register is written, every
+tile leaves the tile directory and every header leaves the header cache, so
+that every later texture request misses and is fetched with the new settings.
+
+Texel port
+----------
+
+The texel port is a valid/ready channel on ``clk``, with the same rules as the
+request port, FBCD being the sender. ``tex_valid`` is 0 while the core domain
+is in reset.
+
+=========  =====  ======  =====================================================
+Port       Dir    Width   Description
+=========  =====  ======  =====================================================
+tex_valid  out    1       A quad is offered.
+tex_ready  in     1       The filter takes the quad on this edge.
+tex_data   out    128     The four pixels of the quad.
+tex_error  out    1       The quad's tile could not be decoded. ``tex_data``
+                          is then 0.
+=========  =====  ======  =====================================================
+
+Exactly one quad is returned for every texture request, in the order in which
+the requests were taken. Configuration packets return nothing.
+``tex_data`` holds pixel ``(2*qx + dx, 2*qy + dy)`` of the tile in bits
+``[64*dy + 32*dx + 31 : 64*dy + 32*dx]``, for ``dx`` and ``dy`` in 0 and 1. A
+pixel holds R in bits [7:0], G in [15:8], B in [23:16] and A in [31:24].
+
+Return rules
+~~~~~~~~~~~~
+
+The testbench checks these rules:
+
+* Hit latency. A texture request for a tile that is valid in the tile
+  directory, taken while no other texture request is waiting to return and
+  while ``tex_ready`` is 1, has ``tex_valid`` asserted with its quad no later
+  than the seventh rising edge of ``clk`` after the edge that took it. A
+  tile stays valid in the directory at least until the next request that
+  allocates a slot. So a request for the tile of the last returned quad,
+  with no request in between, is such a hit.
+* Progress. While ``tex_ready`` is held at 1 and the AXI slave answers every
+  read address within 200 ``clk`` cycles and sends its beats without gaps,
+  every texture request returns within 20,000 ``clk`` cycles after it was
+  taken. No pattern of tiles, headers, lengths or response codes may stop
+  this.
+
+AXI read port
+-------------
+
+FBCD is an AXI4 read master on ``aclk``. It issues only read bursts, so the
+write channels do not exist at its ports.
+
+============  =====  =====  ===================================================
+Port          Dir    Width  Description
+============  =====  =====  ===================================================
+axi_arvalid   out    1      Read address valid.
+axi_arready   in     1      Read address ready.
+axi_araddr    out    40     Byte address, 16-byte aligned.
+axi_arlen     out    8      Beats minus one, 0 to 15.
+axi_arsize    out    3      Constant 4 (16 bytes a beat), the data width.
+axi_arburst   out    2      Constant 1 (INCR), the only burst type used.
+axi_arid      out    4      Constant 0. One ID, so data returns in order.
+axi_arcache   out    4      Constant 0 (device non-bufferable), the value
+                            for a master without cache attributes.
+axi_arprot    out    3      Constant 0 (unprivileged, secure, data).
+axi_arlock    out    1      Constant 0 (normal access).
+axi_arqos     out    4      Constant 0, no priority.
+axi_rvalid    in     1      Read data valid.
+axi_rready    out    1      Read data ready. 1 whenever the fabric domain is
+                            out of reset.
+axi_rdata     in     128    Read data. Byte ``k`` of the beat is at bits
+                            ``[8k+7:8k]``.
+axi_rresp     in     2      OKAY (0) or EXOKAY (1) mark good data. SLVERR (2)
+                            and DECERR (3) mark an error.
+axi_rlast     in     1      Last beat of the burst.
+axi_rid       in     4      Ignored, since only ID 0 is used.
+============  =====  =====  ===================================================
+
+Every burst is INCR, at most 16 beats long, and never crosses a 4 KB address
+boundary. While the fabric domain is in reset ``axi_arvalid`` and
+``axi_rready`` are 0. Read addresses are taken in issue order and all of them
+use one ID, so the data of each burst arrives in the order of its address.
+
+Tile format
+-----------
+
+Header
+~~~~~~
+
+The header of tile ``i`` is the 64-bit little-endian word at byte address
+``HEADER_BASE + 8*i``. Eight consecutive headers form a 64-byte line, which
+is fetched as one burst of four beats.
+
+=============================  ==============================================
+Bits                           Field
+=============================  ==============================================
+``[8q+7 : 8q]``                Length of quadrant ``q`` (0 to 3) in 16-byte
+                               units. A length outside 1 to 17 makes the
+                               tile an error tile.
+``[32+8q+2c+1 : 32+8q+2c]``    Step code of quadrant ``q`` and channel ``c``
+                               (0 R, 1 G, 2 B, 3 A).
+=============================  ==============================================
+
+Quadrants
+~~~~~~~~~
+
+Quadrant ``q`` covers pixel columns ``8*(q mod 2)`` to ``8*(q mod 2)+7``
+and rows ``8*(q div 2)`` to ``8*(q div 2)+7``. Its payload begins at byte
+address ``PAYLOAD_BASE + i*TILE_PITCH*64 + q*TILE_PITCH*16`` and is as long as
+the header says. A quadrant is coded on its own, from the stream of bits that
+its payload forms: stream bit ``n`` is bit ``n mod 8`` of payload byte
+``n div 8``.
+
+* Bits 0 to 63 hold sixteen 4-bit width codes. Code ``k`` is in bits
+  ``[4k+3:4k]`` and gives the width of the residuals of subblock ``k div 4``
+  and channel ``k mod 4``. Subblock ``b`` covers the 4x4 pixels of the
+  quadrant with ``x div 4 = b mod 2`` and ``y div 4 = b div 2``, where ``x``
+  and ``y`` count from the quadrant's corner. A width is 0 to 8 bits. A code
+  above 8 makes the tile an error tile.
+* The residuals follow from bit 64, pixel by pixel in raster order (``y``
+  then ``x``, each 0 to 7), and in each pixel channel by channel from R to A.
+  Each residual is a two's-complement number of its subblock's and channel's
+  width, least significant bit first. A width of 0 takes no bits and gives a
+  residual of 0.
+
+A quadrant therefore needs ``64 + 16 * (sum of the sixteen widths)`` bits.
+If that is more than ``128 * length`` the tile is an error tile. A payload
+longer than its codes need is legal. Its surplus is fetched, and it is
+neither decoded nor checked.
+
+Reconstruction
+~~~~~~~~~~~~~~
+
+Let ``m`` be QUANT_MODE, ``s`` the step code of the quadrant and channel, and
+``e`` the residual. Each channel value is rebuilt as
+
+``v = clamp(p + (e << (s + m)), 0, 255)``
+
+where the shift is arithmetic (multiplication by ``2^(s+m)``) and ``p`` is the
+prediction from the already rebuilt neighbours of the same quadrant and
+channel: ``a`` on the left, ``b`` above and ``c`` above-left.
+
+* For ``x > 0`` and ``y > 0`` the prediction is the median edge detector:
+  ``min(a, b)`` if ``c >= max(a, b)``, ``max(a, b)`` if ``c <= min(a, b)``,
+  and ``a + b - c`` otherwise.
+* On the top row (``y = 0``, ``x > 0``) it is ``a``.
+* On the left column (``x = 0``, ``y > 0``) it is ``b``.
+* At the corner (``x = 0``, ``y = 0``) it is 128.
+
+Error tiles
+~~~~~~~~~~~
+
+A tile is an error tile if any of these holds: its header line arrived with
+an error response on any beat; a quadrant length in its header is outside 1
+to 17; a width code above 8 in any quadrant; any quadrant needs more bits
+than its length gives; or a beat that its decode reads arrived with an error
+response. Beats of the surplus of a quadrant are not read, and their
+response code does not count. Every quad returned from an error tile has
+``tex_error`` = 1 and ``tex_data`` = 0.
+
+A tile that completes as an error tile leaves the tile directory at once. It
+serves only the texture requests already taken for it, and the next request
+for the same tile index fetches it again. A header line with an error is
+never entered into the header cache.
+
+The tile directory and the header cache
+---------------------------------------
+
+FBCD keeps eight decoded tiles in the tile buffer, listed in an 8-slot tile
+directory by tile index. A texture request looks the tile up when it is
+taken. On a hit it is counted on the slot. On a miss a free slot is allocated
+and filled. A slot is free when no taken request still waits on it and no
+fill is in flight for it; a free slot still holds its tile, which later
+requests can hit. The slot allocated on a miss is the lowest-numbered empty
+slot, or, with none empty, the next free slot in round-robin order after the
+last allocated one. When no slot is free, ``req_ready`` is 0 until one is.
+
+The header cache holds 128 headers, in 64 sets of two ways, set by bits
+[5:0] of the tile index. A header miss fetches the 64-byte line of eight
+headers that holds it and enters all eight into their sets.
+
+Ordering where requests meet
+----------------------------
+
+============================================  ==================================
+Case                                          Outcome
+============================================  ==================================
+Two requests for a tile that is still         Both are counted on the slot and
+filling                                       return, in order, once it is
+                                              valid. The tile is fetched once.
+A request for a tile whose slot is freed      A hit taken on the edge where the
+in the same cycle                             last waiting request reads the
+                                              slot keeps the slot; the tile is
+                                              not fetched again.
+A configuration packet behind queued          It waits until every earlier
+requests and fills in flight                  request has returned and no fill
+                                              is in flight, then applies.
+                                              Requests behind it wait for it.
+A header fill against a lookup on the         Both complete. Which goes first
+single-port tag memory                        is free. A lookup never sees
+                                              half a line.
+Header fills and payload reads on the         Both complete. Which goes first
+staging read port                             is free.
+An error tile against later requests          Requests taken before it
+                                              completed return ``tex_error``;
+                                              later ones fetch the tile again.
+Two tiles in one header line                  The line is fetched once if the
+                                              second lookup follows the fill;
+                                              a lookup during the fill may
+                                              fetch it again. Both decode
+                                              correctly.
+============================================  ==================================
+
+Resets
+------
+
+Each clock domain has its own reset, and a reset of one domain alone leaves
+the other running. Each reset must be held low for at least 40 ns, which is
+34 ``clk`` cycles and 24 ``aclk`` cycles. It may be asserted at any time,
+including in the middle of any transfer, and both may be asserted in any
+order or overlap.
+
+Core reset (``rst_n``).
+  Every texture request and configuration packet that was taken is lost,
+  and no quad is returned for it. The configuration registers, the tile
+  directory and the header cache are cleared. ``req_ready`` and
+  ``tex_valid`` are 0 from the third ``clk`` edge after ``rst_n`` falls, at
+  the latest, until the third edge after ``rst_n`` rises, at the earliest.
+  A transfer taken on an earlier edge is lost with the rest. The fabric domain finishes every burst
+  already issued on AXI with ``axi_rready`` at 1, drops the data and then
+  issues new bursts only for requests taken after the reset.
+
+Fabric reset (``arst_n``).
+  ``axi_arvalid`` and ``axi_rready`` are 0 from the third ``aclk`` edge
+  after ``arst_n`` falls, at the latest, until the third edge after
+  ``arst_n`` rises, at the earliest. Every burst that was in flight is lost. The AXI slave, reset by the
+  same signal, sends no further beat of those bursts. Every tile whose data
+  was lost completes as an error tile, so every taken texture request still
+  returns. A tile whose header or payload fetch was in flight when
+  ``arst_n`` fell may complete either as an error tile or correctly; every
+  other tile decodes correctly, and tiles that were already decoded stay
+  valid. Fetching resumes once the fabric domain is out of reset.
+
+After either reset ends, the first request may be offered on the first edge;
+``req_ready`` shows when it is taken.
