@@ -18,6 +18,7 @@ module fbcd_reset_sync (
     stage2_n <= stage1_n;
   end
 
-  assign reset = scan_mode ? ~arst_n : ~stage2_n;
+  // written as AND-OR so that a constant scan_mode cuts one term in synthesis
+  assign reset = (scan_mode & ~arst_n) | (~scan_mode & ~stage2_n);
 
 endmodule

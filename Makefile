@@ -1,0 +1,105 @@
+# fbcd: platform, synthesis, layout, bench and sign-off
+
+THREADS := 8
+TOP := fbcd
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+KIT := $(FLOW_HOME)/platforms/asap7
+
+read_design = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+
+RTL_FILES := $(call read_design," ".join(d["files"]))
+BENCH_TOP := $(call read_design,d["bench"]["top"])
+BENCH_FILES := $(call read_design," ".join(d["bench"]["files"]))
+BENCH_INC := $(call read_design," ".join(d["bench"]["inc"]))
+CORE_PERIOD_NS := $(call read_design,d["clocks"][0]["period_ns"])
+MODEL_FILES := $(sort $(wildcard models/cells/*.sv models/macros/*.sv))
+
+FUNC_SDC := constraints/$(TOP)_func.sdc
+SHIFT_SDC := constraints/$(TOP)_shift.sdc
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/$(TOP)_common.sdc /opt/signoff/sdc.tcl
+
+PLATFORM_DIR := $(BUILD)/platform
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_m7.lef
+SET_RC_TCL := $(PLATFORM_DIR)/setRC.tcl
+NETLIST := $(BUILD)/synth/$(TOP).v
+
+# Synthesis settings
+# SLVT may join only while its share stays under 32% of the instances.
+SYNTH_VT := L R
+SYNTH_PARAMETERS :=
+
+all: synth
+
+# A stamp holds the hashes of a stage's inputs and is rewritten only when they
+# change, so a stage reruns on new content and never on a new date alone.
+# Usage in a recipe: $(call stamp,FILES,WORDS)
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1) && echo '$(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+# Reduced metal stack
+KIT_INPUTS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/setRC.tcl $(KIT)/openRoad/make_tracks.tcl \
+              $(KIT)/KLayout/asap7.lyt $(KIT)/KLayout/asap7.lyp
+
+$(PLATFORM_DIR)/inputs.sha: FORCE
+	$(call stamp,flow/derive_layers.tcl $(KIT_INPUTS),$(KIT))
+
+$(TECH_LEF) $(SET_RC_TCL) &: $(PLATFORM_DIR)/inputs.sha
+	tclsh flow/derive_layers.tcl $(KIT) $(PLATFORM_DIR)
+
+platform: $(TECH_LEF)
+
+synth: $(NETLIST)
+
+# Layout stages
+-include flow/layout.mk
+
+ifeq ($(wildcard flow/layout.mk),)
+layout:
+	@echo "layout: flow/layout.mk is missing, so there are no layout stages" >&2
+	@exit 1
+endif
+
+# Checks
+lint: lint-rules
+	verilator --lint-only --top-module $(TOP) $(MODEL_FILES) $(RTL_FILES)
+
+bench: $(BENCH_FILES)
+	@mkdir -p $(BUILD)/bench
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	  > $(BUILD)/bench/runs.txt
+	@passed=0; failed=0; run=0; \
+	while IFS= read -r words; do \
+	  run=$$((run + 1)); log=$(BUILD)/bench/run$$run.log; \
+	  if $(SIM) --top $(BENCH_TOP) --seed 1 $(addprefix -I,$(BENCH_INC)) $(MODEL_FILES) $(RTL_FILES) \
+	       $(BENCH_FILES) $$words +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1 \
+	     && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	    passed=$$((passed + 1)); echo "bench run $$run ($$words): passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "bench run $$run ($$words): FAILED, see $$log"; \
+	  fi; \
+	done < $(BUILD)/bench/runs.txt; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0 -a $$run -gt 0
+
+# Sign-off
+EARLY_INPUT ?= $(NETLIST)
+
+early: $(EARLY_INPUT)
+	signoff run signoff/$(TOP).toml --early $(EARLY_INPUT)
+
+signoff: $(NETLIST) layout
+	signoff run signoff/$(TOP).toml
+
+clean:
+	rm -rf $(BUILD)/platform $(BUILD)/synth $(BUILD)/bench $(BUILD)/model $(BUILD)/signoff
+
+.PHONY: all FORCE platform synth layout lint bench early signoff clean

@@ -1,0 +1,51 @@
+{
+  "top": "fbcd",
+  "files": [
+    "rtl/fbcd_clock_gate.sv",
+    "rtl/fbcd_sync.sv",
+    "rtl/fbcd_reset_sync.sv",
+    "rtl/fbcd_tag_ram.sv",
+    "rtl/fbcd_rf64.sv",
+    "rtl/fbcd_rf128.sv",
+    "rtl/fbcd_req.sv",
+    "rtl/fbcd_cfg.sv",
+    "rtl/fbcd_hdr.sv",
+    "rtl/fbcd_stage.sv",
+    "rtl/fbcd_fetch.sv",
+    "rtl/fbcd_axi.sv",
+    "rtl/fbcd_dispatch.sv",
+    "rtl/fbcd_lane_unpack.sv",
+    "rtl/fbcd_lane_channel.sv",
+    "rtl/fbcd_lane_recon.sv",
+    "rtl/fbcd_lane.sv",
+    "rtl/fbcd_tbuf.sv",
+    "rtl/fbcd.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "aclk", "period_ns": 1.666, "target_ns": 1.666}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "arst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "fbcd_tb",
+    "files": ["tb/fbcd_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": null,
+    "plusargs": [""]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/fbcd_model.py",
+  "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "fakeram7_64x28"],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/layout.mk",
+    "sdc": ["constraints/fbcd_func.sdc"]
+  },
+  "goal": {"figure": "bench_decode_mpixel_per_s", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,92 @@
+include = "signoff/fbcd.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/fbcd.v"
+def = "build/layout/fbcd.def"
+gds = "build/layout/fbcd.gds"
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fbcd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fbcd_shift.sdc"]
+
+# Macros, with the project's own models
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["models/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["models/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x28.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x28.lib" }
+model = ["models/macros/fakeram7_64x28.sv"]
+
+# Reduced stack: the technology LEF without M8, M9, V7 and V8
+
+[platform]
+lef = [
+  "build/platform/lef/asap7_tech_m7.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
+
+# Scan
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flop for its scan twin and stitches the chains by place after global placement"
+
+# Crossings between clk and aclk
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fetch.cmd_wptr_gray_q", "u_axi.wptr_gray_q"]
+to = ["*gray_sync.stage1*"]
+reason = "Gray-coded pointers: the command FIFO write pointer into aclk and the staging write pointer into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fetch.xreq_q", "u_axi.xack_q"]
+reason = "handshake levels that clear the crossing after a reset of either domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fetch.cmd_fifo_q"]
+to = ["u_axi.cmd_word_q"]
+reason = "command FIFO words, read by the fabric under the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fetch.u_stage.error_bit_q"]
+to = ["u_fetch.u_stage.stage_error_q"]
+reason = "staging error bits, read by the core under the synchronized staging write pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "arst_n"]
+modes = ["func"]
+reason = "the outside resets, each synchronized into the domains that it clears"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "arst_n"]
+modes = ["shift"]
+reason = "with scan_mode at 1 the reset synchronizers are bypassed, so that the tester drives both resets directly"
