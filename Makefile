@@ -90,6 +90,10 @@ bench: $(BENCH_FILES)
 	done < $(BUILD)/bench/runs.txt; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0 -a $$run -gt 0
 
+# Reference model tests: the model, its cases and the bench's model package
+model-test:
+	SIM="$(SIM)" python3 -m pytest -q tests/model
+
 # Sign-off
 EARLY_INPUT ?= $(NETLIST)
 
@@ -102,4 +106,4 @@ signoff: $(NETLIST) layout
 clean:
 	rm -rf $(BUILD)/platform $(BUILD)/synth $(BUILD)/bench $(BUILD)/model $(BUILD)/signoff
 
-.PHONY: all FORCE platform synth layout lint bench early signoff clean
+.PHONY: all FORCE platform synth layout lint bench model-test early signoff clean

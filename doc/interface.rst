@@ -259,8 +259,10 @@ response code does not count. Every quad returned from an error tile has
 ``tex_error`` = 1 and ``tex_data`` = 0.
 
 A tile that completes as an error tile leaves the tile directory at once. It
-serves only the texture requests already taken for it, and the next request
-for the same tile index fetches it again. A header line with an error is
+serves only the texture requests that were looked up in the directory before
+it completed, and the next request for the same tile index fetches it again.
+A request is looked up on the edge after the one that takes it, or later if
+it waits in the port register. A header line with an error is
 never entered into the header cache.
 
 The tile directory and the header cache
@@ -274,6 +276,8 @@ fill is in flight for it; a free slot still holds its tile, which later
 requests can hit. The slot allocated on a miss is the lowest-numbered empty
 slot, or, with none empty, the next free slot in round-robin order after the
 last allocated one. When no slot is free, ``req_ready`` is 0 until one is.
+The request that finds no free slot waits in the port register, so one
+request more than the free slots may be taken before ``req_ready`` falls.
 
 The header cache holds 128 headers, in 64 sets of two ways, set by bits
 [5:0] of the tile index. A header miss fetches the 64-byte line of eight

@@ -1,8 +1,63 @@
 FBCD specification
 ==================
 
-.. The plan of record: units, pipeline, floorplan and clocking. The port-level
-   behaviour is in the FBCD interface document.
+FBCD decodes a lossy framebuffer-compression format for the texture filter of
+a shader core. The filter asks for 2x2 quads of 16x16 RGBA8 tiles. FBCD keeps
+eight decoded tiles in a tile buffer, and for a tile it does not hold it
+fetches the tile's header and compressed payload over AXI4, decodes the four
+8x8 quadrants in parallel lanes and returns the quads in request order. This
+document is the plan of record: data flow, sizes, pipeline, clocks, resets,
+floorplan and budgets. What is seen at the ports, and the tile format bit for
+bit, are in the FBCD interface document. The reference model (``model/``)
+defines the decoded texels.
+
+Data flow
+---------
+
+A texture request enters at the west edge and is looked up in the tile
+directory. A miss allocates one of eight slots and passes the tile to the
+header cache, which either holds the tile's header or fetches its 64-byte
+line. With the header known, the fetch unit reserves room in the staging ring
+for the tile's four quadrant payloads and issues their bursts to the fabric
+domain, which writes every returning beat into the staging buffer. The
+dispatcher hands the four quadrants to the decoder lanes and feeds each lane
+the staging words of its quadrant. Each lane writes its decoded pixel pairs
+into the tile buffer, and when all four quadrants are done the slot becomes
+valid. The return sequencer, in request order, reads each quad from the tile
+buffer and sends it to the filter.
+
+Sizes and rates
+---------------
+
+=====================================  ==========================================
+Figure                                 Derivation
+=====================================  ==========================================
+Decode rate, four lanes                4 pixels a cycle x 850 MHz = 3,400 Mpixel/s,
+                                       one tile every 64 cycles
+Compressed input at 2:1                512 bytes a tile every 64 cycles =
+                                       8 bytes a cycle = 6.8 GB/s
+AXI read bandwidth                     16 bytes x 600 MHz = 9.6 GB/s, so the
+                                       decode uses 71% of it
+Staging ring                           128 words of 16 bytes, four tiles at 2:1.
+                                       At 100 ns of memory latency (85 core
+                                       cycles) a tile's bursts are in flight
+                                       for about 1.3 tile times, so two tiles
+                                       in flight and one in decode fit
+Staging read port                      one word a cycle. A lane takes at most
+                                       32 bits a pixel, so four lanes need at
+                                       most one word a cycle; five lanes at
+                                       width 8 stall 20% of the time
+Largest quadrant                       64 + 256 x 8 = 2,112 bits = 16.5 words,
+                                       so lengths run from 1 to 17 units
+Tile buffer                            8 banks x 128 words x 2 pixels = 2,048
+                                       pixels = 8 tiles
+Header cache                           64 sets x 2 ways = 128 headers, 1 KB
+Request queue                          32 entries of slot and quad
+=====================================  ==========================================
+
+The lanes are the sizing parameter ``NUM_DECODERS`` (3 to 5, 4 planned). The
+requirements' estimates add up to 46,500 cells for four lanes before scan,
+clock tree and repair.
 
 Microarchitecture
 -----------------
@@ -122,7 +177,7 @@ done_error           out    The job ended in error and wrote nothing
 without payload included.
 
 **Quad read** (``u_req`` to ``u_tbuf``): ``rd_valid``, ``rd_slot[2:0]``,
-``rd_qx[2:0]``, ``rd_qy[2:0]``; two cycles later ``rd_data[127:0]``.
+``rd_qx[2:0]``, ``rd_qy[2:0]``; ``u_tbuf`` registers the bank address, and ``rd_data[127:0]`` comes from the banks in the second cycle after the request.
 
 **Crossing** (``u_fetch`` and ``u_axi``): the command FIFO (eight entries of
 ``{address[39:4], beats-1[3:0]}``, written in ``clk``, Gray write pointer
@@ -214,3 +269,140 @@ A core reset thus drains the fabric before the crossing restarts, and a
 fabric reset completes every tile that was waiting on lost beats as an error
 tile. The eight-cycle waits make every pointer change settle through its
 synchronizer before the other side acts on the next handshake edge.
+
+Hit latency
+~~~~~~~~~~~
+
+A hit with nothing older waiting has ``tex_valid`` up after the fourth edge,
+three fewer than the seven that the interface allows.
+
+=====  =============================================================
+Edge   Step
+=====  =============================================================
+0      The request is taken into the port register.
+1      Directory lookup, count update and queue write.
+2      The sequencer sends the read; the tile buffer registers the
+       bank address.
+3      Both banks of the quad's column are read (218 ps clock to
+       output in the typical view, plus 10%).
+4      The column is selected and the quad enters the texel register.
+=====  =============================================================
+
+The texel output holds four quads (the register and three spares), so that
+one quad a cycle keeps flowing while ``tex_ready`` drops and rises.
+
+Clocks and modes
+----------------
+
+============  ======  ===================  ==========  ===============================
+Clock         Port    Functional           Scan shift  Domain
+============  ======  ===================  ==========  ===============================
+Core          clk     850 MHz (1.176 ns)   100 MHz     everything but ``u_axi`` and
+                                                       the staging write side
+Fabric        aclk    600 MHz (1.666 ns)   100 MHz     ``u_axi``, staging write port
+                                                       and error bits
+============  ======  ===================  ==========  ===============================
+
+The clocks are asynchronous. The only paths between them are the Gray
+pointers, the command FIFO words, the staging error bits, the handshake
+levels and the reset synchronizers. Each is bounded in the constraints:
+Gray pointer bits at half a core period (588 ps), so that with 80 ps of skew
+their spread stays under one period of either clock; the other crossings,
+which are read at least two edges after the pointer that guards them, at one
+core period.
+
+The modes are ``func`` and ``shift``. In ``shift`` ``scan_mode`` and
+``scan_en`` are 1 and both clocks run at 100 MHz. Every clock gate is an ICG
+cell in ``fbcd_clock_gate`` with its test enable on ``scan_en``. Every flop
+but the six in the three reset synchronizers is on one of eight scan chains,
+each of one clock domain, and no chain ends on a synchronizer's first stage.
+In the test modes a reset synchronizer passes its pin straight through, so
+the tester controls the reset.
+
+Resets
+------
+
+``rst_n`` and ``arst_n`` are synchronized into their own domains by
+``u_rst_core`` and ``u_rst_fabric`` and applied synchronously, because the
+kit's scan flops have no asynchronous reset. ``arst_n`` is also synchronized
+into the core domain (``u_rst_fabric_seen``), so that the core can complete
+the tiles whose data the fabric lost. A core reset reaches the fabric domain
+through the handshake request ``xreq``, which the reset sets. The crossing
+itself is cleared only by the handshake of "Crossing control and resets".
+
+The minimum reset length is 40 ns. A synchronizer needs the pin low over two
+edges of its clock, at most 3.3 ns for ``aclk``, and every register of the
+domain is then cleared in one cycle. We specify 40 ns so that one figure
+serves both resets with a wide margin, and the testbench applies resets of
+exactly that length.
+
+Timing budget
+-------------
+
+At SS (0.63 V, 100 C) the core cycle of 1,176 ps loses 35 ps of uncertainty,
+about 125 ps of flop overhead (clock to output and setup of the scan flop)
+and 5% OCV on data and clock. About 920 ps remain for logic, roughly 40 gate
+delays. The lane's reconstruction loop (two adds with the left pixel, the
+compares, a clamp of each candidate and a 3:1 select) needs about 400 ps and
+is held to 500 ps. A tile-buffer read leaves about 650 ps after the macro's
+240 ps to reach the assembly register. The ``aclk`` cycle carries only
+registered AXI ports and the staging write.
+
+Port budgets are the specification's: requests and texels 470 ps in and
+530 ps out, AXI 900 ps in and 830 ps out, all counted from the mean clock
+arrival at the port registers. Every port is registered behind its pin, so
+the budgets leave 600 ps or more of the period for the pin-to-register wire.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle, wider than tall, fixed at RTL freeze from a
+starting utilization of 50%, defined as the cell area of the scan netlist
+plus the macro area over the core area. The macros take 3,365 um2 (ten
+128x64 at 281 um2, two 64x64 at 234 um2 and the 64x28 at 88 um2).
+
+* West: the ``req_`` and ``tex_`` pins, their port registers and the return
+  sequencer.
+* West, next to that strip: the tile buffer, eight macros in two rows of
+  four, all pins facing east, with a routing channel on the pin side of each
+  column. Bank ``{0, i}`` sits above bank ``{1, i}`` in column ``i``, so a
+  quad read stays in one column.
+* Centre: the decoder lanes, stacked north to south between the tile buffer
+  and the staging buffer, and the dispatcher.
+* North centre: the header cache macros, the request unit's directory and
+  queue, and the configuration.
+* East: the two staging macros with their pins facing the dispatcher, then
+  the fabric domain and the ``axi_`` pins.
+* South: the ``scan_`` pins. ``clk`` and ``rst_n`` at the north-east corner,
+  ``aclk`` and ``arst_n`` on the east edge.
+
+No macro is rotated by 90 degrees, since their pins are on M4.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the north-east corner, but most of its sinks are in the
+west half. A spine of placed SLVT buffers runs from the pin to mid-height and
+then west across the die, with a tap about every 40 um, the taps nearest the
+pin padded to match the far ones. The spine is routed on M6 and M7 with a
+double-width, double-spacing rule. Every clock gate sits at a tap, so each
+sink sees exactly one gate, and the tree builder works only below the taps,
+with every gated net listed. Macro clock pins are taken off before the tree
+is built and hung on the register tree afterwards, so that the macros are
+balanced with the flops. The budget at SS is 150 ps for the spine and 140 ps
+below the taps, which leaves 60 ps of the 350 ps insertion limit for OCV and
+extraction. Skew is held to 80 ps over every core register and macro clock
+pin, with 55 ps as the target. ``aclk`` has a small tree local to the east
+edge.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 carry the cell rails. M5 vertical, M6 horizontal and M7 vertical
+straps form the mesh, and the macros' M4 pins are strapped from M5. The block
+is fed at M7 points, the sign-off sources, on a pitch that the IR analysis
+sets: first M7 straps every 10 um with a feed point every 20 um along each.
+The static drop limit of 2.5% applies to each rail at the typical corner,
+with 3 mW for each 128x64 macro, 2 mW for each 64x64 and 1 mW for the 64x28.
+The eight tile-buffer macros draw 24 mW in about 3,000 um2, so the grid is
+densest over the west.

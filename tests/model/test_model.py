@@ -1,5 +1,6 @@
 """Tests of the reference model, the encoder, the case files and the SystemVerilog port."""
 
+import os
 import shutil
 import subprocess
 import sys
@@ -511,13 +512,16 @@ def verilator_harness():
 
 
 @pytest.fixture(scope="session")
-def poppy_harness():
-    assert shutil.which("poppy"), "poppy is not on PATH"
-    directory = BUILD / "poppy"
+def simulator_harness():
+    # the project's simulator command comes from the tool make include (SIM)
+    command = os.environ.get("SIM", "").split()
+    assert command, "SIM is not set; run the model tests through make"
+    assert shutil.which(command[0]), f"{command[0]} is not on PATH"
+    directory = BUILD / "simulator"
     directory.mkdir(parents=True, exist_ok=True)
 
     def simulate(*plusargs):
-        return run(["poppy", "sim", str(PACKAGE), str(HARNESS), "--top", "fbcd_ref_harness", "--seed", "1",
+        return run([*command, str(PACKAGE), str(HARNESS), "--top", "fbcd_ref_harness", "--seed", "1",
                     *plusargs], directory)
     return simulate
 
@@ -535,7 +539,7 @@ def parse_case_output(output):
     return [results[n] for n in range(len(results))], closing
 
 
-@pytest.mark.parametrize("simulator", ["verilator_harness", "poppy_harness"])
+@pytest.mark.parametrize("simulator", ["verilator_harness", "simulator_harness"])
 @pytest.mark.parametrize("name", CASE_NAMES)
 def test_package_matches_model_on_case(request, simulator, name):
     simulate = request.getfixturevalue(simulator)
@@ -602,7 +606,7 @@ def pixels_from_hex(text):
     return [(value >> (32 * i)) & 0xFFFFFFFF for i in range(256)]
 
 
-@pytest.mark.parametrize("simulator", ["verilator_harness", "poppy_harness"])
+@pytest.mark.parametrize("simulator", ["verilator_harness", "simulator_harness"])
 def test_package_matches_model_on_random_streams(request, simulator, tmp_path):
     simulate = request.getfixturevalue(simulator)
     tiles, streams = 160, 64

@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan. They worked concrete cases through it and
+reported only faults they could show. A second reading of the plan later
+added two cases (S1 and S2). Each row gives the failing case, its severity,
+the fix and the test or run that covers it. Bench runs are named by their
+``+test`` plusarg (see the testbench document).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - Requests for tiles 8, 3, 4, 5, 6, where 8 misses in the header cache.
+       Tiles 3 to 6 fill the staging ring while 8 waits for its header, and
+       dispatch needs 8 first.
+     - serious
+     - Payload space is reserved strictly in tile order; only header lines
+       run ahead.
+     - RUN_O1, with the progress assertion in every run
+   * - O2
+     - The queue holds T0 to T7, second touches of T0 to T6, then T8. If a
+       lane without a job stalls every lane, T7 never completes and T8
+       never allocates.
+     - serious
+     - The common stall covers only missing data of a started job; a lane
+       without a job runs an empty round.
+     - RUN_O2
+   * - O3
+     - The lanes read words 0, 8, 16 and 24 of a full ring first. Releasing
+       each read word lets a header line overwrite words 1 to 3.
+     - serious
+     - Space returns only over a contiguous run of extents that are done,
+       and never past the write pointer.
+     - RUN_O3
+   * - O4
+     - Both ways of set 5 valid. A fill that writes the 28-bit tag word with
+       the other way's half unknown makes tile 5 hit tile 69's header.
+     - serious
+     - Each set is filled by a read and a merged write, 16 port cycles a
+       line, with lookups waiting.
+     - RUN_O4
+   * - O5
+     - A 38-bit tile index against 20 bits of tag aliases tiles 0x00005 and
+       0x100005.
+     - minor
+     - The tile index is 20 bits in the interface and the directory.
+     - RUN_O5
+   * - L1
+     - A fabric reset clears a Gray pointer in one step, and its command
+       read pointer replays stale commands; a core reset alone leaves old
+       beats arriving ahead of new ones.
+     - serious
+     - Resets are synchronized into both domains; the crossing is cleared
+       only by a request and acknowledge handshake once both sides have
+       stopped, and the fabric drains outstanding bursts first.
+     - RUN_L1
+   * - L2
+     - A fabric reset during the fill of tile 0x123 leaves it in the
+       directory as an error tile, and later requests get the error.
+     - serious
+     - An error tile leaves the directory at once and serves only its
+       counted requests; a lost header line is never validated.
+     - RUN_L2
+   * - L3
+     - A DECERR on a header line fills eight sets with zeros and
+       ``tex_error`` stays low.
+     - serious
+     - An error bit for each staging word, read under the synchronized
+       pointer; an error burst completes its tile with the error flag.
+     - RUN_L3
+   * - L4
+     - A one-period bound on Gray pointer bits, without clock latency, lets
+       bits of two successive changes arrive out of order.
+     - serious
+     - Gray pointer bits bounded at 588 ps, the pointer flops placed next to
+       their synchronizers.
+     - The crossing paths' slack in the placed timing report (runs/)
+   * - L5
+     - A zeroed header (length 0), or length 2 with every width 8, makes a
+       lane wait for a word never fetched, and the common stall freezes
+       every lane.
+     - serious
+     - Lengths outside 1 to 17 mark the tile as an error at the header read;
+       a lane whose codes need more than the length finishes at the normal
+       rate, writes nothing and flags the tile.
+     - RUN_L5
+   * - B1
+     - A trunk to a central root plus a full tree to the south-west gives
+       about 390 ps of insertion against 350.
+     - serious
+     - The trunk is the upper levels of the tree: a spine of SLVT buffers
+       with taps every 40 um and the tree builder only below the taps.
+     - Trial tree after the first placement (runs/)
+   * - B2
+     - An own trunk leaves gated branches unbalanced, and the tree builder
+       puts the macros on a tree of their own.
+     - serious
+     - Clock gates at the taps, every gated net given to the tree builder,
+       macro clock pins hung on the register tree after it is built.
+     - Skew script at every corner (runs/)
+   * - B3
+     - Two of the loop's sums need the left pixel, so they cannot be
+       precomputed.
+     - minor
+     - Precompute ``b + r`` and ``b - c + r``; the loop keeps two adds, the
+       clamps and a 3:1 select, held to 500 ps.
+     - The loop's path in the placed timing report (runs/)
+   * - B4
+     - The flop overhead was taken as 90 ps; SDFHx1 at SS needs about 125.
+     - minor
+     - The budget uses 125 ps, which leaves about 920 ps of logic.
+     - The placed timing report (runs/)
+   * - S1
+     - A quadrant of 17 units whose width codes are all 0 needs one word. If
+       the ring released only words the lane read, the other 16 would block
+       the ring for good.
+     - serious
+     - The lane takes every word of its quadrant's length and drops the
+       surplus; the extent is released after its last word is read.
+       Surplus data is legal, and its response code is not checked.
+     - RUN_S1
+   * - S2
+     - The filter reads all 64 quads of a tile, then of the next. The 32-entry
+       queue holds only half a tile, so the next tile's miss starts about 32
+       cycles before the first tile's last quad leaves, and memory latency
+       plus decode put tiles about 181 cycles apart: at most 1,200 Mpixel/s.
+     - serious
+     - Open. A request lookahead deep enough for whole-tile reads over a
+       full miss is not in the plan yet.
+     - RUN_S2 measures it
