@@ -4,6 +4,7 @@
     "rtl/fbcd_clock_gate.sv",
     "rtl/fbcd_sync.sv",
     "rtl/fbcd_reset_sync.sv",
+    "rtl/fbcd_fifo.sv",
     "rtl/fbcd_tag_ram.sv",
     "rtl/fbcd_rf64.sv",
     "rtl/fbcd_rf128.sv",
@@ -23,29 +24,77 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "aclk", "period_ns": 1.666, "target_ns": 1.666}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "aclk",
+      "period_ns": 1.666,
+      "target_ns": 1.666
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "arst_n", "active": "low", "sync": false}
+    {
+      "port": "arst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "fbcd_tb",
-    "files": ["tb/fbcd_tb.sv"],
+    "files": [
+      "tb/fbcd_ref_pkg.sv",
+      "tb/fbcd_tb_pkg.sv",
+      "tb/fbcd_axi_memory.sv",
+      "tb/fbcd_axi_monitor.sv",
+      "tb/fbcd_tb.sv"
+    ],
     "inc": [],
-    "data": [],
-    "seconds": null,
-    "plusargs": [""]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 8,
+    "plusargs": [
+      "+test=workload",
+      "+test=wholetile",
+      "+test=traffic +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=cases +cases=badlen,boundary,modes,ratio2,surplus,ways,widths",
+      "+test=directed",
+      "+test=errors",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=resets +seed=3 +verilator+rand+reset+2",
+      "+test=resets +seed=4"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/fbcd_model.py",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "fakeram7_64x28"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/layout.mk",
-    "sdc": ["constraints/fbcd_func.sdc"]
+    "sdc": [
+      "constraints/fbcd_func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_decode_mpixel_per_s", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_decode_mpixel_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,366 @@
+// Header cache: two ways of 64 sets, turning tile allocations into tile jobs
+//
+// Allocations are looked up one at a time, in order, by a read of the set's
+// tag word. A miss requests the 64-byte line and fills its eight sets, each by
+// a read of the tag word and a merged write that keeps the other way's tag.
+// The sets are made valid at the end of the line, and only if no word had an
+// error. The header is then read into the job queue, so that the next
+// lookup can start while the job waits for the fetch unit.
+module fbcd_hdr (
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         cache_invalidate,
+
+  input  logic         alloc_valid,
+  output logic         alloc_ready,
+  input  logic [19:0]  alloc_tile,
+  input  logic [2:0]   alloc_slot,
+
+  output logic         line_valid,
+  input  logic         line_ready,
+  output logic [16:0]  line_index,
+
+  output logic         hword_valid,
+  input  logic         hword_ready,
+  output logic [1:0]   hword_index,
+  input  logic         hword_rvalid,
+  input  logic [127:0] hword_rdata,
+  input  logic         hword_rerror,
+  output logic         hline_done,
+
+  output logic         job_valid,
+  input  logic         job_ready,
+  output logic [2:0]   job_slot,
+  output logic [19:0]  job_tile,
+  output logic [63:0]  job_header,
+  output logic         job_error
+);
+
+  typedef enum logic [3:0] {
+    Idle,
+    TagCheck,
+    LineRequest,
+    WordRequest,
+    WordWait,
+    SetRead,
+    SetWrite,
+    LineFinish,
+    HeaderRead,
+    JobLoad
+  } state_t;
+
+  state_t state;
+
+  // allocation being looked up
+  logic [19:0] look_tile;
+  logic [2:0]  look_slot;
+  logic        look_way;
+  logic        look_error;
+  logic [5:0]  look_set;
+  logic [13:0] look_tag;
+
+  assign look_set = look_tile[5:0];
+  assign look_tag = look_tile[19:6];
+
+  // line fill position
+  logic [1:0]   fill_word;
+  logic         fill_half;
+  logic [7:0]   fill_way;
+  logic [127:0] line_word;
+  logic [5:0]   fill_set;
+  logic [63:0]  fill_header;
+
+  assign fill_set = {look_tile[5:3], fill_word, fill_half};
+  assign fill_header = fill_half ? line_word[127:64] : line_word[63:0];
+
+  // valid and replacement bits
+  logic [63:0] valid0;
+  logic [63:0] valid1;
+  logic [63:0] victim;
+
+  // tag port
+  logic        tag_enable;
+  logic        tag_write;
+  logic [5:0]  tag_addr;
+  logic [27:0] tag_wdata;
+  logic [27:0] tag_rdata;
+
+  fbcd_tag_ram u_tags (
+    .clk    (clk),
+    .enable (tag_enable),
+    .write  (tag_write),
+    .addr   (tag_addr),
+    .wdata  (tag_wdata),
+    .rdata  (tag_rdata)
+  );
+
+  // The valid bits of a set are taken a cycle ahead of its tag compare, in
+  // Idle for a lookup and in SetRead for a fill, to keep the 64:1 selects off
+  // the paths from the tag macro.
+  logic look_valid0;
+  logic look_valid1;
+  logic fill_valid0;
+  logic fill_valid1;
+  logic fill_victim;
+
+  always_ff @(posedge clk) begin
+    if (state == Idle) begin
+      look_valid0 <= valid0[alloc_tile[5:0]];
+      look_valid1 <= valid1[alloc_tile[5:0]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == SetRead) begin
+      fill_valid0 <= valid0[fill_set];
+      fill_valid1 <= valid1[fill_set];
+      fill_victim <= victim[fill_set];
+    end
+  end
+
+  // tag compare, for lookups and fills
+  logic tag_match0;
+  logic tag_match1;
+  logic check_hit0;
+  logic check_hit1;
+  logic fill_hit0;
+  logic fill_hit1;
+
+  assign tag_match0 = tag_rdata[13:0] == look_tag;
+  assign tag_match1 = tag_rdata[27:14] == look_tag;
+  assign check_hit0 = look_valid0 && tag_match0;
+  assign check_hit1 = look_valid1 && tag_match1;
+  assign fill_hit0 = fill_valid0 && tag_match0;
+  assign fill_hit1 = fill_valid1 && tag_match1;
+
+  // fill way: the way that holds the tag, else an invalid way, else the LRU way
+  logic fill_choice;
+
+  always_comb begin
+    if (fill_hit1) begin
+      fill_choice = 1'b1;
+    end else if (fill_hit0) begin
+      fill_choice = 1'b0;
+    end else if (!fill_valid0) begin
+      fill_choice = 1'b0;
+    end else if (!fill_valid1) begin
+      fill_choice = 1'b1;
+    end else begin
+      fill_choice = fill_victim;
+    end
+  end
+
+  assign tag_enable = (state == Idle && alloc_valid) || state == SetRead || state == SetWrite;
+  assign tag_write = state == SetWrite;
+  assign tag_addr = state == Idle ? alloc_tile[5:0] : fill_set;
+  assign tag_wdata = fill_choice ? {look_tag, tag_rdata[13:0]} : {tag_rdata[27:14], look_tag};
+
+  // header ways
+  logic        job_free;
+  logic        header_read;
+  logic [63:0] way0_rdata;
+  logic [63:0] way1_rdata;
+  logic [63:0] header;
+
+  assign job_free = job_room;
+  assign header_read = state == HeaderRead && job_free;
+
+  fbcd_rf64 u_way0 (
+    .clk   (clk),
+    .read  (header_read && !look_way),
+    .raddr (look_set),
+    .rdata (way0_rdata),
+    .write (state == SetWrite && !fill_choice),
+    .waddr (fill_set),
+    .wdata (fill_header)
+  );
+
+  fbcd_rf64 u_way1 (
+    .clk   (clk),
+    .read  (header_read && look_way),
+    .raddr (look_set),
+    .rdata (way1_rdata),
+    .write (state == SetWrite && fill_choice),
+    .waddr (fill_set),
+    .wdata (fill_header)
+  );
+
+  assign header = look_way ? way1_rdata : way0_rdata;
+
+  // quadrant lengths 1 to 17
+  logic length_bad;
+
+  always_comb begin
+    length_bad = 1'b0;
+    for (int q = 0; q < 4; q++) begin
+      if (header[8*q +: 8] == 8'd0 || header[8*q +: 8] > 8'd17) begin
+        length_bad = 1'b1;
+      end
+    end
+  end
+
+  // handshakes
+  assign alloc_ready = state == Idle;
+  assign line_valid = state == LineRequest;
+  assign line_index = look_tile[19:3];
+  assign hword_valid = state == WordRequest;
+  assign hword_index = fill_word;
+  assign hline_done = state == LineFinish;
+
+  // control
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= Idle;
+    end else begin
+      case (state)
+        Idle: begin
+          if (alloc_valid) begin
+            state <= TagCheck;
+          end
+        end
+        TagCheck: begin
+          if (check_hit0 || check_hit1) begin
+            state <= HeaderRead;
+          end else begin
+            state <= LineRequest;
+          end
+        end
+        LineRequest: begin
+          if (line_ready) begin
+            state <= WordRequest;
+          end
+        end
+        WordRequest: begin
+          if (hword_ready) begin
+            state <= WordWait;
+          end
+        end
+        WordWait: begin
+          if (hword_rvalid) begin
+            state <= SetRead;
+          end
+        end
+        SetRead: begin
+          state <= SetWrite;
+        end
+        SetWrite: begin
+          if (!fill_half) begin
+            state <= SetRead;
+          end else if (fill_word != 2'd3) begin
+            state <= WordRequest;
+          end else begin
+            state <= LineFinish;
+          end
+        end
+        LineFinish: begin
+          state <= HeaderRead;
+        end
+        HeaderRead: begin
+          if (job_free) begin
+            state <= JobLoad;
+          end
+        end
+        JobLoad: begin
+          state <= Idle;
+        end
+        default: begin
+          state <= Idle;
+        end
+      endcase
+    end
+  end
+
+  // lookup and fill registers
+  always_ff @(posedge clk) begin
+    if (state == Idle) begin
+      look_tile <= alloc_tile;
+      look_slot <= alloc_slot;
+      look_error <= 1'b0;
+      fill_word <= '0;
+      fill_half <= 1'b0;
+    end
+    if (state == TagCheck) begin
+      look_way <= check_hit1;
+    end
+    if (state == WordWait && hword_rvalid) begin
+      line_word <= hword_rdata;
+      look_error <= look_error || hword_rerror;
+    end
+    if (state == SetWrite) begin
+      fill_way[{fill_word, fill_half}] <= fill_choice;
+      fill_half <= !fill_half;
+      if (fill_half) begin
+        fill_word <= fill_word + 2'd1;
+      end
+    end
+    if (state == LineFinish) begin
+      look_way <= fill_way[look_tile[2:0]];
+    end
+  end
+
+  // valid bits
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid0 <= '0;
+      valid1 <= '0;
+    end else begin
+      for (int s = 0; s < 64; s++) begin
+        if (cache_invalidate) begin
+          valid0[s] <= 1'b0;
+          valid1[s] <= 1'b0;
+        end else if (state == SetWrite && fill_set == 6'(s)) begin
+          if (fill_choice) begin
+            valid1[s] <= 1'b0;
+          end else begin
+            valid0[s] <= 1'b0;
+          end
+        end else if (state == LineFinish && !look_error && look_tile[5:3] == 3'(s / 8)) begin
+          if (fill_way[s % 8]) begin
+            valid1[s] <= 1'b1;
+          end else begin
+            valid0[s] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // A set's LRU bit needs no reset, because every fill writes it before the
+  // set can hold two valid ways.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 64; s++) begin
+      if (state == SetWrite && fill_set == 6'(s)) begin
+        victim[s] <= !fill_choice;
+      end else if (state == TagCheck && look_set == 6'(s) && (check_hit0 || check_hit1)) begin
+        victim[s] <= !check_hit1;
+      end
+    end
+  end
+
+  // job queue
+  // Eight entries, one for each slot that can be filling, so that lookups and
+  // line fetches run up to eight tiles ahead of the payload fetches and a
+  // header miss is hidden behind the tiles already queued.
+  logic job_room;
+
+  fbcd_fifo #(
+    .WIDTH (88),
+    .DEPTH (8)
+  ) u_job_queue (
+    .clk        (clk),
+    .rst        (rst),
+    .push_valid (state == JobLoad),
+    .push_ready (job_room),
+    .push_data  ({look_slot, look_tile, header, look_error || length_bad}),
+    .pop_valid  (job_valid),
+    .pop_ready  (job_ready),
+    .pop_data   ({job_slot, job_tile, job_header, job_error})
+  );
+
+  // checks
+  always_ff @(posedge clk) begin
+    assert (rst !== 1'b0 || !cache_invalidate || (state == Idle && !job_valid));
+  end
+
+endmodule
