@@ -1,0 +1,338 @@
+FBCD testbench
+==============
+
+The testbench ``fbcd_tb`` drives FBCD as the texture filter and the L2 fabric
+would, and checks every returned quad against the reference model. It
+instantiates the design once, as ``dut``, with an AXI memory model on the
+fabric side and a monitor of the AXI rules beside it. Everything it knows of
+the design comes from the FBCD interface document: it looks only at the ports,
+never inside ``dut``, and it overrides no parameter. A run is chosen by
+plusargs (``+test=NAME``, ``+seed=N``), and sign-off runs each entry of the
+design description once, in Verilator, from the project root, with
+``+period_ns`` added last.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``tb/fbcd_tb.sv``
+     - Top: clocks, resets, the request driver and texel sink, the scoreboard,
+       the port checks and every test
+   * - ``tb/fbcd_tb_pkg.sv``
+     - Memory behind the AXI port, the configuration as FBCD holds it, the tile
+       builder, expected quads, random streams and the burst log, in one class
+       with a single handle ``env``
+   * - ``tb/fbcd_axi_memory.sv``
+     - AXI4 read slave over that memory
+   * - ``tb/fbcd_axi_monitor.sv``
+     - Checks of the AXI read port
+   * - ``tb/fbcd_ref_pkg.sv``
+     - Reference decoder (the reference model document describes it)
+   * - ``tb/files.f``
+     - Every file of the bench and the design, in compile order, for the
+       simulator
+
+Verilator never inlines a class method, and that is the reason the shared
+state and every function with a loop sit in the class. Inlined at each call
+site with their loops unrolled, they made the bench tens of MB of C++ that
+took eight minutes to compile. Loops of constant count also carry
+``unroll_disable``. The bench now builds in about 25 seconds.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at ``+period_ns`` (1.176 ns by default) and ``aclk`` at 1.666 ns,
+starting 0.377 ns later. The two periods are exactly 12 to 17, so the relative
+phase repeats every 17 ``clk`` cycles. With this offset no ``aclk`` edge ever
+comes closer than 15 ps to a ``clk`` edge. A reset edge that would fall within
+3 ps of an edge of either clock is moved 7 ps later, so that no reset races a
+flop in the simulator.
+
+Every run starts with both resets low from time 0 for exactly 40 ns, the
+minimum of the interface document (section Resets), and a texture request is
+already offered when they rise. Each later reset is 40 ns long unless a test
+says otherwise.
+
+Memory model
+------------
+
+The memory is sparse, 16-byte words keyed by address, and unwritten words read
+as 0. Tests lay out tiles in it for a configuration and then send the matching
+configuration packets. A burst is answered 100 ns after its address handshake,
+and its beats follow without gaps. Later bursts wait for earlier ones, in
+order. ``axi_arready`` is 1 unless a test draws a random wait of up to 60
+``aclk`` cycles after each address. A test can open an error window, a range of
+addresses whose beats carry SLVERR or DECERR, and the traffic runs also mark
+10% of the good beats EXOKAY. The slave is reset by ``arst_n``: it drops every
+burst and stops its beats at once.
+
+Scoreboard
+----------
+
+Returns are in request order, so the scoreboard keeps one queue. The expected
+quad is computed when a request is taken, from the memory and the
+configuration that FBCD holds at that moment. That configuration changes when
+a packet is taken, since the barrier holds back every later request, and it
+goes to 0 with a core reset. The reference package decodes each tile once per
+configuration, and an open error window turns a tile into an error tile when
+it covers a beat of the tile's header line or a beat that its decode reads.
+
+After a fabric reset the scoreboard accepts either the right quad or an error
+for every request that was waiting when ``arst_n`` fell, and for every request
+taken on the next three ``clk`` edges, because the fetch of that tile may have
+been in flight or may have started within those edges. The same holds for a
+later request for one of those tiles, or for a tile of the same header line,
+while any of them still waits. Every other request must return exactly its
+quad.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Check
+     - Interface document section
+   * - One quad per texture request, in order, equal to the model, and
+       ``tex_data`` at 0 with ``tex_error``
+     - Texel port, Tile format
+   * - ``tex_valid`` and the quad held while ``tex_ready`` is 0
+     - Texel port
+   * - A hit on the tile of the last returned quad, taken with nothing waiting
+       and ``tex_ready`` at 1, has ``tex_valid`` by the seventh edge
+     - Return rules (hit latency)
+   * - Every taken request returns within 20,000 ``clk`` cycles, in every run
+     - Return rules (progress)
+   * - No request is taken after a configuration packet until every texture
+       request before it has returned
+     - Configuration registers
+   * - ``req_ready`` and ``tex_valid`` are 0 from the fourth ``clk`` edge after
+       the fall of ``rst_n`` to the third after its release, and no request
+       taken before the reset returns
+     - Resets
+   * - Bursts are INCR of 16 bytes a beat, at most 16 beats, aligned, never
+       across 4 KB, with the constant attributes
+     - AXI read port
+   * - ``axi_arvalid`` and the address held until ``axi_arready``
+     - AXI read port
+   * - ``axi_arvalid`` and ``axi_rready`` are 0 from the fourth ``aclk`` edge
+       after the fall of ``arst_n`` to the third after its release, and
+       ``axi_rready`` is 1 outside fabric reset
+     - AXI read port, Resets
+   * - No unknown value on ``req_ready``, ``tex_valid``, a valid quad or
+       ``axi_arvalid`` outside reset
+     - Four-state simulation
+
+A failed check prints ``BENCH FAIL`` with the request, tile and time, and ends
+the run. Two watchdogs end a run that stops moving: a request offered for
+30,000 ``clk`` cycles and never taken, and a limit on the simulated time of
+each test.
+
+Runs
+----
+
+The cycle counts are those of the current RTL at the default period. At 100,000
+cycles a second the eleven runs take about 8 seconds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 14 10
+
+   * - Plusargs
+     - Contents
+     - Covers
+     - Cycles
+   * - ``+test=workload``
+     - 768 tiles at 2:1, four quads each, one in each quadrant, ``tex_ready``
+       always 1. Prints the decode figure, and its activity gives the power.
+     - Goal, O3
+     - 51,000
+   * - ``+test=wholetile``
+     - 96 tiles at 2:1, all 64 quads of each, tile after tile. Prints the
+       whole-tile figure.
+     - S2
+     - 26,000
+   * - ``+test=traffic +seed=1``
+     - 2,400 random requests over 80 tiles of every kind: hits, misses and
+       hits behind misses, 80% texel ready, short arready waits, EXOKAY
+       beats, configuration packets in traffic (bases, quant mode, register
+       numbers above 3), a move to a configuration whose addresses wrap at
+       2^40, and hit probes.
+     - Return rules, barrier
+     - 55,000
+   * - ``+test=backpressure +seed=2``
+     - The same with 40% texel ready, stalls of up to 400 cycles and arready
+       waits of up to 60 cycles.
+     - Return rules, barrier
+     - 68,000
+   * - ``+test=cases +cases=...``
+     - Every case file, each after both resets, against its expected file.
+     - All cases
+     - 12,000
+   * - ``+test=directed``
+     - O1, O2, O4, O5, surplus quadrants, fetch counts, and the invalidation
+       by every configuration packet.
+     - O1 to O5, S1
+     - 30,000
+   * - ``+test=errors``
+     - SLVERR and DECERR on header lines and payload beats, error beats in a
+       surplus, bad lengths and width codes, widths 0 and 8, quadrants across
+       4 KB.
+     - L3, L5
+     - 17,000
+   * - ``+test=core_reset``
+     - Core reset swept over 96 ``clk`` and 48 ``aclk`` cycles from the first
+       beat of a fill.
+     - L1
+     - 185,000
+   * - ``+test=fabric_reset``
+     - Fabric reset swept over 80 ``aclk`` and 48 ``clk`` cycles from the
+       first beat of a fill.
+     - L1, L2
+     - 201,000
+   * - ``+test=resets +seed=3 +verilator+rand+reset+2``
+     - Both resets at 40 ns, alone, together and overlapping, in random
+       traffic, from a random start.
+     - L1
+     - 55,000
+   * - ``+test=resets +seed=4``
+     - The same from a zero start, with other timing.
+     - L1
+     - 55,000
+
+The ``cases`` run names its cases in the plusarg, at present
+``+cases=badlen,boundary,modes,ratio2,surplus,ways,widths``, because a bench
+cannot list a folder. A new case file needs its name added there.
+
+Throughput figures
+------------------
+
+The workload prints ``FIGURE decode_mpixel_per_s``, which the specification's
+goal of 3,400 Mpixel/s with four decoders reads. Every tile of the workload is
+a miss, so a tile's first quad leaves the texel port as soon as the tile has
+been decoded, and the spacing of first quads is the decode rate. The window
+runs from the clock edge that takes the first quad of tile 128 to the one that
+takes the first quad of tile 704. The first 128 tiles fill the pipeline and
+the last 64 drain it. The decoded pixels are the 576 tiles in between times
+256, so the figure is 576 x 256 x 850 / (cycles in the window). At exactly 64
+cycles a tile that is 3,400.
+
+The whole-tile run prints ``FIGURE wholetile_mpixel_per_s`` the same way, over
+tiles 16 to 80 of 96. Here the texel port needs 64 cycles a tile by itself.
+The figure has no bar yet.
+
+Reset runs
+----------
+
+The two sweep runs start a fill of three fresh tiles, wait for the first beat
+of the first tile's payload, and assert the reset that many ``clk`` or
+``aclk`` edges later, one step further each time. The sweep covers the beats
+as they arrive and the decode that follows. Odd steps use the minimum of
+40 ns, even steps a random length up to 200 ns.
+
+After a core reset the bench offers, through the release, a request for tile
+0 under the reset configuration. All four registers are then 0, so tile 0's
+header and all four quadrants lie at address 0, and the bench keeps eight
+bytes there that are a legal header and legal width codes at once. The
+configuration packets follow, and then the same tiles again.
+
+Before a fabric reset the bench decodes one more fresh tile. After the reset
+that tile must return without any read of its payload, since decoded tiles
+stay valid. The tile whose fill was cut is requested again, and it must
+return the model's texels. If it had completed as an error tile, its payload
+must have been read again. A texture request is offered on the first
+``clk`` edge after each release. Every fourth step of the fabric sweep and
+every odd step of the core sweep also queues a configuration packet behind the
+fill, so that the reset meets a waiting barrier.
+
+The ``resets`` runs assert the resets at random moments in random traffic, in
+six patterns: core alone, fabric alone, both together, core then fabric,
+fabric then core, and core inside an 80 ns fabric reset. After each, traffic
+runs on until every request has returned.
+
+Design review cases
+-------------------
+
+====  ======================================================================
+Case  Test
+====  ======================================================================
+O1    ``directed``: tiles 0, 1, 2 and 7 bring header line 0 into the cache,
+      then 8 (a header miss) and 3, 4, 5, 6 (header hits, 128 staging words,
+      a full ring), in three rounds, the last with the texel port stalled for
+      3,000 cycles
+O2    ``directed``: T0 to T7, second touches of T0 to T6, then T8, once with
+      the texel port ready and once stalled for 2,000 cycles. The assertion
+      that a tile becomes valid within 64 + 2(N - 1) cycles of its data needs
+      the lanes' internals, so it belongs in the RTL. The bench holds the
+      progress rule.
+O3    Covered by the data check of every quad while the ring is full, in
+      ``workload``, ``directed`` (O1) and ``errors``. The staging model's own
+      assertion belongs in the RTL.
+O4    ``directed`` and the ``ways`` case: tiles 5 and 69 fill both ways of
+      set 5, 133 evicts one, eight other tiles clear the directory, and 5,
+      69, 133 and their neighbours must match the model
+O5    ``directed``: tiles 0x00123 and 0x80123 (and 0x40123), together in the
+      directory and then in the header cache alone
+L1    ``core_reset``, ``fabric_reset`` and both ``resets`` runs
+L2    ``fabric_reset``: the cut tile requested again after its waiting
+      requests have returned
+L3    ``errors``: SLVERR and DECERR on a header line, then on payload beats
+      (width codes and residuals). After the window closes, the header line
+      and payload must be read again and the tile must be right.
+L5    ``errors`` and the ``badlen`` case: lengths 0, 18 to 255 and 255, a
+      length one unit short of the widths, width codes 9 to 15, followed by
+      more traffic
+S1    ``directed`` and the ``surplus`` case: six tiles of 17-unit quadrants
+      with all widths 0, then 16 normal tiles, then the two kinds alternating
+S2    ``wholetile`` measures it
+====  ======================================================================
+
+Reading of the interface document
+---------------------------------
+
+A few rules leave room, and the bench takes these readings:
+
+* "0 from the third edge after the fall" means the value driven after that
+  edge, so the bench samples 0 from the fourth edge on. Symmetrically the
+  ports may come back after the third edge past the release. A transfer on
+  the first three edges of a reset is allowed and lost.
+* ``axi_rready`` must be 1 from the sixteenth ``aclk`` edge after
+  ``arst_n`` rises. The document gives no latest time.
+* A tile whose fetch "was in flight, or started within three ``clk`` edges"
+  of the fall of ``arst_n`` is any tile with a request waiting at the fall or
+  taken on those three edges. A request taken later for another tile, even
+  during the reset, must return correctly. A tile that waited on the header
+  line fetch of such a tile may also end as an error tile, so the scoreboard
+  extends the rule to later tiles of the same header line while one of them
+  waits.
+* A request for the tile of the last returned quad counts as a hit only when
+  that quad had no error and no configuration packet or core reset came in
+  between.
+* The bench checks that a tile still filling, or requested right around the
+  edge that frees its slot, is fetched once, and that a second tile of a
+  header line after its fill does not fetch the line again, since the
+  ordering table gives these outcomes.
+
+Running it
+----------
+
+Sign-off builds and runs the bench from the design description. By hand,
+from the project root:
+
+.. code-block:: sh
+
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 \
+     --top-module fbcd_tb -Irtl -Imodels/macros -Imodels/cells \
+     tb/fbcd_ref_pkg.sv tb/fbcd_tb_pkg.sv tb/fbcd_axi_memory.sv \
+     tb/fbcd_axi_monitor.sv tb/fbcd_tb.sv rtl/fbcd.sv -Mdir build/tb/obj
+   build/tb/obj/Vfbcd_tb +test=directed
+
+The project's simulator takes ``-f tb/files.f --top fbcd_tb`` and the same
+plusargs (see the tool notes in ``tools/``). ``+verbose`` prints every taken
+request with its expected result and every reset.

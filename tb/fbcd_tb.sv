@@ -1,0 +1,1205 @@
+// FBCD top-level testbench
+`timescale 1ns / 1ps
+module fbcd_tb;
+
+  import fbcd_tb_pkg::*;
+  import fbcd_ref_pkg::*;
+
+  localparam real RESET_NS = 40.0;
+  localparam longint PROGRESS_CYCLES = 20000;
+  localparam longint HIT_CYCLES = 7;
+  localparam int OFFER_CYCLES = 30000;
+  localparam int CASE_WORDS = 1 << 18;
+  localparam int CASE_LINES = 1 << 16;
+
+  // Clocks and resets
+
+  real period_ns;
+  logic clk = 1'b0;
+  logic aclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic arst_n = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // 1.666 ns against 1.176 ns is 17 to 12, so a phase of 377 ps keeps every aclk edge at least 15 ps from a clk edge
+  initial begin
+    #0.377;
+    forever #0.833 aclk = ~aclk;
+  end
+
+  // Design
+
+  logic         req_valid = 1'b0;
+  logic         req_ready;
+  logic         req_kind = 1'b0;
+  logic [43:0]  req_data = '0;
+  logic         tex_valid;
+  logic         tex_ready = 1'b0;
+  logic [127:0] tex_data;
+  logic         tex_error;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [39:0]  axi_araddr;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic [3:0]   axi_arid;
+  logic [3:0]   axi_arcache;
+  logic [2:0]   axi_arprot;
+  logic         axi_arlock;
+  logic [3:0]   axi_arqos;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [127:0] axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic [3:0]   axi_rid;
+  logic [7:0]   scan_out;
+
+  fbcd dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .aclk        (aclk),
+    .arst_n      (arst_n),
+    .req_valid   (req_valid),
+    .req_ready   (req_ready),
+    .req_kind    (req_kind),
+    .req_data    (req_data),
+    .tex_valid   (tex_valid),
+    .tex_ready   (tex_ready),
+    .tex_data    (tex_data),
+    .tex_error   (tex_error),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_araddr  (axi_araddr),
+    .axi_arlen   (axi_arlen),
+    .axi_arsize  (axi_arsize),
+    .axi_arburst (axi_arburst),
+    .axi_arid    (axi_arid),
+    .axi_arcache (axi_arcache),
+    .axi_arprot  (axi_arprot),
+    .axi_arlock  (axi_arlock),
+    .axi_arqos   (axi_arqos),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .axi_rlast   (axi_rlast),
+    .axi_rid     (axi_rid),
+    .scan_mode   (1'b0),
+    .scan_en     (1'b0),
+    .scan_in     (8'd0),
+    .scan_out    (scan_out)
+  );
+
+  fbcd_axi_memory u_memory (
+    .aclk    (aclk),
+    .arst_n  (arst_n),
+    .arvalid (axi_arvalid),
+    .arready (axi_arready),
+    .araddr  (axi_araddr),
+    .arlen   (axi_arlen),
+    .rvalid  (axi_rvalid),
+    .rready  (axi_rready),
+    .rdata   (axi_rdata),
+    .rresp   (axi_rresp),
+    .rlast   (axi_rlast),
+    .rid     (axi_rid)
+  );
+
+  fbcd_axi_monitor u_axi_monitor (
+    .aclk    (aclk),
+    .arst_n  (arst_n),
+    .arvalid (axi_arvalid),
+    .arready (axi_arready),
+    .araddr  (axi_araddr),
+    .arlen   (axi_arlen),
+    .arsize  (axi_arsize),
+    .arburst (axi_arburst),
+    .arid    (axi_arid),
+    .arcache (axi_arcache),
+    .arprot  (axi_arprot),
+    .arlock  (axi_arlock),
+    .arqos   (axi_arqos),
+    .rready  (axi_rready)
+  );
+
+  // Scoreboard state
+
+  typedef struct packed {
+    bit        kind;
+    bit [43:0] data;
+    bit        probe;
+    int        mark;
+  } request_t;
+
+  typedef struct {
+    int unsigned tile;
+    int          qx;
+    int          qy;
+    quad_t       quad;
+    bit [63:0]   header;
+    bit          lenient;
+    bit          probe;
+    int          mark;
+    longint      taken;
+    int          serial;
+  } expect_t;
+
+  request_t request_queue [$];
+  request_t offer = '0;
+  bit offer_valid = 1'b0;
+  int offer_age = 0;
+  expect_t expect_queue [$];
+
+  longint cycle = 0;
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  bit core_was_low = 1'b1;
+  int fabric_low_edges = 0;
+  int barrier_left = 0;
+  int serial = 0;
+  int requests_taken = 0;
+  int requests_lost = 0;
+  int quads_returned = 0;
+  int error_quads = 0;
+  int lenient_errors = 0;
+  int core_resets = 0;
+  int fabric_resets = 0;
+
+  // traffic shaping, set by the tests
+  int ready_percent = 100;
+  bit ready_low = 1'b0;
+  int gap_percent = 0;
+
+  // hit probes
+  bit probe_waiting = 1'b0;
+  longint probe_cycle = 0;
+  bit probe_ok = 1'b0;
+  int probes = 0;
+  expect_t last_return;
+  longint last_return_cycle = 0;
+  bit errored_tiles [int unsigned];
+
+  // Tiles and header lines whose fetch a fabric reset may have cut. These are the tiles waiting when
+  // arst_n fell, those taken on the next three clk edges, and later requests for the same tiles or
+  // header lines while any of them waits.
+  int lenient_tiles [int unsigned];
+  int lenient_lines [int unsigned];
+
+  // first returns of marked requests, for the throughput windows
+  longint mark_cycle [int];
+
+  // case files
+  bit case_mode = 1'b0;
+  logic [131:0] case_expect [CASE_LINES];
+  int case_next = 0;
+  int case_count = 0;
+
+  bit verbose = 1'b0;
+  bit tex_stalled = 1'b0;
+  logic [128:0] tex_stalled_quad;
+
+  // Core clock edge: port checks, scoreboard and drivers
+
+  always @(posedge clk) begin
+    bit lost;
+    bit quiet;
+    cycle++;
+
+    // core reset window in clk edges, from the fall and from the release
+    if (rst_n !== 1'b1) begin
+      core_low_edges = core_was_low ? core_low_edges + 1 : 1;
+      core_high_edges = 0;
+      core_was_low = 1'b1;
+    end else begin
+      core_high_edges = core_was_low ? 1 : core_high_edges + 1;
+      core_was_low = 1'b0;
+    end
+    fabric_low_edges = arst_n !== 1'b1 ? fabric_low_edges + 1 : 0;
+    lost = rst_n !== 1'b1 && core_low_edges <= 3;
+    quiet = rst_n !== 1'b1 ? core_low_edges >= 4 : core_high_edges <= 3;
+
+    // ports in and around core reset
+    if (quiet)
+      assert (req_ready === 1'b0 && tex_valid === 1'b0)
+      else bench_fail("req_ready or tex_valid is not 0 in core reset");
+    if (!quiet && !lost)
+      assert (!$isunknown(req_ready) && !$isunknown(tex_valid))
+      else bench_fail("req_ready or tex_valid is unknown");
+    if (!quiet && !lost && tex_valid === 1'b1)
+      assert (!$isunknown({tex_error, tex_data}) && (!tex_error || tex_data == '0))
+      else bench_fail($sformatf("quad with tex_error %b has tex_data %032x", tex_error, tex_data));
+
+    // texel port holds an offered quad
+    if (tex_stalled && !lost && !quiet)
+      assert (tex_valid === 1'b1 && {tex_error, tex_data} === tex_stalled_quad)
+      else bench_fail("tex_valid fell or the quad changed while tex_ready was 0");
+    tex_stalled = !lost && !quiet && tex_valid === 1'b1 && tex_ready === 1'b0;
+    tex_stalled_quad = {tex_error, tex_data};
+
+    // hit latency
+    if (probe_waiting) begin
+      assert (tex_valid === 1'b1 || cycle - probe_cycle < HIT_CYCLES)
+      else bench_fail($sformatf("a hit on tile %05x taken at clk edge %0d had no quad by the seventh edge", last_return.tile, probe_cycle));
+      if (tex_valid === 1'b1) probe_waiting = 1'b0;
+    end
+
+    // request port
+    if (req_valid === 1'b1 && req_ready === 1'b1) begin
+      offer_valid = 1'b0;
+      requests_taken++;
+      if (lost) requests_lost++;
+      else if (!quiet) take_request(req_kind, req_data, offer.probe, offer.mark);
+    end
+
+    // texel port
+    if (tex_valid === 1'b1 && tex_ready === 1'b1 && !quiet) check_return(tex_error, tex_data);
+
+    // progress
+    if (expect_queue.size() > 0)
+      assert (cycle - expect_queue[0].taken <= PROGRESS_CYCLES)
+      else bench_fail($sformatf("request %0d for tile %05x was not returned within %0d clk cycles",
+                               expect_queue[0].serial, expect_queue[0].tile, PROGRESS_CYCLES));
+    offer_age = offer_valid ? offer_age + 1 : 0;
+    if (offer_age > OFFER_CYCLES)
+      bench_fail($sformatf("a request was offered for %0d clk cycles and not taken", OFFER_CYCLES));
+
+    // the reset has acted by the third edge, so every taken request is lost
+    if (lost && core_low_edges == 3) begin
+      requests_lost += expect_queue.size();
+      expect_queue.delete();
+      barrier_left = 0;
+      env.applied = '0;
+      probe_ok = 1'b0;
+      probe_waiting = 1'b0;
+      lenient_tiles.delete();
+      lenient_lines.delete();
+      core_resets++;
+    end
+
+    // drivers
+    if (!offer_valid && request_queue.size() > 0 && !env.chance(STREAM_READY, gap_percent)) begin
+      offer = request_queue.pop_front();
+      offer_valid = 1'b1;
+    end
+    req_valid <= offer_valid;
+    req_kind <= offer.kind;
+    req_data <= offer.data;
+    tex_ready <= !ready_low && (ready_percent >= 100 || env.chance(STREAM_READY, ready_percent));
+  end
+
+  function automatic void take_request(bit kind, bit [43:0] data, bit probe, int mark);
+    if (barrier_left > 0)
+      bench_fail("a request was taken while a configuration packet waited for earlier requests");
+    if (kind) begin
+      case (data[43:40])
+        4'd0: env.applied.header_base = {data[39:6], 6'd0};
+        4'd1: env.applied.payload_base = {data[39:6], 6'd0};
+        4'd2: env.applied.tile_pitch = data[9:0];
+        4'd3: env.applied.quant_mode = data[1:0];
+        default: ;
+      endcase
+      barrier_left = expect_queue.size();
+      probe_ok = 1'b0;
+    end else begin
+      expect_t entry;
+      entry.tile = 32'(data[19:0]);
+      entry.qx = int'(data[22:20]);
+      entry.qy = int'(data[25:23]);
+      entry.taken = cycle;
+      entry.serial = serial++;
+      entry.mark = mark;
+      entry.probe = probe;
+      if (probe) begin
+        probe_waiting = 1'b1;
+        probe_cycle = cycle;
+        probes++;
+      end
+      if (case_mode) begin
+        if (case_next >= case_count) bench_fail("more texture requests than expected quads in the case");
+        entry.quad = {case_expect[case_next][128], case_expect[case_next][127:0]};
+        case_next++;
+      end else begin
+        entry.quad = env.expected_quad(entry.tile, entry.qx, entry.qy);
+        entry.header = env.read_header(entry.tile);
+      end
+      entry.lenient = lenient_tiles.exists(entry.tile) || lenient_lines.exists(env.header_line(entry.tile)) ||
+                      (fabric_low_edges >= 1 && fabric_low_edges <= 3);
+      if (entry.lenient) count_lenient(entry.tile, 1);
+      if (verbose)
+        $display("%0.3f ns: request %0d taken, tile %05x quad (%0d,%0d), header %016x, expected error %b, lenient %b", $realtime,
+                 entry.serial, entry.tile, entry.qx, entry.qy, entry.header, entry.quad.error, entry.lenient);
+      expect_queue.push_back(entry);
+    end
+  endfunction
+
+  function automatic void check_return(logic error, logic [127:0] data);
+    expect_t entry;
+    bit good;
+    if (expect_queue.size() == 0) begin
+      bench_fail($sformatf("a quad (error %b, data %032x) was returned with no request waiting", error, data));
+      return;
+    end
+    entry = expect_queue.pop_front();
+    if (barrier_left > 0) barrier_left--;
+    quads_returned++;
+    if (entry.lenient) good = error ? data == '0 : data == entry.quad.data;
+    else good = error == entry.quad.error && data == entry.quad.data;
+    if (!good) begin
+      string allowed = entry.lenient ? " or an error" : "";
+      bench_fail($sformatf("request %0d for tile %05x quad (%0d,%0d) returned error %b data %032x, expected error %b data %032x%s (header %016x)",
+                           entry.serial, entry.tile, entry.qx, entry.qy, error, data, entry.quad.error, entry.quad.data,
+                           allowed, entry.header));
+    end
+    if (error) begin
+      error_quads++;
+      errored_tiles[entry.tile] = 1'b1;
+    end
+    if (entry.lenient) begin
+      count_lenient(entry.tile, -1);
+      if (error) lenient_errors++;
+    end
+    if (entry.mark >= 0 && !mark_cycle.exists(entry.mark)) mark_cycle[entry.mark] = cycle;
+    last_return = entry;
+    last_return.quad.error = error;
+    last_return_cycle = cycle;
+    probe_ok = !error;
+  endfunction
+
+  function automatic void count_lenient(int unsigned tile, int step);
+    int unsigned line = env.header_line(tile);
+    lenient_tiles[tile] = (lenient_tiles.exists(tile) ? lenient_tiles[tile] : 0) + step;
+    lenient_lines[line] = (lenient_lines.exists(line) ? lenient_lines[line] : 0) + step;
+    if (lenient_tiles[tile] <= 0) lenient_tiles.delete(tile);
+    if (lenient_lines[line] <= 0) lenient_lines.delete(line);
+  endfunction
+
+  // Requests
+
+  function automatic void push_texture(int unsigned tile, int qx, int qy, int mark = -1, bit probe = 1'b0);
+    request_t request;
+    request.kind = 1'b0;
+    request.data = {18'(env.draw(STREAM_TEST)), 3'(qy), 3'(qx), 20'(tile)};
+    request.probe = probe;
+    request.mark = mark;
+    request_queue.push_back(request);
+  endfunction
+
+  function automatic void push_config(int number, bit [39:0] value);
+    request_t request;
+    request.kind = 1'b1;
+    request.data = {4'(number), value};
+    request.probe = 1'b0;
+    request.mark = -1;
+    request_queue.push_back(request);
+  endfunction
+
+  // Bits outside each field are ignored, so they are sent as noise.
+  function automatic void push_scene(scene_t scene);
+    push_config(0, scene.header_base | 40'(env.draw(STREAM_TEST) & 'h3f));
+    push_config(1, scene.payload_base | 40'(env.draw(STREAM_TEST) & 'h3f));
+    push_config(2, {30'(env.draw(STREAM_TEST)), scene.tile_pitch});
+    push_config(3, {38'(env.draw(STREAM_TEST)), scene.quant_mode});
+  endfunction
+
+  // Four quads of a tile, one in each quadrant
+  function automatic void push_quadrants(int unsigned tile, int mark = -1);
+    for (int q = 0; q < 4; q++)
+      push_texture(tile, 4 * (q % 2) + env.below(STREAM_TEST, 4), 4 * (q / 2) + env.below(STREAM_TEST, 4), q == 0 ? mark : -1);
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_sent(string what);
+    longint start = cycle;
+    @(negedge clk);
+    while (request_queue.size() > 0 || offer_valid) begin
+      if (cycle - start > 200000) bench_fail({"requests not taken: ", what});
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_idle(string what);
+    longint start = cycle;
+    wait_sent(what);
+    while (expect_queue.size() > 0) begin
+      if (cycle - start > 200000) bench_fail({"quads not returned: ", what});
+      @(negedge clk);
+    end
+  endtask
+
+  // A hit on the tile of the last returned quad, with nothing waiting and tex_ready at 1
+  task automatic probe_hit();
+    int saved_percent = ready_percent;
+    bit saved_low = ready_low;
+    wait_idle("before a hit probe");
+    if (!probe_ok) return;
+    ready_percent = 100;
+    ready_low = 1'b0;
+    wait_cycles(2);
+    push_texture(last_return.tile, env.below(STREAM_TEST, 8), env.below(STREAM_TEST, 8), -1, 1'b1);
+    wait_idle("hit probe");
+    ready_percent = saved_percent;
+    ready_low = saved_low;
+  endtask
+
+  // Resets
+
+  task automatic set_watchdog(real limit_us);
+    fork
+      begin
+        #(limit_us * 1000.0);
+        bench_fail($sformatf("watchdog: the run did not end within %0.0f us", limit_us));
+      end
+    join_none
+  endtask
+
+  // A reset edge on a clock edge would race the flops in the simulator, so each edge is moved 7 ps
+  // later when it falls within 3 ps of an edge of either clock.
+  function automatic real off_edge(real moment);
+    real clk_phase = moment / (period_ns / 2.0);
+    real aclk_phase = (moment - 0.377) / 0.833;
+    for (int k = 0; k < 3; k++) begin
+      if (clk_phase - $floor(clk_phase) < 0.003 / (period_ns / 2.0) || $ceil(clk_phase) - clk_phase < 0.003 / (period_ns / 2.0) ||
+          aclk_phase - $floor(aclk_phase) < 0.003 / 0.833 || $ceil(aclk_phase) - aclk_phase < 0.003 / 0.833) begin
+        moment += 0.007;
+        clk_phase = moment / (period_ns / 2.0);
+        aclk_phase = (moment - 0.377) / 0.833;
+      end
+    end
+    return moment;
+  endfunction
+
+  // The probe of tile 0 under the reset configuration is queued once the reset has acted, so that it is
+  // offered through the release.
+  task automatic pulse_core_reset(real length_ns, bit probe);
+    real start = off_edge($realtime);
+    #(start - $realtime);
+    if (verbose) $display("%0.3f ns: core reset for %0.3f ns", $realtime, length_ns);
+    rst_n = 1'b0;
+    request_queue.delete();
+    wait_cycles(5);
+    if (probe) push_texture(0, env.below(STREAM_TEST, 8), env.below(STREAM_TEST, 8));
+    #(off_edge(start + length_ns) - $realtime);
+    rst_n = 1'b1;
+  endtask
+
+  // A texture request is offered on the first clk edge after the release.
+  task automatic pulse_fabric_reset(real length_ns, int tile_after);
+    real start = off_edge($realtime);
+    real release_time = off_edge(start + length_ns);
+    #(start - $realtime);
+    if (verbose) $display("%0.3f ns: fabric reset for %0.3f ns", $realtime, length_ns);
+    arst_n = 1'b0;
+    fabric_resets++;
+    foreach (expect_queue[k]) begin
+      if (!expect_queue[k].lenient) begin
+        expect_queue[k].lenient = 1'b1;
+        count_lenient(expect_queue[k].tile, 1);
+      end
+    end
+    #(release_time - 1.5 * period_ns - $realtime);
+    @(negedge clk);
+    if (tile_after >= 0) push_texture(tile_after, env.below(STREAM_TEST, 8), env.below(STREAM_TEST, 8));
+    #(release_time - $realtime);
+    arst_n = 1'b1;
+  endtask
+
+  task automatic power_up(real length_ns);
+    real start = $realtime;
+    wait_cycles(5);
+    push_texture(0, env.below(STREAM_TEST, 8), env.below(STREAM_TEST, 8));
+    #(off_edge(start + length_ns) - $realtime);
+    rst_n = 1'b1;
+    arst_n = 1'b1;
+  endtask
+
+  // Scenes of memory
+
+  scene_t scene_main;
+  scene_t scene_half;
+  scene_t scene_wrap;
+
+  // Tile 0 under the reset configuration reads its header and all four quadrants from address 0.
+  // The header's own bytes are then the width codes, so they are chosen to be legal for both.
+  function automatic void build_zero_scene();
+    bit [63:0] header = 64'h03_32_13_21_11_11_11_11;
+    for (int k = 0; k < 8; k++) env.write_byte(40'(k), header[8*k +: 8]);
+    for (int k = 8; k < 64; k++) env.write_byte(40'(k), 8'(env.draw(STREAM_DATA)));
+  endfunction
+
+  function automatic void make_scenes();
+    scene_main.header_base = 40'h10_0000_0040;
+    scene_main.payload_base = 40'h20_0000_05c0;
+    scene_main.tile_pitch = 10'd17;
+    scene_main.quant_mode = 2'(env.below(STREAM_TEST, 4));
+    scene_half.header_base = 40'h30_0000_0000;
+    scene_half.payload_base = 40'h40_0000_0000;
+    scene_half.tile_pitch = 10'd8;
+    scene_half.quant_mode = 2'd1;
+    scene_wrap.header_base = 40'hff_ffff_ff80;
+    scene_wrap.payload_base = 40'hff_ffff_ef00;
+    scene_wrap.tile_pitch = 10'd17;
+    scene_wrap.quant_mode = 2'(env.below(STREAM_TEST, 4));
+    build_zero_scene();
+  endfunction
+
+  // Tiles of the wrap scene that keep clear of the reset configuration's bytes near address 0
+  function automatic int unsigned wrap_tile(int k);
+    int unsigned tiles [32] = '{0, 1, 2, 3, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 24,
+                               25, 26, 27, 28, 29, 30, 31, 32, 33, 34, 35, 36, 37, 38, 39, 40};
+    return tiles[k % 32];
+  endfunction
+
+  function automatic tile_kind_t mixed_kind(int error_percent);
+    int pick = env.below(STREAM_DATA, 100);
+    if (pick < error_percent) return tile_kind_t'(TILE_LENGTH_ZERO + env.below(STREAM_DATA, 4));
+    pick = env.below(STREAM_DATA, 100);
+    return pick < 6 ? TILE_FLAT : pick < 12 ? TILE_FULL : pick < 18 ? TILE_SURPLUS : TILE_RANDOM;
+  endfunction
+
+  // Sustained workload
+
+  task automatic run_workload();
+    int tiles = 768;
+    int first = 128;
+    int last = tiles - 64;
+    real pixels;
+    real cycles;
+    for (int t = 0; t < tiles; t++) env.build_tile(scene_half, t, TILE_HALF);
+    push_scene(scene_half);
+    wait_idle("workload configuration");
+    for (int t = 0; t < tiles; t++) begin
+      while (request_queue.size() > 64) @(negedge clk);
+      push_quadrants(t, t);
+    end
+    wait_idle("workload");
+    pixels = 256.0 * (last - first);
+    cycles = real'(mark_cycle[last] - mark_cycle[first]);
+    $display("workload: tiles %0d to %0d returned their first quad %0.0f clk cycles apart", first, last, cycles);
+    $display("FIGURE decode_mpixel_per_s %0.1f", pixels * 850.0 / cycles);
+  endtask
+
+  task automatic run_wholetile();
+    int tiles = 96;
+    int first = 16;
+    int last = tiles - 16;
+    real cycles;
+    for (int t = 0; t < tiles; t++) env.build_tile(scene_half, 4096 + t, TILE_HALF);
+    push_scene(scene_half);
+    wait_idle("whole-tile configuration");
+    for (int t = 0; t < tiles; t++) begin
+      while (request_queue.size() > 128) @(negedge clk);
+      for (int qy = 0; qy < 8; qy++)
+        for (int qx = 0; qx < 8; qx++)
+          push_texture(4096 + t, qx, qy, qx == 0 && qy == 0 ? t : -1);
+    end
+    wait_idle("whole tiles");
+    cycles = real'(mark_cycle[last] - mark_cycle[first]);
+    $display("whole tiles: tiles %0d to %0d returned their first quad %0.0f clk cycles apart", first, last, cycles);
+    $display("FIGURE wholetile_mpixel_per_s %0.1f", 256.0 * (last - first) * 850.0 / cycles);
+  endtask
+
+  // Random traffic: hits, misses, hits behind misses, backpressure and configuration packets
+
+  task automatic run_traffic(bit stress);
+    int unsigned main_pool [$];
+    int unsigned wrap_pool [$];
+    int unsigned recent [4];
+    int sent = 0;
+    int total = stress ? 1600 : 2400;
+    bit wrapped = 1'b0;
+    scene_t scene = scene_main;
+
+    for (int t = 0; t < 40; t++) main_pool.push_back(t);
+    for (int t = 0; t < 8; t++) begin
+      main_pool.push_back(64 + t);
+      main_pool.push_back(128 + t);
+      main_pool.push_back('h80000 + t);
+      main_pool.push_back('hffff8 + t);
+    end
+    main_pool.push_back('h40123);
+    foreach (main_pool[k]) env.build_tile(scene_main, main_pool[k], mixed_kind(4));
+    for (int k = 0; k < 32; k++) begin
+      wrap_pool.push_back(wrap_tile(k));
+      env.build_tile(scene_wrap, wrap_tile(k), mixed_kind(4));
+    end
+    foreach (recent[k]) recent[k] = main_pool[k];
+
+    ready_percent = stress ? 40 : 80;
+    gap_percent = stress ? 30 : 10;
+    env.axi_arready_wait = stress ? 60 : 4;
+    env.axi_exokay_percent = 10;
+    push_scene(scene);
+
+    while (sent < total) begin
+      int pick = env.below(STREAM_TEST, 100);
+      while (request_queue.size() > 12) @(negedge clk);
+      if (pick < 2) begin
+        scene.quant_mode = 2'(env.below(STREAM_TEST, 4));
+        case (env.below(STREAM_TEST, 3))
+          0: begin
+            wrapped = !wrapped;
+            scene = wrapped ? scene_wrap : scene_main;
+            scene.quant_mode = 2'(env.below(STREAM_TEST, 4));
+            push_scene(scene);
+            foreach (recent[k]) recent[k] = wrapped ? wrap_pool[k] : main_pool[k];
+          end
+          1: push_config(3, 40'(scene.quant_mode));
+          default: push_config(4 + env.below(STREAM_TEST, 12), 40'(env.draw(STREAM_TEST)));
+        endcase
+      end else if (pick < 5) begin
+        probe_hit();
+      end else if (pick < 7 && stress) begin
+        ready_low = 1'b1;
+        wait_cycles(env.below(STREAM_TEST, 400));
+        ready_low = 1'b0;
+      end else if (pick < 9) begin
+        wait_cycles(env.below(STREAM_TEST, 200));
+      end else begin
+        int unsigned tile;
+        int count = 1 + env.below(STREAM_TEST, 4);
+        if (env.chance(STREAM_TEST, 50)) tile = recent[env.below(STREAM_TEST, 4)];
+        else tile = wrapped ? wrap_pool[env.below(STREAM_TEST, wrap_pool.size())] : main_pool[env.below(STREAM_TEST, main_pool.size())];
+        recent[env.below(STREAM_TEST, 4)] = tile;
+        repeat (count) push_texture(tile, env.below(STREAM_TEST, 8), env.below(STREAM_TEST, 8));
+        sent += count;
+      end
+    end
+    wait_idle("traffic");
+    ready_percent = 100;
+    gap_percent = 0;
+  endtask
+
+  // Case files, checked against their own expected quads
+
+  logic [128:0] case_image [CASE_WORDS];
+  logic [47:0] case_requests [CASE_LINES];
+
+  task automatic run_cases();
+    string list;
+    string names [$];
+    int start = 0;
+    if (!$value$plusargs("cases=%s", list) || list.len() == 0) bench_fail("no case files named by +cases=");
+    for (int k = 0; k <= list.len(); k++) begin
+      if (k == list.len() || list[k] == ",") begin
+        if (k > start) names.push_back(list.substr(start, k - 1));
+        start = k + 1;
+      end
+    end
+    ready_percent = 75;
+    foreach (names[n]) begin
+      int words = 0;
+      int lines = 0;
+      string path = {"tests/cases/", names[n]};
+
+      // files
+      foreach (case_image[k]) case_image[k] = {1'b1, 128'd0};
+      foreach (case_requests[k]) case_requests[k] = '1;
+      foreach (case_expect[k]) case_expect[k] = '1;
+      $readmemh({path, ".mem"}, case_image);
+      $readmemh({path, ".req"}, case_requests);
+      $readmemh({path, ".exp"}, case_expect);
+      while (words < CASE_WORDS && case_image[words][128] === 1'b0) words++;
+      while (lines < CASE_LINES && case_requests[lines][47:45] === 3'd0) lines++;
+      case_count = 0;
+      while (case_count < CASE_LINES && case_expect[case_count][131:129] === 3'd0) case_count++;
+      if (words == 0 || lines == 0) bench_fail({"case ", names[n], " has an empty memory image or request list"});
+
+      // a fresh start for every case
+      wait_idle({"before case ", names[n]});
+      fork
+        pulse_core_reset(RESET_NS, 1'b0);
+        pulse_fabric_reset(RESET_NS, -1);
+      join
+      wait_cycles(4);
+      env.clear_memory();
+      for (int k = 0; k < words; k++) env.memory_words[36'(k)] = case_image[k][127:0];
+
+      // play
+      case_mode = 1'b1;
+      case_next = 0;
+      for (int k = 0; k < lines; k++) begin
+        request_t request;
+        request.kind = case_requests[k][44];
+        request.data = case_requests[k][43:0];
+        request.probe = 1'b0;
+        request.mark = -1;
+        while (request_queue.size() > 32) @(negedge clk);
+        request_queue.push_back(request);
+      end
+      wait_idle({"case ", names[n]});
+      if (case_next != case_count)
+        bench_fail($sformatf("case %s requested %0d of its %0d expected quads", names[n], case_next, case_count));
+      case_mode = 1'b0;
+      $display("case %s: %0d requests, %0d quads match", names[n], lines, case_count);
+    end
+    ready_percent = 100;
+  endtask
+
+  // Directed cases from the design review
+
+  task automatic run_directed();
+    int mark;
+    int fewest;
+    int most;
+    longint taken;
+    longint latency;
+
+    for (int t = 0; t < 64; t++) env.build_tile(scene_half, t, TILE_HALF);
+    push_scene(scene_half);
+    wait_idle("directed configuration");
+
+    // O1: a header miss ahead of four header hits that fill the staging ring
+    for (int round = 0; round < 3; round++) begin
+      int miss = 8 * (round + 1);
+      push_texture(miss - 8, 0, 0);
+      push_texture(miss - 7, 1, 1);
+      push_texture(miss - 6, 2, 2);
+      push_texture(miss - 1, 3, 3);
+      wait_idle("O1 header line");
+      if (round == 2) ready_low = 1'b1;
+      push_quadrants(miss);
+      for (int t = miss - 5; t <= miss - 2; t++) push_quadrants(t);
+      if (round == 2) begin
+        wait_cycles(3000);
+        ready_low = 1'b0;
+      end
+      wait_idle("O1");
+    end
+    probe_hit();
+
+    // O2: T0 to T7, second touches of T0 to T6, then T8
+    for (int round = 0; round < 2; round++) begin
+      int base = 32 + 16 * round;
+      if (round == 1) ready_low = 1'b1;
+      for (int t = 0; t < 8; t++) push_texture(base + t, t, 7 - t);
+      for (int t = 0; t < 7; t++) push_texture(base + t, 7 - t, t);
+      push_texture(base + 8, 4, 4);
+      if (round == 1) begin
+        wait_cycles(2000);
+        ready_low = 1'b0;
+      end
+      wait_idle("O2");
+    end
+
+    // O4: both ways of header set 5 valid, one evicted, the other requested
+    for (int t = 0; t < 8; t++) begin
+      env.build_tile(scene_main, t, TILE_RANDOM);
+      env.build_tile(scene_main, 64 + t, TILE_RANDOM);
+      env.build_tile(scene_main, 128 + t, TILE_RANDOM);
+    end
+    for (int t = 200; t < 232; t++) env.build_tile(scene_main, t, TILE_RANDOM);
+    push_scene(scene_main);
+    push_quadrants(5);
+    for (int t = 200; t < 208; t++) push_texture(t, 0, 0);
+    push_quadrants(69);
+    for (int t = 208; t < 216; t++) push_texture(t, 0, 0);
+    wait_idle("O4 both ways");
+    push_quadrants(133);
+    for (int t = 216; t < 224; t++) push_texture(t, 0, 0);
+    wait_idle("O4 eviction");
+    push_quadrants(5);
+    push_quadrants(69);
+    push_quadrants(4);
+    push_quadrants(6);
+    push_quadrants(68);
+    push_quadrants(70);
+    push_quadrants(132);
+    push_quadrants(134);
+    push_quadrants(133);
+    wait_idle("O4");
+
+    // O5: tile indices that differ only in bit 19
+    env.build_tile(scene_main, 'h00123, TILE_RANDOM);
+    env.build_tile(scene_main, 'h80123, TILE_RANDOM);
+    env.build_tile(scene_main, 'h40123, TILE_RANDOM);
+    push_quadrants('h00123);
+    push_quadrants('h80123);
+    push_quadrants('h00123);
+    push_quadrants('h40123);
+    push_quadrants('h80123);
+    wait_idle("O5 in the directory");
+    for (int t = 224; t < 232; t++) push_texture(t, 1, 1);
+    push_quadrants('h80123);
+    push_quadrants('h00123);
+    wait_idle("O5 in the header cache");
+    probe_hit();
+
+    // a surplus quadrant must not stop the staging ring
+    for (int t = 300; t < 306; t++) env.build_tile(scene_main, t, TILE_SURPLUS);
+    for (int t = 306; t < 322; t++) env.build_tile(scene_main, t, TILE_RANDOM);
+    for (int t = 322; t < 338; t++) env.build_tile(scene_main, t, t % 2 == 1 ? TILE_SURPLUS : TILE_HALF);
+    for (int t = 300; t < 338; t++) push_quadrants(t);
+    wait_idle("surplus quadrants");
+
+    // a tile still filling is fetched once
+    for (int t = 400; t < 560; t++) env.build_tile(scene_main, t, TILE_RANDOM);
+    mark = env.burst_log.size();
+    push_texture(400, 0, 0);
+    push_texture(400, 7, 7);
+    push_texture(400, 0, 0);
+    wait_idle("two requests for a filling tile");
+    env.payload_reads(400, mark, fewest, most);
+    if (fewest != 1 || most != 1)
+      bench_fail($sformatf("tile 400, requested three times while filling, had its payload read %0d to %0d times", fewest, most));
+
+    // the second tile of a header line after the fill finds the line
+    mark = env.burst_log.size();
+    push_texture(401, 2, 3);
+    wait_idle("second tile of a header line");
+    if (env.reads_of(env.header_address(env.applied, 400), mark) != 0)
+      bench_fail("the header line of tiles 400 to 407 was fetched again after its fill");
+
+    // a request around the edge where the slot frees keeps the slot
+    mark = env.burst_log.size();
+    push_texture(408, 0, 0);
+    wait_sent("latency measurement");
+    taken = expect_queue.size() > 0 ? expect_queue[0].taken : cycle;
+    wait_idle("latency measurement");
+    latency = last_return_cycle - taken;
+    for (int k = 0; k < 16; k++) begin
+      int unsigned tile = 416 + 8 * k;
+      mark = env.burst_log.size();
+      push_texture(tile, 1, 2);
+      wait_sent("slot free sweep");
+      taken = expect_queue.size() > 0 ? expect_queue[0].taken : cycle;
+      while (cycle < taken + latency - 10 + longint'(k)) @(negedge clk);
+      push_texture(tile, 5, 6);
+      wait_idle("slot free sweep");
+      env.payload_reads(tile, mark, fewest, most);
+      if (fewest != 1 || most != 1)
+        bench_fail($sformatf("tile %0d, requested again %0d cycles after the first request, had its payload read %0d to %0d times",
+                             tile, latency - 10 + longint'(k), fewest, most));
+    end
+    probe_hit();
+
+    // every configuration packet empties the directory and the header cache
+    for (int number = 0; number < 16; number += 3) begin
+      push_texture(401, 4, 4);
+      wait_idle("resident tile");
+      mark = env.burst_log.size();
+      case (number)
+        0: push_config(0, scene_main.header_base);
+        3: push_config(3, 40'(env.applied.quant_mode));
+        default: push_config(number, 40'(env.draw(STREAM_TEST)));
+      endcase
+      push_texture(401, 4, 5);
+      wait_idle("request after a configuration packet");
+      env.payload_reads(401, mark, fewest, most);
+      if (fewest < 1 || env.reads_of(env.header_address(env.applied, 401), mark) < 1)
+        bench_fail($sformatf("tile 401 was not fetched again after a packet to register %0d", number));
+    end
+  endtask
+
+  // AXI error responses, bad lengths and width codes, and bursts split at 4 KB
+
+  task automatic run_errors();
+    int mark;
+    int fewest;
+    int most;
+
+    for (int t = 496; t < 560; t++) env.build_tile(scene_main, t, TILE_RANDOM);
+    push_scene(scene_main);
+    wait_idle("error configuration");
+
+    // header line with SLVERR, then with DECERR
+    for (int response = 2; response <= 3; response++) begin
+      int unsigned first = 504 + 8 * (response - 2);
+      bit [39:0] line = env.header_address(env.applied, first);
+      env.error_windows.push_back('{line + 40'(16 * env.below(STREAM_TEST, 4)), line + 40'h40, 2'(response)});
+      push_config(9, 40'd0);
+      push_quadrants(first + 1);
+      push_quadrants(first + 5);
+      push_quadrants(first + 1);
+      wait_idle("header line error");
+      env.error_windows.delete();
+      mark = env.burst_log.size();
+      push_quadrants(first + 1);
+      push_quadrants(first + 5);
+      push_quadrants(first + 6);
+      wait_idle("after a header line error");
+      if (env.reads_of(line, mark) < 1) bench_fail("a header line that arrived with an error was used again from the cache");
+    end
+
+    // payload beats with SLVERR and DECERR, on the width codes and on residuals
+    for (int round = 0; round < 4; round++) begin
+      int unsigned tile = 520 + round;
+      int q = env.below(STREAM_TEST, 4);
+      bit [39:0] base = env.quadrant_address(env.applied, tile, q);
+      int unit = round < 2 ? 0 : env.below(STREAM_TEST, env.needed_units(base));
+      env.error_windows.push_back('{base + 40'(16 * unit), base + 40'(16 * unit + 16), 2'(2 + round % 2)});
+      push_config(9, 40'd0);
+      push_quadrants(tile);
+      push_texture(tile, 0, 0);
+      wait_idle("payload error");
+      push_quadrants(tile);
+      wait_idle("payload error again");
+      env.error_windows.delete();
+      mark = env.burst_log.size();
+      push_quadrants(tile);
+      push_quadrants(tile + 8);
+      wait_idle("after a payload error");
+      env.payload_reads(tile, mark, fewest, most);
+      if (fewest < 1) bench_fail($sformatf("tile %0d, which completed with an error, was not fetched again", tile));
+    end
+
+    // an error on a surplus beat does not count
+    for (int t = 560; t < 564; t++) begin
+      bit [39:0] base = env.quadrant_address(scene_main, t, t % 4);
+      int unit = 2 + t % 8;
+      env.build_tile(scene_main, t, TILE_SURPLUS);
+      env.error_windows.push_back('{base + 40'(16 * unit), base + 40'(16 * unit + 16), 2'(2 + t % 2)});
+    end
+    push_config(9, 40'd0);
+    for (int t = 560; t < 564; t++) push_quadrants(t);
+    wait_idle("surplus beat errors");
+    env.error_windows.delete();
+
+    // bad lengths and width codes, among good tiles and followed by more traffic
+    for (int t = 600; t < 660; t++) begin
+      tile_kind_t kind;
+      case (t % 6)
+        0: kind = TILE_LENGTH_ZERO;
+        1: kind = TILE_LENGTH_SHORT;
+        2: kind = TILE_LENGTH_LONG;
+        3: kind = TILE_WIDTH_CODE;
+        4: kind = TILE_FLAT;
+        default: kind = TILE_FULL;
+      endcase
+      env.build_tile(scene_main, t, kind);
+    end
+    env.write_byte(env.header_address(scene_main, 602) + 40'd1, 8'd255);
+    for (int t = 600; t < 660; t++) push_quadrants(t);
+    wait_idle("bad lengths and width codes");
+    for (int t = 600; t < 612; t++) push_quadrants(t);
+    for (int t = 496; t < 504; t++) push_quadrants(t);
+    wait_idle("after bad tiles");
+
+    // every pixel of a tile of width 8 and of a tile of width 0
+    for (int qy = 0; qy < 8; qy++)
+      for (int qx = 0; qx < 8; qx++) begin
+        push_texture(605, qx, qy);
+        push_texture(604, qx, qy);
+      end
+    wait_idle("widths 8 and 0");
+
+    // quadrants of 17 units across a 4 KB boundary
+    begin
+      int split = 0;
+      for (int t = 700; t < 800 && split < 12; t++) begin
+        bit crosses = 1'b0;
+        for (int q = 0; q < 4; q++) begin
+          bit [39:0] base = env.quadrant_address(scene_main, t, q);
+          if (13'(base[11:0]) + 13'd272 > 13'd4096) crosses = 1'b1;
+        end
+        if (crosses) begin
+          env.build_tile(scene_main, t, TILE_FULL);
+          push_quadrants(t);
+          split++;
+        end
+      end
+      wait_idle("bursts across 4 KB");
+      if (split < 12) bench_fail("too few quadrants across a 4 KB boundary");
+    end
+  endtask
+
+  // Core reset swept over the clk and aclk cycles of a fill, then checked on the next traffic
+
+  task automatic reset_sweep(bit fabric);
+    int steps = fabric ? 128 : 144;
+    for (int k = 0; k < steps; k++) begin
+      env.build_tile(scene_main, 8192 + 24 * k, TILE_RANDOM);
+      env.build_tile(scene_main, 8192 + 24 * k + 8, TILE_HALF);
+      env.build_tile(scene_main, 8192 + 24 * k + 16, TILE_HALF);
+      env.build_tile(scene_main, 12288 + 8 * k, TILE_HALF);
+      env.build_tile(scene_main, 16384 + 8 * k, TILE_HALF);
+    end
+    push_scene(scene_main);
+    wait_idle("reset sweep configuration");
+    for (int k = 0; k < steps; k++) begin
+      int unsigned first = 8192 + 24 * k;
+      int unsigned decoded = 16384 + 8 * k;
+      int mark;
+      int fewest;
+      int most;
+      longint start;
+      bit barrier = fabric ? k % 4 == 3 : k % 2 == 1;
+      bit aclk_steps = fabric ? k < 80 : k >= 96;
+      int offset = fabric ? (k < 80 ? k : k - 80) : (k < 96 ? k : k - 96);
+
+      // a decoded tile, then a fill in flight
+      if (fabric) begin
+        push_quadrants(decoded);
+        wait_idle("decoded tile");
+      end
+      push_quadrants(first);
+      push_texture(first + 8, 3, 3);
+      push_texture(first + 16, 4, 4);
+      if (barrier) push_config(3, 40'(env.applied.quant_mode));
+      env.watch(env.quadrant_address(env.applied, first, 0), env.quadrant_address(env.applied, first + 1, 0));
+      start = cycle;
+      while (env.watch_beats == 0) begin
+        if (cycle - start > PROGRESS_CYCLES) bench_fail($sformatf("no payload beat of tile %0d arrived", first));
+        @(negedge clk);
+        if (expect_queue.size() == 0 && request_queue.size() == 0 && !offer_valid) bench_fail("the fill returned before a beat was seen");
+      end
+      if (aclk_steps) begin
+        repeat (offset) @(posedge aclk);
+        #0.2;
+      end else begin
+        repeat (offset) @(posedge clk);
+        #0.1;
+      end
+      mark = env.burst_log.size();
+
+      // the reset
+      if (fabric) begin
+        pulse_fabric_reset(k % 2 == 1 ? RESET_NS : RESET_NS + env.below(STREAM_TEST, 160), 12288 + 8 * k);
+      end else begin
+        pulse_core_reset(k % 2 == 1 ? RESET_NS : RESET_NS + env.below(STREAM_TEST, 160), 1'b1);
+        wait_cycles(4);
+        push_scene(scene_main);
+      end
+      wait_idle("after the reset");
+
+      // the same tiles again
+      if (fabric) push_quadrants(decoded);
+      push_quadrants(first);
+      push_texture(first + 8, 5, 5);
+      wait_idle("tiles after the reset");
+      if (fabric && !barrier) begin
+        env.payload_reads(decoded, mark, fewest, most);
+        if (most != 0) bench_fail($sformatf("tile %0d, decoded before the fabric reset, was fetched again", decoded));
+        if (errored_tiles.exists(first)) begin
+          env.payload_reads(first, mark, fewest, most);
+          if (fewest < 1) bench_fail($sformatf("tile %0d, which completed with an error, was not fetched again", first));
+        end
+      end
+    end
+  endtask
+
+  // Resets at their minimum length, alone, together and overlapping, in random traffic
+
+  bit traffic_on = 1'b0;
+
+  task automatic run_resets();
+    int unsigned pool [$];
+    for (int t = 0; t < 48; t++) begin
+      pool.push_back(900 + t);
+      env.build_tile(scene_main, 900 + t, mixed_kind(3));
+    end
+    ready_percent = 85;
+    push_scene(scene_main);
+    fork
+      forever begin
+        @(negedge clk);
+        if (traffic_on && request_queue.size() < 6) begin
+          int unsigned tile = pool[env.below(STREAM_TEST, pool.size())];
+          repeat (1 + env.below(STREAM_TEST, 3)) push_texture(tile, env.below(STREAM_TEST, 8), env.below(STREAM_TEST, 8));
+        end
+      end
+    join_none
+    for (int k = 0; k < 36; k++) begin
+      int unsigned after = pool[env.below(STREAM_TEST, pool.size())];
+      bit core = k % 6 != 1;
+      traffic_on = 1'b1;
+      wait_cycles(100 + env.below(STREAM_TEST, 500));
+      traffic_on = 1'b0;
+      #(env.below(STREAM_TEST, 1000) / 1000.0);
+      case (k % 6)
+        0: pulse_core_reset(RESET_NS, 1'b1);
+        1: pulse_fabric_reset(RESET_NS, after);
+        2: fork
+             pulse_core_reset(RESET_NS, 1'b1);
+             pulse_fabric_reset(RESET_NS, after);
+           join
+        3: fork
+             pulse_core_reset(RESET_NS, 1'b1);
+             begin
+               #(1.0 + env.below(STREAM_TEST, 30));
+               pulse_fabric_reset(RESET_NS, after);
+             end
+           join
+        4: fork
+             pulse_fabric_reset(RESET_NS, after);
+             begin
+               #(1.0 + env.below(STREAM_TEST, 30));
+               pulse_core_reset(RESET_NS, 1'b1);
+             end
+           join
+        default: fork
+             pulse_fabric_reset(2.0 * RESET_NS, after);
+             begin
+               #(RESET_NS / 2.0);
+               pulse_core_reset(RESET_NS, 1'b1);
+             end
+           join
+      endcase
+      wait_cycles(4);
+      if (core) push_scene(scene_main);
+
+      // traffic after the reset, then every request returned
+      traffic_on = 1'b1;
+      wait_cycles(200 + env.below(STREAM_TEST, 200));
+      traffic_on = 1'b0;
+      wait_idle("after a reset");
+    end
+  endtask
+
+  // Run
+
+  initial begin
+    string test;
+    int unsigned seed;
+    real limit_us;
+    failed = 1'b0;
+    env = new();
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    verbose = $test$plusargs("verbose");
+    env.seed_random(seed);
+    make_scenes();
+    $display("fbcd_tb: test %s, seed %0d", test, seed);
+
+    case (test)
+      "workload": limit_us = 300;
+      "wholetile": limit_us = 100;
+      "cases": limit_us = 1000;
+      default: limit_us = 800;
+    endcase
+    set_watchdog(limit_us);
+    power_up(RESET_NS);
+    wait_cycles(4);
+
+    case (test)
+      "workload": run_workload();
+      "wholetile": run_wholetile();
+      "traffic": run_traffic(1'b0);
+      "backpressure": run_traffic(1'b1);
+      "cases": run_cases();
+      "directed": run_directed();
+      "errors": run_errors();
+      "core_reset": reset_sweep(1'b0);
+      "fabric_reset": reset_sweep(1'b1);
+      "resets": run_resets();
+      default: bench_fail({"unknown test ", test});
+    endcase
+
+    wait_idle("end of the run");
+    $display("fbcd_tb: %0d requests taken (%0d lost in resets), %0d quads returned, %0d with tex_error (%0d allowed by a fabric reset)",
+             requests_taken, requests_lost, quads_returned, error_quads, lenient_errors);
+    $display("fbcd_tb: %0d hit probes, %0d core and %0d fabric resets, %0d bursts, %0d beats, %0d clk cycles of %0.3f ns",
+             probes, core_resets, fabric_resets, env.burst_log.size(), env.beats_total, cycle, period_ns);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
