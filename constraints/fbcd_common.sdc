@@ -126,5 +126,5 @@ set_false_path -hold -from [get_clocks aclk] -to $error_bits
 # Each lane channel's left-pixel loop is held to 500 ps, well inside the
 # period, so that synthesis builds fast adders there and the loop keeps its
 # margin through layout. It only tightens the clock's own check.
-set loop_registers [get_cells -hierarchical *u_channel.value*]
+set loop_registers [get_cells -hierarchical -filter "full_name =~ *u_channel*value*" *]
 set_max_delay 500 -from $loop_registers -to $loop_registers

@@ -24,7 +24,7 @@ the fix and the test or run that covers it. Bench runs are named by their
      - serious
      - Payload space is reserved strictly in tile order; only header lines
        run ahead.
-     - RUN_O1, with the progress assertion in every run
+     - ``directed``, with the progress assertion in every run
    * - O2
      - The queue holds T0 to T7, second touches of T0 to T6, then T8. If a
        lane without a job stalls every lane, T7 never completes and T8
@@ -32,27 +32,27 @@ the fix and the test or run that covers it. Bench runs are named by their
      - serious
      - The common stall covers only missing data of a started job; a lane
        without a job runs an empty round.
-     - RUN_O2
+     - ``directed``
    * - O3
      - The lanes read words 0, 8, 16 and 24 of a full ring first. Releasing
        each read word lets a header line overwrite words 1 to 3.
      - serious
      - Space returns only over a contiguous run of extents that are done,
        and never past the write pointer.
-     - RUN_O3
+     - ``workload`` and ``directed`` (end-to-end data check under a full ring)
    * - O4
      - Both ways of set 5 valid. A fill that writes the 28-bit tag word with
        the other way's half unknown makes tile 5 hit tile 69's header.
      - serious
      - Each set is filled by a read and a merged write, 16 port cycles a
        line, with lookups waiting.
-     - RUN_O4
+     - ``directed`` and ``cases`` (ways)
    * - O5
      - A 38-bit tile index against 20 bits of tag aliases tiles 0x00005 and
        0x100005.
      - minor
      - The tile index is 20 bits in the interface and the directory.
-     - RUN_O5
+     - ``directed``
    * - L1
      - A fabric reset clears a Gray pointer in one step, and its command
        read pointer replays stale commands; a core reset alone leaves old
@@ -61,21 +61,21 @@ the fix and the test or run that covers it. Bench runs are named by their
      - Resets are synchronized into both domains; the crossing is cleared
        only by a request and acknowledge handshake once both sides have
        stopped, and the fabric drains outstanding bursts first.
-     - RUN_L1
+     - ``core_reset``, ``fabric_reset``, ``resets``
    * - L2
      - A fabric reset during the fill of tile 0x123 leaves it in the
        directory as an error tile, and later requests get the error.
      - serious
      - An error tile leaves the directory at once and serves only its
        counted requests; a lost header line is never validated.
-     - RUN_L2
+     - ``fabric_reset``
    * - L3
      - A DECERR on a header line fills eight sets with zeros and
        ``tex_error`` stays low.
      - serious
      - An error bit for each staging word, read under the synchronized
        pointer; an error burst completes its tile with the error flag.
-     - RUN_L3
+     - ``errors``
    * - L4
      - A one-period bound on Gray pointer bits, without clock latency, lets
        bits of two successive changes arrive out of order.
@@ -91,7 +91,7 @@ the fix and the test or run that covers it. Bench runs are named by their
      - Lengths outside 1 to 17 mark the tile as an error at the header read;
        a lane whose codes need more than the length finishes at the normal
        rate, writes nothing and flags the tile.
-     - RUN_L5
+     - ``errors`` and ``cases`` (badlen)
    * - B1
      - A trunk to a central root plus a full tree to the south-west gives
        about 390 ps of insertion against 350.
@@ -126,7 +126,7 @@ the fix and the test or run that covers it. Bench runs are named by their
      - The lane takes every word of its quadrant's length and drops the
        surplus; the extent is released after its last word is read.
        Surplus data is legal, and its response code is not checked.
-     - RUN_S1
+     - ``directed`` and ``cases`` (surplus)
    * - S2
      - The filter reads all 64 quads of a tile, then of the next. The 32-entry
        queue holds only half a tile, so the next tile's miss starts about 32
@@ -135,4 +135,4 @@ the fix and the test or run that covers it. Bench runs are named by their
      - serious
      - Open. A request lookahead deep enough for whole-tile reads over a
        full miss is not in the plan yet.
-     - RUN_S2 measures it
+     - ``wholetile`` measures it

@@ -341,7 +341,8 @@ Fabric reset (``arst_n``).
   same signal, sends no further beat of those bursts. Every tile whose data
   was lost completes as an error tile, so every taken texture request still
   returns. A tile whose header or payload fetch was in flight when
-  ``arst_n`` fell may complete either as an error tile or correctly; every
+  ``arst_n`` fell, or started within three ``clk`` edges after it fell, may
+  complete either as an error tile or correctly; every
   other tile decodes correctly, and tiles that were already decoded stay
   valid. Fetching resumes once the fabric domain is out of reset.
 

@@ -77,6 +77,8 @@ module fbcd_dispatch #(
   logic [3:0]            lane_key [LANES];
   logic [LANES-1:0]      eligible;
   logic [LANES-1:0]      winner;
+  logic [LANE_BITS-1:0]  lane_rank [LANES];
+  logic [LANE_BITS-1:0]  turn_q;
   logic                  pick_valid;
   logic [LANE_BITS-1:0]  pick_lane;
   logic [6:0]            pick_addr;
@@ -205,15 +207,27 @@ module fbcd_dispatch #(
     end
   end
 
-  // A stalled lane first, then the emptiest, then the lowest number.
+  // A stalled lane first, then the emptiest, then round robin. A fixed order
+  // among equals starved the last lane at its round start.
   always_comb begin
+    for (int d = 0; d < LANES; d++) begin
+      lane_rank[d] = (LANE_BITS'(d) >= turn_q) ? LANE_BITS'(d) - turn_q : LANE_BITS'(d) + LANE_BITS'(LANES) - turn_q;
+    end
     for (int d = 0; d < LANES; d++) begin
       winner[d] = eligible[d];
       for (int e = 0; e < LANES; e++) begin
-        if (eligible[e] && ((lane_key[e] > lane_key[d]) || ((lane_key[e] == lane_key[d]) && (e < d)))) begin
+        if (eligible[e] && ((lane_key[e] > lane_key[d]) || ((lane_key[e] == lane_key[d]) && (lane_rank[e] < lane_rank[d])))) begin
           winner[d] = 1'b0;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      turn_q <= '0;
+    end else if (pick_valid) begin
+      turn_q <= (pick_lane == LANE_BITS'(LANES - 1)) ? '0 : pick_lane + 1'b1;
     end
   end
 

@@ -402,9 +402,11 @@ module fbcd_fetch (
   // ---------------------------------------------------------------------------
   // header lines
 
-  // A waiting tile goes first, so that payloads keep tile order.
+  // A waiting tile that fits goes first. A line may pass a tile that does not
+  // fit yet, so that a header miss is not held up behind the ring.
   assign line_fits = (used <= 8'd124) && (ext_count_q != 5'd16) && (hdr_count_q != 3'd4) && !cmd_full;
-  assign line_ready = run_ok && line_fits && !issue_active_q && (job_state_q != JOB_WAIT) && (job_state_q != JOB_RESERVE);
+  assign line_ready = run_ok && line_fits && !issue_active_q && !(job_state_q == JOB_WAIT && tile_fits)
+                      && (job_state_q != JOB_RESERVE);
   assign line_take = line_valid && line_ready;
 
   // ---------------------------------------------------------------------------
