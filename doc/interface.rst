@@ -281,7 +281,10 @@ request more than the free slots may be taken before ``req_ready`` falls.
 
 The header cache holds 128 headers, in 64 sets of two ways, set by bits
 [5:0] of the tile index. A header miss fetches the 64-byte line of eight
-headers that holds it and enters all eight into their sets.
+headers that holds it and enters all eight into their sets. In each set a
+header goes into the way that already holds the same tile, else into an
+empty way (way 0 first), else into the way that was used less recently. A
+lookup that hits, and a fill, make their way the more recently used one.
 
 Ordering where requests meet
 ----------------------------

@@ -131,6 +131,25 @@ set loop [lindex [find_timing_paths -from $loop_registers -to $loop_registers -s
 puts [format "place: decoder loop %.1f ps from clock to data, slack %.1f ps" \
         [get_property $loop arrival] [get_property $loop slack]]
 
+# Crossings
+# Worst slack of each bounded group of paths between the clocks, for the
+# review's Gray pointer case: bits into the Gray synchronizers are held to
+# half a core period, the rest to one.
+foreach {group launch pattern} {
+  gray_pointers  {clk aclk}  *gray_sync*.stage1*
+  handshake      {clk aclk}  {*u_xreq_sync.stage1* *u_xack_sync.stage1*}
+  command_words  clk         *cmd_word_q*
+  error_bits     aclk        *stage_error_q*
+} {
+  set ends [get_cells -hierarchical $pattern]
+  set path [lindex [find_timing_paths -from [get_clocks $launch] -to $ends -sort_by_slack] 0]
+  if {$path eq ""} {
+    error "place: no crossing path into $pattern"
+  }
+  puts [format "place: crossing %-14s %4d registers, worst arrival %6.1f ps, slack %6.1f ps" \
+          $group [llength $ends] [get_property $path arrival] [get_property $path slack]]
+}
+
 # Area and density
 report_design_area
 set cell_area 0.0

@@ -258,7 +258,9 @@ module fbcd_tb;
     end
 
     // texel port
-    if (tex_valid === 1'b1 && tex_ready === 1'b1 && !quiet) check_return(tex_error, tex_data);
+    // A quad taken in the first edges of a core reset is dropped with the
+    // requests it answers, and from a random start it answers none.
+    if (tex_valid === 1'b1 && tex_ready === 1'b1 && !quiet && !lost) check_return(tex_error, tex_data);
 
     // progress
     if (expect_queue.size() > 0)
