@@ -69,6 +69,8 @@ layout:
 	@exit 1
 endif
 
+-include tools/equiv.mk
+
 # Checks
 lint: lint-rules
 	verilator --lint-only --top-module $(TOP) $(MODEL_FILES) $(RTL_FILES)
@@ -94,6 +96,16 @@ bench: $(BENCH_FILES)
 model-test:
 	SIM="$(SIM)" python3 -m pytest -q tests/model
 
+# Everything CI runs: checks of the sources, the flow through placement,
+# equivalence of the placed netlist and early sign-off on the placed design
+ci:
+	$(MAKE) lint
+	$(MAKE) model-test
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants
+	$(MAKE) place check-floorplan
+	$(MAKE) equiv
+	$(MAKE) early
+
 # Sign-off
 EARLY_INPUT ?= $(NETLIST)
 
@@ -106,4 +118,4 @@ signoff: $(NETLIST) layout
 clean:
 	rm -rf $(BUILD)/platform $(BUILD)/synth $(BUILD)/bench $(BUILD)/model $(BUILD)/signoff
 
-.PHONY: all FORCE platform synth layout lint bench model-test early signoff clean
+.PHONY: all FORCE platform synth layout lint bench model-test ci early signoff clean

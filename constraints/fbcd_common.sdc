@@ -83,16 +83,13 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n arst_n}
 set_false_path -hold -from [get_ports {rst_n arst_n}]
 
 # Crossings between clk and aclk
-set gray_stages [get_cells -hierarchical *gray_sync*.stage1*]
-set level_stages {}
-foreach cell [get_cells -hierarchical *.stage1*] {
-  set name [get_full_name $cell]
-  if {![string match *gray_sync* $name] && ![string match *stage1_n* $name]} {
-    lappend level_stages $cell
-  }
-}
-set command_words [get_cells -hierarchical *cmd_word_q*]
-set error_bits [get_cells -hierarchical *stage_error_q*]
+# The bounds name the data pins of the first stages, so that the scan path
+# into the same flops, which stays inside one clock in shift, keeps its
+# ordinary checks.
+set gray_stages [get_pins -hierarchical *gray_sync*.stage1*/D]
+set level_stages [get_pins -hierarchical {*u_xreq_sync.stage1*/D *u_xack_sync.stage1*/D}]
+set command_words [get_pins -hierarchical *cmd_word_q*/D]
+set error_bits [get_pins -hierarchical *stage_error_q*/D]
 set half_core [expr {$core_period / 2.0}]
 
 foreach launch {clk aclk} {
