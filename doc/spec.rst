@@ -126,7 +126,9 @@ Two cycles after the transfer ``u_fetch`` returns ``hword_rvalid``,
 ``job_slot[2:0]``, ``job_tile[19:0]``, ``job_header[63:0]``, ``job_error``.
 One for every allocation, in allocation order. ``job_error`` is 1 when the
 header line had an error or a length is outside 1 to 17; no payload is then
-fetched.
+fetched. ``u_hdr`` queues up to eight finished jobs, one for each slot that
+can be filling, so that its lookups and line fetches run ahead of the
+payload fetches and a header miss is hidden behind the tiles already queued.
 
 **Tile descriptor** (``u_fetch`` to ``u_dispatch``): ``tile_valid``,
 ``tile_ready``, ``tile_slot[2:0]``, ``tile_error``, ``tile_header[63:0]``,
@@ -190,7 +192,10 @@ handshake levels ``xreq`` (core to fabric) and ``xack`` (fabric to core).
 Lane rounds and the common stall
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``u_dispatch`` counts advance cycles modulo 64. Lane ``d`` gets
+``u_dispatch`` counts advance cycles modulo 64. Its feeders read one
+staging word a cycle for the lane that needs it most: a lane that holds the
+stall first, then the one with the most free room in its word FIFO, and
+among equals the next in round-robin order. Lane ``d`` gets
 ``round_start`` when the count equals ``2d``, so lane ``d`` runs exactly
 ``2d`` advance cycles behind lane 0, and every lane has the same pipeline
 latency from ``round_start`` to its writes. A lane writes a pixel pair after
@@ -329,6 +334,10 @@ into the core domain (``u_rst_fabric_seen``), so that the core can complete
 the tiles whose data the fabric lost. A core reset reaches the fabric domain
 through the handshake request ``xreq``, which the reset sets. The crossing
 itself is cleared only by the handshake of "Crossing control and resets".
+
+While a domain is in reset none of its ports accepts a transfer:
+``req_ready`` and ``tex_valid`` are 0 in a core reset, ``axi_arvalid`` and
+``axi_rready`` in a fabric reset.
 
 The minimum reset length is 40 ns. A synchronizer needs the pin low over two
 edges of its clock, at most 3.3 ns for ``aclk``, and every register of the

@@ -51,3 +51,6 @@ give the cause and the fix of each run that decided something.
      - \-
      - 7,352
      - `First placement <r03_first_placement.rst>`_
+
+The checks that the project writes were each seen to fail once on a bad
+input: `Checks seen to fail <checks_on_bad_inputs.rst>`_.
