@@ -109,6 +109,11 @@ Checks
      - Return rules (hit latency)
    * - Every taken request returns within 20,000 ``clk`` cycles, in every run
      - Return rules (progress)
+   * - The workload decodes at least 3,400 Mpixel/s
+     - Specification, Sizes and rates
+   * - A header that the replacement rule keeps is not fetched again, and one
+       that it evicts is, in each of the 64 sets
+     - The tile directory and the header cache
    * - No request is taken after a configuration packet until every texture
        request before it has returned
      - Configuration registers
@@ -137,8 +142,8 @@ each test.
 Runs
 ----
 
-The cycle counts are those of the current RTL at the default period. At 100,000
-cycles a second the eleven runs take about 8 seconds.
+The cycle counts are those of the current RTL at the default period. Together
+the eleven runs take 790,000 cycles, about 7 seconds in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +155,8 @@ cycles a second the eleven runs take about 8 seconds.
      - Cycles
    * - ``+test=workload``
      - 768 tiles at 2:1, four quads each, one in each quadrant, ``tex_ready``
-       always 1. Prints the decode figure, and its activity gives the power.
+       always 1. Prints the decode figure and fails below 3,400 Mpixel/s.
+       Its activity gives the power.
      - Goal, O3
      - 51,000
    * - ``+test=wholetile``
@@ -176,10 +182,11 @@ cycles a second the eleven runs take about 8 seconds.
      - All cases
      - 12,000
    * - ``+test=directed``
-     - O1, O2, O4, O5, surplus quadrants, fetch counts, and the invalidation
-       by every configuration packet.
-     - O1 to O5, S1
-     - 30,000
+     - O1, O2, O4, O5, surplus quadrants, fetch counts, the invalidation
+       by every configuration packet, header replacement in every set, and
+       quadrants that end in width 0.
+     - O1 to O5, S1, header cache
+     - 64,000
    * - ``+test=errors``
      - SLVERR and DECERR on header lines and payload beats, error beats in a
        surplus, bad lengths and width codes, widths 0 and 8, quadrants across
@@ -223,9 +230,55 @@ the last 64 drain it. The decoded pixels are the 576 tiles in between times
 256, so the figure is 576 x 256 x 850 / (cycles in the window). At exactly 64
 cycles a tile that is 3,400.
 
+The workload fails with ``BENCH FAIL`` and the figure when it is below 3,400.
+Four decoders at one pixel a cycle cannot do better, and the current RTL
+reaches exactly 3,400.0, so a single cycle lost in the window fails the run.
+A dispatch that leaves a decoder idle shows up only here, because the quads
+are still right.
+
 The whole-tile run prints ``FIGURE wholetile_mpixel_per_s`` the same way, over
 tiles 16 to 80 of 96. Here the texel port needs 64 cycles a tile by itself.
 The figure has no bar yet.
+
+Header cache replacement
+------------------------
+
+The directed run checks the replacement rule in all 64 header sets, seen only
+at the AXI port: a header line is fetched again if and only if the rule has
+evicted it. Three groups of 64 consecutive tiles, from tiles 1024, 1088 and
+1152, hold one tile in every set each, in eight header lines per group. After
+each step the bench counts the four-beat bursts at the 24 line addresses. A
+round goes as follows:
+
+#. A packet to register 9 empties the cache.
+#. One tile of each line of the first group, then of the second, fills way 0
+   and then way 1 of every set. Each of these lines is fetched once.
+#. All 64 tiles of the first group are requested, which hits way 0 in every
+   set. In every other line of sets the second group's tile is requested
+   after it, which hits way 1. Nothing is fetched.
+#. One tile of each line of the third group must evict, in every set, the
+   way that was not used last. Each third-group line is fetched once.
+#. The 64 kept tiles are requested and nothing is fetched. One tile of each
+   evicted line is requested and each of those lines is fetched once.
+
+The second round swaps the lines in which way 1 is used last, so every set
+evicts way 0 in one round and way 1 in the other. Every request of a step is
+for a tile that is not in the tile directory. Each step allocates at least
+eight slots with nothing waiting, which reuses all eight, so every request
+misses the directory and looks its header up in the cache.
+
+Quadrants that end in width 0
+-----------------------------
+
+The directed run ends with four tiles whose quadrants all end in subblocks of
+width 0, the last subblock in two of them and the last two in the others. The
+widths of the other subblocks sum to 4 modulo 8, so each quadrant's stream
+ends exactly on a 16-byte word and the header gives that exact length. Each
+such tile comes last in a burst of five tiles, with all of its 64 quads
+requested and nothing behind them. The last decode jobs of the burst are then
+these quadrants, in each of which the last word is used up before the pixels
+of width 0. A decoder that waits for one more word never gets it, and the
+progress rule fails the run.
 
 Reset runs
 ----------
@@ -314,6 +367,9 @@ A few rules leave room, and the bench takes these readings:
 * A request for the tile of the last returned quad counts as a hit only when
   that quad had no error and no configuration packet or core reset came in
   between.
+* The document does not say whether a request that hits the tile directory
+  also counts as a use of its header. The replacement test avoids the
+  question by requesting only tiles that miss the directory.
 * The bench checks that a tile still filling, or requested right around the
   edge that frees its slot, is fetched once, and that a second tile of a
   header line after its fill does not fetch the line again, since the

@@ -11,6 +11,8 @@ module fbcd_tb;
   localparam int OFFER_CYCLES = 30000;
   localparam int CASE_WORDS = 1 << 18;
   localparam int CASE_LINES = 1 << 16;
+  localparam real DECODE_GOAL = 3400.0;
+  localparam int unsigned REPLACE_FIRST = 1024;
 
   // Clocks and resets
 
@@ -575,6 +577,7 @@ module fbcd_tb;
     int last = tiles - 64;
     real pixels;
     real cycles;
+    real rate;
     for (int t = 0; t < tiles; t++) env.build_tile(scene_half, t, TILE_HALF);
     push_scene(scene_half);
     wait_idle("workload configuration");
@@ -586,7 +589,10 @@ module fbcd_tb;
     pixels = 256.0 * (last - first);
     cycles = real'(mark_cycle[last] - mark_cycle[first]);
     $display("workload: tiles %0d to %0d returned their first quad %0.0f clk cycles apart", first, last, cycles);
-    $display("FIGURE decode_mpixel_per_s %0.1f", pixels * 850.0 / cycles);
+    rate = pixels * 850.0 / cycles;
+    $display("FIGURE decode_mpixel_per_s %0.1f", rate);
+    if (rate < DECODE_GOAL)
+      bench_fail($sformatf("decode rate %0.1f Mpixel/s is below the %0.0f Mpixel/s of the specification", rate, DECODE_GOAL));
   endtask
 
   task automatic run_wholetile();
@@ -898,6 +904,76 @@ module fbcd_tb;
       env.payload_reads(401, mark, fewest, most);
       if (fewest < 1 || env.reads_of(env.header_address(env.applied, 401), mark) < 1)
         bench_fail($sformatf("tile 401 was not fetched again after a packet to register %0d", number));
+    end
+
+    // header replacement in all 64 sets, by the header lines fetched again
+    for (int t = REPLACE_FIRST; t < REPLACE_FIRST + 192; t++) env.build_tile(scene_main, t, TILE_HALF);
+    for (int round = 0; round < 2; round++) begin
+      int unsigned tiles [$];
+      int unsigned fetched [$];
+      int unsigned first = REPLACE_FIRST;
+      int unsigned second = REPLACE_FIRST + 64;
+      int unsigned third = REPLACE_FIRST + 128;
+
+      // both ways of every set, the first group in way 0
+      push_config(9, 40'd0);
+      wait_idle("header cache emptied");
+      for (int line = 0; line < 8; line++) tiles.push_back(first + 8 * line);
+      replacement_step("first group", tiles, tiles);
+      tiles.delete();
+      for (int line = 0; line < 8; line++) tiles.push_back(second + 8 * line);
+      replacement_step("second group", tiles, tiles);
+
+      // A hit in way 0 in every set, then one in way 1 in every other line of sets. Over the two rounds
+      // each set is left once with way 0 and once with way 1 as the less recently used one.
+      tiles.delete();
+      for (int set = 0; set < 64; set++) tiles.push_back(first + set);
+      for (int set = 0; set < 64; set++)
+        if ((set / 8 + round) % 2 == 1) tiles.push_back(second + set);
+      replacement_step("touches", tiles, fetched);
+
+      // the third group evicts the untouched way
+      tiles.delete();
+      for (int line = 0; line < 8; line++) tiles.push_back(third + 8 * line);
+      replacement_step("third group", tiles, tiles);
+
+      // the kept tiles hit, and every evicted line is fetched again
+      tiles.delete();
+      for (int set = 0; set < 64; set++) tiles.push_back(((set / 8 + round) % 2 == 1 ? second : first) + set);
+      replacement_step("kept tiles", tiles, fetched);
+      tiles.delete();
+      for (int line = 0; line < 8; line++)
+        tiles.push_back(((line + round) % 2 == 1 ? first : second) + 8 * line + env.below(STREAM_TEST, 8));
+      replacement_step("evicted tiles", tiles, tiles);
+    end
+
+    // quadrants whose last subblocks have width 0 and whose length is exact, last in a burst
+    for (int round = 0; round < 4; round++) begin
+      int unsigned last = 1280 + 8 * round + 4;
+      for (int t = last - 4; t < last; t++) env.build_tile(scene_main, t, TILE_HALF);
+      env.build_tile(scene_main, last, round % 2 == 0 ? TILE_ZERO_LAST : TILE_ZERO_LAST_TWO);
+      for (int t = last - 4; t < last; t++) push_quadrants(t);
+      for (int qy = 0; qy < 8; qy++)
+        for (int qx = 0; qx < 8; qx++) push_texture(last, qx, qy);
+      wait_idle("quadrants that end in width 0");
+    end
+  endtask
+
+  // One quad of each tile, then the fetches of the 24 header lines of the three replacement groups. A
+  // line that holds a tile of fetched must be fetched once, any other line never.
+  task automatic replacement_step(string what, int unsigned tiles [$], int unsigned fetched [$]);
+    int mark = env.burst_log.size();
+    foreach (tiles[k]) push_texture(tiles[k], env.below(STREAM_TEST, 8), env.below(STREAM_TEST, 8));
+    wait_idle(what);
+    for (int line = 0; line < 24; line++) begin
+      int unsigned tile = REPLACE_FIRST + 8 * line;
+      int expected = 0;
+      int count = env.line_fetches(tile, mark);
+      foreach (fetched[k])
+        if (env.header_line(fetched[k]) == env.header_line(tile)) expected = 1;
+      if (count != expected)
+        bench_fail($sformatf("header replacement, %s: the line of tiles %0d to %0d was fetched %0d times, expected %0d",
+                             what, tile, tile + 7, count, expected));
     end
   endtask
 

@@ -52,6 +52,8 @@ package fbcd_tb_pkg;
     TILE_FLAT,
     TILE_FULL,
     TILE_SURPLUS,
+    TILE_ZERO_LAST,
+    TILE_ZERO_LAST_TWO,
     TILE_LENGTH_ZERO,
     TILE_LENGTH_SHORT,
     TILE_LENGTH_LONG,
@@ -178,6 +180,15 @@ package fbcd_tb_pkg;
       return count;
     endfunction
 
+    // Bursts from entry since onwards that fetch the header line of a tile, as one burst of four beats
+    function int line_fetches(int unsigned tile, int since);
+      bit [39:0] line = header_address(applied, tile) & ~40'h3f;
+      int count = 0;
+      for (int k = since; k < burst_log.size(); k++)
+        if (burst_log[k].address == line && burst_log[k].beats == 5'd4) count++;
+      return count;
+    endfunction
+
     // Tile builder
 
     function void write_bytes(bit [39:0] base, logic [271:0][7:0] bytes, int count);
@@ -196,6 +207,27 @@ package fbcd_tb_pkg;
       case (kind)
         TILE_FLAT, TILE_SURPLUS, TILE_LENGTH_ZERO: ;
         TILE_FULL: widths = {16{4'd8}};
+        TILE_ZERO_LAST, TILE_ZERO_LAST_TWO: begin
+          int active = kind == TILE_ZERO_LAST ? 12 : 8;
+          int total = 0;
+          for (int k = 0; k < active; k++) begin
+            widths[k] = 4'(below(STREAM_DATA, 9));
+            total += int'(widths[k]);
+          end
+
+          // Widths that sum to 4 modulo 8 end the stream exactly on a word, so the last word is used up
+          // before the pixels of width 0.
+          while (total % 8 != 4) begin
+            int k = below(STREAM_DATA, active);
+            if (widths[k] < 8) begin
+              widths[k] = widths[k] + 1;
+              total++;
+            end else begin
+              widths[k] = 4'd0;
+              total -= 8;
+            end
+          end
+        end
         TILE_HALF: begin
           int total = 48 + below(STREAM_DATA, 13);
           while (total > 0) begin
@@ -219,6 +251,7 @@ package fbcd_tb_pkg;
         TILE_HALF: length = 8;
         TILE_FULL, TILE_SURPLUS: length = 17;
         TILE_FLAT: length = 1;
+        TILE_ZERO_LAST, TILE_ZERO_LAST_TWO: length = units;
         TILE_LENGTH_ZERO: length = 0;
         TILE_LENGTH_SHORT: length = units - 1;
         TILE_LENGTH_LONG: length = chance(STREAM_DATA, 50) ? 255 : 18 + below(STREAM_DATA, 238);
