@@ -101,7 +101,7 @@ model-test:
 ci:
 	$(MAKE) lint
 	$(MAKE) model-test
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage
 	$(MAKE) place check-floorplan
 	$(MAKE) equiv
 	$(MAKE) early
