@@ -70,6 +70,7 @@ layout:
 endif
 
 -include tools/equiv.mk
+include tools/checks.mk
 
 # Checks
 lint: lint-rules
@@ -112,10 +113,25 @@ EARLY_INPUT ?= $(NETLIST)
 early: $(EARLY_INPUT)
 	signoff run signoff/$(TOP).toml --early $(EARLY_INPUT)
 
+# The own checks run after the command whatever its verdict, and either
+# failing fails the target.
 signoff: $(NETLIST) layout
-	signoff run signoff/$(TOP).toml
+	signoff run signoff/$(TOP).toml; status=$$?; $(MAKE) --no-print-directory checks || status=1; exit $$status
+
+# Own checks of the targets that the command does not measure
+checks:
+	@rm -rf $(CHECK_DIR)/results && mkdir -p $(CHECK_DIR)/results
+	-@$(MAKE) --no-print-directory check-clock-tree
+	-@python3 checks/utilization.py --def $(LAYOUT_DIR)/floorplan.def \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) --result $(CHECK_DIR)/results/utilization.txt
+	-@python3 checks/slvt_share.py --config signoff/$(TOP).toml \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) --result $(CHECK_DIR)/results/slvt_share.txt
+	-@$(MAKE) --no-print-directory check-scan-shift
+	-@$(MAKE) --no-print-directory check-xprop
+	@echo
+	@python3 checks/summary.py --results $(CHECK_DIR)/results clock_tree utilization slvt_share scan_shift xprop
 
 clean:
 	rm -rf $(BUILD)/platform $(BUILD)/synth $(BUILD)/bench $(BUILD)/model $(BUILD)/signoff
 
-.PHONY: all FORCE platform synth layout lint bench model-test ci early signoff clean
+.PHONY: all FORCE platform synth layout lint bench model-test ci early signoff checks clean

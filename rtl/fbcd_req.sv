@@ -386,13 +386,25 @@ module fbcd_req (
     end
   end
 
+  // tex_error is reset with tex_valid, so that no control output of the port
+  // is unknown once the reset has acted
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tex_error <= 1'b0;
+    end else if (tex_free) begin
+      if (spare_count != '0) begin
+        tex_error <= spare[0][128];
+      end else begin
+        tex_error <= flight2_valid && flight2_error;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (tex_free) begin
       if (spare_count != '0) begin
-        tex_error <= spare[0][128];
         tex_data <= spare[0][127:0];
       end else begin
-        tex_error <= flight2_valid && flight2_error;
         tex_data <= arrive_data;
       end
     end
