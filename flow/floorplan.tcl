@@ -66,6 +66,16 @@ set height [expr {(2 * $margin * ($aspect + 1)
 set height [snap $height [expr {2 * $row_height}]]
 set width [expr {round($aspect * $height * $dbu) / double($dbu)}]
 
+# Frozen outline
+# From RTL freeze on, the outline is the one derived above from the frozen
+# netlist, fixed in the settings, so that later repairs do not move it.
+if {[info exists ::env(DIE_WIDTH)] && $::env(DIE_WIDTH) ne ""} {
+  puts [format "floorplan: derived outline %.3f x %.3f um, frozen outline %s x %s um" \
+          $width $height $::env(DIE_WIDTH) $::env(DIE_HEIGHT)]
+  set width $::env(DIE_WIDTH)
+  set height $::env(DIE_HEIGHT)
+}
+
 initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 $width $height] \
   -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
@@ -140,8 +150,22 @@ proc channel_width {insts} {
   return [snap [expr {$pins * $scan_flop_area / ($edge * 0.5)}] $site_width]
 }
 
+# Macros sit on the routing tracks: y on the M4 pitch, and the pin edge on
+# the M3 grid (36 nm pitch, 9 nm offset). Off the tracks their M4 pins get no
+# access point and detailed routing stops (DRT-0073).
+set m4_pitch 0.048
+set m3_pitch 0.036
+set m3_offset 0.009
+
 proc place_macro_at {inst x y orient} {
-  global dbu halo_x halo_y
+  global dbu halo_x halo_y m4_pitch m3_pitch m3_offset
+  set y [snap $y $m4_pitch]
+  set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+  if {$orient eq "MY"} {
+    set x [expr {[snap [expr {$x + $width - $m3_offset}] $m3_pitch] + $m3_offset - $width}]
+  } else {
+    set x [expr {[snap [expr {$x - $m3_offset}] $m3_pitch] + $m3_offset}]
+  }
   $inst setOrient $orient
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM

@@ -1,0 +1,216 @@
+# Timing and electrical ECO of the routed fbcd, on its extracted parasitics
+
+define_corners ss ff
+foreach lib $::env(LIB_FILES) {
+  read_liberty -corner ss $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner ff $lib
+}
+read_db $::env(LAYOUT_DIR)/route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_LAYER_ADJUSTMENT)
+read_spef $::env(LAYOUT_DIR)/route.spef
+
+proc worst_slack {delay corner} {
+  set path [lindex [find_timing_paths -corner $corner -path_delay $delay -sort_by_slack] 0]
+  if {$path eq ""} {
+    error "eco: no timed path at $corner"
+  }
+  return [get_property $path slack]
+}
+
+# What is left to mend
+# ECO_SETUP_MARGIN and ECO_HOLD_MARGIN count endpoints that pass by less
+# as violations too; both are 0 in the flow.
+proc violations {} {
+  set setup [worst_slack max ss]
+  set hold [expr {min([worst_slack min ss], [worst_slack min ff])}]
+  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+                    + [sta::max_fanout_violation_count]}]
+  puts [format "eco: setup WNS %.1f ps, hold WNS %.1f ps, %d slew, capacitance or fanout violations" \
+          $setup $hold $limits]
+  return [list [expr {$setup < $::env(ECO_SETUP_MARGIN)}] [expr {$hold < $::env(ECO_HOLD_MARGIN)}] \
+            [expr {$limits > 0}]]
+}
+
+# The ECO's design is the final one, under the name that sign-off reads.
+# It is written before each extraction, which drops the router's patches.
+proc save_design {} {
+  write_db $::env(LAYOUT_DIR)/eco.odb
+  write_def $::env(LAYOUT_DIR)/eco.def
+  write_def $::env(LAYOUT_DIR)/$::env(DESIGN).def
+}
+
+lassign [violations] setup_left hold_left limits_left
+set rounds 0
+set saved 0
+while {($setup_left || $hold_left || $limits_left) && $rounds < $::env(ECO_ROUNDS)} {
+  incr rounds
+  puts "eco: round $rounds"
+
+  # Cells before the edit, to find what the repair added, resized or moved
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  if {$limits_left} {
+    repair_design
+  }
+  if {$setup_left} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  }
+  if {$hold_left} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  }
+
+  # Only new and resized cells may move in legalization, so that the
+  # routed neighbourhood stays as it is.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Wires of every net on a changed cell are taken out and routed again.
+  set changed 0
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: $changed cells added, resized or moved, [dict size $touched] nets routed again"
+  if {$changed == 0} {
+    puts "eco: the repair found no more to change"
+    global_route -end_incremental
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    break
+  }
+  global_route -end_incremental
+
+  set_thread_count $::env(ROUTE_THREADS)
+  detailed_route -output_drc $::env(LAYOUT_DIR)/eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  save_design
+  set saved 1
+  set report [open $::env(LAYOUT_DIR)/eco_drc.rpt]
+  puts "eco: DRC violations after detailed routing [regexp -all {violation type:} [read $report]]"
+  close $report
+
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(LAYOUT_DIR)/eco.spef
+  read_spef $::env(LAYOUT_DIR)/eco.spef
+  lassign [violations] setup_left hold_left limits_left
+}
+if {!$saved} {
+  puts "eco: nothing was changed, the routed design is written as it is"
+  save_design
+}
+puts "eco: rounds $rounds"
+
+# Figures
+proc slack_figures {stage kind clock corner} {
+  set delay [expr {$kind eq "setup" ? "max" : "min"}]
+  set worst [find_timing_paths -path_group $clock -corner $corner -path_delay $delay -sort_by_slack]
+  if {[llength $worst] == 0} {
+    error "$stage: clock $clock has no timed $kind path at $corner"
+  }
+  set failing [find_timing_paths -path_group $clock -corner $corner -path_delay $delay \
+                 -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+  set tns [tcl::mathop::+ 0.0 {*}[lmap path $failing {get_property $path slack}]]
+  puts [format "%s: %s WNS %s %s %.1f ps" $stage $kind $clock [string toupper $corner] \
+          [get_property [lindex $worst 0] slack]]
+  puts [format "%s: %s TNS %s %s %.1f ps" $stage $kind $clock [string toupper $corner] $tns]
+  puts [format "%s: %s failing endpoints %s %s %d" $stage $kind $clock [string toupper $corner] \
+          [llength $failing]]
+}
+
+# Earliest early and latest late arrival of the rising edge at the
+# register and macro clock pins, derates included
+proc clock_window {clock corner} {
+  with_output_to_variable text [list report_clock_latency -clock $clock -corner $corner -digits 2]
+  if {![regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+)\s+latency} $text -> early late]} {
+    error "no rise latency of $clock at $corner in: $text"
+  }
+  return [list $early $late]
+}
+
+proc report_figures {stage} {
+  global block
+  foreach clock {clk aclk} {
+    slack_figures $stage setup $clock ss
+  }
+  foreach corner {ss ff} {
+    foreach clock {clk aclk} {
+      slack_figures $stage hold $clock $corner
+    }
+  }
+  foreach corner {ss ff} {
+    lassign [clock_window clk $corner] early late
+    puts [format "%s: clk insertion %s %.1f ps" $stage [string toupper $corner] $late]
+    puts [format "%s: clk skew with derates %s %.1f ps" $stage [string toupper $corner] [expr {$late - $early}]]
+  }
+  set area 0.0
+  set count 0
+  set slvt 0
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* $name]} {
+      continue
+    }
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    incr count
+    if {[string match *_SL $name]} {
+      incr slvt
+    }
+  }
+  puts [format "%s: standard cell area %.1f um2" $stage $area]
+  puts [format "%s: instances %d" $stage $count]
+  puts [format "%s: SLVT share %.1f%% (%d instances)" $stage [expr {100.0 * $slvt / $count}] $slvt]
+  puts [format "%s: slew violations %d" $stage [sta::max_slew_violation_count]]
+  puts [format "%s: capacitance violations %d" $stage [sta::max_capacitance_violation_count]]
+  puts [format "%s: fanout violations %d" $stage [sta::max_fanout_violation_count]]
+}
+
+report_figures eco
