@@ -31,13 +31,13 @@ Port timing
 Every port is registered right behind its pin. The budgets are counted from
 the mean clock arrival at the port registers.
 
-==============================  ==========  ===========  =========
-Ports                           Clock       Input delay  Output delay
-==============================  ==========  ===========  =========
-``req_``, ``tex_``              clk         470 ps       530 ps
-``axi_``                        aclk        900 ps       830 ps
-``scan_``, resets               own clock   40% of the period
-==============================  ==========  ===========  =========
+==============================  ==========  =============  =============
+Ports                           Clock       Input delay    Output delay
+==============================  ==========  =============  =============
+``req_``, ``tex_``              clk         470 ps         530 ps
+``axi_``                        aclk        900 ps         830 ps
+``scan_``, resets               own clock   40% of period  40% of period
+==============================  ==========  =============  =============
 
 Each input is taken as driven by a BUFx4 cell, and each output drives 10 fF.
 
@@ -63,3 +63,88 @@ The power grid is on M1 to M7; the block has no shape on M8, M9, V7 or V8.
 The supply is fed at points on the M7 straps, which the chip's grid must
 reach. The IR-drop limit of 2.5% is the block's whole share; a chip that
 adds a drop of its own above M7 must share the limit out between the levels.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the routed block into
+``build/views/``, from the database after the ECO. Each view is written in a
+session of its own, and a last session reads them all back and fails the
+target when one does not read.
+
+==================  ==========================================================
+File                Contents
+==================  ==========================================================
+``fbcd.gds``        The merged layout, as checked for the reduced stack
+``fbcd.lef``        Abstract of 182.25 x 121.5 um, with signal pins on M4
+                    (west and east edges) and M5 (north and south), VDD and
+                    VSS with the shapes of the grid, and M1 to M7 blocked over
+                    the whole outline
+``fbcd_ss.lib``     Timing model of the cell ``fbcd`` at SS, in the library
+                    ``fbcd_ss``
+``fbcd_tt.lib``     The same at TT (``fbcd_tt``)
+``fbcd_ff.lib``     The same at FF (``fbcd_ff``)
+``fbcd.v``          Netlist without tap and fill cells and without supply
+                    connections
+``fbcd.spef``       Extracted parasitics, coupling capacitances included
+``fbcd_func.sdc``   Constraints of the functional mode, as read with the
+                    clock tree built
+``fbcd_shift.sdc``  The same for scan shift
+==================  ==========================================================
+
+The parent has no metal above M7, so nothing can cross the block, and the
+abstract blocks every layer it uses. The pins sit at the edge under that
+blockage, which the router accepts for a block's own pins as long as the
+block is placed on the parent's routing tracks. Place it with
+``place_macro``, which does that. Placed off the track grid, its pins get no
+access point.
+
+Each timing model is written with only its own corner's cell libraries and
+the macros' typical views loaded, because with several corners loaded the
+fast model takes the slow clock-to-output. The models are written from the
+functional constraints without the input driving cells, since the model
+writer can count a driver into every arc. (With the present tools, an SS
+model written with the drivers came out the same byte for byte.) The models
+contain the block's own derates (5%, and 10% on the macros), and figures
+through the macros are estimates from their typical view. The exceptions
+that end on inner pins (the crossing bounds and the reconstruction loop) are
+left out of the models, and none of them covers a path from or to a port.
+Scan shift has no model. The parent times it from the netlist, the SPEF and
+``fbcd_shift.sdc``.
+
+A port has no arc in the models where the functional mode holds it constant
+or where it drives nothing:
+
+================================  ====================================
+Ports                             Reason
+================================  ====================================
+``axi_araddr[3:0]``               Constant 0, the address is aligned
+``axi_arlen[7:4]``                Constant 0, at most 16 beats
+``axi_arsize``, ``axi_arburst``   Constant attributes
+``axi_arid``, ``axi_arcache``     Constant attributes
+``axi_arprot``, ``axi_arqos``     Constant attributes
+``axi_arlock``                    Constant attribute
+``scan_mode``, ``scan_en``        Held at 0 in the functional mode
+``axi_rid``, ``axi_rresp[0]``     Not read
+================================  ====================================
+
+The tap cell is an empty subcircuit in the kit's CDL, and the fill cells
+have none, so the netlist without them loses no device. The SPEF is
+extracted with the kit's ``rcx_patterns.rules``, which has one model. It is
+extracted without ``-for_timing``, which hands the timer grounded
+capacitances only and would leave the couplings out of the file. The 62
+unused carry outputs of full adders drive no wire and have no entry.
+
+The constraints are written once the clock tree is marked built, so both
+clocks are propagated and each port budget counts from the clock pin of one
+register (``-reference_pin``), the one nearest the mean clock arrival at all
+three corners. Driving cells are written without their library's name, so
+that the files read at every corner. The written files keep no comments, and the
+reason for each exception stays in the committed constraints.
+
+The read-back session reads the LEF with the reduced technology LEF,
+compares its pins with the ports and looks for its blockage on M1 to M7,
+links the netlist against the cell views, reads the SPEF onto it (every net
+with a load must be annotated), reads ``fbcd_func.sdc``, and reads each
+model (its pins must be the ports, and each port needs an arc unless the
+table above covers it). ``fbcd_shift.sdc`` is not read back.

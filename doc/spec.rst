@@ -65,30 +65,30 @@ Microarchitecture
 Units and instances
 ~~~~~~~~~~~~~~~~~~~
 
-=================  ==================  =========================================
-Instance           Module              Function
-=================  ==================  =========================================
-u_rst_core         fbcd_reset_sync     ``rst_n`` into ``clk``
-u_rst_fabric       fbcd_reset_sync     ``arst_n`` into ``aclk``
-u_rst_fabric_seen  fbcd_reset_sync     ``arst_n`` into ``clk`` (the core sees a
-                                       fabric reset)
-u_req              fbcd_req            Port registers, configuration barrier,
-                                       tile directory, request queue, return
-                                       sequencer and texel output
-u_cfg              fbcd_cfg            Configuration registers
-u_hdr              fbcd_hdr            Header cache (u_tags, u_way0, u_way1)
-u_fetch            fbcd_fetch          Ring allocation, address generation,
-                                       command FIFO write side, staging read
-                                       port, crossing control (core side),
-                                       with u_stage (fbcd_stage) inside
-u_axi              fbcd_axi            AXI read master, command FIFO read side,
-                                       staging write side, crossing control
-                                       (fabric side), on ``aclk``
-u_dispatch         fbcd_dispatch       Job dispatch, lane round timing, staging
-                                       word distribution, tile completion
-gen_lane[d].u_lane fbcd_lane           Decoder lane ``d``
-u_tbuf             fbcd_tbuf           Eight banks, write crossbar, quad read
-=================  ==================  =========================================
+===================  ==================  =========================================
+Instance             Module              Function
+===================  ==================  =========================================
+u_rst_core           fbcd_reset_sync     ``rst_n`` into ``clk``
+u_rst_fabric         fbcd_reset_sync     ``arst_n`` into ``aclk``
+u_rst_fabric_seen    fbcd_reset_sync     ``arst_n`` into ``clk`` (the core sees a
+                                         fabric reset)
+u_req                fbcd_req            Port registers, configuration barrier,
+                                         tile directory, request queue, return
+                                         sequencer and texel output
+u_cfg                fbcd_cfg            Configuration registers
+u_hdr                fbcd_hdr            Header cache (u_tags, u_way0, u_way1)
+u_fetch              fbcd_fetch          Ring allocation, address generation,
+                                         command FIFO write side, staging read
+                                         port, crossing control (core side),
+                                         with u_stage (fbcd_stage) inside
+u_axi                fbcd_axi            AXI read master, command FIFO read side,
+                                         staging write side, crossing control
+                                         (fabric side), on ``aclk``
+u_dispatch           fbcd_dispatch       Job dispatch, lane round timing, staging
+                                         word distribution, tile completion
+gen_lane[d].u_lane   fbcd_lane           Decoder lane ``d``
+u_tbuf               fbcd_tbuf           Eight banks, write crossbar, quad read
+===================  ==================  =========================================
 
 Every unit but ``u_axi`` runs on ``clk``. A unit's reset input ``rst`` is the
 synchronized, active-high, synchronous reset of its domain.
@@ -143,36 +143,36 @@ One for every job, in order, once its bursts are reserved and queued.
 
 **Lane** (``u_dispatch`` and ``u_tbuf`` with lane ``d``), all on ``clk``:
 
-===================  =====  ================================================
-Signal               Dir    Meaning
-===================  =====  ================================================
-assign_valid/ready   in     A quadrant job queued for the lane (queue of 2)
-assign_slot[2:0]     in
-assign_quadrant[1:0] in
-assign_steps[7:0]    in     Step code of channel ``c`` at ``[2c+1:2c]``
-assign_units[4:0]    in     Quadrant length, 1 to 17
-word_valid           in     One staging word of the lane's jobs, in order;
-word_data[127:0]     in     exactly ``units`` words for each job
-word_error           in
-word_space[2:0]      out    Free entries of the lane's word FIFO of four.
-                            The dispatcher subtracts the words it has read
-                            for the lane that are still on their way
-quant_mode[1:0]      in     From ``u_cfg``, static while jobs run
-scan_en              in     For the lane's clock gate
-round_start          in     Pulse: the lane begins a 64-pixel round and
-                            takes its next job, or runs empty without one
-advance              in     Registered. The reconstruction pipeline of
-                            every lane moves this cycle
-hold_request         out    1: the lane cannot produce its next pixel on
-                            the next cycle
-wr_valid             out    Tile-buffer write of a pixel pair
-wr_bank[2:0]         out    ``{y[0], x[2:1]}``
-wr_addr[6:0]         out    ``{slot, quadrant, y[2:1]}``
-wr_data[63:0]        out    Pixel ``x`` (even) in [31:0], ``x+1`` in [63:32]
-done_valid           out    Pulse: a job finished
-done_slot[2:0]       out
-done_error           out    The job ended in error and wrote nothing
-===================  =====  ================================================
+=====================  =====  ================================================
+Signal                 Dir    Meaning
+=====================  =====  ================================================
+assign_valid/ready     in     A quadrant job queued for the lane (queue of 2)
+assign_slot[2:0]       in
+assign_quadrant[1:0]   in
+assign_steps[7:0]      in     Step code of channel ``c`` at ``[2c+1:2c]``
+assign_units[4:0]      in     Quadrant length, 1 to 17
+word_valid             in     One staging word of the lane's jobs, in order;
+word_data[127:0]       in     exactly ``units`` words for each job
+word_error             in
+word_space[2:0]        out    Free entries of the lane's word FIFO of four.
+                              The dispatcher subtracts the words it has read
+                              for the lane that are still on their way
+quant_mode[1:0]        in     From ``u_cfg``, static while jobs run
+scan_en                in     For the lane's clock gate
+round_start            in     Pulse: the lane begins a 64-pixel round and
+                              takes its next job, or runs empty without one
+advance                in     Registered. The reconstruction pipeline of
+                              every lane moves this cycle
+hold_request           out    1: the lane cannot produce its next pixel on
+                              the next cycle
+wr_valid               out    Tile-buffer write of a pixel pair
+wr_bank[2:0]           out    ``{y[0], x[2:1]}``
+wr_addr[6:0]           out    ``{slot, quadrant, y[2:1]}``
+wr_data[63:0]          out    Pixel ``x`` (even) in [31:0], ``x+1`` in [63:32]
+done_valid             out    Pulse: a job finished
+done_slot[2:0]         out
+done_error             out    The job ended in error and wrote nothing
+=====================  =====  ================================================
 
 **Tile completion** (``u_dispatch`` to ``u_req``): ``done_valid``,
 ``done_slot[2:0]``, ``done_error``, a pulse for each tile, error tiles
