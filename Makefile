@@ -116,7 +116,7 @@ early: $(EARLY_INPUT)
 # The own checks run after the command whatever its verdict, and either
 # failing fails the target.
 signoff: $(NETLIST) layout views
-	signoff run signoff/$(TOP).toml; status=$$?; $(MAKE) --no-print-directory checks || status=1; exit $$status
+	signoff run signoff/$(TOP).toml -D power_sources=$(LAYOUT_DIR)/power_sources.toml; status=$$?; $(MAKE) --no-print-directory checks || status=1; exit $$status
 
 # Own checks of the targets that the command does not measure
 checks:

@@ -410,7 +410,10 @@ Power grid
 M1 and M2 carry the cell rails. M5 vertical, M6 horizontal and M7 vertical
 straps form the mesh, and the macros' M4 pins are strapped from M5. The block
 is fed at M7 points, the sign-off sources, on a pitch that the IR analysis
-sets: first M7 straps every 10 um with a feed point every 20 um along each.
+set: M7 straps 0.288 um wide every 5 um, with rows of feed points 20 um apart
+(216 feeds a net), and macros shorter than two M6 pitches (the 6 um header
+tag macro) get M6 straps of their own at half pitch. Run r05 reads a worst
+drop of 1.17% on VDD and 1.19% on VSS.
 The static drop limit of 2.5% applies to each rail at the typical corner,
 with 3 mW for each 128x64 macro, 2 mW for each 64x64 and 1 mW for the 64x28.
 The eight tile-buffer macros draw 24 mW in about 3,000 um2, so the grid is

@@ -15,18 +15,20 @@ PIN_LAYER_HORIZONTAL := M4
 PIN_LAYER_VERTICAL := M5
 
 # Power grid
-# The M5 pitch sets the span of the M1 and M2 rails, which carry most of the
-# static drop.
+# The macros draw four fifths of the power, so the drop is set by the M6 and
+# M7 straps that carry their current and by the feed points, not by M5.
 PDN_M5_PITCH := 5.4
-PDN_M7_PITCH := 10
+PDN_M6_PITCH := 5.4
+PDN_M7_PITCH := 5
 PDN_FEED_PITCH := 20
 
 # Scan
 SCAN_CHAINS := 8
 SCAN_ENABLE_BUFFER := BUFx4_ASAP7_75t_R
 
-# Cells kept out of repair: the small and the sequential ones, and SLVT,
-# which only the clock tree takes for now
+# Cells kept out of repair: the small and the sequential ones, and at
+# placement SLVT too, which the clock tree and the repairs after it take
+# within the 32% share
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG* DHL* DLL*
 PLACE_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
 
@@ -43,6 +45,29 @@ CTS_SPINE_BUFFER := BUFx12f_ASAP7_75t_SL
 CTS_BUFFERS := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 CTS_MAX_SKEW := 55
 
+# Clock tree and timing repair
+# Setup is repaired with some slack in hand for the routes to come, and hold
+# at both corners with a small margin against extraction.
+SETUP_MARGIN := 20
+HOLD_MARGIN := 10
+
+# Routing
+ROUTE_LAYER_ADJUSTMENT := 0.25
+ROUTE_THREADS := 8
+FILL_CELLS = $(foreach vt,$(LAYOUT_VT),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+RCX_RULES := $(KIT)/rcx_patterns.rules
+
+# ECO
+# Endpoints that pass by less than these margins are mended too; the ECO is
+# a no-op on a routed design that meets them.
+ECO_SETUP_MARGIN := 0
+ECO_HOLD_MARGIN := 0
+ECO_ROUNDS := 2
+
+# GDS
+# The kit has no layout for its fake SRAMs, which stay empty cells.
+GDS_ALLOW_EMPTY := fake(ram7|regfile)_.*
+
 # Views at the slow corner
 # The clock tree takes SLVT buffers, so its views are read beside synthesis's.
 LAYOUT_VT := L R SL
@@ -53,21 +78,38 @@ MACRO_LEFS := $(foreach macro,$(MACRO_NAMES),$(KIT)/lef/$(macro).lef)
 CELL_LIBS := $(foreach vt,$(LAYOUT_VT),$(foreach group,AO INVBUF OA SIMPLE SEQ,\
                $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*)))
 MACRO_LIBS := $(foreach macro,$(MACRO_NAMES),$(KIT)/lib/NLDM/$(macro).lib)
+CELL_GDS := $(foreach vt,$(LAYOUT_VT),$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+LAYER_LIST := $(PLATFORM_DIR)/layers.mk
 LAYOUT_VIEWS := $(TECH_LEF) $(SET_RC_TCL) $(MAKE_TRACKS) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_LIBS) $(MACRO_LIBS)
+
+# Views at the fast corner, for hold from the clock tree on
+# The kit holds two dates of one of the fast libraries, and the older is the
+# one that matches the slow set, so the first of each group is taken.
+FAST_CELL_LIBS := $(foreach vt,$(LAYOUT_VT),$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+                    $(firstword $(sort $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_FF_nldm_*.lib*)))))
+FAST_VIEWS := $(LAYOUT_VIEWS) $(FAST_CELL_LIBS)
 
 FLOORPLAN_SETTINGS := CORE_UTILIZATION DIE_ASPECT MACRO_HALO TAP_CELL TAP_DISTANCE \
                       PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SCAN_CHAINS
-PDN_SETTINGS := MACRO_HALO PDN_M5_PITCH PDN_M7_PITCH PDN_FEED_PITCH
+PDN_SETTINGS := MACRO_HALO PDN_M5_PITCH PDN_M6_PITCH PDN_M7_PITCH PDN_FEED_PITCH
 SCAN_SETTINGS := SCAN_CHAINS SCAN_ENABLE_BUFFER PLACE_DENSITY
 PLACE_SETTINGS := PLACE_DONT_USE PLACE_DENSITY MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER LOOP_REGISTERS
 CTS_SETTINGS := DONT_USE CTS_TAP_PITCH CTS_SPINE_BUFFER CTS_BUFFERS CTS_MAX_SKEW
-LAYOUT_SETTINGS := $(sort $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS))
+TREE_SETTINGS := $(CTS_SETTINGS) MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER \
+                 SETUP_MARGIN HOLD_MARGIN
+ROUTE_SETTINGS := DONT_USE MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN HOLD_MARGIN \
+                  ROUTE_LAYER_ADJUSTMENT ROUTE_THREADS FILL_CELLS RCX_RULES
+ECO_SETTINGS := $(ROUTE_SETTINGS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ROUNDS
+LAYOUT_SETTINGS := $(sort $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS) \
+                     $(TREE_SETTINGS) $(ECO_SETTINGS))
 settings_of = $(foreach name,$(1),$(name)=$($(name)))
 
 # The scripts read their inputs and settings from the environment.
 LAYOUT_ENV = DESIGN=$(TOP) LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
              TECH_LEF=$(TECH_LEF) SET_RC_TCL=$(SET_RC_TCL) MAKE_TRACKS=$(MAKE_TRACKS) \
              CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" LIB_FILES="$(CELL_LIBS) $(MACRO_LIBS)" \
+             FAST_LIB_FILES="$(FAST_CELL_LIBS) $(MACRO_LIBS)" \
              $(foreach name,$(LAYOUT_SETTINGS),$(name)="$($(name))")
 
 # Usage in a recipe: $(call run_stage,NAME)
@@ -94,6 +136,21 @@ $(LAYOUT_DIR)/place.sha: FORCE $(LAYOUT_DIR)/scan.odb $(LAYOUT_SDC)
 $(LAYOUT_DIR)/cts_trial.sha: FORCE $(LAYOUT_DIR)/place.odb
 	$(call stamp,flow/cts_trial.tcl $(LAYOUT_DIR)/place.odb $(LAYOUT_SDC) $(SDC_FILES) $(LAYOUT_VIEWS),$(call settings_of,$(CTS_SETTINGS)))
 
+$(LAYOUT_DIR)/cts.sha: FORCE $(LAYOUT_DIR)/place.odb
+	$(call stamp,flow/cts.tcl $(LAYOUT_DIR)/place.odb $(LAYOUT_SDC) $(SDC_FILES) $(FAST_VIEWS),$(call settings_of,$(TREE_SETTINGS)))
+
+$(LAYOUT_DIR)/route.sha: FORCE $(LAYOUT_DIR)/cts.odb
+	$(call stamp,flow/route.tcl $(LAYOUT_DIR)/cts.odb $(LAYOUT_SDC) $(SDC_FILES) $(FAST_VIEWS) $(RCX_RULES),$(call settings_of,$(ROUTE_SETTINGS)))
+
+$(LAYOUT_DIR)/eco.sha: FORCE $(LAYOUT_DIR)/route.odb
+	$(call stamp,flow/eco.tcl $(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/route.spef $(LAYOUT_SDC) $(SDC_FILES) $(FAST_VIEWS) $(RCX_RULES),$(call settings_of,$(ECO_SETTINGS)))
+
+$(LAYOUT_DIR)/gds.sha: FORCE $(LAYOUT_DIR)/$(TOP).def
+	$(call stamp,flow/gds.py flow/check_gds_layers.py $(LAYOUT_DIR)/$(TOP).def $(KLAYOUT_TECH) $(LAYER_LIST) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS),$(GDS_ALLOW_EMPTY))
+
+$(LAYOUT_DIR)/route_picture.sha: FORCE $(LAYOUT_DIR)/route.odb
+	$(call stamp,flow/route.tcl $(LAYOUT_DIR)/route.def,)
+
 $(LAYOUT_DIR)/picture.sha: FORCE $(LAYOUT_DIR)/place.odb
 	$(call stamp,flow/place.tcl $(LAYOUT_DIR)/place.def,)
 
@@ -118,6 +175,28 @@ $(LAYOUT_DIR)/cts_trial.odb: $(LAYOUT_DIR)/cts_trial.sha
 	$(call run_stage,cts_trial)
 	@cat $(LAYOUT_DIR)/cts_trial.rpt
 
+$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/cts.sha
+	$(call run_stage,cts)
+	@grep '^cts:' $(LAYOUT_DIR)/cts.log
+
+$(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/route.def $(LAYOUT_DIR)/route.spef &: $(LAYOUT_DIR)/route.sha
+	$(call run_stage,route)
+	@grep '^\(global_\)\?route:' $(LAYOUT_DIR)/route.log
+
+# The routed design after the ECO, under the name that sign-off reads
+$(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/$(TOP).def &: $(LAYOUT_DIR)/eco.sha
+	$(call run_stage,eco)
+	@grep '^eco:' $(LAYOUT_DIR)/eco.log
+
+# The GDS is merged in KLayout and then held to the reduced stack.
+$(LAYOUT_DIR)/$(TOP).gds: $(LAYOUT_DIR)/gds.sha
+	@echo "layout: gds, log in $(LAYOUT_DIR)/gds.log"
+	@python3 flow/gds.py --def $(LAYOUT_DIR)/$(TOP).def --top $(TOP) --tech $(KLAYOUT_TECH) \
+	  $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) $(addprefix --gds ,$(CELL_GDS)) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
+	@grep '^gds:' $(LAYOUT_DIR)/gds.log
+	python3 flow/check_gds_layers.py $@ --layers $(LAYER_LIST)
+
 # The router's tool draws nothing, so the picture is drawn by OpenROAD.
 $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/picture.sha
 	$(if $(OPENROAD),,$(error tools/tools.mk names no OPENROAD to draw the layout picture))
@@ -125,11 +204,22 @@ $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/picture.sha
 	@LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) $(OPENROAD) flow/place.tcl \
 	  > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
+$(LAYOUT_DIR)/route.png: $(LAYOUT_DIR)/route_picture.sha
+	$(if $(OPENROAD),,$(error tools/tools.mk names no OPENROAD to draw the layout picture))
+	@echo "layout: picture $@"
+	@LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) $(OPENROAD) flow/route.tcl \
+	  > $(LAYOUT_DIR)/route_picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/route_picture.log; exit 1; }
+
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 pdn: $(LAYOUT_DIR)/pdn.odb
 scan: $(LAYOUT_DIR)/scan.odb
 place: $(LAYOUT_DIR)/place.odb
 cts_trial: $(LAYOUT_DIR)/cts_trial.odb
+cts: $(LAYOUT_DIR)/cts.odb
+route: $(LAYOUT_DIR)/route.odb
+eco: $(LAYOUT_DIR)/eco.odb
+gds: $(LAYOUT_DIR)/$(TOP).gds
+route-picture: $(LAYOUT_DIR)/route.png
 picture: $(LAYOUT_DIR)/place.png
 
 # Floorplan and scan targets of the placed design
@@ -138,8 +228,42 @@ check-floorplan: $(LAYOUT_DIR)/place.odb
 	  --scan-def $(LAYOUT_DIR)/scan.def --chains $(LAYOUT_DIR)/scan_chains.txt \
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
 
-layout: place picture cts_trial check-floorplan
+layout: place picture check-floorplan cts route route-picture eco gds
 
 EARLY_INPUT := $(LAYOUT_DIR)/place.def
 
-.PHONY: floorplan pdn scan place cts_trial picture check-floorplan layout
+.PHONY: floorplan pdn scan place cts_trial cts route eco gds picture route-picture check-floorplan layout
+
+# Hand-off views
+# They are written from the database after the ECO, each in a session of
+# its own. A timing model sees only its own corner's views, since with
+# several loaded the fast model takes the slow clock-to-output.
+VIEWS_DIR := $(BUILD)/views
+VIEWS_SDC := flow/views.sdc
+TYPICAL_CELL_LIBS := $(foreach vt,$(LAYOUT_VT),$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+                       $(firstword $(sort $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_TT_nldm_*.lib*)))))
+PHYSICAL_CELLS = $(TAP_CELL) $(FILL_CELLS)
+VIEW_SETTINGS := PHYSICAL_CELLS RCX_RULES
+VIEW_SESSIONS := layout ss tt ff func shift check
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v .spef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc)
+
+VIEWS_ENV = $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_SDC) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+            TYPICAL_LIB_FILES="$(TYPICAL_CELL_LIBS) $(MACRO_LIBS)" PHYSICAL_CELLS="$(PHYSICAL_CELLS)"
+
+$(VIEWS_DIR)/views.sha: FORCE $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/$(TOP).gds
+	$(call stamp,flow/views.tcl $(VIEWS_SDC) $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/$(TOP).gds $(SDC_FILES) \
+	  $(FAST_VIEWS) $(TYPICAL_CELL_LIBS) $(RCX_RULES),$(call settings_of,$(VIEW_SETTINGS)))
+
+# The last session reads every view back and fails on a view that does not.
+$(VIEW_FILES) &: $(VIEWS_DIR)/views.sha
+	cp $(LAYOUT_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).gds
+	@for view in $(VIEW_SESSIONS); do \
+	  echo "views: $$view, log in $(VIEWS_DIR)/$$view.log"; \
+	  VIEW=$$view $(VIEWS_ENV) $(PNR) flow/views.tcl > $(VIEWS_DIR)/$$view.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/$$view.log; exit 1; }; \
+	done
+	@grep -h '^views:' $(VIEWS_DIR)/check.log
+
+views: $(VIEW_FILES)
+
+.PHONY: views

@@ -13,47 +13,89 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # M1 and M2 carry the rails, M5 and M7 run north-south and M6 east-west.
+# Narrow M7 straps every 5 um spread the macros' current over twice as many
+# straps as wide ones every 10 um, for about the same routing tracks.
 # The V6 cuts of the M6-M7 connection are spread to 78 nm, because the
 # generator's default pitch breaks the kit's V6 spacing rule.
 set m5_pitch $::env(PDN_M5_PITCH)
+set m6_pitch $::env(PDN_M6_PITCH)
 set m7_pitch $::env(PDN_M7_PITCH)
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# Macro grid
+# Macro grids
 # The macros' supply pins are M4 bars across their width. Extra M5 straps over
-# each macro take them up to the core grid's M6.
-set macro_masters {}
+# each macro take them up to the core grid's M6. A macro less than two M6
+# pitches tall meets at most one M6 strap of each net, and its whole current
+# then comes down through one row of vias at one edge (the header tags). Such
+# macros get M6 straps of their own at half the core pitch, joined to M7
+# directly. The generator clears the core's M6 over them and their halos.
+set tall_masters {}
+set short_masters {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macro_masters [[$inst getMaster] getName]
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  if {[$master getHeight] < 2 * $m6_pitch * $dbu} {
+    lappend short_masters [$master getName]
+  } else {
+    lappend tall_masters [$master getName]
   }
 }
-set macro_masters [lsort -unique $macro_masters]
+set tall_masters [lsort -unique $tall_masters]
+set short_masters [lsort -unique $short_masters]
+puts "pdn: macros strapped from the core's M6: $tall_masters"
+puts "pdn: macros with M6 straps of their own: $short_masters"
 set halo $::env(MACRO_HALO)
-define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
-  -halo [list $halo $halo $halo $halo]
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+
+if {[llength $tall_masters] > 0} {
+  define_pdn_grid -name macros -macro -cells $tall_masters -voltage_domains CORE \
+    -halo [list $halo $halo $halo $halo]
+  add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+  add_pdn_connect -grid macros -layers {M4 M5}
+  add_pdn_connect -grid macros -layers {M5 M6}
+}
+
+if {[llength $short_masters] > 0} {
+  define_pdn_grid -name short_macros -macro -cells $short_masters -voltage_domains CORE \
+    -halo [list $halo $halo $halo $halo]
+  add_pdn_stripe -grid short_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+  add_pdn_stripe -grid short_macros -layer M6 -width 0.288 -spacing 0.096 -pitch [expr {$m6_pitch / 2}] -offset 0.6
+  add_pdn_connect -grid short_macros -layers {M4 M5}
+  add_pdn_connect -grid short_macros -layers {M5 M6}
+  add_pdn_connect -grid short_macros -layers {M6 M7} -cut_pitch {0.078 0.078}
+}
 
 pdngen
 check_power_grid -net VDD -floorplanning -dont_require_terminals
 check_power_grid -net VSS -floorplanning -dont_require_terminals
 
 # Feed points
-# The grid is fed from above at points along every M7 strap. The list goes to
-# the sign-off configuration as its power sources.
+# The parent feeds the grid from above at points on every M7 strap, in rows a
+# feed pitch apart and centred on the core, so that no cell is more than half
+# a pitch from a row. Rows fixed to the core keep the points in place where a
+# strap is cut short over a macro.
+# Each feed is written as five points half a strap width apart along its
+# strap. The IR solver meshes M7 every 0.64 um and silently drops a point
+# whose square, as wide as the strap, holds no mesh node. The five squares
+# cover 0.86 um of the strap, which always holds a node.
 set feed_pitch $::env(PDN_FEED_PITCH)
+set core [$block getCoreArea]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set rows [expr {int(ceil(($core_top - $core_bottom) / $feed_pitch))}]
+set first_row [expr {($core_bottom + $core_top - ($rows - 1) * $feed_pitch) / 2.0}]
 set sources [dict create VDD {} VSS {}]
+set feeds [dict create VDD 0 VSS 0]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   foreach swire [$net getSWires] {
@@ -62,10 +104,18 @@ foreach net_name {VDD VSS} {
         continue
       }
       set x [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
-      set bottom [expr {double([$wire yMin]) / $dbu}]
-      set top [expr {double([$wire yMax]) / $dbu}]
-      for {set y [expr {$bottom + $feed_pitch / 2.0}]} {$y < $top} {set y [expr {$y + $feed_pitch}]} {
-        dict lappend sources $net_name [format {["M7", %.3f, %.3f]} $x $y]
+      set half_width [expr {([$wire xMax] - [$wire xMin]) / 2.0 / $dbu}]
+      set bottom [expr {double([$wire yMin]) / $dbu + 3 * $half_width}]
+      set top [expr {double([$wire yMax]) / $dbu - 3 * $half_width}]
+      for {set row 0} {$row < $rows} {incr row} {
+        set y [expr {$first_row + $row * $feed_pitch}]
+        if {$y < $bottom || $y > $top} {
+          continue
+        }
+        dict incr feeds $net_name
+        for {set step -2} {$step <= 2} {incr step} {
+          dict lappend sources $net_name [format {["M7", %.3f, %.3f]} $x [expr {$y + $step * $half_width}]]
+        }
       }
     }
   }
@@ -73,7 +123,7 @@ foreach net_name {VDD VSS} {
 
 set sources_file $::env(LAYOUT_DIR)/power_sources.toml
 set out [open $sources_file w]
-puts $out "# Feed points on the M7 straps, every $feed_pitch um"
+puts $out "# Feed points on the M7 straps, written by flow/pdn.tcl: rows every $feed_pitch um from y = [format %.3f $first_row] um"
 puts $out "\[power\]"
 foreach net_name {VDD VSS} {
   set points [dict get $sources $net_name]
@@ -81,7 +131,7 @@ foreach net_name {VDD VSS} {
     error "pdn: no M7 strap on $net_name to feed"
   }
   puts $out "sources.$net_name = \[\n  [join $points ",\n  "],\n\]"
-  puts "pdn: [llength $points] feed points on $net_name"
+  puts "pdn: [dict get $feeds $net_name] feeds on $net_name, [llength $points] points"
 }
 close $out
 puts "pdn: feed points written to $sources_file"

@@ -1,10 +1,25 @@
-include = "signoff/fbcd.limits.toml"
+include = ["signoff/fbcd.limits.toml", "$power_sources"]
 design = "design.json"
 
 [files]
 synth = "build/synth/fbcd.v"
 def = "build/layout/fbcd.def"
 gds = "build/layout/fbcd.gds"
+
+# Supply feed points
+# The grid stage writes the M7 feed points to build/layout/power_sources.toml,
+# which does not exist before the layout is built. Runs that judge the grid
+# name it with -D power_sources=build/layout/power_sources.toml, and every
+# other run includes an empty file in its place.
+
+[vars]
+power_sources = "/dev/null"
+
+# Power of the sustained workload, at the typical corner
+
+[power]
+mode = "func"
+workload = "test=workload"
 
 # Modes
 

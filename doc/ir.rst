@@ -1,0 +1,139 @@
+Power grid and static IR drop
+=============================
+
+FBCD's supply grid uses M1 to M7 only, like its signals. The grid stage
+(``flow/pdn.tcl``, with its settings under "Power grid" in
+``flow/layout.mk``) builds it on the floorplan and writes the feed points for
+sign-off. The specification limits the static drop on each rail to 2.5% of
+the 0.7 V typical supply, which is 17.5 mV.
+
+Grid
+----
+
+The cell rails on M1 and M2 are joined to M5 straps, and M5, M6 and M7 form
+the mesh. The macros have their supply pins on M4, as bars across their
+width, and M5 straps over each macro take them up to M6.
+
+======  ===========  ==========  ==========  ====================================
+Layer   Direction    Width (um)  Pitch (um)  Where
+======  ===========  ==========  ==========  ====================================
+M1, M2  east-west    0.018       each row    cell rails
+M5      north-south  0.12        5.4         core, outside the macros and halos
+M5      north-south  0.12        2.16        over every macro, across its M4 bars
+M6      east-west    0.288       5.4         whole core, over the tall macros too
+M6      east-west    0.288       2.7         over the header tag macro only
+M7      north-south  0.288       5           whole core, the feed layer
+======  ===========  ==========  ==========  ====================================
+
+The pitch is that of one VDD and VSS pair, whose straps are 0.072 um (M5) or
+0.096 um (M6, M7) apart. The V6 cuts between M6 and M7 are 78 nm apart, which
+keeps the kit's V6 spacing.
+
+The macros draw four fifths of the power, and two parts of the grid are
+shaped by them. A macro less than two M6 pitches tall can meet only one M6
+strap of each net. The header tag macro (64x28, 6 um tall) is such a macro,
+and all of its current came down one row of vias at its top edge. The grid
+stage finds these macros by their height and gives them M6 straps of their
+own at half the core pitch, joined straight to M7. The generator then clears
+the core's M6 over the macro and its halo.
+
+M7 carries every macro's current to the feed points, so it has narrow straps
+every 5 um rather than wide ones every 10 um. Each macro is then crossed by
+twice as many straps, and the router sees about the same number of M7 tracks
+(2% fewer than with the wide straps).
+
+Sources
+-------
+
+The block is fed on every M7 strap, in rows 20 um apart that are centred on
+the core. No cell is more than 10 um from a row. With the present core the
+rows are at y = 10.75, 30.75 ... 110.75 um, which gives 216 feeds on each
+net. The parent's grid has to reach each of them.
+
+Each feed is written as five points, half a strap width apart along the
+strap. The IR solver meshes M7 every 0.64 um and drops a point without a
+message when its square, as wide as the strap, holds no mesh node. A feed
+that is written as one point can therefore be lost. In one trial, with single
+points on the M6 crossings, the whole top row of feeds was lost on both nets,
+and the drop at the header data macros rose from 10 to 27 mV. Five points
+cover 0.86 um of the strap and always hold a node.
+
+The grid stage writes the points to ``build/layout/power_sources.toml``. The
+sign-off configuration includes that file through its ``power_sources``
+entry, which points at an empty file by default, so that runs before layout
+still read the configuration. A run that judges the grid names the file::
+
+  signoff run signoff/fbcd.toml -D power_sources=build/layout/power_sources.toml
+
+Without it the grid check fails with "has no block pin (define_pdn_grid
+-pins) and no power.sources" on both nets.
+
+Currents
+--------
+
+The power comes from sign-off's power check on the sustained workload
+(``+test=workload``, 58.7 us of simulation, ``clk`` at 1.176 ns and ``aclk``
+at 1.666 ns, activity on all 210,618 pins) at the typical corner, with
+parasitics extracted from the routed design. Sign-off adds the
+specification's figure for each macro (3, 2 and 1 mW) to what the macro's own
+Liberty view gives at the workload's activity, so the grid carries more than
+the specification assumes. The macros have a typical view only, so every
+figure here is an estimate.
+
+=====================  ======  ===============  =============  ==========
+Instances              Count   Liberty, each    Added, each    Total (mW)
+=====================  ======  ===============  =============  ==========
+Tile buffer, 128x64    8       4.71 mW          3 mW           61.7
+Staging, 128x64        2       4.12 mW          3 mW           14.2
+Header data, 64x64     2       4.70 mW          2 mW           13.4
+Header tags, 64x28     1       2.42 mW          1 mW           3.4
+Standard cells         48,909                                  20.0
+All                                                            112.7
+=====================  ======  ===============  =============  ==========
+
+At 0.7 V the 112.7 mW is 161 mA on each rail, 132 mA of it into the macros.
+Glitches are not counted, because the activity comes from a simulation
+without cell delays.
+
+Drop
+----
+
+The figures come from ``signoff run --only grid,power,ir`` on the design
+routed by the flow's own stages with this grid, as the power grid's run
+record describes.
+
+=====  ===========  ============================================  =========
+Rail   Worst drop   Where                                         Limit
+=====  ===========  ============================================  =========
+VDD    1.17%        8.18 mV at ``clk_spine_4`` (55.0, 61.3 um),   2.5%
+                    a spine buffer between the tile-buffer rows
+VSS    1.19%        8.34 mV at ``u_hdr.u_way0.u_macro``           2.5%
+=====  ===========  ============================================  =========
+
+On the macros the drop is 8.0 mV at the header tag (VDD), up to 8.3 mV at
+the header data macros (VSS), 5.5 to 6.6 mV over the tile buffer and 4.9 to
+5.7 mV at the staging macros. The mean over all pins is about 1 mV. The
+earlier grid read 2.17% on VDD and 2.21% on VSS, both at the header tag.
+
+.. image:: figures/ir_drop.png
+   :alt: Drop maps of VDD and VSS before and after the grid change
+
+*Drop of each pin in run r05, VDD left and VSS right, with the earlier grid
+above and this one below. The scale runs from dark blue at 0 mV to red at
+the limit of 17.5 mV, and each macro is drawn in the colour of its own worst
+pin. The picture is generated by doc/figures/drop_map.py from the two runs'
+voltage files.*
+
+The worst VDD pin is a clock spine buffer. The spine runs west through the
+gap between the two rows of tile-buffer macros, where the core's M5 and M6
+straps stop at the macro halos and the buffers draw from the rails alone. A
+strap of its own in that gap would take M6 from the spine, and at 1.2% it is
+not needed.
+
+Not checked
+-----------
+
+The drc check (the kit's deck) has not been run on this grid, and current
+density is not judged, since the kit's LEF gives no limits. The feeds are
+taken as ideal supplies, so the figures are the block's own drop and whatever
+the parent adds comes on top (see the integration notes).
