@@ -367,7 +367,10 @@ Floorplan
 
 The die is a 3:2 rectangle, wider than tall, fixed at RTL freeze from a
 starting utilization of 50%, defined as the cell area of the scan netlist
-plus the macro area over the core area. The macros take 3,365 um2 (ten
+plus the macro area over the core area. At RTL freeze the scan netlist has
+7,009 um2 of cells, which gives a die of 182.25 x 121.5 um (22,143 um2) and a
+core of 177.93 x 117.18 um (20,850 um2) at 49.8%. The outline is now fixed in
+the flow's settings. The macros take 3,365 um2 (ten
 128x64 at 281 um2, two 64x64 at 234 um2 and the 64x28 at 88 um2).
 
 * West: the ``req_`` and ``tex_`` pins, their port registers and the return

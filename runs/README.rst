@@ -3,9 +3,9 @@ Runs
 
 One row for each run that reached a stage, newest last. Timing is at the SS
 corner (0.63 V, 100 C) with the constraints' uncertainty and 5% derates, from
-the placement estimate of the wires. Hold, overflow and DRC need a clock
-tree and routing, which no run has reached yet (shown as a dash). Area is
-the standard-cell area of the placed design. The records beside this table
+the placement estimate of the wires up to r03 and from the router's
+extraction after it. A dash marks a figure that the run's stage does not
+give. Area is the standard-cell area of the design at that stage. The records beside this table
 give the cause and the fix of each run that decided something.
 
 .. list-table::
@@ -51,6 +51,36 @@ give the cause and the fix of each run that decided something.
      - \-
      - 7,352
      - `First placement <r03_first_placement.rst>`_
+   * - r04
+     - de99901
+     - clock tree, routing, ECO, GDS
+     - +53.2 / +413.8
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 7,481
+     - `Routed <r04_routed.rst>`_
+   * - r05
+     - 3f579ed
+     - routing with the new grid, IR
+     - +40.1 / \-
+     - 0
+     - \-
+     - 0
+     - 0
+     - \-
+     - `Power grid <r05_power_grid.rst>`_
+   * - r06
+     - 3f579ed
+     - whole sign-off, both modes, SS/TT/FF
+     - +48.0 (worst)
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 7,477
+     - `Whole sign-off <r06_signoff.rst>`_
 
 The checks that the project writes were each seen to fail once on a bad
 input: `Checks seen to fail <checks_on_bad_inputs.rst>`_.

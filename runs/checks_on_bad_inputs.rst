@@ -21,4 +21,26 @@ netlist                         OR2                                   47 frames;
 Model against its case files    one bit flipped in a copy of          mismatch reported in both simulators,
                                 ``ways.exp``                          three model tests failed
 Testbench                       the top with an empty body            every run ends in BENCH FAIL
+GDS layer check                 a copy of the GDS with one box on     ``1 shapes on 80/0``, FAIL, exit 1; a
+(``check_gds_layers.py``)       80/0 (M8)                             missing GDS or layer list, exit 1
+Hand-off views read-back        a LEF, SPEF, TT Liberty and netlist   each read fails, exit 1, and make deletes
+                                cut in half; a LEF without            the views that run wrote
+                                ``tex_error``; a SPEF without one
+                                loaded net; a model without the arcs
+                                of ``tex_valid``
+Clock insertion and skew        six extra buffers ahead of one        ``insertion 574.5 ps ... skew 341.2 ps``,
+(``checks/clock_tree.py``)      macro's read clock; a database        FAIL; ``no tree was built``, FAIL; a
+                                without a tree; no database           missing database cannot run, FAIL
+Utilization                     rows removed; a truncated DEF; a      66.28%, FAIL; no COMPONENTS
+(``checks/utilization.py``)     broken component line                 section; unparsed component, FAIL
+SLVT share                      every cell renamed to SLVT; a         99.97%, FAIL; ``names no [files] def``,
+(``checks/slvt_share.py``)      configuration with no DEF             FAIL
+Scan shift                      one flop's SI tied to 0 in chain 3;   ``chain 3 696 of 1402 bits wrong``, FAIL;
+(``checks/scan_shift.py``)      a 20 s time-out; no database          time-out and missing input, FAIL
+Four-state reset                the reset of ``skid_valid`` removed   req_ready unknown in 57,898 of 58,014
+(``checks/xprop.py``)           from a copy of the RTL; no simulator  samples, FAIL; exit 127, FAIL
 ==============================  ====================================  ==========================================
+
+The four-state check cannot see X-optimism in an ``if``: with the reset of
+``arvalid_q`` removed it still passed, because an unknown condition takes the
+else branch in the simulator, which has no option against it.

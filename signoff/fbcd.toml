@@ -105,3 +105,21 @@ scheme = "other"
 from = ["rst_n", "arst_n"]
 modes = ["shift"]
 reason = "with scan_mode at 1 the reset synchronizers are bypassed, so that the tester drives both resets directly"
+
+# Constant outputs and unread inputs of the AXI port
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arsize", "axi_arburst", "axi_arid", "axi_arcache", "axi_arprot", "axi_arlock", "axi_arqos"]
+reason = "fixed AXI attributes of a read-only master: 16-byte beats, INCR bursts, one ID so data returns in order, no cache, protection, lock or QoS hints"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]",
+         "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
+reason = "every burst starts on a 16-byte beat and is at most 16 beats long, so the low address bits and the high length bits are 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rid", "axi_rresp[0]"]
+reason = "only ID 0 is issued, so RID is never needed; RRESP bit 1 alone tells SLVERR and DECERR from OKAY and EXOKAY"
