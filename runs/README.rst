@@ -72,7 +72,7 @@ give the cause and the fix of each run that decided something.
      - \-
      - `Power grid <r05_power_grid.rst>`_
    * - r06
-     - 3f579ed
+     - 163de68
      - whole sign-off, both modes, SS/TT/FF
      - +48.0 (worst)
      - 0

@@ -15,6 +15,11 @@ the header macros in the north centre, with no crowding at the channel
 mouths (20 global-routing cells over capacity by one track, all with free
 tracks beside them).
 
+.. image:: ../doc/figures/placed.png
+   :alt: Placed FBCD of run r03
+
+*Placed design, run r03 (commit bc02b35).*
+
 Timing at SS::
 
   place: clock clk   WNS     24.3 ps  TNS        0.0 ps  failing endpoints 0

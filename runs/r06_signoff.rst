@@ -19,8 +19,9 @@ The constant outputs are the fixed AXI attributes of a read-only master
 burst holds at 0 (the four low address bits of a 16-byte beat and the four
 high length bits of a burst of at most 16). The unread inputs are RID, since
 only ID 0 is issued, and bit 0 of RRESP, since bit 1 alone tells an error.
-Each is now listed under ``[[allow]]`` with that reason, and the run with
-``--record`` wrote ``runs/signoff.csv``::
+Each is now listed under ``[[allow]]`` with that reason (commit 163de68,
+which changes nothing in the layout), and the second run, with
+``--record``, wrote ``runs/signoff.csv``::
 
   PASS  slack        36 of 36 items passed
   PASS  clocks       16 of 16 items passed
