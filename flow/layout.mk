@@ -140,13 +140,13 @@ $(LAYOUT_DIR)/cts_trial.sha: FORCE $(LAYOUT_DIR)/place.odb
 	$(call stamp,flow/cts_trial.tcl $(LAYOUT_DIR)/place.odb $(LAYOUT_SDC) $(SDC_FILES) $(LAYOUT_VIEWS),$(call settings_of,$(CTS_SETTINGS)))
 
 $(LAYOUT_DIR)/cts.sha: FORCE $(LAYOUT_DIR)/place.odb
-	$(call stamp,flow/cts.tcl $(LAYOUT_DIR)/place.odb $(LAYOUT_SDC) $(SDC_FILES) $(FAST_VIEWS),$(call settings_of,$(TREE_SETTINGS)))
+	$(call stamp,flow/cts.tcl flow/figures.tcl $(LAYOUT_DIR)/place.odb $(LAYOUT_SDC) $(SDC_FILES) $(FAST_VIEWS),$(call settings_of,$(TREE_SETTINGS)))
 
 $(LAYOUT_DIR)/route.sha: FORCE $(LAYOUT_DIR)/cts.odb
-	$(call stamp,flow/route.tcl $(LAYOUT_DIR)/cts.odb $(LAYOUT_SDC) $(SDC_FILES) $(FAST_VIEWS) $(RCX_RULES),$(call settings_of,$(ROUTE_SETTINGS)))
+	$(call stamp,flow/route.tcl flow/figures.tcl $(LAYOUT_DIR)/cts.odb $(LAYOUT_SDC) $(SDC_FILES) $(FAST_VIEWS) $(RCX_RULES),$(call settings_of,$(ROUTE_SETTINGS)))
 
 $(LAYOUT_DIR)/eco.sha: FORCE $(LAYOUT_DIR)/route.odb
-	$(call stamp,flow/eco.tcl $(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/route.spef $(LAYOUT_SDC) $(SDC_FILES) $(FAST_VIEWS) $(RCX_RULES),$(call settings_of,$(ECO_SETTINGS)))
+	$(call stamp,flow/eco.tcl flow/figures.tcl $(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/route.spef $(LAYOUT_SDC) $(SDC_FILES) $(FAST_VIEWS) $(RCX_RULES),$(call settings_of,$(ECO_SETTINGS)))
 
 $(LAYOUT_DIR)/gds.sha: FORCE $(LAYOUT_DIR)/$(TOP).def
 	$(call stamp,flow/gds.py flow/check_gds_layers.py $(LAYOUT_DIR)/$(TOP).def $(KLAYOUT_TECH) $(LAYER_LIST) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS),$(GDS_ALLOW_EMPTY))
