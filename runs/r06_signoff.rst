@@ -60,6 +60,11 @@ The project's own checks, in the same run::
 The GDS layer check, run by the GDS stage, found no shape on M8, M9, V7 or
 V8.
 
+``make signoff`` on a clean checkout of commit 7bfdbe2, with an empty build
+folder, rebuilt everything from synthesis to the views in 13 minutes
+20 seconds and gave the same figures and SIGNOFF PASS, the record check
+included, and the five own checks passed again.
+
 Notes of the run that qualify the figures. The macros have a typical
 Liberty view only, so every figure through them (setup into and out of the
 tile buffer and staging, their power, their drop) is an estimate. The kit
