@@ -109,6 +109,8 @@ module fbcd #(
   logic [127:0] hword_rdata;
   logic         hword_rerror;
   logic         hline_done;
+  logic         hline_arrived;
+  logic         line_pending;
 
   // tile jobs and descriptors
   logic         job_valid;
@@ -189,6 +191,7 @@ module fbcd #(
     .done_valid       (done_valid),
     .done_slot        (done_slot),
     .done_error       (done_error),
+    .line_pending     (line_pending),
     .rd_valid         (rd_valid),
     .rd_slot          (rd_slot),
     .rd_qx            (rd_qx),
@@ -226,6 +229,8 @@ module fbcd #(
     .hword_rdata      (hword_rdata),
     .hword_rerror     (hword_rerror),
     .hline_done       (hline_done),
+    .hline_arrived    (hline_arrived),
+    .line_pending     (line_pending),
     .job_valid        (job_valid),
     .job_ready        (job_ready),
     .job_slot         (job_slot),
@@ -252,6 +257,7 @@ module fbcd #(
     .hword_rdata       (hword_rdata),
     .hword_rerror      (hword_rerror),
     .hline_done        (hline_done),
+    .hline_arrived     (hline_arrived),
     .job_valid         (job_valid),
     .job_ready         (job_ready),
     .job_slot          (job_slot),

@@ -25,6 +25,7 @@ module fbcd_fetch (
   output logic [127:0]      hword_rdata,
   output logic              hword_rerror,
   input  logic              hline_done,
+  output logic              hline_arrived,
 
   input  logic              job_valid,
   output logic              job_ready,
@@ -172,6 +173,7 @@ module fbcd_fetch (
   logic [7:0]   hword_gap;
   logic [7:0]   pword_gap;
   logic         hword_arrived;
+  logic [7:0]   hline_gap;
   logic         pword_arrived;
   logic         hword_avail;
   logic         pword_avail;
@@ -561,12 +563,16 @@ module fbcd_fetch (
   assign hword_gap = written_q - hword_pos - 8'd1;
   assign pword_gap = written_q - pword_pos - 8'd1;
   assign hword_arrived = (hword_gap < 8'd128);
+  assign hline_gap = written_q - hdr_head_start - 8'd4;
   assign pword_arrived = (pword_gap < 8'd128);
 
   // Once the fabric is lost and its pointer frozen, the rest reads as errors.
   assign hword_avail = reading && (hdr_count_q != 3'd0) && (hword_arrived || frozen);
   assign pword_avail = reading && (pword_arrived || frozen);
   assign hword_want = hword_valid && hword_avail;
+
+  // every word of the oldest header line can be read without a wait
+  assign hline_arrived = reading && (hdr_count_q != 3'd0) && ((hline_gap < 8'd128) || frozen);
   assign pword_want = pword_valid && pword_avail;
   assign hword_ready = hword_avail && (!pword_want || prio_header_q);
   assign pword_ready = pword_avail && (!hword_want || !prio_header_q);

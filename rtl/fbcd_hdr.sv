@@ -28,6 +28,8 @@ module fbcd_hdr (
   input  logic [127:0] hword_rdata,
   input  logic         hword_rerror,
   output logic         hline_done,
+  input  logic         hline_arrived,
+  output logic         line_pending,
 
   output logic         job_valid,
   input  logic         job_ready,
@@ -207,6 +209,7 @@ module fbcd_hdr (
   assign hword_valid = state == WordRequest;
   assign hword_index = fill_word;
   assign hline_done = state == LineFinish;
+  assign line_pending = 1'b0;
 
   // control
   always_ff @(posedge clk) begin

@@ -34,6 +34,8 @@ module fbcd_req (
   input  logic [2:0]   done_slot,
   input  logic         done_error,
 
+  input  logic         line_pending,
+
   output logic         rd_valid,
   output logic [2:0]   rd_slot,
   output logic [2:0]   rd_qx,
@@ -182,7 +184,7 @@ module fbcd_req (
 
   assign texture_go = in_valid && !in_kind && !queue_full && (any_hit || any_free);
   assign miss_go = texture_go && !any_hit;
-  assign config_go = in_valid && in_kind && queue_empty && output_idle && !(|filling);
+  assign config_go = in_valid && in_kind && queue_empty && output_idle && !(|filling) && !line_pending;
   assign in_go = texture_go || config_go;
   assign go_slot = any_hit ? hit_slot : new_slot;
 
