@@ -172,6 +172,7 @@ module fbcd #(
   fbcd_req u_req (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .req_valid        (req_valid),
     .req_ready        (req_ready),
     .req_kind         (req_kind),

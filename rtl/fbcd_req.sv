@@ -9,6 +9,7 @@
 module fbcd_req (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         req_valid,
   output logic         req_ready,
