@@ -98,10 +98,12 @@ Value bits outside the listed field are ignored. Addresses wrap modulo 2^40.
 
 A configuration packet is a barrier. It is taken from the request port like a
 texture request, but it is applied only once every texture request taken
-before it has returned its texel and no tile fill is in flight. While it
-waits, ``req_ready`` is 0. When it is applied, the register is written, every
-tile leaves the tile directory and every header leaves the header cache, so
-that every later texture request misses and is fetched with the new settings.
+before it has returned its texel, no tile fill is in flight and no header
+line fetched ahead is in flight. Behind a full request queue it therefore
+waits for up to 324 returns. While it waits, ``req_ready`` is 0. When it is
+applied, the register is written, every tile leaves the tile directory and
+every header leaves the header cache, so that every later texture request
+misses and is fetched with the new settings.
 
 Texel port
 ----------
@@ -279,12 +281,31 @@ last allocated one. When no slot is free, ``req_ready`` is 0 until one is.
 The request that finds no free slot waits in the port register, so one
 request more than the free slots may be taken before ``req_ready`` falls.
 
+Taken texture requests wait in a request queue of 320 entries until their
+quads are read. With ``tex_ready`` held at 0 and the tile valid, FBCD takes
+exactly 326 texture requests before ``req_ready`` falls: 320 in the queue,
+four quads read into the texel output, one in the port register and one in
+the skid register behind it. ``req_ready`` rises again once a quad leaves the
+texel port. A full queue of whole-tile requests refers to six tiles at most,
+so the queue, and not the eight slots, limits how far requests run ahead
+only when the filter reads many quads of each tile.
+
 The header cache holds 128 headers, in 64 sets of two ways, set by bits
 [5:0] of the tile index. A header miss fetches the 64-byte line of eight
 headers that holds it and enters all eight into their sets. In each set a
 header goes into the way that already holds the same tile, else into an
 empty way (way 0 first), else into the way that was used less recently. A
 lookup that hits, and a fill, make their way the more recently used one.
+
+The header cache also fetches one line ahead. When a tile of line ``L`` is
+looked up (line ``L`` holds tiles ``8L`` to ``8L+7``), line ``L+1`` is not
+in the cache, and no header line is in flight, line ``L+1`` is fetched too,
+so a stream of consecutive tiles never waits for a header. At most one
+header line is in flight at a time, and header lines are read from AXI in
+the order of their lookups. A lookup that needs the line in flight waits for
+it and does not fetch it again. If that line arrives with an error, the
+waiting tile is an error tile, no header of the line enters the cache, and a
+later lookup in the line fetches it again.
 
 Ordering where requests meet
 ----------------------------
@@ -311,11 +332,18 @@ staging read port                             is free.
 An error tile against later requests          Requests taken before it
                                               completed return ``tex_error``;
                                               later ones fetch the tile again.
-Two tiles in one header line                  The line is fetched once if the
-                                              second lookup follows the fill;
-                                              a lookup during the fill may
-                                              fetch it again. Both decode
+Two tiles in one header line                  The line is fetched once. A
+                                              lookup during its fill waits
+                                              for the fill. Both decode
                                               correctly.
+A lookup in a header line that is             It waits for that fetch and
+being fetched ahead                           uses it; the line is fetched
+                                              once. An error in it makes the
+                                              waiting tile an error tile.
+A configuration packet while a header         It waits until the line's
+line fetched ahead is in flight               fill ends, then applies, and
+                                              the line is cleared with the
+                                              rest of the header cache.
 ============================================  ==================================
 
 Resets
