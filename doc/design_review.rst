@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported only faults they could show. A second reading of the plan later
-added two cases (S1 and S2). Each row gives the failing case, its severity,
+added two cases (S1 and S2). The change that fixed S2, a request lookahead
+for whole-tile reads, was reviewed in the same way before its RTL was
+written, which added R1 to R3. Each row gives the failing case, its severity,
 the fix and the test or run that covers it. Bench runs are named by their
 ``+test`` plusarg (see the testbench document).
 
@@ -133,6 +135,41 @@ the fix and the test or run that covers it. Bench runs are named by their
        cycles before the first tile's last quad leaves, and memory latency
        plus decode put tiles about 181 cycles apart: at most 1,200 Mpixel/s.
      - serious
-     - Open. A request lookahead deep enough for whole-tile reads over a
-       full miss is not in the plan yet.
-     - ``wholetile`` measures it
+     - A request queue of 320 entries, sized from the slowest tile's
+       allocation-to-valid latency (Little's law), with a head register
+       prefetched one cycle ahead, a clock gate for each entry and 9-bit
+       reference counts. See R1 to R3.
+     - ``wholetile``, which fails below 3,400 Mpixel/s; run r07
+   * - R1
+     - Whole-tile reads of consecutive tiles at 2:1. The one tile in eight
+       whose header line misses needs about 322 cycles from allocation to
+       valid, up to about 360 with the merged tag fill and the wait for ring
+       space, against 320 entries. Since neither the lanes nor the texel
+       port can make up a late tile, eight tiles take 514 cycles or more:
+       3,387 Mpixel/s at best. A depth chosen from the mean (256) gives
+       about 3,012.
+     - serious
+     - The header cache fetches line L+1 when a tile of line L is looked up
+       and L+1 is neither present nor in flight. A lookup on the line in
+       flight waits for it, an error in it errors the waiting tile, and a
+       configuration packet waits for it. The depth is set from the slowest
+       measured tile.
+     - ``wholetile`` over tiles that cross header lines; ``directed``
+       (lookup on a line in flight, configuration with a line in flight);
+       ``errors`` (error in a line fetched ahead); run r07
+   * - R2
+     - The change adds about 1,450 um2 of cells after RTL freeze, which puts
+       the frozen outline at about 57% starting utilization.
+     - serious as reported
+     - The change is not an ECO, since none was asked for and the design was
+       not released. The outline is derived again from the changed scan
+       netlist at 50%, 3:2, and RTL freeze is declared again with it.
+     - The floorplan check in CI; run r08
+   * - R3
+     - Rows of 16 entries behind one clock gate need a hold select in front
+       of each of the 2,880 queue flops, about 8,900 cells, and the old
+       count rule would then pick three lanes, which cannot reach the rate.
+     - minor
+     - One clock gate for each entry and no hold selects. ``NUM_DECODERS``
+       stays at 4, the only legal value that reaches 3,400 Mpixel/s.
+     - The synthesis cell count by unit (run r07) and the clock-tree check

@@ -52,7 +52,9 @@ Largest quadrant                       64 + 256 x 8 = 2,112 bits = 16.5 words,
 Tile buffer                            8 banks x 128 words x 2 pixels = 2,048
                                        pixels = 8 tiles
 Header cache                           64 sets x 2 ways = 128 headers, 1 KB
-Request queue                          32 entries of slot and quad
+Request queue                          320 entries of slot and quad, five whole
+                                       tiles of requests, from the latency of
+                                       "Request queue and lookahead" below
 =====================================  ==========================================
 
 The lanes are the sizing parameter ``NUM_DECODERS`` (3 to 5, 4 planned). The
@@ -73,8 +75,9 @@ u_rst_fabric         fbcd_reset_sync     ``arst_n`` into ``aclk``
 u_rst_fabric_seen    fbcd_reset_sync     ``arst_n`` into ``clk`` (the core sees a
                                          fabric reset)
 u_req                fbcd_req            Port registers, configuration barrier,
-                                         tile directory, request queue, return
-                                         sequencer and texel output
+                                         tile directory, request queue with its
+                                         head register, return sequencer and
+                                         texel output
 u_cfg                fbcd_cfg            Configuration registers
 u_hdr                fbcd_hdr            Header cache (u_tags, u_way0, u_way1)
 u_fetch              fbcd_fetch          Ring allocation, address generation,
@@ -121,6 +124,13 @@ staging (or the fabric was lost, in which case the word reads as an error).
 Two cycles after the transfer ``u_fetch`` returns ``hword_rvalid``,
 ``hword_rdata[127:0]`` and ``hword_rerror``. ``hline_done`` (pulse) from
 ``u_hdr`` releases the extent after its fourth word.
+
+``hline_arrived`` (from ``u_fetch``) is 1 while every word of the oldest
+header extent has arrived (or the fabric was lost), so that ``u_hdr`` starts
+the fill of a line fetched ahead only when the fill cannot wait on memory.
+``line_pending`` (from ``u_hdr`` to ``u_req``) is 1 while a line fetched
+ahead is requested and not yet filled; the configuration barrier waits for
+it.
 
 **Tile job** (``u_hdr`` to ``u_fetch``): ``job_valid``, ``job_ready``,
 ``job_slot[2:0]``, ``job_tile[19:0]``, ``job_header[63:0]``, ``job_error``.
@@ -274,6 +284,75 @@ A core reset thus drains the fabric before the crossing restarts, and a
 fabric reset completes every tile that was waiting on lost beats as an error
 tile. The eight-cycle waits make every pointer change settle through its
 synchronizer before the other side acts on the next handshake edge.
+
+Request queue and lookahead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The return is in request order, so a request can start its tile's fill only
+once it has entered the queue, and it enters only when the queue has room.
+The requests in flight are the rate times the latency (Little's law), so the
+queue must cover the latency from a tile's allocation to its slot turning
+valid at one quad a cycle. With the old 32-entry queue, a filter that reads
+all 64 quads of each tile in turn let the next tile in only when the one
+before was half returned, and whole-tile reads ran at 804 Mpixel/s. A tile
+then took 256 x 850 / 804 = 271 cycles, so its allocation-to-valid latency
+was about 271 - 32 = 239 cycles. That breaks down as the header lookup and
+the command crossing (about 10 cycles), the memory latency (85), the 32 beats
+of a 512-byte payload at 600 MHz (45 core cycles), the staging pointer
+crossing (about 5), the decode of the last quadrant (64 and the lane
+pipeline), and a header line miss once in eight tiles (about 95 cycles
+each).
+
+The texel port and the lanes both run at one tile per 64 cycles, so neither
+gains a lead and every cycle that one tile is late is lost for good. The
+queue depth ``REQUEST_QUEUE_DEPTH`` (D) is therefore set from the slowest
+tile of a whole-tile run, not from the mean. Two things keep that tile fast.
+The header cache fetches one line ahead, so a stream of consecutive tiles
+never waits for a header. And the staging ring paces the payload fetches: a
+tile's payload is reserved only once the lanes have read the tile four
+places ahead of it, so a tile waits in the job queue rather than in memory.
+Run r07 measured the allocation-to-valid latency of every tile of the
+whole-tile run and chose D = 320 (see its record).
+
+A full queue of D whole-tile requests refers to at most D / 64 + 1 = 6
+tiles, which leaves two of the eight slots for the next allocation and a
+cached tile. With few quads a tile, the slots limit the lookahead as before.
+
+Each slot's reference count is 9 bits. A count can reach D (every queue
+entry on one tile, when the filter holds ``tex_ready`` low and keeps asking
+for the same tile), and 9 bits hold D up to 384 and more. An overflow or
+underflow of a count is an assertion in every run.
+
+The queue holds 9 bits an entry (3-bit slot and 6-bit quad). The kit has no
+flop with an enable, so each entry has its own ``fbcd_clock_gate``, enabled
+only in the cycle that the entry is written, and no hold select. The head
+entry is read through a D-to-1 selection, which is too slow to sit in
+series with the slot check, the count update and ``req_ready``, so the next
+head is prefetched into a head register one cycle ahead, and the head
+register counts as one of the D entries. A request that finds the queue
+empty is written into the head register directly, so a hit keeps the
+latency below. A core reset clears the pointers, the count and the head
+register's valid bit; the entries need no reset.
+
+A configuration packet still waits until the queue, the texel output and
+every fill are empty, and also until no header line fetched ahead is in
+flight. Behind a full queue it waits for up to D + 4 returns.
+
+Header line fetched ahead
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When a tile of header line ``L`` is looked up and line ``L+1`` is neither in
+the cache nor in flight, ``u_hdr`` requests line ``L+1`` as well. Presence is
+read from the tag word of the line's first set with its valid bits, once for
+each new line, in two extra cycles of the tag port. At most one header line
+is in flight at a time, because ``u_fetch`` returns header words in the order
+the lines were requested. The fill of a line fetched ahead starts from the
+idle state only when ``hline_arrived`` is 1, so it never holds a lookup while
+memory answers, and it takes the same 16 port cycles of merged writes as a
+demand fill. A lookup that misses on the pending line waits for its fill and
+then reads its header; an error in that fill makes the waiting tile an error
+tile and validates no set of the line. A lookup that misses on another line
+first completes the pending fill and then requests its own line.
 
 Hit latency
 ~~~~~~~~~~~
