@@ -170,6 +170,16 @@ def check_outline(checks, design, scan_design, masters, settings):
     checks.expect("die aspect", abs(width / height - ASPECT) <= ASPECT_TOLERANCE,
                   f"{width:.3f} x {height:.3f} um, {width / height:.4f} against {ASPECT}")
 
+    # The outline fixed at RTL freeze, held in the settings
+    for name in ("DIE_WIDTH", "DIE_HEIGHT"):
+        if not settings.get(name):
+            raise Unreadable(f"the settings give no frozen outline {name}")
+    frozen = (float(settings["DIE_WIDTH"]), float(settings["DIE_HEIGHT"]))
+    checks.expect("frozen outline", abs(width - frozen[0]) < 0.001 and abs(height - frozen[1]) < 0.001
+                  and x0 == 0 and y0 == 0,
+                  f"die {width:.3f} x {height:.3f} um ({width * height:.1f} um2), "
+                  f"settings {frozen[0]:.3f} x {frozen[1]:.3f} um")
+
     # Utilization at the floorplan: cells of the scan netlist (taps aside)
     # and macros over the core, read where the swap has been done and before
     # any repair.

@@ -202,7 +202,43 @@ foreach bterm [$block getBTerms] {
     incr west_bits
   }
 }
-set west_strip [snap [expr {2 * $west_bits * $scan_flop_area / ($core_height * 0.5)}] $site_width]
+set port_strip [snap [expr {2 * $west_bits * $scan_flop_area / ($core_height * 0.5)}] $site_width]
+
+# Request queue
+# The queue's entries and their clock gates sit in the strip too, east of the
+# port registers, between the return sequencer and the bank read address.
+# Their read selection adds about a third of the entries' area again.
+set queue_cells {}
+set queue_area 0.0
+foreach inst [$block getInsts] {
+  if {[regexp $::env(QUEUE_CELLS) [$inst getName]]} {
+    lappend queue_cells $inst
+    set master [$inst getMaster]
+    if {[regexp {^DFF([HL])QNx([0-9]+)_(.*)$} [$master getName] -> edge drive flavor]} {
+      set master [$db findMaster "SDF${edge}x${drive}_$flavor"]
+    }
+    set queue_area [expr {$queue_area + [master_area $master]}]
+  }
+}
+if {[llength $queue_cells] == 0} {
+  error "floorplan: no cell matches QUEUE_CELLS $::env(QUEUE_CELLS)"
+}
+set queue_strip [snap [expr {1.35 * $queue_area / ($core_height * $::env(QUEUE_DENSITY))}] $site_width]
+set west_strip [expr {$port_strip + $queue_strip}]
+
+# The queue's cells are held to their part of the strip by a region that
+# other cells may share.
+set queue_region [odb::dbRegion_create $block queue_region]
+$queue_region setRegionType INCLUSIVE
+odb::dbBox_create $queue_region \
+  [expr {round(($core_llx + $port_strip) * $dbu)}] [expr {round($core_lly * $dbu)}] \
+  [expr {round(($core_llx + $west_strip) * $dbu)}] [expr {round($core_ury * $dbu)}]
+set queue_group [odb::dbGroup_create $queue_region queue_group]
+foreach inst $queue_cells {
+  $queue_group addInst $inst
+}
+puts [format "floorplan: request queue %d cells, %.1f um2 at scan size, strip %.3f um east of %.3f um of port registers" \
+        [llength $queue_cells] $queue_area $queue_strip $port_strip]
 
 # Tile buffer
 # Bank {y[0], x[2:1]} is bank index 4 * y[0] + column, so bank {0, i} is

@@ -58,10 +58,11 @@ foreach inst [$block getInsts] {
 }
 
 # The scan flop has two pins more, which swapMaster refuses, so each flop is
-# made anew under its own name with its nets.
+# made anew under its own name with its nets and its placement group.
 foreach entry $to_swap {
   lassign $entry inst scan_master
   set name [$inst getName]
+  set group [$inst getGroup]
   set nets {}
   foreach pin {D CLK QN} {
     lappend nets $pin [[$inst findITerm $pin] getNet]
@@ -72,6 +73,9 @@ foreach entry $to_swap {
     if {$net ne "NULL"} {
       [$inst findITerm $pin] connect $net
     }
+  }
+  if {$group ne "NULL"} {
+    $group addInst $inst
   }
   incr swapped
 }

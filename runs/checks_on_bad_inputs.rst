@@ -14,7 +14,10 @@ Floorplan and scan check        ``req_valid`` moved to the east       exit 1 on 
 (``check_floorplan.py``)        edge; a chain ending on
                                 ``u_cmd_gray_sync.stage1``; a macro
                                 turned to E; ``MAX_ROUTING_LAYER``
-                                at M9 in the settings; no DEF
+                                at M9 in the settings; no DEF;
+                                ``DIE_WIDTH`` of 190.08 in a copy of
+                                the settings (``frozen outline``
+                                FAIL)
 Equivalence of the placed       one AND2 of ``u_axi`` turned into an  NOT-EQUIVALENT, exit 1, with a witness of
 netlist                         OR2                                   47 frames; with a 1 s budget,
                                                                       INCONCLUSIVE, exit 2, also a failure
