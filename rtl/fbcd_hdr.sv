@@ -1,11 +1,11 @@
 // Header cache: two ways of 64 sets, turning tile allocations into tile jobs
 //
-// Allocations are looked up one at a time, in order, by a read of the set's
-// tag word. A miss requests the 64-byte line and fills its eight sets, each by
-// a read of the tag word and a merged write that keeps the other way's tag.
-// The sets are made valid at the end of the line, and only if no word had an
-// error. The header is then read into the job queue, so that the next
-// lookup can start while the job waits for the fetch unit.
+// Allocations are looked up one at a time, in order, and their headers read
+// into the job queue. A miss fetches the 64-byte line and fills its eight sets
+// with merged tag writes, validating them only if no word had an error. When
+// the lookups move to a new line, the next line is checked in one set and, if
+// absent with nothing outstanding, fetched ahead and filled from Idle once all
+// of its words have arrived, so that no lookup waits on memory for it.
 module fbcd_hdr (
   input  logic         clk,
   input  logic         rst,
@@ -42,6 +42,7 @@ module fbcd_hdr (
   typedef enum logic [3:0] {
     Idle,
     TagCheck,
+    FillWait,
     LineRequest,
     WordRequest,
     WordWait,
@@ -49,7 +50,10 @@ module fbcd_hdr (
     SetWrite,
     LineFinish,
     HeaderRead,
-    JobLoad
+    JobLoad,
+    AheadRead,
+    AheadCheck,
+    AheadRequest
   } state_t;
 
   state_t state;
@@ -59,22 +63,37 @@ module fbcd_hdr (
   logic [2:0]  look_slot;
   logic        look_way;
   logic        look_error;
+  logic        look_active;
   logic [5:0]  look_set;
-  logic [13:0] look_tag;
+  logic [16:0] look_line;
 
   assign look_set = look_tile[5:0];
-  assign look_tag = look_tile[19:6];
+  assign look_line = look_tile[19:3];
 
-  // line fill position
+  // line being filled, or fetched ahead and waiting for its fill
+  logic [16:0]  fill_line;
+  logic         fill_error;
+  logic         pending;
+  logic         arrived;
   logic [1:0]   fill_word;
   logic         fill_half;
   logic [7:0]   fill_way;
   logic [127:0] line_word;
   logic [5:0]   fill_set;
+  logic [13:0]  fill_tag;
   logic [63:0]  fill_header;
 
-  assign fill_set = {look_tile[5:3], fill_word, fill_half};
+  assign fill_set = {fill_line[2:0], fill_word, fill_half};
+  assign fill_tag = fill_line[16:3];
   assign fill_header = fill_half ? line_word[127:64] : line_word[63:0];
+
+  // line ahead of the lookups, and the last line it was checked for
+  logic [16:0] ahead_line;
+  logic [16:0] checked_line;
+  logic        checked_valid;
+  logic        ahead_new;
+
+  assign ahead_new = !(checked_valid && checked_line == look_line);
 
   // valid and replacement bits
   logic [63:0] valid0;
@@ -97,11 +116,25 @@ module fbcd_hdr (
     .rdata  (tag_rdata)
   );
 
+  // Idle and fill start
+  // The fetched-ahead line is filled before the next lookup, because its words
+  // hold the staging ring's release pointer back until it is read.
+  logic alloc_take;
+  logic fill_start;
+  logic fill_for_look;
+
+  assign fill_start = pending && arrived && (state == Idle || state == FillWait);
+  assign alloc_ready = state == Idle && !(pending && arrived);
+  assign alloc_take = alloc_valid && alloc_ready;
+  assign fill_for_look = look_active && fill_line == look_line;
+
   // The valid bits of a set are taken a cycle ahead of its tag compare, in
-  // Idle for a lookup and in SetRead for a fill, to keep the 64:1 selects off
-  // the paths from the tag macro.
+  // Idle for a lookup, in AheadRead for the line ahead and in SetRead for a
+  // fill, to keep the 64:1 selects off the paths from the tag macro.
   logic look_valid0;
   logic look_valid1;
+  logic ahead_valid0;
+  logic ahead_valid1;
   logic fill_valid0;
   logic fill_valid1;
   logic fill_victim;
@@ -110,6 +143,10 @@ module fbcd_hdr (
     if (state == Idle) begin
       look_valid0 <= valid0[alloc_tile[5:0]];
       look_valid1 <= valid1[alloc_tile[5:0]];
+    end
+    if (state == AheadRead) begin
+      ahead_valid0 <= valid0[{ahead_line[2:0], 3'd0}];
+      ahead_valid1 <= valid1[{ahead_line[2:0], 3'd0}];
     end
   end
 
@@ -121,18 +158,35 @@ module fbcd_hdr (
     end
   end
 
-  // tag compare, for lookups and fills
-  logic tag_match0;
-  logic tag_match1;
-  logic check_hit0;
-  logic check_hit1;
-  logic fill_hit0;
-  logic fill_hit1;
+  // tag compare, for lookups, the line ahead and fills
+  logic [13:0] compare_tag;
+  logic        check_valid0;
+  logic        check_valid1;
+  logic        tag_match0;
+  logic        tag_match1;
+  logic        check_hit0;
+  logic        check_hit1;
+  logic        fill_hit0;
+  logic        fill_hit1;
 
-  assign tag_match0 = tag_rdata[13:0] == look_tag;
-  assign tag_match1 = tag_rdata[27:14] == look_tag;
-  assign check_hit0 = look_valid0 && tag_match0;
-  assign check_hit1 = look_valid1 && tag_match1;
+  // The tag to compare is registered a cycle ahead too, so that the compare
+  // sees the macro's output and a flop only.
+  always_ff @(posedge clk) begin
+    if (state == Idle) begin
+      compare_tag <= alloc_tile[19:6];
+    end else if (state == AheadRead) begin
+      compare_tag <= ahead_line[16:3];
+    end else if (state == SetRead) begin
+      compare_tag <= fill_tag;
+    end
+  end
+
+  assign check_valid0 = state == AheadCheck ? ahead_valid0 : look_valid0;
+  assign check_valid1 = state == AheadCheck ? ahead_valid1 : look_valid1;
+  assign tag_match0 = tag_rdata[13:0] == compare_tag;
+  assign tag_match1 = tag_rdata[27:14] == compare_tag;
+  assign check_hit0 = check_valid0 && tag_match0;
+  assign check_hit1 = check_valid1 && tag_match1;
   assign fill_hit0 = fill_valid0 && tag_match0;
   assign fill_hit1 = fill_valid1 && tag_match1;
 
@@ -153,12 +207,20 @@ module fbcd_hdr (
     end
   end
 
-  assign tag_enable = (state == Idle && alloc_valid) || state == SetRead || state == SetWrite;
+  always_comb begin
+    case (state)
+      Idle: tag_addr = alloc_tile[5:0];
+      AheadRead: tag_addr = {ahead_line[2:0], 3'd0};
+      default: tag_addr = fill_set;
+    endcase
+  end
+
+  assign tag_enable = alloc_take || state == AheadRead || state == SetRead || state == SetWrite;
   assign tag_write = state == SetWrite;
-  assign tag_addr = state == Idle ? alloc_tile[5:0] : fill_set;
-  assign tag_wdata = fill_choice ? {look_tag, tag_rdata[13:0]} : {tag_rdata[27:14], look_tag};
+  assign tag_wdata = fill_choice ? {fill_tag, tag_rdata[13:0]} : {tag_rdata[27:14], fill_tag};
 
   // header ways
+  logic        job_room;
   logic        job_free;
   logic        header_read;
   logic [63:0] way0_rdata;
@@ -203,13 +265,15 @@ module fbcd_hdr (
   end
 
   // handshakes
-  assign alloc_ready = state == Idle;
-  assign line_valid = state == LineRequest;
-  assign line_index = look_tile[19:3];
+  assign line_valid = state == LineRequest || state == AheadRequest;
+  assign line_index = fill_line;
   assign hword_valid = state == WordRequest;
   assign hword_index = fill_word;
   assign hline_done = state == LineFinish;
-  assign line_pending = 1'b0;
+
+  // The barrier also covers the check and the request of the line ahead,
+  // since the tile that started them may complete before they end.
+  assign line_pending = pending || state == AheadRead || state == AheadCheck || state == AheadRequest;
 
   // control
   always_ff @(posedge clk) begin
@@ -218,15 +282,24 @@ module fbcd_hdr (
     end else begin
       case (state)
         Idle: begin
-          if (alloc_valid) begin
+          if (fill_start) begin
+            state <= WordRequest;
+          end else if (alloc_valid) begin
             state <= TagCheck;
           end
         end
         TagCheck: begin
           if (check_hit0 || check_hit1) begin
             state <= HeaderRead;
+          end else if (pending) begin
+            state <= FillWait;
           end else begin
             state <= LineRequest;
+          end
+        end
+        FillWait: begin
+          if (fill_start) begin
+            state <= WordRequest;
           end
         end
         LineRequest: begin
@@ -257,7 +330,13 @@ module fbcd_hdr (
           end
         end
         LineFinish: begin
-          state <= HeaderRead;
+          if (!look_active) begin
+            state <= Idle;
+          end else if (fill_for_look) begin
+            state <= HeaderRead;
+          end else begin
+            state <= LineRequest;
+          end
         end
         HeaderRead: begin
           if (job_free) begin
@@ -265,7 +344,27 @@ module fbcd_hdr (
           end
         end
         JobLoad: begin
-          state <= Idle;
+          if (ahead_new && !pending) begin
+            state <= AheadRead;
+          end else begin
+            state <= Idle;
+          end
+        end
+        AheadRead: begin
+          state <= AheadCheck;
+        end
+        AheadCheck: begin
+          if (check_hit0 || check_hit1) begin
+            state <= Idle;
+          end else begin
+            state <= AheadRequest;
+          end
+        end
+        AheadRequest: begin
+          // withdrawn rather than hold up a lookup
+          if (line_ready || alloc_valid) begin
+            state <= Idle;
+          end
         end
         default: begin
           state <= Idle;
@@ -274,21 +373,38 @@ module fbcd_hdr (
     end
   end
 
-  // lookup and fill registers
+  // lookup registers
   always_ff @(posedge clk) begin
-    if (state == Idle) begin
+    if (alloc_take) begin
       look_tile <= alloc_tile;
       look_slot <= alloc_slot;
       look_error <= 1'b0;
-      fill_word <= '0;
-      fill_half <= 1'b0;
     end
     if (state == TagCheck) begin
       look_way <= check_hit1;
+      ahead_line <= look_line + 17'd1;
+    end
+    if (state == LineFinish && fill_for_look) begin
+      look_way <= fill_way[look_tile[2:0]];
+      look_error <= fill_error;
+    end
+  end
+
+  // fill registers
+  always_ff @(posedge clk) begin
+    if ((state == TagCheck && !pending) || (state == LineFinish && look_active)) begin
+      fill_line <= look_line;
+    end else if (state == AheadCheck) begin
+      fill_line <= ahead_line;
+    end
+    if (state == Idle || state == FillWait || state == LineRequest) begin
+      fill_word <= '0;
+      fill_half <= 1'b0;
+      fill_error <= 1'b0;
     end
     if (state == WordWait && hword_rvalid) begin
       line_word <= hword_rdata;
-      look_error <= look_error || hword_rerror;
+      fill_error <= fill_error || hword_rerror;
     end
     if (state == SetWrite) begin
       fill_way[{fill_word, fill_half}] <= fill_choice;
@@ -297,8 +413,40 @@ module fbcd_hdr (
         fill_word <= fill_word + 2'd1;
       end
     end
-    if (state == LineFinish) begin
-      look_way <= fill_way[look_tile[2:0]];
+  end
+
+  // lookup, fetch-ahead and check flags
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      look_active <= 1'b0;
+      pending <= 1'b0;
+      arrived <= 1'b0;
+      checked_valid <= 1'b0;
+    end else begin
+      if (alloc_take) begin
+        look_active <= 1'b1;
+      end else if (state == JobLoad) begin
+        look_active <= 1'b0;
+      end
+      if (state == AheadRequest && line_ready) begin
+        pending <= 1'b1;
+      end else if (state == LineFinish) begin
+        pending <= 1'b0;
+      end
+      arrived <= hline_arrived;
+      if (cache_invalidate) begin
+        checked_valid <= 1'b0;
+      end else if (state == AheadRead) begin
+        checked_valid <= 1'b1;
+      end else if (state == AheadRequest && !line_ready && alloc_valid) begin
+        checked_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == AheadRead) begin
+      checked_line <= look_line;
     end
   end
 
@@ -318,7 +466,7 @@ module fbcd_hdr (
           end else begin
             valid0[s] <= 1'b0;
           end
-        end else if (state == LineFinish && !look_error && look_tile[5:3] == 3'(s / 8)) begin
+        end else if (state == LineFinish && !fill_error && fill_line[2:0] == 3'(s / 8)) begin
           if (fill_way[s % 8]) begin
             valid1[s] <= 1'b1;
           end else begin
@@ -345,8 +493,6 @@ module fbcd_hdr (
   // Eight entries, one for each slot that can be filling, so that lookups and
   // line fetches run up to eight tiles ahead of the payload fetches and a
   // header miss is hidden behind the tiles already queued.
-  logic job_room;
-
   fbcd_fifo #(
     .WIDTH (88),
     .DEPTH (8)
@@ -363,7 +509,13 @@ module fbcd_hdr (
 
   // checks
   always_ff @(posedge clk) begin
-    assert (rst !== 1'b0 || !cache_invalidate || (state == Idle && !job_valid));
+    if (!rst) begin
+      invalidate_when_idle: assert (!cache_invalidate || (state == Idle && !job_valid && !line_pending));
+      one_line_outstanding: assert (!(line_valid && pending));
+      pending_line_held: assert (!(pending && (state == LineRequest || state == AheadRead || state == AheadCheck)));
+      fill_after_arrival: assert (!fill_start || hline_arrived);
+      fill_of_pending_only: assert (!(state == FillWait && !pending));
+    end
   end
 
 endmodule
