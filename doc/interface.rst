@@ -307,6 +307,11 @@ it and does not fetch it again. If that line arrives with an error, the
 waiting tile is an error tile, no header of the line enters the cache, and a
 later lookup in the line fetches it again.
 
+Because line ``L+1`` can be held before any request asks for its tiles,
+headers in memory may be rewritten only ahead of a configuration packet,
+which clears the header cache. A header rewritten without one can be read
+stale.
+
 Ordering where requests meet
 ----------------------------
 
