@@ -1,12 +1,16 @@
 // Request unit: port registers, tile directory, request queue and texel return
 //
 // A request is looked up in the 8-slot tile directory in the cycle after it is
-// taken. A hit counts on its slot, a miss allocates one, and both enter the
-// 32-entry queue. The queue head is read from the tile buffer once its slot is
-// valid or errored, and its quad comes back two cycles later into the texel
-// register or one of three spare entries. A configuration packet waits in the
-// port register until the queue, the output and every fill are empty.
-module fbcd_req (
+// taken, and a hit counts on its slot while a miss allocates one. It then
+// enters the request queue, whose entries are written a cycle later through a
+// clock gate each, and the oldest one is held in a head register. The head is
+// read from the tile buffer once its slot is valid or errored, and its quad
+// comes back two cycles later into the texel register or one of three spares.
+// A configuration packet waits in the port register until the queue, the
+// output and every fill are empty.
+module fbcd_req #(
+  parameter int REQUEST_QUEUE_DEPTH = 320
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
@@ -44,11 +48,20 @@ module fbcd_req (
   input  logic [127:0] rd_data
 );
 
-  localparam int QueueDepth = 32;
+  // legal depths
+  if (REQUEST_QUEUE_DEPTH < 256 || REQUEST_QUEUE_DEPTH > 384 || REQUEST_QUEUE_DEPTH % 32 != 0) begin : gen_depth_check
+    $fatal(1, "fbcd_req: REQUEST_QUEUE_DEPTH is %0d, legal are 256 to 384 in steps of 32", REQUEST_QUEUE_DEPTH);
+  end
+
+  localparam int PointerWidth = $clog2(REQUEST_QUEUE_DEPTH);
+  localparam int CountWidth = $clog2(REQUEST_QUEUE_DEPTH + 1);
 
   // A read holds an output credit from its issue until its quad leaves the
   // texel register, three cycles at least, so four credits keep one quad a cycle.
   localparam int OutputDepth = 4;
+
+  // Reference counts cover every queue entry and output credit on one slot.
+  localparam int ReferenceWidth = $clog2(REQUEST_QUEUE_DEPTH + OutputDepth + 1);
 
   // port register and skid
   logic        in_valid;
@@ -102,15 +115,15 @@ module fbcd_req (
   assign in_qy = in_data[25:23];
 
   // tile directory
-  logic [7:0][19:0] tag;
-  logic [7:0]       present;
-  logic [7:0]       filling;
-  logic [7:0]       error;
-  logic [7:0][5:0]  count;
-  logic [2:0]       last_alloc;
+  logic [7:0][19:0]               tag;
+  logic [7:0]                     present;
+  logic [7:0]                     filling;
+  logic [7:0]                     error;
+  logic [7:0][ReferenceWidth-1:0] count;
+  logic [7:0]                     count_zero;
+  logic [2:0]                     last_alloc;
 
   logic [7:0] hit;
-  logic [7:0] count_zero;
   logic [7:0] empty;
   logic [7:0] free;
   logic       any_hit;
@@ -125,7 +138,6 @@ module fbcd_req (
     hit_slot = '0;
     for (int s = 0; s < 8; s++) begin
       hit[s] = present[s] && (tag[s] == in_tile);
-      count_zero[s] = (count[s] == '0);
       free[s] = count_zero[s] && !filling[s];
       empty[s] = free[s] && !present[s];
       hit_slot = hit_slot | ({3{hit[s]}} & 3'(s));
@@ -159,15 +171,17 @@ module fbcd_req (
   assign new_slot = any_empty ? empty_slot : free_slot;
 
   // request queue
-  logic [QueueDepth-1:0][8:0] queue;
-  logic [4:0]                 queue_wptr;
-  logic [4:0]                 queue_rptr;
-  logic [5:0]                 queue_count;
-  logic                       queue_full;
-  logic                       queue_empty;
+  logic [PointerWidth-1:0] queue_wptr;
+  logic [PointerWidth-1:0] queue_rptr;
+  logic [CountWidth-1:0]   queue_count;
+  logic                    queue_full;
+  logic                    queue_more;
+  logic                    queue_empty;
+  logic                    head_valid;
 
-  assign queue_full = (queue_count == 6'(QueueDepth));
-  assign queue_empty = (queue_count == '0);
+  assign queue_full = (queue_count == CountWidth'(REQUEST_QUEUE_DEPTH));
+  assign queue_more = (queue_count > CountWidth'(1));
+  assign queue_empty = !head_valid;
 
   // credits of the output, counting reads in flight
   logic [2:0] used;
@@ -199,9 +213,8 @@ module fbcd_req (
   logic [2:0] head_slot;
   logic       issue;
 
-  assign head = queue[queue_rptr];
   assign head_slot = head[8:6];
-  assign issue = !queue_empty && !filling[head_slot] && output_room;
+  assign issue = head_valid && !filling[head_slot] && output_room;
 
   assign rd_valid = issue;
   assign rd_slot = head_slot;
@@ -209,23 +222,41 @@ module fbcd_req (
   assign rd_qy = head[2:0];
 
   // directory next state
-  logic [7:0]      count_inc;
-  logic [7:0]      count_dec;
-  logic [7:0]      done_hit;
-  logic [7:0]      alloc_hit;
-  logic [7:0][5:0] count_d;
-  logic [7:0]      filling_d;
-  logic [7:0]      free_d;
+  // The counts step by one from sums formed ahead, and their zero flags are
+  // kept in flops, so that neither an adder nor a zero test follows the lookup.
+  logic [7:0]                     count_inc;
+  logic [7:0]                     count_dec;
+  logic [7:0]                     done_hit;
+  logic [7:0]                     alloc_hit;
+  logic [7:0][ReferenceWidth-1:0] count_up;
+  logic [7:0][ReferenceWidth-1:0] count_down;
+  logic [7:0]                     count_one;
+  logic [7:0][ReferenceWidth-1:0] count_d;
+  logic [7:0]                     count_zero_d;
+  logic [7:0]                     filling_d;
+  logic [7:0]                     free_d;
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      count_inc[s] = texture_go && (go_slot == 3'(s));
+      count_inc[s] = texture_go && (hit[s] || (!any_hit && (new_slot == 3'(s))));
       count_dec[s] = issue && (head_slot == 3'(s));
       done_hit[s] = done_valid && (done_slot == 3'(s));
       alloc_hit[s] = miss_go && (new_slot == 3'(s));
-      count_d[s] = count[s] + 6'(count_inc[s]) - 6'(count_dec[s]);
+      count_up[s] = count[s] + 1'b1;
+      count_down[s] = count[s] - 1'b1;
+      count_one[s] = (count[s] == ReferenceWidth'(1));
+      if (count_inc[s] && !count_dec[s]) begin
+        count_d[s] = count_up[s];
+        count_zero_d[s] = 1'b0;
+      end else if (count_dec[s] && !count_inc[s]) begin
+        count_d[s] = count_down[s];
+        count_zero_d[s] = count_one[s];
+      end else begin
+        count_d[s] = count[s];
+        count_zero_d[s] = count_zero[s];
+      end
       filling_d[s] = alloc_hit[s] || (filling[s] && !done_hit[s]);
-      free_d[s] = (count_d[s] == '0) && !filling_d[s];
+      free_d[s] = count_zero_d[s] && !filling_d[s];
     end
   end
 
@@ -234,8 +265,10 @@ module fbcd_req (
       present <= '0;
       filling <= '0;
       count <= '0;
+      count_zero <= '1;
     end else begin
       count <= count_d;
+      count_zero <= count_zero_d;
       filling <= filling_d;
       for (int s = 0; s < 8; s++) begin
         if (config_go || (done_hit[s] && done_error)) begin
@@ -266,26 +299,114 @@ module fbcd_req (
     end
   end
 
-  // queue pointers and entries
+  // queue write stage
+  // A request is written to its entry in the cycle after its lookup, from
+  // flops, so that the decode into the entries' gate enables and the fan-out
+  // of the entry data get a cycle of their own.
+  logic [8:0]              queue_data;
+  logic                    stage_valid;
+  logic [PointerWidth-1:0] stage_wptr;
+  logic [8:0]              stage_data;
+
+  assign queue_data = {go_slot, in_qx, in_qy};
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_wptr <= '0;
-      queue_rptr <= '0;
-      queue_count <= '0;
+      stage_valid <= 1'b0;
     end else begin
-      if (texture_go) begin
-        queue_wptr <= queue_wptr + 5'd1;
-      end
-      if (issue) begin
-        queue_rptr <= queue_rptr + 5'd1;
-      end
-      queue_count <= queue_count + 6'(texture_go) - 6'(issue);
+      stage_valid <= texture_go;
     end
   end
 
   always_ff @(posedge clk) begin
     if (texture_go) begin
-      queue[queue_wptr] <= {go_slot, in_qx, in_qy};
+      stage_wptr <= queue_wptr;
+      stage_data <= queue_data;
+    end
+  end
+
+  // queue entries
+  logic [REQUEST_QUEUE_DEPTH-1:0] queue_write;
+  logic [8:0]                     queue_entry [2**PointerWidth];
+
+  always_comb begin
+    for (int e = 0; e < REQUEST_QUEUE_DEPTH; e++) begin
+      queue_write[e] = stage_valid && (stage_wptr == PointerWidth'(e));
+    end
+  end
+
+  // The kit has no flop with an enable, so every entry is clocked by its own
+  // gate, opened only on the cycle that writes it.
+  for (genvar e = 0; e < REQUEST_QUEUE_DEPTH; e++) begin : gen_queue
+    logic       entry_clk;
+    logic [8:0] entry;
+
+    fbcd_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (queue_write[e]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= stage_data;
+    end
+
+    assign queue_entry[e] = entry;
+  end
+
+  // Reads past the last entry see zeros, so that the selection is defined for
+  // every pointer value.
+  for (genvar e = REQUEST_QUEUE_DEPTH; e < 2**PointerWidth; e++) begin : gen_queue_pad
+    assign queue_entry[e] = '0;
+  end
+
+  // head register
+  // The head is a copy of the oldest entry and the read pointer names the one
+  // behind it, which may still sit in the write stage, so the wide selection
+  // runs from flops while the head issues. A request into an empty queue, or
+  // behind a lone head that issues, goes to the head directly. The head is
+  // loaded whenever it is free, since its contents count only with head_valid.
+  logic       head_free;
+  logic       head_load;
+  logic       next_staged;
+  logic [8:0] next_entry;
+  logic [8:0] head_d;
+
+  assign head_free = !head_valid || issue;
+  assign head_load = head_free && (queue_more || texture_go);
+  assign next_staged = stage_valid && (stage_wptr == queue_rptr);
+  assign next_entry = next_staged ? stage_data : queue_entry[queue_rptr];
+  assign head_d = queue_more ? next_entry : queue_data;
+
+  always_ff @(posedge clk) begin
+    if (head_free) begin
+      head <= head_d;
+    end
+  end
+
+  // queue pointers
+  logic [PointerWidth-1:0] wptr_next;
+  logic [PointerWidth-1:0] rptr_next;
+
+  assign wptr_next = (queue_wptr == PointerWidth'(REQUEST_QUEUE_DEPTH - 1)) ? '0 : queue_wptr + 1'b1;
+  assign rptr_next = (queue_rptr == PointerWidth'(REQUEST_QUEUE_DEPTH - 1)) ? '0 : queue_rptr + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_wptr <= '0;
+      queue_rptr <= '0;
+      queue_count <= '0;
+      head_valid <= 1'b0;
+    end else begin
+      if (texture_go) begin
+        queue_wptr <= wptr_next;
+      end
+      if (head_load) begin
+        queue_rptr <= rptr_next;
+      end
+      queue_count <= queue_count + CountWidth'(texture_go) - CountWidth'(issue);
+      head_valid <= head_load || !head_free;
     end
   end
 
@@ -432,6 +553,28 @@ module fbcd_req (
     assert (rst !== 1'b0 || !done_valid || filling[done_slot]);
     assert (rst !== 1'b0 || !(miss_go && alloc_count[3]));
     assert (rst !== 1'b0 || !(take && skid_valid));
+    assert (rst !== 1'b0 || head_valid == (queue_count != '0));
+    assert (rst !== 1'b0 || !(texture_go && queue_full));
+  end
+
+  // reference counts
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 8; s++) begin
+      assert (rst !== 1'b0 || !(count_inc[s] && !count_dec[s] && (&count[s])));
+      assert (rst !== 1'b0 || !(count_dec[s] && !count_inc[s] && count_zero[s]));
+      assert (rst !== 1'b0 || count_zero[s] == (count[s] == '0));
+    end
+  end
+
+  // the head is a copy of the entry before the read pointer
+  logic [PointerWidth-1:0] head_index;
+  logic [8:0]              head_copy;
+
+  assign head_index = (queue_rptr == '0) ? PointerWidth'(REQUEST_QUEUE_DEPTH - 1) : queue_rptr - 1'b1;
+  assign head_copy = (stage_valid && stage_wptr == head_index) ? stage_data : queue_entry[head_index];
+
+  always_ff @(posedge clk) begin
+    assert (rst !== 1'b0 || !head_valid || head == head_copy);
   end
 
 endmodule
