@@ -1,5 +1,10 @@
 // Unit testbench of the request unit with the configuration registers and the tile buffer
-module tb_req;
+module tb_req #(
+  parameter int DEPTH = 320
+);
+
+  timeunit 1ns;
+  timeprecision 100ps;
 
   localparam int N = 4;
 
@@ -33,6 +38,8 @@ module tb_req;
   logic [2:0]   rd_qx;
   logic [2:0]   rd_qy;
   logic [127:0] rd_data;
+  logic         scan_en = 1'b0;
+  logic         line_pending = 1'b0;
 
   logic [39:6]  header_base;
   logic [39:6]  payload_base;
@@ -44,7 +51,7 @@ module tb_req;
   logic [N-1:0][6:0]  wr_addr = '0;
   logic [N-1:0][63:0] wr_data = '0;
 
-  fbcd_req u_req (.*);
+  fbcd_req #(.REQUEST_QUEUE_DEPTH(DEPTH)) u_req (.*);
   fbcd_cfg u_cfg (.*);
   fbcd_tbuf #(.NUM_DECODERS(N)) u_tbuf (.*);
 
@@ -154,6 +161,10 @@ module tb_req;
   int    same_edge_keeps = 0;
   int    packet_taken = -1;
   int    invalidations = 0;
+  int    refill_run = 0;
+  int    refill_max = 0;
+  int    refill_staged = 0;
+  int    offered_after_reset = 0;
 
   // monitor on the rising edge, before the design updates
   bit rst_seen = 1'b0;
@@ -165,7 +176,24 @@ module tb_req;
       if (rst_seen && (req_ready || tex_valid)) begin
         fail("req_ready or tex_valid in reset");
       end
+      if (rst_seen && (u_req.head_valid || u_req.queue_count != 0)) begin
+        fail("queue not empty in reset");
+      end
     end else begin
+      if (rst_seen && req_valid) begin
+        offered_after_reset++;
+      end
+      if (u_req.head_load && u_req.queue_more && u_req.next_staged) begin
+        refill_staged++;
+      end
+      if (u_req.head_load && u_req.queue_more) begin
+        refill_run++;
+        if (refill_run > refill_max) begin
+          refill_max = refill_run;
+        end
+      end else begin
+        refill_run = 0;
+      end
       if ($isunknown({req_ready, tex_valid, tex_error, alloc_valid, rd_valid, cfg_write, cache_invalidate})) begin
         fail("unknown control output");
       end
@@ -214,11 +242,11 @@ module tb_req;
           end
           if (e.timed) begin
             latency_checked++;
-            if (cycle - 1 - e.taken > latency_max) begin
-              latency_max = cycle - 1 - e.taken;
+            if (cycle - e.taken > latency_max) begin
+              latency_max = cycle - e.taken;
             end
-            if (cycle - 1 - e.taken > 7) begin
-              fail($sformatf("hit returned %0d edges after it was taken", cycle - 1 - e.taken));
+            if (cycle - e.taken > 5) begin
+              fail($sformatf("hit on tex_valid %0d edges after the edge that took it", cycle - e.taken));
             end
           end
           return_cycle[returned] = cycle;
@@ -253,7 +281,7 @@ module tb_req;
       end
       if (u_req.count_inc != 0 && (u_req.count_inc & u_req.count_dec) == u_req.count_inc) begin
         for (int s = 0; s < 8; s++) begin
-          if (u_req.count_inc[s] && u_req.count[s] == 6'd1) begin
+          if (u_req.count_inc[s] && u_req.count[s] == 1) begin
             same_edge_keeps++;
           end
         end
@@ -326,7 +354,9 @@ module tb_req;
     repeat (4) @(posedge clk);
   endtask
 
-  task automatic reset_all();
+  // Reset is released just after a rising edge, so that a request queued
+  // before the release is offered on the first edge out of reset.
+  task automatic reset_enter();
     @(negedge clk);
     rst = 1'b1;
     repeat (6) @(posedge clk);
@@ -338,14 +368,35 @@ module tb_req;
       model_valid[s] = 1'b0;
       model_filling[s] = 1'b0;
     end
-    @(negedge clk);
+  endtask
+
+  task automatic reset_leave();
+    @(posedge clk);
+    #0.5;
     rst = 1'b0;
   endtask
+
+  task automatic reset_all();
+    reset_enter();
+    reset_leave();
+  endtask
+
+  // slot of a tile in the directory, or -1
+  function automatic int slot_of(input logic [19:0] tile);
+    for (int s = 0; s < 8; s++) begin
+      if (u_req.present[s] && u_req.tag[s] == tile) begin
+        return s;
+      end
+    end
+    return -1;
+  endfunction
 
   initial begin
     int first_alloc;
     int start;
     int taken_before;
+    int slot;
+    int sum;
 
     reset_all();
 
@@ -394,10 +445,62 @@ module tb_req;
     if (last_return - start + 1 != returned - taken_before) begin
       fail("back-to-back hits below one quad a cycle");
     end
-    $display("hit latency %0d edges over %0d timed requests", latency_max, latency_checked);
     $display("same-edge hit kept its slot %0d times", same_edge_keeps);
-    if (latency_checked < 10 || same_edge_keeps == 0) begin
-      fail("hit cases not exercised");
+    if (same_edge_keeps == 0) begin
+      fail("same-edge hit not exercised");
+    end
+
+    // hits into an empty queue, each written to the head register directly
+    taken_before = latency_checked;
+    for (int r = 0; r < 24; r++) begin
+      texture(20'h102 + 20'(r % 6), 3'(r), 3'(r / 3));
+      drain();
+    end
+    $display("hit latency %0d edges over %0d timed requests", latency_max, latency_checked);
+    if (latency_checked - taken_before != 24 || latency_max != 5) begin
+      fail("hit latency into an empty queue not measured at 5 edges");
+    end
+
+    // A backlog behind a stopped output drains at one quad a cycle while new
+    // hits arrive, so the head refills from the entries on every cycle.
+    ready_pct = 0;
+    for (int r = 0; r < 160; r++) begin
+      texture(20'h102 + 20'(r % 6), 3'(r), 3'(r / 8));
+    end
+    repeat (130) @(posedge clk);
+    taken_before = returned;
+    refill_max = 0;
+    ready_pct = 100;
+    drain();
+    start = return_cycle[taken_before];
+    $display("backlog of %0d hits returned in %0d cycles, head refilled from the entries %0d cycles in a row",
+             returned - taken_before, last_return - start + 1, refill_max);
+    if (last_return - start + 1 != returned - taken_before || refill_max < 150) begin
+      fail("head register did not refill on every cycle");
+    end
+
+    // The entry behind a waiting head can still be in the write stage when the
+    // head issues. The stopped output is released for one cycle at each offset
+    // from the request that joins the head.
+    refill_staged = 0;
+    for (int d = 0; d < 6; d++) begin
+      ready_pct = 0;
+      for (int r = 0; r < 5; r++) begin
+        texture(20'h102 + 20'(r), 3'(r), 3'(d));
+      end
+      repeat (20) @(posedge clk);
+      texture(20'h103, 3'(d), 3'd7);
+      repeat (d) @(posedge clk);
+      ready_pct = 100;
+      @(posedge clk);
+      ready_pct = 0;
+      repeat (20) @(posedge clk);
+      ready_pct = 100;
+      drain();
+    end
+    $display("head loaded from the write stage %0d times", refill_staged);
+    if (refill_staged == 0) begin
+      fail("head never loaded from the write stage");
     end
 
     // two requests on a filling tile are fetched once
@@ -446,18 +549,25 @@ module tb_req;
     fill_min = 30;
     fill_max = 30;
 
-    // a full queue stops the port and loses nothing
+    // A full queue of one valid tile behind a stopped output: the queue, four
+    // output credits, the port register and the skid entry are taken.
     texture(20'h501, 3'd0, 3'd0);
     drain();
     ready_pct = 0;
     taken_before = taken_count;
-    for (int r = 0; r < 48; r++) begin
+    for (int r = 0; r < DEPTH + 16; r++) begin
       texture(20'h501, 3'(r), 3'(r / 8));
     end
-    repeat (120) @(posedge clk);
-    $display("%0d requests taken into a stopped output", taken_count - taken_before);
-    if (taken_count - taken_before != 38 || req_ready) begin
+    repeat (DEPTH + 100) @(posedge clk);
+    $display("%0d requests taken into a stopped output at depth %0d", taken_count - taken_before, DEPTH);
+    slot = slot_of(20'h501);
+    if (taken_count - taken_before != DEPTH + 6 || req_ready) begin
       fail("queue limit");
+    end
+    if (u_req.queue_count != DEPTH || !u_req.queue_full || slot < 0 || u_req.count[slot] != DEPTH
+        || u_req.used != 4) begin
+      fail($sformatf("full queue: count %0d, slot count %0d, credits %0d", u_req.queue_count,
+                     slot < 0 ? -1 : int'(u_req.count[slot]), u_req.used));
     end
     ready_pct = 100;
     drain();
@@ -486,6 +596,104 @@ module tb_req;
     if (header_base != 34'(40'hab_cdef_1234 >> 6) || payload_base != 34'(40'h12_3456_78ff >> 6)
         || tile_pitch != 10'h3c5 || quant_mode != 2'd3 || invalidations != 5) begin
       fail("configuration registers");
+    end
+
+    // a full queue over eight distinct tiles, all filling
+    fill_min = 3000;
+    fill_max = 3000;
+    taken_before = taken_count;
+    first_alloc = alloc_count;
+    for (int r = 0; r < DEPTH - 1; r++) begin
+      texture(20'h520 + 20'(r * 7 / (DEPTH - 1)), 3'(r), 3'(r / 8));
+    end
+    for (int r = 0; r < 3; r++) begin
+      texture(20'h527, 3'(r), 3'd7);
+    end
+    repeat (DEPTH + 100) @(posedge clk);
+    sum = 0;
+    for (int s = 0; s < 8; s++) begin
+      sum += int'(u_req.count[s]);
+      if (u_req.count[s] == 0 || !u_req.filling[s]) begin
+        fail($sformatf("slot %0d not counted or not filling in a full queue", s));
+      end
+    end
+    $display("%0d requests taken over eight filling tiles", taken_count - taken_before);
+    if (taken_count - taken_before != DEPTH + 1 || u_req.queue_count != DEPTH || sum != DEPTH
+        || alloc_count != first_alloc + 8 || req_ready) begin
+      fail($sformatf("eight tiles: %0d taken, counts add to %0d", taken_count - taken_before, sum));
+    end
+    drain();
+    fill_min = 30;
+    fill_max = 30;
+
+    // a packet behind a full queue waits for every quad, and requests behind
+    // it wait too
+    texture(20'h501, 3'd0, 3'd0);
+    drain();
+    ready_pct = 0;
+    taken_before = taken_count;
+    for (int r = 0; r < DEPTH + 4; r++) begin
+      texture(20'h501, 3'(r), 3'(r / 8));
+    end
+    packet(4'd3, 40'h1);
+    texture(20'h501, 3'd1, 3'd1);
+    texture(20'h501, 3'd2, 3'd2);
+    repeat (DEPTH + 100) @(posedge clk);
+    if (taken_count - taken_before != DEPTH + 4 || packet_taken < 0 || send_q.size() != 2
+        || u_req.queue_count != DEPTH || quant_mode != 2'd3) begin
+      fail($sformatf("packet behind a full queue: %0d taken, packet at %0d, %0d to send, count %0d, mode %0d",
+                     taken_count - taken_before, packet_taken, send_q.size(), u_req.queue_count, quant_mode));
+    end
+    first_alloc = alloc_count;
+    taken_before = returned;
+    ready_pct = 100;
+    drain();
+    if (quant_mode != 2'd1 || alloc_count != first_alloc + 1 || returned - taken_before != DEPTH + 6) begin
+      fail("packet behind a full queue not applied in order");
+    end
+    // a core reset with a full queue, then a request on the first edge
+    texture(20'h501, 3'd0, 3'd0);
+    drain();
+    ready_pct = 0;
+    for (int r = 0; r < DEPTH + 16; r++) begin
+      texture(20'h501, 3'(r), 3'(r / 8));
+    end
+    repeat (DEPTH + 100) @(posedge clk);
+    if (u_req.queue_count != DEPTH) begin
+      fail("queue not full before the reset");
+    end
+    reset_enter();
+    ready_pct = 100;
+    offered_after_reset = 0;
+    first_alloc = alloc_count;
+    texture(20'h501, 3'd6, 3'd5);
+    reset_leave();
+    drain();
+    if (offered_after_reset != 1 || alloc_count != first_alloc + 1 || expect_q.size() != 0) begin
+      fail("request on the first edge after a reset with a full queue");
+    end
+
+    // a tile error with a full queue: the queued requests return errors, and
+    // the two still in the port register and the skid entry fetch it again
+    fill_min = 1000;
+    fill_max = 1000;
+    bad_once[20'h540] = 1;
+    taken_before = taken_count;
+    for (int r = 0; r < DEPTH; r++) begin
+      texture(20'h540, 3'(r), 3'(r / 8), 1);
+    end
+    texture(20'h540, 3'd1, 3'd2, 0);
+    texture(20'h540, 3'd3, 3'd4, 0);
+    repeat (DEPTH + 100) @(posedge clk);
+    first_alloc = alloc_count;
+    if (taken_count - taken_before != DEPTH + 2 || u_req.queue_count != DEPTH || req_ready) begin
+      fail("tile error: queue not full");
+    end
+    fill_min = 30;
+    fill_max = 30;
+    drain();
+    if (alloc_count != first_alloc + 1) begin
+      fail("an error tile with a full queue was not fetched again");
     end
 
     // random traffic
