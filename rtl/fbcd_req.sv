@@ -55,6 +55,8 @@ module fbcd_req #(
 
   localparam int PointerWidth = $clog2(REQUEST_QUEUE_DEPTH);
   localparam int CountWidth = $clog2(REQUEST_QUEUE_DEPTH + 1);
+  localparam int ReadColumns = 16;
+  localparam int ReadRows = REQUEST_QUEUE_DEPTH / ReadColumns;
 
   // A read holds an output credit from its issue until its quad leaves the
   // texel register, three cycles at least, so four credits keep one quad a cycle.
@@ -327,7 +329,7 @@ module fbcd_req #(
 
   // queue entries
   logic [REQUEST_QUEUE_DEPTH-1:0] queue_write;
-  logic [8:0]                     queue_entry [2**PointerWidth];
+  logic [8:0]                     queue_entry [REQUEST_QUEUE_DEPTH];
 
   always_comb begin
     for (int e = 0; e < REQUEST_QUEUE_DEPTH; e++) begin
@@ -355,10 +357,20 @@ module fbcd_req #(
     assign queue_entry[e] = entry;
   end
 
-  // Reads past the last entry see zeros, so that the selection is defined for
-  // every pointer value.
-  for (genvar e = REQUEST_QUEUE_DEPTH; e < 2**PointerWidth; e++) begin : gen_queue_pad
-    assign queue_entry[e] = '0;
+  // read selection
+  // The read pointer is also kept as a one-hot row and column of the entries,
+  // so that the selection of the next head starts without a decode.
+  logic [ReadRows-1:0]    read_row;
+  logic [ReadColumns-1:0] read_column;
+  logic [8:0]             queue_read;
+
+  always_comb begin
+    queue_read = '0;
+    for (int e = 0; e < REQUEST_QUEUE_DEPTH; e++) begin
+      if (read_row[e / ReadColumns] && read_column[e % ReadColumns]) begin
+        queue_read = queue_read | queue_entry[e];
+      end
+    end
   end
 
   // head register
@@ -376,7 +388,7 @@ module fbcd_req #(
   assign head_free = !head_valid || issue;
   assign head_load = head_free && (queue_more || texture_go);
   assign next_staged = stage_valid && (stage_wptr == queue_rptr);
-  assign next_entry = next_staged ? stage_data : queue_entry[queue_rptr];
+  assign next_entry = next_staged ? stage_data : queue_read;
   assign head_d = queue_more ? next_entry : queue_data;
 
   always_ff @(posedge clk) begin
@@ -407,6 +419,18 @@ module fbcd_req #(
       end
       queue_count <= queue_count + CountWidth'(texture_go) - CountWidth'(issue);
       head_valid <= head_load || !head_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_row <= ReadRows'(1);
+      read_column <= ReadColumns'(1);
+    end else if (head_load) begin
+      read_column <= {read_column[ReadColumns-2:0], read_column[ReadColumns-1]};
+      if (read_column[ReadColumns-1]) begin
+        read_row <= {read_row[ReadRows-2:0], read_row[ReadRows-1]};
+      end
     end
   end
 
@@ -568,13 +592,17 @@ module fbcd_req #(
 
   // the head is a copy of the entry before the read pointer
   logic [PointerWidth-1:0] head_index;
-  logic [8:0]              head_copy;
 
   assign head_index = (queue_rptr == '0) ? PointerWidth'(REQUEST_QUEUE_DEPTH - 1) : queue_rptr - 1'b1;
-  assign head_copy = (stage_valid && stage_wptr == head_index) ? stage_data : queue_entry[head_index];
 
   always_ff @(posedge clk) begin
-    assert (rst !== 1'b0 || !head_valid || head == head_copy);
+    if (stage_valid && stage_wptr == head_index) begin
+      assert (rst !== 1'b0 || !head_valid || head == stage_data);
+    end else begin
+      assert (rst !== 1'b0 || !head_valid || head == queue_entry[int'(head_index)]);
+    end
+    assert (rst !== 1'b0 || ($onehot(read_row) && $onehot(read_column)));
+    assert (rst !== 1'b0 || (read_row[int'(queue_rptr) / ReadColumns] && read_column[int'(queue_rptr) % ReadColumns]));
   end
 
 endmodule
