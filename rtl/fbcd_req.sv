@@ -49,8 +49,11 @@ module fbcd_req #(
 );
 
   // legal depths
-  if (REQUEST_QUEUE_DEPTH < 256 || REQUEST_QUEUE_DEPTH > 384 || REQUEST_QUEUE_DEPTH % 32 != 0) begin : gen_depth_check
-    $fatal(1, "fbcd_req: REQUEST_QUEUE_DEPTH is %0d, legal are 256 to 384 in steps of 32", REQUEST_QUEUE_DEPTH);
+  localparam bit DepthLegal = (REQUEST_QUEUE_DEPTH >= 256) && (REQUEST_QUEUE_DEPTH <= 384)
+                              && (REQUEST_QUEUE_DEPTH % 32 == 0);
+
+  if (!DepthLegal) begin : gen_depth_check
+    $fatal(1, "fbcd_req: REQUEST_QUEUE_DEPTH is %0d, not 256 to 384 in steps of 32", REQUEST_QUEUE_DEPTH);
   end
 
   localparam int PointerWidth = $clog2(REQUEST_QUEUE_DEPTH);
@@ -602,7 +605,8 @@ module fbcd_req #(
       assert (rst !== 1'b0 || !head_valid || head == queue_entry[int'(head_index)]);
     end
     assert (rst !== 1'b0 || ($onehot(read_row) && $onehot(read_column)));
-    assert (rst !== 1'b0 || (read_row[int'(queue_rptr) / ReadColumns] && read_column[int'(queue_rptr) % ReadColumns]));
+    assert (rst !== 1'b0 || read_row[int'(queue_rptr) / ReadColumns]);
+    assert (rst !== 1'b0 || read_column[int'(queue_rptr) % ReadColumns]);
   end
 
 endmodule

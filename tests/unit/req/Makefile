@@ -36,7 +36,7 @@ illegal:
 	       --top-module tb_req $(SOURCES) > $(BUILD)/illegal$$d.log 2>&1; then \
 	    echo "depth $$d: elaborated, but it is not a legal depth"; exit 1; \
 	  fi; \
-	  grep -q 'REQUEST_QUEUE_DEPTH is' $(BUILD)/illegal$$d.log || { tail -3 $(BUILD)/illegal$$d.log; exit 1; }; \
+	  grep -q "REQUEST_QUEUE_DEPTH is" $(BUILD)/illegal$$d.log || { tail -3 $(BUILD)/illegal$$d.log; exit 1; }; \
 	  echo "depth $$d: refused"; \
 	done
 
