@@ -93,7 +93,9 @@ File                Contents
 ==================  ==========================================================
 
 The parent has no metal above M7, so nothing can cross the block, and the
-abstract blocks every layer it uses. The pins sit at the edge under that
+abstract blocks every routing layer it uses. The abstract writer blocks the
+cells' Vt implant layers too. The parent places nothing over the block, so
+the views stage takes those obstructions out again. The pins sit at the edge under that
 blockage, which the router accepts for a block's own pins as long as the
 block is placed on the parent's routing tracks. Place it with
 ``place_macro``, which does that. Placed off the track grid, its pins get no
@@ -142,9 +144,25 @@ three corners. Driving cells are written without their library's name, so
 that the files read at every corner. The written files keep no comments, and the
 reason for each exception stays in the committed constraints.
 
-The read-back session reads the LEF with the reduced technology LEF,
-compares its pins with the ports and looks for its blockage on M1 to M7,
-links the netlist against the cell views, reads the SPEF onto it (every net
-with a load must be annotated), reads ``fbcd_func.sdc``, and reads each
+The read-back session links the netlist against the cell views, reads the
+SPEF onto it (every net with a load must be annotated) and reads
+``fbcd_func.sdc``. It reads the LEF with the reduced technology LEF and
+compares its pins with the ports. Every signal pin must touch the edge of its
+group, on that edge's pin layer from ``flow/layout.mk`` (M4 on the west and
+east edges, M5 on the north and south):
+
+=================================  ==========================================
+Pins                               Edge
+=================================  ==========================================
+``req_``, ``tex_``                 West
+``axi_``, ``aclk``, ``arst_n``     East
+``clk``, ``rst_n``                 North or east, within a tenth of the
+                                   outline from the north-east corner
+``scan_``                          South
+=================================  ==========================================
+
+The obstructions must cover M1 to M7 and no other layer. No line of the
+file may name M8, M9, V7 or V8, because read_lef with the reduced technology
+LEF drops a pin shape on such a layer with a warning only. Last, the session reads each
 model (its pins must be the ports, and each port needs an arc unless the
 table above covers it). ``fbcd_shift.sdc`` is not read back.

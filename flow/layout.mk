@@ -246,7 +246,7 @@ VIEWS_SDC := flow/views.sdc
 TYPICAL_CELL_LIBS := $(foreach vt,$(LAYOUT_VT),$(foreach group,AO INVBUF OA SIMPLE SEQ,\
                        $(firstword $(sort $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_TT_nldm_*.lib*)))))
 PHYSICAL_CELLS = $(TAP_CELL) $(FILL_CELLS)
-VIEW_SETTINGS := PHYSICAL_CELLS RCX_RULES
+VIEW_SETTINGS := PHYSICAL_CELLS RCX_RULES PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
 VIEW_SESSIONS := layout ss tt ff func shift check
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v .spef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc)
 

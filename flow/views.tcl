@@ -14,6 +14,28 @@ switch $::env(VIEW) {
     # from M1 to M7 is blocked over the whole outline.
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
 
+    # The writer also blocks the cells' Vt implant layers. Nothing of the
+    # parent lies over the block, so those obstructions are taken out and
+    # only the routing layers stay blocked.
+    set channel [open $views/$design.lef]
+    set text [read $channel]
+    close $channel
+    if {![regexp -indices {\n\s*OBS\s*\n.*?\n\s*END\s*\n} $text span]} {
+      error "views: the abstract has no obstructions"
+    }
+    set kept {}
+    foreach group [regexp -all -inline {\s+LAYER\s+\S+\s*;(?:\s+RECT[^;]*;)*} [string range $text {*}$span]] {
+      regexp {LAYER\s+(\S+)} $group -> layer
+      set found [[ord::get_db_tech] findLayer $layer]
+      if {$found eq "NULL" || [$found getType] eq "ROUTING"} {
+        append kept $group
+      }
+    }
+    set text [string replace $text {*}$span "\n  OBS$kept\n  END\n"]
+    set channel [open $views/$design.lef w]
+    puts -nonewline $channel $text
+    close $channel
+
     # Netlist without tap and fill cells
     write_verilog -remove_cells $::env(PHYSICAL_CELLS) $views/$design.v
 
@@ -167,14 +189,105 @@ switch $::env(VIEW) {
     foreach box [$master getObstructions] {
       lappend blocked [[$box getTechLayer] getName]
     }
-    foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    set routing_layers {M1 M2 M3 M4 M5 M6 M7}
+    foreach layer $routing_layers {
       if {$layer ni $blocked} {
         problem "lef: no obstruction on $layer"
+      }
+    }
+    foreach layer [lsort -unique $blocked] {
+      if {$layer ni $routing_layers} {
+        problem "lef: obstruction on $layer"
       }
     }
     puts [format "views: LEF reads back, %.3f x %.3f um, %d pins, obstructions on %s" \
             [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}] \
             [llength $pins] [lsort -unique $blocked]]
+
+    # Pin edges and layers, as the floorplan places them
+    # The core clock and its reset may sit on either edge within a tenth of
+    # the outline from the north-east corner.
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set edge_rules {
+      {^(req|tex)_} west
+      {^(axi_|aclk$|arst_n$)} east
+      {^(clk|rst_n)$} north-east
+      {^scan_} south
+    }
+    set placed [dict create]
+    foreach mterm [$master getMTerms] {
+      set name [$mterm getName]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set wanted ""
+      foreach {pattern edge} $edge_rules {
+        if {[regexp $pattern $name]} {
+          set wanted $edge
+          break
+        }
+      }
+      if {$wanted eq ""} {
+        problem "lef: pin $name has no edge rule"
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [[$box getTechLayer] getName]
+          set distances [dict create west [$box xMin] east [expr {$width - [$box xMax]}] \
+                           south [$box yMin] north [expr {$height - [$box yMax]}]]
+          set side [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+          if {$side in {west east}} {
+            set layer_wanted $::env(PIN_LAYER_HORIZONTAL)
+          } else {
+            set layer_wanted $::env(PIN_LAYER_VERTICAL)
+          }
+          if {$wanted eq "north-east"} {
+            set fits [expr {($side eq "north" && [$box xMin] >= 0.9 * $width)
+                            || ($side eq "east" && [$box yMin] >= 0.9 * $height)}]
+          } else {
+            set fits [expr {$side eq $wanted}]
+          }
+          set where [format "(%.3f, %.3f)" [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+          if {!$fits} {
+            problem "lef: pin $name at $where on the $side edge, wanted $wanted"
+          } elseif {[dict get $distances $side] != 0} {
+            problem [format "lef: pin %s at %s stops %.3f um short of the %s edge" \
+                       $name $where [expr {[dict get $distances $side] / 1000.0}] $side]
+          } elseif {$layer ne $layer_wanted} {
+            problem "lef: pin $name on $layer, wanted $layer_wanted"
+          } else {
+            dict lappend placed "$wanted on $layer" $name
+          }
+        }
+      }
+    }
+    puts "views: LEF pins on their edges: [join [lmap {group names} $placed {
+      format {%d %s} [llength [lsort -unique $names]] $group}] {, }]"
+
+    # Removed layers
+    # The technology LEF of the reduced stack does not know them, so
+    # read_lef would drop such a shape with a warning only. The file itself
+    # is searched instead.
+    set channel [open $views/$design.lef]
+    set line_number 0
+    set named 0
+    while {[gets $channel line] >= 0} {
+      incr line_number
+      if {[regexp {^\s*LAYERS?\s+([^;]*)} $line -> names]} {
+        foreach layer $names {
+          if {$layer in {M8 M9 V7 V8}} {
+            problem "lef: line $line_number names $layer"
+            incr named
+          }
+        }
+      }
+    }
+    close $channel
+    if {$named == 0} {
+      puts "views: LEF names no layer above M7 in $line_number lines"
+    }
 
     # Timing models
     # A port may lack arcs only where the functional mode holds it constant
