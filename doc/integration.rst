@@ -70,7 +70,8 @@ Views
 ``make views`` writes the hand-off views of the routed block into
 ``build/views/``, from the database after the ECO. Each view is written in a
 session of its own, and a last session reads them all back and fails the
-target when one does not read.
+target when one does not read. ``make signoff`` then adds a SPEF for each
+corner from sign-off's own extraction.
 
 ==================  ==========================================================
 File                Contents
@@ -86,11 +87,31 @@ File                Contents
 ``fbcd_ff.lib``     The same at FF (``fbcd_ff``)
 ``fbcd.v``          Netlist without tap and fill cells and without supply
                     connections
-``fbcd.spef``       Extracted parasitics, coupling capacitances included
+``fbcd.spef``       Parasitics extracted by the views stage, coupling
+                    capacitances included, from which the timing models are
+                    written
+``fbcd_ss.spef``    Parasitics that sign-off extracted from the routed DEF at
+                    SS and timed the block with
+``fbcd_tt.spef``    The same at TT
+``fbcd_ff.spef``    The same at FF
 ``fbcd_func.sdc``   Constraints of the functional mode, as read with the
                     clock tree built
 ``fbcd_shift.sdc``  The same for scan shift
 ==================  ==========================================================
+
+Every file but the three corner SPEFs comes from ``build/layout/eco.odb``
+and ``build/layout/fbcd.gds`` through ``flow/views.tcl``. The corner SPEFs
+come from the extraction that ``signoff run`` makes itself from
+``build/layout/fbcd.def`` (the same routed design, written by the ECO
+stage). Sign-off writes them to ``build/signoff/fbcd/parasitics/`` after
+emptying that folder, and ``make signoff`` copies them into ``build/views/``
+once the command has run (``make corner-spef`` alone does the copy and fails
+when a file is missing). ``make views`` deletes them whenever it writes the
+other views, so that they never stand beside views of another layout. The
+kit has one set of extraction rules, so the three files are identical. A
+parent that times the block flat should read these, since they are what
+sign-off judged. ``fbcd.spef`` is kept for the timing models and the
+read-back.
 
 The parent has no metal above M7, so nothing can cross the block, and the
 abstract blocks every routing layer it uses. The abstract writer blocks the

@@ -258,7 +258,10 @@ $(VIEWS_DIR)/views.sha: FORCE $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/$(TOP).gds
 	  $(FAST_VIEWS) $(TYPICAL_CELL_LIBS) $(RCX_RULES),$(call settings_of,$(VIEW_SETTINGS)))
 
 # The last session reads every view back and fails on a view that does not.
+# The SPEF of each corner comes from sign-off, so that of an older layout
+# is removed here.
 $(VIEW_FILES) &: $(VIEWS_DIR)/views.sha
+	rm -f $(CORNER_SPEFS)
 	cp $(LAYOUT_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).gds
 	@for view in $(VIEW_SESSIONS); do \
 	  echo "views: $$view, log in $(VIEWS_DIR)/$$view.log"; \
@@ -269,4 +272,23 @@ $(VIEW_FILES) &: $(VIEWS_DIR)/views.sha
 
 views: $(VIEW_FILES)
 
-.PHONY: views
+# Parasitics at each corner
+# Sign-off extracts the routed DEF itself and empties its folder first, so
+# after make signoff these are the files that it timed.
+SIGNOFF_PARASITICS := $(BUILD)/signoff/$(TOP)/parasitics
+CORNER_SPEFS := $(addprefix $(VIEWS_DIR)/$(TOP)_,ss.spef tt.spef ff.spef)
+
+corner-spef:
+	@rm -f $(CORNER_SPEFS)
+	@for corner in SS TT FF; do \
+	  if ! head -n 5 $(SIGNOFF_PARASITICS)/$$corner.spef 2>/dev/null | grep -q '^\*DESIGN "$(TOP)"'; then \
+	    echo "views: $(SIGNOFF_PARASITICS)/$$corner.spef is missing or not a SPEF of $(TOP)" >&2; exit 1; \
+	  fi; \
+	done
+	@for corner in SS TT FF; do \
+	  target=$(VIEWS_DIR)/$(TOP)_$$(echo $$corner | tr A-Z a-z).spef; \
+	  cp $(SIGNOFF_PARASITICS)/$$corner.spef $$target || exit 1; \
+	  echo "views: $$target from $(SIGNOFF_PARASITICS)/$$corner.spef"; \
+	done
+
+.PHONY: views corner-spef
