@@ -5,6 +5,8 @@ SYNTH_SCRIPT = tools/synth.tcl
 PNR = laypnr -exit -no_init -threads $(THREADS)
 # laypnr draws no picture, so OpenROAD draws the layout's.
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
+# OpenSTA reads the timing models at a parent level beside laypnr.
+STA = sta -exit -no_init -no_splash -threads $(THREADS)
 SIM = poppy sim
 EQUIV = eqcheck
 LINT = gatesyn lint --rules chip
