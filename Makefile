@@ -115,10 +115,12 @@ early: $(EARLY_INPUT)
 
 # The own checks run after the command whatever its verdict, and either
 # failing fails the target. The command's own extraction then joins the
-# views as one SPEF for each corner.
+# views as one SPEF for each corner, and the views are timed at a parent
+# level against the block.
 signoff: $(NETLIST) layout views
 	signoff run signoff/$(TOP).toml -D power_sources=$(LAYOUT_DIR)/power_sources.toml; status=$$?; \
 	$(MAKE) --no-print-directory corner-spef || status=1; \
+	$(MAKE) --no-print-directory views-check || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; exit $$status
 
 # Own checks of the targets that the command does not measure

@@ -127,9 +127,10 @@ the macros' typical views loaded, because with several corners loaded the
 fast model takes the slow clock-to-output. The models are written from the
 functional constraints without the input driving cells, since the model
 writer can count a driver into every arc. (With the present tools, an SS
-model written with the drivers came out the same byte for byte.) The models
-contain the block's own derates (5%, and 10% on the macros), and figures
-through the macros are estimates from their typical view. The exceptions
+model written with the drivers came out the same byte for byte.) The setup
+and hold checks of the models contain the block's own derates (5%, and 10%
+on the macros), but the delays from the clock pins to the outputs contain
+none. Figures through the macros are estimates from their typical view. The exceptions
 that end on inner pins (the crossing bounds and the reconstruction loop) are
 left out of the models, and none of them covers a path from or to a port.
 Scan shift has no model. The parent times it from the netlist, the SPEF and
@@ -184,6 +185,48 @@ Pins                               Edge
 
 The obstructions must cover M1 to M7 and no other layer. No line of the
 file may name M8, M9, V7 or V8, because read_lef with the reduced technology
-LEF drops a pin shape on such a layer with a warning only. Last, the session reads each
-model (its pins must be the ports, and each port needs an arc unless the
-table above covers it). ``fbcd_shift.sdc`` is not read back.
+LEF drops a pin shape on such a layer with a warning only. Last, the
+session reads each model (its pins must be the ports, and each port needs an
+arc unless the table above covers it). ``fbcd_shift.sdc`` is not read back.
+
+Using the models
+----------------
+
+The parent must time a model with two settings that the block's own
+constraints carry as well:
+
+- Propagated clocks. A model holds the block's insertion delay as clock
+  tree arcs on ``clk`` and ``aclk`` (214.7 to 268.1 ps at SS for ``clk``).
+  Under ideal clocks the timer takes that delay off every check at the
+  block's clock pin and out of every delay to its outputs, which is right
+  only for a parent whose own registers are also taken at the ideal edge.
+- The 5% derates on cell delays, early and late. They reach the model's
+  delays to the outputs, which carry none of their own, and leave its
+  setup and hold checks alone.
+
+``make views-check`` holds the views to the routed block at a parent level.
+The parent (``tests/cases/fbcd_parent.v``) holds one ``fbcd`` with every port
+passed through, and its constraints (``tests/cases/fbcd_parent.sdc``) are
+the block's functional clocks, budgets, loads and derates with the budgets
+counted from the clock ports. For each corner the parent is read with the
+corner's model in the timer, and with the model and the LEF in the router's
+tool. Every ``req_``, ``tex_`` and ``axi_`` port gets four figures, counted
+from the clock edge at the port of its clock, clock uncertainty included:
+
+======================  ====================================================
+Figure                  Meaning
+======================  ====================================================
+Input setup             How long before the capturing edge the input must
+                        arrive
+Input hold              How long after the launching edge the input must
+                        stay
+Output delay, max       Latest arrival at the output
+Output delay, min       Earliest arrival at the output
+======================  ====================================================
+
+The routed database is timed at each corner with ``fbcd.spef`` and
+``flow/views.sdc``, from which the models were written, and the target fails
+when a model's figure differs from the block's by more than 1 ps, or when a
+port is timed on one side only. The block is also timed with the corner's
+SPEF from sign-off, and that difference is reported without a limit. The
+run record of the views check gives the figures.

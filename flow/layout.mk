@@ -291,4 +291,51 @@ corner-spef:
 	  echo "views: $$target from $(SIGNOFF_PARASITICS)/$$corner.spef"; \
 	done
 
-.PHONY: views corner-spef
+$(CORNER_SPEFS):
+	@echo "views: $@ comes from sign-off's extraction, so make signoff must run first" >&2; exit 1
+
+# Views at a parent level
+# A parent that holds one fbcd reads the abstract and each corner's model in
+# the router's tool and in the timer. Their port figures must match those of
+# the routed block, timed with the SPEF that the models were written from.
+# The block is also timed with sign-off's SPEF, whose difference is reported.
+VIEWS_CHECK_DIR := $(BUILD)/views_check
+PARENT_TOP := $(TOP)_parent
+PARENT_NETLIST := tests/cases/$(PARENT_TOP).v
+PARENT_SDC := tests/cases/$(PARENT_TOP).sdc
+VIEWS_CHECK_PORTS := req_* tex_* axi_*
+VIEWS_CHECK_PINS := req_valid req_data[0] tex_ready req_ready tex_valid tex_data[0] \
+                    axi_rvalid axi_rdata[0] axi_arvalid axi_araddr[39]
+# Tables interpolated between the slews and loads at which the model was
+# written, and one derate over each output arc where the block derates
+# every stage, leave well under a picosecond.
+VIEWS_CHECK_TOLERANCE := 1.0
+views_check_libs_ss = $(CELL_LIBS) $(MACRO_LIBS)
+views_check_libs_tt = $(TYPICAL_CELL_LIBS) $(MACRO_LIBS)
+views_check_libs_ff = $(FAST_CELL_LIBS) $(MACRO_LIBS)
+
+VIEWS_CHECK_ENV = PORTS="$(VIEWS_CHECK_PORTS)" DATABASE=$(LAYOUT_DIR)/eco.odb VIEWS_SDC=$(VIEWS_SDC) \
+                  TECH_LEF=$(TECH_LEF) PARENT_TOP=$(PARENT_TOP) PARENT_NETLIST=$(PARENT_NETLIST) \
+                  PARENT_SDC=$(PARENT_SDC)
+
+# Usage in a recipe: $(call views_check_session,NAME,COMMAND,SETTINGS)
+define views_check_session
+@echo "views check: $(1), log in $(VIEWS_CHECK_DIR)/$(1).log"
+@$(VIEWS_CHECK_ENV) $(3) FIGURES=$(VIEWS_CHECK_DIR)/$(1).tsv $(2) flow/views_check.tcl \
+  > $(VIEWS_CHECK_DIR)/$(1).log 2>&1 || { tail -20 $(VIEWS_CHECK_DIR)/$(1).log; exit 1; }
+endef
+
+views-check: views-check-ss views-check-tt views-check-ff
+	python3 flow/views_check.py --folder $(VIEWS_CHECK_DIR) --corners ss tt ff --pins $(VIEWS_CHECK_PINS) \
+	  --tolerance $(VIEWS_CHECK_TOLERANCE) --report $(VIEWS_CHECK_DIR)/views_check.rpt
+
+views-check-%: FORCE $(VIEW_FILES) $(VIEWS_DIR)/$(TOP)_%.spef
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@rm -f $(VIEWS_CHECK_DIR)/*_$*.tsv $(VIEWS_CHECK_DIR)/views_check.rpt
+	$(call views_check_session,block_$*,$(PNR),SOURCE=block LIB_FILES="$(views_check_libs_$*)" SPEF=$(VIEWS_DIR)/$(TOP).spef)
+	$(call views_check_session,signoff_$*,$(PNR),SOURCE=block LIB_FILES="$(views_check_libs_$*)" SPEF=$(VIEWS_DIR)/$(TOP)_$*.spef)
+	$(call views_check_session,router_$*,$(PNR),SOURCE=model BLOCK_LEF=$(VIEWS_DIR)/$(TOP).lef MODEL_LIB=$(VIEWS_DIR)/$(TOP)_$*.lib)
+	$(call views_check_session,timer_$*,$(STA),SOURCE=model MODEL_LIB=$(VIEWS_DIR)/$(TOP)_$*.lib)
+	@grep -h '^views check: u_\|^views check: its' $(VIEWS_CHECK_DIR)/router_$*.log
+
+.PHONY: views corner-spef views-check
