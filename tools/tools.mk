@@ -3,8 +3,10 @@
 SYNTH = gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
 PNR = laypnr -exit -no_init -threads $(THREADS)
-# laypnr draws no picture, so OpenROAD draws the layout's.
+# laypnr draws no picture, so OpenROAD draws the layout's. Labels are drawn
+# only in its GUI, which runs without a display under QT_QPA_PLATFORM=offscreen.
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
+OPENROAD_GUI = openroad -gui -exit -no_init -threads $(THREADS)
 # OpenSTA reads the timing models at a parent level beside laypnr.
 STA = sta -exit -no_init -no_splash -threads $(THREADS)
 SIM = poppy sim
