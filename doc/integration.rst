@@ -25,6 +25,23 @@ arst_n   Active low, same rules. The AXI slave that serves FBCD must be
 Either reset may be applied alone. The interface document lists what each
 does at the ports.
 
+Pins
+----
+
+The pins face the partners of the block: requests and texels on the west
+edge toward the texture filter, AXI and the fabric clock and reset on the
+east edge toward the L2 fabric, the core clock and its reset at the
+north-east corner where the shader core's spine arrives, and scan on the
+south edge.
+
+.. image:: figures/pin_map.png
+
+Each pin is drawn as a circle in the colour of its group, and each label
+gives the group's pin count and layer. The macros are named by their unit.
+``make pin-map`` draws the picture from the routed DEF with
+``doc/figures/pin_map.tcl``, and ``make layout`` redraws it when the DEF
+changes. Its title names the run whose layout it shows.
+
 Port timing
 -----------
 

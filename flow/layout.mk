@@ -213,6 +213,18 @@ $(LAYOUT_DIR)/route.png: $(LAYOUT_DIR)/route_picture.sha
 	@LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) $(OPENROAD) flow/route.tcl \
 	  > $(LAYOUT_DIR)/route_picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/route_picture.log; exit 1; }
 
+# Pin map of the integration notes, from the routed DEF
+# The picture names the layout's run, which is taken as the checkout's
+# commit unless PIN_MAP_RUN says otherwise.
+PIN_MAP := doc/figures/pin_map.png
+PIN_MAP_RUN ?= commit $(shell git describe --always --dirty 2>/dev/null)
+
+$(PIN_MAP): $(LAYOUT_DIR)/$(TOP).def doc/figures/pin_map.tcl
+	$(if $(OPENROAD_GUI),,$(error tools/tools.mk names no OPENROAD_GUI to draw the pin map))
+	@echo "layout: picture $@"
+	@PICTURE=$@ PICTURE_RUN="$(PIN_MAP_RUN)" QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) $(OPENROAD_GUI) \
+	  doc/figures/pin_map.tcl > $(LAYOUT_DIR)/pin_map.log 2>&1 || { tail -20 $(LAYOUT_DIR)/pin_map.log; exit 1; }
+
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 pdn: $(LAYOUT_DIR)/pdn.odb
 scan: $(LAYOUT_DIR)/scan.odb
@@ -224,6 +236,7 @@ eco: $(LAYOUT_DIR)/eco.odb
 gds: $(LAYOUT_DIR)/$(TOP).gds
 route-picture: $(LAYOUT_DIR)/route.png
 picture: $(LAYOUT_DIR)/place.png
+pin-map: $(PIN_MAP)
 
 # Floorplan and scan targets of the placed design
 check-floorplan: $(LAYOUT_DIR)/place.odb
@@ -231,11 +244,11 @@ check-floorplan: $(LAYOUT_DIR)/place.odb
 	  --scan-def $(LAYOUT_DIR)/scan.def --chains $(LAYOUT_DIR)/scan_chains.txt \
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
 
-layout: place picture check-floorplan cts route route-picture eco gds
+layout: place picture check-floorplan cts route route-picture eco gds pin-map
 
 EARLY_INPUT := $(LAYOUT_DIR)/place.def
 
-.PHONY: floorplan pdn scan place cts_trial cts route eco gds picture route-picture check-floorplan layout
+.PHONY: floorplan pdn scan place cts_trial cts route eco gds picture route-picture pin-map check-floorplan layout
 
 # Hand-off views
 # They are written from the database after the ECO, each in a session of
