@@ -128,7 +128,9 @@ other views, so that they never stand beside views of another layout. The
 kit has one set of extraction rules, so the three files are identical. A
 parent that times the block flat should read these, since they are what
 sign-off judged. ``fbcd.spef`` is kept for the timing models and the
-read-back.
+read-back. At the ports the two extractions move the block's figures by up
+to 9.5 ps at SS, 6.5 at TT and 5.0 at FF (run r07), so the models are that
+far from what sign-off timed.
 
 The parent has no metal above M7, so nothing can cross the block, and the
 abstract blocks every routing layer it uses. The abstract writer blocks the
@@ -204,7 +206,7 @@ The obstructions must cover M1 to M7 and no other layer. No line of the
 file may name M8, M9, V7 or V8, because read_lef with the reduced technology
 LEF drops a pin shape on such a layer with a warning only. Last, the
 session reads each model (its pins must be the ports, and each port needs an
-arc unless the table above covers it). ``fbcd_shift.sdc`` is not read back.
+arc unless the table of ports without arcs covers it). ``fbcd_shift.sdc`` is not read back.
 
 Using the models
 ----------------
@@ -245,5 +247,5 @@ The routed database is timed at each corner with ``fbcd.spef`` and
 ``flow/views.sdc``, from which the models were written, and the target fails
 when a model's figure differs from the block's by more than 1 ps, or when a
 port is timed on one side only. The block is also timed with the corner's
-SPEF from sign-off, and that difference is reported without a limit. The
-run record of the views check gives the figures.
+SPEF from sign-off, and that difference is reported without a limit. Run
+r07 gives the figures.

@@ -81,6 +81,16 @@ give the cause and the fix of each run that decided something.
      - 0
      - 7,477
      - `Whole sign-off <r06_signoff.rst>`_
+   * - r07
+     - fe419b0
+     - views at a parent level, on the layout of r06
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Views at a parent level <r07_views_check.rst>`_
 
 The checks that the project writes were each seen to fail once on a bad
 input: `Checks seen to fail <checks_on_bad_inputs.rst>`_.

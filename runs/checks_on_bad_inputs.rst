@@ -28,6 +28,26 @@ Hand-off views read-back        a LEF, SPEF, TT Liberty and netlist   each read 
                                 ``tex_error``; a SPEF without one
                                 loaded net; a model without the arcs
                                 of ``tex_valid``
+Abstract pins, read-back        in copies of the abstract:            ``lef: pin req_valid at (182.166,
+                                ``req_valid`` moved to the east       101.376) on the east edge, wanted west``;
+                                edge; ``tex_error`` on M5; ``clk``    ``lef: pin tex_error on M5, wanted M4``;
+                                moved to the middle of the north      ``lef: pin clk at (91.116, 121.416) on
+                                edge; ``req_valid`` drawn 0.084 um    the north edge, wanted north-east``;
+                                in from the west edge                 ``stops 0.084 um short of the west
+                                                                      edge``; each exit 1
+Abstract obstructions           the abstract as r06 wrote it, with    ``lef: obstruction on LVTN`` and five
+                                the Vt implant layers blocked         more, exit 1
+Abstract layers above M7        a VDD shape on M8 added to a copy,    ``lef: line 177 names M8``, exit 1; read
+                                which read_lef drops with a warning;  of the abstract refused, exit 1
+                                a via definition naming V7
+Corner SPEF copy                sign-off's folder without             ``TT.spef is missing or not a SPEF of
+                                ``TT.spef``; an ``FF.spef`` of        fbcd``, and ``FF.spef`` likewise, make
+                                another design                        fails and copies nothing
+Views at a parent level         the TT model in place of the SS       ``views check: FAIL, 1406 misses``;
+                                one; the parent's constraints         without derates ``-23.40`` at
+                                without derates; the same with        ``req_ready`` and FAIL; with ideal
+                                ideal clocks                          clocks ``+214.70`` at input setup and
+                                                                      FAIL
 Clock insertion and skew        six extra buffers ahead of one        ``insertion 574.5 ps ... skew 341.2 ps``,
 (``checks/clock_tree.py``)      macro's read clock; a database        FAIL; ``no tree was built``, FAIL; a
                                 without a tree; no database           missing database cannot run, FAIL
