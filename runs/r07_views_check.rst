@@ -11,8 +11,10 @@ commit fe419b0. The netlist, SPEF, constraints and all three models came
 out the same byte for byte as those of r06. The abstract differs only in
 its obstructions, since the views stage now takes the Vt implant layers out
 of them. ``make corner-spef`` copied sign-off's SPEF of each corner, and
-``make views-check`` ran in 13 s on 4 threads. The run will be repeated on
-the release.
+``make views-check`` ran in 13 s on 4 threads. A fresh
+``signoff run --only parasitics`` on the copied DEF, in a folder of its own,
+wrote the same three SPEF files but for their date line. The run will be
+repeated on the release.
 
 The parent (``tests/cases/fbcd_parent.v``) holds one ``fbcd`` and passes
 every port through. At each corner it was read with the LEF and the model
