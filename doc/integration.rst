@@ -25,6 +25,23 @@ arst_n   Active low, same rules. The AXI slave that serves FBCD must be
 Either reset may be applied alone. The interface document lists what each
 does at the ports.
 
+Pins
+----
+
+The pins face the partners of the block: requests and texels on the west
+edge toward the texture filter, AXI and the fabric clock and reset on the
+east edge toward the L2 fabric, the core clock and its reset at the
+north-east corner where the shader core's spine arrives, and scan on the
+south edge.
+
+.. image:: figures/pin_map.png
+
+Each pin is drawn as a circle in the colour of its group, and each label
+gives the group's pin count and layer. The macros are named by their unit.
+``make pin-map`` draws the picture from the routed DEF with
+``doc/figures/pin_map.tcl``, and ``make layout`` redraws it when the DEF
+changes. Its title names the run whose layout it shows.
+
 Port timing
 -----------
 
@@ -70,7 +87,8 @@ Views
 ``make views`` writes the hand-off views of the routed block into
 ``build/views/``, from the database after the ECO. Each view is written in a
 session of its own, and a last session reads them all back and fails the
-target when one does not read.
+target when one does not read. ``make signoff`` then adds a SPEF for each
+corner from sign-off's own extraction.
 
 ==================  ==========================================================
 File                Contents
@@ -86,14 +104,38 @@ File                Contents
 ``fbcd_ff.lib``     The same at FF (``fbcd_ff``)
 ``fbcd.v``          Netlist without tap and fill cells and without supply
                     connections
-``fbcd.spef``       Extracted parasitics, coupling capacitances included
+``fbcd.spef``       Parasitics extracted by the views stage, coupling
+                    capacitances included, from which the timing models are
+                    written
+``fbcd_ss.spef``    Parasitics that sign-off extracted from the routed DEF at
+                    SS and timed the block with
+``fbcd_tt.spef``    The same at TT
+``fbcd_ff.spef``    The same at FF
 ``fbcd_func.sdc``   Constraints of the functional mode, as read with the
                     clock tree built
 ``fbcd_shift.sdc``  The same for scan shift
 ==================  ==========================================================
 
+Every file but the three corner SPEFs comes from ``build/layout/eco.odb``
+and ``build/layout/fbcd.gds`` through ``flow/views.tcl``. The corner SPEFs
+come from the extraction that ``signoff run`` makes itself from
+``build/layout/fbcd.def`` (the same routed design, written by the ECO
+stage). Sign-off writes them to ``build/signoff/fbcd/parasitics/`` after
+emptying that folder, and ``make signoff`` copies them into ``build/views/``
+once the command has run (``make corner-spef`` alone does the copy and fails
+when a file is missing). ``make views`` deletes them whenever it writes the
+other views, so that they never stand beside views of another layout. The
+kit has one set of extraction rules, so the three files are identical. A
+parent that times the block flat should read these, since they are what
+sign-off judged. ``fbcd.spef`` is kept for the timing models and the
+read-back. At the ports the two extractions move the block's figures by up
+to 9.5 ps at SS, 6.5 at TT and 5.0 at FF (run r07), so the models are that
+far from what sign-off timed.
+
 The parent has no metal above M7, so nothing can cross the block, and the
-abstract blocks every layer it uses. The pins sit at the edge under that
+abstract blocks every routing layer it uses. The abstract writer blocks the
+cells' Vt implant layers too. The parent places nothing over the block, so
+the views stage takes those obstructions out again. The pins sit at the edge under that
 blockage, which the router accepts for a block's own pins as long as the
 block is placed on the parent's routing tracks. Place it with
 ``place_macro``, which does that. Placed off the track grid, its pins get no
@@ -104,9 +146,10 @@ the macros' typical views loaded, because with several corners loaded the
 fast model takes the slow clock-to-output. The models are written from the
 functional constraints without the input driving cells, since the model
 writer can count a driver into every arc. (With the present tools, an SS
-model written with the drivers came out the same byte for byte.) The models
-contain the block's own derates (5%, and 10% on the macros), and figures
-through the macros are estimates from their typical view. The exceptions
+model written with the drivers came out the same byte for byte.) The setup
+and hold checks of the models contain the block's own derates (5%, and 10%
+on the macros), but the delays from the clock pins to the outputs contain
+none. Figures through the macros are estimates from their typical view. The exceptions
 that end on inner pins (the crossing bounds and the reconstruction loop) are
 left out of the models, and none of them covers a path from or to a port.
 Scan shift has no model. The parent times it from the netlist, the SPEF and
@@ -142,9 +185,67 @@ three corners. Driving cells are written without their library's name, so
 that the files read at every corner. The written files keep no comments, and the
 reason for each exception stays in the committed constraints.
 
-The read-back session reads the LEF with the reduced technology LEF,
-compares its pins with the ports and looks for its blockage on M1 to M7,
-links the netlist against the cell views, reads the SPEF onto it (every net
-with a load must be annotated), reads ``fbcd_func.sdc``, and reads each
-model (its pins must be the ports, and each port needs an arc unless the
-table above covers it). ``fbcd_shift.sdc`` is not read back.
+The read-back session links the netlist against the cell views, reads the
+SPEF onto it (every net with a load must be annotated) and reads
+``fbcd_func.sdc``. It reads the LEF with the reduced technology LEF and
+compares its pins with the ports. Every signal pin must touch the edge of its
+group, on that edge's pin layer from ``flow/layout.mk`` (M4 on the west and
+east edges, M5 on the north and south):
+
+=================================  ==========================================
+Pins                               Edge
+=================================  ==========================================
+``req_``, ``tex_``                 West
+``axi_``, ``aclk``, ``arst_n``     East
+``clk``, ``rst_n``                 North or east, within a tenth of the
+                                   outline from the north-east corner
+``scan_``                          South
+=================================  ==========================================
+
+The obstructions must cover M1 to M7 and no other layer. No line of the
+file may name M8, M9, V7 or V8, because read_lef with the reduced technology
+LEF drops a pin shape on such a layer with a warning only. Last, the
+session reads each model (its pins must be the ports, and each port needs an
+arc unless the table of ports without arcs covers it). ``fbcd_shift.sdc`` is not read back.
+
+Using the models
+----------------
+
+The parent must time a model with two settings that the block's own
+constraints carry as well:
+
+- Propagated clocks. A model holds the block's insertion delay as clock
+  tree arcs on ``clk`` and ``aclk`` (214.7 to 268.1 ps at SS for ``clk``).
+  Under ideal clocks the timer takes that delay off every check at the
+  block's clock pin and out of every delay to its outputs, which is right
+  only for a parent whose own registers are also taken at the ideal edge.
+- The 5% derates on cell delays, early and late. They reach the model's
+  delays to the outputs, which carry none of their own, and leave its
+  setup and hold checks alone.
+
+``make views-check`` holds the views to the routed block at a parent level.
+The parent (``tests/cases/fbcd_parent.v``) holds one ``fbcd`` with every port
+passed through, and its constraints (``tests/cases/fbcd_parent.sdc``) are
+the block's functional clocks, budgets, loads and derates with the budgets
+counted from the clock ports. For each corner the parent is read with the
+corner's model in the timer, and with the model and the LEF in the router's
+tool. Every ``req_``, ``tex_`` and ``axi_`` port gets four figures, counted
+from the clock edge at the port of its clock, clock uncertainty included:
+
+======================  ====================================================
+Figure                  Meaning
+======================  ====================================================
+Input setup             How long before the capturing edge the input must
+                        arrive
+Input hold              How long after the launching edge the input must
+                        stay
+Output delay, max       Latest arrival at the output
+Output delay, min       Earliest arrival at the output
+======================  ====================================================
+
+The routed database is timed at each corner with ``fbcd.spef`` and
+``flow/views.sdc``, from which the models were written, and the target fails
+when a model's figure differs from the block's by more than 1 ps, or when a
+port is timed on one side only. The block is also timed with the corner's
+SPEF from sign-off, and that difference is reported without a limit. Run
+r07 gives the figures.

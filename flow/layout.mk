@@ -216,6 +216,18 @@ $(LAYOUT_DIR)/route.png: $(LAYOUT_DIR)/route_picture.sha
 	@LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) $(OPENROAD) flow/route.tcl \
 	  > $(LAYOUT_DIR)/route_picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/route_picture.log; exit 1; }
 
+# Pin map of the integration notes, from the routed DEF
+# The picture names the layout's run, which is taken as the checkout's
+# commit unless PIN_MAP_RUN says otherwise.
+PIN_MAP := doc/figures/pin_map.png
+PIN_MAP_RUN ?= commit $(shell git describe --always --dirty 2>/dev/null)
+
+$(PIN_MAP): $(LAYOUT_DIR)/$(TOP).def doc/figures/pin_map.tcl
+	$(if $(OPENROAD_GUI),,$(error tools/tools.mk names no OPENROAD_GUI to draw the pin map))
+	@echo "layout: picture $@"
+	@PICTURE=$@ PICTURE_RUN="$(PIN_MAP_RUN)" QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) $(OPENROAD_GUI) \
+	  doc/figures/pin_map.tcl > $(LAYOUT_DIR)/pin_map.log 2>&1 || { tail -20 $(LAYOUT_DIR)/pin_map.log; exit 1; }
+
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 pdn: $(LAYOUT_DIR)/pdn.odb
 scan: $(LAYOUT_DIR)/scan.odb
@@ -227,6 +239,7 @@ eco: $(LAYOUT_DIR)/eco.odb
 gds: $(LAYOUT_DIR)/$(TOP).gds
 route-picture: $(LAYOUT_DIR)/route.png
 picture: $(LAYOUT_DIR)/place.png
+pin-map: $(PIN_MAP)
 
 # Floorplan and scan targets of the placed design
 check-floorplan: $(LAYOUT_DIR)/place.odb
@@ -234,11 +247,11 @@ check-floorplan: $(LAYOUT_DIR)/place.odb
 	  --scan-def $(LAYOUT_DIR)/scan.def --chains $(LAYOUT_DIR)/scan_chains.txt \
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
 
-layout: place picture check-floorplan cts route route-picture eco gds
+layout: place picture check-floorplan cts route route-picture eco gds pin-map
 
 EARLY_INPUT := $(LAYOUT_DIR)/place.def
 
-.PHONY: floorplan pdn scan place cts_trial cts route eco gds picture route-picture check-floorplan layout
+.PHONY: floorplan pdn scan place cts_trial cts route eco gds picture route-picture pin-map check-floorplan layout
 
 # Hand-off views
 # They are written from the database after the ECO, each in a session of
@@ -249,7 +262,7 @@ VIEWS_SDC := flow/views.sdc
 TYPICAL_CELL_LIBS := $(foreach vt,$(LAYOUT_VT),$(foreach group,AO INVBUF OA SIMPLE SEQ,\
                        $(firstword $(sort $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_TT_nldm_*.lib*)))))
 PHYSICAL_CELLS = $(TAP_CELL) $(FILL_CELLS)
-VIEW_SETTINGS := PHYSICAL_CELLS RCX_RULES
+VIEW_SETTINGS := PHYSICAL_CELLS RCX_RULES PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
 VIEW_SESSIONS := layout ss tt ff func shift check
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v .spef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc)
 
@@ -261,7 +274,10 @@ $(VIEWS_DIR)/views.sha: FORCE $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/$(TOP).gds
 	  $(FAST_VIEWS) $(TYPICAL_CELL_LIBS) $(RCX_RULES),$(call settings_of,$(VIEW_SETTINGS)))
 
 # The last session reads every view back and fails on a view that does not.
+# The SPEF of each corner comes from sign-off, so that of an older layout
+# is removed here.
 $(VIEW_FILES) &: $(VIEWS_DIR)/views.sha
+	rm -f $(CORNER_SPEFS)
 	cp $(LAYOUT_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).gds
 	@for view in $(VIEW_SESSIONS); do \
 	  echo "views: $$view, log in $(VIEWS_DIR)/$$view.log"; \
@@ -272,4 +288,70 @@ $(VIEW_FILES) &: $(VIEWS_DIR)/views.sha
 
 views: $(VIEW_FILES)
 
-.PHONY: views
+# Parasitics at each corner
+# Sign-off extracts the routed DEF itself and empties its folder first, so
+# after make signoff these are the files that it timed.
+SIGNOFF_PARASITICS := $(BUILD)/signoff/$(TOP)/parasitics
+CORNER_SPEFS := $(addprefix $(VIEWS_DIR)/$(TOP)_,ss.spef tt.spef ff.spef)
+
+corner-spef:
+	@rm -f $(CORNER_SPEFS)
+	@for corner in SS TT FF; do \
+	  if ! head -n 5 $(SIGNOFF_PARASITICS)/$$corner.spef 2>/dev/null | grep -q '^\*DESIGN "$(TOP)"'; then \
+	    echo "views: $(SIGNOFF_PARASITICS)/$$corner.spef is missing or not a SPEF of $(TOP)" >&2; exit 1; \
+	  fi; \
+	done
+	@for corner in SS TT FF; do \
+	  target=$(VIEWS_DIR)/$(TOP)_$$(echo $$corner | tr A-Z a-z).spef; \
+	  cp $(SIGNOFF_PARASITICS)/$$corner.spef $$target || exit 1; \
+	  echo "views: $$target from $(SIGNOFF_PARASITICS)/$$corner.spef"; \
+	done
+
+$(CORNER_SPEFS):
+	@echo "views: $@ comes from sign-off's extraction, so make signoff must run first" >&2; exit 1
+
+# Views at a parent level
+# A parent that holds one fbcd reads the abstract and each corner's model in
+# the router's tool and in the timer. Their port figures must match those of
+# the routed block, timed with the SPEF that the models were written from.
+# The block is also timed with sign-off's SPEF, whose difference is reported.
+VIEWS_CHECK_DIR := $(BUILD)/views_check
+PARENT_TOP := $(TOP)_parent
+PARENT_NETLIST := tests/cases/$(PARENT_TOP).v
+PARENT_SDC := tests/cases/$(PARENT_TOP).sdc
+VIEWS_CHECK_PORTS := req_* tex_* axi_*
+VIEWS_CHECK_PINS := req_valid req_data[0] tex_ready req_ready tex_valid tex_data[0] \
+                    axi_rvalid axi_rdata[0] axi_arvalid axi_araddr[39]
+# Tables interpolated between the slews and loads at which the model was
+# written, and one derate over each output arc where the block derates
+# every stage, leave well under a picosecond.
+VIEWS_CHECK_TOLERANCE := 1.0
+views_check_libs_ss = $(CELL_LIBS) $(MACRO_LIBS)
+views_check_libs_tt = $(TYPICAL_CELL_LIBS) $(MACRO_LIBS)
+views_check_libs_ff = $(FAST_CELL_LIBS) $(MACRO_LIBS)
+
+VIEWS_CHECK_ENV = PORTS="$(VIEWS_CHECK_PORTS)" DATABASE=$(LAYOUT_DIR)/eco.odb VIEWS_SDC=$(VIEWS_SDC) \
+                  TECH_LEF=$(TECH_LEF) PARENT_TOP=$(PARENT_TOP) PARENT_NETLIST=$(PARENT_NETLIST) \
+                  PARENT_SDC=$(PARENT_SDC)
+
+# Usage in a recipe: $(call views_check_session,NAME,COMMAND,SETTINGS)
+define views_check_session
+@echo "views check: $(1), log in $(VIEWS_CHECK_DIR)/$(1).log"
+@$(VIEWS_CHECK_ENV) $(3) FIGURES=$(VIEWS_CHECK_DIR)/$(1).tsv $(2) flow/views_check.tcl \
+  > $(VIEWS_CHECK_DIR)/$(1).log 2>&1 || { tail -20 $(VIEWS_CHECK_DIR)/$(1).log; exit 1; }
+endef
+
+views-check: views-check-ss views-check-tt views-check-ff
+	python3 flow/views_check.py --folder $(VIEWS_CHECK_DIR) --corners ss tt ff --pins $(VIEWS_CHECK_PINS) \
+	  --tolerance $(VIEWS_CHECK_TOLERANCE) --report $(VIEWS_CHECK_DIR)/views_check.rpt
+
+views-check-%: FORCE $(VIEW_FILES) $(VIEWS_DIR)/$(TOP)_%.spef
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@rm -f $(VIEWS_CHECK_DIR)/*_$*.tsv $(VIEWS_CHECK_DIR)/views_check.rpt
+	$(call views_check_session,block_$*,$(PNR),SOURCE=block LIB_FILES="$(views_check_libs_$*)" SPEF=$(VIEWS_DIR)/$(TOP).spef)
+	$(call views_check_session,signoff_$*,$(PNR),SOURCE=block LIB_FILES="$(views_check_libs_$*)" SPEF=$(VIEWS_DIR)/$(TOP)_$*.spef)
+	$(call views_check_session,router_$*,$(PNR),SOURCE=model BLOCK_LEF=$(VIEWS_DIR)/$(TOP).lef MODEL_LIB=$(VIEWS_DIR)/$(TOP)_$*.lib)
+	$(call views_check_session,timer_$*,$(STA),SOURCE=model MODEL_LIB=$(VIEWS_DIR)/$(TOP)_$*.lib)
+	@grep -h '^views check: u_\|^views check: its' $(VIEWS_CHECK_DIR)/router_$*.log
+
+.PHONY: views corner-spef views-check
