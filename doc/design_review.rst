@@ -135,11 +135,11 @@ the fix and the test or run that covers it. Bench runs are named by their
        cycles before the first tile's last quad leaves, and memory latency
        plus decode put tiles about 181 cycles apart: at most 1,200 Mpixel/s.
      - serious
-     - A request queue of 320 entries, sized from the slowest tile's
+     - A request queue of 288 entries, sized from the slowest tile's
        allocation-to-valid latency (Little's law), with a head register
        prefetched one cycle ahead, a clock gate for each entry and 9-bit
        reference counts. See R1 to R3.
-     - ``wholetile``, which fails below 3,400 Mpixel/s; run r07
+     - ``wholetile``, which fails below 3,400 Mpixel/s; run r08
    * - R1
      - Whole-tile reads of consecutive tiles at 2:1. The one tile in eight
        whose header line misses needs about 322 cycles from allocation to
@@ -156,7 +156,7 @@ the fix and the test or run that covers it. Bench runs are named by their
        measured tile.
      - ``wholetile`` over tiles that cross header lines; ``directed``
        (lookup on a line in flight, configuration with a line in flight);
-       ``errors`` (error in a line fetched ahead); run r07
+       ``errors`` (error in a line fetched ahead); run r08
    * - R2
      - The change adds about 1,450 um2 of cells after RTL freeze, which puts
        the frozen outline at about 57% starting utilization.
@@ -164,7 +164,7 @@ the fix and the test or run that covers it. Bench runs are named by their
      - The change is not an ECO, since none was asked for and the design was
        not released. The outline is derived again from the changed scan
        netlist at 50%, 3:2, and RTL freeze is declared again with it.
-     - The floorplan check in CI; run r08
+     - The floorplan check in CI; run r09
    * - R3
      - Rows of 16 entries behind one clock gate need a hold select in front
        of each of the 2,880 queue flops, about 8,900 cells, and the old
@@ -172,4 +172,4 @@ the fix and the test or run that covers it. Bench runs are named by their
      - minor
      - One clock gate for each entry and no hold selects. ``NUM_DECODERS``
        stays at 4, the only legal value that reaches 3,400 Mpixel/s.
-     - The synthesis cell count by unit (run r07) and the clock-tree check
+     - The synthesis cell count by unit (run r08) and the clock-tree check

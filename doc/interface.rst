@@ -100,7 +100,7 @@ A configuration packet is a barrier. It is taken from the request port like a
 texture request, but it is applied only once every texture request taken
 before it has returned its texel, no tile fill is in flight and no header
 line fetched ahead is in flight. Behind a full request queue it therefore
-waits for up to 324 returns. While it waits, ``req_ready`` is 0. When it is
+waits for up to 292 returns. While it waits, ``req_ready`` is 0. When it is
 applied, the register is written, every tile leaves the tile directory and
 every header leaves the header cache, so that every later texture request
 misses and is fetched with the new settings.
@@ -281,9 +281,9 @@ last allocated one. When no slot is free, ``req_ready`` is 0 until one is.
 The request that finds no free slot waits in the port register, so one
 request more than the free slots may be taken before ``req_ready`` falls.
 
-Taken texture requests wait in a request queue of 320 entries until their
+Taken texture requests wait in a request queue of 288 entries until their
 quads are read. With ``tex_ready`` held at 0 and the tile valid, FBCD takes
-exactly 326 texture requests before ``req_ready`` falls: 320 in the queue,
+exactly 294 texture requests before ``req_ready`` falls: 288 in the queue,
 four quads read into the texel output, one in the port register and one in
 the skid register behind it. ``req_ready`` rises again once a quad leaves the
 texel port. A full queue of whole-tile requests refers to six tiles at most,

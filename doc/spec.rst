@@ -52,9 +52,10 @@ Largest quadrant                       64 + 256 x 8 = 2,112 bits = 16.5 words,
 Tile buffer                            8 banks x 128 words x 2 pixels = 2,048
                                        pixels = 8 tiles
 Header cache                           64 sets x 2 ways = 128 headers, 1 KB
-Request queue                          320 entries of slot and quad, five whole
-                                       tiles of requests, from the latency of
-                                       "Request queue and lookahead" below
+Request queue                          288 entries of slot and quad, four and a
+                                       half whole tiles of requests, from the
+                                       latency of "Request queue and
+                                       lookahead" below
 =====================================  ==========================================
 
 The lanes are the sizing parameter ``NUM_DECODERS`` (3 to 5, 4 planned). The
@@ -311,11 +312,18 @@ The header cache fetches one line ahead, so a stream of consecutive tiles
 never waits for a header. And the staging ring paces the payload fetches: a
 tile's payload is reserved only once the lanes have read the tile four
 places ahead of it, so a tile waits in the job queue rather than in memory.
-Run r07 measured the allocation-to-valid latency of every tile of the
-whole-tile run and chose D = 320 (see its record).
+Run r08 measured the allocation-to-valid latency of every tile of the
+whole-tile run. Where the queue limits the rate (depths of 208 and 224, below
+the legal range), the slowest tile took 236 cycles and the mean 227, so no
+depth under 238 can keep the full rate. At the 100 ns of the workload every
+depth from 256 to 384 gives 3,400 Mpixel/s. With 120 ns of memory latency,
+256 entries fall to 3,317 while 288, 320 and 384 all give 3,388, and from
+130 ns on the staging ring, not the queue, limits every depth to about
+2,930. We therefore set D = 288, the smallest depth that does as well as the
+deepest in every case measured. Its figures are in the run's record.
 
-A full queue of D whole-tile requests refers to at most D / 64 + 1 = 6
-tiles, which leaves two of the eight slots for the next allocation and a
+A full queue of D whole-tile requests refers to at most
+ceil(D / 64) + 1 = 6 tiles, which leaves two of the eight slots for the next allocation and a
 cached tile. With few quads a tile, the slots limit the lookahead as before.
 
 Each slot's reference count is 9 bits. A count can reach D (every queue
@@ -336,7 +344,7 @@ register's valid bit; the entries need no reset.
 
 A configuration packet still waits until the queue, the texel output and
 every fill are empty, and also until no header line fetched ahead is in
-flight. Behind a full queue it waits for up to D + 4 returns.
+flight. Behind a full queue it waits for up to D + 4 returns (292).
 
 Header line fetched ahead
 ~~~~~~~~~~~~~~~~~~~~~~~~~

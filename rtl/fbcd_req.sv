@@ -9,7 +9,7 @@
 // A configuration packet waits in the port register until the queue, the
 // output and every fill are empty.
 module fbcd_req #(
-  parameter int REQUEST_QUEUE_DEPTH = 320
+  parameter int REQUEST_QUEUE_DEPTH = 288
 ) (
   input  logic         clk,
   input  logic         rst,
