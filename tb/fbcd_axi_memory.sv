@@ -23,6 +23,7 @@ module fbcd_axi_memory (
     bit [39:0] address;
     int        beats;
     real       due;
+    int        entry;
   } pending_t;
 
   pending_t pending [$];
@@ -55,8 +56,8 @@ module fbcd_axi_memory (
 
       // read address
       if (arvalid === 1'b1 && ready_q) begin
-        pending.push_back('{araddr & ~40'hf, int'(arlen) + 1, $realtime + env.axi_latency_ns});
-        env.burst_log.push_back('{araddr, 5'(int'(arlen) + 1)});
+        pending.push_back('{araddr & ~40'hf, int'(arlen) + 1, $realtime + env.latency_of(araddr), env.burst_log.size()});
+        env.burst_log.push_back('{araddr, 5'(int'(arlen) + 1), $realtime, 0.0});
         wait_left = env.below(STREAM_AXI, env.axi_arready_wait + 1);
       end
       if (wait_left > 0) begin
@@ -73,6 +74,7 @@ module fbcd_axi_memory (
         if (address >= env.watch_low && address < env.watch_high) env.watch_beats++;
         beat++;
         if (beat == pending[0].beats) begin
+          env.burst_log[pending[0].entry].done = $realtime;
           void'(pending.pop_front());
           beat = 0;
         end

@@ -36,9 +36,11 @@ package fbcd_tb_pkg;
     bit [1:0]  response;
   } window_t;
 
-  typedef struct packed {
+  typedef struct {
     bit [39:0] address;
     bit [4:0]  beats;
+    real       issued;
+    real       done;
   } burst_t;
 
   typedef struct packed {
@@ -156,7 +158,18 @@ package fbcd_tb_pkg;
     int axi_arready_wait = 0;
     int axi_exokay_percent = 0;
 
-    // Read bursts as issued, and beats delivered into a watched range
+    // A burst that starts in the slow range is answered slow_ns later than the others. Later bursts
+    // still wait for it, since one ID returns in order.
+    bit [39:0] slow_low = '0;
+    bit [39:0] slow_high = '0;
+    real slow_ns = 0.0;
+
+    function real latency_of(bit [39:0] address);
+      return address >= slow_low && address < slow_high ? axi_latency_ns + slow_ns : axi_latency_ns;
+    endfunction
+
+    // Read bursts as issued, with the times of their address and of their last beat, and beats
+    // delivered into a watched range
 
     burst_t burst_log [$];
     bit [39:0] watch_low = '0;
@@ -187,6 +200,14 @@ package fbcd_tb_pkg;
       for (int k = since; k < burst_log.size(); k++)
         if (burst_log[k].address == line && burst_log[k].beats == 5'd4) count++;
       return count;
+    endfunction
+
+    // Entry of the first such fetch from entry since onwards, or -1
+    function int first_line_fetch(int unsigned tile, int since);
+      bit [39:0] line = header_address(applied, tile) & ~40'h3f;
+      for (int k = since; k < burst_log.size(); k++)
+        if (burst_log[k].address == line && burst_log[k].beats == 5'd4) return k;
+      return -1;
     endfunction
 
     // Tile builder
