@@ -195,6 +195,7 @@ module fbcd_tb;
 
   // first returns of marked requests, for the throughput windows
   longint mark_cycle [int];
+  real mark_time [int];
 
   // case files
   bit case_mode = 1'b0;
@@ -368,7 +369,10 @@ module fbcd_tb;
       count_lenient(entry.tile, -1);
       if (error) lenient_errors++;
     end
-    if (entry.mark >= 0 && !mark_cycle.exists(entry.mark)) mark_cycle[entry.mark] = cycle;
+    if (entry.mark >= 0 && !mark_cycle.exists(entry.mark)) begin
+      mark_cycle[entry.mark] = cycle;
+      mark_time[entry.mark] = $realtime;
+    end
     last_return = entry;
     last_return.quad.error = error;
     last_return_cycle = cycle;
@@ -595,24 +599,65 @@ module fbcd_tb;
       bench_fail($sformatf("decode rate %0.1f Mpixel/s is below the %0.0f Mpixel/s of the specification", rate, DECODE_GOAL));
   endtask
 
+  // Whole-tile reads. The window starts once the first 32 tiles have filled the pipeline and ends 16
+  // tiles before the last, so it spans ten header lines, and the run fails when its two halves differ
+  // by more than 2% or when fewer than eight header lines were fetched inside it.
   task automatic run_wholetile();
-    int tiles = 96;
-    int first = 16;
-    int last = tiles - 16;
-    real cycles;
-    for (int t = 0; t < tiles; t++) env.build_tile(scene_half, 4096 + t, TILE_HALF);
+    int unsigned base = 4096;
+    int tiles = 128;
+    int first = 32;
+    int middle = 72;
+    int last = 112;
+    int mark;
+    int previous = -1;
+    int window_lines = 0;
+    bit [39:0] header_low;
+    bit [39:0] header_high;
+    real early;
+    real late;
+    real rate;
+    for (int t = 0; t < tiles; t++) env.build_tile(scene_half, base + t, TILE_HALF);
     push_scene(scene_half);
     wait_idle("whole-tile configuration");
+    mark = env.burst_log.size();
     for (int t = 0; t < tiles; t++) begin
       while (request_queue.size() > 128) @(negedge clk);
       for (int qy = 0; qy < 8; qy++)
         for (int qx = 0; qx < 8; qx++)
-          push_texture(4096 + t, qx, qy, qx == 0 && qy == 0 ? t : -1);
+          push_texture(base + t, qx, qy, qx == 0 && qy == 0 ? t : -1);
     end
     wait_idle("whole tiles");
-    cycles = real'(mark_cycle[last] - mark_cycle[first]);
-    $display("whole tiles: tiles %0d to %0d returned their first quad %0.0f clk cycles apart", first, last, cycles);
-    $display("FIGURE wholetile_mpixel_per_s %0.1f", 256.0 * (last - first) * 850.0 / cycles);
+
+    // every header line once, in order and one at a time, and the line fetches inside the window
+    for (int line = 0; line < tiles / 8; line++)
+      if (env.line_fetches(base + 8 * line, mark) != 1)
+        bench_fail($sformatf("whole tiles: the header line of tiles %0d to %0d was fetched %0d times, expected once",
+                             base + 8 * line, base + 8 * line + 7, env.line_fetches(base + 8 * line, mark)));
+    header_low = env.header_address(env.applied, base);
+    header_high = env.header_address(env.applied, base + tiles);
+    for (int k = mark; k < env.burst_log.size(); k++) begin
+      burst_t burst = env.burst_log[k];
+      if (burst.beats != 5'd4 || burst.address < header_low || burst.address >= header_high) continue;
+      if (previous >= 0 && (burst.address <= env.burst_log[previous].address || burst.issued < env.burst_log[previous].done))
+        bench_fail($sformatf("whole tiles: the header line at %010x was read out of order or while the line at %010x was in flight",
+                             burst.address, env.burst_log[previous].address));
+      previous = k;
+      if (burst.issued >= mark_time[first] && burst.issued < mark_time[last]) window_lines++;
+    end
+
+    // rate over the window and its two halves
+    early = real'(mark_cycle[middle] - mark_cycle[first]);
+    late = real'(mark_cycle[last] - mark_cycle[middle]);
+    rate = 256.0 * (last - first) * 850.0 / (early + late);
+    $display("whole tiles: tiles %0d to %0d returned their first quad %0.0f clk cycles apart (%0.0f and %0.0f in the halves), %0d header lines fetched inside",
+             first, last, early + late, early, late, window_lines);
+    $display("FIGURE wholetile_mpixel_per_s %0.1f", rate);
+    if (early > 1.02 * late || late > 1.02 * early)
+      bench_fail($sformatf("whole tiles: the halves of the window took %0.0f and %0.0f cycles, so the window is not in a steady state", early, late));
+    if (window_lines < 8)
+      bench_fail($sformatf("whole tiles: only %0d header lines were fetched inside the window", window_lines));
+    if (rate < DECODE_GOAL)
+      bench_fail($sformatf("whole-tile rate %0.1f Mpixel/s is below the %0.0f Mpixel/s of the specification", rate, DECODE_GOAL));
   endtask
 
   // Random traffic: hits, misses, hits behind misses, backpressure and configuration packets
