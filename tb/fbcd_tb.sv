@@ -14,6 +14,13 @@ module fbcd_tb;
   localparam real DECODE_GOAL = 3400.0;
   localparam int unsigned REPLACE_FIRST = 1024;
 
+  // Request queue, from the interface document (The tile directory and the header cache). With
+  // tex_ready at 0 and the tile valid, the queue, the texel output, the port register and the skid
+  // register take 326 requests before req_ready falls.
+  localparam int QUEUE_ENTRIES = 320;
+  localparam int OUTPUT_QUADS = 4;
+  localparam int TAKEN_WITH_READY_LOW = 326;
+
   // Clocks and resets
 
   real period_ns;
@@ -173,6 +180,12 @@ module fbcd_tb;
   int core_resets = 0;
   int fabric_resets = 0;
 
+  // configuration packets taken, the texture requests ahead of the last one, and the time at which
+  // the first texture request behind it was taken
+  int packets_taken = 0;
+  int packet_ahead = 0;
+  real packet_follow_ns = 0.0;
+
   // traffic shaping, set by the tests
   int ready_percent = 100;
   bit ready_low = 1'b0;
@@ -311,8 +324,12 @@ module fbcd_tb;
       endcase
       barrier_left = expect_queue.size();
       probe_ok = 1'b0;
+      packets_taken++;
+      packet_ahead = expect_queue.size();
+      packet_follow_ns = -1.0;
     end else begin
       expect_t entry;
+      if (packet_follow_ns < 0.0) packet_follow_ns = $realtime;
       entry.tile = 32'(data[19:0]);
       entry.qx = int'(data[22:20]);
       entry.qy = int'(data[25:23]);
@@ -443,12 +460,16 @@ module fbcd_tb;
     end
   endtask
 
-  // A hit on the tile of the last returned quad, with nothing waiting and tex_ready at 1
-  task automatic probe_hit();
+  // A hit on the tile of the last returned quad, with nothing waiting and tex_ready at 1. A case that
+  // needs the probe fails when the last quad cannot serve as a hit.
+  task automatic probe_hit(bit required = 1'b0);
     int saved_percent = ready_percent;
     bit saved_low = ready_low;
     wait_idle("before a hit probe");
-    if (!probe_ok) return;
+    if (!probe_ok) begin
+      if (required) bench_fail("no hit probe after the last return, which had an error or a packet behind it");
+      return;
+    end
     ready_percent = 100;
     ready_low = 1'b0;
     wait_cycles(2);
@@ -456,6 +477,60 @@ module fbcd_tb;
     wait_idle("hit probe");
     ready_percent = saved_percent;
     ready_low = saved_low;
+  endtask
+
+  // Full request queue
+
+  // Quads of a tile in raster order from a random first quad, wrapping after the 64th
+  function automatic void push_run(int unsigned tile, int count);
+    int first = env.below(STREAM_TEST, 64);
+    for (int k = 0; k < count; k++) push_texture(tile, (first + k) % 8, (first + k) / 8 % 8);
+  endfunction
+
+  task automatic hold_texels();
+    ready_low = 1'b1;
+    wait_cycles(2);
+  endtask
+
+  // Requests taken since start, once no request has been taken for quiet cycles
+  task automatic settle_takes(int start, int quiet, output int taken);
+    int seen = requests_taken;
+    int still = 0;
+    while (still < quiet) begin
+      @(negedge clk);
+      if (requests_taken != seen) begin
+        seen = requests_taken;
+        still = 0;
+      end else begin
+        still++;
+      end
+    end
+    taken = requests_taken - start;
+  endtask
+
+  // Requests for tile, then for tile + 1, until the next header line is seen on AXI. Returns its
+  // entry in the burst log.
+  task automatic await_fetch_ahead(int unsigned tile, int since, output int entry);
+    entry = -1;
+    for (int attempt = 0; attempt < 2 && entry < 0; attempt++) begin
+      longint start = cycle;
+      push_texture(tile + attempt, env.below(STREAM_TEST, 8), env.below(STREAM_TEST, 8));
+      while (entry < 0 && cycle - start < 2000) begin
+        @(negedge clk);
+        entry = env.first_line_fetch(tile + 8, since);
+      end
+    end
+    if (entry < 0) bench_fail($sformatf("the header line of tile %0d was not fetched ahead on lookups of tiles %0d and %0d",
+                                        tile + 8, tile, tile + 1));
+  endtask
+
+  // The requests just queued must all be taken while the burst at entry is still in flight, or the
+  // case has not tested a lookup into a line being fetched.
+  task automatic expect_in_flight(int entry, string what);
+    wait_sent(what);
+    if (env.burst_log[entry].done > 0.0)
+      bench_fail($sformatf("%s: the header line at %010x arrived before the lookups behind it were taken", what,
+                           env.burst_log[entry].address));
   endtask
 
   // Resets
@@ -1002,6 +1077,124 @@ module fbcd_tb;
         for (int qx = 0; qx < 8; qx++) push_texture(last, qx, qy);
       wait_idle("quadrants that end in width 0");
     end
+
+    full_queue_cases();
+    fetch_ahead_cases();
+  endtask
+
+  // Full queues with tex_ready held at 0, each followed by a hit into the empty queue
+  task automatic full_queue_cases();
+    int unsigned single = 1600;
+    int unsigned group = 1608;
+    int unsigned barrier_tile = 1624;
+    int start;
+    int taken;
+    int mark;
+    int fewest;
+    int most;
+    bit [1:0] next_mode;
+    for (int t = 1600; t < 1632; t++) env.build_tile(scene_main, t, TILE_RANDOM);
+
+    // one valid tile in every entry
+    push_quadrants(single);
+    wait_idle("full queue, tile made valid");
+    hold_texels();
+    start = requests_taken;
+    push_run(single, TAKEN_WITH_READY_LOW + 1);
+    settle_takes(start, 200, taken);
+    if (taken != TAKEN_WITH_READY_LOW)
+      bench_fail($sformatf("full queue of tile %0d: %0d requests taken with tex_ready at 0, expected %0d", single, taken, TAKEN_WITH_READY_LOW));
+    ready_low = 1'b0;
+    wait_idle("full queue of one tile");
+    probe_hit(1'b1);
+
+    // eight tiles that miss, in runs of random length, then a ninth tile behind them
+    hold_texels();
+    start = requests_taken;
+    for (int t = 0; t < 8; t++) push_run(group + t, 8);
+    while (request_queue.size() < TAKEN_WITH_READY_LOW + 1) push_run(group + env.below(STREAM_TEST, 8), 1 + env.below(STREAM_TEST, 12));
+    while (request_queue.size() > TAKEN_WITH_READY_LOW + 1) void'(request_queue.pop_back());
+    settle_takes(start, 800, taken);
+    if (taken != TAKEN_WITH_READY_LOW)
+      bench_fail($sformatf("full queue over eight tiles: %0d requests taken with tex_ready at 0, expected %0d", taken, TAKEN_WITH_READY_LOW));
+    push_run(group + 8, 6);
+    ready_low = 1'b0;
+    wait_idle("full queue over eight tiles");
+    probe_hit(1'b1);
+
+    // a configuration packet behind a full queue, then the same tile under the new quantizer mode
+    push_quadrants(barrier_tile);
+    wait_idle("packet behind a full queue, tile made valid");
+    hold_texels();
+    start = requests_taken;
+    next_mode = env.applied.quant_mode + 2'd1;
+    push_run(barrier_tile, QUEUE_ENTRIES + OUTPUT_QUADS);
+    push_config(3, 40'(next_mode));
+    push_run(barrier_tile, 8);
+    push_run(barrier_tile + 1, 4);
+    settle_takes(start, 200, taken);
+    if (taken != QUEUE_ENTRIES + OUTPUT_QUADS + 1 || env.applied.quant_mode != next_mode || packet_ahead != QUEUE_ENTRIES + OUTPUT_QUADS)
+      bench_fail($sformatf("packet behind a full queue: %0d taken with tex_ready at 0 and %0d requests ahead of the packet, expected %0d and %0d",
+                           taken, packet_ahead, QUEUE_ENTRIES + OUTPUT_QUADS + 1, QUEUE_ENTRIES + OUTPUT_QUADS));
+    mark = env.burst_log.size();
+    ready_low = 1'b0;
+    wait_idle("packet behind a full queue");
+    env.payload_reads(barrier_tile, mark, fewest, most);
+    if (fewest < 1) bench_fail($sformatf("tile %0d was not fetched again after the packet behind a full queue", barrier_tile));
+    probe_hit(1'b1);
+  endtask
+
+  // Lookups into a header line fetched ahead, and a configuration packet while one is in flight
+  task automatic fetch_ahead_cases();
+    int unsigned lookup_line = 1664;
+    int unsigned barrier_line = 1680;
+    int mark;
+    int entry;
+    scene_t scene_other = scene_main;
+    for (int t = 1664; t < 1696; t++) env.build_tile(scene_main, t, TILE_RANDOM);
+
+    // a lookup that waits for the line in flight
+    push_config(9, 40'd0);
+    wait_idle("header cache emptied");
+    mark = env.burst_log.size();
+    await_fetch_ahead(lookup_line + 1, mark, entry);
+    push_run(lookup_line + 8 + 3, 4);
+    push_run(lookup_line + 8 + 6, 2);
+    expect_in_flight(entry, "lookup into a line fetched ahead");
+    wait_idle("lookup into a line fetched ahead");
+    if (env.line_fetches(lookup_line + 8, mark) != 1)
+      bench_fail($sformatf("the header line of tiles %0d to %0d, fetched ahead, was fetched %0d times", lookup_line + 8,
+                           lookup_line + 15, env.line_fetches(lookup_line + 8, mark)));
+
+    // The other scene holds the same tiles with every step code inverted, so a header of the old
+    // base that entered the cache after the packet would decode them wrongly.
+    scene_other.header_base = 40'h50_0000_0000;
+    for (int t = barrier_line; t < barrier_line + 16; t++)
+      for (int k = 0; k < 8; k++) begin
+        bit [7:0] value = env.read_byte(env.header_address(scene_main, t) + 40'(k));
+        env.write_byte(env.header_address(scene_other, t) + 40'(k), k < 4 ? value : ~value);
+      end
+
+    // a packet while the line fetched ahead is held in flight 1 us longer
+    push_config(9, 40'd0);
+    wait_idle("header cache emptied");
+    env.slow_low = env.header_address(scene_main, barrier_line + 8);
+    env.slow_high = env.slow_low + 40'd64;
+    env.slow_ns = 1000.0;
+    mark = env.burst_log.size();
+    await_fetch_ahead(barrier_line + 1, mark, entry);
+    push_config(0, scene_other.header_base);
+    push_run(barrier_line + 8 + 2, 4);
+    push_run(barrier_line + 5, 2);
+    wait_idle("packet while a line fetched ahead is in flight");
+    env.slow_high = '0;
+    if (env.burst_log[entry].done == 0.0 || packet_follow_ns <= env.burst_log[entry].done)
+      bench_fail($sformatf("a request behind the packet was taken at %0.3f ns, before the line fetched ahead ended at %0.3f ns",
+                           packet_follow_ns, env.burst_log[entry].done));
+    if (env.line_fetches(barrier_line + 8, entry + 1) != 1)
+      bench_fail("the line fetched ahead before the packet was not fetched again from the new header base");
+    push_config(0, scene_main.header_base);
+    wait_idle("header base restored");
   endtask
 
   // One quad of each tile, then the fetches of the 24 header lines of the three replacement groups. A
