@@ -1325,6 +1325,64 @@ module fbcd_tb;
       wait_idle("bursts across 4 KB");
       if (split < 12) bench_fail("too few quadrants across a 4 KB boundary");
     end
+
+    // an error in a header line fetched ahead
+    begin
+      int unsigned first = 1704;
+      int entry;
+      bit [39:0] line = env.header_address(env.applied, first + 8);
+      for (int t = first; t < first + 16; t++) env.build_tile(scene_main, t, TILE_RANDOM);
+      env.error_windows.push_back('{line + 40'(16 * env.below(STREAM_TEST, 4)), line + 40'h40, 2'(2 + env.below(STREAM_TEST, 2))});
+      push_config(9, 40'd0);
+      wait_idle("header cache emptied");
+      mark = env.burst_log.size();
+      await_fetch_ahead(first + 1, mark, entry);
+      push_run(first + 8 + 2, 4);
+      expect_in_flight(entry, "lookup into a line fetched ahead with an error");
+      wait_idle("lookup into a line fetched ahead with an error");
+      env.error_windows.delete();
+      mark = env.burst_log.size();
+      push_run(first + 8 + 2, 4);
+      push_run(first + 8 + 5, 4);
+      wait_idle("after an error in a line fetched ahead");
+      if (env.line_fetches(first + 8, mark) != 1)
+        bench_fail($sformatf("the header line of tiles %0d to %0d, which arrived with an error, was fetched %0d times by the next lookups, expected once",
+                             first + 8, first + 15, env.line_fetches(first + 8, mark)));
+    end
+
+    // A tile error with a full queue. Requests taken after the error tile completed fetch it again,
+    // and with the error window still open those fail too.
+    begin
+      int unsigned good = 1720;
+      int unsigned bad = 1728;
+      int start;
+      int taken;
+      bit [39:0] base;
+      env.build_tile(scene_main, good, TILE_RANDOM);
+      env.build_tile(scene_main, bad, TILE_RANDOM);
+      base = env.quadrant_address(env.applied, bad, env.below(STREAM_TEST, 4));
+      push_quadrants(good);
+      wait_idle("error with a full queue, good tile made valid");
+      env.error_windows.push_back('{base, base + 40'd16, 2'd2});
+      hold_texels();
+      start = requests_taken;
+      push_run(bad, 8);
+      while (request_queue.size() < TAKEN_WITH_READY_LOW + 1)
+        push_run(env.chance(STREAM_TEST, 50) ? bad : good, 1 + env.below(STREAM_TEST, 16));
+      settle_takes(start, 800, taken);
+      if (taken < QUEUE_ENTRIES)
+        bench_fail($sformatf("error with a full queue: only %0d requests taken with tex_ready at 0", taken));
+      ready_low = 1'b0;
+      wait_idle("error with a full queue");
+      env.error_windows.delete();
+      mark = env.burst_log.size();
+      push_quadrants(bad);
+      push_quadrants(good);
+      wait_idle("after an error with a full queue");
+      env.payload_reads(bad, mark, fewest, most);
+      if (fewest < 1) bench_fail($sformatf("tile %0d, which completed with an error, was not fetched again", bad));
+      probe_hit(1'b1);
+    end
   endtask
 
   // Core reset swept over the clk and aclk cycles of a fill, then checked on the next traffic
