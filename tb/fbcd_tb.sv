@@ -1458,6 +1458,82 @@ module fbcd_tb;
         end
       end
     end
+    reset_full_queue(fabric);
+  endtask
+
+  // A reset with a full queue of hits on a valid tile and a fill held in flight behind them, and a
+  // request offered through the release
+  task automatic reset_full_queue(bit fabric);
+    int unsigned valid = 20480;
+    int unsigned slow = 20488;
+    int unsigned fresh = 20496;
+    int unsigned after = 20512;
+    int start;
+    int taken;
+    int mark;
+    int fewest;
+    int most;
+    string what = fabric ? "fabric reset with a full queue" : "core reset with a full queue";
+    env.build_tile(scene_main, valid, TILE_HALF);
+    env.build_tile(scene_main, slow, TILE_HALF);
+    env.build_tile(scene_main, fresh, TILE_HALF);
+    env.build_tile(scene_main, after, TILE_HALF);
+    push_quadrants(valid);
+    wait_idle({what, ", tile made valid"});
+
+    // the slow tile's payload answers 2 us late, and every later burst waits behind it
+    env.slow_low = env.quadrant_address(env.applied, slow, 0);
+    env.slow_high = env.quadrant_address(env.applied, slow + 1, 0);
+    env.slow_ns = 2000.0;
+    hold_texels();
+    start = requests_taken;
+    push_run(valid, TAKEN_WITH_READY_LOW / 5);
+    push_run(slow, TAKEN_WITH_READY_LOW / 20);
+    push_run(fresh, TAKEN_WITH_READY_LOW / 20);
+    push_run(valid, TAKEN_WITH_READY_LOW - TAKEN_WITH_READY_LOW / 5 - 2 * (TAKEN_WITH_READY_LOW / 20));
+
+    // The request left over is offered through the reset. After a core reset it is taken under the
+    // reset configuration, so it asks for tile 0.
+    if (fabric) push_texture(valid, 1, 1);
+    else push_texture(0, env.below(STREAM_TEST, 8), env.below(STREAM_TEST, 8));
+    settle_takes(start, 200, taken);
+    if (taken != TAKEN_WITH_READY_LOW)
+      bench_fail($sformatf("%s: %0d requests taken with tex_ready at 0, expected %0d", what, taken, TAKEN_WITH_READY_LOW));
+    mark = env.burst_log.size();
+
+    // Texels are taken again from the fall of the fabric reset, so that the queue has room for the
+    // request offered on the first clk edge after the release.
+    if (fabric) begin
+      fork
+        pulse_fabric_reset(RESET_NS, after);
+        begin
+          wait_cycles(2);
+          ready_low = 1'b0;
+        end
+      join
+    end else begin
+      pulse_core_reset(RESET_NS, 1'b0);
+      ready_low = 1'b0;
+    end
+    wait_idle(what);
+    env.slow_high = '0;
+    if (fabric) begin
+      env.payload_reads(valid, mark, fewest, most);
+      if (most != 0) bench_fail($sformatf("%s: tile %0d, decoded before the reset, was fetched again", what, valid));
+      probe_hit(1'b1);
+      return;
+    end
+
+    // after the core reset the queue is empty again and takes as many hits on tile 0
+    hold_texels();
+    start = requests_taken;
+    push_run(0, TAKEN_WITH_READY_LOW + 1);
+    settle_takes(start, 200, taken);
+    if (taken != TAKEN_WITH_READY_LOW)
+      bench_fail($sformatf("%s: %0d hits on tile 0 taken with tex_ready at 0 after the reset, expected %0d", what, taken, TAKEN_WITH_READY_LOW));
+    ready_low = 1'b0;
+    wait_idle({what, ", queue filled again"});
+    probe_hit(1'b1);
   endtask
 
   // Resets at their minimum length, alone, together and overlapping, in random traffic
