@@ -71,6 +71,13 @@ addresses whose beats carry SLVERR or DECERR, and the traffic runs also mark
 10% of the good beats EXOKAY. The slave is reset by ``arst_n``: it drops every
 burst and stops its beats at once.
 
+A test can also name a slow range. A burst whose address falls in it is
+answered later by a given time (1 or 2 us in the tests), and every burst
+behind it waits, because one ID returns in order. The burst log keeps, for
+each burst, its address, its length, the time of its address handshake and
+the time of its last beat. The tests read from it whether a header line was
+still in flight when a lookup or a configuration packet arrived.
+
 Scoreboard
 ----------
 
@@ -109,8 +116,27 @@ Checks
      - Return rules (hit latency)
    * - Every taken request returns within 20,000 ``clk`` cycles, in every run
      - Return rules (progress)
-   * - The workload decodes at least 3,400 Mpixel/s
+   * - The workload decodes at least 3,400 Mpixel/s, and whole-tile reads
+       return at least 3,400 Mpixel/s over a steady window
      - Specification, Sizes and rates
+   * - With ``tex_ready`` at 0 and the tile valid, exactly 326 requests are
+       taken before ``req_ready`` stays 0, also over eight tiles once they
+       are valid, and again after a core reset
+     - The tile directory and the header cache
+   * - A configuration packet behind 324 texture requests is taken without a
+       return, and waits for all 324
+     - Configuration registers
+   * - A lookup into a header line being fetched ahead waits for it, so the
+       line is fetched once. An error in that line makes the waiting tile an
+       error tile, and the next lookup fetches the line again.
+     - The tile directory and the header cache, Ordering where requests meet
+   * - Whole-tile reads fetch each header line once, in tile order, and never
+       while another header line is in flight
+     - The tile directory and the header cache
+   * - A configuration packet sent while a line fetched ahead is in flight
+       lets no request through before the line's last beat, and later tiles
+       use the new header base
+     - Configuration registers, Ordering where requests meet
    * - A header that the replacement rule keeps is not fetched again, and one
        that it evicts is, in each of the 64 sets
      - The tile directory and the header cache
@@ -142,8 +168,18 @@ each test.
 Runs
 ----
 
-The cycle counts are those of the current RTL at the default period. Together
-the eleven runs take 790,000 cycles, about 7 seconds in Verilator.
+The cycle counts are those of a full pass at the default period. Together the
+eleven runs take about 810,000 cycles and 5 seconds in Verilator with the
+sign-off build, and the slowest run takes 1.2 seconds.
+
+The RTL before the request queue change (32 entries, no fetch ahead) gives
+803.8 Mpixel/s in ``wholetile``, which fails its bar. ``directed``,
+``core_reset`` and ``fabric_reset`` fail at their first full queue, with 38
+requests taken, and ``errors`` fails because the next header line is not
+fetched ahead. The cycle counts below come from a build of the same bench
+with the two queue constants set to 32 and 38 and the fetch ahead replaced
+by a request for the next line, in which every other check of those runs
+passed.
 
 .. list-table::
    :header-rows: 1
@@ -160,10 +196,11 @@ the eleven runs take 790,000 cycles, about 7 seconds in Verilator.
      - Goal, O3
      - 51,000
    * - ``+test=wholetile``
-     - 96 tiles at 2:1, all 64 quads of each, tile after tile. Prints the
-       whole-tile figure.
-     - S2
-     - 26,000
+     - 128 sequential tiles at 2:1, all 64 quads of each, tile after tile,
+       ``tex_ready`` always 1. Prints the whole-tile figure and fails below
+       3,400 Mpixel/s or when its window is not steady.
+     - S2, R1
+     - 35,000
    * - ``+test=traffic +seed=1``
      - 2,400 random requests over 80 tiles of every kind: hits, misses and
        hits behind misses, 80% texel ready, short arready waits, EXOKAY
@@ -183,26 +220,29 @@ the eleven runs take 790,000 cycles, about 7 seconds in Verilator.
      - 12,000
    * - ``+test=directed``
      - O1, O2, O4, O5, surplus quadrants, fetch counts, the invalidation
-       by every configuration packet, header replacement in every set, and
-       quadrants that end in width 0.
-     - O1 to O5, S1, header cache
-     - 64,000
+       by every configuration packet, header replacement in every set,
+       quadrants that end in width 0, full queues on one tile, over eight
+       tiles and ahead of a packet, a lookup into a line fetched ahead, and a
+       packet while such a line is in flight.
+     - O1 to O5, S1, R1, header cache
+     - 69,000
    * - ``+test=errors``
      - SLVERR and DECERR on header lines and payload beats, error beats in a
        surplus, bad lengths and width codes, widths 0 and 8, quadrants across
-       4 KB.
-     - L3, L5
-     - 17,000
+       4 KB, an error in a line fetched ahead, and a tile error with a full
+       queue.
+     - L3, L5, R1
+     - 19,000
    * - ``+test=core_reset``
      - Core reset swept over 96 ``clk`` and 48 ``aclk`` cycles from the first
-       beat of a fill.
+       beat of a fill, then a core reset with a full queue.
      - L1
-     - 185,000
+     - 188,000
    * - ``+test=fabric_reset``
      - Fabric reset swept over 80 ``aclk`` and 48 ``clk`` cycles from the
-       first beat of a fill.
+       first beat of a fill, then a fabric reset with a full queue.
      - L1, L2
-     - 201,000
+     - 202,000
    * - ``+test=resets +seed=3 +verilator+rand+reset+2``
      - Both resets at 40 ns, alone, together and overlapping, in random
        traffic, from a random start.
@@ -236,9 +276,22 @@ reaches exactly 3,400.0, so a single cycle lost in the window fails the run.
 A dispatch that leaves a decoder idle shows up only here, because the quads
 are still right.
 
-The whole-tile run prints ``FIGURE wholetile_mpixel_per_s`` the same way, over
-tiles 16 to 80 of 96. Here the texel port needs 64 cycles a tile by itself.
-The figure has no bar yet.
+The whole-tile run prints ``FIGURE wholetile_mpixel_per_s`` the same way, from
+the first quads of tiles 32 to 112 of 128, and fails below 3,400. Here the
+texel port needs 64 cycles a tile by itself, so 3,400.0 is again the most
+the design can reach. The tiles are consecutive from tile 4096, so the
+window spans ten header lines. Two checks keep the figure honest:
+
+* The two halves of the window (tiles 32 to 72 and 72 to 112) must take
+  the same number of cycles within 2%. A window that still holds the start
+  of the run, or that reaches into its end, fails this.
+* At least eight header line fetches must be issued inside the window, so
+  that it contains the line crossings that the fetch ahead has to hide.
+
+The run also checks that every header line of its tiles is fetched exactly
+once, that the lines are read in tile order, and that no header line's
+address is issued before the last beat of the one before it, since at most
+one header line may be in flight.
 
 Header cache replacement
 ------------------------
@@ -279,6 +332,81 @@ requested and nothing behind them. The last decode jobs of the burst are then
 these quadrants, in each of which the last word is used up before the pixels
 of width 0. A decoder that waits for one more word never gets it, and the
 progress rule fails the run.
+
+Full request queue
+------------------
+
+The interface document gives the queue as 320 entries and the take count
+with ``tex_ready`` at 0 as 326 (the queue, four quads in the texel output,
+the port register and the skid register). The bench keeps these as named
+constants at the top of ``fbcd_tb.sv``, together with the four quads of the
+texel output. In each case below the bench holds ``tex_ready`` at 0, offers
+one request more than it expects to be taken, and counts the takes once
+none has come for 200 cycles (800 where tiles still have to be fetched).
+The request left over stays offered until ``tex_ready`` rises. Then every
+request must return its quad, and a hit into the empty queue must have its
+quad by the seventh edge. The probe fails the run if the last quad cannot
+serve as a hit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 60 18
+
+   * - Case
+     - What is sent and checked
+     - Run
+   * - One tile
+     - 327 hits on a valid tile. Exactly 326 are taken.
+     - ``directed``
+   * - Eight tiles
+     - Eight tiles that miss, in runs of 1 to 12 quads, 327 requests in
+       all, then a ninth tile. Exactly 326 are taken once the tiles have
+       been decoded, and the ninth tile waits for a slot.
+     - ``directed``
+   * - Configuration packet
+     - 324 hits, a packet to QUANT_MODE, then more requests. The packet is
+       taken with 324 requests ahead of it and nothing behind it, and the
+       tile is fetched again and decoded in the new mode.
+     - ``directed``
+   * - Tile error
+     - A good tile and a tile with an SLVERR beat, in random runs. At least
+       320 are taken. Every request for the bad tile returns ``tex_error``,
+       and the tile is fetched again once the error window closes.
+     - ``errors``
+   * - Core reset
+     - 326 hits on a valid tile with a slow fill among them (2 us), then a
+       core reset. The request left over, for tile 0, is taken after the
+       release under the reset configuration. The queue then takes exactly
+       326 hits on tile 0 again.
+     - ``core_reset``
+   * - Fabric reset
+     - The same queue, then a fabric reset. Texels are taken again from the
+       fall, a fresh tile is offered on the first edge after the release,
+       and the valid tile is not fetched again.
+     - ``fabric_reset``
+
+Header lines fetched ahead
+--------------------------
+
+Three cases watch the header line fetched ahead. Each starts with a packet
+to register 9, which empties the header cache, and requests one tile of line
+``L``. If line ``L+1`` is not read on AXI within 2,000 cycles, the bench
+requests a second tile of line ``L``, and fails if ``L+1`` is still not
+fetched. As soon as the address of line ``L+1`` is seen, the bench sends
+the requests of the case. They are taken within a few cycles, while the
+line is still on its way (the case fails otherwise).
+
+* In ``directed``, tiles of line ``L+1`` must wait for it and decode
+  correctly, and the line must be fetched exactly once.
+* In ``errors``, the beats of line ``L+1`` carry SLVERR or DECERR. The tiles
+  that wait on it must return ``tex_error``. After the window closes, two
+  tiles of the line must fetch it exactly once more and decode correctly.
+* In ``directed``, the memory holds line ``L+1`` back for 1 us more, and a
+  packet moves HEADER_BASE to a table with the same tiles but every step
+  code inverted. No request behind the packet may be taken before the last
+  beat of line ``L+1``. The tiles behind it must decode with the new
+  headers, so a stale line entered after the packet would fail the data
+  check, and the line must be fetched again from the new base.
 
 Reset runs
 ----------
@@ -344,6 +472,9 @@ L5    ``errors`` and the ``badlen`` case: lengths 0, 18 to 255 and 255, a
 S1    ``directed`` and the ``surplus`` case: six tiles of 17-unit quadrants
       with all widths 0, then 16 normal tiles, then the two kinds alternating
 S2    ``wholetile`` measures it
+R1    ``wholetile`` with its bar of 3,400 Mpixel/s over sequential tiles that
+      cross header lines. ``directed`` and ``errors`` for a lookup into a
+      line fetched ahead, an error in it, and a packet while it is in flight
 ====  ======================================================================
 
 Reading of the interface document
@@ -374,6 +505,37 @@ A few rules leave room, and the bench takes these readings:
   edge that frees its slot, is fetched once, and that a second tile of a
   header line after its fill does not fetch the line again, since the
   ordering table gives these outcomes.
+* The document does not say whether the first lookup into an empty header
+  cache, which fetches its own line, also fetches the next one. The bench
+  accepts the fetch ahead on that lookup or on the next lookup into the
+  same line.
+* The take count of 326 is stated for a valid tile. The bench also expects
+  it over eight tiles once all are decoded, and after a core reset. Where
+  the head of the queue may be an error tile it checks only that the queue
+  of 320 filled.
+* "Waits for up to 324 returns" is read as: a packet offered behind 324
+  texture requests with ``tex_ready`` at 0 is taken at once, and nothing is
+  taken behind it until all 324 have returned.
+
+What the bench does not check
+-----------------------------
+
+* Internal sizes and latencies: the reference counts, the queue's head
+  register, and the latency from a tile's allocation to its slot turning
+  valid. The RTL's own assertions cover the first. The whole-tile figure
+  is the only view of the last.
+* How soon ``req_ready`` rises after a quad leaves a full queue, for which
+  the document gives no bound.
+* The take count with a tile at the head that is still filling or has
+  completed as an error tile, which the document does not give.
+* That the barrier waits for a line fetched ahead even when nothing else
+  holds it. The bench sees that the first request behind the packet came
+  after the line's last beat, but the tile that started the fetch may still
+  have been returning then. That depends on whether the design issues the
+  line before or after the tile's payload, which the bench cannot choose.
+* Header line order and the rule of one line in flight are checked in the
+  whole-tile run only, because elsewhere header lines cannot be told apart
+  from four-beat payload bursts.
 
 Running it
 ----------
