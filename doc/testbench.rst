@@ -119,12 +119,12 @@ Checks
    * - The workload decodes at least 3,400 Mpixel/s, and whole-tile reads
        return at least 3,400 Mpixel/s over a steady window
      - Specification, Sizes and rates
-   * - With ``tex_ready`` at 0 and the tile valid, exactly 326 requests are
+   * - With ``tex_ready`` at 0 and the tile valid, exactly 294 requests are
        taken before ``req_ready`` stays 0, also over eight tiles once they
        are valid, and again after a core reset
      - The tile directory and the header cache
-   * - A configuration packet behind 324 texture requests is taken without a
-       return, and waits for all 324
+   * - A configuration packet behind 292 texture requests is taken without a
+       return, and waits for all 292
      - Configuration registers
    * - A lookup into a header line being fetched ahead waits for it, so the
        line is fetched once. An error in that line makes the waiting tile an
@@ -336,8 +336,8 @@ progress rule fails the run.
 Full request queue
 ------------------
 
-The interface document gives the queue as 320 entries and the take count
-with ``tex_ready`` at 0 as 326 (the queue, four quads in the texel output,
+The interface document gives the queue as 288 entries and the take count
+with ``tex_ready`` at 0 as 294 (the queue, four quads in the texel output,
 the port register and the skid register). The bench keeps these as named
 constants at the top of ``fbcd_tb.sv``, together with the four quads of the
 texel output. In each case below the bench holds ``tex_ready`` at 0, offers
@@ -356,28 +356,28 @@ serve as a hit.
      - What is sent and checked
      - Run
    * - One tile
-     - 327 hits on a valid tile. Exactly 326 are taken.
+     - 295 hits on a valid tile. Exactly 294 are taken.
      - ``directed``
    * - Eight tiles
-     - Eight tiles that miss, in runs of 1 to 12 quads, 327 requests in
-       all, then a ninth tile. Exactly 326 are taken once the tiles have
+     - Eight tiles that miss, in runs of 1 to 12 quads, 295 requests in
+       all, then a ninth tile. Exactly 294 are taken once the tiles have
        been decoded, and the ninth tile waits for a slot.
      - ``directed``
    * - Configuration packet
-     - 324 hits, a packet to QUANT_MODE, then more requests. The packet is
-       taken with 324 requests ahead of it and nothing behind it, and the
+     - 292 hits, a packet to QUANT_MODE, then more requests. The packet is
+       taken with 292 requests ahead of it and nothing behind it, and the
        tile is fetched again and decoded in the new mode.
      - ``directed``
    * - Tile error
      - A good tile and a tile with an SLVERR beat, in random runs. At least
-       320 are taken. Every request for the bad tile returns ``tex_error``,
+       288 are taken. Every request for the bad tile returns ``tex_error``,
        and the tile is fetched again once the error window closes.
      - ``errors``
    * - Core reset
-     - 326 hits on a valid tile with a slow fill among them (2 us), then a
+     - 294 hits on a valid tile with a slow fill among them (2 us), then a
        core reset. The request left over, for tile 0, is taken after the
        release under the reset configuration. The queue then takes exactly
-       326 hits on tile 0 again.
+       294 hits on tile 0 again.
      - ``core_reset``
    * - Fabric reset
      - The same queue, then a fabric reset. Texels are taken again from the
@@ -509,13 +509,13 @@ A few rules leave room, and the bench takes these readings:
   cache, which fetches its own line, also fetches the next one. The bench
   accepts the fetch ahead on that lookup or on the next lookup into the
   same line.
-* The take count of 326 is stated for a valid tile. The bench also expects
+* The take count of 294 is stated for a valid tile. The bench also expects
   it over eight tiles once all are decoded, and after a core reset. Where
   the head of the queue may be an error tile it checks only that the queue
   of 320 filled.
-* "Waits for up to 324 returns" is read as: a packet offered behind 324
+* "Waits for up to 292 returns" is read as: a packet offered behind 292
   texture requests with ``tex_ready`` at 0 is taken at once, and nothing is
-  taken behind it until all 324 have returned.
+  taken behind it until all 292 have returned.
 
 What the bench does not check
 -----------------------------

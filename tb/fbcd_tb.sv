@@ -16,10 +16,10 @@ module fbcd_tb;
 
   // Request queue, from the interface document (The tile directory and the header cache). With
   // tex_ready at 0 and the tile valid, the queue, the texel output, the port register and the skid
-  // register take 326 requests before req_ready falls.
-  localparam int QUEUE_ENTRIES = 320;
+  // register take 294 requests before req_ready falls.
+  localparam int QUEUE_ENTRIES = 288;
   localparam int OUTPUT_QUADS = 4;
-  localparam int TAKEN_WITH_READY_LOW = 326;
+  localparam int TAKEN_WITH_READY_LOW = 294;
 
   // Clocks and resets
 
