@@ -205,9 +205,13 @@ foreach bterm [$block getBTerms] {
 set port_strip [snap [expr {2 * $west_bits * $scan_flop_area / ($core_height * 0.5)}] $site_width]
 
 # Request queue
-# The queue's entries and their clock gates sit in the strip too, east of the
-# port registers, between the return sequencer and the bank read address.
-# Their read selection adds about a third of the entries' area again.
+# The queue's entries and their clock gates form a block in the strip, east
+# of the port registers and centred on the spine's gap, between the return
+# sequencer and the bank read address. The block is QUEUE_ASPECT times as
+# tall as it is wide, which keeps the head's read selection short and every
+# entry's clock gate within reach of one tap, and still leaves the header
+# group its room between the tile buffer and the staging macros. The read
+# selection adds about a third of the entries' area again.
 set queue_cells {}
 set queue_area 0.0
 foreach inst [$block getInsts] {
@@ -223,28 +227,34 @@ foreach inst [$block getInsts] {
 if {[llength $queue_cells] == 0} {
   error "floorplan: no cell matches QUEUE_CELLS $::env(QUEUE_CELLS)"
 }
-set queue_strip [snap [expr {1.35 * $queue_area / ($core_height * $::env(QUEUE_DENSITY))}] $site_width]
-set west_strip [expr {$port_strip + $queue_strip}]
+set queue_block [expr {1.35 * $queue_area / $::env(QUEUE_DENSITY)}]
+set queue_height [snap [expr {sqrt($queue_block * $::env(QUEUE_ASPECT))}] [expr {2 * $row_height}]]
+set queue_width [snap [expr {$queue_block / $queue_height}] $site_width]
+set west_strip [expr {$port_strip + $queue_width}]
+set queue_x0 [expr {$core_llx + $port_strip}]
+set queue_y0 [expr {$middle - $queue_height / 2}]
 
-# The queue's cells are held to their part of the strip by a region that
-# other cells may share.
+# The queue's cells are held to the block by a region that other cells may
+# share.
 set queue_region [odb::dbRegion_create $block queue_region]
 $queue_region setRegionType INCLUSIVE
 odb::dbBox_create $queue_region \
-  [expr {round(($core_llx + $port_strip) * $dbu)}] [expr {round($core_lly * $dbu)}] \
-  [expr {round(($core_llx + $west_strip) * $dbu)}] [expr {round($core_ury * $dbu)}]
+  [expr {round($queue_x0 * $dbu)}] [expr {round($queue_y0 * $dbu)}] \
+  [expr {round(($core_llx + $west_strip) * $dbu)}] [expr {round(($queue_y0 + $queue_height) * $dbu)}]
 set queue_group [odb::dbGroup_create $queue_region queue_group]
 foreach inst $queue_cells {
   $queue_group addInst $inst
 }
-puts [format "floorplan: request queue %d cells, %.1f um2 at scan size, strip %.3f um east of %.3f um of port registers" \
-        [llength $queue_cells] $queue_area $queue_strip $port_strip]
+puts [format "floorplan: request queue %d cells, %.1f um2 at scan size, block %.3f x %.3f um at %.3f %.3f um" \
+        [llength $queue_cells] $queue_area $queue_width $queue_height $queue_x0 $queue_y0]
 
 # Tile buffer
 # Bank {y[0], x[2:1]} is bank index 4 * y[0] + column, so bank {0, i} is
 # placed above bank {1, i} and a quad read stays in one column.
 set column_channel [channel_width [list [lindex $tile_banks 0] [lindex $tile_banks 4]]]
-set column_pitch [expr {2 * $halo_x + $bank_width + $column_channel}]
+# The pitch is a whole number of M3 tracks, so that every column lands on the
+# tracks alike and the grid's M5 straps can meet every channel the same way.
+set column_pitch [snap [expr {2 * $halo_x + $bank_width + $column_channel}] $m3_pitch]
 set tile_x [expr {$core_llx + $west_strip + $halo_x}]
 for {set column 0} {$column < 4} {incr column} {
   set x [expr {$tile_x + $column * $column_pitch}]

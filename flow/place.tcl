@@ -1,17 +1,22 @@
 # Placement of fbcd with timing at the slow corner, and its picture
 
 # Picture
-# The router's tool draws nothing, so the picture is taken by OpenROAD from
-# the placed DEF, with the supply grid left out to show the cells.
+# The router's tool draws nothing, so the picture is taken by OpenROAD's GUI
+# from the placed DEF, with the supply grid left out to show the cells and
+# the request queue's entries and clock gates highlighted.
 if {[info exists ::env(LAYOUT_PICTURE)]} {
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
   }
   read_def $::env(LAYOUT_DIR)/place.def
-  save_image -resolution 0.12 \
-    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    $::env(LAYOUT_PICTURE)
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  select -type Inst -name {u_req.gen_queue*} -highlight 0
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  save_image -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
+    -resolution 0.12 $::env(LAYOUT_PICTURE)
   exit
 }
 
