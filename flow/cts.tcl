@@ -171,6 +171,9 @@ foreach inst $registers {
   set tap [nearest_tap {*}[centre_of $inst]]
   lset tap_registers $tap [concat [lindex $tap_registers $tap] [list $inst]]
 }
+# A tap drives up to gate_tree_limit clock gates itself, and a gate up to
+# twice as many registers without a tree of its own.
+set gate_tree_limit 8
 set gated_nets {}
 set gated_registers [dict create]
 set gate_places [dict create]
@@ -196,22 +199,61 @@ foreach gate $gates {
   dict set gate_places [$gate getName] $centre
   puts [format "cts: clock gate %s drives %d registers around %.1f %.1f um, from tap %d" [$gate getName] $count \
           {*}$centre $tap]
-  lappend gated_nets [$gated_net getName]
+  if {$count > $gate_tree_limit * 2} {
+    lappend gated_nets [$gated_net getName]
+  }
 }
 foreach iterm $macro_pins {
   set tap [nearest_tap {*}[centre_of [$iterm getInst]]]
   lset tap_macros $tap [concat [lindex $tap_macros $tap] [list $iterm]]
 }
 
+# Splitting by location
+# Items are {name x y}. Each part larger than limit is halved across the
+# longer side of its box, until every part holds at most limit items.
+proc split_by_place {items limit} {
+  set pending [list $items]
+  set parts {}
+  while {[llength $pending] > 0} {
+    set part [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[llength $part] <= $limit} {
+      lappend parts $part
+      continue
+    }
+    set xs [lmap item $part {lindex $item 1}]
+    set ys [lmap item $part {lindex $item 2}]
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$span_x > $span_y ? 1 : 2}] $part]
+    set half [expr {[llength $sorted] / 2}]
+    lappend pending [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+  }
+  return $parts
+}
+
+proc mean_place {items} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach item $items {
+    set sum_x [expr {$sum_x + [lindex $item 1]}]
+    set sum_y [expr {$sum_y + [lindex $item 2]}]
+  }
+  return [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]]
+}
+
 # Spine and tap buffers
 # At each tap a tap buffer drives the clock gates and a second buffer, whose
-# net takes the ungated registers. The branches are evened out below by
-# padding.
+# net takes the ungated registers. A tap with more clock gates than a tap
+# buffer can drive, such as the request queue's one gate for each entry,
+# feeds them through a third buffer whose net gets a tree of its own. The
+# branches are evened out below by padding.
 set feed $root_net
 set spine_nets [list [$root_net getName]]
 set tap_buffers {}
 set ungated_buffers {}
 set ungated_nets {}
+set gate_groups [dict create]
 for {set tap 0} {$tap < $tap_count} {incr tap} {
   lassign [lindex $taps $tap] x y
   set spine [add_buffer "clk_spine_$tap" $spine_master $feed $x $y]
@@ -229,11 +271,58 @@ for {set tap 0} {$tap < $tap_count} {incr tap} {
     [$inst findITerm CLK] connect $ungated_net
   }
   foreach gate [lindex $tap_gates $tap] {
-    [$gate findITerm CLK] disconnect
-    [$gate findITerm CLK] connect $tap_net
     lassign [dict get $gate_places [$gate getName]] gate_x gate_y
     $gate setLocation [expr {round($gate_x * $dbu)}] [expr {round($gate_y * $dbu)}]
     $gate setPlacementStatus PLACED
+  }
+  if {[llength [lindex $tap_gates $tap]] <= $gate_tree_limit} {
+    foreach gate [lindex $tap_gates $tap] {
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect $tap_net
+    }
+  } else {
+    # Gate tree
+    # The gates are split by location into groups of at most
+    # CTS_GATE_GROUP, and the groups' buffers in turn into sections of half
+    # as many, so that every buffer of a level drives alike. Section buffers
+    # hang on one buffer beside the tap, and every gate sits three buffers
+    # below it. The gates take the stronger CTS_GROUP_GATE, which drives
+    # their few registers without a tree, so that the gated registers arrive
+    # with the ungated ones.
+    set gate_buffer [add_buffer "clk_gates_$tap" $spine_master $tap_net [expr {$x + 3.0}] $y]
+    set group_gate_master [$db findMaster $::env(CTS_GROUP_GATE)]
+    set gate_centres {}
+    foreach gate [lindex $tap_gates $tap] {
+      $gate swapMaster $group_gate_master
+      lappend gate_centres [list $gate {*}[dict get $gate_places [$gate getName]]]
+    }
+    set group_centres {}
+    set group 0
+    foreach part [split_by_place $gate_centres $::env(CTS_GATE_GROUP)] {
+      set group_buffer [add_buffer "clk_gates_${tap}_$group" $spine_master [output_net $gate_buffer] \
+                          {*}[mean_place $part]]
+      set group_gates [lmap entry $part {lindex $entry 0}]
+      foreach gate $group_gates {
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect [output_net $group_buffer]
+      }
+      dict lappend gate_groups $tap [list $group_buffer $group_gates]
+      lappend group_centres [list $group_buffer {*}[mean_place $part]]
+      incr group
+    }
+    set section 0
+    foreach part [split_by_place $group_centres [expr {$::env(CTS_GATE_GROUP) / 2}]] {
+      set section_buffer [add_buffer "clk_gates_${tap}_section_$section" $spine_master [output_net $gate_buffer] \
+                            {*}[mean_place $part]]
+      foreach entry $part {
+        set input [[lindex $entry 0] findITerm A]
+        $input disconnect
+        $input connect [output_net $section_buffer]
+      }
+      incr section
+    }
+    puts [format "cts: tap %d feeds its %d clock gates through %d group buffers in %d sections" $tap \
+            [llength [lindex $tap_gates $tap]] $group $section]
   }
   puts [format "cts: tap %d at %6.1f %6.1f um: %5d registers, %3d clock gates, %2d macro clock pins" \
           $tap $x $y [llength [lindex $tap_registers $tap]] [llength [lindex $tap_gates $tap]] \
@@ -251,8 +340,9 @@ foreach name [concat $spine_nets [lmap buffer $tap_buffers {[output_net $buffer]
 }
 
 # Trees below the taps
-# Every ungated tap net and every gated net is listed. The fabric clock gets
-# an ordinary tree of its own, from its pin on the east edge.
+# Every ungated tap net and every gated net of more than a few registers is
+# listed; a gate drives a few registers directly. The fabric clock gets an
+# ordinary tree of its own, from its pin on the east edge.
 set aclk_net [[$block findBTerm aclk] getNet]
 clock_tree_synthesis -clk_nets [concat $ungated_nets $gated_nets [list [$aclk_net getName]]] \
   -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_SPINE_BUFFER) \
@@ -454,10 +544,24 @@ proc report_taps {} {
 }
 
 # Branches of a tap: the ungated one and one behind each clock gate, each
-# with the cell and the clock input ahead of which it is padded
+# with the cell and the clock input ahead of which it is padded. The gates
+# behind a gate tree form one branch for each group buffer.
 proc tap_branches {tap} {
-  global ungated_buffers tap_gates gated_registers
+  global ungated_buffers tap_gates gated_registers gate_groups
   set branches [list [list [lindex $ungated_buffers $tap] A [ungated_pins $tap]]]
+  if {[dict exists $gate_groups $tap]} {
+    foreach entry [dict get $gate_groups $tap] {
+      lassign $entry group_buffer group_gates
+      set pins {}
+      foreach gate $group_gates {
+        foreach inst [dict get $gated_registers [$gate getName]] {
+          lappend pins "[$inst getName]/CLK"
+        }
+      }
+      lappend branches [list $group_buffer A $pins]
+    }
+    return $branches
+  }
   foreach gate [lindex $tap_gates $tap] {
     set pins [lmap inst [dict get $gated_registers [$gate getName]] {string cat [$inst getName] /CLK}]
     lappend branches [list $gate CLK $pins]
