@@ -11,19 +11,47 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# M5 straps and the tile buffer
+# The rows in a tile-buffer pin channel are cut off by the banks' halos on
+# both sides and reach the grid only through an M5 strap inside the channel,
+# which a free pitch can miss. The M5 pitch is therefore a third of the
+# column pitch, with one strap pair down the middle of every channel.
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set bank_lefts {}
+set bank_rights {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {^u_tbuf[./]} [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend bank_lefts [expr {double([$box xMin]) / $dbu}]
+    lappend bank_rights [expr {double([$box xMax]) / $dbu}]
+  }
+}
+set bank_lefts [lsort -real -unique $bank_lefts]
+set bank_rights [lsort -real -unique $bank_rights]
+if {[llength $bank_lefts] != 4 || [llength $bank_rights] != 4} {
+  error "pdn: expected four tile-buffer columns, found [llength $bank_lefts]"
+}
+set column_pitch [expr {[lindex $bank_lefts 1] - [lindex $bank_lefts 0]}]
+set m5_pitch [expr {round($column_pitch / 3.0 * $dbu) / double($dbu)}]
+set channel_middle [expr {([lindex $bank_rights 0] + [lindex $bank_lefts 1]) / 2.0}]
+set m5_pair 0.312
+set m5_offset [expr {fmod($channel_middle - $m5_pair / 2.0 - $core_left, $m5_pitch)}]
+puts [format "pdn: tile-buffer columns %.3f um apart, M5 straps every %.3f um from %.3f um" \
+        $column_pitch $m5_pitch [expr {$core_left + $m5_offset}]]
+
 # Core grid
 # M1 and M2 carry the rails, M5 and M7 run north-south and M6 east-west.
 # Narrow M7 straps every 5 um spread the macros' current over twice as many
 # straps as wide ones every 10 um, for about the same routing tracks.
 # The V6 cuts of the M6-M7 connection are spread to 78 nm, because the
 # generator's default pitch breaks the kit's V6 spacing rule.
-set m5_pitch $::env(PDN_M5_PITCH)
 set m6_pitch $::env(PDN_M6_PITCH)
 set m7_pitch $::env(PDN_M7_PITCH)
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}

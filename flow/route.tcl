@@ -36,6 +36,49 @@ set_wire_rc -clock -layers {M6 M7}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Pin escapes of the macros
+# A macro's M4 pins sit between the ends of its M4 supply bars. A V4 cut on a
+# pin leaves its M4 landing too close to the bar ends (corner and end-of-line
+# spacing), and a column of banks whose nets leave over the macro on M5 then
+# fails along its whole pin edge. V4 is therefore kept off each macro's pin
+# strip and 0.2 um beyond it, so that every pin leaves on M4 first.
+set dbu [$block getDbUnitsPerMicron]
+set cut_layer [[ord::get_db_tech] findLayer V4]
+set pin_strips 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set inst_box [$inst getBBox]
+  set pin_left ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {$pin_left eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] pin_left pin_bottom pin_right pin_top
+    }
+    set pin_left [expr {min($pin_left, [$box xMin])}]
+    set pin_bottom [expr {min($pin_bottom, [$box yMin])}]
+    set pin_right [expr {max($pin_right, [$box xMax])}]
+    set pin_top [expr {max($pin_top, [$box yMax])}]
+  }
+  if {$pin_left eq ""} {
+    continue
+  }
+  set margin [expr {round(0.2 * $dbu)}]
+  if {$pin_right - [$inst_box xMin] > [$inst_box xMax] - $pin_left} {
+    odb::dbObstruction_create $block $cut_layer [expr {$pin_left - $margin / 4}] $pin_bottom \
+      [expr {$pin_right + $margin}] $pin_top
+  } else {
+    odb::dbObstruction_create $block $cut_layer [expr {$pin_left - $margin}] $pin_bottom \
+      [expr {$pin_right + $margin / 4}] $pin_top
+  }
+  incr pin_strips
+}
+puts "route: V4 kept off the pin strips of $pin_strips macros"
+
 # Global routing
 # The router must finish without overflow. When it does not, the stage
 # stops with the congestion report, which names the crowded gcells and
