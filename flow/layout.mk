@@ -8,9 +8,10 @@ LAYOUT_SDC ?= $(FUNC_SDC)
 # Floorplan
 CORE_UTILIZATION := 50
 DIE_ASPECT := 1.5
-# Outline frozen at RTL freeze, as derived from the frozen netlist at 50%
-DIE_WIDTH := 182.25
-DIE_HEIGHT := 121.5
+# Outline frozen at the second RTL freeze, as derived from the netlist with the
+# 288-entry request queue at 50%
+DIE_WIDTH := 191.97
+DIE_HEIGHT := 127.98
 MACRO_HALO := 2.0
 TAP_CELL := TAPCELL_ASAP7_75t_R
 TAP_DISTANCE := 25
@@ -19,11 +20,11 @@ PIN_LAYER_VERTICAL := M5
 # Request queue entries and their clock gates, placed in the west strip
 QUEUE_CELLS := ^u_req[./].*queue
 QUEUE_DENSITY := 0.6
+QUEUE_ASPECT := 2
 
 # Power grid
 # The macros draw four fifths of the power, so the drop is set by the M6 and
 # M7 straps that carry their current and by the feed points, not by M5.
-PDN_M5_PITCH := 5.4
 PDN_M6_PITCH := 5.4
 PDN_M7_PITCH := 5
 PDN_FEED_PITCH := 20
@@ -50,6 +51,8 @@ CTS_TAP_PITCH := 40
 CTS_SPINE_BUFFER := BUFx12f_ASAP7_75t_SL
 CTS_BUFFERS := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 CTS_MAX_SKEW := 55
+CTS_GATE_GROUP := 16
+CTS_GROUP_GATE := ICGx2_ASAP7_75t_SL
 
 # Clock tree and timing repair
 # Setup is repaired with some slack in hand for the routes to come, and hold
@@ -97,11 +100,11 @@ FAST_CELL_LIBS := $(foreach vt,$(LAYOUT_VT),$(foreach group,AO INVBUF OA SIMPLE 
 FAST_VIEWS := $(LAYOUT_VIEWS) $(FAST_CELL_LIBS)
 
 FLOORPLAN_SETTINGS := CORE_UTILIZATION DIE_ASPECT DIE_WIDTH DIE_HEIGHT MACRO_HALO TAP_CELL TAP_DISTANCE \
-                      PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SCAN_CHAINS QUEUE_CELLS QUEUE_DENSITY
-PDN_SETTINGS := MACRO_HALO PDN_M5_PITCH PDN_M6_PITCH PDN_M7_PITCH PDN_FEED_PITCH
+                      PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SCAN_CHAINS QUEUE_CELLS QUEUE_DENSITY QUEUE_ASPECT
+PDN_SETTINGS := MACRO_HALO PDN_M6_PITCH PDN_M7_PITCH PDN_FEED_PITCH
 SCAN_SETTINGS := SCAN_CHAINS SCAN_ENABLE_BUFFER PLACE_DENSITY
 PLACE_SETTINGS := PLACE_DONT_USE PLACE_DENSITY MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER LOOP_REGISTERS
-CTS_SETTINGS := DONT_USE CTS_TAP_PITCH CTS_SPINE_BUFFER CTS_BUFFERS CTS_MAX_SKEW
+CTS_SETTINGS := DONT_USE CTS_TAP_PITCH CTS_SPINE_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_GATE_GROUP CTS_GROUP_GATE
 TREE_SETTINGS := $(CTS_SETTINGS) MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER \
                  SETUP_MARGIN HOLD_MARGIN
 ROUTE_SETTINGS := DONT_USE MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN HOLD_MARGIN \
@@ -205,9 +208,9 @@ $(LAYOUT_DIR)/$(TOP).gds: $(LAYOUT_DIR)/gds.sha
 
 # The router's tool draws nothing, so the picture is drawn by OpenROAD.
 $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/picture.sha
-	$(if $(OPENROAD),,$(error tools/tools.mk names no OPENROAD to draw the layout picture))
+	$(if $(OPENROAD_GUI),,$(error tools/tools.mk names no OPENROAD_GUI to draw the layout picture))
 	@echo "layout: picture $@"
-	@LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) $(OPENROAD) flow/place.tcl \
+	@LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) $(OPENROAD_GUI) flow/place.tcl \
 	  > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
 $(LAYOUT_DIR)/route.png: $(LAYOUT_DIR)/route_picture.sha
