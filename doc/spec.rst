@@ -454,14 +454,20 @@ Floorplan
 
 The die is a 3:2 rectangle, wider than tall, fixed at RTL freeze from a
 starting utilization of 50%, defined as the cell area of the scan netlist
-plus the macro area over the core area. At RTL freeze the scan netlist has
-7,009 um2 of cells, which gives a die of 182.25 x 121.5 um (22,143 um2) and a
-core of 177.93 x 117.18 um (20,850 um2) at 49.8%. The outline is now fixed in
-the flow's settings. The macros take 3,365 um2 (ten
-128x64 at 281 um2, two 64x64 at 234 um2 and the 64x28 at 88 um2).
+plus the macro area over the core area. The request lookahead added cells
+after the first freeze, so the outline was derived again and RTL freeze
+declared again. The scan netlist with the 288-entry queue has 8,198 um2 of
+cells, which gives a die of 191.97 x 127.98 um (24,568 um2) and a core of
+187.65 x 123.66 um (23,205 um2) at 49.8%. The first freeze had 7,009 um2 and
+a die of 182.25 x 121.5 um. The outline is fixed in the flow's settings. The
+macros take 3,365 um2 (ten 128x64 at 281 um2, two 64x64 at 234 um2 and the
+64x28 at 88 um2).
 
 * West: the ``req_`` and ``tex_`` pins, their port registers and the return
-  sequencer.
+  sequencer. East of the port registers, centred on the spine's gap, the
+  request queue's entries and clock gates form a block twice as tall as it
+  is wide (33.8 x 68.6 um), held there by a region, so that the head's read
+  selection stays short and every entry's gate is within one tap's reach.
 * West, next to that strip: the tile buffer, eight macros in two rows of
   four, all pins facing east, with a routing channel on the pin side of each
   column. Bank ``{0, i}`` sits above bank ``{1, i}`` in column ``i``, so a
@@ -469,7 +475,7 @@ the flow's settings. The macros take 3,365 um2 (ten
 * Centre: the decoder lanes, stacked north to south between the tile buffer
   and the staging buffer, and the dispatcher.
 * North centre: the header cache macros, the request unit's directory and
-  queue, and the configuration.
+  the configuration.
 * East: the two staging macros with their pins facing the dispatcher, then
   the fabric domain and the ``axi_`` pins.
 * South: the ``scan_`` pins. ``clk`` and ``rst_n`` at the north-east corner,
@@ -486,7 +492,12 @@ then west across the die, with a tap about every 40 um, the taps nearest the
 pin padded to match the far ones. The spine is routed on M6 and M7 with a
 double-width, double-spacing rule. Every clock gate sits at a tap, so each
 sink sees exactly one gate, and the tree builder works only below the taps,
-with every gated net listed. Macro clock pins are taken off before the tree
+with every gated net of more than 16 registers listed. The west tap also
+feeds the request queue's 288 entry gates. They are split by place into
+groups of 16 under sections of 8, each group and section with a placed
+buffer, so that every gate is three buffers below the tap. Each entry gate is
+swapped to the stronger ``ICGx2_ASAP7_75t_SL`` in the layout and drives its
+nine registers without a tree, and each group is padded as one branch. Macro clock pins are taken off before the tree
 is built and hung on the register tree afterwards, so that the macros are
 balanced with the flops. The budget at SS is 150 ps for the spine and 140 ps
 below the taps, which leaves 60 ps of the 350 ps insertion limit for OCV and
@@ -498,7 +509,10 @@ Power grid
 ~~~~~~~~~~
 
 M1 and M2 carry the cell rails. M5 vertical, M6 horizontal and M7 vertical
-straps form the mesh, and the macros' M4 pins are strapped from M5. The block
+straps form the mesh, and the macros' M4 pins are strapped from M5. The M5
+pitch is a third of the tile-buffer column pitch (5.688 um), with a strap
+pair down the middle of every bank's pin channel, since the rows there are
+cut off by the banks' halos on both sides. The block
 is fed at M7 points, the sign-off sources, on a pitch that the IR analysis
 set: M7 straps 0.288 um wide every 5 um, with rows of feed points 20 um apart
 (216 feeds a net), and macros shorter than two M6 pitches (the 6 um header
