@@ -143,9 +143,11 @@ module fbcd_fetch (
   logic [1:0]   reserve_quad_q;
   logic         reserving;
   logic [6:0]   tile_start_q [4];
-  logic [24:0]  product_low_q;
-  logic [24:0]  product_high;
-  logic [29:0]  product;
+  logic [21:0]  tile_triple_q;
+  logic [2:0]   multiply_step_q;
+  logic [9:0]   pitch_left_q;
+  logic [21:0]  tile_multiple;
+  logic [29:0]  product_q;
   logic [33:0]  tile_base;
 
   // burst issue
@@ -436,7 +438,9 @@ module fbcd_fetch (
         end
       end
       JOB_MULTIPLY: begin
-        job_state_next = JOB_ADD;
+        if (multiply_step_q == 3'd4) begin
+          job_state_next = JOB_ADD;
+        end
       end
       JOB_ADD: begin
         job_state_next = JOB_WAIT;
@@ -489,14 +493,32 @@ module fbcd_fetch (
     end
   end
 
-  // tile index times pitch, over two cycles
-  assign product_high = {5'd0, job_tile_q} * {20'd0, tile_pitch[9:5]};
-  assign product = {product_high, 5'd0} + {5'd0, product_low_q};
-  assign tile_base = payload_base + {4'd0, product};
+  // tile index times pitch
+  // The product is built by shift and add, two pitch bits a cycle from the
+  // top, so that every register bit is a plain sum of two words. Synthesis
+  // builds a single-cycle product in radix-4 digits, and the equivalence
+  // check with the RTL cannot prove that form within its effort.
+  always_comb begin
+    case (pitch_left_q[9:8])
+      2'd0: tile_multiple = 22'd0;
+      2'd1: tile_multiple = {2'd0, job_tile_q};
+      2'd2: tile_multiple = {1'b0, job_tile_q, 1'b0};
+      default: tile_multiple = tile_triple_q;
+    endcase
+  end
+
+  assign tile_base = payload_base + {4'd0, product_q};
 
   always_ff @(posedge clk) begin
-    if (job_state_q == JOB_MULTIPLY) begin
-      product_low_q <= {5'd0, job_tile_q} * {20'd0, tile_pitch[4:0]};
+    if (job_take) begin
+      tile_triple_q <= {2'd0, job_tile} + {1'b0, job_tile, 1'b0};
+      pitch_left_q <= tile_pitch;
+      multiply_step_q <= 3'd0;
+      product_q <= 30'd0;
+    end else if (job_state_q == JOB_MULTIPLY) begin
+      pitch_left_q <= {pitch_left_q[7:0], 2'd0};
+      multiply_step_q <= multiply_step_q + 3'd1;
+      product_q <= {product_q[27:0], 2'd0} + {8'd0, tile_multiple};
     end
   end
 
