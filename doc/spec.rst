@@ -130,6 +130,15 @@ fetched. ``u_hdr`` queues up to eight finished jobs, one for each slot that
 can be filling, so that its lookups and line fetches run ahead of the
 payload fetches and a header miss is hidden behind the tiles already queued.
 
+``u_fetch`` takes one job at a time. It forms the payload address
+``PAYLOAD_BASE + job_tile * TILE_PITCH * 64`` by shift and add, two pitch
+bits a cycle for five cycles, so that every bit of the address registers is
+a sum of two words that the proof against the RTL can follow. It then
+reserves the four quadrants and queues their bursts. Unless it waits for
+ring room, the command FIFO or ``tile_ready``, a job holds the fetch unit
+for 17 cycles, or 21 when every quadrant needs two bursts, against the 64
+cycles of a tile at the decode rate.
+
 **Tile descriptor** (``u_fetch`` to ``u_dispatch``): ``tile_valid``,
 ``tile_ready``, ``tile_slot[2:0]``, ``tile_error``, ``tile_header[63:0]``,
 ``tile_start[3:0][6:0]`` (ring word where each quadrant's payload starts).
