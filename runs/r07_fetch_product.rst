@@ -104,14 +104,21 @@ lane 3's unpacker, but the routed lanes meet setup with more slack than
 before. The worst hold path at FF is now the input ``req_kind`` into
 ``u_req.skid_kind``, 5.4 ps, in a unit that this change does not touch.
 
-Not checked here
-----------------
+Other checks
+------------
+
+On the new netlist and layout the sign-off checks ``lock``, ``design``,
+``bench``, ``coverage``, ``mutants`` (30 of 30 and 20 of 20 caught),
+``gatesim`` (22 of 22 runs), ``equiv``, ``size``, ``structure`` and
+``crossings`` passed, each with ``--only``.
 
 No whole sign-off run was made, so ``runs/signoff.csv`` still holds the r06
 figures. The setup and hold figures above differ from them by more than the
-record check's 2%, so the next whole run must record them again. Gate
-simulation was not run. The bench uses the pitches 0, 4, 8 and 17 only, so
-no pitch holds a pair of bits that reads 3, and none is above 31. The arm
-that adds ``tile_triple_q`` is therefore never taken, and it is the one new
-line that coverage reports as not reached. The check of the bench (``--only lock,design,bench,mutants,coverage``)
-passed, with 30 of 30 and 20 of 20 mutants caught.
+record check's 2%, so the next whole run must record them again. Grid,
+power, IR drop, DRC, LVS and the electrical checks were not run on the new
+layout.
+
+The bench uses the pitches 0, 4, 8 and 17 only, so no pitch holds a pair of
+bits that reads 3, and none is above 31. The arm that adds
+``tile_triple_q`` is therefore never taken, and it is the one new line that
+coverage reports as not reached.
