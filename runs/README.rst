@@ -81,7 +81,7 @@ give the cause and the fix of each run that decided something.
      - 0
      - 7,477
      - `Whole sign-off <r06_signoff.rst>`_
-   * - r07
+   * - r09
      - 9329fb4
      - routing and ECO, rtl and slack checks
      - +50.3 (worst)
@@ -90,7 +90,7 @@ give the cause and the fix of each run that decided something.
      - 0
      - 0
      - 7,413
-     - `Fetch product <r07_fetch_product.rst>`_
+     - `Fetch product <r09_fetch_product.rst>`_
 
 The checks that the project writes were each seen to fail once on a bad
 input: `Checks seen to fail <checks_on_bad_inputs.rst>`_.

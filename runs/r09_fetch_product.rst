@@ -1,4 +1,4 @@
-r07: full proof of the fetch address against the RTL
+r09: full proof of the fetch address against the RTL
 ====================================================
 
 The rtl check of run r06 passed, but not on a full proof. We repeated it at
@@ -25,7 +25,7 @@ products of 20 by 5 bits. The low half was registered in ``JOB_MULTIPLY``
 (``product_low_q``). The high half was combinational in ``JOB_ADD``, where
 it was added to ``product_low_q`` and ``payload_base`` straight into
 ``addr_q``. Synthesis built both products in radix-4 digits, and the high one
-as one tree with both additions (excerpts in ``tools/logs/r07_fetch_product.txt``).
+as one tree with both additions (excerpts in ``tools/logs/r09_fetch_product.txt``).
 The check reads the RTL's products as rows of AND gates added in a chain.
 The two forms share no inner signals, so each bit of a product above its
 lowest digits has to be proved whole, and the check gives each point 3,000
