@@ -91,6 +91,26 @@ give the cause and the fix of each run that decided something.
      - \-
      - \-
      - `Views at a parent level <r07_views_check.rst>`_
+   * - r08
+     - 7e3253c
+     - testbench whole-tile run and synthesis, queue depth
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 7,294 (synthesis)
+     - `Request lookahead <r08_request_lookahead.rst>`_
+   * - r09
+     - 9329fb4
+     - routing and ECO, rtl and slack checks
+     - +50.3 (worst)
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 7,413
+     - `Fetch product <r09_fetch_product.rst>`_
 
 The checks that the project writes were each seen to fail once on a bad
 input: `Checks seen to fail <checks_on_bad_inputs.rst>`_.
