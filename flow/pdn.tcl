@@ -108,20 +108,40 @@ check_power_grid -net VDD -floorplanning -dont_require_terminals
 check_power_grid -net VSS -floorplanning -dont_require_terminals
 
 # Feed points
-# The parent feeds the grid from above at points on every M7 strap, in rows a
-# feed pitch apart and centred on the core, so that no cell is more than half
-# a pitch from a row. Rows fixed to the core keep the points in place where a
-# strap is cut short over a macro.
+# The parent feeds the grid from above at points on every M7 strap, in rows
+# at most a feed pitch apart. The outer rows lie on the ends that the straps
+# of both nets reach, so that the macros along the north and south edges
+# (the header tags) keep a row beside them. Rows fixed in this way keep the
+# points in place where a strap is cut short over a macro.
 # Each feed is written as five points half a strap width apart along its
 # strap. The IR solver meshes M7 every 0.64 um and silently drops a point
 # whose square, as wide as the strap, holds no mesh node. The five squares
 # cover 0.86 um of the strap, which always holds a node.
 set feed_pitch $::env(PDN_FEED_PITCH)
-set core [$block getCoreArea]
-set core_bottom [expr {double([$core yMin]) / $dbu}]
-set core_top [expr {double([$core yMax]) / $dbu}]
-set rows [expr {int(ceil(($core_top - $core_bottom) / $feed_pitch))}]
-set first_row [expr {($core_bottom + $core_top - ($rows - 1) * $feed_pitch) / 2.0}]
+set strap_bottoms {}
+set strap_tops {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M7"} {
+        set half_width [expr {([$wire xMax] - [$wire xMin]) / 2.0 / $dbu}]
+        lappend strap_bottoms [expr {double([$wire yMin]) / $dbu + 3 * $half_width}]
+        lappend strap_tops [expr {double([$wire yMax]) / $dbu - 3 * $half_width}]
+      }
+    }
+  }
+}
+if {[llength $strap_bottoms] == 0} {
+  error "pdn: no M7 strap to feed"
+}
+# The rows run from the bottom that three quarters of the straps reach down
+# to, up to the top that three quarters reach, so that straps cut short over
+# a macro do not move them.
+set first_row [lindex [lsort -real $strap_bottoms] [expr {[llength $strap_bottoms] * 3 / 4}]]
+set last_row [lindex [lsort -real $strap_tops] [expr {[llength $strap_tops] / 4}]]
+set rows [expr {int(ceil(($last_row - $first_row) / $feed_pitch)) + 1}]
+set row_pitch [expr {($last_row - $first_row) / ($rows - 1)}]
+puts [format "pdn: %d feed rows %.3f um apart from %.3f to %.3f um" $rows $row_pitch $first_row $last_row]
 set sources [dict create VDD {} VSS {}]
 set feeds [dict create VDD 0 VSS 0]
 foreach net_name {VDD VSS} {
@@ -136,7 +156,7 @@ foreach net_name {VDD VSS} {
       set bottom [expr {double([$wire yMin]) / $dbu + 3 * $half_width}]
       set top [expr {double([$wire yMax]) / $dbu - 3 * $half_width}]
       for {set row 0} {$row < $rows} {incr row} {
-        set y [expr {$first_row + $row * $feed_pitch}]
+        set y [expr {$first_row + $row * $row_pitch}]
         if {$y < $bottom || $y > $top} {
           continue
         }
@@ -151,7 +171,7 @@ foreach net_name {VDD VSS} {
 
 set sources_file $::env(LAYOUT_DIR)/power_sources.toml
 set out [open $sources_file w]
-puts $out "# Feed points on the M7 straps, written by flow/pdn.tcl: rows every $feed_pitch um from y = [format %.3f $first_row] um"
+puts $out "# Feed points on the M7 straps, written by flow/pdn.tcl: $rows rows [format %.3f $row_pitch] um apart from y = [format %.3f $first_row] um"
 puts $out "\[power\]"
 foreach net_name {VDD VSS} {
   set points [dict get $sources $net_name]
