@@ -28,6 +28,18 @@ set_wire_rc -clock -layers {M6 M7}
 # ports under case analysis are left out, and the latter keep the buffer
 # tree that placement built for them.
 buffer_ports -inputs -outputs
+
+# The buffer behind rst_n was taken out again by the repairs below
+# (run r10), which left the port meeting its synchronizer and the test
+# bypass directly. The buffers behind both reset inputs are therefore kept
+# out of repair.
+foreach port_name {rst_n arst_n} {
+  set loads [[[$block findBTerm $port_name] getNet] getITerms]
+  if {[llength $loads] != 1 || ![regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    error "cts: the port $port_name has no buffer of its own"
+  }
+  set_dont_touch [get_cells [[[lindex $loads 0] getInst] getName]]
+}
 detailed_placement
 
 proc um {value} {
