@@ -609,6 +609,7 @@ module fbcd_tb;
   scene_t scene_main;
   scene_t scene_half;
   scene_t scene_wrap;
+  scene_t scene_inverted;
 
   // Tile 0 under the reset configuration reads its header and all four quadrants from address 0.
   // The header's own bytes are then the width codes, so they are chosen to be legal for both.
@@ -631,6 +632,8 @@ module fbcd_tb;
     scene_wrap.payload_base = 40'hff_ffff_ef00;
     scene_wrap.tile_pitch = 10'd17;
     scene_wrap.quant_mode = 2'(env.below(STREAM_TEST, 4));
+    scene_inverted = scene_main;
+    scene_inverted.header_base = 40'h50_0000_0000;
     build_zero_scene();
   endfunction
 
@@ -874,6 +877,51 @@ module fbcd_tb;
 
   // Directed cases from the design review
 
+  // The header cache may hold the line after any line looked up, so every tile of the run is laid
+  // out before its first configuration packet.
+  function automatic void build_directed();
+    for (int t = 0; t < 64; t++) env.build_tile(scene_half, t, TILE_HALF);
+
+    // O4 and O5
+    for (int t = 0; t < 8; t++) begin
+      env.build_tile(scene_main, t, TILE_RANDOM);
+      env.build_tile(scene_main, 64 + t, TILE_RANDOM);
+      env.build_tile(scene_main, 128 + t, TILE_RANDOM);
+    end
+    for (int t = 200; t < 232; t++) env.build_tile(scene_main, t, TILE_RANDOM);
+    env.build_tile(scene_main, 'h00123, TILE_RANDOM);
+    env.build_tile(scene_main, 'h80123, TILE_RANDOM);
+    env.build_tile(scene_main, 'h40123, TILE_RANDOM);
+
+    // surplus quadrants, fills and slots
+    for (int t = 300; t < 306; t++) env.build_tile(scene_main, t, TILE_SURPLUS);
+    for (int t = 306; t < 322; t++) env.build_tile(scene_main, t, TILE_RANDOM);
+    for (int t = 322; t < 338; t++) env.build_tile(scene_main, t, t % 2 == 1 ? TILE_SURPLUS : TILE_HALF);
+    for (int t = 400; t < 560; t++) env.build_tile(scene_main, t, TILE_RANDOM);
+
+    // header replacement groups
+    for (int t = REPLACE_FIRST; t < REPLACE_FIRST + 192; t++) env.build_tile(scene_main, t, TILE_HALF);
+
+    // quadrants that end in width 0
+    for (int round = 0; round < 4; round++) begin
+      int unsigned last = 1280 + 8 * round + 4;
+      for (int t = last - 4; t < last; t++) env.build_tile(scene_main, t, TILE_HALF);
+      env.build_tile(scene_main, last, round % 2 == 0 ? TILE_ZERO_LAST : TILE_ZERO_LAST_TWO);
+    end
+
+    // full queues and lines fetched ahead
+    for (int t = 1600; t < 1632; t++) env.build_tile(scene_main, t, TILE_RANDOM);
+    for (int t = 1664; t < 1696; t++) env.build_tile(scene_main, t, TILE_RANDOM);
+
+    // The inverted scene holds the same tiles of the barrier case with every step code inverted, so a
+    // header of the old base that entered the cache after the packet would decode them wrongly.
+    for (int t = 1680; t < 1696; t++)
+      for (int k = 0; k < 8; k++) begin
+        bit [7:0] value = env.read_byte(env.header_address(scene_main, t) + 40'(k));
+        env.write_byte(env.header_address(scene_inverted, t) + 40'(k), k < 4 ? value : ~value);
+      end
+  endfunction
+
   task automatic run_directed();
     int mark;
     int fewest;
@@ -881,7 +929,7 @@ module fbcd_tb;
     longint taken;
     longint latency;
 
-    for (int t = 0; t < 64; t++) env.build_tile(scene_half, t, TILE_HALF);
+    build_directed();
     push_scene(scene_half);
     wait_idle("directed configuration");
 
@@ -919,12 +967,6 @@ module fbcd_tb;
     end
 
     // O4: both ways of header set 5 valid, one evicted, the other requested
-    for (int t = 0; t < 8; t++) begin
-      env.build_tile(scene_main, t, TILE_RANDOM);
-      env.build_tile(scene_main, 64 + t, TILE_RANDOM);
-      env.build_tile(scene_main, 128 + t, TILE_RANDOM);
-    end
-    for (int t = 200; t < 232; t++) env.build_tile(scene_main, t, TILE_RANDOM);
     push_scene(scene_main);
     push_quadrants(5);
     for (int t = 200; t < 208; t++) push_texture(t, 0, 0);
@@ -946,9 +988,6 @@ module fbcd_tb;
     wait_idle("O4");
 
     // O5: tile indices that differ only in bit 19
-    env.build_tile(scene_main, 'h00123, TILE_RANDOM);
-    env.build_tile(scene_main, 'h80123, TILE_RANDOM);
-    env.build_tile(scene_main, 'h40123, TILE_RANDOM);
     push_quadrants('h00123);
     push_quadrants('h80123);
     push_quadrants('h00123);
@@ -962,14 +1001,10 @@ module fbcd_tb;
     probe_hit();
 
     // a surplus quadrant must not stop the staging ring
-    for (int t = 300; t < 306; t++) env.build_tile(scene_main, t, TILE_SURPLUS);
-    for (int t = 306; t < 322; t++) env.build_tile(scene_main, t, TILE_RANDOM);
-    for (int t = 322; t < 338; t++) env.build_tile(scene_main, t, t % 2 == 1 ? TILE_SURPLUS : TILE_HALF);
     for (int t = 300; t < 338; t++) push_quadrants(t);
     wait_idle("surplus quadrants");
 
     // a tile still filling is fetched once
-    for (int t = 400; t < 560; t++) env.build_tile(scene_main, t, TILE_RANDOM);
     mark = env.burst_log.size();
     push_texture(400, 0, 0);
     push_texture(400, 7, 7);
@@ -1027,7 +1062,6 @@ module fbcd_tb;
     end
 
     // header replacement in all 64 sets, by the header lines fetched again
-    for (int t = REPLACE_FIRST; t < REPLACE_FIRST + 192; t++) env.build_tile(scene_main, t, TILE_HALF);
     for (int round = 0; round < 2; round++) begin
       int unsigned tiles [$];
       int unsigned fetched [$];
@@ -1070,8 +1104,6 @@ module fbcd_tb;
     // quadrants whose last subblocks have width 0 and whose length is exact, last in a burst
     for (int round = 0; round < 4; round++) begin
       int unsigned last = 1280 + 8 * round + 4;
-      for (int t = last - 4; t < last; t++) env.build_tile(scene_main, t, TILE_HALF);
-      env.build_tile(scene_main, last, round % 2 == 0 ? TILE_ZERO_LAST : TILE_ZERO_LAST_TWO);
       for (int t = last - 4; t < last; t++) push_quadrants(t);
       for (int qy = 0; qy < 8; qy++)
         for (int qx = 0; qx < 8; qx++) push_texture(last, qx, qy);
@@ -1093,7 +1125,6 @@ module fbcd_tb;
     int fewest;
     int most;
     bit [1:0] next_mode;
-    for (int t = 1600; t < 1632; t++) env.build_tile(scene_main, t, TILE_RANDOM);
 
     // one valid tile in every entry
     push_quadrants(single);
@@ -1150,8 +1181,6 @@ module fbcd_tb;
     int unsigned barrier_line = 1680;
     int mark;
     int entry;
-    scene_t scene_other = scene_main;
-    for (int t = 1664; t < 1696; t++) env.build_tile(scene_main, t, TILE_RANDOM);
 
     // a lookup that waits for the line in flight
     push_config(9, 40'd0);
@@ -1166,15 +1195,6 @@ module fbcd_tb;
       bench_fail($sformatf("the header line of tiles %0d to %0d, fetched ahead, was fetched %0d times", lookup_line + 8,
                            lookup_line + 15, env.line_fetches(lookup_line + 8, mark)));
 
-    // The other scene holds the same tiles with every step code inverted, so a header of the old
-    // base that entered the cache after the packet would decode them wrongly.
-    scene_other.header_base = 40'h50_0000_0000;
-    for (int t = barrier_line; t < barrier_line + 16; t++)
-      for (int k = 0; k < 8; k++) begin
-        bit [7:0] value = env.read_byte(env.header_address(scene_main, t) + 40'(k));
-        env.write_byte(env.header_address(scene_other, t) + 40'(k), k < 4 ? value : ~value);
-      end
-
     // a packet while the line fetched ahead is held in flight 1 us longer
     push_config(9, 40'd0);
     wait_idle("header cache emptied");
@@ -1183,7 +1203,7 @@ module fbcd_tb;
     env.slow_ns = 1000.0;
     mark = env.burst_log.size();
     await_fetch_ahead(barrier_line + 1, mark, entry);
-    push_config(0, scene_other.header_base);
+    push_config(0, scene_inverted.header_base);
     push_run(barrier_line + 8 + 2, 4);
     push_run(barrier_line + 5, 2);
     wait_idle("packet while a line fetched ahead is in flight");
@@ -1217,12 +1237,52 @@ module fbcd_tb;
 
   // AXI error responses, bad lengths and width codes, and bursts split at 4 KB
 
+  // Tiles of 700 to 799 with a quadrant of 17 units across a 4 KB boundary, at most twelve
+  function automatic void split_tiles(ref int unsigned tiles [$]);
+    for (int t = 700; t < 800 && tiles.size() < 12; t++) begin
+      bit crosses = 1'b0;
+      for (int q = 0; q < 4; q++) begin
+        bit [39:0] base = env.quadrant_address(scene_main, t, q);
+        if (13'(base[11:0]) + 13'd272 > 13'd4096) crosses = 1'b1;
+      end
+      if (crosses) tiles.push_back(t);
+    end
+  endfunction
+
+  // Every tile of the run, laid out before its first configuration packet
+  function automatic void build_errors();
+    int unsigned split [$];
+    for (int t = 496; t < 560; t++) env.build_tile(scene_main, t, TILE_RANDOM);
+    for (int t = 560; t < 564; t++) env.build_tile(scene_main, t, TILE_SURPLUS);
+
+    // bad lengths and width codes among good tiles
+    for (int t = 600; t < 660; t++) begin
+      tile_kind_t kind;
+      case (t % 6)
+        0: kind = TILE_LENGTH_ZERO;
+        1: kind = TILE_LENGTH_SHORT;
+        2: kind = TILE_LENGTH_LONG;
+        3: kind = TILE_WIDTH_CODE;
+        4: kind = TILE_FLAT;
+        default: kind = TILE_FULL;
+      endcase
+      env.build_tile(scene_main, t, kind);
+    end
+    env.write_byte(env.header_address(scene_main, 602) + 40'd1, 8'd255);
+
+    split_tiles(split);
+    foreach (split[k]) env.build_tile(scene_main, split[k], TILE_FULL);
+    for (int t = 1704; t < 1720; t++) env.build_tile(scene_main, t, TILE_RANDOM);
+    env.build_tile(scene_main, 1720, TILE_RANDOM);
+    env.build_tile(scene_main, 1728, TILE_RANDOM);
+  endfunction
+
   task automatic run_errors();
     int mark;
     int fewest;
     int most;
 
-    for (int t = 496; t < 560; t++) env.build_tile(scene_main, t, TILE_RANDOM);
+    build_errors();
     push_scene(scene_main);
     wait_idle("error configuration");
 
@@ -1271,7 +1331,6 @@ module fbcd_tb;
     for (int t = 560; t < 564; t++) begin
       bit [39:0] base = env.quadrant_address(scene_main, t, t % 4);
       int unit = 2 + t % 8;
-      env.build_tile(scene_main, t, TILE_SURPLUS);
       env.error_windows.push_back('{base + 40'(16 * unit), base + 40'(16 * unit + 16), 2'(2 + t % 2)});
     end
     push_config(9, 40'd0);
@@ -1280,19 +1339,6 @@ module fbcd_tb;
     env.error_windows.delete();
 
     // bad lengths and width codes, among good tiles and followed by more traffic
-    for (int t = 600; t < 660; t++) begin
-      tile_kind_t kind;
-      case (t % 6)
-        0: kind = TILE_LENGTH_ZERO;
-        1: kind = TILE_LENGTH_SHORT;
-        2: kind = TILE_LENGTH_LONG;
-        3: kind = TILE_WIDTH_CODE;
-        4: kind = TILE_FLAT;
-        default: kind = TILE_FULL;
-      endcase
-      env.build_tile(scene_main, t, kind);
-    end
-    env.write_byte(env.header_address(scene_main, 602) + 40'd1, 8'd255);
     for (int t = 600; t < 660; t++) push_quadrants(t);
     wait_idle("bad lengths and width codes");
     for (int t = 600; t < 612; t++) push_quadrants(t);
@@ -1309,21 +1355,11 @@ module fbcd_tb;
 
     // quadrants of 17 units across a 4 KB boundary
     begin
-      int split = 0;
-      for (int t = 700; t < 800 && split < 12; t++) begin
-        bit crosses = 1'b0;
-        for (int q = 0; q < 4; q++) begin
-          bit [39:0] base = env.quadrant_address(scene_main, t, q);
-          if (13'(base[11:0]) + 13'd272 > 13'd4096) crosses = 1'b1;
-        end
-        if (crosses) begin
-          env.build_tile(scene_main, t, TILE_FULL);
-          push_quadrants(t);
-          split++;
-        end
-      end
+      int unsigned split [$];
+      split_tiles(split);
+      if (split.size() < 12) bench_fail("too few quadrants across a 4 KB boundary");
+      foreach (split[k]) push_quadrants(split[k]);
       wait_idle("bursts across 4 KB");
-      if (split < 12) bench_fail("too few quadrants across a 4 KB boundary");
     end
 
     // an error in a header line fetched ahead
@@ -1331,7 +1367,6 @@ module fbcd_tb;
       int unsigned first = 1704;
       int entry;
       bit [39:0] line = env.header_address(env.applied, first + 8);
-      for (int t = first; t < first + 16; t++) env.build_tile(scene_main, t, TILE_RANDOM);
       env.error_windows.push_back('{line + 40'(16 * env.below(STREAM_TEST, 4)), line + 40'h40, 2'(2 + env.below(STREAM_TEST, 2))});
       push_config(9, 40'd0);
       wait_idle("header cache emptied");
@@ -1358,8 +1393,6 @@ module fbcd_tb;
       int start;
       int taken;
       bit [39:0] base;
-      env.build_tile(scene_main, good, TILE_RANDOM);
-      env.build_tile(scene_main, bad, TILE_RANDOM);
       base = env.quadrant_address(env.applied, bad, env.below(STREAM_TEST, 4));
       push_quadrants(good);
       wait_idle("error with a full queue, good tile made valid");
@@ -1383,6 +1416,7 @@ module fbcd_tb;
       if (fewest < 1) bench_fail($sformatf("tile %0d, which completed with an error, was not fetched again", bad));
       probe_hit(1'b1);
     end
+
   endtask
 
   // Core reset swept over the clk and aclk cycles of a fill, then checked on the next traffic
@@ -1396,6 +1430,10 @@ module fbcd_tb;
       env.build_tile(scene_main, 12288 + 8 * k, TILE_HALF);
       env.build_tile(scene_main, 16384 + 8 * k, TILE_HALF);
     end
+    env.build_tile(scene_main, 20480, TILE_HALF);
+    env.build_tile(scene_main, 20488, TILE_HALF);
+    env.build_tile(scene_main, 20496, TILE_HALF);
+    env.build_tile(scene_main, 20512, TILE_HALF);
     push_scene(scene_main);
     wait_idle("reset sweep configuration");
     for (int k = 0; k < steps; k++) begin
@@ -1474,10 +1512,6 @@ module fbcd_tb;
     int fewest;
     int most;
     string what = fabric ? "fabric reset with a full queue" : "core reset with a full queue";
-    env.build_tile(scene_main, valid, TILE_HALF);
-    env.build_tile(scene_main, slow, TILE_HALF);
-    env.build_tile(scene_main, fresh, TILE_HALF);
-    env.build_tile(scene_main, after, TILE_HALF);
     push_quadrants(valid);
     wait_idle({what, ", tile made valid"});
 
