@@ -899,8 +899,8 @@ module fbcd_tb;
     for (int t = 322; t < 338; t++) env.build_tile(scene_main, t, t % 2 == 1 ? TILE_SURPLUS : TILE_HALF);
     for (int t = 400; t < 560; t++) env.build_tile(scene_main, t, TILE_RANDOM);
 
-    // header replacement groups
-    for (int t = REPLACE_FIRST; t < REPLACE_FIRST + 192; t++) env.build_tile(scene_main, t, TILE_HALF);
+    // header replacement groups and the lines after them
+    for (int t = REPLACE_FIRST; t < REPLACE_FIRST + 224; t++) env.build_tile(scene_main, t, TILE_HALF);
 
     // quadrants that end in width 0
     for (int round = 0; round < 4; round++) begin
@@ -1061,44 +1061,42 @@ module fbcd_tb;
         bench_fail($sformatf("tile 401 was not fetched again after a packet to register %0d", number));
     end
 
-    // header replacement in all 64 sets, by the header lines fetched again
-    for (int round = 0; round < 2; round++) begin
+    // Header replacement, by the header lines fetched again. A lookup may fetch the next line ahead,
+    // so each group is a chain of seven lines whose eighth line falls in the one block of eight sets
+    // left out. Fetches ahead then land on a line of the chain that the step looks up anyway, on a
+    // line held whole, or in that free block. The two passes leave out block 7 and then block 3.
+    for (int pass = 0; pass < 2; pass++) begin
       int unsigned tiles [$];
       int unsigned fetched [$];
-      int unsigned first = REPLACE_FIRST;
-      int unsigned second = REPLACE_FIRST + 64;
-      int unsigned third = REPLACE_FIRST + 128;
+      int free_block = pass == 0 ? 7 : 3;
+      int unsigned first = replace_group(free_block, 0);
+      int unsigned second = replace_group(free_block, 1);
+      int unsigned third = replace_group(free_block, 2);
 
-      // both ways of every set, the first group in way 0
+      // both ways of every set, the first group in way 0, then a hit on it
       push_config(9, 40'd0);
       wait_idle("header cache emptied");
-      for (int line = 0; line < 8; line++) tiles.push_back(first + 8 * line);
-      replacement_step("first group", tiles, tiles);
+      chain_tiles(first, tiles);
+      replacement_step("first group", free_block, tiles, tiles);
+      chain_tiles(second, tiles);
+      replacement_step("second group", free_block, tiles, tiles);
       tiles.delete();
-      for (int line = 0; line < 8; line++) tiles.push_back(second + 8 * line);
-      replacement_step("second group", tiles, tiles);
+      for (int k = 0; k < 56; k++) tiles.push_back(first + k);
+      replacement_step("touches", free_block, tiles, fetched);
 
-      // A hit in way 0 in every set, then one in way 1 in every other line of sets. Over the two rounds
-      // each set is left once with way 0 and once with way 1 as the less recently used one.
-      tiles.delete();
-      for (int set = 0; set < 64; set++) tiles.push_back(first + set);
-      for (int set = 0; set < 64; set++)
-        if ((set / 8 + round) % 2 == 1) tiles.push_back(second + set);
-      replacement_step("touches", tiles, fetched);
-
-      // the third group evicts the untouched way
-      tiles.delete();
-      for (int line = 0; line < 8; line++) tiles.push_back(third + 8 * line);
-      replacement_step("third group", tiles, tiles);
-
-      // the kept tiles hit, and every evicted line is fetched again
-      tiles.delete();
-      for (int set = 0; set < 64; set++) tiles.push_back(((set / 8 + round) % 2 == 1 ? second : first) + set);
-      replacement_step("kept tiles", tiles, fetched);
-      tiles.delete();
-      for (int line = 0; line < 8; line++)
-        tiles.push_back(((line + round) % 2 == 1 ? first : second) + 8 * line + env.below(STREAM_TEST, 8));
-      replacement_step("evicted tiles", tiles, tiles);
+      // The third group evicts the way not used last, way 1 and then way 0. Fetching the evicted
+      // group again evicts the third group and leaves the kept group less recently used.
+      for (int round = 0; round < 2; round++) begin
+        int unsigned kept = round == 0 ? first : second;
+        int unsigned evicted = round == 0 ? second : first;
+        chain_tiles(third, tiles);
+        replacement_step("third group", free_block, tiles, tiles);
+        tiles.delete();
+        for (int k = 0; k < 56; k++) tiles.push_back(kept + k);
+        replacement_step("kept tiles", free_block, tiles, fetched);
+        chain_tiles(evicted, tiles);
+        replacement_step("evicted tiles", free_block, tiles, tiles);
+      end
     end
 
     // quadrants whose last subblocks have width 0 and whose length is exact, last in a burst
@@ -1217,22 +1215,40 @@ module fbcd_tb;
     wait_idle("header base restored");
   endtask
 
-  // One quad of each tile, then the fetches of the 24 header lines of the three replacement groups. A
-  // line that holds a tile of fetched must be fetched once, any other line never.
-  task automatic replacement_step(string what, int unsigned tiles [$], int unsigned fetched [$]);
+  // First tile of a replacement group: seven header lines from the block after the free one, so
+  // that the group holds one tile in each of 56 sets
+  function automatic int unsigned replace_group(int free_block, int group);
+    return REPLACE_FIRST + 8 * ((free_block + 1) % 8) + 64 * group;
+  endfunction
+
+  // One tile of each line of a group, and a second tile of one line, so that the step allocates all
+  // eight slots of the tile directory
+  function automatic void chain_tiles(int unsigned group_first, ref int unsigned tiles [$]);
+    int unsigned pick;
+    tiles.delete();
+    for (int line = 0; line < 7; line++) tiles.push_back(group_first + 8 * line + env.below(STREAM_TEST, 8));
+    pick = tiles[env.below(STREAM_TEST, 7)];
+    tiles.push_back((pick & ~32'd7) + (pick + 1 + env.below(STREAM_TEST, 7)) % 8);
+  endfunction
+
+  // One quad of each tile, then the fetches of the 21 header lines of the round's three groups. A
+  // line that holds a tile of fetched must be fetched once, any other line never. Lines of the free
+  // block are not counted.
+  task automatic replacement_step(string what, int free_block, int unsigned tiles [$], int unsigned fetched [$]);
     int mark = env.burst_log.size();
     foreach (tiles[k]) push_texture(tiles[k], env.below(STREAM_TEST, 8), env.below(STREAM_TEST, 8));
     wait_idle(what);
-    for (int line = 0; line < 24; line++) begin
-      int unsigned tile = REPLACE_FIRST + 8 * line;
-      int expected = 0;
-      int count = env.line_fetches(tile, mark);
-      foreach (fetched[k])
-        if (env.header_line(fetched[k]) == env.header_line(tile)) expected = 1;
-      if (count != expected)
-        bench_fail($sformatf("header replacement, %s: the line of tiles %0d to %0d was fetched %0d times, expected %0d",
-                             what, tile, tile + 7, count, expected));
-    end
+    for (int group = 0; group < 3; group++)
+      for (int line = 0; line < 7; line++) begin
+        int unsigned tile = replace_group(free_block, group) + 8 * line;
+        int expected = 0;
+        int count = env.line_fetches(tile, mark);
+        foreach (fetched[k])
+          if (env.header_line(fetched[k]) == env.header_line(tile)) expected = 1;
+        if (count != expected)
+          bench_fail($sformatf("header replacement, %s: the line of tiles %0d to %0d was fetched %0d times, expected %0d",
+                               what, tile, tile + 7, count, expected));
+      end
   endtask
 
   // AXI error responses, bad lengths and width codes, and bursts split at 4 KB
