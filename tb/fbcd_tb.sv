@@ -492,14 +492,17 @@ module fbcd_tb;
     wait_cycles(2);
   endtask
 
-  // Requests taken since start, once no request has been taken for quiet cycles
+  // Requests taken since start, once neither a request nor an AXI beat has been seen for quiet
+  // cycles. The port may take nothing while the tiles of a full queue are still filling.
   task automatic settle_takes(int start, int quiet, output int taken);
     int seen = requests_taken;
+    longint beats = env.beats_total;
     int still = 0;
     while (still < quiet) begin
       @(negedge clk);
-      if (requests_taken != seen) begin
+      if (requests_taken != seen || env.beats_total != beats) begin
         seen = requests_taken;
+        beats = env.beats_total;
         still = 0;
       end else begin
         still++;
@@ -1137,16 +1140,44 @@ module fbcd_tb;
     wait_idle("full queue of one tile");
     probe_hit(1'b1);
 
-    // eight tiles that miss, in runs of random length, then a ninth tile behind them
+    // Seven tiles that miss, in runs of random length. One slot stays free, so the queue is the limit
+    // once the tiles are valid.
     hold_texels();
     start = requests_taken;
-    for (int t = 0; t < 8; t++) push_run(group + t, 8);
-    while (request_queue.size() < TAKEN_WITH_READY_LOW + 1) push_run(group + env.below(STREAM_TEST, 8), 1 + env.below(STREAM_TEST, 12));
+    for (int t = 0; t < 7; t++) push_run(group + t, 8);
+    while (request_queue.size() < TAKEN_WITH_READY_LOW + 1) push_run(group + env.below(STREAM_TEST, 7), 1 + env.below(STREAM_TEST, 12));
     while (request_queue.size() > TAKEN_WITH_READY_LOW + 1) void'(request_queue.pop_back());
     settle_takes(start, 800, taken);
     if (taken != TAKEN_WITH_READY_LOW)
-      bench_fail($sformatf("full queue over eight tiles: %0d requests taken with tex_ready at 0, expected %0d", taken, TAKEN_WITH_READY_LOW));
-    push_run(group + 8, 6);
+      bench_fail($sformatf("full queue over seven tiles: %0d requests taken with tex_ready at 0, expected %0d", taken, TAKEN_WITH_READY_LOW));
+    ready_low = 1'b0;
+    wait_idle("full queue over seven tiles");
+    probe_hit(1'b1);
+
+    // Eight tiles that miss, in runs of random length, then a ninth tile. Every slot then has a request
+    // waiting, so the request after the one that takes the last slot waits in the port register and
+    // nothing is taken behind it.
+    hold_texels();
+    start = requests_taken;
+    begin
+      int tiles_seen = 0;
+      int last_slot = 0;
+      while (tiles_seen < 8) begin
+        if (tiles_seen == 0 || env.chance(STREAM_TEST, 40)) begin
+          if (tiles_seen == 7) last_slot = request_queue.size() + 1;
+          push_run(group + 8 + tiles_seen, 1 + env.below(STREAM_TEST, 12));
+          tiles_seen++;
+        end else begin
+          push_run(group + 8 + env.below(STREAM_TEST, tiles_seen), 1 + env.below(STREAM_TEST, 12));
+        end
+      end
+      push_run(group + 8 + env.below(STREAM_TEST, 8), 1 + env.below(STREAM_TEST, 12));
+      push_run(group + 7, 6);
+      settle_takes(start, 800, taken);
+      if (taken != last_slot + 1)
+        bench_fail($sformatf("full queue over eight tiles: %0d requests taken with tex_ready at 0, expected %0d, one after the request that took the last slot",
+                             taken, last_slot + 1));
+    end
     ready_low = 1'b0;
     wait_idle("full queue over eight tiles");
     probe_hit(1'b1);
