@@ -363,6 +363,7 @@ module fbcd_tb;
   function automatic void check_return(logic error, logic [127:0] data);
     expect_t entry;
     bit good;
+    bit before_packet = barrier_left > 0;
     if (expect_queue.size() == 0) begin
       bench_fail($sformatf("a quad (error %b, data %032x) was returned with no request waiting", error, data));
       return;
@@ -393,7 +394,10 @@ module fbcd_tb;
     last_return = entry;
     last_return.quad.error = error;
     last_return_cycle = cycle;
-    probe_ok = !error;
+
+    // A packet taken behind this request applies once it has returned and empties the directory, so
+    // the tile is no hit after it.
+    probe_ok = !error && !before_packet;
   endfunction
 
   function automatic void count_lenient(int unsigned tile, int step);
