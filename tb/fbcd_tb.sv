@@ -1326,6 +1326,9 @@ module fbcd_tb;
     for (int t = 1704; t < 1720; t++) env.build_tile(scene_main, t, TILE_RANDOM);
     env.build_tile(scene_main, 1720, TILE_RANDOM);
     env.build_tile(scene_main, 1728, TILE_RANDOM);
+    for (int t = 1760; t < 1768; t++) env.build_tile(scene_main, t, TILE_RANDOM);
+    for (int t = 1824; t < 1832; t++) env.build_tile(scene_main, t, TILE_RANDOM);
+    for (int t = 1880; t < 1896; t++) env.build_tile(scene_main, t, TILE_RANDOM);
   endfunction
 
   task automatic run_errors();
@@ -1468,6 +1471,40 @@ module fbcd_tb;
       probe_hit(1'b1);
     end
 
+    // A header line with an error enters nothing into the cache, so it must not evict a header either.
+    // Lines 220 and 228 fill both ways of the same eight sets, 220 in the less recently used one. Then
+    // line 236 of those sets arrives with SLVERR, fetched on a miss and in the second round ahead of a
+    // lookup in line 235, and line 220 must still hit.
+    begin
+      int unsigned kept = 1760;
+      int unsigned newer = 1824;
+      int unsigned failing = 1888;
+      string evicted = "";
+      for (int round = 0; round < 2; round++) begin
+        int entry;
+        bit [39:0] line = env.header_address(env.applied, failing);
+        push_config(9, 40'd0);
+        push_texture(kept, env.below(STREAM_TEST, 8), env.below(STREAM_TEST, 8));
+        wait_idle("error line eviction, first way");
+        push_texture(newer, env.below(STREAM_TEST, 8), env.below(STREAM_TEST, 8));
+        wait_idle("error line eviction, second way");
+        env.error_windows.push_back('{line, line + 40'h40, 2'd2});
+        mark = env.burst_log.size();
+        if (round == 0) push_texture(failing + 1, env.below(STREAM_TEST, 8), env.below(STREAM_TEST, 8));
+        else await_fetch_ahead(failing - 7, mark, entry);
+        wait_idle("error line eviction, line with an error");
+        if (env.line_fetches(failing, mark) < 1)
+          bench_fail($sformatf("the header line of tiles %0d to %0d was not fetched", failing, failing + 7));
+        env.error_windows.delete();
+        mark = env.burst_log.size();
+        push_texture(kept + 2, env.below(STREAM_TEST, 8), env.below(STREAM_TEST, 8));
+        wait_idle("error line eviction, kept line");
+        if (env.line_fetches(kept, mark) != 0) evicted = {evicted, round == 0 ? " on a miss" : " ahead of a lookup"};
+      end
+      if (evicted != "")
+        bench_fail($sformatf("the header line of tiles %0d to %0d was evicted by a line of the same sets that arrived with an error, fetched%s",
+                             kept, kept + 7, evicted));
+    end
   endtask
 
   // Core reset swept over the clk and aclk cycles of a fill, then checked on the next traffic
