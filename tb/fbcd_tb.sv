@@ -1499,7 +1499,7 @@ module fbcd_tb;
         mark = env.burst_log.size();
         push_texture(kept + 2, env.below(STREAM_TEST, 8), env.below(STREAM_TEST, 8));
         wait_idle("error line eviction, kept line");
-        if (env.line_fetches(kept, mark) != 0) evicted = {evicted, round == 0 ? " on a miss" : " ahead of a lookup"};
+        if (env.line_fetches(kept, mark) != 0) evicted = {evicted, evicted == "" ? "" : " and", round == 0 ? " on a miss" : " ahead of a lookup"};
       end
       if (evicted != "")
         bench_fail($sformatf("the header line of tiles %0d to %0d was evicted by a line of the same sets that arrived with an error, fetched%s",
