@@ -63,8 +63,14 @@ Memory model
 
 The memory is sparse, 16-byte words keyed by address, and unwritten words read
 as 0. Tests lay out tiles in it for a configuration and then send the matching
-configuration packets. A burst is answered 100 ns after its address handshake,
-and its beats follow without gaps. Later bursts wait for earlier ones, in
+configuration packets. Every run builds all of its tiles before its first
+packet, because the header cache may already hold the line after any line
+looked up, and a header written later could be read stale (interface
+document, The tile directory and the header cache). The only later writes are
+case files, which are loaded after both resets.
+
+A burst is answered 100 ns after its address handshake, and its beats follow
+without gaps. Later bursts wait for earlier ones, in
 order. ``axi_arready`` is 1 unless a test draws a random wait of up to 60
 ``aclk`` cycles after each address. A test can open an error window, a range of
 addresses whose beats carry SLVERR or DECERR, and the traffic runs also mark
@@ -120,8 +126,10 @@ Checks
        return at least 3,400 Mpixel/s over a steady window
      - Specification, Sizes and rates
    * - With ``tex_ready`` at 0 and the tile valid, exactly 294 requests are
-       taken before ``req_ready`` stays 0, also over eight tiles once they
-       are valid, and again after a core reset
+       taken before ``req_ready`` stays 0, also over seven tiles once they
+       are valid, and again after a core reset. Over eight tiles that all
+       have requests waiting, the take stops one request after the one that
+       takes the last slot.
      - The tile directory and the header cache
    * - A configuration packet behind 292 texture requests is taken without a
        return, and waits for all 292
@@ -138,7 +146,10 @@ Checks
        use the new header base
      - Configuration registers, Ordering where requests meet
    * - A header that the replacement rule keeps is not fetched again, and one
-       that it evicts is, in each of the 64 sets
+       that it evicts is, in each of the 64 sets and for each way
+     - The tile directory and the header cache
+   * - A header line that arrives with an error evicts no header, whether it
+       was fetched on a miss or ahead
      - The tile directory and the header cache
    * - No request is taken after a configuration packet until every texture
        request before it has returned
@@ -168,18 +179,20 @@ each test.
 Runs
 ----
 
-The cycle counts are those of a full pass at the default period. Together the
-eleven runs take about 810,000 cycles and 5 seconds in Verilator with the
-sign-off build, and the slowest run takes 1.2 seconds.
+The cycle counts are those of the current RTL (288-entry queue, header line
+fetched ahead) at the default period. Together the eleven runs take about
+810,000 cycles, counting ``resets +seed=3`` as it runs with
+``+verilator+seed+1``. With the sign-off build they take 12 seconds in Verilator one
+after the other on the project machine, and the slowest run (``fabric_reset``)
+takes 2.6 seconds. ``errors`` ends on a design fault and ``resets +seed=3``
+on RTL assertions (see Known failures), and the other nine pass.
 
 The RTL before the request queue change (32 entries, no fetch ahead) gives
 803.8 Mpixel/s in ``wholetile``, which fails its bar. ``directed``,
 ``core_reset`` and ``fabric_reset`` fail at their first full queue, with 38
 requests taken, and ``errors`` fails because the next header line is not
-fetched ahead. The cycle counts below come from a build of the same bench
-with the two queue constants set to 32 and 38 and the fetch ahead replaced
-by a request for the next line, in which every other check of those runs
-passed.
+fetched ahead. ``workload`` (3,400.0 Mpixel/s), ``traffic``,
+``backpressure``, ``cases`` and ``resets +seed=4`` pass on it.
 
 .. list-table::
    :header-rows: 1
@@ -194,13 +207,13 @@ passed.
        always 1. Prints the decode figure and fails below 3,400 Mpixel/s.
        Its activity gives the power.
      - Goal, O3
-     - 51,000
+     - 50,000
    * - ``+test=wholetile``
      - 128 sequential tiles at 2:1, all 64 quads of each, tile after tile,
        ``tex_ready`` always 1. Prints the whole-tile figure and fails below
        3,400 Mpixel/s or when its window is not steady.
      - S2, R1
-     - 35,000
+     - 9,000
    * - ``+test=traffic +seed=1``
      - 2,400 random requests over 80 tiles of every kind: hits, misses and
        hits behind misses, 80% texel ready, short arready waits, EXOKAY
@@ -208,12 +221,12 @@ passed.
        numbers above 3), a move to a configuration whose addresses wrap at
        2^40, and hit probes.
      - Return rules, barrier
-     - 55,000
+     - 59,000
    * - ``+test=backpressure +seed=2``
      - The same with 40% texel ready, stalls of up to 400 cycles and arready
        waits of up to 60 cycles.
      - Return rules, barrier
-     - 68,000
+     - 73,000
    * - ``+test=cases +cases=...``
      - Every case file, each after both resets, against its expected file.
      - All cases
@@ -221,37 +234,37 @@ passed.
    * - ``+test=directed``
      - O1, O2, O4, O5, surplus quadrants, fetch counts, the invalidation
        by every configuration packet, header replacement in every set,
-       quadrants that end in width 0, full queues on one tile, over eight
-       tiles and ahead of a packet, a lookup into a line fetched ahead, and a
-       packet while such a line is in flight.
+       quadrants that end in width 0, full queues on one tile, over seven
+       and over eight tiles and ahead of a packet, a lookup into a line
+       fetched ahead, and a packet while such a line is in flight.
      - O1 to O5, S1, R1, header cache
-     - 69,000
+     - 76,000
    * - ``+test=errors``
      - SLVERR and DECERR on header lines and payload beats, error beats in a
        surplus, bad lengths and width codes, widths 0 and 8, quadrants across
-       4 KB, an error in a line fetched ahead, and a tile error with a full
-       queue.
+       4 KB, an error in a line fetched ahead, a tile error with a full
+       queue, and a header line with an error that must evict nothing.
      - L3, L5, R1
-     - 19,000
+     - 21,000
    * - ``+test=core_reset``
      - Core reset swept over 96 ``clk`` and 48 ``aclk`` cycles from the first
        beat of a fill, then a core reset with a full queue.
      - L1
-     - 188,000
+     - 189,000
    * - ``+test=fabric_reset``
      - Fabric reset swept over 80 ``aclk`` and 48 ``clk`` cycles from the
        first beat of a fill, then a fabric reset with a full queue.
      - L1, L2
-     - 202,000
+     - 194,000
    * - ``+test=resets +seed=3 +verilator+rand+reset+2``
      - Both resets at 40 ns, alone, together and overlapping, in random
        traffic, from a random start.
      - L1
-     - 55,000
+     - 62,000
    * - ``+test=resets +seed=4``
      - The same from a zero start, with other timing.
      - L1
-     - 55,000
+     - 65,000
 
 The ``cases`` run names its cases in the plusarg, at present
 ``+cases=badlen,boundary,modes,ratio2,surplus,ways,widths``, because a bench
@@ -298,27 +311,49 @@ Header cache replacement
 
 The directed run checks the replacement rule in all 64 header sets, seen only
 at the AXI port: a header line is fetched again if and only if the rule has
-evicted it. Three groups of 64 consecutive tiles, from tiles 1024, 1088 and
-1152, hold one tile in every set each, in eight header lines per group. After
-each step the bench counts the four-beat bursts at the 24 line addresses. A
-round goes as follows:
+evicted it. After each step the bench counts the four-beat bursts at the line
+addresses of three groups of tiles. A line that the step must fetch has to be
+fetched exactly once, and any other line of the groups never.
+
+Every lookup in line ``L`` may fetch line ``L+1`` ahead, and that fill would
+evict a way of its own eight sets (lines ``L`` and ``L+8`` share sets). So a
+group is a chain of seven consecutive lines, one tile in each of 56 sets, and
+the line that follows the chain lies in the one block of eight sets that the
+pass leaves out. A line fetched ahead is then either a line of the chain that
+the step looks up anyway, a line that is held whole, or a line of the free
+block, whose fetches are not counted. The groups of a pass start 64 tiles
+apart from tile 1024 (free block 7) and from tile 1056 (free block 3). A pass
+goes as follows:
 
 #. A packet to register 9 empties the cache.
 #. One tile of each line of the first group, then of the second, fills way 0
    and then way 1 of every set. Each of these lines is fetched once.
-#. All 64 tiles of the first group are requested, which hits way 0 in every
-   set. In every other line of sets the second group's tile is requested
-   after it, which hits way 1. Nothing is fetched.
+#. All 56 tiles of the first group are requested, which hits way 0 in every
+   set. Nothing is fetched.
 #. One tile of each line of the third group must evict, in every set, the
-   way that was not used last. Each third-group line is fetched once.
-#. The 64 kept tiles are requested and nothing is fetched. One tile of each
-   evicted line is requested and each of those lines is fetched once.
+   way that was not used last (way 1, the second group). Each third-group
+   line is fetched once.
+#. The 56 kept tiles are requested and nothing is fetched. One tile of each
+   evicted line is requested, and each of those lines is fetched once. That
+   refill evicts the third group and makes the second group the more recently
+   used one.
+#. Step 4 and step 5 run again. The third group now has to evict way 0 (the
+   first group), and the second group is kept.
 
-The second round swaps the lines in which way 1 is used last, so every set
-evicts way 0 in one round and way 1 in the other. Every request of a step is
-for a tile that is not in the tile directory. Each step allocates at least
-eight slots with nothing waiting, which reuses all eight, so every request
-misses the directory and looks its header up in the cache.
+Over the two passes every set evicts way 0 and way 1 at least once. Every
+request of a step is for a tile that is not in the tile directory. Each step
+allocates at least eight slots with nothing waiting, which reuses all eight,
+so every request misses the directory and looks its header up in the cache. A
+step of one tile per line adds a second tile of one line for that reason.
+
+A header line that arrives with an error enters nothing into the cache, so it
+must not evict anything either. The errors run fills both ways of eight sets
+with lines 220 and 228, line 220 being the less recently used one. Then line
+236 of the same sets arrives with SLVERR, once on a miss and once fetched
+ahead of a lookup in line 235, and after each a tile of line 220 must hit. As a
+control, the same sequence without line 236 keeps line 220, and with line 236
+free of errors evicts it. The current RTL evicts line 220 in both cases with
+the error, so this check fails (see Known failures).
 
 Quadrants that end in width 0
 -----------------------------
@@ -342,7 +377,9 @@ the port register and the skid register). The bench keeps these as named
 constants at the top of ``fbcd_tb.sv``, together with the four quads of the
 texel output. In each case below the bench holds ``tex_ready`` at 0, offers
 one request more than it expects to be taken, and counts the takes once
-none has come for 200 cycles (800 where tiles still have to be fetched).
+neither a take nor an AXI beat has come for 200 cycles (800 where tiles still
+have to be fetched). The port can take nothing for more than 800 cycles while
+eight tiles fill, so the beats are watched as well.
 The request left over stays offered until ``tex_ready`` rises. Then every
 request must return its quad, and a hit into the empty queue must have its
 quad by the seventh edge. The probe fails the run if the last quad cannot
@@ -358,10 +395,16 @@ serve as a hit.
    * - One tile
      - 295 hits on a valid tile. Exactly 294 are taken.
      - ``directed``
+   * - Seven tiles
+     - Seven tiles that miss, in runs of 1 to 12 quads, 295 requests in
+       all. One slot stays free, so exactly 294 are taken once the tiles
+       have been decoded.
+     - ``directed``
    * - Eight tiles
-     - Eight tiles that miss, in runs of 1 to 12 quads, 295 requests in
-       all, then a ninth tile. Exactly 294 are taken once the tiles have
-       been decoded, and the ninth tile waits for a slot.
+     - Eight tiles that miss, in runs of 1 to 12 quads in random order, then
+       more runs and a ninth tile. Once the eighth tile has its slot, every
+       slot has a request waiting, so exactly one request more is taken and
+       waits in the port register. The ninth tile waits for a slot.
      - ``directed``
    * - Configuration packet
      - 292 hits, a packet to QUANT_MODE, then more requests. The packet is
@@ -496,8 +539,9 @@ A few rules leave room, and the bench takes these readings:
   extends the rule to later tiles of the same header line while one of them
   waits.
 * A request for the tile of the last returned quad counts as a hit only when
-  that quad had no error and no configuration packet or core reset came in
-  between.
+  that quad had no error, no configuration packet or core reset came in
+  between, and no packet was waiting behind it. Such a packet applies once
+  the quad has returned and empties the directory.
 * The document does not say whether a request that hits the tile directory
   also counts as a use of its header. The replacement test avoids the
   question by requesting only tiles that miss the directory.
@@ -510,9 +554,16 @@ A few rules leave room, and the bench takes these readings:
   accepts the fetch ahead on that lookup or on the next lookup into the
   same line.
 * The take count of 294 is stated for a valid tile. The bench also expects
-  it over eight tiles once all are decoded, and after a core reset. Where
+  it over seven tiles once all are decoded, and after a core reset. Where
   the head of the queue may be an error tile it checks only that the queue
-  of 320 filled.
+  of 288 filled.
+* "When no slot is free, ``req_ready`` is 0 until one is" holds for hits
+  too. With eight tiles that all have requests waiting, the bench expects
+  the request after the one that takes the last slot to be taken and to
+  wait, and nothing behind it.
+* A line fetched ahead that arrives with an error is treated like any other
+  header line with an error: it enters nothing, and a fill that enters
+  nothing evicts nothing.
 * "Waits for up to 292 returns" is read as: a packet offered behind 292
   texture requests with ``tex_ready`` at 0 is taken at once, and nothing is
   taken behind it until all 292 have returned.
@@ -536,6 +587,44 @@ What the bench does not check
 * Header line order and the rule of one line in flight are checked in the
   whole-tile run only, because elsewhere header lines cannot be told apart
   from four-beat payload bursts.
+* Whether a line is fetched ahead at all outside the cases that wait for it.
+  The replacement test leaves the line after each group uncounted, since the
+  fetch ahead depends on whether another line is in flight. So in each pass
+  the eight sets of the free block are not checked, and the two passes
+  together check each set in both ways.
+* A header rewritten in memory without a packet behind it, since the
+  interface document allows reading it stale. The bench never does that.
+* The take count of 294 over eight decoded tiles. The slot rule stops the
+  take earlier there, so only the seven-tile case checks the queue limit
+  over several tiles.
+
+Known failures
+--------------
+
+These runs fail on the current RTL. They stay in the bench as misses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Failure
+   * - ``+test=errors``
+     - The last case, after every other check of the run has passed: "the
+       header line of tiles 1760 to 1767 was evicted by a line of the same
+       sets that arrived with an error, fetched on a miss and ahead of a
+       lookup". A header line with an error evicts the less recently used
+       way of its sets, though none of its headers is entered. Data stay
+       correct, and the cost is an extra header fetch. The RTL before the
+       request queue change shows the same on a miss.
+   * - ``+test=resets +seed=3 +verilator+rand+reset+2``
+     - RTL assertions fire at 1 ns from the random start, in the two cycles
+       before the output of the reset synchronizer first asserts, on most
+       Verilator seeds: ``last_beat_expected`` in the fabric-side AXI unit by
+       default, and on other ``+verilator+seed`` values
+       ``outstanding_in_range`` in the same unit or an assertion in the
+       unpacker of lane 0. Sign-off runs it with a fixed seed, where it
+       passes. With ``+verilator+seed+1`` the run passes (62,000 cycles).
 
 Running it
 ----------
