@@ -363,6 +363,7 @@ module fbcd_tb;
   function automatic void check_return(logic error, logic [127:0] data);
     expect_t entry;
     bit good;
+    bit before_packet = barrier_left > 0;
     if (expect_queue.size() == 0) begin
       bench_fail($sformatf("a quad (error %b, data %032x) was returned with no request waiting", error, data));
       return;
@@ -393,7 +394,10 @@ module fbcd_tb;
     last_return = entry;
     last_return.quad.error = error;
     last_return_cycle = cycle;
-    probe_ok = !error;
+
+    // A packet taken behind this request applies once it has returned and empties the directory, so
+    // the tile is no hit after it.
+    probe_ok = !error && !before_packet;
   endfunction
 
   function automatic void count_lenient(int unsigned tile, int step);
@@ -492,14 +496,17 @@ module fbcd_tb;
     wait_cycles(2);
   endtask
 
-  // Requests taken since start, once no request has been taken for quiet cycles
+  // Requests taken since start, once neither a request nor an AXI beat has been seen for quiet
+  // cycles. The port may take nothing while the tiles of a full queue are still filling.
   task automatic settle_takes(int start, int quiet, output int taken);
     int seen = requests_taken;
+    longint beats = env.beats_total;
     int still = 0;
     while (still < quiet) begin
       @(negedge clk);
-      if (requests_taken != seen) begin
+      if (requests_taken != seen || env.beats_total != beats) begin
         seen = requests_taken;
+        beats = env.beats_total;
         still = 0;
       end else begin
         still++;
@@ -609,6 +616,7 @@ module fbcd_tb;
   scene_t scene_main;
   scene_t scene_half;
   scene_t scene_wrap;
+  scene_t scene_inverted;
 
   // Tile 0 under the reset configuration reads its header and all four quadrants from address 0.
   // The header's own bytes are then the width codes, so they are chosen to be legal for both.
@@ -631,6 +639,8 @@ module fbcd_tb;
     scene_wrap.payload_base = 40'hff_ffff_ef00;
     scene_wrap.tile_pitch = 10'd17;
     scene_wrap.quant_mode = 2'(env.below(STREAM_TEST, 4));
+    scene_inverted = scene_main;
+    scene_inverted.header_base = 40'h50_0000_0000;
     build_zero_scene();
   endfunction
 
@@ -874,6 +884,51 @@ module fbcd_tb;
 
   // Directed cases from the design review
 
+  // The header cache may hold the line after any line looked up, so every tile of the run is laid
+  // out before its first configuration packet.
+  function automatic void build_directed();
+    for (int t = 0; t < 64; t++) env.build_tile(scene_half, t, TILE_HALF);
+
+    // O4 and O5
+    for (int t = 0; t < 8; t++) begin
+      env.build_tile(scene_main, t, TILE_RANDOM);
+      env.build_tile(scene_main, 64 + t, TILE_RANDOM);
+      env.build_tile(scene_main, 128 + t, TILE_RANDOM);
+    end
+    for (int t = 200; t < 232; t++) env.build_tile(scene_main, t, TILE_RANDOM);
+    env.build_tile(scene_main, 'h00123, TILE_RANDOM);
+    env.build_tile(scene_main, 'h80123, TILE_RANDOM);
+    env.build_tile(scene_main, 'h40123, TILE_RANDOM);
+
+    // surplus quadrants, fills and slots
+    for (int t = 300; t < 306; t++) env.build_tile(scene_main, t, TILE_SURPLUS);
+    for (int t = 306; t < 322; t++) env.build_tile(scene_main, t, TILE_RANDOM);
+    for (int t = 322; t < 338; t++) env.build_tile(scene_main, t, t % 2 == 1 ? TILE_SURPLUS : TILE_HALF);
+    for (int t = 400; t < 560; t++) env.build_tile(scene_main, t, TILE_RANDOM);
+
+    // header replacement groups and the lines after them
+    for (int t = REPLACE_FIRST; t < REPLACE_FIRST + 224; t++) env.build_tile(scene_main, t, TILE_HALF);
+
+    // quadrants that end in width 0
+    for (int round = 0; round < 4; round++) begin
+      int unsigned last = 1280 + 8 * round + 4;
+      for (int t = last - 4; t < last; t++) env.build_tile(scene_main, t, TILE_HALF);
+      env.build_tile(scene_main, last, round % 2 == 0 ? TILE_ZERO_LAST : TILE_ZERO_LAST_TWO);
+    end
+
+    // full queues and lines fetched ahead
+    for (int t = 1600; t < 1632; t++) env.build_tile(scene_main, t, TILE_RANDOM);
+    for (int t = 1664; t < 1696; t++) env.build_tile(scene_main, t, TILE_RANDOM);
+
+    // The inverted scene holds the same tiles of the barrier case with every step code inverted, so a
+    // header of the old base that entered the cache after the packet would decode them wrongly.
+    for (int t = 1680; t < 1696; t++)
+      for (int k = 0; k < 8; k++) begin
+        bit [7:0] value = env.read_byte(env.header_address(scene_main, t) + 40'(k));
+        env.write_byte(env.header_address(scene_inverted, t) + 40'(k), k < 4 ? value : ~value);
+      end
+  endfunction
+
   task automatic run_directed();
     int mark;
     int fewest;
@@ -881,7 +936,7 @@ module fbcd_tb;
     longint taken;
     longint latency;
 
-    for (int t = 0; t < 64; t++) env.build_tile(scene_half, t, TILE_HALF);
+    build_directed();
     push_scene(scene_half);
     wait_idle("directed configuration");
 
@@ -919,12 +974,6 @@ module fbcd_tb;
     end
 
     // O4: both ways of header set 5 valid, one evicted, the other requested
-    for (int t = 0; t < 8; t++) begin
-      env.build_tile(scene_main, t, TILE_RANDOM);
-      env.build_tile(scene_main, 64 + t, TILE_RANDOM);
-      env.build_tile(scene_main, 128 + t, TILE_RANDOM);
-    end
-    for (int t = 200; t < 232; t++) env.build_tile(scene_main, t, TILE_RANDOM);
     push_scene(scene_main);
     push_quadrants(5);
     for (int t = 200; t < 208; t++) push_texture(t, 0, 0);
@@ -946,9 +995,6 @@ module fbcd_tb;
     wait_idle("O4");
 
     // O5: tile indices that differ only in bit 19
-    env.build_tile(scene_main, 'h00123, TILE_RANDOM);
-    env.build_tile(scene_main, 'h80123, TILE_RANDOM);
-    env.build_tile(scene_main, 'h40123, TILE_RANDOM);
     push_quadrants('h00123);
     push_quadrants('h80123);
     push_quadrants('h00123);
@@ -962,14 +1008,10 @@ module fbcd_tb;
     probe_hit();
 
     // a surplus quadrant must not stop the staging ring
-    for (int t = 300; t < 306; t++) env.build_tile(scene_main, t, TILE_SURPLUS);
-    for (int t = 306; t < 322; t++) env.build_tile(scene_main, t, TILE_RANDOM);
-    for (int t = 322; t < 338; t++) env.build_tile(scene_main, t, t % 2 == 1 ? TILE_SURPLUS : TILE_HALF);
     for (int t = 300; t < 338; t++) push_quadrants(t);
     wait_idle("surplus quadrants");
 
     // a tile still filling is fetched once
-    for (int t = 400; t < 560; t++) env.build_tile(scene_main, t, TILE_RANDOM);
     mark = env.burst_log.size();
     push_texture(400, 0, 0);
     push_texture(400, 7, 7);
@@ -1026,52 +1068,47 @@ module fbcd_tb;
         bench_fail($sformatf("tile 401 was not fetched again after a packet to register %0d", number));
     end
 
-    // header replacement in all 64 sets, by the header lines fetched again
-    for (int t = REPLACE_FIRST; t < REPLACE_FIRST + 192; t++) env.build_tile(scene_main, t, TILE_HALF);
-    for (int round = 0; round < 2; round++) begin
+    // Header replacement, by the header lines fetched again. A lookup may fetch the next line ahead,
+    // so each group is a chain of seven lines whose eighth line falls in the one block of eight sets
+    // left out. Fetches ahead then land on a line of the chain that the step looks up anyway, on a
+    // line held whole, or in that free block. The two passes leave out block 7 and then block 3.
+    for (int pass = 0; pass < 2; pass++) begin
       int unsigned tiles [$];
       int unsigned fetched [$];
-      int unsigned first = REPLACE_FIRST;
-      int unsigned second = REPLACE_FIRST + 64;
-      int unsigned third = REPLACE_FIRST + 128;
+      int free_block = pass == 0 ? 7 : 3;
+      int unsigned first = replace_group(free_block, 0);
+      int unsigned second = replace_group(free_block, 1);
+      int unsigned third = replace_group(free_block, 2);
 
-      // both ways of every set, the first group in way 0
+      // both ways of every set, the first group in way 0, then a hit on it
       push_config(9, 40'd0);
       wait_idle("header cache emptied");
-      for (int line = 0; line < 8; line++) tiles.push_back(first + 8 * line);
-      replacement_step("first group", tiles, tiles);
+      chain_tiles(first, tiles);
+      replacement_step("first group", free_block, tiles, tiles);
+      chain_tiles(second, tiles);
+      replacement_step("second group", free_block, tiles, tiles);
       tiles.delete();
-      for (int line = 0; line < 8; line++) tiles.push_back(second + 8 * line);
-      replacement_step("second group", tiles, tiles);
+      for (int k = 0; k < 56; k++) tiles.push_back(first + k);
+      replacement_step("touches", free_block, tiles, fetched);
 
-      // A hit in way 0 in every set, then one in way 1 in every other line of sets. Over the two rounds
-      // each set is left once with way 0 and once with way 1 as the less recently used one.
-      tiles.delete();
-      for (int set = 0; set < 64; set++) tiles.push_back(first + set);
-      for (int set = 0; set < 64; set++)
-        if ((set / 8 + round) % 2 == 1) tiles.push_back(second + set);
-      replacement_step("touches", tiles, fetched);
-
-      // the third group evicts the untouched way
-      tiles.delete();
-      for (int line = 0; line < 8; line++) tiles.push_back(third + 8 * line);
-      replacement_step("third group", tiles, tiles);
-
-      // the kept tiles hit, and every evicted line is fetched again
-      tiles.delete();
-      for (int set = 0; set < 64; set++) tiles.push_back(((set / 8 + round) % 2 == 1 ? second : first) + set);
-      replacement_step("kept tiles", tiles, fetched);
-      tiles.delete();
-      for (int line = 0; line < 8; line++)
-        tiles.push_back(((line + round) % 2 == 1 ? first : second) + 8 * line + env.below(STREAM_TEST, 8));
-      replacement_step("evicted tiles", tiles, tiles);
+      // The third group evicts the way not used last, way 1 and then way 0. Fetching the evicted
+      // group again evicts the third group and leaves the kept group less recently used.
+      for (int round = 0; round < 2; round++) begin
+        int unsigned kept = round == 0 ? first : second;
+        int unsigned evicted = round == 0 ? second : first;
+        chain_tiles(third, tiles);
+        replacement_step("third group", free_block, tiles, tiles);
+        tiles.delete();
+        for (int k = 0; k < 56; k++) tiles.push_back(kept + k);
+        replacement_step("kept tiles", free_block, tiles, fetched);
+        chain_tiles(evicted, tiles);
+        replacement_step("evicted tiles", free_block, tiles, tiles);
+      end
     end
 
     // quadrants whose last subblocks have width 0 and whose length is exact, last in a burst
     for (int round = 0; round < 4; round++) begin
       int unsigned last = 1280 + 8 * round + 4;
-      for (int t = last - 4; t < last; t++) env.build_tile(scene_main, t, TILE_HALF);
-      env.build_tile(scene_main, last, round % 2 == 0 ? TILE_ZERO_LAST : TILE_ZERO_LAST_TWO);
       for (int t = last - 4; t < last; t++) push_quadrants(t);
       for (int qy = 0; qy < 8; qy++)
         for (int qx = 0; qx < 8; qx++) push_texture(last, qx, qy);
@@ -1093,7 +1130,6 @@ module fbcd_tb;
     int fewest;
     int most;
     bit [1:0] next_mode;
-    for (int t = 1600; t < 1632; t++) env.build_tile(scene_main, t, TILE_RANDOM);
 
     // one valid tile in every entry
     push_quadrants(single);
@@ -1108,16 +1144,44 @@ module fbcd_tb;
     wait_idle("full queue of one tile");
     probe_hit(1'b1);
 
-    // eight tiles that miss, in runs of random length, then a ninth tile behind them
+    // Seven tiles that miss, in runs of random length. One slot stays free, so the queue is the limit
+    // once the tiles are valid.
     hold_texels();
     start = requests_taken;
-    for (int t = 0; t < 8; t++) push_run(group + t, 8);
-    while (request_queue.size() < TAKEN_WITH_READY_LOW + 1) push_run(group + env.below(STREAM_TEST, 8), 1 + env.below(STREAM_TEST, 12));
+    for (int t = 0; t < 7; t++) push_run(group + t, 8);
+    while (request_queue.size() < TAKEN_WITH_READY_LOW + 1) push_run(group + env.below(STREAM_TEST, 7), 1 + env.below(STREAM_TEST, 12));
     while (request_queue.size() > TAKEN_WITH_READY_LOW + 1) void'(request_queue.pop_back());
     settle_takes(start, 800, taken);
     if (taken != TAKEN_WITH_READY_LOW)
-      bench_fail($sformatf("full queue over eight tiles: %0d requests taken with tex_ready at 0, expected %0d", taken, TAKEN_WITH_READY_LOW));
-    push_run(group + 8, 6);
+      bench_fail($sformatf("full queue over seven tiles: %0d requests taken with tex_ready at 0, expected %0d", taken, TAKEN_WITH_READY_LOW));
+    ready_low = 1'b0;
+    wait_idle("full queue over seven tiles");
+    probe_hit(1'b1);
+
+    // Eight tiles that miss, in runs of random length, then a ninth tile. Every slot then has a request
+    // waiting, so the request after the one that takes the last slot waits in the port register and
+    // nothing is taken behind it.
+    hold_texels();
+    start = requests_taken;
+    begin
+      int tiles_seen = 0;
+      int last_slot = 0;
+      while (tiles_seen < 8) begin
+        if (tiles_seen == 0 || env.chance(STREAM_TEST, 40)) begin
+          if (tiles_seen == 7) last_slot = request_queue.size() + 1;
+          push_run(group + 8 + tiles_seen, 1 + env.below(STREAM_TEST, 12));
+          tiles_seen++;
+        end else begin
+          push_run(group + 8 + env.below(STREAM_TEST, tiles_seen), 1 + env.below(STREAM_TEST, 12));
+        end
+      end
+      push_run(group + 8 + env.below(STREAM_TEST, 8), 1 + env.below(STREAM_TEST, 12));
+      push_run(group + 7, 6);
+      settle_takes(start, 800, taken);
+      if (taken != last_slot + 1)
+        bench_fail($sformatf("full queue over eight tiles: %0d requests taken with tex_ready at 0, expected %0d, one after the request that took the last slot",
+                             taken, last_slot + 1));
+    end
     ready_low = 1'b0;
     wait_idle("full queue over eight tiles");
     probe_hit(1'b1);
@@ -1150,8 +1214,6 @@ module fbcd_tb;
     int unsigned barrier_line = 1680;
     int mark;
     int entry;
-    scene_t scene_other = scene_main;
-    for (int t = 1664; t < 1696; t++) env.build_tile(scene_main, t, TILE_RANDOM);
 
     // a lookup that waits for the line in flight
     push_config(9, 40'd0);
@@ -1166,15 +1228,6 @@ module fbcd_tb;
       bench_fail($sformatf("the header line of tiles %0d to %0d, fetched ahead, was fetched %0d times", lookup_line + 8,
                            lookup_line + 15, env.line_fetches(lookup_line + 8, mark)));
 
-    // The other scene holds the same tiles with every step code inverted, so a header of the old
-    // base that entered the cache after the packet would decode them wrongly.
-    scene_other.header_base = 40'h50_0000_0000;
-    for (int t = barrier_line; t < barrier_line + 16; t++)
-      for (int k = 0; k < 8; k++) begin
-        bit [7:0] value = env.read_byte(env.header_address(scene_main, t) + 40'(k));
-        env.write_byte(env.header_address(scene_other, t) + 40'(k), k < 4 ? value : ~value);
-      end
-
     // a packet while the line fetched ahead is held in flight 1 us longer
     push_config(9, 40'd0);
     wait_idle("header cache emptied");
@@ -1183,7 +1236,7 @@ module fbcd_tb;
     env.slow_ns = 1000.0;
     mark = env.burst_log.size();
     await_fetch_ahead(barrier_line + 1, mark, entry);
-    push_config(0, scene_other.header_base);
+    push_config(0, scene_inverted.header_base);
     push_run(barrier_line + 8 + 2, 4);
     push_run(barrier_line + 5, 2);
     wait_idle("packet while a line fetched ahead is in flight");
@@ -1197,32 +1250,93 @@ module fbcd_tb;
     wait_idle("header base restored");
   endtask
 
-  // One quad of each tile, then the fetches of the 24 header lines of the three replacement groups. A
-  // line that holds a tile of fetched must be fetched once, any other line never.
-  task automatic replacement_step(string what, int unsigned tiles [$], int unsigned fetched [$]);
+  // First tile of a replacement group: seven header lines from the block after the free one, so
+  // that the group holds one tile in each of 56 sets
+  function automatic int unsigned replace_group(int free_block, int group);
+    return REPLACE_FIRST + 8 * ((free_block + 1) % 8) + 64 * group;
+  endfunction
+
+  // One tile of each line of a group, and a second tile of one line, so that the step allocates all
+  // eight slots of the tile directory
+  function automatic void chain_tiles(int unsigned group_first, ref int unsigned tiles [$]);
+    int unsigned pick;
+    tiles.delete();
+    for (int line = 0; line < 7; line++) tiles.push_back(group_first + 8 * line + env.below(STREAM_TEST, 8));
+    pick = tiles[env.below(STREAM_TEST, 7)];
+    tiles.push_back((pick & ~32'd7) + (pick + 1 + env.below(STREAM_TEST, 7)) % 8);
+  endfunction
+
+  // One quad of each tile, then the fetches of the 21 header lines of the round's three groups. A
+  // line that holds a tile of fetched must be fetched once, any other line never. Lines of the free
+  // block are not counted.
+  task automatic replacement_step(string what, int free_block, int unsigned tiles [$], int unsigned fetched [$]);
     int mark = env.burst_log.size();
     foreach (tiles[k]) push_texture(tiles[k], env.below(STREAM_TEST, 8), env.below(STREAM_TEST, 8));
     wait_idle(what);
-    for (int line = 0; line < 24; line++) begin
-      int unsigned tile = REPLACE_FIRST + 8 * line;
-      int expected = 0;
-      int count = env.line_fetches(tile, mark);
-      foreach (fetched[k])
-        if (env.header_line(fetched[k]) == env.header_line(tile)) expected = 1;
-      if (count != expected)
-        bench_fail($sformatf("header replacement, %s: the line of tiles %0d to %0d was fetched %0d times, expected %0d",
-                             what, tile, tile + 7, count, expected));
-    end
+    for (int group = 0; group < 3; group++)
+      for (int line = 0; line < 7; line++) begin
+        int unsigned tile = replace_group(free_block, group) + 8 * line;
+        int expected = 0;
+        int count = env.line_fetches(tile, mark);
+        foreach (fetched[k])
+          if (env.header_line(fetched[k]) == env.header_line(tile)) expected = 1;
+        if (count != expected)
+          bench_fail($sformatf("header replacement, %s: the line of tiles %0d to %0d was fetched %0d times, expected %0d",
+                               what, tile, tile + 7, count, expected));
+      end
   endtask
 
   // AXI error responses, bad lengths and width codes, and bursts split at 4 KB
+
+  // Tiles of 700 to 799 with a quadrant of 17 units across a 4 KB boundary, at most twelve
+  function automatic void split_tiles(ref int unsigned tiles [$]);
+    for (int t = 700; t < 800 && tiles.size() < 12; t++) begin
+      bit crosses = 1'b0;
+      for (int q = 0; q < 4; q++) begin
+        bit [39:0] base = env.quadrant_address(scene_main, t, q);
+        if (13'(base[11:0]) + 13'd272 > 13'd4096) crosses = 1'b1;
+      end
+      if (crosses) tiles.push_back(t);
+    end
+  endfunction
+
+  // Every tile of the run, laid out before its first configuration packet
+  function automatic void build_errors();
+    int unsigned split [$];
+    for (int t = 496; t < 560; t++) env.build_tile(scene_main, t, TILE_RANDOM);
+    for (int t = 560; t < 564; t++) env.build_tile(scene_main, t, TILE_SURPLUS);
+
+    // bad lengths and width codes among good tiles
+    for (int t = 600; t < 660; t++) begin
+      tile_kind_t kind;
+      case (t % 6)
+        0: kind = TILE_LENGTH_ZERO;
+        1: kind = TILE_LENGTH_SHORT;
+        2: kind = TILE_LENGTH_LONG;
+        3: kind = TILE_WIDTH_CODE;
+        4: kind = TILE_FLAT;
+        default: kind = TILE_FULL;
+      endcase
+      env.build_tile(scene_main, t, kind);
+    end
+    env.write_byte(env.header_address(scene_main, 602) + 40'd1, 8'd255);
+
+    split_tiles(split);
+    foreach (split[k]) env.build_tile(scene_main, split[k], TILE_FULL);
+    for (int t = 1704; t < 1720; t++) env.build_tile(scene_main, t, TILE_RANDOM);
+    env.build_tile(scene_main, 1720, TILE_RANDOM);
+    env.build_tile(scene_main, 1728, TILE_RANDOM);
+    for (int t = 1760; t < 1768; t++) env.build_tile(scene_main, t, TILE_RANDOM);
+    for (int t = 1824; t < 1832; t++) env.build_tile(scene_main, t, TILE_RANDOM);
+    for (int t = 1880; t < 1896; t++) env.build_tile(scene_main, t, TILE_RANDOM);
+  endfunction
 
   task automatic run_errors();
     int mark;
     int fewest;
     int most;
 
-    for (int t = 496; t < 560; t++) env.build_tile(scene_main, t, TILE_RANDOM);
+    build_errors();
     push_scene(scene_main);
     wait_idle("error configuration");
 
@@ -1271,7 +1385,6 @@ module fbcd_tb;
     for (int t = 560; t < 564; t++) begin
       bit [39:0] base = env.quadrant_address(scene_main, t, t % 4);
       int unit = 2 + t % 8;
-      env.build_tile(scene_main, t, TILE_SURPLUS);
       env.error_windows.push_back('{base + 40'(16 * unit), base + 40'(16 * unit + 16), 2'(2 + t % 2)});
     end
     push_config(9, 40'd0);
@@ -1280,19 +1393,6 @@ module fbcd_tb;
     env.error_windows.delete();
 
     // bad lengths and width codes, among good tiles and followed by more traffic
-    for (int t = 600; t < 660; t++) begin
-      tile_kind_t kind;
-      case (t % 6)
-        0: kind = TILE_LENGTH_ZERO;
-        1: kind = TILE_LENGTH_SHORT;
-        2: kind = TILE_LENGTH_LONG;
-        3: kind = TILE_WIDTH_CODE;
-        4: kind = TILE_FLAT;
-        default: kind = TILE_FULL;
-      endcase
-      env.build_tile(scene_main, t, kind);
-    end
-    env.write_byte(env.header_address(scene_main, 602) + 40'd1, 8'd255);
     for (int t = 600; t < 660; t++) push_quadrants(t);
     wait_idle("bad lengths and width codes");
     for (int t = 600; t < 612; t++) push_quadrants(t);
@@ -1309,21 +1409,11 @@ module fbcd_tb;
 
     // quadrants of 17 units across a 4 KB boundary
     begin
-      int split = 0;
-      for (int t = 700; t < 800 && split < 12; t++) begin
-        bit crosses = 1'b0;
-        for (int q = 0; q < 4; q++) begin
-          bit [39:0] base = env.quadrant_address(scene_main, t, q);
-          if (13'(base[11:0]) + 13'd272 > 13'd4096) crosses = 1'b1;
-        end
-        if (crosses) begin
-          env.build_tile(scene_main, t, TILE_FULL);
-          push_quadrants(t);
-          split++;
-        end
-      end
+      int unsigned split [$];
+      split_tiles(split);
+      if (split.size() < 12) bench_fail("too few quadrants across a 4 KB boundary");
+      foreach (split[k]) push_quadrants(split[k]);
       wait_idle("bursts across 4 KB");
-      if (split < 12) bench_fail("too few quadrants across a 4 KB boundary");
     end
 
     // an error in a header line fetched ahead
@@ -1331,7 +1421,6 @@ module fbcd_tb;
       int unsigned first = 1704;
       int entry;
       bit [39:0] line = env.header_address(env.applied, first + 8);
-      for (int t = first; t < first + 16; t++) env.build_tile(scene_main, t, TILE_RANDOM);
       env.error_windows.push_back('{line + 40'(16 * env.below(STREAM_TEST, 4)), line + 40'h40, 2'(2 + env.below(STREAM_TEST, 2))});
       push_config(9, 40'd0);
       wait_idle("header cache emptied");
@@ -1358,8 +1447,6 @@ module fbcd_tb;
       int start;
       int taken;
       bit [39:0] base;
-      env.build_tile(scene_main, good, TILE_RANDOM);
-      env.build_tile(scene_main, bad, TILE_RANDOM);
       base = env.quadrant_address(env.applied, bad, env.below(STREAM_TEST, 4));
       push_quadrants(good);
       wait_idle("error with a full queue, good tile made valid");
@@ -1383,6 +1470,41 @@ module fbcd_tb;
       if (fewest < 1) bench_fail($sformatf("tile %0d, which completed with an error, was not fetched again", bad));
       probe_hit(1'b1);
     end
+
+    // A header line with an error enters nothing into the cache, so it must not evict a header either.
+    // Lines 220 and 228 fill both ways of the same eight sets, 220 in the less recently used one. Then
+    // line 236 of those sets arrives with SLVERR, fetched on a miss and in the second round ahead of a
+    // lookup in line 235, and line 220 must still hit.
+    begin
+      int unsigned kept = 1760;
+      int unsigned newer = 1824;
+      int unsigned failing = 1888;
+      string evicted = "";
+      for (int round = 0; round < 2; round++) begin
+        int entry;
+        bit [39:0] line = env.header_address(env.applied, failing);
+        push_config(9, 40'd0);
+        push_texture(kept, env.below(STREAM_TEST, 8), env.below(STREAM_TEST, 8));
+        wait_idle("error line eviction, first way");
+        push_texture(newer, env.below(STREAM_TEST, 8), env.below(STREAM_TEST, 8));
+        wait_idle("error line eviction, second way");
+        env.error_windows.push_back('{line, line + 40'h40, 2'd2});
+        mark = env.burst_log.size();
+        if (round == 0) push_texture(failing + 1, env.below(STREAM_TEST, 8), env.below(STREAM_TEST, 8));
+        else await_fetch_ahead(failing - 7, mark, entry);
+        wait_idle("error line eviction, line with an error");
+        if (env.line_fetches(failing, mark) < 1)
+          bench_fail($sformatf("the header line of tiles %0d to %0d was not fetched", failing, failing + 7));
+        env.error_windows.delete();
+        mark = env.burst_log.size();
+        push_texture(kept + 2, env.below(STREAM_TEST, 8), env.below(STREAM_TEST, 8));
+        wait_idle("error line eviction, kept line");
+        if (env.line_fetches(kept, mark) != 0) evicted = {evicted, evicted == "" ? "" : " and", round == 0 ? " on a miss" : " ahead of a lookup"};
+      end
+      if (evicted != "")
+        bench_fail($sformatf("the header line of tiles %0d to %0d was evicted by a line of the same sets that arrived with an error, fetched%s",
+                             kept, kept + 7, evicted));
+    end
   endtask
 
   // Core reset swept over the clk and aclk cycles of a fill, then checked on the next traffic
@@ -1396,6 +1518,10 @@ module fbcd_tb;
       env.build_tile(scene_main, 12288 + 8 * k, TILE_HALF);
       env.build_tile(scene_main, 16384 + 8 * k, TILE_HALF);
     end
+    env.build_tile(scene_main, 20480, TILE_HALF);
+    env.build_tile(scene_main, 20488, TILE_HALF);
+    env.build_tile(scene_main, 20496, TILE_HALF);
+    env.build_tile(scene_main, 20512, TILE_HALF);
     push_scene(scene_main);
     wait_idle("reset sweep configuration");
     for (int k = 0; k < steps; k++) begin
@@ -1474,10 +1600,6 @@ module fbcd_tb;
     int fewest;
     int most;
     string what = fabric ? "fabric reset with a full queue" : "core reset with a full queue";
-    env.build_tile(scene_main, valid, TILE_HALF);
-    env.build_tile(scene_main, slow, TILE_HALF);
-    env.build_tile(scene_main, fresh, TILE_HALF);
-    env.build_tile(scene_main, after, TILE_HALF);
     push_quadrants(valid);
     wait_idle({what, ", tile made valid"});
 
