@@ -265,7 +265,8 @@ serves only the texture requests that were looked up in the directory before
 it completed, and the next request for the same tile index fetches it again.
 A request is looked up on the edge after the one that takes it, or later if
 it waits in the port register. A header line with an error is
-never entered into the header cache.
+never entered into the header cache, and it evicts no header that the
+cache holds.
 
 The tile directory and the header cache
 ---------------------------------------

@@ -366,7 +366,10 @@ is in flight at a time, because ``u_fetch`` returns header words in the order
 the lines were requested. The fill of a line fetched ahead starts from the
 idle state only when ``hline_arrived`` is 1, so it never holds a lookup while
 memory answers, and it takes the same 16 port cycles of merged writes as a
-demand fill. A lookup that misses on the pending line waits for its fill and
+demand fill. Every fill first reads the line's four words once for their
+error bits alone (about 12 cycles), and writes tags and headers only when
+none is set, so that a line with an error evicts nothing. A lookup that
+misses on the pending line waits for its fill and
 then reads its header; an error in that fill makes the waiting tile an error
 tile and validates no set of the line. A lookup that misses on another line
 first completes the pending fill and then requests its own line.

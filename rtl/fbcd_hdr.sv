@@ -1,8 +1,9 @@
 // Header cache: two ways of 64 sets, turning tile allocations into tile jobs
 //
 // Allocations are looked up one at a time, in order, and their headers read
-// into the job queue. A miss fetches the 64-byte line and fills its eight sets
-// with merged tag writes, validating them only if no word had an error. When
+// into the job queue. A miss fetches the 64-byte line, reads its four words
+// once for their error bits, and only then fills its eight sets with merged
+// tag writes, so that a line with an error evicts nothing. When
 // the lookups move to a new line, the next line is checked in one set and, if
 // absent with nothing outstanding, fetched ahead and filled from Idle once all
 // of its words have arrived, so that no lookup waits on memory for it.
@@ -44,6 +45,8 @@ module fbcd_hdr (
     TagCheck,
     FillWait,
     LineRequest,
+    CheckRequest,
+    CheckWait,
     WordRequest,
     WordWait,
     SetRead,
@@ -267,7 +270,7 @@ module fbcd_hdr (
   // handshakes
   assign line_valid = state == LineRequest || state == AheadRequest;
   assign line_index = fill_line;
-  assign hword_valid = state == WordRequest;
+  assign hword_valid = state == CheckRequest || state == WordRequest;
   assign hword_index = fill_word;
   assign hline_done = state == LineFinish;
 
@@ -283,7 +286,7 @@ module fbcd_hdr (
       case (state)
         Idle: begin
           if (fill_start) begin
-            state <= WordRequest;
+            state <= CheckRequest;
           end else if (alloc_valid) begin
             state <= TagCheck;
           end
@@ -299,12 +302,28 @@ module fbcd_hdr (
         end
         FillWait: begin
           if (fill_start) begin
-            state <= WordRequest;
+            state <= CheckRequest;
           end
         end
         LineRequest: begin
           if (line_ready) begin
-            state <= WordRequest;
+            state <= CheckRequest;
+          end
+        end
+        CheckRequest: begin
+          if (hword_ready) begin
+            state <= CheckWait;
+          end
+        end
+        CheckWait: begin
+          if (hword_rvalid) begin
+            if (fill_word != 2'd3) begin
+              state <= CheckRequest;
+            end else if (fill_error || hword_rerror) begin
+              state <= LineFinish;
+            end else begin
+              state <= WordRequest;
+            end
           end
         end
         WordRequest: begin
@@ -401,6 +420,12 @@ module fbcd_hdr (
       fill_word <= '0;
       fill_half <= 1'b0;
       fill_error <= 1'b0;
+    end
+    // The check pass reads the four words for their error bits only, and
+    // steps back to the first word for the fill.
+    if (state == CheckWait && hword_rvalid) begin
+      fill_error <= fill_error || hword_rerror;
+      fill_word <= fill_word + 2'd1;
     end
     if (state == WordWait && hword_rvalid) begin
       line_word <= hword_rdata;

@@ -150,9 +150,12 @@ module tb_hdr;
       end else begin
         way[j] = model_victim[s];
       end
-      model_tag[s][way[j]] = tag;
-      model_valid[s][way[j]] = 1'b0;
-      model_victim[s] = !way[j];
+      // a line with an error is read for its error bits only and evicts nothing
+      if (!line_error) begin
+        model_tag[s][way[j]] = tag;
+        model_valid[s][way[j]] = 1'b0;
+        model_victim[s] = !way[j];
+      end
     end
     if (!line_error) begin
       for (int j = 0; j < 8; j++) begin
@@ -272,7 +275,8 @@ module tb_hdr;
         extent_q[0].arrived_seen = 1'b1;
       end
       if (hword_valid && hword_ready) begin
-        if (extent_q.size() == 0 || int'(hword_index) != extent_q[0].words_read) begin
+        // the four words are read once for their error bits, then again to fill
+        if (extent_q.size() == 0 || int'(hword_index) != extent_q[0].words_read % 4) begin
           fail("header word read out of order");
         end else begin
           extent_q[0].words_read++;
@@ -281,8 +285,8 @@ module tb_hdr;
         end
       end
       if (hline_done) begin
-        if (extent_q.size() == 0 || extent_q[0].words_read != 4) begin
-          fail("line released before its fourth word");
+        if (extent_q.size() == 0 || extent_q[0].words_read != (extent_q[0].error ? 4 : 8)) begin
+          fail("line released before its check and fill reads");
         end else begin
           extent_t e;
           e = extent_q.pop_front();
