@@ -184,8 +184,8 @@ fetched ahead) at the default period. Together the eleven runs take about
 810,000 cycles, counting ``resets +seed=3`` as it runs with
 ``+verilator+seed+1``. With the sign-off build they take 12 seconds in Verilator one
 after the other on the project machine, and the slowest run (``fabric_reset``)
-takes 2.6 seconds. ``errors`` ends on a design fault and ``resets +seed=3``
-on RTL assertions (see Known failures), and the other nine pass.
+takes 2.6 seconds. All eleven pass; ``resets +seed=3`` passes only with
+the fixed seed that sign-off gives it (see Known failures).
 
 The RTL before the request queue change (32 entries, no fetch ahead) gives
 803.8 Mpixel/s in ``wholetile``, which fails its bar. ``directed``,
@@ -352,8 +352,9 @@ with lines 220 and 228, line 220 being the less recently used one. Then line
 236 of the same sets arrives with SLVERR, once on a miss and once fetched
 ahead of a lookup in line 235, and after each a tile of line 220 must hit. As a
 control, the same sequence without line 236 keeps line 220, and with line 236
-free of errors evicts it. The current RTL evicts line 220 in both cases with
-the error, so this check fails (see Known failures).
+free of errors evicts it. The RTL before the header cache read each line's
+error bits ahead of its fill evicted line 220 in both cases with the error,
+and this check failed there; it passes on the current RTL.
 
 Quadrants that end in width 0
 -----------------------------
@@ -601,7 +602,8 @@ What the bench does not check
 Known failures
 --------------
 
-These runs fail on the current RTL. They stay in the bench as misses.
+This run fails on the current RTL under most random seeds. It stays in the
+bench as a miss.
 
 .. list-table::
    :header-rows: 1
@@ -609,14 +611,6 @@ These runs fail on the current RTL. They stay in the bench as misses.
 
    * - Run
      - Failure
-   * - ``+test=errors``
-     - The last case, after every other check of the run has passed: "the
-       header line of tiles 1760 to 1767 was evicted by a line of the same
-       sets that arrived with an error, fetched on a miss and ahead of a
-       lookup". A header line with an error evicts the less recently used
-       way of its sets, though none of its headers is entered. Data stay
-       correct, and the cost is an extra header fetch. The RTL before the
-       request queue change shows the same on a miss.
    * - ``+test=resets +seed=3 +verilator+rand+reset+2``
      - RTL assertions fire at 1 ns from the random start, in the two cycles
        before the output of the reset synchronizer first asserts, on most
