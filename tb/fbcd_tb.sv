@@ -629,7 +629,9 @@ module fbcd_tb;
   function automatic void make_scenes();
     scene_main.header_base = 40'h10_0000_0040;
     scene_main.payload_base = 40'h20_0000_05c0;
-    scene_main.tile_pitch = 10'd17;
+    // A pitch whose two-bit digits take every value 0 to 3 and whose high
+    // bits are set, for every step of the fetch unit's shift-and-add offset
+    scene_main.tile_pitch = 10'h2d3;
     scene_main.quant_mode = 2'(env.below(STREAM_TEST, 4));
     scene_half.header_base = 40'h30_0000_0000;
     scene_half.payload_base = 40'h40_0000_0000;
