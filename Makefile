@@ -117,8 +117,11 @@ early: $(EARLY_INPUT)
 # failing fails the target. The command's own extraction then joins the
 # views as one SPEF for each corner, and the views are timed at a parent
 # level against the block.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: $(NETLIST) layout views
-	signoff run signoff/$(TOP).toml -D power_sources=$(LAYOUT_DIR)/power_sources.toml; status=$$?; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) -D power_sources=$(LAYOUT_DIR)/power_sources.toml; status=$$?; \
 	$(MAKE) --no-print-directory corner-spef || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; exit $$status
