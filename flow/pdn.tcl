@@ -157,6 +157,14 @@ foreach net_name {VDD VSS} {
       set top [expr {double([$wire yMax]) / $dbu - 3 * $half_width}]
       for {set row 0} {$row < $rows} {incr row} {
         set y [expr {$first_row + $row * $row_pitch}]
+        # A row that misses a strap end by less than half a row pitch is
+        # fed at that end, since the strap would otherwise lose its nearest
+        # feed (the straps over the header tag end below the top row).
+        if {$y > $top && $y - $top < $row_pitch / 2} {
+          set y $top
+        } elseif {$y < $bottom && $bottom - $y < $row_pitch / 2} {
+          set y $bottom
+        }
         if {$y < $bottom || $y > $top} {
           continue
         }
