@@ -58,7 +58,7 @@ CTS_GROUP_GATE := ICGx2_ASAP7_75t_SL
 # Setup is repaired with some slack in hand for the routes to come, and hold
 # at both corners with a small margin against extraction.
 SETUP_MARGIN := 20
-HOLD_MARGIN := 10
+HOLD_MARGIN := 22
 
 # Routing
 ROUTE_LAYER_ADJUSTMENT := 0.25
