@@ -25,6 +25,23 @@ arst_n   Active low, same rules. The AXI slave that serves FBCD must be
 Either reset may be applied alone. The interface document lists what each
 does at the ports.
 
+The core clock's insertion delay, from the ``clk`` pin to the registers and
+macro clock pins, is what the filter's registers must be balanced with. The
+figures of the release run (r11) are:
+
+======  ====================  ======================  ===================
+Corner  Latest arrival        Mean at port registers  Skew, with derates
+======  ====================  ======================  ===================
+SS      294.5 ps (own check)  259.9 ps                69.6 ps (own check)
+TT      \-                    201.5 ps                \-
+FF      195.4 ps (flow)       170.8 ps                49.3 ps (flow)
+======  ====================  ======================  ===================
+
+The port budgets count from the mean clock arrival at the port registers,
+so a parent that balances its own registers to that mean sees the budgets
+as written. The macros have typical views only, so the arrivals at their
+clock pins are estimates.
+
 Pins
 ----
 
@@ -70,16 +87,56 @@ Test
 ----
 
 ``scan_mode`` and ``scan_en`` are 0 in normal operation. The block has eight
-scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chain 7 is clocked by
-``aclk``, chains 0 to 6 by ``clk``. Both clocks run at 100 MHz in shift.
+scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, stitched by place from
+west to east, each starting and ending in its eighth of the south edge. Both
+clocks run at 100 MHz in shift, and the budgets of the ``shift`` mode are 40%
+of the period on every port. Every stage inverts, because the kit's scan
+flop has only an inverted output.
+
+=====  ======  ======
+Chain  Clock   Flops
+=====  ======  ======
+0      clk     1,728
+1      clk     1,728
+2      clk     1,729
+3      clk     1,728
+4      clk     1,729
+5      clk     1,728
+6      clk     1,729
+7      aclk    342
+=====  ======  ======
+
+The six flops of the three reset synchronizers are on no chain. With
+``scan_mode`` at 1 the synchronizers pass ``rst_n`` and ``arst_n`` straight
+through, so the tester drives both resets. The project's scan check shifted
+a pattern through every chain of the routed netlist (run r11).
 
 Power
 -----
 
-The power grid is on M1 to M7; the block has no shape on M8, M9, V7 or V8.
-The supply is fed at points on the M7 straps, which the chip's grid must
-reach. The IR-drop limit of 2.5% is the block's whole share; a chip that
-adds a drop of its own above M7 must share the limit out between the levels.
+The power grid is on M1 to M7; the block has no shape on M8, M9, V7 or V8,
+which the GDS layer check holds. The block leaves no routing layer to the
+chip over it: the stack has nothing above M7, and the abstract blocks M1 to
+M7 over the whole outline. Signals and supplies reach the block only at its
+edge pins and its feed points.
+
+The supply is fed from above at points on every M7 strap pair (0.288 um
+straps, one pair every 5 um), in seven rows 19.64 um apart from
+y = 3.345 um to 121.185 um: 265 feeds on each net. The chip's grid must
+reach every one of them; ``build/layout/power_sources.toml`` lists them, each
+as five points along its strap. The IR report (``doc/ir.rst``) gives the grid
+in full.
+
+The sustained workload draws 114.0 mW at the typical corner, 92.7 mW
+of it in the 13 macros, which is about 163 mA on each rail at 0.7 V. The
+macros' figures are the specification's assumption (3 mW per 128x64, 2 mW per
+64x64, 1 mW for the 64x28) added to what their typical Liberty views give,
+so they are estimates.
+
+With ideal supplies at the feed points the block's own static drop is
+1.18% on VDD and 1.21% on VSS, against the 2.5% limit. The chip's own
+drop from its bumps to the feed points adds to it, so the chip may use at
+most 1.29% of the supply for its part at this block.
 
 Views
 -----
@@ -94,7 +151,7 @@ corner from sign-off's own extraction.
 File                Contents
 ==================  ==========================================================
 ``fbcd.gds``        The merged layout, as checked for the reduced stack
-``fbcd.lef``        Abstract of 182.25 x 121.5 um, with signal pins on M4
+``fbcd.lef``        Abstract of 191.97 x 127.98 um, with signal pins on M4
                     (west and east edges) and M5 (north and south), VDD and
                     VSS with the shapes of the grid, and M1 to M7 blocked over
                     the whole outline
@@ -129,8 +186,9 @@ kit has one set of extraction rules, so the three files are identical. A
 parent that times the block flat should read these, since they are what
 sign-off judged. ``fbcd.spef`` is kept for the timing models and the
 read-back. At the ports the two extractions move the block's figures by up
-to 9.5 ps at SS, 6.5 at TT and 5.0 at FF (run r07), so the models are that
-far from what sign-off timed.
+to 19.0 ps at SS, 11.3 at TT and 10.9 at FF (run r11; 9.5, 6.5 and 5.0 on
+the first layout, run r07), so the models are that far from what sign-off
+timed.
 
 The parent has no metal above M7, so nothing can cross the block, and the
 abstract blocks every routing layer it uses. The abstract writer blocks the
@@ -215,7 +273,8 @@ The parent must time a model with two settings that the block's own
 constraints carry as well:
 
 - Propagated clocks. A model holds the block's insertion delay as clock
-  tree arcs on ``clk`` and ``aclk`` (214.7 to 268.1 ps at SS for ``clk``).
+  tree arcs on ``clk`` and ``aclk`` (214.7 to 268.1 ps at SS for ``clk`` on
+  the first layout, run r07).
   Under ideal clocks the timer takes that delay off every check at the
   block's clock pin and out of every delay to its outputs, which is right
   only for a parent whose own registers are also taken at the ideal edge.
@@ -248,4 +307,6 @@ The routed database is timed at each corner with ``fbcd.spef`` and
 when a model's figure differs from the block's by more than 1 ps, or when a
 port is timed on one side only. The block is also timed with the corner's
 SPEF from sign-off, and that difference is reported without a limit. Run
-r07 gives the figures.
+r07 gives the figures on the first layout and run r11 on this one, where the
+models agree with the block within 0.64 ps over 352 ports at all three
+corners.

@@ -18,7 +18,8 @@ width, and M5 straps over each macro take them up to M6.
 Layer   Direction    Width (um)  Pitch (um)  Where
 ======  ===========  ==========  ==========  ====================================
 M1, M2  east-west    0.018       each row    cell rails
-M5      north-south  0.12        5.4         core, outside the macros and halos
+M5      north-south  0.12        5.688       core, outside the macros and halos,
+                                             one pair down every tile-buffer channel
 M5      north-south  0.12        2.16        over every macro, across its M4 bars
 M6      east-west    0.288       5.4         whole core, over the tall macros too
 M6      east-west    0.288       2.7         over the header tag macro only
@@ -45,10 +46,18 @@ twice as many straps, and the router sees about the same number of M7 tracks
 Sources
 -------
 
-The block is fed on every M7 strap, in rows 20 um apart that are centred on
-the core. No cell is more than 10 um from a row. With the present core the
-rows are at y = 10.75, 30.75 ... 110.75 um, which gives 216 feeds on each
-net. The parent's grid has to reach each of them.
+The M5 pitch is a third of the tile-buffer column pitch, so that every
+bank's pin channel, whose rows the halos cut off on both sides, has a strap
+pair down its middle.
+
+The block is fed on every M7 strap, in rows at most 20 um apart. The outer
+rows lie on the strap ends that three quarters of the straps reach, and a row
+that misses a strap's end by less than half a row pitch feeds it at that end.
+With the present core there are seven rows 19.64 um apart, from y = 3.345 to
+121.185 um, which gives 265 feeds on each net. No cell is more than 10 um
+from a row. The parent's grid has to reach each of them. On this outline the
+first rule alone left the straps over the header tag without their top feed,
+and the tag read 4.8% (run r10).
 
 Each feed is written as five points, half a strap width apart along the
 strap. The IR solver meshes M7 every 0.64 um and drops a point without a
@@ -73,7 +82,7 @@ Currents
 
 The power comes from sign-off's power check on the sustained workload
 (``+test=workload``, 58.7 us of simulation, ``clk`` at 1.176 ns and ``aclk``
-at 1.666 ns, activity on all 210,618 pins) at the typical corner, with
+at 1.666 ns, activity on all 241,169 pins) of the release run r11 at the typical corner, with
 parasitics extracted from the routed design. Sign-off adds the
 specification's figure for each macro (3, 2 and 1 mW) to what the macro's own
 Liberty view gives at the workload's activity, so the grid carries more than
@@ -87,53 +96,52 @@ Tile buffer, 128x64    8       4.71 mW          3 mW           61.7
 Staging, 128x64        2       4.12 mW          3 mW           14.2
 Header data, 64x64     2       4.70 mW          2 mW           13.4
 Header tags, 64x28     1       2.42 mW          1 mW           3.4
-Standard cells         48,909                                  20.0
-All                                                            112.7
+Standard cells         56,616                                  21.2
+All                                                            114.0
 =====================  ======  ===============  =============  ==========
 
-At 0.7 V the 112.7 mW is 161 mA on each rail, 132 mA of it into the macros.
+The macro rows are those of run r06, whose macros draw the same 92.7 mW in
+run r11. At 0.7 V the 114.0 mW is 163 mA on each rail, 132 mA of it into the
+macros.
 Glitches are not counted, because the activity comes from a simulation
 without cell delays.
 
 Drop
 ----
 
-The figures come from ``signoff run --only grid,power,ir`` on the design
-routed by the flow's own stages with this grid, as the power grid's run
-record describes.
+The figures come from the release run r11, ``make signoff`` on a clean
+checkout of commit f9b3a5d.
 
 =====  ===========  ============================================  =========
 Rail   Worst drop   Where                                         Limit
 =====  ===========  ============================================  =========
-VDD    1.17%        8.18 mV at ``clk_spine_4`` (55.0, 61.3 um),   2.5%
-                    a spine buffer between the tile-buffer rows
-VSS    1.19%        8.34 mV at ``u_hdr.u_way0.u_macro``           2.5%
+VDD    1.18%        8.28 mV at ``u_tbuf.gen_bank[6]``             2.5%
+                    (78.4, 44.6 um), a tile-buffer bank
+VSS    1.21%        8.45 mV at ``u_tbuf.gen_bank[6]``             2.5%
 =====  ===========  ============================================  =========
 
-On the macros the drop is 8.0 mV at the header tag (VDD), up to 8.3 mV at
-the header data macros (VSS), 5.5 to 6.6 mV over the tile buffer and 4.9 to
-5.7 mV at the staging macros. The mean over all pins is about 1 mV. The
-earlier grid read 2.17% on VDD and 2.21% on VSS, both at the header tag.
+On VDD the drop is 5.2 mV at the header tag, 8.1 mV at the header data
+macros, 6.6 to 8.5 mV over the tile buffer and 5.9 to 6.9 mV at the staging
+macros, and at most 7.1 mV at any standard cell. The mean over all pins is
+about 1.5 mV. The block uses less than half of the 2.5% limit, and the rest
+is left to the chip's grid above the feed points.
 
 .. image:: figures/ir_drop.png
    :alt: Drop maps of VDD and VSS before and after the grid change
 
-*Drop of each pin in run r05, VDD left and VSS right, with the earlier grid
-above and this one below. The scale runs from dark blue at 0 mV to red at
+*Drop of each pin, VDD left and VSS right: above, the first whole sign-off
+run of r10, whose top feed row missed the straps over the header tag (red,
+4.8% on VDD); below, the release run r11. The scale runs from dark blue at 0 mV to red at
 the limit of 17.5 mV, and each macro is drawn in the colour of its own worst
 pin. The picture is generated by doc/figures/drop_map.py from the two runs'
 voltage files.*
 
-The worst VDD pin is a clock spine buffer. The spine runs west through the
-gap between the two rows of tile-buffer macros, where the core's M5 and M6
-straps stop at the macro halos and the buffers draw from the rails alone. A
-strap of its own in that gap would take M6 from the spine, and at 1.2% it is
-not needed.
+The worst pins are those of the tile-buffer banks, which draw 24 mW in about
+3,000 um2 between the west strip and the lanes.
 
 Not checked
 -----------
 
-The drc check (the kit's deck) has not been run on this grid, and current
-density is not judged, since the kit's LEF gives no limits. The feeds are
+Current density is not judged, since the kit's LEF gives no limits. The feeds are
 taken as ideal supplies, so the figures are the block's own drop and whatever
 the parent adds comes on top (see the integration notes).

@@ -112,5 +112,26 @@ give the cause and the fix of each run that decided something.
      - 7,413
      - `Fetch product <r09_fetch_product.rst>`_
 
+   * - r10
+     - 5adfdf7 to f9b3a5d
+     - closure of the changed design, whole sign-off runs
+     - +46.5 / +379 (sign-off)
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 867, then 0
+     - 8,711
+     - `Closure <r10_closure.rst>`_
+   * - r11
+     - f9b3a5d
+     - whole sign-off from a clean checkout, SIGNOFF PASS
+     - +39.6 / +378.8
+     - 0
+     - +12.5 (FF)
+     - 0
+     - 0
+     - 9,005
+     - `Sign-off of the lookahead <r11_release_signoff.rst>`_
+
 The checks that the project writes were each seen to fail once on a bad
 input: `Checks seen to fail <checks_on_bad_inputs.rst>`_.
