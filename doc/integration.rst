@@ -147,31 +147,35 @@ session of its own, and a last session reads them all back and fails the
 target when one does not read. ``make signoff`` then adds a SPEF for each
 corner from sign-off's own extraction.
 
-==================  ==========================================================
-File                Contents
-==================  ==========================================================
-``fbcd.gds``        The merged layout, as checked for the reduced stack
-``fbcd.lef``        Abstract of 191.97 x 127.98 um, with signal pins on M4
-                    (west and east edges) and M5 (north and south), VDD and
-                    VSS with the shapes of the grid, and M1 to M7 blocked over
-                    the whole outline
-``fbcd_ss.lib``     Timing model of the cell ``fbcd`` at SS, in the library
-                    ``fbcd_ss``
-``fbcd_tt.lib``     The same at TT (``fbcd_tt``)
-``fbcd_ff.lib``     The same at FF (``fbcd_ff``)
-``fbcd.v``          Netlist without tap and fill cells and without supply
-                    connections
-``fbcd.spef``       Parasitics extracted by the views stage, coupling
-                    capacitances included, from which the timing models are
-                    written
-``fbcd_ss.spef``    Parasitics that sign-off extracted from the routed DEF at
-                    SS and timed the block with
-``fbcd_tt.spef``    The same at TT
-``fbcd_ff.spef``    The same at FF
-``fbcd_func.sdc``   Constraints of the functional mode, as read with the
-                    clock tree built
-``fbcd_shift.sdc``  The same for scan shift
-==================  ==========================================================
+====================  ==========================================================
+File                  Contents
+====================  ==========================================================
+``fbcd.odb``          The routed database after the ECO stage, in the router's own
+                      OpenDB version (OpenROAD itself reads the DEF)
+``fbcd.def``          The same routed design as DEF
+``fbcd.gds``          The merged layout, as checked for the reduced stack
+``fbcd.lef``          Abstract of 191.97 x 127.98 um, with signal pins on M4
+                      (west and east edges) and M5 (north and south), VDD and
+                      VSS with the shapes of the grid, and M1 to M7 blocked over
+                      the whole outline
+``fbcd_ss.lib``       Timing model of the cell ``fbcd`` at SS, in the library
+                      ``fbcd_ss``
+``fbcd_tt.lib``       The same at TT (``fbcd_tt``)
+``fbcd_ff.lib``       The same at FF (``fbcd_ff``)
+``fbcd.v``            Netlist without tap and fill cells and without supply
+                      connections
+``fbcd_physical.v``   The same with the tap and fill cells
+``fbcd.spef``         Parasitics extracted by the views stage, coupling
+                      capacitances included, from which the timing models are
+                      written
+``fbcd_ss.spef``      Parasitics that sign-off extracted from the routed DEF at
+                      SS and timed the block with
+``fbcd_tt.spef``      The same at TT
+``fbcd_ff.spef``      The same at FF
+``fbcd_func.sdc``     Constraints of the functional mode, as read with the
+                      clock tree built
+``fbcd_shift.sdc``    The same for scan shift
+====================  ==========================================================
 
 Every file but the three corner SPEFs comes from ``build/layout/eco.odb``
 and ``build/layout/fbcd.gds`` through ``flow/views.tcl``. The corner SPEFs

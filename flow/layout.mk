@@ -267,7 +267,7 @@ TYPICAL_CELL_LIBS := $(foreach vt,$(LAYOUT_VT),$(foreach group,AO INVBUF OA SIMP
 PHYSICAL_CELLS = $(TAP_CELL) $(FILL_CELLS)
 VIEW_SETTINGS := PHYSICAL_CELLS RCX_RULES PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
 VIEW_SESSIONS := layout ss tt ff func shift check
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v .spef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc)
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.odb .def .gds .lef .v _physical.v .spef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc)
 
 VIEWS_ENV = $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_SDC) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
             TYPICAL_LIB_FILES="$(TYPICAL_CELL_LIBS) $(MACRO_LIBS)" PHYSICAL_CELLS="$(PHYSICAL_CELLS)"

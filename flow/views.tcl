@@ -36,8 +36,13 @@ switch $::env(VIEW) {
     puts -nonewline $channel $text
     close $channel
 
-    # Netlist without tap and fill cells
+    # Netlist without tap and fill cells, and with them for a parent's LVS
     write_verilog -remove_cells $::env(PHYSICAL_CELLS) $views/$design.v
+    write_verilog $views/${design}_physical.v
+
+    # Routed database and DEF
+    write_db $views/$design.odb
+    write_def $views/$design.def
 
     # Parasitics
     # Extraction drops the router's patches, so it comes last.
