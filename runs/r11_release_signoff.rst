@@ -81,6 +81,13 @@ Own checks, in the same run::
 
 The GDS layer check of the GDS stage found no shape on M8, M9, V7 or V8.
 
+The views of this run lacked the routed database, the DEF and the netlist
+with the physical-only cells. Commit 3fadd5b adds them to ``make views``,
+which was run once more in the same build folder: only the views stage ran,
+on the same database of this run (its DEF equals the one sign-off judged),
+every view read back, and ``make corner-spef`` copied sign-off's SPEFs of
+this run in again.
+
 Views at a parent level, SS, a few ports (ps)::
 
   port            figure              block   block, sign-off SPEF   model, router   model, timer
