@@ -81,3 +81,16 @@ load_ff = 10
 [[goal]]
 figure = "bench_decode_mpixel_per_s"
 min = 3400
+
+# Throughput of whole-tile reads, in which each tile's 64 quads are read in turn
+
+[[goal]]
+figure = "bench_wholetile_mpixel_per_s"
+min = 3400
+
+# Outline, fixed at RTL freeze from 50% starting utilization at 3:2
+
+[[goal]]
+figure = "die_area_um2"
+min = 24568                        # die 191.97 x 127.98 um
+max = 24569
