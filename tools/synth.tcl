@@ -72,7 +72,10 @@ link_design
 set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R" *]
 
 # Constraints
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+# The functional mode's file comes first, then the implementation's own.
+foreach sdc $::env(SYNTH_SDC) {
+  read_sdc -read_dir /opt/signoff $sdc
+}
 # Synthesis aims 5% beyond the sign-off derate, for what placement and the
 # scan swap take from every path.
 set_timing_derate -late -cell_delay 1.10
