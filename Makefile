@@ -17,7 +17,10 @@ MODEL_FILES := $(sort $(wildcard models/cells/*.sv models/macros/*.sv))
 
 FUNC_SDC := constraints/$(TOP)_func.sdc
 SHIFT_SDC := constraints/$(TOP)_shift.sdc
-SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/$(TOP)_common.sdc /opt/signoff/sdc.tcl
+# Synthesis and the layout read the implementation's own tightening after
+# the functional mode's constraints. Sign-off and the views read the modes'.
+IMPLEMENTATION_SDC := constraints/$(TOP)_implementation.sdc
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/$(TOP)_common.sdc $(IMPLEMENTATION_SDC) /opt/signoff/sdc.tcl
 
 PLATFORM_DIR := $(BUILD)/platform
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_m7.lef
@@ -114,16 +117,19 @@ early: $(EARLY_INPUT)
 	signoff run signoff/$(TOP).toml --early $(EARLY_INPUT)
 
 # The own checks run after the command whatever its verdict, and either
-# failing fails the target. The command's own extraction then joins the
-# views as one SPEF for each corner, and the views are timed at a parent
+# failing fails the target. The views are written after the command, from
+# the SPEF that it timed at each corner, and are then timed at a parent
 # level against the block.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, and
+# --release holds the run to the release bars.
 SIGNOFF_FLAGS ?=
 
-signoff: $(NETLIST) layout views
+signoff: $(NETLIST) layout
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) -D power_sources=$(LAYOUT_DIR)/power_sources.toml; status=$$?; \
 	$(MAKE) --no-print-directory corner-spef || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
+	$(MAKE) --no-print-directory loop-slack || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; exit $$status
 
 # Own checks of the targets that the command does not measure

@@ -118,10 +118,3 @@ set_false_path -hold -from [get_clocks clk] -to $command_words
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks aclk] -to $error_bits
 # The error bits are held while the pointer crosses, so hold does not apply.
 set_false_path -hold -from [get_clocks aclk] -to $error_bits
-
-# Decoder reconstruction loop
-# Each lane channel's left-pixel loop is held to 500 ps, well inside the
-# period, so that synthesis builds fast adders there and the loop keeps its
-# margin through layout. It only tightens the clock's own check.
-set loop_registers [get_cells -hierarchical -filter "full_name =~ *u_channel*value*" *]
-set_max_delay 500 -from $loop_registers -to $loop_registers

@@ -9,6 +9,7 @@ foreach lib $::env(FAST_LIB_FILES) {
 }
 read_db $::env(LAYOUT_DIR)/place.odb
 read_sdc $::env(SDC_FILE)
+read_sdc $::env(IMPLEMENTATION_SDC)
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -663,6 +664,7 @@ check_placement -verbose
 # repaired at the slow corner first, then hold at both corners.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+read_sdc $::env(IMPLEMENTATION_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design

@@ -6,6 +6,7 @@ foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 read_sdc $::env(SDC_FILE)
+read_sdc $::env(IMPLEMENTATION_SDC)
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -404,6 +405,7 @@ write_def $::env(LAYOUT_DIR)/cts_trial.def
 # count from the mean clock arrival at the registers.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+read_sdc $::env(IMPLEMENTATION_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -10,6 +10,7 @@ foreach lib $::env(FAST_LIB_FILES) {
 read_db $::env(LAYOUT_DIR)/route.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+read_sdc $::env(IMPLEMENTATION_SDC)
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -43,7 +44,6 @@ proc violations {} {
 }
 
 # The ECO's design is the final one, under the name that sign-off reads.
-# It is written before each extraction, which drops the router's patches.
 proc save_design {} {
   write_db $::env(LAYOUT_DIR)/eco.odb
   write_def $::env(LAYOUT_DIR)/eco.def
@@ -136,14 +136,19 @@ while {($setup_left || $hold_left || $limits_left) && $rounds < $::env(ECO_ROUND
   puts "eco: DRC violations after detailed routing [regexp -all {violation type:} [read $report]]"
   close $report
 
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(LAYOUT_DIR)/eco.spef
+  # The changed design is extracted from its DEF by the same extraction as
+  # the routed design, which is the one that sign-off runs.
+  set ::env(EXTRACT_DEF) $::env(LAYOUT_DIR)/eco.def
+  set ::env(EXTRACT_SPEF) $::env(LAYOUT_DIR)/eco.spef
+  exec {*}$::env(EXTRACT_COMMAND) >& $::env(LAYOUT_DIR)/eco_extract.log
   read_spef $::env(LAYOUT_DIR)/eco.spef
   lassign [violations] setup_left hold_left limits_left
 }
 if {!$saved} {
   puts "eco: nothing was changed, the routed design is written as it is"
   save_design
+  file copy -force $::env(LAYOUT_DIR)/route.spef $::env(LAYOUT_DIR)/eco.spef
+  file mtime $::env(LAYOUT_DIR)/eco.spef [clock seconds]
 }
 puts "eco: rounds $rounds"
 

@@ -68,9 +68,11 @@ RCX_RULES := $(KIT)/rcx_patterns.rules
 
 # ECO
 # Endpoints that pass by less than these margins are mended too; the ECO is
-# a no-op on a routed design that meets them.
+# a no-op on a routed design that meets them. The flow reads hold at FF
+# within 0.7 ps of sign-off (run r11), and hold is kept to at least 9.7 ps
+# at sign-off, so the ECO mends hold below 11 ps.
 ECO_SETUP_MARGIN := 0
-ECO_HOLD_MARGIN := 0
+ECO_HOLD_MARGIN := 11
 ECO_ROUNDS := 2
 
 # GDS
@@ -116,10 +118,15 @@ settings_of = $(foreach name,$(1),$(name)=$($(name)))
 
 # The scripts read their inputs and settings from the environment.
 LAYOUT_ENV = DESIGN=$(TOP) LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
+             IMPLEMENTATION_SDC=$(IMPLEMENTATION_SDC) \
              TECH_LEF=$(TECH_LEF) SET_RC_TCL=$(SET_RC_TCL) MAKE_TRACKS=$(MAKE_TRACKS) \
              CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" LIB_FILES="$(CELL_LIBS) $(MACRO_LIBS)" \
              FAST_LIB_FILES="$(FAST_CELL_LIBS) $(MACRO_LIBS)" \
+             EXTRACT_COMMAND="$(EXTRACT_COMMAND)" \
              $(foreach name,$(LAYOUT_SETTINGS),$(name)="$($(name))")
+
+# Extraction runs in OpenROAD, on the DEF, in every stage that needs it.
+EXTRACT_COMMAND = $(OPENROAD) flow/extract.tcl
 
 # Usage in a recipe: $(call run_stage,NAME)
 define run_stage
@@ -151,8 +158,11 @@ $(LAYOUT_DIR)/cts.sha: FORCE $(LAYOUT_DIR)/place.odb
 $(LAYOUT_DIR)/route.sha: FORCE $(LAYOUT_DIR)/cts.odb
 	$(call stamp,flow/route.tcl flow/figures.tcl $(LAYOUT_DIR)/cts.odb $(LAYOUT_SDC) $(SDC_FILES) $(FAST_VIEWS) $(RCX_RULES),$(call settings_of,$(ROUTE_SETTINGS)))
 
-$(LAYOUT_DIR)/eco.sha: FORCE $(LAYOUT_DIR)/route.odb
-	$(call stamp,flow/eco.tcl flow/figures.tcl $(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/route.spef $(LAYOUT_SDC) $(SDC_FILES) $(FAST_VIEWS) $(RCX_RULES),$(call settings_of,$(ECO_SETTINGS)))
+$(LAYOUT_DIR)/extract.sha: FORCE $(LAYOUT_DIR)/route.def
+	$(call stamp,flow/extract.tcl $(LAYOUT_DIR)/route.def $(LAYOUT_VIEWS) $(RCX_RULES),)
+
+$(LAYOUT_DIR)/eco.sha: FORCE $(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/route.spef
+	$(call stamp,flow/eco.tcl flow/extract.tcl flow/figures.tcl $(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/route.spef $(LAYOUT_SDC) $(SDC_FILES) $(FAST_VIEWS) $(RCX_RULES),$(call settings_of,$(ECO_SETTINGS)))
 
 $(LAYOUT_DIR)/gds.sha: FORCE $(LAYOUT_DIR)/$(TOP).def
 	$(call stamp,flow/gds.py flow/check_gds_layers.py $(LAYOUT_DIR)/$(TOP).def $(KLAYOUT_TECH) $(LAYER_LIST) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS),$(GDS_ALLOW_EMPTY))
@@ -188,12 +198,23 @@ $(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/cts.sha
 	$(call run_stage,cts)
 	@grep '^cts:' $(LAYOUT_DIR)/cts.log
 
-$(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/route.def $(LAYOUT_DIR)/route.spef &: $(LAYOUT_DIR)/route.sha
+$(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/route.def &: $(LAYOUT_DIR)/route.sha
 	$(call run_stage,route)
 	@grep '^\(global_\)\?route:' $(LAYOUT_DIR)/route.log
 
+# Parasitics of the routed design
+# The router's own extraction read 13% more capacitance than sign-off's,
+# which made hold at FF look about 4 ps better in the flow than at sign-off.
+# The flow therefore extracts from the DEF as sign-off does.
+$(LAYOUT_DIR)/route.spef: $(LAYOUT_DIR)/extract.sha
+	$(if $(OPENROAD),,$(error tools/tools.mk names no OPENROAD to extract the routed design))
+	@echo "layout: extract, log in $(LAYOUT_DIR)/extract.log"
+	@EXTRACT_DEF=$(LAYOUT_DIR)/route.def EXTRACT_SPEF=$@ $(LAYOUT_ENV) $(EXTRACT_COMMAND) \
+	  > $(LAYOUT_DIR)/extract.log 2>&1 || { tail -20 $(LAYOUT_DIR)/extract.log; exit 1; }
+	@grep '^extract:' $(LAYOUT_DIR)/extract.log
+
 # The routed design after the ECO, under the name that sign-off reads
-$(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/$(TOP).def &: $(LAYOUT_DIR)/eco.sha
+$(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/eco.spef $(LAYOUT_DIR)/$(TOP).def &: $(LAYOUT_DIR)/eco.sha
 	$(call run_stage,eco)
 	@grep '^eco:' $(LAYOUT_DIR)/eco.log
 
@@ -238,6 +259,7 @@ place: $(LAYOUT_DIR)/place.odb
 cts_trial: $(LAYOUT_DIR)/cts_trial.odb
 cts: $(LAYOUT_DIR)/cts.odb
 route: $(LAYOUT_DIR)/route.odb
+extract: $(LAYOUT_DIR)/route.spef
 eco: $(LAYOUT_DIR)/eco.odb
 gds: $(LAYOUT_DIR)/$(TOP).gds
 route-picture: $(LAYOUT_DIR)/route.png
@@ -254,54 +276,43 @@ layout: place picture check-floorplan cts route route-picture eco gds pin-map
 
 EARLY_INPUT := $(LAYOUT_DIR)/place.def
 
-.PHONY: floorplan pdn scan place cts_trial cts route eco gds picture route-picture pin-map check-floorplan layout
+.PHONY: floorplan pdn scan place cts_trial cts route extract eco gds picture route-picture pin-map check-floorplan layout
 
 # Hand-off views
 # They are written from the database after the ECO, each in a session of
 # its own. A timing model sees only its own corner's views, since with
-# several loaded the fast model takes the slow clock-to-output.
+# several loaded the fast model takes the slow clock-to-output. Each
+# corner's model and constraints are written from the SPEF that sign-off
+# timed at that corner, so the views follow make signoff's run of the
+# command.
 VIEWS_DIR := $(BUILD)/views
 VIEWS_SDC := flow/views.sdc
 TYPICAL_CELL_LIBS := $(foreach vt,$(LAYOUT_VT),$(foreach group,AO INVBUF OA SIMPLE SEQ,\
                        $(firstword $(sort $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_TT_nldm_*.lib*)))))
 PHYSICAL_CELLS = $(TAP_CELL) $(FILL_CELLS)
-VIEW_SETTINGS := PHYSICAL_CELLS RCX_RULES PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
+VIEW_SETTINGS := PHYSICAL_CELLS PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
 VIEW_SESSIONS := layout ss tt ff func shift check
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.odb .def .gds .lef .v _physical.v .spef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc)
-
-VIEWS_ENV = $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_SDC) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
-            TYPICAL_LIB_FILES="$(TYPICAL_CELL_LIBS) $(MACRO_LIBS)" PHYSICAL_CELLS="$(PHYSICAL_CELLS)"
-
-$(VIEWS_DIR)/views.sha: FORCE $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/$(TOP).gds
-	$(call stamp,flow/views.tcl $(VIEWS_SDC) $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/$(TOP).gds $(SDC_FILES) \
-	  $(FAST_VIEWS) $(TYPICAL_CELL_LIBS) $(RCX_RULES),$(call settings_of,$(VIEW_SETTINGS)))
-
-# The last session reads every view back and fails on a view that does not.
-# The SPEF of each corner comes from sign-off, so that of an older layout
-# is removed here.
-$(VIEW_FILES) &: $(VIEWS_DIR)/views.sha
-	rm -f $(CORNER_SPEFS)
-	cp $(LAYOUT_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).gds
-	@for view in $(VIEW_SESSIONS); do \
-	  echo "views: $$view, log in $(VIEWS_DIR)/$$view.log"; \
-	  VIEW=$$view $(VIEWS_ENV) $(PNR) flow/views.tcl > $(VIEWS_DIR)/$$view.log 2>&1 \
-	    || { tail -20 $(VIEWS_DIR)/$$view.log; exit 1; }; \
-	done
-	@grep -h '^views:' $(VIEWS_DIR)/check.log
-
-views: $(VIEW_FILES)
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.odb .def .gds .lef .v _physical.v _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc)
 
 # Parasitics at each corner
 # Sign-off extracts the routed DEF itself and empties its folder first, so
-# after make signoff these are the files that it timed.
+# after its run these are the files that it timed. The flow's own
+# extraction of the final design is the same apart from its date line,
+# which shows that they belong to this layout.
 SIGNOFF_PARASITICS := $(BUILD)/signoff/$(TOP)/parasitics
 CORNER_SPEFS := $(addprefix $(VIEWS_DIR)/$(TOP)_,ss.spef tt.spef ff.spef)
 
-corner-spef:
+corner-spef: $(LAYOUT_DIR)/eco.spef
+	@mkdir -p $(VIEWS_DIR)
 	@rm -f $(CORNER_SPEFS)
-	@for corner in SS TT FF; do \
-	  if ! head -n 5 $(SIGNOFF_PARASITICS)/$$corner.spef 2>/dev/null | grep -q '^\*DESIGN "$(TOP)"'; then \
-	    echo "views: $(SIGNOFF_PARASITICS)/$$corner.spef is missing or not a SPEF of $(TOP)" >&2; exit 1; \
+	@layout=$$(grep -v '^\*DATE' $(LAYOUT_DIR)/eco.spef | sha256sum); \
+	for corner in SS TT FF; do \
+	  source=$(SIGNOFF_PARASITICS)/$$corner.spef; \
+	  if ! head -n 5 $$source 2>/dev/null | grep -q '^\*DESIGN "$(TOP)"'; then \
+	    echo "views: $$source is missing or not a SPEF of $(TOP)" >&2; exit 1; \
+	  fi; \
+	  if [ "$$(grep -v '^\*DATE' $$source | sha256sum)" != "$$layout" ]; then \
+	    echo "views: $$source is not the extraction of this layout's $(LAYOUT_DIR)/eco.spef" >&2; exit 1; \
 	  fi; \
 	done
 	@for corner in SS TT FF; do \
@@ -313,11 +324,30 @@ corner-spef:
 $(CORNER_SPEFS):
 	@echo "views: $@ comes from sign-off's extraction, so make signoff must run first" >&2; exit 1
 
+VIEWS_ENV = $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_SDC) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+            TYPICAL_LIB_FILES="$(TYPICAL_CELL_LIBS) $(MACRO_LIBS)" PHYSICAL_CELLS="$(PHYSICAL_CELLS)"
+
+$(VIEWS_DIR)/views.sha: FORCE $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/$(TOP).gds $(CORNER_SPEFS)
+	$(call stamp,flow/views.tcl $(VIEWS_SDC) $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/$(TOP).gds $(CORNER_SPEFS) \
+	  $(SDC_FILES) $(FAST_VIEWS) $(TYPICAL_CELL_LIBS),$(call settings_of,$(VIEW_SETTINGS)))
+
+# The last session reads every view back and fails on a view that does not.
+$(VIEW_FILES) &: $(VIEWS_DIR)/views.sha
+	cp $(LAYOUT_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).gds
+	@for view in $(VIEW_SESSIONS); do \
+	  echo "views: $$view, log in $(VIEWS_DIR)/$$view.log"; \
+	  VIEW=$$view $(VIEWS_ENV) $(PNR) flow/views.tcl > $(VIEWS_DIR)/$$view.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/$$view.log; exit 1; }; \
+	done
+	@grep -h '^views:' $(VIEWS_DIR)/check.log
+
+views: $(VIEW_FILES)
+
 # Views at a parent level
 # A parent that holds one fbcd reads the abstract and each corner's model in
 # the router's tool and in the timer. Their port figures must match those of
-# the routed block, timed with the SPEF that the models were written from.
-# The block is also timed with sign-off's SPEF, whose difference is reported.
+# the routed block, timed with sign-off's SPEF of the same corner, from
+# which the models were written.
 VIEWS_CHECK_DIR := $(BUILD)/views_check
 PARENT_TOP := $(TOP)_parent
 PARENT_NETLIST := tests/cases/$(PARENT_TOP).v
@@ -351,10 +381,19 @@ views-check: views-check-ss views-check-tt views-check-ff
 views-check-%: FORCE $(VIEW_FILES) $(VIEWS_DIR)/$(TOP)_%.spef
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	@rm -f $(VIEWS_CHECK_DIR)/*_$*.tsv $(VIEWS_CHECK_DIR)/views_check.rpt
-	$(call views_check_session,block_$*,$(PNR),SOURCE=block LIB_FILES="$(views_check_libs_$*)" SPEF=$(VIEWS_DIR)/$(TOP).spef)
-	$(call views_check_session,signoff_$*,$(PNR),SOURCE=block LIB_FILES="$(views_check_libs_$*)" SPEF=$(VIEWS_DIR)/$(TOP)_$*.spef)
+	$(call views_check_session,block_$*,$(PNR),SOURCE=block LIB_FILES="$(views_check_libs_$*)" SPEF=$(VIEWS_DIR)/$(TOP)_$*.spef)
 	$(call views_check_session,router_$*,$(PNR),SOURCE=model BLOCK_LEF=$(VIEWS_DIR)/$(TOP).lef MODEL_LIB=$(VIEWS_DIR)/$(TOP)_$*.lib)
 	$(call views_check_session,timer_$*,$(STA),SOURCE=model MODEL_LIB=$(VIEWS_DIR)/$(TOP)_$*.lib)
 	@grep -h '^views check: u_\|^views check: its' $(VIEWS_CHECK_DIR)/router_$*.log
 
-.PHONY: views corner-spef views-check
+# Decoder loop against its one-cycle requirement, at SS on sign-off's SPEF
+LOOP_DIR := $(BUILD)/loop
+
+loop-slack: $(LAYOUT_DIR)/eco.odb $(VIEWS_DIR)/$(TOP)_ss.spef
+	@mkdir -p $(LOOP_DIR)
+	@DATABASE=$(LAYOUT_DIR)/eco.odb SPEF=$(VIEWS_DIR)/$(TOP)_ss.spef SDC_FILE=$(FUNC_SDC) \
+	  LIB_FILES="$(CELL_LIBS) $(MACRO_LIBS)" $(PNR) flow/loop_slack.tcl > $(LOOP_DIR)/loop_slack.rpt 2>&1 \
+	  || { tail -20 $(LOOP_DIR)/loop_slack.rpt; exit 1; }
+	@grep '^loop:' $(LOOP_DIR)/loop_slack.rpt
+
+.PHONY: views corner-spef views-check loop-slack

@@ -25,6 +25,7 @@ foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 read_sdc $::env(SDC_FILE)
+read_sdc $::env(IMPLEMENTATION_SDC)
 
 set db [ord::get_db]
 set block [ord::get_db_block]

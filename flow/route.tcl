@@ -25,6 +25,7 @@ foreach lib $::env(FAST_LIB_FILES) {
 read_db $::env(LAYOUT_DIR)/cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+read_sdc $::env(IMPLEMENTATION_SDC)
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -162,13 +163,8 @@ write_db $::env(LAYOUT_DIR)/route.odb
 write_def $::env(LAYOUT_DIR)/route.def
 write_def $::env(LAYOUT_DIR)/$::env(DESIGN).def
 
-# Figures of the routed design, from extracted parasitics
-# The database and DEF are written first, since extraction drops the
-# router's patches.
+# Figures of the routed design
+# Its parasitics are extracted in a stage of their own, and the ECO stage
+# reports its timing.
 puts "route: DRC violations after detailed routing [violations_in $drc_file]"
 puts "route: antenna violations after detailed routing [check_antennas]"
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(LAYOUT_DIR)/route.spef
-read_spef $::env(LAYOUT_DIR)/route.spef
-report_clock_latency -clock clk -corner ss
-report_figures route

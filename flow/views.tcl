@@ -43,13 +43,6 @@ switch $::env(VIEW) {
     # Routed database and DEF
     write_db $views/$design.odb
     write_def $views/$design.def
-
-    # Parasitics
-    # Extraction drops the router's patches, so it comes last.
-    # It runs without -for_timing, which would leave the coupling
-    # capacitances out of the SPEF.
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $views/$design.spef
   }
 
   ss - tt - ff {
@@ -58,7 +51,7 @@ switch $::env(VIEW) {
       read_liberty $lib
     }
     read_db $database
-    read_spef $views/$design.spef
+    read_spef $views/${design}_$corner.spef
     set ::clock_tree_built 1
     read_sdc $::env(VIEWS_SDC)
     set_propagated_clock [all_clocks]
@@ -78,7 +71,9 @@ switch $::env(VIEW) {
       }
     }
     read_db $database
-    read_spef $views/$design.spef
+    foreach corner [dict keys $corner_libs] {
+      read_spef -corner $corner $views/${design}_$corner.spef
+    }
     set ::clock_tree_built 1
     read_sdc $::env([string toupper $mode]_SDC)
     set_propagated_clock [all_clocks]
@@ -135,7 +130,9 @@ switch $::env(VIEW) {
 
     # Parasitics
     # A driver whose net has no load has no wire and no entry in the SPEF.
-    read_spef $views/$design.spef
+    # The three corners' files are sign-off's one extraction, so the slow
+    # one stands for all.
+    read_spef $views/${design}_ss.spef
     with_output_to_variable report {report_parasitic_annotation -report_unannotated}
     if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.} \
             $report -> unannotated listed partial]} {

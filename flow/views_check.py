@@ -6,8 +6,7 @@ import sys
 
 FIGURES = [("input", "max", "input setup"), ("input", "min", "input hold"),
            ("output", "max", "output delay, max"), ("output", "min", "output delay, min")]
-SOURCES = [("block", "block"), ("signoff", "block, sign-off SPEF"),
-           ("router", "model, router"), ("timer", "model, timer")]
+SOURCES = [("block", "block"), ("router", "model, router"), ("timer", "model, timer")]
 
 
 class Unreadable(Exception):
@@ -69,14 +68,12 @@ def main():
     lines = []
     misses = []
     spread = 0.0
-    extraction = 0.0
     timed = set()
     try:
         for corner in args.corners:
             figures = {source: read_figures(f"{args.folder}/{source}_{corner}.tsv") for source, _ in SOURCES}
             block = figures["block"]
-            worst = {source: compare(block, figures[source], f"{corner.upper()} {label}",
-                                     None if source == "signoff" else args.tolerance, misses)
+            worst = {source: compare(block, figures[source], f"{corner.upper()} {label}", args.tolerance, misses)
                      for source, label in SOURCES[1:]}
             timed |= {key[0] for key, entry in block.items() if entry[2] is not None}
 
@@ -87,10 +84,7 @@ def main():
                 for source, _ in SOURCES[1:]:
                     difference, port = worst[source].get((direction, delay), (0.0, "-"))
                     cells.append(f"{difference:+8.2f} {port:>20}")
-                    if source == "signoff":
-                        extraction = max(extraction, abs(difference))
-                    else:
-                        spread = max(spread, abs(difference))
+                    spread = max(spread, abs(difference))
                 lines.append(f"  {label:<20}" + "".join(f"{cell:>30}" for cell in cells))
 
             lines.append(f"{corner.upper()}: figures of named ports (ps)")
@@ -115,8 +109,8 @@ def main():
         verdict = f"views check: FAIL, {len(misses)} misses"
     else:
         verdict = (f"views check: PASS, models within {spread:.2f} ps of the block over {len(timed)} ports "
-                   f"at {', '.join(corner.upper() for corner in args.corners)} (tolerance {args.tolerance} ps); "
-                   f"sign-off's SPEF moves the block by up to {extraction:.2f} ps")
+                   f"at {', '.join(corner.upper() for corner in args.corners)} (tolerance {args.tolerance} ps), "
+                   f"block and models on sign-off's SPEF")
     lines.append(verdict)
     text = "\n".join(lines) + "\n"
     with open(args.report, "w") as handle:
