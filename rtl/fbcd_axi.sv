@@ -232,8 +232,17 @@ module fbcd_axi (
   assign axi_arqos = 4'd0;
 
   // protocol checks
+  // The checks start after the first reset, since no flop is defined before it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge aclk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge aclk) begin
+    if (reset_seen && !rst) begin
       last_beat_expected: assert (!(rvalid_q && rlast_q && (outstanding_q == 4'd0) && !ar_done_q));
       outstanding_in_range: assert (outstanding_q <= 4'd9);
     end

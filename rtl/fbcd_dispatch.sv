@@ -376,8 +376,17 @@ module fbcd_dispatch #(
   // ---------------------------------------------------------------------------
   // checks
 
+  // The checks start after the first reset, since no flop is defined before it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       tracker_room: assert (!(tile_take && (track_count_q == 4'd8)));
       read_returns_in_step: assert (pword_rvalid == read_valid_q2);
     end

@@ -646,8 +646,17 @@ module fbcd_fetch (
   // ---------------------------------------------------------------------------
   // checks
 
+  // The checks start after the first reset, since no flop is defined before it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       ext_queue_room: assert (!(ext_push && (ext_count_q == 5'd16)));
       header_queue_room: assert (!(line_take && (hdr_count_q == 3'd4)));
       release_behind_writes: assert (!((cross_q == RUN) && ext_pop && (written_q - ext_end) > 8'd128));

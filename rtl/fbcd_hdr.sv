@@ -533,8 +533,17 @@ module fbcd_hdr (
   );
 
   // checks
+  // The checks start after the first reset, since no flop is defined before it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       invalidate_when_idle: assert (!cache_invalidate || (state == Idle && !job_valid && !line_pending));
       one_line_outstanding: assert (!(line_valid && pending));
       pending_line_held: assert (!(pending && (state == LineRequest || state == AheadRead || state == AheadCheck)));

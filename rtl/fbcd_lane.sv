@@ -143,8 +143,18 @@ module fbcd_lane #(
     .done_error     (done_error)
   );
 
+  // job length
+  // The checks start after the first reset, since no flop is defined before it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    if (!rst && assign_valid && assign_ready) begin
+    if (reset_seen && !rst && assign_valid && assign_ready) begin
       assert ((assign_units != 5'd0) && (assign_units <= 5'd17));
     end
   end

@@ -197,8 +197,17 @@ module fbcd_lane_recon #(
   assign done_error = !tag_write[2];
 
   // Round protocol
+  // The checks start after the first reset, since no flop is defined before it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (!round_start || advance);
       assert (!round_start || !job_active || (pixel == 6'd63));
       assert (!residual_pop || (residual_count != '0));

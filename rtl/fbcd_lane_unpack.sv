@@ -350,8 +350,17 @@ module fbcd_lane_unpack #(
   assign residual_data[31:24] = extend(field_a, window_widths[15:12]);
 
   // Stream invariants
+  // The checks start after the first reset, since no flop is defined before it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (!word_valid || word_space != 3'd0);
       assert (words_here <= 5'd4);
       assert (!residual_pop || reserved != '0);

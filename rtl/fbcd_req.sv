@@ -575,21 +575,34 @@ module fbcd_req #(
   end
 
   // checks
+  // The checks start after the first reset, since no flop is defined before it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    assert (rst !== 1'b0 || $onehot0(hit));
-    assert (rst !== 1'b0 || !done_valid || filling[done_slot]);
-    assert (rst !== 1'b0 || !(miss_go && alloc_count[3]));
-    assert (rst !== 1'b0 || !(take && skid_valid));
-    assert (rst !== 1'b0 || head_valid == (queue_count != '0));
-    assert (rst !== 1'b0 || !(texture_go && queue_full));
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
+      assert ($onehot0(hit));
+      assert (!done_valid || filling[done_slot]);
+      assert (!(miss_go && alloc_count[3]));
+      assert (!(take && skid_valid));
+      assert (head_valid == (queue_count != '0));
+      assert (!(texture_go && queue_full));
+    end
   end
 
   // reference counts
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 8; s++) begin
-      assert (rst !== 1'b0 || !(count_inc[s] && !count_dec[s] && (&count[s])));
-      assert (rst !== 1'b0 || !(count_dec[s] && !count_inc[s] && count_zero[s]));
-      assert (rst !== 1'b0 || count_zero[s] == (count[s] == '0));
+    if (reset_seen && !rst) begin
+      for (int s = 0; s < 8; s++) begin
+        assert (!(count_inc[s] && !count_dec[s] && (&count[s])));
+        assert (!(count_dec[s] && !count_inc[s] && count_zero[s]));
+        assert (count_zero[s] == (count[s] == '0));
+      end
     end
   end
 
@@ -599,14 +612,16 @@ module fbcd_req #(
   assign head_index = (queue_rptr == '0) ? PointerWidth'(REQUEST_QUEUE_DEPTH - 1) : queue_rptr - 1'b1;
 
   always_ff @(posedge clk) begin
-    if (stage_valid && stage_wptr == head_index) begin
-      assert (rst !== 1'b0 || !head_valid || head == stage_data);
-    end else begin
-      assert (rst !== 1'b0 || !head_valid || head == queue_entry[int'(head_index)]);
+    if (reset_seen && !rst) begin
+      if (stage_valid && stage_wptr == head_index) begin
+        assert (!head_valid || head == stage_data);
+      end else begin
+        assert (!head_valid || head == queue_entry[int'(head_index)]);
+      end
+      assert ($onehot(read_row) && $onehot(read_column));
+      assert (read_row[int'(queue_rptr) / ReadColumns]);
+      assert (read_column[int'(queue_rptr) % ReadColumns]);
     end
-    assert (rst !== 1'b0 || ($onehot(read_row) && $onehot(read_column)));
-    assert (rst !== 1'b0 || read_row[int'(queue_rptr) / ReadColumns]);
-    assert (rst !== 1'b0 || read_column[int'(queue_rptr) % ReadColumns]);
   end
 
 endmodule

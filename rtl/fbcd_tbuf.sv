@@ -94,9 +94,20 @@ module fbcd_tbuf #(
   assign rd_data = {bank_rdata[{1'b1, column_q}], bank_rdata[{1'b0, column_q}]};
 
   // lanes never share a bank
+  // The checks start after the first reset, since no flop is defined before it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 8; b++) begin
-      assert (rst !== 1'b0 || $onehot0(bank_hit[b]));
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
+      for (int b = 0; b < 8; b++) begin
+        assert ($onehot0(bank_hit[b]));
+      end
     end
   end
 
