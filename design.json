@@ -71,8 +71,9 @@
       "+test=errors",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=resets +seed=3 +verilator+rand+reset+2",
-      "+test=resets +seed=4"
+      "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+420"
     ]
   },
   "spec": "doc/spec.rst",

@@ -23,7 +23,11 @@ arst_n   Active low, same rules. The AXI slave that serves FBCD must be
 =======  =============================================================
 
 Either reset may be applied alone. The interface document lists what each
-does at the ports.
+does at the ports. At power-up both resets must be asserted, because the
+flops of a domain, its reset synchronizer included, hold no defined value
+until its own reset has acted. The block's assertions wait for that first
+reset, so a chip simulation that starts FBCD from a random or unknown state
+sees none of them fire before it.
 
 The core clock's insertion delay, from the ``clk`` pin to the registers and
 macro clock pins, is what the filter's registers must be balanced with. The

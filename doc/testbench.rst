@@ -180,19 +180,18 @@ Runs
 ----
 
 The cycle counts are those of the current RTL (288-entry queue, header line
-fetched ahead) at the default period. Together the eleven runs take about
-810,000 cycles, counting ``resets +seed=3`` as it runs with
-``+verilator+seed+1``. With the sign-off build they take 12 seconds in Verilator one
-after the other on the project machine, and the slowest run (``fabric_reset``)
-takes 2.6 seconds. All eleven pass; ``resets +seed=3`` passes only with
-the fixed seed that sign-off gives it (see Known failures).
+fetched ahead) at the default period, up to the end of each run. Together the
+twelve runs take about 905,000 cycles. With the sign-off build they take
+19 seconds in Verilator one after the other on the project machine, and the
+slowest run (``core_reset``) takes 3.7 seconds. All twelve pass.
 
 The RTL before the request queue change (32 entries, no fetch ahead) gives
 803.8 Mpixel/s in ``wholetile``, which fails its bar. ``directed``,
 ``core_reset`` and ``fabric_reset`` fail at their first full queue, with 38
 requests taken, and ``errors`` fails because the next header line is not
 fetched ahead. ``workload`` (3,400.0 Mpixel/s), ``traffic``,
-``backpressure``, ``cases`` and ``resets +seed=4`` pass on it.
+``backpressure``, ``cases`` and ``resets +seed=4``, which then ran from a
+zero start, pass on it.
 
 .. list-table::
    :header-rows: 1
@@ -221,16 +220,16 @@ fetched ahead. ``workload`` (3,400.0 Mpixel/s), ``traffic``,
        numbers above 3), a move to a configuration whose addresses wrap at
        2^40, and hit probes.
      - Return rules, barrier
-     - 59,000
+     - 60,000
    * - ``+test=backpressure +seed=2``
      - The same with 40% texel ready, stalls of up to 400 cycles and arready
        waits of up to 60 cycles.
      - Return rules, barrier
-     - 73,000
+     - 75,000
    * - ``+test=cases +cases=...``
      - Every case file, each after both resets, against its expected file.
      - All cases
-     - 12,000
+     - 13,000
    * - ``+test=directed``
      - O1, O2, O4, O5, surplus quadrants, fetch counts, the invalidation
        by every configuration packet, header replacement in every set,
@@ -238,7 +237,7 @@ fetched ahead. ``workload`` (3,400.0 Mpixel/s), ``traffic``,
        and over eight tiles and ahead of a packet, a lookup into a line
        fetched ahead, and a packet while such a line is in flight.
      - O1 to O5, S1, R1, header cache
-     - 76,000
+     - 77,000
    * - ``+test=errors``
      - SLVERR and DECERR on header lines and payload beats, error beats in a
        surplus, bad lengths and width codes, widths 0 and 8, quadrants across
@@ -250,19 +249,23 @@ fetched ahead. ``workload`` (3,400.0 Mpixel/s), ``traffic``,
      - Core reset swept over 96 ``clk`` and 48 ``aclk`` cycles from the first
        beat of a fill, then a core reset with a full queue.
      - L1
-     - 189,000
+     - 198,000
    * - ``+test=fabric_reset``
      - Fabric reset swept over 80 ``aclk`` and 48 ``clk`` cycles from the
        first beat of a fill, then a fabric reset with a full queue.
      - L1, L2
-     - 194,000
-   * - ``+test=resets +seed=3 +verilator+rand+reset+2``
+     - 204,000
+   * - ``+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+2``
      - Both resets at 40 ns, alone, together and overlapping, in random
        traffic, from a random start.
      - L1
-     - 62,000
-   * - ``+test=resets +seed=4``
-     - The same from a zero start, with other timing.
+     - 65,000
+   * - ``+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+12``
+     - The same with other timing and another start.
+     - L1
+     - 68,000
+   * - ``+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+420``
+     - The same with other timing and another start.
      - L1
      - 65,000
 
@@ -481,6 +484,41 @@ six patterns: core alone, fabric alone, both together, core then fabric,
 fabric then core, and core inside an 80 ns fabric reset. After each, traffic
 runs on until every request has returned.
 
+Random start
+~~~~~~~~~~~~
+
+The three ``resets`` runs start from a random state. With
+``+verilator+rand+reset+2`` Verilator gives every variable that has no
+initial value a random start value, in the design and in the bench, drawn
+from ``+verilator+seed+N``. Sign-off puts ``+verilator+seed+1`` ahead of the
+plusargs of every run, and the seed that the run names later replaces it
+(Verilator takes the last). Every other run starts from zeros.
+
+The reset synchronizers start in a random state too, so their output can
+stay low for the first one or two edges after time 0, while every flop
+still holds its start value. The RTL assertions therefore start only once
+their own domain's reset has been seen asserted. Before they did, most
+seeds failed at 1 ns, and the seeds of the three runs are ones that failed
+then on three different checks:
+
+====  =====================================================================
+Seed  First check that fired before the checks waited for the first reset
+====  =====================================================================
+2     Word count of the unpacker of lane 0 (``fbcd_lane_unpack.sv``)
+12    ``outstanding_in_range`` in the AXI unit
+420   Residual count of the reconstruction of lane 0 (``fbcd_lane_recon.sv``)
+====  =====================================================================
+
+Without any ``+verilator+seed`` the first check to fire was
+``last_beat_expected`` in the AXI unit. With the current RTL, ``resets
++seed=3`` passes on Verilator seeds 1 to 200, and ``+seed=4`` and
+``+seed=5`` on seeds 1 to 50 each, with the same counts of requests, returns
+and resets on every seed.
+
+The simulator runs the three like any other run, from an all-X start, since
+it does not read Verilator's plusargs. Its own random two-state start is
+described in the tool notes in ``tools/``.
+
 Design review cases
 -------------------
 
@@ -504,7 +542,7 @@ O4    ``directed`` and the ``ways`` case: tiles 5 and 69 fill both ways of
       69, 133 and their neighbours must match the model
 O5    ``directed``: tiles 0x00123 and 0x80123 (and 0x40123), together in the
       directory and then in the header cache alone
-L1    ``core_reset``, ``fabric_reset`` and both ``resets`` runs
+L1    ``core_reset``, ``fabric_reset`` and the three ``resets`` runs
 L2    ``fabric_reset``: the cut tile requested again after its waiting
       requests have returned
 L3    ``errors``: SLVERR and DECERR on a header line, then on payload beats
@@ -598,27 +636,6 @@ What the bench does not check
 * The take count of 294 over eight decoded tiles. The slot rule stops the
   take earlier there, so only the seven-tile case checks the queue limit
   over several tiles.
-
-Known failures
---------------
-
-This run fails on the current RTL under most random seeds. It stays in the
-bench as a miss.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Run
-     - Failure
-   * - ``+test=resets +seed=3 +verilator+rand+reset+2``
-     - RTL assertions fire at 1 ns from the random start, in the two cycles
-       before the output of the reset synchronizer first asserts, on most
-       Verilator seeds: ``last_beat_expected`` in the fabric-side AXI unit by
-       default, and on other ``+verilator+seed`` values
-       ``outstanding_in_range`` in the same unit or an assertion in the
-       unpacker of lane 0. Sign-off runs it with a fixed seed, where it
-       passes. With ``+verilator+seed+1`` the run passes (62,000 cycles).
 
 Running it
 ----------
