@@ -145,11 +145,12 @@ most 1.29% of the supply for its part at this block.
 Views
 -----
 
-``make views`` writes the hand-off views of the routed block into
-``build/views/``, from the database after the ECO. Each view is written in a
-session of its own, and a last session reads them all back and fails the
-target when one does not read. ``make signoff`` then adds a SPEF for each
-corner from sign-off's own extraction.
+``make signoff`` writes the hand-off views of the routed block into
+``build/views/`` once the sign-off command has run, from the database after
+the ECO and from the SPEF that sign-off extracted and timed at each corner.
+Each view is written in a session of its own, and a last session reads them
+all back and fails the target when one does not read. ``make views`` alone
+does the same when a sign-off run of the same layout has left its SPEFs.
 
 ====================  ==========================================================
 File                  Contents
@@ -169,11 +170,9 @@ File                  Contents
 ``fbcd.v``            Netlist without tap and fill cells and without supply
                       connections
 ``fbcd_physical.v``   The same with the tap and fill cells
-``fbcd.spef``         Parasitics extracted by the views stage, coupling
-                      capacitances included, from which the timing models are
-                      written
 ``fbcd_ss.spef``      Parasitics that sign-off extracted from the routed DEF at
-                      SS and timed the block with
+                      SS and timed the block with, coupling capacitances
+                      included, from which the SS model is written
 ``fbcd_tt.spef``      The same at TT
 ``fbcd_ff.spef``      The same at FF
 ``fbcd_func.sdc``     Constraints of the functional mode, as read with the
@@ -185,18 +184,14 @@ Every file but the three corner SPEFs comes from ``build/layout/eco.odb``
 and ``build/layout/fbcd.gds`` through ``flow/views.tcl``. The corner SPEFs
 come from the extraction that ``signoff run`` makes itself from
 ``build/layout/fbcd.def`` (the same routed design, written by the ECO
-stage). Sign-off writes them to ``build/signoff/fbcd/parasitics/`` after
-emptying that folder, and ``make signoff`` copies them into ``build/views/``
-once the command has run (``make corner-spef`` alone does the copy and fails
-when a file is missing). ``make views`` deletes them whenever it writes the
-other views, so that they never stand beside views of another layout. The
-kit has one set of extraction rules, so the three files are identical. A
-parent that times the block flat should read these, since they are what
-sign-off judged. ``fbcd.spef`` is kept for the timing models and the
-read-back. At the ports the two extractions move the block's figures by up
-to 19.0 ps at SS, 11.3 at TT and 10.9 at FF (run r11; 9.5, 6.5 and 5.0 on
-the first layout, run r07), so the models are that far from what sign-off
-timed.
+stage), in ``build/signoff/fbcd/parasitics/``. ``make corner-spef`` copies
+them into ``build/views/`` and fails when a file is missing or differs from
+the flow's own extraction of the final design (``build/layout/eco.spef``)
+in more than its date line. The flow extracts the routing as sign-off does,
+so the two files agree exactly for the same layout, and a SPEF of an older
+layout is refused. The kit has one set of extraction rules, so the three
+files are identical. A parent that times the block flat should read these,
+since they are what sign-off judged.
 
 The parent has no metal above M7, so nothing can cross the block, and the
 abstract blocks every routing layer it uses. The abstract writer blocks the
@@ -209,14 +204,15 @@ access point.
 
 Each timing model is written with only its own corner's cell libraries and
 the macros' typical views loaded, because with several corners loaded the
-fast model takes the slow clock-to-output. The models are written from the
+fast model takes the slow clock-to-output. Each model reads that corner's
+SPEF from sign-off. The models are written from the
 functional constraints without the input driving cells, since the model
 writer can count a driver into every arc. (With the present tools, an SS
 model written with the drivers came out the same byte for byte.) The setup
 and hold checks of the models contain the block's own derates (5%, and 10%
 on the macros), but the delays from the clock pins to the outputs contain
 none. Figures through the macros are estimates from their typical view. The exceptions
-that end on inner pins (the crossing bounds and the reconstruction loop) are
+that end on inner pins (the crossing bounds) are
 left out of the models, and none of them covers a path from or to a port.
 Scan shift has no model. The parent times it from the netlist, the SPEF and
 ``fbcd_shift.sdc``.
@@ -238,10 +234,8 @@ Ports                             Reason
 ================================  ====================================
 
 The tap cell is an empty subcircuit in the kit's CDL, and the fill cells
-have none, so the netlist without them loses no device. The SPEF is
-extracted with the kit's ``rcx_patterns.rules``, which has one model. It is
-extracted without ``-for_timing``, which hands the timer grounded
-capacitances only and would leave the couplings out of the file. The 62
+have none, so the netlist without them loses no device. The SPEFs are
+extracted with the kit's ``rcx_patterns.rules``, which has one model. The
 unused carry outputs of full adders drive no wire and have no entry.
 
 The constraints are written once the clock tree is marked built, so both
@@ -249,7 +243,12 @@ clocks are propagated and each port budget counts from the clock pin of one
 register (``-reference_pin``), the one nearest the mean clock arrival at all
 three corners. Driving cells are written without their library's name, so
 that the files read at every corner. The written files keep no comments, and the
-reason for each exception stays in the committed constraints.
+reason for each exception stays in the committed constraints. They are
+written from ``constraints/fbcd_func.sdc`` and ``fbcd_shift.sdc`` alone, so
+they carry the specification's constraints. The implementation's own file
+(``constraints/fbcd_implementation.sdc``: the reconstruction loop held to
+500 ps, and minimum input delays 6 ps early for the flow's two-corner
+sessions) is read only by synthesis and the layout.
 
 The read-back session links the netlist against the cell views, reads the
 SPEF onto it (every net with a load must be annotated) and reads
@@ -310,11 +309,7 @@ Output delay, max       Latest arrival at the output
 Output delay, min       Earliest arrival at the output
 ======================  ====================================================
 
-The routed database is timed at each corner with ``fbcd.spef`` and
-``flow/views.sdc``, from which the models were written, and the target fails
-when a model's figure differs from the block's by more than 1 ps, or when a
-port is timed on one side only. The block is also timed with the corner's
-SPEF from sign-off, and that difference is reported without a limit. Run
-r07 gives the figures on the first layout and run r11 on this one, where the
-models agree with the block within 0.64 ps over 352 ports at all three
-corners.
+The routed database is timed at each corner with sign-off's SPEF of that
+corner and ``flow/views.sdc``, from which the models were written, and the
+target fails when a model's figure differs from the block's by more than
+1 ps, or when a port is timed on one side only.

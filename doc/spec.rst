@@ -451,8 +451,11 @@ At SS (0.63 V, 100 C) the core cycle of 1,176 ps loses 35 ps of uncertainty,
 about 125 ps of flop overhead (clock to output and setup of the scan flop)
 and 5% OCV on data and clock. About 920 ps remain for logic, roughly 40 gate
 delays. The lane's reconstruction loop (two adds with the left pixel, the
-compares, a clamp of each candidate and a 3:1 select) needs about 400 ps and
-is held to 500 ps. A tile-buffer read leaves about 650 ps after the macro's
+compares, a clamp of each candidate and a 3:1 select) needs about 400 ps.
+Its requirement is one core cycle, which the functional constraints check
+like any other path. Synthesis and the layout hold it to 500 ps as well,
+from an implementation constraints file that sign-off does not read, so
+that it keeps its margin through layout. A tile-buffer read leaves about 650 ps after the macro's
 240 ps to reach the assembly register. The ``aclk`` cycle carries only
 registered AXI ports and the staging write.
 

@@ -69,7 +69,7 @@ RCX_RULES := $(KIT)/rcx_patterns.rules
 # ECO
 # Endpoints that pass by less than these margins are mended too; the ECO is
 # a no-op on a routed design that meets them. The flow reads hold at FF
-# within 0.7 ps of sign-off (run r11), and hold is kept to at least 9.7 ps
+# within 0.7 ps of sign-off (run r12), and hold is kept to at least 9.7 ps
 # at sign-off, so the ECO mends hold below 11 ps.
 ECO_SETUP_MARGIN := 0
 ECO_HOLD_MARGIN := 11

@@ -132,6 +132,16 @@ give the cause and the fix of each run that decided something.
      - 0
      - 9,005
      - `Sign-off of the lookahead <r11_release_signoff.rst>`_
+   * - r12
+     - 5151824
+     - whole sign-off of the working tree, only the record check failing
+     - +63.8 / +369.4
+     - 0
+     - +14.6 (FF)
+     - 0
+     - 0
+     - 8,956
+     - `Review fixes <r12_review_fixes.rst>`_
 
 The checks that the project writes were each seen to fail once on a bad
 input: `Checks seen to fail <checks_on_bad_inputs.rst>`_.
