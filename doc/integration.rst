@@ -31,14 +31,14 @@ sees none of them fire before it.
 
 The core clock's insertion delay, from the ``clk`` pin to the registers and
 macro clock pins, is what the filter's registers must be balanced with. The
-figures of the release run (r11) are:
+figures of the release run (r14) are:
 
 ======  ====================  ======================  ===================
 Corner  Latest arrival        Mean at port registers  Skew, with derates
 ======  ====================  ======================  ===================
-SS      294.5 ps (own check)  259.9 ps                69.6 ps (own check)
+SS      294.7 ps (own check)  259.9 ps                69.9 ps (own check)
 TT      \-                    201.5 ps                \-
-FF      195.4 ps (flow)       170.8 ps                49.3 ps (flow)
+FF      196.3 ps (flow)       170.8 ps                50.8 ps (flow)
 ======  ====================  ======================  ===================
 
 The port budgets count from the mean clock arrival at the port registers,
@@ -113,7 +113,7 @@ Chain  Clock   Flops
 The six flops of the three reset synchronizers are on no chain. With
 ``scan_mode`` at 1 the synchronizers pass ``rst_n`` and ``arst_n`` straight
 through, so the tester drives both resets. The project's scan check shifted
-a pattern through every chain of the routed netlist (run r11).
+a pattern through every chain of the routed netlist (run r14).
 
 Power
 -----
@@ -131,7 +131,7 @@ reach every one of them; ``build/layout/power_sources.toml`` lists them, each
 as five points along its strap. The IR report (``doc/ir.rst``) gives the grid
 in full.
 
-The sustained workload draws 114.0 mW at the typical corner, 92.7 mW
+In the release run r14 the sustained workload draws 114.0 mW at the typical corner, 92.7 mW
 of it in the 13 macros, which is about 163 mA on each rail at 0.7 V. The
 macros' figures are the specification's assumption (3 mW per 128x64, 2 mW per
 64x64, 1 mW for the 64x28) added to what their typical Liberty views give,
@@ -312,4 +312,6 @@ Output delay, min       Earliest arrival at the output
 The routed database is timed at each corner with sign-off's SPEF of that
 corner and ``flow/views.sdc``, from which the models were written, and the
 target fails when a model's figure differs from the block's by more than
-1 ps, or when a port is timed on one side only.
+1 ps, or when a port is timed on one side only. In the release run r14 the
+models agree with the block within 0.66 ps over 352 ports at all three
+corners.

@@ -498,10 +498,10 @@ macros take 3,365 um2 (ten 128x64 at 281 um2, two 64x64 at 234 um2 and the
 
 No macro is rotated by 90 degrees, since their pins are on M4.
 
-.. image:: figures/placed_r11.png
+.. image:: figures/placed_r14.png
    :alt: Placed FBCD with the request queue's entries and gates highlighted in the west strip
 
-*Placed design of run r11 (commit f9b3a5d). The request queue's entries and
+*Placed design of the release run r14 (commit a57e9ef). The request queue's entries and
 clock gates are highlighted in green, in their block east of the port
 registers; the tile buffer's eight banks stand in four columns beside it.*
 

@@ -3,8 +3,8 @@ Runs
 
 One row for each run that reached a stage, newest last. Timing is at the SS
 corner (0.63 V, 100 C) with the constraints' uncertainty and 5% derates, from
-the placement estimate of the wires up to r03 and from the router's
-extraction after it. A dash marks a figure that the run's stage does not
+the placement estimate of the wires up to r03 and from extracted parasitics
+after it (sign-off's own in the runs of the whole command). A dash marks a figure that the run's stage does not
 give. Area is the standard-cell area of the design at that stage. The records beside this table
 give the cause and the fix of each run that decided something.
 
@@ -142,6 +142,26 @@ give the cause and the fix of each run that decided something.
      - 0
      - 8,956
      - `Review fixes <r12_review_fixes.rst>`_
+   * - r13
+     - b2da25b
+     - whole sign-off from a clean clone, record written, SIGNOFF PASS
+     - +63.8 / +369.4
+     - 0
+     - +14.6 (FF)
+     - 0
+     - 0
+     - 8,956
+     - `Release 1.0 <r14_release.rst>`_
+   * - r14
+     - a57e9ef
+     - release sign-off from a clean clone, SIGNOFF PASS
+     - +63.8 / +369.4
+     - 0
+     - +14.6 (FF)
+     - 0
+     - 0
+     - 8,956
+     - `Release 1.0 <r14_release.rst>`_
 
 The checks that the project writes were each seen to fail once on a bad
 input: `Checks seen to fail <checks_on_bad_inputs.rst>`_.
