@@ -51,12 +51,12 @@ Views at a parent level         the TT model in place of the SS       ``views ch
                                 without derates; the same with        ``req_ready`` and FAIL; with ideal
                                 ideal clocks                          clocks ``+214.70`` at input setup and
                                                                       FAIL
-Corner SPEF against the layout  (run r12) sign-off's SPEFs beside   ``is not the extraction of this
-                                a layout whose extraction differs     layout's build/layout/eco.spef``, make
-                                                                      fails and copies nothing
-Views on sign-off's SPEF        (run r12) the SS model of run r11     ``views check: FAIL``, ``req_valid max
-                                timed against the block of run r12,   51.10 ps against 68.97 ps`` and more
-                                both on sign-off's SPEF               misses, exit 1
+Corner SPEF against the layout  (run r12) sign-off's SPEFs of run     ``is not the extraction of this
+                                r11 beside this layout                layout's build/layout/eco.spef``,
+                                                                      make fails and copies nothing
+Views on sign-off's SPEF        (run r12) the SS model of run r11     ``views check: FAIL``, ``req_valid
+                                timed against this block, both on     max 51.10 ps against 68.97 ps`` and
+                                sign-off's SPEF                       more misses, exit 1
 Clock insertion and skew        six extra buffers ahead of one        ``insertion 574.5 ps ... skew 341.2 ps``,
 (``checks/clock_tree.py``)      macro's read clock; a database        FAIL; ``no tree was built``, FAIL; a
                                 without a tree; no database           missing database cannot run, FAIL

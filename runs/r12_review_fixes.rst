@@ -1,5 +1,5 @@
-r12: random-start resets, specification-only sign-off constraints, views from sign-off's parasitics, and the flow's view of hold
-==============================================================================================================================
+r12: review fixes of the hand-off
+=================================
 
 Four findings of a review of the hand-off were fixed before the release
 run. Each was run on the RTL, on the routed database of run r11, or on a
