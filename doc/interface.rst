@@ -74,9 +74,12 @@ Bits          Field
 Configuration registers
 -----------------------
 
-Every register resets to 0 with the core domain. A packet with a register
-number not in this table has no effect on any register, but it still acts as
-a barrier and still invalidates both caches.
+Every register resets with the core domain, to 0 except for AXI_ATTR. A
+packet with a register number not in this table has no effect on any
+register, but it still acts as a barrier and still invalidates both caches.
+Register 4 exists from release 1.1 on. In release 1.0 it is not in the table,
+and the read attributes are the constants that the AXI port table gives for
+that release.
 
 ======  ============  ======  ===============================================
 Number  Name          Bits    Meaning
@@ -92,6 +95,12 @@ Number  Name          Bits    Meaning
                               are ``TILE_PITCH * 16`` bytes apart.
 3       QUANT_MODE    [1:0]   Quantizer mode ``m``. A step code ``s`` of
                               the header gives a shift of ``s + m``.
+4       AXI_ATTR      [10:0]  Read attributes of every AXI read: ARCACHE in
+                              bits [3:0], ARPROT in [6:4] and ARQOS in
+                              [10:7]. Resets to 0x02F: ARCACHE 4'b1111
+                              (normal, write-back, read and write
+                              allocate), ARPROT 3'b010 (unprivileged,
+                              non-secure, data) and ARQOS 0. Release 1.1.
 ======  ============  ======  ===============================================
 
 Value bits outside the listed field are ignored. Addresses wrap modulo 2^40.
@@ -162,11 +171,14 @@ axi_arlen     out    8      Beats minus one, 0 to 15.
 axi_arsize    out    3      Constant 4 (16 bytes a beat), the data width.
 axi_arburst   out    2      Constant 1 (INCR), the only burst type used.
 axi_arid      out    4      Constant 0. One ID, so data returns in order.
-axi_arcache   out    4      Constant 0 (device non-bufferable), the value
-                            for a master without cache attributes.
-axi_arprot    out    3      Constant 0 (unprivileged, secure, data).
+axi_arcache   out    4      Release 1.1: ARCACHE of AXI_ATTR, see below.
+                            Release 1.0: constant 0 (device
+                            non-bufferable).
+axi_arprot    out    3      Release 1.1: ARPROT of AXI_ATTR. Release 1.0:
+                            constant 0 (unprivileged, secure, data).
 axi_arlock    out    1      Constant 0 (normal access).
-axi_arqos     out    4      Constant 0, no priority.
+axi_arqos     out    4      Release 1.1: ARQOS of AXI_ATTR. Release 1.0:
+                            constant 0.
 axi_rvalid    in     1      Read data valid.
 axi_rready    out    1      Read data ready. 1 whenever the fabric domain is
                             out of reset.
@@ -182,6 +194,28 @@ Every burst is INCR, at most 16 beats long, and never crosses a 4 KB address
 boundary. While the fabric domain is in reset ``axi_arvalid`` and
 ``axi_rready`` are 0. Read addresses are taken in issue order and all of them
 use one ID, so the data of each burst arrives in the order of its address.
+
+Read attributes (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every read that FBCD issues is caused by one texture request: a header line
+by the request whose lookup missed it, a header line fetched ahead by the
+request whose lookup started that fetch, and a payload burst by the request
+that allocated the tile. ``axi_arcache``, ``axi_arprot`` and ``axi_arqos``
+of a read carry the AXI_ATTR value in force when that request was taken.
+This holds for every part of a burst split at a 4 KB boundary, and for a
+read whose data is still arriving when a later packet is applied. The value
+in force is that of the last AXI_ATTR packet applied since the last core
+reset, or the reset value 0x02F if there was none. Because a packet is a
+barrier, every read for a request taken before the packet carries the old
+value and every read for a request taken after it the new one. The three
+outputs are defined only while ``axi_arvalid`` is 1. A fabric reset leaves
+AXI_ATTR as it is.
+
+With the reset value every read is a normal, cacheable, non-secure access,
+so the L2 fabric may allocate the lines that neighbouring tiles read again.
+Software that needs device or secure reads writes AXI_ATTR before its first
+texture request.
 
 Tile format
 -----------
@@ -363,8 +397,8 @@ order or overlap.
 
 Core reset (``rst_n``).
   Every texture request and configuration packet that was taken is lost,
-  and no quad is returned for it. The configuration registers, the tile
-  directory and the header cache are cleared. ``req_ready`` and
+  and no quad is returned for it. The configuration registers take their
+  reset values, and the tile directory and the header cache are cleared. ``req_ready`` and
   ``tex_valid`` are 0 from the third ``clk`` edge after ``rst_n`` falls, at
   the latest, until the third edge after ``rst_n`` rises, at the earliest.
   A transfer taken on an earlier edge is lost with the rest. The fabric domain finishes every burst
