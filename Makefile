@@ -6,7 +6,10 @@ BUILD := build
 FLOW_HOME ?= /opt/orfs/flow
 KIT := $(FLOW_HOME)/platforms/asap7
 
-read_design = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+# Release 1.1 is built from its own design file, which names the patched
+# copy of the sources (flow/functional_eco.mk).
+DESIGN_JSON ?= design.json
+read_design = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print($(1))')
 
 RTL_FILES := $(call read_design," ".join(d["files"]))
 BENCH_TOP := $(call read_design,d["bench"]["top"])
@@ -63,6 +66,24 @@ platform: $(TECH_LEF)
 
 synth: $(NETLIST)
 
+# Release that make signoff builds and signs off: 1.1 is the functional ECO
+# on release 1.0's routed database (flow/functional_eco.mk), and 1.0 the
+# routed database alone.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+FINAL_DIR = $(BUILD)/layout
+FINAL_DESIGN := design.json
+else ifeq ($(RELEASE),1.1)
+SIGNOFF_CONFIG := signoff/$(TOP)_1_1.toml
+FINAL_DIR = $(BUILD)/eco/layout
+FINAL_DESIGN := eco/design.json
+else
+$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+endif
+SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
+FINAL_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FINAL_DESIGN)"))["files"]))')
+
 # Layout stages
 -include flow/layout.mk
 
@@ -71,6 +92,8 @@ layout:
 	@echo "layout: flow/layout.mk is missing, so there are no layout stages" >&2
 	@exit 1
 endif
+
+include flow/functional_eco.mk
 
 -include tools/equiv.mk
 include tools/checks.mk
@@ -81,7 +104,7 @@ lint: lint-rules
 
 bench: $(BENCH_FILES)
 	@mkdir -p $(BUILD)/bench
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	@python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' \
 	  > $(BUILD)/bench/runs.txt
 	@passed=0; failed=0; run=0; \
 	while IFS= read -r words; do \
@@ -106,6 +129,8 @@ ci:
 	$(MAKE) lint
 	$(MAKE) model-test
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage
+	$(MAKE) eco-sources
+	signoff run signoff/$(TOP)_1_1.toml --only lock,design,bench,mutants,coverage
 	$(MAKE) place check-floorplan
 	$(MAKE) equiv
 	$(MAKE) early
@@ -124,13 +149,17 @@ early: $(EARLY_INPUT)
 # --release holds the run to the release bars.
 SIGNOFF_FLAGS ?=
 
-signoff: $(NETLIST) layout
-	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) -D power_sources=$(LAYOUT_DIR)/power_sources.toml; status=$$?; \
+signoff: $(NETLIST) layout $(if $(filter 1.1,$(RELEASE)),functional-eco)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -D power_sources=$(LAYOUT_DIR)/power_sources.toml; status=$$?; \
 	$(MAKE) --no-print-directory corner-spef || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
 	$(MAKE) --no-print-directory loop-slack || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; exit $$status
+
+# Release 1.0 alone, as it was signed off
+signoff-1.0:
+	$(MAKE) --no-print-directory RELEASE=1.0 signoff
 
 # Own checks of the targets that the command does not measure
 checks:
@@ -138,7 +167,7 @@ checks:
 	-@$(MAKE) --no-print-directory check-clock-tree
 	-@python3 checks/utilization.py --def $(LAYOUT_DIR)/floorplan.def \
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) --result $(CHECK_DIR)/results/utilization.txt
-	-@python3 checks/slvt_share.py --config signoff/$(TOP).toml \
+	-@python3 checks/slvt_share.py --config $(SIGNOFF_CONFIG) \
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) --result $(CHECK_DIR)/results/slvt_share.txt
 	-@$(MAKE) --no-print-directory check-scan-shift
 	-@$(MAKE) --no-print-directory check-xprop

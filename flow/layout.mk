@@ -279,8 +279,8 @@ EARLY_INPUT := $(LAYOUT_DIR)/place.def
 .PHONY: floorplan pdn scan place cts_trial cts route extract eco gds picture route-picture pin-map check-floorplan layout
 
 # Hand-off views
-# They are written from the database after the ECO, each in a session of
-# its own. A timing model sees only its own corner's views, since with
+# They are written from the release's final database, after its last ECO,
+# each in a session of its own. A timing model sees only its own corner's views, since with
 # several loaded the fast model takes the slow clock-to-output. Each
 # corner's model and constraints are written from the SPEF that sign-off
 # timed at that corner, so the views follow make signoff's run of the
@@ -299,20 +299,20 @@ VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.odb .def .gds .lef .v _physical.v
 # after its run these are the files that it timed. The flow's own
 # extraction of the final design is the same apart from its date line,
 # which shows that they belong to this layout.
-SIGNOFF_PARASITICS := $(BUILD)/signoff/$(TOP)/parasitics
+SIGNOFF_PARASITICS := $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics
 CORNER_SPEFS := $(addprefix $(VIEWS_DIR)/$(TOP)_,ss.spef tt.spef ff.spef)
 
-corner-spef: $(LAYOUT_DIR)/eco.spef
+corner-spef: $(FINAL_DIR)/eco.spef
 	@mkdir -p $(VIEWS_DIR)
 	@rm -f $(CORNER_SPEFS)
-	@layout=$$(grep -v '^\*DATE' $(LAYOUT_DIR)/eco.spef | sha256sum); \
+	@layout=$$(grep -v '^\*DATE' $(FINAL_DIR)/eco.spef | sha256sum); \
 	for corner in SS TT FF; do \
 	  source=$(SIGNOFF_PARASITICS)/$$corner.spef; \
 	  if ! head -n 5 $$source 2>/dev/null | grep -q '^\*DESIGN "$(TOP)"'; then \
 	    echo "views: $$source is missing or not a SPEF of $(TOP)" >&2; exit 1; \
 	  fi; \
 	  if [ "$$(grep -v '^\*DATE' $$source | sha256sum)" != "$$layout" ]; then \
-	    echo "views: $$source is not the extraction of this layout's $(LAYOUT_DIR)/eco.spef" >&2; exit 1; \
+	    echo "views: $$source is not the extraction of this layout's $(FINAL_DIR)/eco.spef" >&2; exit 1; \
 	  fi; \
 	done
 	@for corner in SS TT FF; do \
@@ -324,16 +324,16 @@ corner-spef: $(LAYOUT_DIR)/eco.spef
 $(CORNER_SPEFS):
 	@echo "views: $@ comes from sign-off's extraction, so make signoff must run first" >&2; exit 1
 
-VIEWS_ENV = $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_SDC) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+VIEWS_ENV = $(LAYOUT_ENV) LAYOUT_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_SDC) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
             TYPICAL_LIB_FILES="$(TYPICAL_CELL_LIBS) $(MACRO_LIBS)" PHYSICAL_CELLS="$(PHYSICAL_CELLS)"
 
-$(VIEWS_DIR)/views.sha: FORCE $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/$(TOP).gds $(CORNER_SPEFS)
-	$(call stamp,flow/views.tcl $(VIEWS_SDC) $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/$(TOP).gds $(CORNER_SPEFS) \
+$(VIEWS_DIR)/views.sha: FORCE $(FINAL_DIR)/eco.odb $(FINAL_DIR)/$(TOP).gds $(CORNER_SPEFS)
+	$(call stamp,flow/views.tcl $(VIEWS_SDC) $(FINAL_DIR)/eco.odb $(FINAL_DIR)/$(TOP).gds $(CORNER_SPEFS) \
 	  $(SDC_FILES) $(FAST_VIEWS) $(TYPICAL_CELL_LIBS),$(call settings_of,$(VIEW_SETTINGS)))
 
 # The last session reads every view back and fails on a view that does not.
 $(VIEW_FILES) &: $(VIEWS_DIR)/views.sha
-	cp $(LAYOUT_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).gds
+	cp $(FINAL_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).gds
 	@for view in $(VIEW_SESSIONS); do \
 	  echo "views: $$view, log in $(VIEWS_DIR)/$$view.log"; \
 	  VIEW=$$view $(VIEWS_ENV) $(PNR) flow/views.tcl > $(VIEWS_DIR)/$$view.log 2>&1 \
@@ -363,7 +363,7 @@ views_check_libs_ss = $(CELL_LIBS) $(MACRO_LIBS)
 views_check_libs_tt = $(TYPICAL_CELL_LIBS) $(MACRO_LIBS)
 views_check_libs_ff = $(FAST_CELL_LIBS) $(MACRO_LIBS)
 
-VIEWS_CHECK_ENV = PORTS="$(VIEWS_CHECK_PORTS)" DATABASE=$(LAYOUT_DIR)/eco.odb VIEWS_SDC=$(VIEWS_SDC) \
+VIEWS_CHECK_ENV = PORTS="$(VIEWS_CHECK_PORTS)" DATABASE=$(FINAL_DIR)/eco.odb VIEWS_SDC=$(VIEWS_SDC) \
                   TECH_LEF=$(TECH_LEF) PARENT_TOP=$(PARENT_TOP) PARENT_NETLIST=$(PARENT_NETLIST) \
                   PARENT_SDC=$(PARENT_SDC)
 
@@ -389,9 +389,9 @@ views-check-%: FORCE $(VIEW_FILES) $(VIEWS_DIR)/$(TOP)_%.spef
 # Decoder loop against its one-cycle requirement, at SS on sign-off's SPEF
 LOOP_DIR := $(BUILD)/loop
 
-loop-slack: $(LAYOUT_DIR)/eco.odb $(VIEWS_DIR)/$(TOP)_ss.spef
+loop-slack: $(FINAL_DIR)/eco.odb $(VIEWS_DIR)/$(TOP)_ss.spef
 	@mkdir -p $(LOOP_DIR)
-	@DATABASE=$(LAYOUT_DIR)/eco.odb SPEF=$(VIEWS_DIR)/$(TOP)_ss.spef SDC_FILE=$(FUNC_SDC) \
+	@DATABASE=$(FINAL_DIR)/eco.odb SPEF=$(VIEWS_DIR)/$(TOP)_ss.spef SDC_FILE=$(FUNC_SDC) \
 	  LIB_FILES="$(CELL_LIBS) $(MACRO_LIBS)" $(PNR) flow/loop_slack.tcl > $(LOOP_DIR)/loop_slack.rpt 2>&1 \
 	  || { tail -20 $(LOOP_DIR)/loop_slack.rpt; exit 1; }
 	@grep '^loop:' $(LOOP_DIR)/loop_slack.rpt
