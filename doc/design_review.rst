@@ -6,7 +6,10 @@ requirements and the plan. They worked concrete cases through it and
 reported only faults they could show. A second reading of the plan later
 added two cases (S1 and S2). The change that fixed S2, a request lookahead
 for whole-tile reads, was reviewed in the same way before its RTL was
-written, which added R1 to R3. Each row gives the failing case, its severity,
+written, which added R1 to R3. Release 1.1 fixes a fault of the released
+interface (A1), found by reading its AXI table against the AMBA AXI protocol
+specification, and the change was reviewed in the same way, which added E1
+to E5. Each row gives the failing case, its severity,
 the fix and the test or run that covers it. Bench runs are named by their
 ``+test`` plusarg (see the testbench document).
 
@@ -173,3 +176,70 @@ the fix and the test or run that covers it. Bench runs are named by their
      - One clock gate for each entry and no hold selects. ``NUM_DECODERS``
        stays at 4, the only legal value that reaches 3,400 Mpixel/s.
      - The synthesis cell count by unit (run r08) and the clock-tree check
+   * - A1
+     - Release 1.0 drives ``axi_arcache`` and ``axi_arprot`` with 0, so every
+       read is Device Non-bufferable and Secure (AMBA AXI protocol
+       specification, the sections on memory types and on access
+       permissions). The L2 fabric may not allocate the header lines and
+       payloads that neighbouring tiles read again, and a GPU in the
+       Non-secure world has every read refused by the address filter, so
+       every tile returns ``tex_error``.
+     - serious
+     - AXI_ATTR (register 4) gives ARCACHE, ARPROT and ARQOS. It resets to
+       normal write-back cacheable, non-secure, unprivileged data, and each
+       read carries the value in force when its request was taken.
+       Release 1.1, made as a functional ECO on 1.0's routed database.
+     - The per-read attribute check of the AXI monitor in every run;
+       ``directed`` (every bit of each field at 0 and 1, the Secure
+       setting among them); the two faults of the 1.1 sign-off; runs r15
+       to r17
+   * - E1
+     - An ECO made as the difference of two synthesized netlists removes
+       and adds placed start cells, since synthesis restructures across
+       units and 1.0's routed netlist holds scan flops, chains and repair
+       buffers that no synthesized netlist has.
+     - serious
+     - The ECO is a scripted edit of 1.0's routed netlist. It copies only
+       the cones of the 110 new registers and the 11 attribute ports from
+       the 1.1 netlist, back to registers, macros and ports of both
+       designs, and repairs new cells alone. No start cell is removed.
+     - The 1.1 sign-off's frozen check (placement, pins, pin order,
+       outline, ports) with the goal cells_moved = 0; its equiv and rtl
+       checks; run r15
+   * - E2
+     - A core register sampled by the fabric side is no safe crossing. A
+       core reset in mid-traffic changes it while the fabric still loads
+       queued commands, and in the surplus case a burst can still be in
+       flight when the barrier applies.
+     - serious
+     - The attributes travel in the command FIFO's words, 11 bits more in
+       each entry and in the fabric's command word, under the existing
+       qualified crossing and its bound of one core period.
+     - The per-read attribute check in every run, with a change while a
+       burst's data is arriving (``directed``) and with reads queued at a
+       core reset (``core_reset``); the 1.1 sign-off's crossings check
+   * - E3
+     - A thirteenth bench run fails the bench check, which allows twelve.
+     - serious
+     - The new cases join ``directed``, ``core_reset`` and
+       ``fabric_reset``.
+     - The 1.1 sign-off's bench check
+   * - E4
+     - Mutants cannot be named, since sign-off draws its own and the new
+       logic is about 1% of the RTL.
+     - serious
+     - Every line and branch of the new logic is covered, and two faults
+       special to the change (a field bit held at its reset value, the
+       register written before the barrier drains) are planted by the 1.1
+       sign-off.
+     - The 1.1 sign-off's coverage, mutants and faults checks
+   * - E5
+     - The command-word bits feed ports timed on ``aclk`` and chain 7 is the
+       fabric's chain, so fabric flops on the core clock or on a core chain
+       break timing and scan.
+     - serious
+     - Each new flop hangs on a clock leaf of its own domain and joins a
+       chain of that domain: the command-word bits on ``aclk`` and chain 7,
+       the register and FIFO bits on ``clk`` and chain 2.
+     - The 1.1 sign-off's equiv (clocks) and crossings checks; the own
+       scan shift check with chain 2 at 1,828 and chain 7 at 353 flops

@@ -202,7 +202,8 @@ without payload included.
 ``rd_qx[2:0]``, ``rd_qy[2:0]``; ``u_tbuf`` registers the bank address, and ``rd_data[127:0]`` comes from the banks in the second cycle after the request.
 
 **Crossing** (``u_fetch`` and ``u_axi``): the command FIFO (eight entries of
-``{address[39:4], beats-1[3:0]}``, written in ``clk``, Gray write pointer
+``{address[39:4], beats-1[3:0]}``, and from release 1.1 on
+``{attributes[10:0], address[39:4], beats-1[3:0]}``, written in ``clk``, Gray write pointer
 synchronized into ``aclk`` by ``u_cmd_gray_sync``, words read into
 ``cmd_word_q``); the staging write pointer (8 bits, Gray, synchronized into
 ``clk`` by ``u_wptr_gray_sync``); the staging error bits (128 flops in
@@ -373,6 +374,28 @@ misses on the pending line waits for its fill and
 then reads its header; an error in that fill makes the waiting tile an error
 tile and validates no set of the line. A lookup that misses on another line
 first completes the pending fill and then requests its own line.
+
+Read attributes (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``u_cfg`` holds AXI_ATTR in ``read_attr``, which resets to 0x02F and is
+written at the barrier like every other register. ``u_fetch`` puts it into
+bits [50:40] of every command that it pushes, header lines and bursts alike,
+and ``u_axi`` drives ``axi_arcache``, ``axi_arprot`` and ``axi_arqos`` from
+bits [43:40], [46:44] and [50:47] of ``cmd_word_q``. So the attributes cross
+with the address, under the same qualified crossing and bound, and a read
+leaves with the value that was in force when its command was pushed,
+however long it waits in the FIFO or for ``axi_arready``.
+
+Commands are pushed in the request's epoch. A barrier applies only once no
+slot is filling and no header line fetched ahead is in flight. A tile's
+slot turns valid only once its lanes have read the last quadrant's words,
+and a quadrant's last burst is pushed as soon as the FIFO has room, which
+it has once the first beat of the burst before it has been written. So no
+burst of an older tile is still waiting to be pushed when the register
+changes. The assertion ``attr_held_while_issuing`` in ``u_fetch`` checks
+this in every bench run. A core reset puts ``read_attr`` back to 0x02F, and
+commands already in the FIFO keep the value they were pushed with.
 
 Hit latency
 ~~~~~~~~~~~

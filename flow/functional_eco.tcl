@@ -69,7 +69,10 @@ proc find_net {name} {
   return $net
 }
 
+# Bus brackets in an instance name are stored escaped, as the netlist reader
+# stores those of the start cells, or the extraction loses the cell's nets.
 proc eco_cell {name master} {
+  set name [string map {[ \\[ ] \\]} $name]
   set cell [$::db findMaster $master]
   if {$cell eq "NULL"} {
     error "eco11: no master $master"
