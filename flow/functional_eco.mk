@@ -75,3 +75,15 @@ $(ECO_LAYOUT)/$(TOP).gds: $(ECO_LAYOUT)/gds.sha
 functional-eco: $(ECO_LAYOUT)/eco.odb $(ECO_LAYOUT)/$(TOP).gds
 
 .PHONY: functional-eco
+
+# Picture of the routed release 1.1, with the added cells highlighted
+$(ECO_LAYOUT)/routed.png: $(ECO_LAYOUT)/$(TOP).def flow/eco_picture.tcl
+	$(if $(OPENROAD_GUI),,$(error tools/tools.mk names no OPENROAD_GUI to draw the layout picture))
+	@echo "layout: picture $@"
+	@LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(ECO_ENV) $(OPENROAD_GUI) flow/eco_picture.tcl \
+	  > $(ECO_LAYOUT)/picture.log 2>&1 || { tail -20 $(ECO_LAYOUT)/picture.log; exit 1; }
+	@grep '^picture:' $(ECO_LAYOUT)/picture.log
+
+eco-picture: $(ECO_LAYOUT)/routed.png
+
+.PHONY: eco-picture
