@@ -70,19 +70,21 @@ document, The tile directory and the header cache). The only later writes are
 case files, which are loaded after both resets.
 
 A burst is answered 100 ns after its address handshake, and its beats follow
-without gaps. Later bursts wait for earlier ones, in
-order. ``axi_arready`` is 1 unless a test draws a random wait of up to 60
-``aclk`` cycles after each address. A test can open an error window, a range of
-addresses whose beats carry SLVERR or DECERR, and the traffic runs also mark
-10% of the good beats EXOKAY. The slave is reset by ``arst_n``: it drops every
-burst and stops its beats at once.
+without gaps. Later bursts wait for earlier ones, in order. ``axi_arready`` is
+1 unless a test draws a random wait of up to 60 ``aclk`` cycles after each
+address, or holds it low for a fixed number of cycles after each address so
+that read addresses queue inside the block. A test can open an error window, a
+range of addresses whose beats carry SLVERR or DECERR, and the traffic runs
+also mark 10% of the good beats EXOKAY. The slave is reset by ``arst_n``: it
+drops every burst and stops its beats at once.
 
 A test can also name a slow range. A burst whose address falls in it is
 answered later by a given time (1 or 2 us in the tests), and every burst
 behind it waits, because one ID returns in order. The burst log keeps, for
-each burst, its address, its length, the time of its address handshake and
-the time of its last beat. The tests read from it whether a header line was
-still in flight when a lookup or a configuration packet arrived.
+each burst, its address, its length, its read attributes, the time of its
+address handshake and the time of its last beat. The tests read from it
+whether a header line was still in flight when a lookup or a configuration
+packet arrived.
 
 Scoreboard
 ----------
@@ -91,9 +93,10 @@ Returns are in request order, so the scoreboard keeps one queue. The expected
 quad is computed when a request is taken, from the memory and the
 configuration that FBCD holds at that moment. That configuration changes when
 a packet is taken, since the barrier holds back every later request, and it
-goes to 0 with a core reset. The reference package decodes each tile once per
-configuration, and an open error window turns a tile into an error tile when
-it covers a beat of the tile's header line or a beat that its decode reads.
+returns to the reset values with a core reset. The reference package decodes
+each tile once per configuration, and an open error window turns a tile into
+an error tile when it covers a beat of the tile's header line or a beat that
+its decode reads.
 
 After a fabric reset the scoreboard accepts either the right quad or an error
 for every request that was waiting when ``arst_n`` fell, and for every request
@@ -159,8 +162,9 @@ Checks
        taken before the reset returns
      - Resets
    * - Bursts are INCR of 16 bytes a beat, at most 16 beats, aligned, never
-       across 4 KB, with the constant attributes
-     - AXI read port
+       across 4 KB, with ID 0 and ARLOCK 0. ARCACHE, ARPROT and ARQOS are 0
+       in release 1.0 and those of AXI_ATTR from release 1.1.
+     - AXI read port, Read attributes
    * - ``axi_arvalid`` and the address held until ``axi_arready``
      - AXI read port
    * - ``axi_arvalid`` and ``axi_rready`` are 0 from the fourth ``aclk`` edge
@@ -179,11 +183,11 @@ each test.
 Runs
 ----
 
-The cycle counts are those of the current RTL (288-entry queue, header line
-fetched ahead) at the default period, up to the end of each run. Together the
-twelve runs take about 905,000 cycles. With the sign-off build they take
-19 seconds in Verilator one after the other on the project machine, and the
-slowest run (``core_reset``) takes 3.7 seconds. All twelve pass.
+The cycle counts are those of the release 1.0 RTL and bench (288-entry queue,
+header line fetched ahead) at the default period, up to the end of each run.
+Together the twelve runs take about 905,000 cycles. With the sign-off build
+they take 19 seconds in Verilator one after the other on the project machine,
+and the slowest run (``core_reset``) takes 3.7 seconds. All twelve pass.
 
 The RTL before the request queue change (32 entries, no fetch ahead) gives
 803.8 Mpixel/s in ``wholetile``, which fails its bar. ``directed``,
@@ -217,8 +221,8 @@ zero start, pass on it.
      - 2,400 random requests over 80 tiles of every kind: hits, misses and
        hits behind misses, 80% texel ready, short arready waits, EXOKAY
        beats, configuration packets in traffic (bases, quant mode, register
-       numbers above 3), a move to a configuration whose addresses wrap at
-       2^40, and hit probes.
+       numbers above 3, which from release 1.1 include AXI_ATTR), a move to
+       a configuration whose addresses wrap at 2^40, and hit probes.
      - Return rules, barrier
      - 60,000
    * - ``+test=backpressure +seed=2``
@@ -235,7 +239,8 @@ zero start, pass on it.
        by every configuration packet, header replacement in every set,
        quadrants that end in width 0, full queues on one tile, over seven
        and over eight tiles and ahead of a packet, a lookup into a line
-       fetched ahead, and a packet while such a line is in flight.
+       fetched ahead, and a packet while such a line is in flight. From
+       release 1.1 also AXI_ATTR written in traffic.
      - O1 to O5, S1, R1, header cache
      - 77,000
    * - ``+test=errors``
@@ -247,12 +252,14 @@ zero start, pass on it.
      - 21,000
    * - ``+test=core_reset``
      - Core reset swept over 96 ``clk`` and 48 ``aclk`` cycles from the first
-       beat of a fill, then a core reset with a full queue.
+       beat of a fill, then a core reset with a full queue. From release
+       1.1 AXI_ATTR over the resets.
      - L1
      - 198,000
    * - ``+test=fabric_reset``
      - Fabric reset swept over 80 ``aclk`` and 48 ``clk`` cycles from the
-       first beat of a fill, then a fabric reset with a full queue.
+       first beat of a fill, then a fabric reset with a full queue. From
+       release 1.1 AXI_ATTR over the resets.
      - L1, L2
      - 204,000
    * - ``+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+2``
@@ -455,6 +462,124 @@ line is still on its way (the case fails otherwise).
   headers, so a stale line entered after the packet would fail the data
   check, and the line must be fetched again from the new base.
 
+Read attributes (release 1.1)
+-----------------------------
+
+From release 1.1 ``axi_arcache``, ``axi_arprot`` and ``axi_arqos`` carry
+AXI_ATTR, and the monitor checks them on every read address handshake of
+every run. ARID, ARSIZE, ARBURST and ARLOCK keep their constants.
+
+The bench cannot tell which request caused a read, and it does not need to.
+A packet lets no later request in before every earlier request has returned
+and every fill and line fetched ahead has ended, so the reads still to come
+always belong to requests of one AXI_ATTR value. The bench keeps AXI_ATTR as
+taken from the request port, which goes back to 0x02F on a core reset and is
+left alone by a fabric reset, and copies it into the value in force whenever
+it takes a texture request. The rule is then: a read address must carry the
+value in force on the ``aclk`` edge where its ``axi_arvalid`` is first seen
+at 1, which is the value of the last texture request taken before that edge.
+
+The value is taken when ``axi_arvalid`` rises rather than at the handshake
+because of the core reset. An address that is waiting on ``axi_arready``
+when ``rst_n`` falls belongs to a lost request, but the fabric domain has to
+hold it until it is taken, and with a slow ``axi_arready`` that can come
+after the first request of the new configuration. Reads issued between the
+fall of ``rst_n`` and the first request taken after the release also still
+carry the old value. A packet never meets this case, since no address of an
+earlier request is left by the time a later request is taken.
+
+Every case below also checks from the burst log that it produced the reads
+it is meant to, for example reads at the old value issued after the packet
+was taken. Over the directed run every bit of each field must be seen at 0
+and at 1. Bits 11 to 39 of every AXI_ATTR packet carry random values, which
+must be ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 60 18
+
+   * - Case
+     - What is sent and checked
+     - Run
+   * - Requests in flight
+     - Four fresh tiles and then AXI_ATTR 0x000 (device non-bufferable,
+       secure, unprivileged), with reads at the old value issued after the
+       packet was taken. Then 0x3c5 and 0x7ff back to back, of which 0x3c5
+       must never reach AXI, and a packet to QUANT_MODE that keeps 0x7ff.
+     - ``directed``
+   * - Full queue
+     - 292 requests with two fresh tiles among them, then AXI_ATTR 0x555. The
+       packet is taken with 292 requests ahead of it and nothing behind it,
+       and the tiles behind it are fetched under 0x555.
+     - ``directed``
+   * - Slow ``axi_arready``
+     - The memory holds ``axi_arready`` low for 100 ``aclk`` cycles after
+       every address. Six fresh tiles, AXI_ATTR 0x2aa and three more tiles,
+       then the same with a random value. After each packet was taken, reads
+       at the old value must still be issued, and some address must have
+       waited at least 50 cycles.
+     - ``directed``
+   * - Across 4 KB
+     - AXI_ATTR 0x1c3, then the tiles of 17-unit quadrants across a 4 KB
+       boundary. Bursts with 0x1c3 must end and start at a boundary.
+     - ``directed``
+   * - Line fetched ahead
+     - AXI_ATTR 0x4b6, and the header line fetched ahead must carry it.
+     - ``directed``
+   * - Core reset
+     - AXI_ATTR 0x555, six fresh tiles behind the slow ``axi_arready``, and
+       a core reset with requests waiting once three reads have been issued.
+       After the release at least six reads must carry 0x02F, and at most
+       one read, the address that waited at the reset, another value. The
+       sweep writes one of six values after every second reset, so half of
+       its resets start from a value other than 0x02F.
+     - ``core_reset``
+   * - Fabric reset
+     - The same with 0x2aa and a fabric reset. Every read after the release
+       carries 0x2aa. The sweep writes a new value every eighth step.
+     - ``fabric_reset``
+
+In ``traffic`` and ``backpressure`` the packets to register numbers above 3
+include register 4 with random values.
+
+With the release 1.1 RTL the twelve runs take about 941,000 cycles, of which
+``directed`` takes 98,000, ``core_reset`` 204,000 and ``fabric_reset``
+215,000. The other runs take the same cycles as with release 1.0. One after
+the other the twelve took 14 to 20 seconds with the sign-off build on the
+project machine while it was under load, against 12 to 13 seconds for the
+release 1.0 bench and RTL in the same conditions. The slowest run is
+``fabric_reset``, at 3 to 4.6 seconds.
+
+The check has been seen to fail on these inputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - RTL
+     - Failing runs
+     - First failure
+   * - Release 1.0, attributes at 0
+     - All twelve
+     - ``read burst at 0000000000 has ARCACHE 0000 ARPROT 000 ARQOS 0000,
+       expected 1111 010 0000 (AXI_ATTR 02f)``, on the first read
+   * - Release 1.1 with ARPROT bit 1 held at 1
+     - ``directed``, ``core_reset``, ``fabric_reset``
+     - ``... has ARCACHE 0000 ARPROT 010 ARQOS 0000, expected 0000 000 0000
+       (AXI_ATTR 000)``
+   * - Release 1.1 with AXI_ATTR written when the packet is taken, not when
+       it is applied
+     - ``directed``, ``backpressure +seed=2``
+     - ``read burst at 1000004080 has ARCACHE 0000 ARPROT 000 ARQOS 0000,
+       expected 1111 010 0000 (AXI_ATTR 02f)``, a read of the tiles ahead of
+       the first packet in ``directed``
+   * - Release 1.1 with AXI_ATTR kept over a core reset once it has been
+       written
+     - ``core_reset``
+     - ``read burst at 0000000000 has ARCACHE 0000 ARPROT 000 ARQOS 0000,
+       expected 1111 010 0000 (AXI_ATTR 02f)``, the request for tile 0 after
+       the first reset of the sweep
+
 Reset runs
 ----------
 
@@ -606,6 +731,15 @@ A few rules leave room, and the bench takes these readings:
 * "Waits for up to 292 returns" is read as: a packet offered behind 292
   texture requests with ``tex_ready`` at 0 is taken at once, and nothing is
   taken behind it until all 292 have returned.
+* A core reset brings back AXI_ATTR 0x02F, but the interface document does
+  not say what an address carries that is still waiting on ``axi_arready``
+  at the reset, or whether reads of lost requests may still be issued while
+  the reset takes effect in the fabric domain. The bench accepts the old
+  value on every address whose ``axi_arvalid`` rose before the first request
+  taken after the reset, and requires the new value after it.
+* The bench changes AXI_ATTR when the packet is taken from the request port,
+  and the value in force when the next texture request is taken. Because of
+  the barrier this is the same as changing it when the packet is applied.
 
 What the bench does not check
 -----------------------------
@@ -636,6 +770,11 @@ What the bench does not check
 * The take count of 294 over eight decoded tiles. The slot rule stops the
   take earlier there, so only the seven-tile case checks the queue limit
   over several tiles.
+* Which request caused a read. The attribute check sees only which
+  AXI_ATTR value the read belongs to, which is all that the rule can tell
+  apart at the port.
+* How a payload is split into bursts. The reference model splits at 4 KB
+  boundaries and after 16 beats, and the design may split elsewhere too.
 
 Running it
 ----------
