@@ -24,13 +24,18 @@ Function                 Result
 ``decode_tile``          A ``Tile`` (error flag and 256 packed pixels,
                          ``pixels[16*y + x]``) from a header and four payloads
 ``quad_data``            ``tex_data`` of quad ``(qx, qy)``, 0 for an error tile
-``Config``               The four configuration registers with their field
-                         masks, and the header, header line and quadrant
-                         addresses, modulo 2^40
+``Config``               The configuration registers with their field masks
+                         and reset values (AXI_ATTR, register 4, from
+                         release 1.1 on), and the header, header line and
+                         quadrant addresses, modulo 2^40
 ``fetch_tile``           ``decode_tile`` from a ``Memory``, with AXI response
-                         errors on chosen beats
+                         errors on chosen beats, and in release 1.1 the
+                         reads that the tile needs (``Read``: address, beats
+                         and the attributes in force), split at 16 beats and
+                         at 4 KB
 ``run_requests``         Expected texel words for a request stream, starting
-                         from the reset values of the registers
+                         from the reset values of the registers, and in
+                         release 1.1 the expected reads of the stream
 =======================  =====================================================
 
 A pixel is packed as on the texel port, R in bits [7:0] up to A in [31:24].
