@@ -14,3 +14,18 @@ fbcd,setup_slack_ns,0.06375
 fbcd,synth_cells,47792
 fbcd,timed_endpoints,52708
 fbcd,wire_length_um,411403
+fbcd_1_1,bench_decode_mpixel_per_s,3400
+fbcd_1_1,bench_wholetile_mpixel_per_s,3400
+fbcd_1_1,cell_area_um2,9041.07
+fbcd_1_1,core_area_um2,23204.8
+fbcd_1_1,die_area_um2,24568.3
+fbcd_1_1,excepted_endpoints,3204
+fbcd_1_1,exceptions,12
+fbcd_1_1,hold_slack_ns,0.014699
+fbcd_1_1,max_delays_ns,16.764
+fbcd_1_1,period_ns,1.176
+fbcd_1_1,power_mw,114.191
+fbcd_1_1,setup_slack_ns,0.063784
+fbcd_1_1,synth_cells,48842
+fbcd_1_1,timed_endpoints,53172
+fbcd_1_1,wire_length_um,423331
