@@ -5,6 +5,24 @@ FBCD is one hard block, ``fbcd``, placed between the texture filter (west)
 and the L2 fabric (east) of a shader core. These notes list what the
 surrounding chip must provide and what it gets.
 
+Releases
+--------
+
+Release 1.1 is release 1.0 with one functional ECO, made on 1.0's routed
+database: the configuration register AXI_ATTR (register 4), which gives
+ARCACHE, ARPROT and ARQOS of every read. 1.0 drives them with 0, which marks
+every read Device Non-bufferable and Secure, so the L2 fabric does not
+allocate the lines that neighbouring tiles read again, and a GPU in the
+Non-secure world has every read refused. 1.1 resets AXI_ATTR to normal
+write-back cacheable, non-secure, unprivileged data (0x02F), so a chip that
+never writes it reads normal memory. Software that needs device or secure
+reads writes AXI_ATTR before its first texture request; the value takes
+effect at the barrier, like every configuration packet (see the interface
+document, "Read attributes"). The outline, the pins, the grid, the clock
+tree and every placed cell of 1.0 are the same in 1.1, so a floorplan made
+for 1.0 takes 1.1 unchanged. The figures below are those of release 1.1
+unless they name release 1.0.
+
 Clocks and resets
 -----------------
 
@@ -31,14 +49,16 @@ sees none of them fire before it.
 
 The core clock's insertion delay, from the ``clk`` pin to the registers and
 macro clock pins, is what the filter's registers must be balanced with. The
-figures of the release run (r14) are:
+figures of release 1.1 (record run r16, with the release run r17 equal to
+it) are below. Release 1.0's (run r14) differ by at most 0.3 ps: 259.9,
+201.5 and 170.8 ps at the port registers, 69.9 ps and 50.8 ps of skew.
 
 ======  ====================  ======================  ===================
 Corner  Latest arrival        Mean at port registers  Skew, with derates
 ======  ====================  ======================  ===================
-SS      294.7 ps (own check)  259.9 ps                69.9 ps (own check)
-TT      \-                    201.5 ps                \-
-FF      196.3 ps (flow)       170.8 ps                50.8 ps (flow)
+SS      294.7 ps (own check)  260.2 ps                69.8 ps (own check)
+TT      \-                    201.7 ps                \-
+FF      196.3 ps (flow)       171.0 ps                50.7 ps (flow)
 ======  ====================  ======================  ===================
 
 The port budgets count from the mean clock arrival at the port registers,
@@ -97,23 +117,27 @@ clocks run at 100 MHz in shift, and the budgets of the ``shift`` mode are 40%
 of the period on every port. Every stage inverts, because the kit's scan
 flop has only an inverted output.
 
-=====  ======  ======
-Chain  Clock   Flops
-=====  ======  ======
-0      clk     1,728
-1      clk     1,728
-2      clk     1,729
-3      clk     1,728
-4      clk     1,729
-5      clk     1,728
-6      clk     1,729
-7      aclk    342
-=====  ======  ======
+=====  ======  ===========  ===========
+Chain  Clock   Flops (1.1)  Flops (1.0)
+=====  ======  ===========  ===========
+0      clk     1,728        1,728
+1      clk     1,728        1,728
+2      clk     1,828        1,729
+3      clk     1,728        1,728
+4      clk     1,729        1,729
+5      clk     1,728        1,728
+6      clk     1,729        1,729
+7      aclk    353          342
+=====  ======  ===========  ===========
+
+In release 1.1 the 99 new core flops (AXI_ATTR and the attribute bits of the
+command FIFO) are on chain 2 and the 11 new bits of the fabric's command
+word on chain 7.
 
 The six flops of the three reset synchronizers are on no chain. With
 ``scan_mode`` at 1 the synchronizers pass ``rst_n`` and ``arst_n`` straight
 through, so the tester drives both resets. The project's scan check shifted
-a pattern through every chain of the routed netlist (run r14).
+a pattern through every chain of the routed netlist (runs r14 and r16).
 
 Power
 -----
@@ -131,7 +155,7 @@ reach every one of them; ``build/layout/power_sources.toml`` lists them, each
 as five points along its strap. The IR report (``doc/ir.rst``) gives the grid
 in full.
 
-In the release run r14 the sustained workload draws 114.0 mW at the typical corner, 92.7 mW
+In release 1.1 (run r16) the sustained workload draws 114.2 mW at the typical corner (1.0: 114.0 mW), 92.7 mW
 of it in the 13 macros, which is about 163 mA on each rail at 0.7 V. The
 macros' figures are the specification's assumption (3 mW per 128x64, 2 mW per
 64x64, 1 mW for the 64x28) added to what their typical Liberty views give,
@@ -226,9 +250,11 @@ Ports                             Reason
 ``axi_araddr[3:0]``               Constant 0, the address is aligned
 ``axi_arlen[7:4]``                Constant 0, at most 16 beats
 ``axi_arsize``, ``axi_arburst``   Constant attributes
-``axi_arid``, ``axi_arcache``     Constant attributes
-``axi_arprot``, ``axi_arqos``     Constant attributes
+``axi_arid``                      Constant attribute
 ``axi_arlock``                    Constant attribute
+``axi_arcache``, ``axi_arprot``,  Constant attributes in release 1.0
+``axi_arqos``                     only; release 1.1 drives them from
+                                  the command word and models them
 ``scan_mode``, ``scan_en``        Held at 0 in the functional mode
 ``axi_rid``, ``axi_rresp[0]``     Not read
 ================================  ====================================
@@ -312,6 +338,7 @@ Output delay, min       Earliest arrival at the output
 The routed database is timed at each corner with sign-off's SPEF of that
 corner and ``flow/views.sdc``, from which the models were written, and the
 target fails when a model's figure differs from the block's by more than
-1 ps, or when a port is timed on one side only. In the release run r14 the
-models agree with the block within 0.66 ps over 352 ports at all three
-corners.
+1 ps, or when a port is timed on one side only. In release 1.1 (run r16)
+the models agree with the block within 0.67 ps over 363 ports at all three
+corners, the 11 attribute outputs now among them. Release 1.0's agreed
+within 0.66 ps over 352 ports (run r14).
