@@ -81,7 +81,10 @@ Each pin is drawn as a circle in the colour of its group, and each label
 gives the group's pin count and layer. The macros are named by their unit.
 ``make pin-map`` draws the picture from the routed DEF with
 ``doc/figures/pin_map.tcl``, and ``make layout`` redraws it when the DEF
-changes. Its title names the run whose layout it shows.
+changes. Its title names the run whose layout it shows: the release run of
+1.1 (r17, commit bf795ea), drawn from the routed release 1.0 database that
+the run rebuilt before its ECO. The ECO keeps every pin, which sign-off's
+frozen check holds, so the map is that of 1.1 as well.
 
 Port timing
 -----------

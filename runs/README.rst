@@ -162,6 +162,36 @@ give the cause and the fix of each run that decided something.
      - 0
      - 8,956
      - `Release 1.0 <r14_release.rst>`_
+   * - r15
+     - 0403767 and later fixes
+     - functional ECO of release 1.1 on 1.0's routed database, five trials
+     - +50.8 / +240.0 (flow)
+     - 0
+     - +15.4 (FF, flow)
+     - 0
+     - 0
+     - 9,041
+     - `Functional ECO <r15_functional_eco.rst>`_
+   * - r16
+     - 09ea960
+     - release 1.1 record run from a clean clone, SIGNOFF PASS
+     - +63.8 / +240.5
+     - 0
+     - +14.7 (FF)
+     - 0
+     - 0
+     - 9,041
+     - `Release 1.1 <r16_r17_release_1_1.rst>`_
+   * - r17
+     - bf795ea
+     - release 1.1 release run from a clean clone, SIGNOFF PASS
+     - +63.8 / +240.5
+     - 0
+     - +14.7 (FF)
+     - 0
+     - 0
+     - 9,041
+     - `Release 1.1 <r16_r17_release_1_1.rst>`_
 
 The checks that the project writes were each seen to fail once on a bad
 input: `Checks seen to fail <checks_on_bad_inputs.rst>`_.
