@@ -68,9 +68,9 @@ Scan shift                      one flop's SI tied to 0 in chain 3;   ``chain 3 
 (``checks/scan_shift.py``)      a 20 s time-out; no database          time-out and missing input, FAIL
 Four-state reset                the reset of ``skid_valid`` removed   req_ready unknown in 57,898 of 58,014
 (``checks/xprop.py``)           from a copy of the RTL; no simulator  samples, FAIL; exit 127, FAIL
-Plan of the release 1.1 ECO     release 1.0's synthesized netlist     ``plan: FAIL: the 1.1 netlist adds no
-(``functional_eco_plan.py``)    given as the 1.1 netlist; a scan      register``, exit 1; ``chain 0 lists 4
-                                chain file cut after 300 bytes        flops against its length 1728``, exit 1
+Plan of the release 1.1 ECO     release 1.0's synthesized netlist     the 1.1 netlist adds no register,
+(``functional_eco_plan.py``)    given as the 1.1 netlist; a scan      FAIL, exit 1; chain 0 lists 4 flops
+                                chain file cut after 300 bytes        against its length 1728, FAIL, exit 1
 ==============================  ====================================  ==========================================
 
 The four-state check cannot see X-optimism in an ``if``: with the reset of
