@@ -169,3 +169,13 @@ of the README is drawn from r17's database with ``make eco-picture``, and
 the pin map from the release 1.0 database that r17 rebuilt, whose pins the
 frozen check shows unchanged in 1.1. The IR map is still release 1.0's.
 The hand-off views are r17's, in ``build/views`` of that run.
+
+Release 1.0 alone
+-----------------
+
+``make signoff-1.0 SIGNOFF_FLAGS="-j 8"`` in the clone of r17, at commit
+bf795ea, signed off release 1.0 on ``signoff/fbcd.toml``: SIGNOFF PASS (29
+passed, the record check against r13's figures among them), own checks 5 of
+5 with chain 2 at 1,729 and chain 7 at 342 flops, and the views check within
+0.66 ps over 352 ports, as in r14. It took 21 minutes 31 seconds, with the
+layout already built by r17.
