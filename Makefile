@@ -78,8 +78,13 @@ else ifeq ($(RELEASE),1.1)
 SIGNOFF_CONFIG := signoff/$(TOP)_1_1.toml
 FINAL_DIR = $(BUILD)/eco/layout
 FINAL_DESIGN := eco/design.json
+else ifeq ($(RELEASE),compact)
+SIGNOFF_CONFIG := signoff/$(TOP)_compact.toml
+FINAL_DIR = $(LAYOUT_DIR)
+FINAL_DESIGN := eco/design.json
+include flow/compact.mk
 else
-$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1 or compact, not $(RELEASE))
 endif
 SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
 FINAL_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FINAL_DESIGN)"))["files"]))')
@@ -134,12 +139,16 @@ ci:
 	$(MAKE) place check-floorplan
 	$(MAKE) equiv
 	$(MAKE) early
+	$(MAKE) RELEASE=compact place check-floorplan
+	$(MAKE) RELEASE=compact early
 
 # Sign-off
 EARLY_INPUT ?= $(NETLIST)
 
+EARLY_CONFIG ?= signoff/$(TOP).toml
+
 early: $(EARLY_INPUT)
-	signoff run signoff/$(TOP).toml --early $(EARLY_INPUT)
+	signoff run $(EARLY_CONFIG) --early $(EARLY_INPUT)
 
 # The own checks run after the command whatever its verdict, and either
 # failing fails the target. The views are written after the command, from
@@ -149,7 +158,7 @@ early: $(EARLY_INPUT)
 # --release holds the run to the release bars.
 SIGNOFF_FLAGS ?=
 
-signoff: $(NETLIST) layout $(if $(filter 1.1,$(RELEASE)),functional-eco)
+signoff: $(LAYOUT_NETLIST) layout $(if $(filter 1.1,$(RELEASE)),functional-eco)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -D power_sources=$(LAYOUT_DIR)/power_sources.toml; status=$$?; \
 	$(MAKE) --no-print-directory corner-spef || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
@@ -161,11 +170,15 @@ signoff: $(NETLIST) layout $(if $(filter 1.1,$(RELEASE)),functional-eco)
 signoff-1.0:
 	$(MAKE) --no-print-directory RELEASE=1.0 signoff
 
+# Release 1.2, the compact derivative of release 1.1 (flow/compact.mk)
+signoff-compact:
+	$(MAKE) --no-print-directory RELEASE=compact signoff
+
 # Own checks of the targets that the command does not measure
 checks:
 	@rm -rf $(CHECK_DIR)/results && mkdir -p $(CHECK_DIR)/results
 	-@$(MAKE) --no-print-directory check-clock-tree
-	-@python3 checks/utilization.py --def $(LAYOUT_DIR)/floorplan.def \
+	-@python3 checks/utilization.py --def $(LAYOUT_DIR)/floorplan.def --target $(CORE_UTILIZATION) \
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) --result $(CHECK_DIR)/results/utilization.txt
 	-@python3 checks/slvt_share.py --config $(SIGNOFF_CONFIG) \
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) --result $(CHECK_DIR)/results/slvt_share.txt
@@ -177,4 +190,4 @@ checks:
 clean:
 	rm -rf $(BUILD)/platform $(BUILD)/synth $(BUILD)/bench $(BUILD)/model $(BUILD)/signoff
 
-.PHONY: all FORCE platform synth layout lint bench model-test ci early signoff checks clean
+.PHONY: all FORCE platform synth layout lint bench model-test ci early signoff signoff-1.0 signoff-compact checks clean

@@ -7,7 +7,7 @@ import re
 
 from checklib import CheckError, read_def, read_lef_masters, run
 
-# Specification's target (%)
+# Specification's target (%), unless a derivative's outline names its own
 UTILIZATION_PCT = 50.0
 # The outline is sized for the target and its height rounded up to a whole
 # row pair (0.54 um on a core of about 117 um), which lowers the figure by at
@@ -67,10 +67,11 @@ def measure(arguments):
         raise CheckError(f"{arguments.def_file} holds {swapped} flops and {macros} macros")
 
     utilization = 100.0 * (cell_area + macro_area) / core_area
-    figure = (f"{utilization:.2f}% (target {UTILIZATION_PCT:.0f} +- {TOLERANCE_PCT:.0f}): "
+    target = arguments.target
+    figure = (f"{utilization:.2f}% (target {target:.0f} +- {TOLERANCE_PCT:.0f}): "
               f"cells {cell_area:.0f} um2 with {swapped} flops at scan size, {macros} macros {macro_area:.0f} um2, "
               f"core {core_area:.0f} um2, {os.path.basename(arguments.def_file)}")
-    return figure, abs(utilization - UTILIZATION_PCT) <= TOLERANCE_PCT
+    return figure, abs(utilization - target) <= TOLERANCE_PCT
 
 
 def main():
@@ -78,6 +79,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--result")
+    parser.add_argument("--target", type=float, default=UTILIZATION_PCT, help="starting utilization (%%)")
     arguments = parser.parse_args()
     run("utilization", arguments.result, lambda: measure(arguments))
 

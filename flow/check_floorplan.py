@@ -41,10 +41,14 @@ def read_text(path):
         raise Unreadable(f"{path}: {error.strerror}")
 
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    for line in read_text(path).splitlines():
-        match = re.match(r"^([A-Z_]+)\s*:?=\s*(.*?)\s*$", line)
+    lines = []
+    for path in paths:
+        lines += read_text(path).splitlines()
+    path = " and ".join(paths)
+    for line in lines:
+        match = re.match(r"^([A-Z_]+)\s*[:?]?=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
     for name in ("CORE_UTILIZATION", "DIE_ASPECT", "SCAN_CHAINS", "MIN_ROUTING_LAYER",
@@ -163,7 +167,7 @@ class Checks:
             self.failed += 1
 
 
-def check_outline(checks, design, scan_design, masters, settings):
+def check_outline(checks, design, scan_design, masters, settings, target, tolerance):
     dbu = design["dbu"]
     x0, y0, x1, y1 = design["die"]
     width, height = (x1 - x0) / dbu, (y1 - y0) / dbu
@@ -204,10 +208,10 @@ def check_outline(checks, design, scan_design, masters, settings):
         area += size_x * size_y
     utilization = 100.0 * area / core_area
     checks.expect("utilization at the floorplan",
-                  abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT
-                  and float(settings["CORE_UTILIZATION"]) == UTILIZATION_PCT,
+                  abs(utilization - target) <= tolerance
+                  and float(settings["CORE_UTILIZATION"]) == target,
                   f"{utilization:.1f}% of {core_area:.0f} um2 (setting {settings['CORE_UTILIZATION']}), "
-                  f"target {UTILIZATION_PCT} +- {UTILIZATION_TOLERANCE_PCT}")
+                  f"target {target} +- {tolerance}")
 
 
 def check_macros(checks, design, masters, grid):
@@ -429,7 +433,10 @@ def check_layers(checks, design, settings):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True, help="flow/layout.mk")
+    parser.add_argument("--settings", action="append", required=True,
+                        help="flow/layout.mk, then the files whose settings replace its own")
+    parser.add_argument("--utilization-target", type=float, default=UTILIZATION_PCT)
+    parser.add_argument("--utilization-tolerance", type=float, default=UTILIZATION_TOLERANCE_PCT)
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--scan-def", required=True, help="DEF after the scan swap, before repair")
     parser.add_argument("--chains", required=True, help="chain order written by the scan stage")
@@ -443,7 +450,8 @@ def main():
         design = read_def(args.def_file, masters)
         scan_design = read_def(args.scan_def, masters)
         chains = read_chains(args.chains)
-        check_outline(checks, design, scan_design, masters, settings)
+        check_outline(checks, design, scan_design, masters, settings,
+                      args.utilization_target, args.utilization_tolerance)
         check_macros(checks, design, masters, grid)
         check_pins(checks, design, settings)
         check_chains(checks, design, chains, settings)

@@ -1,33 +1,34 @@
 # Layout stages of fbcd, included by the Makefile
 
 THREADS ?= 8
-LAYOUT_DIR := $(BUILD)/layout
+LAYOUT_DIR ?= $(BUILD)/layout
 LAYOUT_NETLIST ?= $(NETLIST)
 LAYOUT_SDC ?= $(FUNC_SDC)
 
 # Floorplan
-CORE_UTILIZATION := 50
-DIE_ASPECT := 1.5
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+CORE_UTILIZATION ?= 50
+DIE_ASPECT ?= 1.5
 # Outline frozen at the second RTL freeze, as derived from the netlist with the
 # 288-entry request queue at 50%
-DIE_WIDTH := 191.97
-DIE_HEIGHT := 127.98
-MACRO_HALO := 2.0
+DIE_WIDTH ?= 191.97
+DIE_HEIGHT ?= 127.98
+MACRO_HALO ?= 2.0
 TAP_CELL := TAPCELL_ASAP7_75t_R
 TAP_DISTANCE := 25
 PIN_LAYER_HORIZONTAL := M4
 PIN_LAYER_VERTICAL := M5
 # Request queue entries and their clock gates, placed in the west strip
-QUEUE_CELLS := ^u_req[./].*queue
-QUEUE_DENSITY := 0.6
-QUEUE_ASPECT := 2
+QUEUE_CELLS ?= ^u_req[./].*queue
+QUEUE_DENSITY ?= 0.6
+QUEUE_ASPECT ?= 2
 
 # Power grid
 # The macros draw four fifths of the power, so the drop is set by the M6 and
 # M7 straps that carry their current and by the feed points, not by M5.
-PDN_M6_PITCH := 5.4
-PDN_M7_PITCH := 5
-PDN_FEED_PITCH := 20
+PDN_M6_PITCH ?= 5.4
+PDN_M7_PITCH ?= 5
+PDN_FEED_PITCH ?= 20
 
 # Scan
 SCAN_CHAINS := 8
@@ -40,28 +41,28 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG* DHL* DLL*
 PLACE_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
 
 # Placement
-PLACE_DENSITY := 0.60
+PLACE_DENSITY ?= 0.60
 MIN_ROUTING_LAYER := M2
 MIN_CLOCK_ROUTING_LAYER := M4
 MAX_ROUTING_LAYER := M7
 LOOP_REGISTERS := gen_lane?0?.u_lane.u_recon.gen_channel?*?.u_channel.value?0?*
 
 # Trial clock tree
-CTS_TAP_PITCH := 40
+CTS_TAP_PITCH ?= 40
 CTS_SPINE_BUFFER := BUFx12f_ASAP7_75t_SL
 CTS_BUFFERS := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
-CTS_MAX_SKEW := 55
+CTS_MAX_SKEW ?= 55
 CTS_GATE_GROUP := 16
 CTS_GROUP_GATE := ICGx2_ASAP7_75t_SL
 
 # Clock tree and timing repair
 # Setup is repaired with some slack in hand for the routes to come, and hold
 # at both corners with a small margin against extraction.
-SETUP_MARGIN := 20
-HOLD_MARGIN := 22
+SETUP_MARGIN ?= 20
+HOLD_MARGIN ?= 22
 
 # Routing
-ROUTE_LAYER_ADJUSTMENT := 0.25
+ROUTE_LAYER_ADJUSTMENT ?= 0.25
 ROUTE_THREADS := 8
 FILL_CELLS = $(foreach vt,$(LAYOUT_VT),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 RCX_RULES := $(KIT)/rcx_patterns.rules
@@ -71,9 +72,9 @@ RCX_RULES := $(KIT)/rcx_patterns.rules
 # a no-op on a routed design that meets them. The flow reads hold at FF
 # within 0.7 ps of sign-off (run r12), and hold is kept to at least 9.7 ps
 # at sign-off, so the ECO mends hold below 11 ps.
-ECO_SETUP_MARGIN := 0
-ECO_HOLD_MARGIN := 11
-ECO_ROUNDS := 2
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 11
+ECO_ROUNDS ?= 2
 
 # GDS
 # The kit has no layout for its fake SRAMs, which stay empty cells.
@@ -102,7 +103,8 @@ FAST_CELL_LIBS := $(foreach vt,$(LAYOUT_VT),$(foreach group,AO INVBUF OA SIMPLE 
 FAST_VIEWS := $(LAYOUT_VIEWS) $(FAST_CELL_LIBS)
 
 FLOORPLAN_SETTINGS := CORE_UTILIZATION DIE_ASPECT DIE_WIDTH DIE_HEIGHT MACRO_HALO TAP_CELL TAP_DISTANCE \
-                      PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SCAN_CHAINS QUEUE_CELLS QUEUE_DENSITY QUEUE_ASPECT
+                      PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SCAN_CHAINS QUEUE_CELLS QUEUE_DENSITY QUEUE_ASPECT \
+                      $(FLOORPLAN_EXTRA_SETTINGS)
 PDN_SETTINGS := MACRO_HALO PDN_M6_PITCH PDN_M7_PITCH PDN_FEED_PITCH
 SCAN_SETTINGS := SCAN_CHAINS SCAN_ENABLE_BUFFER PLACE_DENSITY
 PLACE_SETTINGS := PLACE_DONT_USE PLACE_DENSITY MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER LOOP_REGISTERS
@@ -138,7 +140,7 @@ endef
 # Each stage reads the database of the one before, and reruns when the hash
 # of its scripts, views, previous database or settings changes.
 $(LAYOUT_DIR)/floorplan.sha: FORCE $(LAYOUT_NETLIST) $(TECH_LEF)
-	$(call stamp,flow/floorplan.tcl $(LAYOUT_NETLIST) $(LAYOUT_VIEWS),$(call settings_of,$(FLOORPLAN_SETTINGS)))
+	$(call stamp,$(FLOORPLAN_SCRIPT) $(LAYOUT_NETLIST) $(LAYOUT_VIEWS),$(call settings_of,$(FLOORPLAN_SETTINGS)))
 
 $(LAYOUT_DIR)/pdn.sha: FORCE $(LAYOUT_DIR)/floorplan.odb
 	$(call stamp,flow/pdn.tcl $(LAYOUT_DIR)/floorplan.odb,$(call settings_of,$(PDN_SETTINGS)))
@@ -175,7 +177,8 @@ $(LAYOUT_DIR)/picture.sha: FORCE $(LAYOUT_DIR)/place.odb
 
 # Stages
 $(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_DIR)/floorplan.sha
-	$(call run_stage,floorplan)
+	@echo "layout: floorplan, log in $(LAYOUT_DIR)/floorplan.log"
+	@$(LAYOUT_ENV) $(PNR) $(FLOORPLAN_SCRIPT) > $(LAYOUT_DIR)/floorplan.log 2>&1 || { tail -40 $(LAYOUT_DIR)/floorplan.log; exit 1; }
 	@grep '^floorplan:' $(LAYOUT_DIR)/floorplan.log
 
 $(LAYOUT_DIR)/pdn.odb: $(LAYOUT_DIR)/pdn.sha
@@ -243,7 +246,7 @@ $(LAYOUT_DIR)/route.png: $(LAYOUT_DIR)/route_picture.sha
 # Pin map of the integration notes, from the routed DEF
 # The picture names the layout's run, which is taken as the checkout's
 # commit unless PIN_MAP_RUN says otherwise.
-PIN_MAP := doc/figures/pin_map.png
+PIN_MAP ?= doc/figures/pin_map.png
 PIN_MAP_RUN ?= commit $(shell git describe --always --dirty 2>/dev/null)
 
 $(PIN_MAP): $(LAYOUT_DIR)/$(TOP).def doc/figures/pin_map.tcl
@@ -267,8 +270,11 @@ picture: $(LAYOUT_DIR)/place.png
 pin-map: $(PIN_MAP)
 
 # Floorplan and scan targets of the placed design
+LAYOUT_SETTINGS_FILES ?= flow/layout.mk
+UTILIZATION_TOLERANCE ?= 2
 check-floorplan: $(LAYOUT_DIR)/place.odb
-	python3 flow/check_floorplan.py --settings flow/layout.mk --def $(LAYOUT_DIR)/place.def \
+	python3 flow/check_floorplan.py $(addprefix --settings ,$(LAYOUT_SETTINGS_FILES)) \
+	  --utilization-target $(CORE_UTILIZATION) --utilization-tolerance $(UTILIZATION_TOLERANCE) --def $(LAYOUT_DIR)/place.def \
 	  --scan-def $(LAYOUT_DIR)/scan.def --chains $(LAYOUT_DIR)/scan_chains.txt \
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
 
@@ -285,7 +291,7 @@ EARLY_INPUT := $(LAYOUT_DIR)/place.def
 # corner's model and constraints are written from the SPEF that sign-off
 # timed at that corner, so the views follow make signoff's run of the
 # command.
-VIEWS_DIR := $(BUILD)/views
+VIEWS_DIR ?= $(BUILD)/views
 VIEWS_SDC := flow/views.sdc
 TYPICAL_CELL_LIBS := $(foreach vt,$(LAYOUT_VT),$(foreach group,AO INVBUF OA SIMPLE SEQ,\
                        $(firstword $(sort $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_TT_nldm_*.lib*)))))
@@ -348,7 +354,7 @@ views: $(VIEW_FILES)
 # the router's tool and in the timer. Their port figures must match those of
 # the routed block, timed with sign-off's SPEF of the same corner, from
 # which the models were written.
-VIEWS_CHECK_DIR := $(BUILD)/views_check
+VIEWS_CHECK_DIR ?= $(BUILD)/views_check
 PARENT_TOP := $(TOP)_parent
 PARENT_NETLIST := tests/cases/$(PARENT_TOP).v
 PARENT_SDC := tests/cases/$(PARENT_TOP).sdc
@@ -387,7 +393,7 @@ views-check-%: FORCE $(VIEW_FILES) $(VIEWS_DIR)/$(TOP)_%.spef
 	@grep -h '^views check: u_\|^views check: its' $(VIEWS_CHECK_DIR)/router_$*.log
 
 # Decoder loop against its one-cycle requirement, at SS on sign-off's SPEF
-LOOP_DIR := $(BUILD)/loop
+LOOP_DIR ?= $(BUILD)/loop
 
 loop-slack: $(FINAL_DIR)/eco.odb $(VIEWS_DIR)/$(TOP)_ss.spef
 	@mkdir -p $(LOOP_DIR)

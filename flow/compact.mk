@@ -1,0 +1,64 @@
+# Release 1.2, the compact derivative: release 1.1's netlist laid out again
+# from synthesis at 65% starting utilization, included by the Makefile with
+# RELEASE=compact
+#
+# The settings below take the place of 1.0's in flow/layout.mk, which sets
+# only what is not set here. Releases 1.0 and 1.1 never read this file, so
+# their databases stay as they were.
+
+COMPACT_DIR := $(BUILD)/compact
+LAYOUT_DIR := $(COMPACT_DIR)/layout
+LAYOUT_NETLIST := $(BUILD)/eco/synth/$(TOP).v
+LAYOUT_SETTINGS_FILES := flow/layout.mk flow/compact.mk
+VIEWS_DIR := $(COMPACT_DIR)/views
+VIEWS_CHECK_DIR := $(COMPACT_DIR)/views_check
+LOOP_DIR := $(COMPACT_DIR)/loop
+PIN_MAP := doc/figures/pin_map_compact.png
+EARLY_CONFIG := signoff/$(TOP)_compact.toml
+
+# Floorplan
+# The outline is derived from the 1.1 scan netlist at 65% and its height
+# rounded to the nearest row pair (doc/spec.rst, compact floorplan).
+FLOORPLAN_SCRIPT := flow/floorplan_compact.tcl
+CORE_UTILIZATION := 65
+UTILIZATION_TOLERANCE := 1
+DIE_WIDTH := 169.29
+DIE_HEIGHT := 112.86
+# Halos of 1 um still hold the M4 pin escapes and the M5 straps over the
+# macros' supply pins, and free about 1,200 um2 against 1.0's 2 um.
+MACRO_HALO := 1.0
+# The study chose the tag above the east bank column, the ways against the
+# staging channel and a denser, narrower request-queue block, whose entry
+# gates then lie within reach of the west tap.
+HEADER_TAG := column
+HEADER_WAYS := east
+QUEUE_DENSITY := 0.75
+QUEUE_ASPECT := 3
+FLOORPLAN_EXTRA_SETTINGS := HEADER_TAG HEADER_WAYS
+
+# Placement
+# Cells start at about 62% of the area that the macros and halos leave, and
+# the tree, hold and repair buffers add about 8%. The placer spreads them to
+# 70%, which keeps the placed density under the 75% ceiling.
+PLACE_DENSITY := 0.70
+
+# Floorplan study
+# Each arrangement is built in a folder of its own (LAYOUT_DIR, HEADER_TAG,
+# HEADER_WAYS and the queue block's settings on the command line), taken
+# through the clock tree, and then routed globally for its figures and its
+# congestion map (runs/ record of release 1.2).
+$(LAYOUT_DIR)/study.log: $(LAYOUT_DIR)/cts.odb flow/compact_study.tcl
+	@echo "layout: floorplan study, log in $@"
+	@$(LAYOUT_ENV) $(PNR) flow/compact_study.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
+
+# KLayout draws the map from the router's congestion report.
+$(LAYOUT_DIR)/congestion.png: $(LAYOUT_DIR)/study.log flow/congestion_map.py
+	$(PYTHON_EXE) flow/congestion_map.py --def $(LAYOUT_DIR)/cts.def $(addprefix --lef ,$(MACRO_LEFS)) \
+	  --congestion $(LAYOUT_DIR)/study_congestion.rpt --title "$(PICTURE_TITLE)" --out $@
+
+PYTHON_EXE ?= python3
+PICTURE_TITLE ?= congestion at global routing, $(LAYOUT_DIR)
+
+compact-study: $(LAYOUT_DIR)/study.log $(LAYOUT_DIR)/congestion.png
+
+.PHONY: compact-study
