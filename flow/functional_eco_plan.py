@@ -83,7 +83,7 @@ class Netlist:
                 continue
             match = STATEMENT.match(statement.replace("\n", " ") + " ")
             if not match:
-                continue
+                raise PlanError(f"{path}: statement not understood: {' '.join(words)[:120]}")
             master, name, body = match[1], plain(match[2]), match[3]
             if master not in directions:
                 raise PlanError(f"{path}: no LEF view of {master} ({name})")
