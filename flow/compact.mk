@@ -42,23 +42,30 @@ FLOORPLAN_EXTRA_SETTINGS := HEADER_TAG HEADER_WAYS
 # 70%, which keeps the placed density under the 75% ceiling.
 PLACE_DENSITY := 0.70
 
-# Floorplan study
-# Each arrangement is built in a folder of its own (LAYOUT_DIR, HEADER_TAG,
-# HEADER_WAYS and the queue block's settings on the command line), taken
-# through the clock tree, and then routed globally for its figures and its
-# congestion map (runs/ record of release 1.2).
-$(LAYOUT_DIR)/study.log: $(LAYOUT_DIR)/cts.odb flow/compact_study.tcl
+# Floorplan study and congestion map
+# Each arrangement of the study is built in a folder of its own (LAYOUT_DIR,
+# HEADER_TAG, HEADER_WAYS and the queue block's settings on the command
+# line) and taken through the clock tree. The study's global route then gives
+# its usage and overflow by layer, its wire length and the congestion report,
+# from which KLayout draws the map (runs/ record of release 1.2). The chosen
+# layout gets its map as part of make layout.
+PYTHON_EXE ?= python3
+PICTURE_TITLE ?= Congestion at global routing, $(LAYOUT_DIR), commit $(shell git describe --always --dirty 2>/dev/null)
+
+$(LAYOUT_DIR)/study.sha: FORCE $(LAYOUT_DIR)/cts.odb
+	$(call stamp,flow/compact_study.tcl $(LAYOUT_DIR)/cts.odb,$(call settings_of,$(ROUTE_SETTINGS)))
+
+$(LAYOUT_DIR)/study.log: $(LAYOUT_DIR)/study.sha
 	@echo "layout: floorplan study, log in $@"
 	@$(LAYOUT_ENV) $(PNR) flow/compact_study.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
+	@grep -A 12 'Final congestion report' $@
 
-# KLayout draws the map from the router's congestion report.
 $(LAYOUT_DIR)/congestion.png: $(LAYOUT_DIR)/study.log flow/congestion_map.py
 	$(PYTHON_EXE) flow/congestion_map.py --def $(LAYOUT_DIR)/cts.def $(addprefix --lef ,$(MACRO_LEFS)) \
 	  --congestion $(LAYOUT_DIR)/study_congestion.rpt --title "$(PICTURE_TITLE)" --out $@
 
-PYTHON_EXE ?= python3
-PICTURE_TITLE ?= congestion at global routing, $(LAYOUT_DIR)
-
 compact-study: $(LAYOUT_DIR)/study.log $(LAYOUT_DIR)/congestion.png
+
+layout: $(LAYOUT_DIR)/congestion.png
 
 .PHONY: compact-study

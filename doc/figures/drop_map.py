@@ -1,5 +1,6 @@
-# Draws doc/figures/ir_drop.png: the worst drop of the instance pins per pixel
-# from two sign-off IR runs, before and after a grid change
+# Draws a drop map: the worst drop of the instance pins per pixel, one row of
+# VDD and VSS for each sign-off IR run given (ir_drop.png: before and after a
+# grid change; ir_drop_compact.png: release 1.2 alone)
 import csv, re, struct, sys, zlib
 import numpy as np
 
@@ -80,15 +81,19 @@ def write_png(path, rgb):
     png += chunk(b'IDAT', zlib.compress(raw, 9)) + chunk(b'IEND', b'')
     open(path, 'wb').write(png)
 
-# usage: drop_map.py OUT.png DEF_BEFORE IR_BEFORE DEF_AFTER IR_AFTER
-out, def_before, ir_before, def_after, ir_after = sys.argv[1:6]
+# usage: drop_map.py OUT.png DEF IR_FOLDER [DEF IR_FOLDER]
+out, runs = sys.argv[1], sys.argv[2:]
+if len(runs) not in (2, 4):
+    sys.exit('usage: drop_map.py OUT.png DEF IR_FOLDER [DEF IR_FOLDER]')
 gap = 12
 rows = []
-for def_file, ir_dir in ((def_before, ir_before), (def_after, ir_after)):
+for def_file, ir_dir in zip(runs[0::2], runs[1::2]):
     boxes = macros(def_file)
     left, right = panel(f'{ir_dir}/VDD.voltage.csv', 'VDD', boxes), panel(f'{ir_dir}/VSS.voltage.csv', 'VSS', boxes)
     rows.append(np.concatenate([left, np.full((left.shape[0], gap, 3), 255, np.uint8), right], axis=1))
-image = np.concatenate([rows[0], np.full((gap, rows[0].shape[1], 3), 255, np.uint8), rows[1]], axis=0)
+image = rows[0]
+for row in rows[1:]:
+    image = np.concatenate([image, np.full((gap, image.shape[1], 3), 255, np.uint8), row], axis=0)
 bar = colour(np.tile(np.linspace(0, LIMIT_MV, image.shape[1]), (16, 1)))
 image = np.concatenate([image, np.full((gap, image.shape[1], 3), 255, np.uint8), bar], axis=0)
 write_png(out, image)
