@@ -49,7 +49,6 @@ PLACE_DENSITY := 0.70
 # its usage and overflow by layer, its wire length and the congestion report,
 # from which KLayout draws the map (runs/ record of release 1.2). The chosen
 # layout gets its map as part of make layout.
-PYTHON_EXE ?= python3
 PICTURE_TITLE ?= Congestion at global routing, $(LAYOUT_DIR), commit $(shell git describe --always --dirty 2>/dev/null)
 
 $(LAYOUT_DIR)/study.sha: FORCE $(LAYOUT_DIR)/cts.odb
@@ -61,7 +60,7 @@ $(LAYOUT_DIR)/study.log: $(LAYOUT_DIR)/study.sha
 	@grep -A 12 'Final congestion report' $@
 
 $(LAYOUT_DIR)/congestion.png: $(LAYOUT_DIR)/study.log flow/congestion_map.py
-	$(PYTHON_EXE) flow/congestion_map.py --def $(LAYOUT_DIR)/cts.def $(addprefix --lef ,$(MACRO_LEFS)) \
+	python3 flow/congestion_map.py --def $(LAYOUT_DIR)/cts.def $(addprefix --lef ,$(MACRO_LEFS)) \
 	  --congestion $(LAYOUT_DIR)/study_congestion.rpt --title "$(PICTURE_TITLE)" --out $@
 
 compact-study: $(LAYOUT_DIR)/study.log $(LAYOUT_DIR)/congestion.png
