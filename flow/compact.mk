@@ -68,3 +68,18 @@ compact-study: $(LAYOUT_DIR)/study.log $(LAYOUT_DIR)/congestion.png
 layout: $(LAYOUT_DIR)/congestion.png
 
 .PHONY: compact-study
+
+# Picture of the routed compact layout, with the request-queue block
+# highlighted
+$(LAYOUT_DIR)/routed_cells.png: $(LAYOUT_DIR)/$(TOP).def flow/compact_picture.tcl
+	$(if $(OPENROAD_GUI),,$(error tools/tools.mk names no OPENROAD_GUI to draw the layout picture))
+	@echo "layout: picture $@"
+	@LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) $(OPENROAD_GUI) flow/compact_picture.tcl \
+	  > $(LAYOUT_DIR)/routed_cells.log 2>&1 || { tail -20 $(LAYOUT_DIR)/routed_cells.log; exit 1; }
+	@grep '^picture:' $(LAYOUT_DIR)/routed_cells.log
+
+compact-picture: $(LAYOUT_DIR)/routed_cells.png
+
+layout: $(LAYOUT_DIR)/routed_cells.png
+
+.PHONY: compact-picture
