@@ -29,3 +29,18 @@ fbcd_1_1,setup_slack_ns,0.063784
 fbcd_1_1,synth_cells,48842
 fbcd_1_1,timed_endpoints,53172
 fbcd_1_1,wire_length_um,423331
+fbcd_compact,bench_decode_mpixel_per_s,3400
+fbcd_compact,bench_wholetile_mpixel_per_s,3400
+fbcd_compact,cell_area_um2,9032.28
+fbcd_compact,core_area_um2,17905.8
+fbcd_compact,die_area_um2,19106.1
+fbcd_compact,excepted_endpoints,3200
+fbcd_compact,exceptions,12
+fbcd_compact,hold_slack_ns,0.016281
+fbcd_compact,max_delays_ns,16.764
+fbcd_compact,period_ns,1.176
+fbcd_compact,power_mw,113.843
+fbcd_compact,setup_slack_ns,0.075792
+fbcd_compact,synth_cells,48842
+fbcd_compact,timed_endpoints,53170
+fbcd_compact,wire_length_um,382022
