@@ -9,7 +9,8 @@ for whole-tile reads, was reviewed in the same way before its RTL was
 written, which added R1 to R3. Release 1.1 fixes a fault of the released
 interface (A1), found by reading its AXI table against the AMBA AXI protocol
 specification, and the change was reviewed in the same way, which added E1
-to E5. Each row gives the failing case, its severity,
+to E5. The plan of the compact derivative (release 1.2) was reviewed in the
+same way, which added C1 to C4. Each row gives the failing case, its severity,
 the fix and the test or run that covers it. Bench runs are named by their
 ``+test`` plusarg (see the testbench document).
 
@@ -243,3 +244,53 @@ the fix and the test or run that covers it. Bench runs are named by their
        the register and FIFO bits on ``clk`` and chain 2.
      - The 1.1 sign-off's equiv (clocks) and crossings checks; the own
        scan shift check with chain 2 at 1,828 and chain 7 at 353 flops
+   * - C1
+     - At 70% the core is 159.3 x 104.8 um. The port strip, the queue block
+       (33.8 um), the four bank columns (68.3 um) and the staging pair with
+       the east strip (about 19 um) leave 36 um for a header group 58.4 um
+       wide and about 4,300 um2 of lanes, and the ways do not fit above the
+       banks.
+     - serious
+     - A width and height budget that adds up is in the specification
+       (compact floorplan) before the first placement. The tag sits above
+       the east bank column, the ways against the staging channel, and the
+       queue block is packed at 0.75 and made 3:1, which leaves 28.9 um to
+       the lanes.
+     - Run r18, the floorplan study at global routing: 1.0's group does not
+       fit (54.3 um needed, 51.6 um free), and three arrangements compared
+       by overflow, congestion map, wire length, setup and clock, with
+       pictures
+   * - C2
+     - Macros with 1.0's halos block about 5,700 um2. At 70% the cells would
+       start at 76% of the placeable area and end near 83%, and 1.0's
+       placer density of 0.60 is below the starting density.
+     - serious
+     - The target is 65%. Halos of 1 um take the macros and halos to
+       4,488 um2, so the cells start at 61.7% of the placeable area and end
+       at 67.3%, against a stated ceiling of 75%, from which the placer's
+       density of 0.70 is derived.
+     - Run r18: the first global placement and route at the compact
+       density, with no overflow and setup +34.0 ps at global routing; the
+       floorplan log's placement density line
+   * - C3
+     - With the 70% outline at 17,848 um2 and rows in 0.54 um steps, one row
+       pair more was the last outline under 18,200 um2, and the derivation
+       went over the goal once the netlist grew 1.6%. A fallback to a lower
+       utilization failed both the goal and the utilization check.
+     - serious
+     - The 65% outline is 19,106 um2 against a goal of 19,600 um2, which a
+       derived outline keeps up to 8,560 um2 of scan cells. Every attempt
+       stays within the goal and 65% +- 1.
+     - Run r18: the scan netlist measured at 8,275 um2 before the first
+       floorplan; the compact sign-off's goals check on ``die_area_um2``
+   * - C4
+     - The floorplan rounds the die height up to a whole row pair, which
+       lowers utilization by up to 0.72 points, and a later synthesis that
+       saves 1% of cell area then fails the +- 1 check.
+     - serious
+     - Synthesis is settled (release 1.1's netlist as it stands) before the
+       outline is derived, the height is rounded to the nearest row pair,
+       and the specification states the band of the outline: 64 to 66% for
+       8,095 to 8,453 um2 of scan cells.
+     - The own utilization check on the compact floorplan (65.01% against
+       65 +- 1) and the floorplan check in CI

@@ -23,6 +23,29 @@ tree and every placed cell of 1.0 are the same in 1.1, so a floorplan made
 for 1.0 takes 1.1 unchanged. The figures below are those of release 1.1
 unless they name release 1.0.
 
+Release 1.2 is the compact derivative: release 1.1's netlist, the same
+function, ports, clocks and tests, laid out again in an outline a fifth
+smaller, for a GPU that places FBCD in each of its eight shader cores.
+
+=========================  ==========================  ==========================
+Figure                     Release 1.2 (compact)       Releases 1.0 and 1.1
+=========================  ==========================  ==========================
+Die                        169.29 x 112.86 um,         191.97 x 127.98 um,
+                           19,106 um2                  24,568 um2
+Core                       164.97 x 108.54 um          187.65 x 123.66 um
+Pins                       same names, edges and       \-
+                           layers; new positions
+Feed points                seven rows 17.0 um apart,   seven rows 19.64 um apart,
+                           231 on each net             265 on each net
+=========================  ==========================  ==========================
+
+Take 1.2 where the area counts and the floorplan can take the smaller
+outline; take 1.1 where a floorplan was already made for 1.0's. The two
+have the same behaviour at every port, so a chip simulation or a software
+driver made for one serves the other. Only the views, the pin positions and
+the feed points differ. The figures of 1.2 are in the sections below, each
+marked, and the views of 1.2 are written to ``build/compact/views``.
+
 Clocks and resets
 -----------------
 
@@ -61,6 +84,11 @@ TT      \-                    201.7 ps                \-
 FF      196.3 ps (flow)       171.0 ps                50.7 ps (flow)
 ======  ====================  ======================  ===================
 
+In release 1.2 (release run r21) the spine is one tap shorter: at SS the
+latest arrival is 281.7 ps and the skew 70.3 ps (own check), and the mean
+arrival at the port registers is 248.8 ps at SS, 192.1 ps at TT and
+162.1 ps at FF.
+
 The port budgets count from the mean clock arrival at the port registers,
 so a parent that balances its own registers to that mean sees the budgets
 as written. The macros have typical views only, so the arrivals at their
@@ -85,6 +113,15 @@ changes. Its title names the run whose layout it shows: the release run of
 1.1 (r17, commit bf795ea), drawn from the routed release 1.0 database that
 the run rebuilt before its ECO. The ECO keeps every pin, which sign-off's
 frozen check holds, so the map is that of 1.1 as well.
+
+.. image:: figures/pin_map_compact.png
+
+The pin map of release 1.2 is drawn by ``make RELEASE=compact pin-map``
+from the compact's routed DEF. Its groups, edges and layers are those of
+1.1: 178 signal pins of ``req_`` and ``tex_`` on the west edge and 210 of
+``axi_``, ``aclk`` and ``arst_n`` on the east, each edge 112.86 um long, on
+M4, ``scan_`` on the south edge and ``clk`` and ``rst_n`` at the north-east
+corner on M5. The floorplan check holds each pin to its edge and layer.
 
 Port timing
 -----------
@@ -120,18 +157,21 @@ clocks run at 100 MHz in shift, and the budgets of the ``shift`` mode are 40%
 of the period on every port. Every stage inverts, because the kit's scan
 flop has only an inverted output.
 
-=====  ======  ===========  ===========
-Chain  Clock   Flops (1.1)  Flops (1.0)
-=====  ======  ===========  ===========
-0      clk     1,728        1,728
-1      clk     1,728        1,728
-2      clk     1,828        1,729
-3      clk     1,728        1,728
-4      clk     1,729        1,729
-5      clk     1,728        1,728
-6      clk     1,729        1,729
-7      aclk    353          342
-=====  ======  ===========  ===========
+=====  ======  ===========  ===========  ===========
+Chain  Clock   Flops (1.2)  Flops (1.1)  Flops (1.0)
+=====  ======  ===========  ===========  ===========
+0      clk     1,742        1,728        1,728
+1      clk     1,743        1,728        1,728
+2      clk     1,742        1,828        1,729
+3      clk     1,743        1,728        1,728
+4      clk     1,742        1,729        1,729
+5      clk     1,743        1,728        1,728
+6      clk     1,743        1,729        1,729
+7      aclk    353          353          342
+=====  ======  ===========  ===========  ===========
+
+Release 1.2 stitches its chains again from its own placement, so its core
+chains are even in length.
 
 In release 1.1 the 99 new core flops (AXI_ATTR and the attribute bits of the
 command FIFO) are on chain 2 and the 11 new bits of the fabric's command
@@ -169,6 +209,12 @@ With ideal supplies at the feed points the block's own static drop is
 drop from its bumps to the feed points adds to it, so the chip may use at
 most 1.29% of the supply for its part at this block.
 
+Release 1.2 is fed in seven rows 17.0 um apart from y = 3.345 to
+105.369 um, 231 feeds on each net, listed in
+``build/compact/layout/power_sources.toml``. Its workload draws 113.8 mW,
+and its own drop is 1.10% on VDD and 1.08% on VSS (run r21), so the chip may
+use at most 1.40% there.
+
 Views
 -----
 
@@ -178,6 +224,10 @@ the ECO and from the SPEF that sign-off extracted and timed at each corner.
 Each view is written in a session of its own, and a last session reads them
 all back and fails the target when one does not read. ``make views`` alone
 does the same when a sign-off run of the same layout has left its SPEFs.
+``make signoff-compact`` writes release 1.2's views in the same way into
+``build/compact/views/``, from ``build/compact/layout`` and sign-off's SPEFs
+in ``build/signoff/fbcd_compact/parasitics/``. The names below are those of
+1.1; the files of 1.2 have the same names in their own folder.
 
 ====================  ==========================================================
 File                  Contents
@@ -344,4 +394,5 @@ target fails when a model's figure differs from the block's by more than
 1 ps, or when a port is timed on one side only. In release 1.1 (run r16)
 the models agree with the block within 0.67 ps over 363 ports at all three
 corners, the 11 attribute outputs now among them. Release 1.0's agreed
-within 0.66 ps over 352 ports (run r14).
+within 0.66 ps over 352 ports (run r14). Release 1.2's agree within 0.63 ps
+over 363 ports (run r21).

@@ -567,3 +567,148 @@ The static drop limit of 2.5% applies to each rail at the typical corner,
 with 3 mW for each 128x64 macro, 2 mW for each 64x64 and 1 mW for the 64x28.
 The eight tile-buffer macros draw 24 mW in about 3,000 um2, so the grid is
 densest over the west.
+
+Compact floorplan (release 1.2)
+-------------------------------
+
+Release 1.2 is release 1.1's netlist laid out again from synthesis in an
+outline derived at 65% starting utilization, for the eight copies of FBCD
+in a GPU. The function, the edges, the clocks and the tests are 1.1's. Only
+the outline, the macro arrangement, the halos, the request-queue block and
+the placer's density change, and they live in ``flow/compact.mk`` and
+``flow/floorplan_compact.tcl``, so that 1.0 and 1.1 still build as they were.
+
+Outline
+~~~~~~~
+
+The 1.1 scan netlist (the netlist that ``make eco-synth`` writes, with every
+flop counted as its scan twin) has 8,275 um2 of cells, and the macros take
+3,365 um2. At 65% the core must be 17,908 um2. With 1.0's margin of eight
+rows (2.16 um) on every side and the 3:2 shape, the die height comes out at
+112.87 um, which is rounded to the nearest row pair (0.54 um), not up:
+
+=======================  =====================================
+Figure                   Compact (1.0 and 1.1)
+=======================  =====================================
+Die                      169.29 x 112.86 um, 19,106 um2
+                         (191.97 x 127.98 um, 24,568 um2)
+Core                     164.97 x 108.54 um, 17,906 um2
+Starting utilization     65.0% (49.8%)
+Band of this outline     64 to 66% for 8,095 to 8,453 um2 of
+                         scan cells
+Goal on the die          at most 19,600 um2, which a derived
+                         outline keeps up to 8,560 um2 of cells
+=======================  =====================================
+
+Rounding to the nearest row pair moves the utilization by at most a third of a
+point either way, so most of the band is left for a later netlist change.
+After any change to the netlist the outline is derived again, before the
+floorplan.
+
+Width and height
+~~~~~~~~~~~~~~~~
+
+The 1.0 arrangement does not fit: its header group (tag west of the two
+ways) needs 54.3 um between the tile buffer and the staging channel, where
+the compact core leaves 51.6 um even with 1 um halos, and nothing would be
+left for the lanes. The compact floorplan therefore puts the tag macro in
+the band above the east bank column, with its pins facing east, and the two
+ways back to back against the staging channel. The request-queue block is
+packed at 0.75 of its area and made three times as tall as it is wide, so
+that its 288 entry gates stay close to the west tap of the clock spine.
+
+Along x, from the core's west edge (all in um):
+
+========================================  =======  ================
+Strip                                     Width    From x
+========================================  =======  ================
+Port registers and return sequencer       2.43     2.16
+Request-queue block (0.75, 3:1)           24.73    4.59
+Tile buffer, four columns of 15.012       60.05    29.32
+(1.03 halo, 8.36 bank, 1.03 halo,
+4.59 pin channel)
+Lanes and dispatcher                      28.92    89.37
+Header ways and their pin channels        31.73    118.29
+(4.59 + 1.03 + 8.36 + 2.05 + 8.36 +
+1.03 + 4.59)
+Staging pin channel and halo              5.65     150.02
+Staging macros                            8.36     155.67
+Halo and fabric strip                     3.10     164.03
+Total                                     164.97
+========================================  =======  ================
+
+Along y the bank columns and the staging pair are centred on the spine:
+
+========================================  =======  ================
+Band                                      Height   From y
+========================================  =======  ================
+South band (lanes, scan, lower halo)      19.06    2.16
+Lower bank row                            33.60    21.22
+Spine gap (two halos, four rows and the   3.26     54.82
+M4 grid)
+Upper bank row                            33.60    58.08
+North band (upper halo, tag with its      19.02    91.68
+halos above the east column, lanes)
+Total                                     108.54
+========================================  =======  ================
+
+The ways stand 28 um tall from y = 81.65 um, beside the north band and east
+of the tile buffer, so they meet no bank. The lanes fill the 28.9 um between
+the tile buffer and the ways over the full height, the region under the
+ways, and the ends of the bank channels north and south of the columns.
+
+Density
+~~~~~~~
+
+The macros with their halos take 4,488 um2 (about 5,700 um2 with 1.0's
+2 um halos), which leaves 13,418 um2 to the rows. The placement density is
+stated as cell area over that area:
+
+=================================  ========  =============
+Stage                              Cells     Density
+=================================  ========  =============
+Scan netlist                       8,275     61.7%
+After placement and repair         8,636     64.4%
+Routed, after the ECO stage        9,032     67.3%
+Ceiling                                      75%
+=================================  ========  =============
+
+We set the ceiling at 75%, so that a quarter of the rows stays free for the
+router's pin access and for the buffers of a later ECO. Repair, the clock
+tree and the hold buffers add about 9% to the scan netlist's area (8,275 to
+9,032 um2 here), so the placer spreads the cells to 0.70 of the free area
+(1.0: 0.60), and 0.70 with that growth stays under the ceiling. Halos of 1 um still hold the macros' M4 pin
+escapes and the M5 straps over their supply bars.
+
+Clock
+~~~~~
+
+The spine runs from the pin at x = 160.7 um down 54.3 um to mid-height and
+then 158.5 um west, 212.8 um in all against 243 um at the full outline. At
+a tap about every 40 um that gives five taps 42.6 um apart, one fewer than
+in 1.0: at (160.7, 89.4), (151.1, 56.4), (108.5, 56.4), (66.0, 56.4) and
+(23.4, 56.4) um. The west tap feeds the queue's 288 entry gates through 32
+group buffers in four sections, as in 1.0, and the taps nearer the pin are
+padded to the far ones (46 padding buffers). The budgets of 1.0 (150 ps for
+the spine, 140 ps below the taps, 80 ps of skew) are kept.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps 1.0's straps: M7 0.288 um wide every 5 um, M6 every 5.4 um,
+and M5 at a third of the column pitch (5.004 um), with a strap pair down
+every bank's pin channel. The feed rows are derived from the 20 um feed
+pitch over the shorter straps: seven rows 17.0 um apart, 231 feeds on each
+net (265 at the full outline). The macros draw the same power, and the
+tile buffer is still the densest load, now in columns 12% closer, so its
+current per strap rises by about that much, while the straps are 12%
+shorter. The IR document gives the drop of the compact layout. The cells draw the same power in 23% less area.
+
+Pins
+~~~~
+
+The pins keep 1.0's edges and layers: 178 signal pins of ``req_`` and
+``tex_`` on the west edge and 210 of ``axi_``, ``aclk`` and ``arst_n`` on
+the east, each edge 112.86 um long, on M4 at two tracks or more apart;
+``scan_`` on the south and ``clk`` and ``rst_n`` at the north-east corner on
+M5.

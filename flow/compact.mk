@@ -38,8 +38,8 @@ FLOORPLAN_EXTRA_SETTINGS := HEADER_TAG HEADER_WAYS
 
 # Placement
 # Cells start at about 62% of the area that the macros and halos leave, and
-# the tree, hold and repair buffers add about 8%. The placer spreads them to
-# 70%, which keeps the placed density under the 75% ceiling.
+# repair, the tree and the hold buffers add about 9%. The placer spreads them
+# to 70%, which keeps the placed density under the 75% ceiling.
 PLACE_DENSITY := 0.70
 
 # Floorplan study and congestion map

@@ -193,5 +193,47 @@ give the cause and the fix of each run that decided something.
      - 9,041
      - `Release 1.1 <r16_r17_release_1_1.rst>`_
 
+   * - r18
+     - 3afe032
+     - compact floorplan study: three arrangements to detailed routing
+     - +34.0 to +45.5 / +334.1 to +375.1 (global route)
+     - 0
+     - +16.3 (FF, chosen)
+     - 0
+     - 0
+     - 9,032 to 9,207
+     - `Compact floorplan <r18_compact_floorplan.rst>`_
+   * - r19
+     - 3afe032
+     - compact, whole sign-off in the project's build, SIGNOFF FAIL on the
+       record check only (no row yet)
+     - +75.8 / +378.5
+     - 0
+     - +16.3 (FF)
+     - 0
+     - 0
+     - 9,032
+     - `Release 1.2 <r20_r21_release_1_2.rst>`_
+   * - r20
+     - 7f2f630
+     - release 1.2 record run from a clean clone, SIGNOFF PASS
+     - +75.8 / +378.5
+     - 0
+     - +16.3 (FF)
+     - 0
+     - 0
+     - 9,032
+     - `Release 1.2 <r20_r21_release_1_2.rst>`_
+   * - r21
+     - bacd62e
+     - release 1.2 release run from a clean clone, SIGNOFF PASS
+     - +75.8 / +378.5
+     - 0
+     - +16.3 (FF)
+     - 0
+     - 0
+     - 9,032
+     - `Release 1.2 <r20_r21_release_1_2.rst>`_
+
 The checks that the project writes were each seen to fail once on a bad
 input: `Checks seen to fail <checks_on_bad_inputs.rst>`_.

@@ -71,9 +71,8 @@ Four-state reset                the reset of ``skid_valid`` removed   req_ready 
 Plan of the release 1.1 ECO     release 1.0's synthesized netlist     the 1.1 netlist adds no register,
 (``functional_eco_plan.py``)    given as the 1.1 netlist; a scan      FAIL, exit 1; chain 0 lists 4 flops
                                 chain file cut after 300 bytes        against its length 1728, FAIL, exit 1
-ECO plan's netlist reader       the 1.1 netlist with one instance     ``statement not understood:
-(``functional_eco_plan.py``)    that lacks its opening parenthesis    BUFx2_ASAP7_75t_R extra_buffer ...``,
-                                                                      FAIL, exit 1
+ECO plan's netlist reader       the 1.1 netlist with one instance     ``statement not understood``, naming
+(``functional_eco_plan.py``)    that lacks its opening parenthesis    the BUFx2 instance, FAIL, exit 1
 Utilization of the compact      the compact floorplan held to 1.0's   65.01% (target 50 +- 1), FAIL
 floorplan (``utilization.py``)  target (no ``--target``)
 Floorplan check of the compact  the compact placement with 1.0's      frozen outline 169.290 x 112.860 against

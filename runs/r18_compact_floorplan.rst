@@ -117,9 +117,9 @@ reached 15 um past it, and the west tap's leaves then spread over 29 ps
 (239 to 268 ps). 46 padding
 buffers are enough, and insertion is 282 ps with 71 ps of skew. The narrower
 block also leaves 9 um more of the centre to the lanes, so the wire length
-is the shortest of the three, at the price of the densest spot (109% of what
-detailed routing can fill, in a gcell at the queue block's south-east
-corner).
+is the shortest of the three, at the price of the densest spot: a gcell at
+the queue block's south-east corner filled to 109% of its capacity for
+detailed routing, against 106% in the other two.
 
 Putting the ways against the staging channel, not in the middle of the free
 width, leaves the lanes one region between the tile buffer and the ways and
