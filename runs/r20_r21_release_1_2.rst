@@ -23,8 +23,21 @@ layout from synthesis before the sign-off command ran.
   figures equal r20's to the last digit.
 
 In the same clone, after r21, ``make signoff-1.0`` and ``make signoff``
-(release 1.1) were started with ``SIGNOFF_FLAGS="-j 8"``, one after the
-other. Their results are not yet recorded here.
+(release 1.1) ran with ``SIGNOFF_FLAGS="-j 8"``, one after the other, each
+building its own layout in the clone's build folder:
+
+- ``make signoff-1.0``: SIGNOFF PASS on ``signoff/fbcd.toml`` (29 passed,
+  the record check against r13's figures among them), own checks 5 of 5
+  (insertion 294.7 ps, skew 69.9 ps, chains 1,728 to 1,729 and 342), views
+  check within 0.66 ps over 352 ports, loop +726.8 ps. 24 minutes 26
+  seconds.
+- ``make signoff``: SIGNOFF PASS on ``signoff/fbcd_1_1.toml`` (31 passed,
+  frozen, goals, faults and the record check against r16's figures among
+  them), own checks 5 of 5 (insertion 294.7 ps, skew 69.8 ps, chains 2 and
+  7 at 1,828 and 353), views check within 0.67 ps over 363 ports, loop
+  +726.8 ps. 26 minutes 23 seconds. Its ECO plan (``edit.tcl``), written by
+  the reader that now stops on an unknown statement, is the same file as
+  the one written at c51d955.
 
 ::
 
@@ -74,7 +87,7 @@ Core                               164.97 x 108.54 um,            187.65 x 123.6
 Starting utilization (own check)   65.01%                         49.76%
 Placed density, cells over the     67.3% (9,032 of 13,418 um2)    51.7% (9,041 of about
 rows that macros and halos leave                                  17,480 um2)
-Placed utilization, cells and      69.96%                         not recorded
+Placed utilization, cells and      69.96%                         54.10% (r21 clone, at bacd62e)
 macros over the core (sign-off)
 Wire length                        382 mm                         423 mm
 Overflow after global routing      0                              0
@@ -178,6 +191,8 @@ extraction are equal, and so are both releases' final DEFs and SPEFs
 (apart from the SPEF's date line) and the ECO plan's ``edit.tcl``. The
 stamps that differ name the changed plan script, the date line of the
 routed SPEF and the build folder's path in the GDS merge's technology file.
+The record checks of 1.0 and 1.1 at the release commit, above, pass
+against r13 and r16.
 
 Not run or not judged
 ---------------------
