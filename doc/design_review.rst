@@ -251,11 +251,14 @@ the fix and the test or run that covers it. Bench runs are named by their
        wide and about 4,300 um2 of lanes, and the ways do not fit above the
        banks.
      - serious
-     - A width and height budget that adds up is in the specification
-       (compact floorplan) before the first placement. The tag sits above
-       the east bank column, the ways against the staging channel, and the
-       queue block is packed at 0.75 and made 3:1, which leaves 28.9 um to
-       the lanes.
+     - The compact floorplan script derives the width budget from the
+       netlist before anything is placed, and stops when the header macros
+       do not fit beside the tile buffer. The tag sits above the east bank
+       column, the ways against the staging channel, and the queue block is
+       packed at 0.75 and made 3:1, which leaves 28.9 um to the lanes. The
+       specification's width and height tables (compact floorplan) were
+       written from that derivation once the study had chosen the
+       arrangement.
      - Run r18, the floorplan study at global routing: 1.0's group does not
        fit (54.3 um needed, 51.6 um free), and three arrangements compared
        by overflow, congestion map, wire length, setup and clock, with
