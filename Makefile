@@ -87,6 +87,12 @@ else
 $(error RELEASE is 1.0, 1.1 or compact, not $(RELEASE))
 endif
 SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
+
+# Trial of a faster core grade on the compact floorplan (flow/grade.mk)
+GRADE_MHZ ?=
+ifneq ($(GRADE_MHZ),)
+include flow/grade.mk
+endif
 FINAL_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FINAL_DESIGN)"))["files"]))')
 
 # Layout stages

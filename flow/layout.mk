@@ -38,7 +38,7 @@ SCAN_ENABLE_BUFFER := BUFx4_ASAP7_75t_R
 # placement SLVT too, which the clock tree and the repairs after it take
 # within the 32% share
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG* DHL* DLL*
-PLACE_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+PLACE_DONT_USE ?= $(DONT_USE) *_ASAP7_75t_SL
 
 # Placement
 PLACE_DENSITY ?= 0.60
