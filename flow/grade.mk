@@ -1,28 +1,30 @@
-# Trial layout of a faster core grade on the compact floorplan (run r22),
-# included by the Makefile with RELEASE=compact and GRADE_MHZ set, before
-# flow/layout.mk
+# Trial layout of a faster core grade (run r22), included by the Makefile
+# with GRADE_MHZ set, before flow/layout.mk
 #
 # Release 1.1's patched sources are synthesized again under the grade's own
-# functional constraints, with SLVT free, and laid out in release 1.2's
-# outline and floorplan through the clock tree and global routing. Only the
-# core period differs from release 1.2; nothing of releases 1.0 to 1.2 is
-# read from or written to this folder.
+# functional constraints, with SLVT free, and laid out through the clock tree
+# and global routing in release 1.2's outline and floorplan (RELEASE=compact)
+# or in release 1.1's (RELEASE=1.1). Only the core period differs from the
+# release; nothing of releases 1.0 to 1.2 is read from or written to these
+# folders.
 
-ifneq ($(RELEASE),compact)
-$(error GRADE_MHZ is a trial of the compact floorplan, so RELEASE must be compact)
-endif
-
-GRADE_DIR := $(BUILD)/grade/$(GRADE_MHZ)
 GRADE_SDC := constraints/$(TOP)_func_$(GRADE_MHZ).sdc
-GRADE_NETLIST := $(GRADE_DIR)/synth/$(TOP).v
+GRADE_NETLIST := $(BUILD)/grade/$(GRADE_MHZ)/synth/$(TOP).v
 ifeq ($(wildcard $(GRADE_SDC)),)
 $(error the grade of $(GRADE_MHZ) MHz has no constraints file $(GRADE_SDC))
 endif
 
-LAYOUT_DIR := $(GRADE_DIR)/layout
+ifeq ($(RELEASE),compact)
+LAYOUT_DIR := $(BUILD)/grade/$(GRADE_MHZ)/layout
+LAYOUT_SETTINGS_FILES := flow/layout.mk flow/compact.mk flow/grade.mk
+else ifeq ($(RELEASE),1.1)
+LAYOUT_DIR := $(BUILD)/grade/$(GRADE_MHZ)/layout_1_1
+LAYOUT_SETTINGS_FILES := flow/layout.mk flow/grade.mk
+else
+$(error a grade trial takes the floorplan of release 1.1 or of the compact release 1.2, not $(RELEASE))
+endif
 LAYOUT_NETLIST := $(GRADE_NETLIST)
 LAYOUT_SDC := $(GRADE_SDC)
-LAYOUT_SETTINGS_FILES := flow/layout.mk flow/compact.mk flow/grade.mk
 
 # SLVT
 # Synthesis maps to all three thresholds, and placement repair may take SLVT
@@ -34,7 +36,7 @@ PLACE_DONT_USE = $(DONT_USE)
 # Synthesis of the patched sources under the grade's constraints
 ifneq ($(NETLIST),$(GRADE_NETLIST))
 $(GRADE_NETLIST): $(BUILD)/eco/src/applied FORCE
-	$(MAKE) --no-print-directory DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(GRADE_DIR)/synth NETLIST=$@ \
+	$(MAKE) --no-print-directory DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(dir $@) NETLIST=$@ \
 	  FUNC_SDC=$(GRADE_SDC) SYNTH_VT="$(GRADE_SYNTH_VT)" $@
 endif
 
