@@ -11,7 +11,7 @@ module fbcd_tb;
   localparam int OFFER_CYCLES = 30000;
   localparam int CASE_WORDS = 1 << 18;
   localparam int CASE_LINES = 1 << 16;
-  localparam real DECODE_GOAL = 3400.0;
+  localparam real DECODE_PIXELS_PER_CYCLE = 4.0;
   localparam int unsigned REPLACE_FIRST = 1024;
 
   // Request queue, from the interface document (The tile directory and the header cache). With
@@ -23,21 +23,57 @@ module fbcd_tb;
 
   // Clocks and resets
 
+  localparam longint FABRIC_PHASE_PS = 377;
+  localparam longint FABRIC_HALF_PS = 833;
+  localparam longint EDGE_GAP_PS = 15;
+
   real period_ns;
+  longint period_ps;
+  real core_mhz;
   logic clk = 1'b0;
   logic aclk = 1'b0;
   logic rst_n = 1'b0;
   logic arst_n = 1'b0;
 
+  // Edge n of clk, counted from 1 at the first rise. The edges are placed in whole ps from time 0,
+  // because a half period such as 555.5 ps would be rounded on every edge and drift from the period.
+  function automatic longint clk_edge_ps(longint n);
+    return n * period_ps / 2;
+  endfunction
+
+  // Edge n of aclk. 1.666 ns against 1.176 ns is 17 to 12, so a phase of 377 ps keeps every aclk edge
+  // at least 15 ps from a clk edge. At other core periods the edges drift through each other, and an
+  // aclk edge that would come closer is moved to 15 ps from the clk edge, so that the two clocks never
+  // share a time step and the order of their processes never decides a result.
+  function automatic longint aclk_edge_ps(longint n);
+    longint moment = FABRIC_PHASE_PS + n * FABRIC_HALF_PS;
+    longint earlier = clk_edge_ps(2 * moment / period_ps);
+    longint later = clk_edge_ps(2 * moment / period_ps + 1);
+    if (moment - earlier < EDGE_GAP_PS) return earlier + EDGE_GAP_PS;
+    if (later - moment < EDGE_GAP_PS) return later - EDGE_GAP_PS;
+    return moment;
+  endfunction
+
+  // The period is given to the picosecond, so the core clock is its inverse rounded to a whole MHz
+  // (850 MHz at 1.176 ns), and the rates are counted at that clock.
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
-    forever #(period_ns / 2.0) clk = ~clk;
-  end
-
-  // 1.666 ns against 1.176 ns is 17 to 12, so a phase of 377 ps keeps every aclk edge at least 15 ps from a clk edge
-  initial begin
-    #0.377;
-    forever #0.833 aclk = ~aclk;
+    period_ps = longint'($floor(1000.0 * period_ns + 0.5));
+    core_mhz = $floor(1000.0 / period_ns + 0.5);
+    fork
+      for (longint n = 1; ; n++) begin
+        #((clk_edge_ps(n) - clk_edge_ps(n - 1)) / 1000.0);
+        clk = ~clk;
+      end
+      begin
+        automatic longint last = 0;
+        for (longint n = 1; ; n++) begin
+          #((aclk_edge_ps(n) - last) / 1000.0);
+          last = aclk_edge_ps(n);
+          aclk = ~aclk;
+        end
+      end
+    join_none
   end
 
   // Design
@@ -558,13 +594,25 @@ module fbcd_tb;
     real aclk_phase = (moment - 0.377) / 0.833;
     for (int k = 0; k < 3; k++) begin
       if (clk_phase - $floor(clk_phase) < 0.003 / (period_ns / 2.0) || $ceil(clk_phase) - clk_phase < 0.003 / (period_ns / 2.0) ||
-          aclk_phase - $floor(aclk_phase) < 0.003 / 0.833 || $ceil(aclk_phase) - aclk_phase < 0.003 / 0.833) begin
+          aclk_phase - $floor(aclk_phase) < 0.003 / 0.833 || $ceil(aclk_phase) - aclk_phase < 0.003 / 0.833 ||
+          near_moved_aclk_edge(moment)) begin
         moment += 0.007;
         clk_phase = moment / (period_ns / 2.0);
         aclk_phase = (moment - 0.377) / 0.833;
       end
     end
     return moment;
+  endfunction
+
+  // The phase above misses an aclk edge that was moved off a clk edge.
+  function automatic bit near_moved_aclk_edge(real moment);
+    longint at = longint'($floor(1000.0 * moment + 0.5));
+    longint first = (at - FABRIC_PHASE_PS) / FABRIC_HALF_PS;
+    for (longint n = first; n <= first + 1; n++) begin
+      longint moved = aclk_edge_ps(n);
+      if (moved != FABRIC_PHASE_PS + n * FABRIC_HALF_PS && moved - at < 3 && at - moved < 3) return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   // The probe of tile 0 under the reset configuration is queued once the reset has acted, so that it is
@@ -662,6 +710,20 @@ module fbcd_tb;
 
   // Sustained workload
 
+  // The specification's rate at the simulated clock, such as "3,400 Mpixel/s of four pixels a cycle at
+  // the 850 MHz core clock"
+  function automatic string rate_bound();
+    return $sformatf("%s Mpixel/s of four pixels a cycle at the %s MHz core clock",
+                     grouped(longint'(DECODE_PIXELS_PER_CYCLE * core_mhz)), grouped(longint'(core_mhz)));
+  endfunction
+
+  // thousands separated by commas
+  function automatic string grouped(longint value);
+    string text = $sformatf("%0d", value);
+    for (int k = text.len() - 3; k > 0; k -= 3) text = {text.substr(0, k - 1), ",", text.substr(k, text.len() - 1)};
+    return text;
+  endfunction
+
   task automatic run_workload();
     int tiles = 768;
     int first = 128;
@@ -680,10 +742,10 @@ module fbcd_tb;
     pixels = 256.0 * (last - first);
     cycles = real'(mark_cycle[last] - mark_cycle[first]);
     $display("workload: tiles %0d to %0d returned their first quad %0.0f clk cycles apart", first, last, cycles);
-    rate = pixels * 850.0 / cycles;
+    rate = pixels * core_mhz / cycles;
     $display("FIGURE decode_mpixel_per_s %0.1f", rate);
-    if (rate < DECODE_GOAL)
-      bench_fail($sformatf("decode rate %0.1f Mpixel/s is below the %0.0f Mpixel/s of the specification", rate, DECODE_GOAL));
+    if (rate < DECODE_PIXELS_PER_CYCLE * core_mhz)
+      bench_fail($sformatf("decode rate %0.1f Mpixel/s is below the %s", rate, rate_bound()));
   endtask
 
   // Whole-tile reads. The window starts once the first 32 tiles have filled the pipeline and ends 16
@@ -735,7 +797,7 @@ module fbcd_tb;
     // rate over the window and its two halves
     early = real'(mark_cycle[middle] - mark_cycle[first]);
     late = real'(mark_cycle[last] - mark_cycle[middle]);
-    rate = 256.0 * (last - first) * 850.0 / (early + late);
+    rate = 256.0 * (last - first) * core_mhz / (early + late);
     $display("whole tiles: tiles %0d to %0d returned their first quad %0.0f clk cycles apart (%0.0f and %0.0f in the halves), %0d header lines fetched inside",
              first, last, early + late, early, late, window_lines);
     $display("FIGURE wholetile_mpixel_per_s %0.1f", rate);
@@ -743,8 +805,8 @@ module fbcd_tb;
       bench_fail($sformatf("whole tiles: the halves of the window took %0.0f and %0.0f cycles, so the window is not in a steady state", early, late));
     if (window_lines < 8)
       bench_fail($sformatf("whole tiles: only %0d header lines were fetched inside the window", window_lines));
-    if (rate < DECODE_GOAL)
-      bench_fail($sformatf("whole-tile rate %0.1f Mpixel/s is below the %0.0f Mpixel/s of the specification", rate, DECODE_GOAL));
+    if (rate < DECODE_PIXELS_PER_CYCLE * core_mhz)
+      bench_fail($sformatf("whole-tile rate %0.1f Mpixel/s is below the %s", rate, rate_bound()));
   endtask
 
   // Random traffic: hits, misses, hits behind misses, backpressure and configuration packets
