@@ -84,7 +84,7 @@ diff -ruN a/tb/fbcd_tb.sv b/tb/fbcd_tb.sv
 +++ b/tb/fbcd_tb.sv
 @@ -13,6 +13,9 @@
    localparam int CASE_LINES = 1 << 16;
-   localparam real DECODE_GOAL = 3400.0;
+   localparam real DECODE_PIXELS_PER_CYCLE = 4.0;
    localparam int unsigned REPLACE_FIRST = 1024;
 +  localparam int unsigned ATTRIBUTE_FIRST = 2048;
 +  localparam int unsigned RESET_ATTRIBUTE_FIRST = 24576;
@@ -92,7 +92,7 @@ diff -ruN a/tb/fbcd_tb.sv b/tb/fbcd_tb.sv
  
    // Request queue, from the interface document (The tile directory and the header cache). With
    // tex_ready at 0 and the tile valid, the queue, the texel output, the port register and the skid
-@@ -112,6 +115,9 @@
+@@ -148,6 +151,9 @@
      .arready (axi_arready),
      .araddr  (axi_araddr),
      .arlen   (axi_arlen),
@@ -102,7 +102,7 @@ diff -ruN a/tb/fbcd_tb.sv b/tb/fbcd_tb.sv
      .rvalid  (axi_rvalid),
      .rready  (axi_rready),
      .rdata   (axi_rdata),
-@@ -184,6 +190,7 @@
+@@ -220,6 +226,7 @@
    // the first texture request behind it was taken
    int packets_taken = 0;
    int packet_ahead = 0;
@@ -110,7 +110,7 @@ diff -ruN a/tb/fbcd_tb.sv b/tb/fbcd_tb.sv
    real packet_follow_ns = 0.0;
  
    // traffic shaping, set by the tests
-@@ -293,6 +300,7 @@
+@@ -329,6 +336,7 @@
        expect_queue.delete();
        barrier_left = 0;
        env.applied = '0;
@@ -118,7 +118,7 @@ diff -ruN a/tb/fbcd_tb.sv b/tb/fbcd_tb.sv
        probe_ok = 1'b0;
        probe_waiting = 1'b0;
        lenient_tiles.delete();
-@@ -320,16 +328,19 @@
+@@ -356,16 +364,19 @@
          4'd1: env.applied.payload_base = {data[39:6], 6'd0};
          4'd2: env.applied.tile_pitch = data[9:0];
          4'd3: env.applied.quant_mode = data[1:0];
@@ -138,7 +138,7 @@ diff -ruN a/tb/fbcd_tb.sv b/tb/fbcd_tb.sv
        entry.tile = 32'(data[19:0]);
        entry.qx = int'(data[22:20]);
        entry.qy = int'(data[25:23]);
-@@ -436,6 +447,10 @@
+@@ -472,6 +483,10 @@
      push_config(3, {38'(env.draw(STREAM_TEST)), scene.quant_mode});
    endfunction
  
@@ -149,7 +149,7 @@ diff -ruN a/tb/fbcd_tb.sv b/tb/fbcd_tb.sv
    // Four quads of a tile, one in each quadrant
    function automatic void push_quadrants(int unsigned tile, int mark = -1);
      for (int q = 0; q < 4; q++)
-@@ -929,6 +944,14 @@
+@@ -991,6 +1006,14 @@
          bit [7:0] value = env.read_byte(env.header_address(scene_main, t) + 40'(k));
          env.write_byte(env.header_address(scene_inverted, t) + 40'(k), k < 4 ? value : ~value);
        end
@@ -164,7 +164,7 @@ diff -ruN a/tb/fbcd_tb.sv b/tb/fbcd_tb.sv
    endfunction
  
    task automatic run_directed();
-@@ -1119,6 +1142,7 @@
+@@ -1181,6 +1204,7 @@
  
      full_queue_cases();
      fetch_ahead_cases();
@@ -172,7 +172,7 @@ diff -ruN a/tb/fbcd_tb.sv b/tb/fbcd_tb.sv
    endtask
  
    // Full queues with tex_ready held at 0, each followed by a hit into the empty queue
-@@ -1252,6 +1276,131 @@
+@@ -1314,6 +1338,131 @@
      wait_idle("header base restored");
    endtask
  
@@ -304,7 +304,7 @@ diff -ruN a/tb/fbcd_tb.sv b/tb/fbcd_tb.sv
    // First tile of a replacement group: seven header lines from the block after the free one, so
    // that the group holds one tile in each of 56 sets
    function automatic int unsigned replace_group(int free_block, int group);
-@@ -1524,7 +1673,9 @@
+@@ -1586,7 +1735,9 @@
      env.build_tile(scene_main, 20488, TILE_HALF);
      env.build_tile(scene_main, 20496, TILE_HALF);
      env.build_tile(scene_main, 20512, TILE_HALF);
@@ -314,7 +314,7 @@ diff -ruN a/tb/fbcd_tb.sv b/tb/fbcd_tb.sv
      wait_idle("reset sweep configuration");
      for (int k = 0; k < steps; k++) begin
        int unsigned first = 8192 + 24 * k;
-@@ -1538,6 +1689,7 @@
+@@ -1600,6 +1751,7 @@
        int offset = fabric ? (k < 80 ? k : k - 80) : (k < 96 ? k : k - 96);
  
        // a decoded tile, then a fill in flight
@@ -322,7 +322,7 @@ diff -ruN a/tb/fbcd_tb.sv b/tb/fbcd_tb.sv
        if (fabric) begin
          push_quadrants(decoded);
          wait_idle("decoded tile");
-@@ -1569,6 +1721,7 @@
+@@ -1631,6 +1783,7 @@
          pulse_core_reset(k % 2 == 1 ? RESET_NS : RESET_NS + env.below(STREAM_TEST, 160), 1'b1);
          wait_cycles(4);
          push_scene(scene_main);
@@ -330,7 +330,7 @@ diff -ruN a/tb/fbcd_tb.sv b/tb/fbcd_tb.sv
        end
        wait_idle("after the reset");
  
-@@ -1587,6 +1740,52 @@
+@@ -1649,6 +1802,52 @@
        end
      end
      reset_full_queue(fabric);
@@ -383,7 +383,7 @@ diff -ruN a/tb/fbcd_tb.sv b/tb/fbcd_tb.sv
    endtask
  
    // A reset with a full queue of hits on a valid tile and a fill held in flight behind them, and a
-@@ -1770,8 +1969,8 @@
+@@ -1832,8 +2031,8 @@
      wait_idle("end of the run");
      $display("fbcd_tb: %0d requests taken (%0d lost in resets), %0d quads returned, %0d with tex_error (%0d allowed by a fabric reset)",
               requests_taken, requests_lost, quads_returned, error_quads, lenient_errors);
