@@ -47,16 +47,94 @@ Clocks and resets
 -----------------
 
 ``clk`` runs at ``+period_ns`` (1.176 ns by default) and ``aclk`` at 1.666 ns,
-starting 0.377 ns later. The two periods are exactly 12 to 17, so the relative
-phase repeats every 17 ``clk`` cycles. With this offset no ``aclk`` edge ever
-comes closer than 15 ps to a ``clk`` edge. A reset edge that would fall within
-3 ps of an edge of either clock is moved 7 ps later, so that no reset races a
-flop in the simulator.
+starting 0.377 ns later. Every ``clk`` edge is placed in whole picoseconds from
+time 0, so an odd period such as 1.111 ns alternates half periods of 555 and
+556 ps and keeps its length. At 1.176 ns the two periods are exactly 12 to 17,
+so the relative phase repeats every 17 ``clk`` cycles, and with this offset no
+``aclk`` edge comes closer than 15 ps to a ``clk`` edge. A reset edge that
+would fall within 3 ps of an edge of either clock is moved 7 ps later, so that
+no reset races a flop in the simulator.
 
 Every run starts with both resets low from time 0 for exactly 40 ns, the
 minimum of the interface document (section Resets), and a texture request is
 already offered when they rise. Each later reset is 40 ns long unless a test
 says otherwise.
+
+Other core periods
+~~~~~~~~~~~~~~~~~~
+
+At another period the edges of the two clocks drift through each other. At
+1.0 ns an ``aclk`` edge falls exactly on a ``clk`` edge about every 420 ns.
+Processes that wake in the same time step run in an order that the language
+leaves open, and Verilator and the simulator each choose their own, so a
+result could then depend on the simulator. The bench therefore moves an
+``aclk`` edge that would come within 15 ps of a ``clk`` edge to 15 ps from it,
+on the side where it was. The two clocks never share a time step, and at
+1.176 ns no edge moves. An ``aclk`` period then differs from 1.666 ns by at
+most 30 ps, and the design must accept any phase between the clocks anyway.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 22 28
+
+   * - Stimulus
+     - Applied at
+     - Seen at
+     - Why it holds at any period
+   * - Requests and ``tex_ready``
+     - ``clk`` rise, nonblocking
+     - ``clk`` flops of the design
+     - One clock. The flops sample before the assignment lands.
+   * - Read data and ``axi_arready`` of the memory model
+     - ``aclk`` rise, nonblocking
+     - ``aclk`` flops of the design
+     - The same, on ``aclk``
+   * - ``rst_n`` and ``arst_n``
+     - At least 3 ps from every edge of both clocks, moved ``aclk`` edges
+       included
+     - Both domains and the bench
+     - Never on a clock edge
+   * - Error windows, slow range, ``axi_arready`` waits and hold, EXOKAY
+       share, watched range
+     - Tasks, on the ``clk`` fall
+     - Memory model, on the ``aclk`` rise
+     - Seen from the next ``aclk`` rise, because the clocks never share a
+       time step
+   * - AXI_ATTR in force (release 1.1)
+     - Scoreboard, on the ``clk`` rise
+     - Monitor, on the ``aclk`` rise
+     - The same, so a request counts from the next ``aclk`` rise, as the
+       rule in "Read attributes" reads
+   * - Burst log, beat counts and watched beats
+     - Memory model, on the ``aclk`` rise
+     - Tasks, on the ``clk`` fall
+     - Seen on the next ``clk`` fall
+   * - Reset sweeps
+     - A count of ``aclk`` or ``clk`` rises from the ``clk`` fall that sees the
+       first beat, then 200 or 100 ps
+     - Both domains
+     - No ``aclk`` rise shares the time step of that fall, so the count starts
+       at the same edge in both simulators, and the reset goes through the
+       3 ps rule
+   * - Random traffic and the requests of the ``resets`` runs
+     - Tasks, on the ``clk`` fall
+     - Scoreboard, on the ``clk`` rise
+     - One clock, opposite edges
+
+None of this changes a run at 1.176 ns. The logs of all twelve runs of both
+releases are the same as those of the bench that wrote 850 MHz into its
+formula, in the simulator and in Verilator, and so are the times of every
+request and reset that ``+verbose`` prints (Verilator). Both releases were
+also run at 1.0 and 0.7 ns in both simulators, and at 1.111, 1.053, 0.952 and
+0.909 ns in Verilator. Every run other than ``workload`` and ``wholetile``
+passes at every one of these periods. At 1.0 ns the RTL decodes 3,943.4
+Mpixel/s in ``workload`` and 3,957.5 in ``wholetile`` (64.9 and 64.7 cycles a
+tile), below the 4,000 of four pixels a cycle, so both fail there. The cause
+was not traced. At 1.111 ns (900 MHz) both give 3,600.0 and pass. In a copy of
+the bench with an edge monitor added, all twelve runs of release 1.0 at nine
+periods from 0.7 to 1.25 ns kept every ``aclk`` edge at least 15 ps from a
+``clk`` edge and every reset edge at least 3 ps from both, and every ``clk``
+edge stood at its whole picosecond.
 
 Memory model
 ------------
@@ -125,8 +203,9 @@ Checks
      - Return rules (hit latency)
    * - Every taken request returns within 20,000 ``clk`` cycles, in every run
      - Return rules (progress)
-   * - The workload decodes at least 3,400 Mpixel/s, and whole-tile reads
-       return at least 3,400 Mpixel/s over a steady window
+   * - The workload decodes at least four pixels a core cycle (3,400
+       Mpixel/s at 850 MHz), and whole-tile reads return as many over a
+       steady window
      - Specification, Sizes and rates
    * - With ``tex_ready`` at 0 and the tile valid, exactly 294 requests are
        taken before ``req_ready`` stays 0, also over seven tiles once they
@@ -207,14 +286,15 @@ zero start, pass on it.
      - Cycles
    * - ``+test=workload``
      - 768 tiles at 2:1, four quads each, one in each quadrant, ``tex_ready``
-       always 1. Prints the decode figure and fails below 3,400 Mpixel/s.
+       always 1. Prints the decode figure and fails below four pixels a
+       cycle.
        Its activity gives the power.
      - Goal, O3
      - 50,000
    * - ``+test=wholetile``
      - 128 sequential tiles at 2:1, all 64 quads of each, tile after tile,
        ``tex_ready`` always 1. Prints the whole-tile figure and fails below
-       3,400 Mpixel/s or when its window is not steady.
+       four pixels a cycle or when its window is not steady.
      - S2, R1
      - 9,000
    * - ``+test=traffic +seed=1``
@@ -290,20 +370,31 @@ been decoded, and the spacing of first quads is the decode rate. The window
 runs from the clock edge that takes the first quad of tile 128 to the one that
 takes the first quad of tile 704. The first 128 tiles fill the pipeline and
 the last 64 drain it. The decoded pixels are the 576 tiles in between times
-256, so the figure is 576 x 256 x 850 / (cycles in the window). At exactly 64
-cycles a tile that is 3,400.
+256, so the figure is 576 x 256 x f / (cycles in the window), where f is the
+simulated core clock in MHz. At exactly 64 cycles a tile and 850 MHz that is
+3,400.
 
-The workload fails with ``BENCH FAIL`` and the figure when it is below 3,400.
-Four decoders at one pixel a cycle cannot do better, and the current RTL
-reaches exactly 3,400.0, so a single cycle lost in the window fails the run.
-A dispatch that leaves a decoder idle shows up only here, because the quads
-are still right.
+The bench takes f as 1000 / ``+period_ns`` rounded to a whole MHz. The period
+is given to the picosecond, so 1.176 ns is 850.34 MHz and stands for the
+specification's 850 MHz, and the figures at 1.176 ns are the same as when 850
+was written into the formula. Every whole-MHz clock up to 1,022 MHz comes back
+exactly from its period in picoseconds (1.111 ns gives 900), and faster ones
+up to 1.7 GHz within 1 MHz.
+
+The workload fails with ``BENCH FAIL`` and the figure when it is below four
+pixels a cycle at that clock, 3,400 Mpixel/s at 850 MHz. The message names the
+clock, for example ``decode rate 3943.4 Mpixel/s is below the 4,000 Mpixel/s
+of four pixels a cycle at the 1,000 MHz core clock``. Four decoders at one
+pixel a cycle cannot do better, and the current RTL reaches exactly 3,400.0 at
+850 MHz, so a single cycle lost in the window fails the run. A dispatch that
+leaves a decoder idle shows up only here, because the quads are still right.
 
 The whole-tile run prints ``FIGURE wholetile_mpixel_per_s`` the same way, from
-the first quads of tiles 32 to 112 of 128, and fails below 3,400. Here the
-texel port needs 64 cycles a tile by itself, so 3,400.0 is again the most
-the design can reach. The tiles are consecutive from tile 4096, so the
-window spans ten header lines. Two checks keep the figure honest:
+the first quads of tiles 32 to 112 of 128, and fails below four pixels a
+cycle. Here the texel port needs 64 cycles a tile by itself, so 3,400.0 at 850
+MHz is again the most the design can reach. The tiles are consecutive from
+tile 4096, so the window spans ten header lines. Two checks keep the figure
+honest:
 
 * The two halves of the window (tiles 32 to 72 and 72 to 112) must take
   the same number of cycles within 2%. A window that still holds the start
@@ -679,9 +770,10 @@ L5    ``errors`` and the ``badlen`` case: lengths 0, 18 to 255 and 255, a
 S1    ``directed`` and the ``surplus`` case: six tiles of 17-unit quadrants
       with all widths 0, then 16 normal tiles, then the two kinds alternating
 S2    ``wholetile`` measures it
-R1    ``wholetile`` with its bar of 3,400 Mpixel/s over sequential tiles that
-      cross header lines. ``directed`` and ``errors`` for a lookup into a
-      line fetched ahead, an error in it, and a packet while it is in flight
+R1    ``wholetile`` with its bar of four pixels a cycle over sequential
+      tiles that cross header lines. ``directed`` and ``errors`` for a lookup
+      into a line fetched ahead, an error in it, and a packet while it is in
+      flight
 ====  ======================================================================
 
 Reading of the interface document

@@ -78,6 +78,15 @@ floorplan (``utilization.py``)  target (no ``--target``)
 Floorplan check of the compact  the compact placement with 1.0's      frozen outline 169.290 x 112.860 against
 (``check_floorplan.py``)        settings alone; with both files but   191.970 x 127.980 um and setting 50,
                                 1.0's utilization target              FAIL; 65.0% against 50.0 +- 2.0, FAIL
+Testbench rate bound            the twelve runs of both releases at   ``decode rate 3830.1 Mpixel/s is below
+                                a core period of 0.7 ns (1,429 MHz),  the 5,716 Mpixel/s of four pixels a cycle
+                                which the fabric cannot feed at four  at the 1,429 MHz core clock`` in
+                                pixels a cycle                        ``workload``. ``wholetile`` prints 3829.6
+                                                                      and ends first on ``the halves of the
+                                                                      window took 3708 and 3934 cycles``. Its
+                                                                      bound fails at 1.0 ns (``3957.5 Mpixel/s
+                                                                      is below the 4,000 Mpixel/s``). The other
+                                                                      ten runs pass.
 ==============================  ====================================  ==========================================
 
 The four-state check cannot see X-optimism in an ``if``: with the reset of
