@@ -1,0 +1,518 @@
+#!/usr/bin/env python3
+"""Decode rate of the workload and whole-tile runs against the core clock, with aclk at 600 MHz."""
+
+import argparse
+import json
+import re
+import statistics
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+SCRIPT = "runs/grade/rates.py"
+PROBE = "runs/grade/rate_probe.sv"
+
+CLOCKS = [(850, 1.176), (900, 1.111), (950, 1.053), (1000, 1.000), (1050, 0.952), (1100, 0.909)]
+TESTS = ["workload", "wholetile"]
+FABRIC_MHZ = 600.0
+BEAT_BYTES = 16
+PIXELS_PER_TILE = 256
+RING_WORDS = 128
+COMMAND_ENTRIES = 8
+QUEUE_ENTRIES = 288
+
+# The bench's own rate checks end a run with BENCH FAIL once the figure is
+# printed and every quad has been checked, so these are results, not faults.
+RATE_FAILS = [
+    re.compile(r"BENCH FAIL decode rate \S+ Mpixel/s is below"),
+    re.compile(r"BENCH FAIL whole-tile rate \S+ Mpixel/s is below"),
+    re.compile(r"BENCH FAIL whole tiles: the halves of the window took \d+ and \d+ cycles"),
+]
+WINDOW_LINES = {
+    "workload": re.compile(r"^workload: tiles (\d+) to (\d+) returned their first quad (\d+) clk cycles apart$"),
+    "wholetile": re.compile(r"^whole tiles: tiles (\d+) to (\d+) returned their first quad (\d+) clk cycles apart "
+                            r"\((\d+) and (\d+) in the halves\), (\d+) header lines fetched inside$"),
+}
+FIGURES = {"workload": "decode_mpixel_per_s", "wholetile": "wholetile_mpixel_per_s"}
+
+# fields of the probe's core-clock line
+CORE_FIELDS = ["cycle", "pixels", "advance", "hold", "idle", "alloc", "release", "written", "fabric", "commands",
+               "job_state", "tile_fits", "job_valid", "issue_active", "line_blocked", "hdr_state", "queue",
+               "queue_full", "head_wait", "filling", "port_blocked", "push", "retire", "line_take"]
+JOB_EMPTY = 0
+JOB_WAIT = 3
+HDR_FILL_WAIT = 2
+HDR_LINE_REQUEST = 3
+HDR_AHEAD_REQUEST = 15
+
+
+class StudyError(Exception):
+    pass
+
+
+def make_settings():
+    rule = 'grade-settings: ; @echo "$(SIM)"; echo "$(MODEL_FILES)"'
+    result = subprocess.run(["make", "-s", "--no-print-directory", "--eval", rule, "grade-settings"],
+                            cwd=ROOT, capture_output=True, text=True)
+    lines = result.stdout.splitlines()
+    if result.returncode != 0 or len(lines) != 2 or not lines[0].strip() or not lines[1].strip():
+        raise StudyError(f"cannot read SIM and MODEL_FILES from the Makefile: {result.stderr.strip()}")
+    return lines[0].split(), lines[1].split()
+
+
+def simulate(command, log_path):
+    start = time.monotonic()
+    with open(log_path, "w") as log:
+        result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+    return result.returncode, time.monotonic() - start
+
+
+def read_log(test, log_path, returncode):
+    lines = Path(log_path).read_text().splitlines()
+    if returncode != 0:
+        raise StudyError(f"{log_path}: the simulator exited with {returncode}")
+    if any("[ProcAssertFail]" in line or "Assertion failed" in line for line in lines):
+        raise StudyError(f"{log_path}: an assertion failed")
+    window = None
+    figure = None
+    for line in lines:
+        match = WINDOW_LINES[test].match(line)
+        if match:
+            window = [int(value) for value in match.groups()]
+        match = re.match(rf"^FIGURE {FIGURES[test]} (\S+)$", line)
+        if match:
+            try:
+                figure = float(match.group(1))
+            except ValueError:
+                raise StudyError(f"{log_path}: FIGURE {FIGURES[test]} is not a number: {match.group(1)}")
+    if window is None:
+        raise StudyError(f"{log_path}: no window line of the {test} run")
+    if figure is None:
+        raise StudyError(f"{log_path}: no FIGURE {FIGURES[test]} line")
+    last = lines[-1] if lines else ""
+    if last == "BENCH PASS":
+        verdict = "pass"
+    elif any(pattern.match(last) for pattern in RATE_FAILS):
+        verdict = "rate" if "rate" in last else "unsteady"
+    else:
+        raise StudyError(f"{log_path}: the run did not end in BENCH PASS or a rate check: {last!r}")
+    return window, figure, verdict
+
+
+def read_trace(trace_path):
+    core = {}
+    fabric = []
+    marks = {}
+    tiles = []
+    reads = []
+    with open(trace_path) as trace:
+        for number, line in enumerate(trace, 1):
+            words = line.split()
+            try:
+                if words[0] == "c":
+                    # Before the crossing is first cleared some fields are
+                    # unknown, which only matters inside the window.
+                    values = [int(word) if word.isdigit() else None for word in words[1:]]
+                    if len(values) != len(CORE_FIELDS) or values[0] is None:
+                        raise ValueError(f"{len(values)} fields")
+                    core[values[0]] = values
+                elif words[0] == "a":
+                    fabric.append([int(word) for word in words[1:6]] + [float(words[6])])
+                elif words[0] == "m":
+                    marks[(int(words[1]), int(words[2]))] = (int(words[3]), float(words[4]))
+                elif words[0] == "t":
+                    tiles.append([int(word) for word in words[1:5]])
+                elif words[0] == "r":
+                    reads.append((int(words[1]), int(words[2])))
+                else:
+                    raise ValueError("unknown record")
+            except (ValueError, IndexError) as error:
+                raise StudyError(f"{trace_path}:{number}: cannot read {line.strip()!r} ({error})")
+    if not core or not fabric or not marks:
+        raise StudyError(f"{trace_path}: the probe wrote no core, fabric or mark lines")
+    return core, fabric, marks, tiles, reads
+
+
+def ring_gap(ahead, behind):
+    return (ahead - behind) % 256
+
+
+def share(count, total):
+    return count / total if total else float("nan")
+
+
+def analyse(test, mhz, period, log_path, trace_path, returncode, seconds):
+    window, figure, verdict = read_log(test, log_path, returncode)
+    first, last, cycles = window[:3]
+    core, fabric, marks, tiles, reads = read_trace(trace_path)
+
+    # the bench's window, found in the probe's marks of the last configuration
+    epoch = max(key[0] for key in marks)
+    if (epoch, first) not in marks or (epoch, last) not in marks:
+        raise StudyError(f"{trace_path}: no mark for tile {first} or {last} of the run")
+    start_cycle, start_ns = marks[(epoch, first)]
+    end_cycle, end_ns = marks[(epoch, last)]
+    if end_cycle - start_cycle != cycles:
+        raise StudyError(f"{trace_path}: the marks are {end_cycle - start_cycle} cycles apart, the bench says {cycles}")
+    rows = [core.get(cycle) for cycle in range(start_cycle + 1, end_cycle + 1)]
+    if any(row is None for row in rows):
+        raise StudyError(f"{trace_path}: the window has cycles without a probe line")
+    if any(None in row for row in rows):
+        raise StudyError(f"{trace_path}: the window has unknown values in the probe's lines")
+    column = {name: [row[index] for row in rows] for index, name in enumerate(CORE_FIELDS)}
+
+    pixels = PIXELS_PER_TILE * (last - first)
+    duration_ns = end_ns - start_ns
+    sim_mhz = 1000.0 * cycles / duration_ns
+    bench_pixels_per_cycle = pixels / cycles
+    expected_figures = (bench_pixels_per_cycle * 850.0, bench_pixels_per_cycle * sim_mhz,
+                        bench_pixels_per_cycle * 1000.0 / period)
+    if not any(abs(figure - value) < 0.06 for value in expected_figures):
+        raise StudyError(f"{log_path}: FIGURE {figure} does not follow from {pixels} pixels in {cycles} cycles")
+
+    # fabric side over the same window
+    fabric_rows = [row for row in fabric if start_cycle <= row[0] < end_cycle]
+    fabric_cycles = len(fabric_rows)
+    if fabric_cycles == 0:
+        raise StudyError(f"{trace_path}: no aclk cycle inside the window")
+    beats = sum(row[1] for row in fabric_rows)
+    bursts = [row[3] for row in fabric_rows]
+
+    # Command FIFO entries, matched in order from the start of the run: push,
+    # read address, first and last beat, and retire once the core has seen
+    # the first beat.
+    period_ns = duration_ns / cycles
+    push_index = CORE_FIELDS.index("push")
+    retire_index = CORE_FIELDS.index("retire")
+    pushes = [cycle for cycle in sorted(core) if core[cycle][push_index] == 1]
+    retires = [cycle for cycle in sorted(core) if core[cycle][retire_index] == 1]
+    addresses = [row[5] for row in fabric if row[2]]
+    firsts = []
+    lasts = []
+    streaming = False
+    for row in fabric:
+        if row[1] and not streaming:
+            firsts.append(row[5])
+            streaming = True
+        if row[1] and row[4]:
+            lasts.append(row[5])
+            streaming = False
+    entries = []
+    for index, pushed in enumerate(pushes):
+        if not (start_cycle < pushed <= end_cycle):
+            continue
+        if index >= min(len(addresses), len(lasts), len(retires)):
+            raise StudyError(f"{trace_path}: burst {index} pushed in the window never completed")
+        times = [start_ns + (pushed - start_cycle) * period_ns, addresses[index], firsts[index], lasts[index],
+                 start_ns + (retires[index] - start_cycle) * period_ns]
+        if not (times[0] < times[1] < times[2] <= times[3] and times[2] < times[4]):
+            raise StudyError(f"{trace_path}: burst {index} does not follow push, address, beats and retire in order")
+        entries.append(times)
+    if not entries:
+        raise StudyError(f"{trace_path}: no burst was pushed inside the window")
+    entry_ns = [times[4] - times[0] for times in entries]
+    burst_bytes = beats * BEAT_BYTES / sum(row[2] for row in fabric_rows)
+
+    # waits of header line requests for the fetch unit
+    line_waits = []
+    run = 0
+    for blocked, taken in zip(column["line_blocked"], column["line_take"]):
+        if taken:
+            line_waits.append(run)
+            run = 0
+        else:
+            run = run + 1 if blocked else 0
+    if not line_waits:
+        raise StudyError(f"{trace_path}: no header line was taken inside the window")
+    demand_lines = sum(1 for taken, state in zip(column["line_take"], column["hdr_state"])
+                       if taken and state == HDR_LINE_REQUEST)
+    withdrawn = sum(1 for index in range(1, cycles) if column["hdr_state"][index - 1] == HDR_AHEAD_REQUEST
+                    and not column["line_take"][index - 1] and column["hdr_state"][index] != HDR_AHEAD_REQUEST)
+
+    # stall episodes, and how long after the last header line request each one starts
+    line_take_index = CORE_FIELDS.index("line_take")
+    advance_index = CORE_FIELDS.index("advance")
+    last_take = None
+    stall_starts = []
+    stalled = False
+    for cycle in sorted(core):
+        if cycle > end_cycle:
+            break
+        row = core[cycle]
+        if row[line_take_index] == 1:
+            last_take = cycle
+        if cycle <= start_cycle:
+            continue
+        if row[advance_index] == 0 and not stalled and last_take is not None:
+            stall_starts.append(cycle - last_take)
+        stalled = row[advance_index] == 0
+
+    # ring words by state
+    reserved = [ring_gap(a, r) for a, r in zip(column["alloc"], column["release"])]
+    in_memory = [ring_gap(a, f) for a, f in zip(column["alloc"], column["fabric"])]
+    crossing = [ring_gap(f, w) for f, w in zip(column["fabric"], column["written"])]
+    arrived = [ring_gap(w, r) for w, r in zip(column["written"], column["release"])]
+    if max(reserved) > RING_WORDS or max(in_memory) > RING_WORDS:
+        raise StudyError(f"{trace_path}: ring pointers out of range")
+
+    # allocation to valid, and valid to the first quad read
+    latencies = []
+    needed = []
+    margins = []
+    pending_reads = {}
+    for slot, cycle in reads:
+        pending_reads.setdefault(slot, []).append(cycle)
+    for tile, slot, allocated, valid in tiles:
+        later = [cycle for cycle in pending_reads.get(slot, []) if cycle >= valid]
+        if not (start_cycle < valid <= end_cycle):
+            continue
+        if not later:
+            raise StudyError(f"{trace_path}: tile {tile} turned valid at {valid} and was never read")
+        margin = min(later) - valid
+        latencies.append(valid - allocated)
+        margins.append(margin)
+        needed.append(valid - allocated - margin + 1)
+    if not latencies:
+        raise StudyError(f"{trace_path}: no tile turned valid inside the window")
+
+    wait_for_room = sum(1 for state, fits in zip(column["job_state"], column["tile_fits"])
+                        if state == JOB_WAIT and not fits)
+    fetch_starved = sum(1 for state, offered in zip(column["job_state"], column["job_valid"])
+                        if state == JOB_EMPTY and not offered)
+    commands_full = sum(1 for count, active in zip(column["commands"], column["issue_active"])
+                        if count == COMMAND_ENTRIES and active)
+    mean = statistics.fmean
+    return {
+        "test": test,
+        "clk_mhz": mhz,
+        "period_ns": period,
+        "sim_mhz": sim_mhz,
+        "verdict": verdict,
+        "tiles": f"{first}-{last}",
+        "cycles": cycles,
+        "bench_figure": figure,
+        "mpixel_per_s": pixels / duration_ns * 1000.0,
+        "pixels_per_cycle": bench_pixels_per_cycle,
+        "aclk_cycles": fabric_cycles,
+        "r_beats": beats,
+        "r_share": beats / fabric_cycles,
+        "gbyte_per_s": beats * BEAT_BYTES / duration_ns,
+        "lane_pixels_per_cycle": mean(column["pixels"]),
+        "lane_stall_share": share(column["advance"].count(0), cycles),
+        "lanes_holding_mean": mean(bin(mask).count("1") for mask in column["hold"]),
+        "lanes_holding_max": max(bin(mask).count("1") for mask in column["hold"]),
+        "hold_cycles_by_lane": "/".join(str(sum(1 for mask in column["hold"] if mask >> lane & 1)) for lane in range(4)),
+        "stall_episodes": len(stall_starts),
+        "stall_after_line_min": min(stall_starts, default=None),
+        "stall_after_line_max": max(stall_starts, default=None),
+        "lane_idle_share": sum(column["idle"]) / (4 * cycles),
+        "bursts_mean": mean(bursts),
+        "bursts_max": max(bursts),
+        "bursts_limit_share": share(bursts.count(COMMAND_ENTRIES), fabric_cycles),
+        "bursts_none_share": share(bursts.count(0), fabric_cycles),
+        "entry_ns_mean": mean(entry_ns),
+        "entry_ns_max": max(entry_ns),
+        "entry_cross_in_ns": mean(times[1] - times[0] for times in entries),
+        "entry_memory_ns": mean(times[2] - times[1] for times in entries),
+        "entry_cross_back_ns": mean(times[4] - times[2] for times in entries),
+        "entry_bound_gbyte_per_s": COMMAND_ENTRIES / mean(entry_ns) * burst_bytes,
+        "commands_mean": mean(column["commands"]),
+        "commands_max": max(column["commands"]),
+        "commands_full_share": share(commands_full, cycles),
+        "ring_mean": mean(reserved),
+        "ring_max": max(reserved),
+        "ring_in_memory_mean": mean(in_memory),
+        "ring_crossing_mean": mean(crossing),
+        "ring_arrived_mean": mean(arrived),
+        "ring_wait_share": share(wait_for_room, cycles),
+        "fetch_starved_share": share(fetch_starved, cycles),
+        "fill_wait_share": share(column["hdr_state"].count(HDR_FILL_WAIT), cycles),
+        "line_blocked_share": share(sum(column["line_blocked"]), cycles),
+        "line_requests": len(line_waits),
+        "line_demand": demand_lines,
+        "line_ahead_withdrawn": withdrawn,
+        "line_wait_mean": mean(line_waits),
+        "line_wait_max": max(line_waits),
+        "port_blocked_share": share(sum(column["port_blocked"]), cycles),
+        "queue_mean": mean(column["queue"]),
+        "queue_max": max(column["queue"]),
+        "queue_full_share": share(sum(column["queue_full"]), cycles),
+        "head_wait_share": share(sum(column["head_wait"]), cycles),
+        "filling_mean": mean(column["filling"]),
+        "tiles_valid": len(latencies),
+        "latency_mean": mean(latencies),
+        "latency_max": max(latencies),
+        "latency_over_queue": sum(1 for latency in latencies if latency > QUEUE_ENTRIES - 2),
+        "margin_min": min(margins),
+        "needed_mean": mean(needed),
+        "needed_max": max(needed),
+        "seconds": seconds,
+    }
+
+
+def budget(mhz):
+    payload = 4 * 4 / 2
+    headers = 64 / 8 / 64
+    need = (payload + headers) * mhz / 1000.0
+    fabric = BEAT_BYTES * FABRIC_MHZ / 1000.0
+    return payload * mhz / 1000.0, need, fabric, need / fabric
+
+
+def write_table(results, path, command):
+    columns = list(results[0].keys())
+    formats = {"sim_mhz": "{:.2f}", "bench_figure": "{:.1f}", "mpixel_per_s": "{:.1f}", "pixels_per_cycle": "{:.4f}",
+               "r_share": "{:.4f}", "gbyte_per_s": "{:.3f}", "seconds": "{:.1f}"}
+    with open(path, "w") as table:
+        table.write(f"# Generated by {SCRIPT} ({command}); decode rate over the bench's own window, aclk 600 MHz\n")
+        table.write("\t".join(columns) + "\n")
+        for result in results:
+            cells = []
+            for name in columns:
+                value = result[name]
+                if value is None:
+                    cells.append("-")
+                elif name in formats:
+                    cells.append(formats[name].format(value))
+                elif isinstance(value, float):
+                    cells.append(f"{value:.3f}")
+                else:
+                    cells.append(str(value))
+            table.write("\t".join(cells) + "\n")
+
+
+def rst_table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines)
+
+
+def percent(value):
+    return f"{100 * value:.1f}%"
+
+
+def write_summary(results, clocks, path, command):
+    text = [f".. Generated by {SCRIPT} ({command})", "", "Decode rate against the core clock", "=" * 34, ""]
+    text.append("The bench's workload and whole-tile runs with aclk at 600 MHz, over the bench's own windows. "
+                "Mpixel/s is taken from the simulated time of the window, pixels a cycle from its clk cycles.")
+    text += ["", "Budget", "------", ""]
+    text.append("Compressed input at 2:1 plus the header lines (64 bytes for eight tiles) against 9.6 GB/s of AXI.")
+    text.append("")
+    rows = []
+    for mhz, _ in clocks:
+        payload, need, fabric, load = budget(mhz)
+        rows.append([mhz, f"{payload:.2f}", f"{need:.3f}", f"{fabric:.1f}", percent(load)])
+    text.append(rst_table(["clk (MHz)", "Payload (GB/s)", "With headers (GB/s)", "AXI (GB/s)", "Load"], rows))
+    for test in TESTS:
+        runs = [result for result in results if result["test"] == test]
+        text += ["", test, "-" * len(test), ""]
+        rows = []
+        for result in runs:
+            rows.append([result["clk_mhz"], f"{result['sim_mhz']:.2f}", f"{result['mpixel_per_s']:,.1f}",
+                         f"{result['pixels_per_cycle']:.3f}", percent(result["r_share"]),
+                         f"{result['gbyte_per_s']:.2f}", result["verdict"], f"{result['seconds']:.1f}"])
+        text.append(rst_table(["clk (MHz)", "Simulated (MHz)", "Mpixel/s", "Pixels/cycle", "R beats",
+                               "Read (GB/s)", "Bench", "Run (s)"], rows))
+        text.append("")
+        rows = []
+        for result in runs:
+            rows.append([result["clk_mhz"], percent(result["lane_stall_share"]), percent(result["lane_idle_share"]),
+                         f"{result['bursts_mean']:.2f} / {result['bursts_max']}",
+                         percent(result["bursts_limit_share"]),
+                         f"{result['entry_cross_in_ns']:.1f} + {result['entry_memory_ns']:.1f} + "
+                         f"{result['entry_cross_back_ns']:.1f}",
+                         f"{result['ring_mean']:.1f} / {result['ring_max']}", percent(result["ring_wait_share"]),
+                         f"{result['line_demand']} / {result['line_requests']}",
+                         percent(result["fetch_starved_share"]),
+                         f"{result['latency_mean']:.0f} / {result['latency_max']}",
+                         percent(result["queue_full_share"])])
+        text.append(rst_table(["clk (MHz)", "Stall", "Idle lanes", "Bursts", "At 8", "Command entry (ns)",
+                               "Ring words", "Ring wait", "Demand lines", "Fetch starved", "Alloc-valid",
+                               "Queue full"], rows))
+    text += ["", "Columns", "-------", ""]
+    text += [
+        "Stall: clk cycles with advance low, when a started job waits for its words. Idle lanes: lane cycles "
+        "without a job while the lanes advance. Bursts: read bursts issued and not complete at each aclk edge, "
+        "mean and maximum, and At 8 the share of aclk cycles at eight. Command entry: mean time of a command FIFO "
+        "entry from its push to its read address, then to the first beat, then to its retire once the core has "
+        "seen that beat. Ring words: staging words reserved, mean and maximum, and Ring wait the share of cycles "
+        "that a job waits for room. Demand lines: header lines requested by a lookup that missed, of those "
+        "requested in the window. Fetch starved: cycles with the fetch unit empty and no job offered. "
+        "Alloc-valid: clk cycles from a tile's allocation to its slot turning valid, mean and maximum, for the "
+        "tiles that turned valid in the window. Every figure is over the bench's own window.",
+        ""]
+    Path(path).write_text("\n".join(text))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--design", default="eco/design.json", help="design description with the file lists")
+    parser.add_argument("--build", default="build/grade", help="folder for the logs and traces")
+    parser.add_argument("--table", default="runs/grade/rates.tsv")
+    parser.add_argument("--summary", default="runs/grade/summary.rst")
+    parser.add_argument("--reuse", action="store_true", help="read the logs and traces of the last runs again")
+    parser.add_argument("--clocks", help="clocks to run instead of the six, as MHZ:PERIOD_NS,...")
+    args = parser.parse_args()
+    clocks = CLOCKS
+    if args.clocks:
+        try:
+            clocks = [(int(mhz), float(period)) for mhz, period in (item.split(":") for item in args.clocks.split(","))]
+        except ValueError:
+            raise StudyError(f"--clocks {args.clocks}: expected MHZ:PERIOD_NS,...")
+
+    build = ROOT / args.build
+    build.mkdir(parents=True, exist_ok=True)
+    design = json.loads((ROOT / args.design).read_text())
+    bench = design["bench"]
+    command = " ".join(["rates.py"] + sys.argv[1:])
+
+    if not args.reuse:
+        result = subprocess.run(["make", "--no-print-directory", "eco-sources"], cwd=ROOT)
+        if result.returncode != 0:
+            raise StudyError("make eco-sources failed")
+    sources = design["files"] + bench["files"] + [PROBE]
+    missing = [name for name in sources if not (ROOT / name).is_file()]
+    if missing:
+        raise StudyError(f"missing sources: {' '.join(missing)}")
+    simulator, models = make_settings()
+    includes = [f"-I{folder}" for folder in bench.get("inc", [])]
+
+    results = []
+    for mhz, period in clocks:
+        for test in TESTS:
+            log_path = build / f"{test}_{mhz}.log"
+            trace_path = build / f"{test}_{mhz}.trace"
+            timing = build / f"{test}_{mhz}.seconds"
+            if args.reuse:
+                if not timing.exists():
+                    raise StudyError(f"{timing}: no record of the last run")
+                words = timing.read_text().split()
+                returncode, seconds = int(words[0]), float(words[1])
+            else:
+                command_line = simulator + ["--top", bench["top"], "--seed", "1"] + includes + models + sources + \
+                    [f"+test={test}", f"+period_ns={period:.3f}", f"+rate_trace={trace_path}"]
+                returncode, seconds = simulate(command_line, log_path)
+                timing.write_text(f"{returncode} {seconds:.2f}\n")
+            result = analyse(test, mhz, period, log_path, trace_path, returncode, seconds)
+            results.append(result)
+            print(f"{test} at {mhz} MHz: {result['mpixel_per_s']:,.1f} Mpixel/s, "
+                  f"{result['pixels_per_cycle']:.3f} pixels a cycle, R beats in {100 * result['r_share']:.1f}% "
+                  f"of aclk cycles ({result['gbyte_per_s']:.2f} GB/s), bench {result['verdict']}, "
+                  f"{seconds:.1f} s")
+
+    write_table(results, ROOT / args.table, command)
+    write_summary(results, clocks, ROOT / args.summary, command)
+    print(f"wrote {args.table} and {args.summary}")
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except StudyError as error:
+        print(f"rates: {error}", file=sys.stderr)
+        sys.exit(1)
