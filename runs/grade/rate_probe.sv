@@ -1,4 +1,4 @@
-// Decode-rate probe of the speed-grade study, bound into fbcd; it only reads
+// Probe of the decode rate against the core clock, bound into fbcd only by the grade study
 `timescale 1ns / 1ps
 module fbcd_rate_probe (
   input logic        clk,
@@ -52,6 +52,7 @@ module fbcd_rate_probe (
   input logic        advance,
   input logic [3:0]  hold_request,
   input logic [3:0]  job_active,
+  input logic [3:0]  job_start,
   input logic [3:0]  residual_pop
 );
 
@@ -88,12 +89,12 @@ module fbcd_rate_probe (
     cycle <= cycle + 1;
     if (!rst) begin
       // fields in the order of CORE_FIELDS in rates.py
-      $fdisplay(trace, "c %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d",
+      $fdisplay(trace, "c %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d",
                 cycle + 1, $countones(residual_pop), advance, hold_request, advance ? $countones(~job_active) : 0,
                 alloc_pointer, release_pointer, written_pointer, fabric_pointer, cmd_count, job_state, tile_fits,
                 job_valid, issue_active, line_valid && !line_ready, hdr_state, queue_count, queue_full,
                 head_valid && filling[head_slot], $countones(filling), req_valid && !req_ready, cmd_push, cmd_retire,
-                line_valid && line_ready);
+                line_valid && line_ready, job_start);
 
       // Tiles are numbered in request order from the last configuration
       // packet, as the bench numbers the tiles of a run, and the first
@@ -190,6 +191,8 @@ bind fbcd fbcd_rate_probe u_rate_probe (
   .hold_request    (hold_request),
   .job_active      ({gen_lane[3].u_lane.u_recon.job_active, gen_lane[2].u_lane.u_recon.job_active,
                      gen_lane[1].u_lane.u_recon.job_active, gen_lane[0].u_lane.u_recon.job_active}),
+  .job_start       (round_start & {gen_lane[3].u_lane.start_waiting, gen_lane[2].u_lane.start_waiting,
+                                   gen_lane[1].u_lane.start_waiting, gen_lane[0].u_lane.start_waiting}),
   .residual_pop    ({gen_lane[3].u_lane.u_recon.residual_pop, gen_lane[2].u_lane.u_recon.residual_pop,
                      gen_lane[1].u_lane.u_recon.residual_pop, gen_lane[0].u_lane.u_recon.residual_pop})
 );

@@ -40,9 +40,11 @@ FIGURES = {"workload": "decode_mpixel_per_s", "wholetile": "wholetile_mpixel_per
 # fields of the probe's core-clock line
 CORE_FIELDS = ["cycle", "pixels", "advance", "hold", "idle", "alloc", "release", "written", "fabric", "commands",
                "job_state", "tile_fits", "job_valid", "issue_active", "line_blocked", "hdr_state", "queue",
-               "queue_full", "head_wait", "filling", "port_blocked", "push", "retire", "line_take"]
+               "queue_full", "head_wait", "filling", "port_blocked", "push", "retire", "line_take",
+               "job_start"]
 JOB_EMPTY = 0
 JOB_WAIT = 3
+JOB_RESERVE = 4
 HDR_FILL_WAIT = 2
 HDR_LINE_REQUEST = 3
 HDR_AHEAD_REQUEST = 15
@@ -91,13 +93,15 @@ def read_log(test, log_path, returncode):
         raise StudyError(f"{log_path}: no window line of the {test} run")
     if figure is None:
         raise StudyError(f"{log_path}: no FIGURE {FIGURES[test]} line")
-    last = lines[-1] if lines else ""
+    # Some simulators report on the run after the bench's own last line.
+    verdicts = [line for line in lines if line.startswith("BENCH ")]
+    last = verdicts[-1] if verdicts else ""
     if last == "BENCH PASS":
         verdict = "pass"
     elif any(pattern.match(last) for pattern in RATE_FAILS):
         verdict = "rate" if "rate" in last else "unsteady"
     else:
-        raise StudyError(f"{log_path}: the run did not end in BENCH PASS or a rate check: {last!r}")
+        raise StudyError(f"{log_path}: the bench's verdict is neither BENCH PASS nor a rate check: {last!r}")
     return window, figure, verdict
 
 
@@ -249,6 +253,47 @@ def analyse(test, mhz, period, log_path, trace_path, returncode, seconds):
             stall_starts.append(cycle - last_take)
         stalled = row[advance_index] == 0
 
+    # Lead of each tile's fourth quadrant, the last one fetched: from the
+    # tile's reservation in the ring to the arrival of the quadrant's first
+    # word, and to the round in which lane 3 starts it. Reservations and lane 3
+    # jobs are matched in order from the start of the run.
+    pointers = [CORE_FIELDS.index(name) for name in ("alloc", "written", "job_state", "job_start")]
+    defined = [cycle for cycle in sorted(core) if all(core[cycle][index] is not None for index in pointers)]
+    alloc_word = {}
+    written_word = {}
+    previous = None
+    for cycle in defined:
+        row = core[cycle]
+        if previous is None:
+            alloc_word[cycle], written_word[cycle] = row[pointers[0]], row[pointers[1]]
+        else:
+            alloc_word[cycle] = alloc_word[previous] + ring_gap(row[pointers[0]], core[previous][pointers[0]])
+            written_word[cycle] = written_word[previous] + ring_gap(row[pointers[1]], core[previous][pointers[1]])
+        previous = cycle
+    reservations = []
+    for index, cycle in enumerate(defined):
+        row = core[cycle]
+        if row[pointers[2]] == JOB_RESERVE and (index == 0 or core[defined[index - 1]][pointers[2]] != JOB_RESERVE):
+            fourth = cycle + 3
+            if fourth not in alloc_word or core[fourth][pointers[2]] != JOB_RESERVE:
+                raise StudyError(f"{trace_path}: the reservation at cycle {cycle} does not last four cycles")
+            reservations.append((cycle, alloc_word[fourth]))
+    lane3_starts = [cycle for cycle in defined if core[cycle][pointers[3]] & 8]
+    leads = []
+    arrival_cycle = iter(defined)
+    arrived_at = None
+    for (reserved_at, word), started in zip(reservations, lane3_starts):
+        if started <= reserved_at:
+            raise StudyError(f"{trace_path}: lane 3 started a job at {started} before its tile was reserved at {reserved_at}")
+        while arrived_at is None or written_word[arrived_at] <= word:
+            arrived_at = next(arrival_cycle, None)
+            if arrived_at is None:
+                raise StudyError(f"{trace_path}: the words reserved at {reserved_at} never arrived")
+        if start_cycle < started <= end_cycle:
+            leads.append((max(arrived_at, reserved_at) - reserved_at, started - reserved_at))
+    if not leads:
+        raise StudyError(f"{trace_path}: lane 3 started no job inside the window")
+
     # ring words by state
     reserved = [ring_gap(a, r) for a, r in zip(column["alloc"], column["release"])]
     in_memory = [ring_gap(a, f) for a, f in zip(column["alloc"], column["fabric"])]
@@ -321,6 +366,12 @@ def analyse(test, mhz, period, log_path, trace_path, returncode, seconds):
         "commands_mean": mean(column["commands"]),
         "commands_max": max(column["commands"]),
         "commands_full_share": share(commands_full, cycles),
+        "fourth_fetch_ns_mean": mean(fetch for fetch, _ in leads) * period_ns,
+        "fourth_fetch_ns_max": max(fetch for fetch, _ in leads) * period_ns,
+        "fourth_lead_cycles_mean": mean(lead for _, lead in leads),
+        "fourth_lead_cycles_min": min(lead for _, lead in leads),
+        "fourth_slack_cycles_mean": mean(lead - fetch for fetch, lead in leads),
+        "fourth_slack_cycles_min": min(lead - fetch for fetch, lead in leads),
         "ring_mean": mean(reserved),
         "ring_max": max(reserved),
         "ring_in_memory_mean": mean(in_memory),
@@ -421,30 +472,34 @@ def write_summary(results, clocks, path, command):
         text.append("")
         rows = []
         for result in runs:
-            rows.append([result["clk_mhz"], percent(result["lane_stall_share"]), percent(result["lane_idle_share"]),
+            rows.append([result["clk_mhz"], percent(result["lane_stall_share"]),
+                         result["hold_cycles_by_lane"], percent(result["lane_idle_share"]),
                          f"{result['bursts_mean']:.2f} / {result['bursts_max']}",
                          percent(result["bursts_limit_share"]),
-                         f"{result['entry_cross_in_ns']:.1f} + {result['entry_memory_ns']:.1f} + "
-                         f"{result['entry_cross_back_ns']:.1f}",
                          f"{result['ring_mean']:.1f} / {result['ring_max']}", percent(result["ring_wait_share"]),
+                         f"{result['fourth_fetch_ns_mean']:.1f} / {result['fourth_fetch_ns_max']:.1f}",
+                         f"{result['fourth_lead_cycles_mean']:.0f} / {result['fourth_lead_cycles_min']}",
+                         result["fourth_slack_cycles_min"],
                          f"{result['line_demand']} / {result['line_requests']}",
                          percent(result["fetch_starved_share"]),
                          f"{result['latency_mean']:.0f} / {result['latency_max']}",
                          percent(result["queue_full_share"])])
-        text.append(rst_table(["clk (MHz)", "Stall", "Idle lanes", "Bursts", "At 8", "Command entry (ns)",
-                               "Ring words", "Ring wait", "Demand lines", "Fetch starved", "Alloc-valid",
-                               "Queue full"], rows))
+        text.append(rst_table(["clk (MHz)", "Stall", "Holds by lane", "Idle lanes", "Bursts", "At 8", "Ring words",
+                               "Ring wait", "Fourth fetch (ns)", "Fourth lead", "Least slack", "Demand lines",
+                               "Fetch starved", "Alloc-valid", "Queue full"], rows))
     text += ["", "Columns", "-------", ""]
     text += [
-        "Stall: clk cycles with advance low, when a started job waits for its words. Idle lanes: lane cycles "
-        "without a job while the lanes advance. Bursts: read bursts issued and not complete at each aclk edge, "
-        "mean and maximum, and At 8 the share of aclk cycles at eight. Command entry: mean time of a command FIFO "
-        "entry from its push to its read address, then to the first beat, then to its retire once the core has "
-        "seen that beat. Ring words: staging words reserved, mean and maximum, and Ring wait the share of cycles "
-        "that a job waits for room. Demand lines: header lines requested by a lookup that missed, of those "
-        "requested in the window. Fetch starved: cycles with the fetch unit empty and no job offered. "
-        "Alloc-valid: clk cycles from a tile's allocation to its slot turning valid, mean and maximum, for the "
-        "tiles that turned valid in the window. Every figure is over the bench's own window.",
+        "Stall: clk cycles with advance low, when a started job waits for its words. Holds by lane: cycles in "
+        "which lanes 0 to 3 raised hold_request. Idle lanes: lane cycles without a job while the lanes advance. "
+        "Bursts: read bursts issued and not complete at each aclk edge, mean and maximum, and At 8 the share of "
+        "aclk cycles at eight. Ring words: staging words reserved, mean and maximum, and Ring wait the share of "
+        "cycles that a job waits for room. Fourth fetch: time from a tile's reservation to the arrival of the first "
+        "word of its fourth quadrant, mean and maximum. Fourth lead: clk cycles from the reservation to the round "
+        "in which lane 3 starts that quadrant, mean and minimum, and Least slack the smallest difference of the "
+        "two in clk cycles. Demand lines: header lines requested by a lookup that missed, of those requested in "
+        "the window. Fetch starved: cycles with the fetch unit empty and no job offered. Alloc-valid: clk cycles "
+        "from a tile's allocation to its slot turning valid, mean and maximum, for the tiles that turned valid in "
+        "the window. Every figure is over the bench's own window.",
         ""]
     Path(path).write_text("\n".join(text))
 
