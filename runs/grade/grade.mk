@@ -1,0 +1,49 @@
+# Timing of the routed compact layout at faster core clocks, read after the
+# top Makefile:
+#   make -f Makefile -f runs/grade/grade.mk grade GRADE_LAYOUT=... GRADE_SPEF=...
+
+GRADE_DIR := $(BUILD)/grade
+GRADE_LAYOUT ?= $(BUILD)/compact/layout
+GRADE_SPEF ?= $(BUILD)/signoff/fbcd_compact/parasitics/SS.spef
+GRADE_THREADS := 4
+
+# Runs by name: the release constraints at 1,176 ps, then 950, 1,000 and
+# 1,050 MHz with the specification's port budgets and with budgets that keep
+# their share of the period
+GRADE_RUNS := 850 950 1000 1050 950_share 1000_share 1050_share
+GRADE_SDC := $(foreach run,$(filter-out 850,$(GRADE_RUNS)),runs/grade/fbcd_func_$(run).sdc)
+grade_sdc = $(if $(filter 850,$(1)),$(FUNC_SDC),runs/grade/fbcd_func_$(1).sdc)
+grade_env = LIB_FILES="$(CELL_LIBS) $(MACRO_LIBS)" DATABASE=$(GRADE_LAYOUT)/eco.odb SPEF=$(GRADE_SPEF) \
+            SDC_FILE=$(call grade_sdc,$(1))
+
+$(GRADE_DIR)/%.tsv: runs/grade/sta_grade.tcl $(SDC_FILES) $(GRADE_SDC)
+	@mkdir -p $(@D)
+	@echo "grade: $* on $(call grade_sdc,$*)"
+	@$(call grade_env,$*) RUN_NAME=$* TABLE=$@.new EXCERPT=$(GRADE_DIR)/$*_paths.rpt \
+	  $(PNR) runs/grade/sta_grade.tcl > $(GRADE_DIR)/$*.log 2>&1 || { rm -f $@.new; tail -20 $(GRADE_DIR)/$*.log; exit 1; }
+	@mv $@.new $@
+
+$(GRADE_DIR)/%.tsv: THREADS = $(GRADE_THREADS)
+
+# The summary also lists the worst paths of each unit, which a second session
+# reports in full at 952 ps.
+runs/grade/sta_summary.txt $(GRADE_DIR)/1050_examples.txt &: runs/grade/grade_summary.py \
+    $(foreach run,$(GRADE_RUNS),$(GRADE_DIR)/$(run).tsv)
+	python3 runs/grade/grade_summary.py $(GRADE_DIR) runs/grade
+
+runs/grade/units_952.rpt: $(GRADE_DIR)/1050_examples.txt runs/grade/sta_paths.tcl
+	@$(call grade_env,1050) EXAMPLES=$< EXCERPT=$@.new $(PNR) runs/grade/sta_paths.tcl \
+	  > $(GRADE_DIR)/units.log 2>&1 || { tail -20 $(GRADE_DIR)/units.log; exit 1; }
+	@mv $@.new $@
+
+runs/grade/units_952.rpt: THREADS = $(GRADE_THREADS)
+
+runs/grade/worst_1176.rpt: $(GRADE_DIR)/850.tsv
+	cp $(GRADE_DIR)/850_paths.rpt $@
+
+runs/grade/worst_952.rpt: $(GRADE_DIR)/1050.tsv
+	cp $(GRADE_DIR)/1050_paths.rpt $@
+
+grade: runs/grade/sta_summary.txt runs/grade/units_952.rpt runs/grade/worst_1176.rpt runs/grade/worst_952.rpt
+
+.PHONY: grade
