@@ -65,7 +65,7 @@ class TimingPath:
         return re.sub(r"\[\d+\]", "[*]", f"{self.start} {self.end}")
 
     def text(self):
-        return (f"{self.slack:+.1f} ps from {self.start} to {self.end}, {self.depth} cells; "
+        return (f"{self.slack:+.1f} ps from {self.start} to {self.end}, depth {self.depth}; "
                 f"slowest stages {self.stages}")
 
 
@@ -234,7 +234,10 @@ def main():
         out.append(f"{label[name]}: worst path into a macro {run['macro_worst_to'].text()}")
     out.append("")
 
-    out += ["Worst paths by unit", "-------------------", ""]
+    out += ["Worst paths by unit", "-------------------", "",
+            "Depth counts the cell arcs between the launching register and the endpoint (a full",
+            "adder passed from carry to sum counts twice). A stage is a cell with the wire in",
+            "front of it, in ps.", ""]
     for name in FASTER:
         count = 2 if name == FASTER[-1] else 1
         out += [f"{label[name]}:", ""]
