@@ -12,28 +12,40 @@ GRADE_THREADS := 4
 # their share of the period
 GRADE_RUNS := 850 950 1000 1050 950_share 1000_share 1050_share
 GRADE_SDC := $(foreach run,$(filter-out 850,$(GRADE_RUNS)),runs/grade/fbcd_func_$(run).sdc)
+GRADE_SCRIPTS := runs/grade/sta_grade.tcl runs/grade/read_layout.tcl
 grade_sdc = $(if $(filter 850,$(1)),$(FUNC_SDC),runs/grade/fbcd_func_$(1).sdc)
-grade_env = LIB_FILES="$(CELL_LIBS) $(MACRO_LIBS)" DATABASE=$(GRADE_LAYOUT)/eco.odb SPEF=$(GRADE_SPEF) \
-            SDC_FILE=$(call grade_sdc,$(1))
+grade_env = LIB_FILES="$(CELL_LIBS) $(MACRO_LIBS)" SPEF=$(GRADE_SPEF) SDC_FILE=$(call grade_sdc,$(1))
+grade_def = DEF_FILE=$(GRADE_LAYOUT)/fbcd.def TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)"
 
-$(GRADE_DIR)/%.tsv: runs/grade/sta_grade.tcl $(SDC_FILES) $(GRADE_SDC)
+# The figures come from OpenROAD's timer on the final DEF, which is how
+# sign-off times the layout. The router's timer on its own database is
+# compared beside them, because it reads the filter outputs 28.5 ps worse
+# and at 952 ps counts 30 more failing endpoints than sign-off's timer.
+$(GRADE_DIR)/%.tsv: $(GRADE_SCRIPTS) $(SDC_FILES) $(GRADE_SDC) $(TECH_LEF)
 	@mkdir -p $(@D)
 	@echo "grade: $* on $(call grade_sdc,$*)"
-	@$(call grade_env,$*) RUN_NAME=$* TABLE=$@.new EXCERPT=$(GRADE_DIR)/$*_paths.rpt \
-	  $(PNR) runs/grade/sta_grade.tcl > $(GRADE_DIR)/$*.log 2>&1 || { rm -f $@.new; tail -20 $(GRADE_DIR)/$*.log; exit 1; }
+	@$(call grade_env,$*) $(grade_def) RUN_NAME=$* TABLE=$@.new EXCERPT=$(@D)/$*_paths.rpt \
+	  $(OPENROAD) runs/grade/sta_grade.tcl > $(@D)/$*.log 2>&1 || { rm -f $@.new; tail -20 $(@D)/$*.log; exit 1; }
 	@mv $@.new $@
 
-$(GRADE_DIR)/%.tsv: THREADS = $(GRADE_THREADS)
+$(GRADE_DIR)/router/%.tsv: $(GRADE_SCRIPTS) $(SDC_FILES) $(GRADE_SDC)
+	@mkdir -p $(@D)
+	@echo "grade: $* on $(call grade_sdc,$*), router's timer"
+	@$(call grade_env,$*) DATABASE=$(GRADE_LAYOUT)/eco.odb RUN_NAME=$* TABLE=$@.new EXCERPT=$(@D)/$*_paths.rpt \
+	  $(PNR) runs/grade/sta_grade.tcl > $(@D)/$*.log 2>&1 || { rm -f $@.new; tail -20 $(@D)/$*.log; exit 1; }
+	@mv $@.new $@
+
+$(GRADE_DIR)/%.tsv $(GRADE_DIR)/router/%.tsv: THREADS = $(GRADE_THREADS)
 
 # The summary also lists the worst paths of each unit, which a second session
 # reports in full at 952 ps.
 runs/grade/sta_summary.txt $(GRADE_DIR)/1050_examples.txt &: runs/grade/grade_summary.py \
-    $(foreach run,$(GRADE_RUNS),$(GRADE_DIR)/$(run).tsv)
-	python3 runs/grade/grade_summary.py $(GRADE_DIR) runs/grade
+    $(foreach run,$(GRADE_RUNS),$(GRADE_DIR)/$(run).tsv $(GRADE_DIR)/router/$(run).tsv)
+	python3 runs/grade/grade_summary.py $(GRADE_DIR) runs/grade $(GRADE_DIR)/router
 
-runs/grade/units_952.rpt: $(GRADE_DIR)/1050_examples.txt runs/grade/sta_paths.tcl
-	@$(call grade_env,1050) EXAMPLES=$< EXCERPT=$@.new $(PNR) runs/grade/sta_paths.tcl \
-	  > $(GRADE_DIR)/units.log 2>&1 || { tail -20 $(GRADE_DIR)/units.log; exit 1; }
+runs/grade/units_952.rpt: $(GRADE_DIR)/1050_examples.txt runs/grade/sta_paths.tcl runs/grade/read_layout.tcl
+	@$(call grade_env,1050) $(grade_def) EXAMPLES=$< EXCERPT=$@.new $(OPENROAD) runs/grade/sta_paths.tcl \
+	  > $(GRADE_DIR)/units.log 2>&1 || { rm -f $@.new; tail -20 $(GRADE_DIR)/units.log; exit 1; }
 	@mv $@.new $@
 
 runs/grade/units_952.rpt: THREADS = $(GRADE_THREADS)

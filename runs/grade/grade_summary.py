@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 """Summary of the grade timing runs, from the tables that sta_grade.tcl writes.
 
-Usage: grade_summary.py TABLE_DIR OUTPUT_DIR
+Usage: grade_summary.py TABLE_DIR OUTPUT_DIR [CHECK_DIR]
 
 Writes OUTPUT_DIR/sta_summary.txt and, for each faster period, the worst
 start and end pin of every unit into TABLE_DIR/NAME_examples.txt. Stops with
 an error on a missing table, a line it cannot read, a count that does not add
-up or an endpoint that belongs to no unit.
+up or an endpoint that belongs to no unit. CHECK_DIR holds the same runs from
+the router's timer on its own database, which the summary compares.
 """
 
 import re
@@ -158,17 +159,19 @@ def examples(paths, count):
 
 
 def main():
-    if len(sys.argv) != 3:
-        raise SystemExit("usage: grade_summary.py TABLE_DIR OUTPUT_DIR")
+    if len(sys.argv) not in (3, 4):
+        raise SystemExit("usage: grade_summary.py TABLE_DIR OUTPUT_DIR [CHECK_DIR]")
     directory, output = Path(sys.argv[1]), Path(sys.argv[2])
     runs = {name: read_run(directory, name) for name in RUNS}
+    checks = {name: read_run(Path(sys.argv[3]), name) for name in RUNS} if len(sys.argv) == 4 else None
     label = {name: f"{runs[name]['period']:,.0f} ps" for name in RUNS}
 
     out = ["Written by runs/grade/grade_summary.py from the tables of runs/grade/sta_grade.tcl "
            "(make -f Makefile -f runs/grade/grade.mk grade).", ""]
-    out += ["Routed release 1.2 database, sign-off's SS parasitics, SS Liberty (macros typical with",
-            "their 10% derate), functional constraints with propagated clocks and 5% OCV. Only the",
-            "core period changes between runs; 1,176 ps is the release's own constraint file.", ""]
+    out += ["Routed release 1.2 layout (final DEF) in OpenROAD's timer, with sign-off's SS parasitics,",
+            "SS Liberty (macros typical with their 10% derate), functional constraints, propagated",
+            "clocks and 5% OCV. Only the core period changes between runs; 1,176 ps is the release's",
+            "own constraint file.", ""]
 
     out += ["Setup by clock", "--------------", ""]
     rows = []
@@ -184,7 +187,11 @@ def main():
                   "aclk fail", "Bounds WNS", "Bounds TNS", "Bounds fail"], rows)
     reference = runs["850"]["setup"]["clk"][1]
     out += [f"At 1,176 ps the worst clk setup slack is {ps(reference)} ps, against +75.8 ps at sign-off "
-            f"({ps(reference - 75.8)} ps).", ""]
+            f"({ps(reference - 75.8)} ps)."]
+    if checks:
+        router = checks["850"]["setup"]["clk"][1]
+        out += [f"The router's timer reads {ps(router)} ps ({ps(router - 75.8)} ps)."]
+    out.append("")
 
     failing_paths = {name: [path for path in runs[name]["endpoints"]["clk"] if path.slack < 0] for name in RUNS}
     clock_paths = {name: runs[name]["endpoints"]["clk"] for name in RUNS}
@@ -293,9 +300,45 @@ def main():
     out += ["Bounds give the set_max_delay value and the worst slack against it. Gray pointers are",
             "bounded to half a core period; levels, command words, error bits and resets to one.", ""]
 
+    if checks:
+        out += ["OpenROAD's timer against the router's", "-------------------------------------", "",
+                "The same script in the router's timer, on the router's own database and the same",
+                "parasitics, gives these figures (OpenROAD first, then the router):", ""]
+        rows = []
+        for name in RUNS:
+            run, check = runs[name], checks[name]
+            rule = "share" if name.endswith("_share") else "spec"
+            row = [label[name], rule]
+            for source in (run, check):
+                count, worst, total, failing = source["setup"]["clk"]
+                row += [ps(worst), ps(total), failing]
+            row += [f"{ps(run['ports']['in'][1])} / {ps(check['ports']['in'][1])}",
+                    f"{ps(run['ports']['out'][1])} / {ps(check['ports']['out'][1])}",
+                    f"{ps(run['hold']['clk'][1])} / {ps(check['hold']['clk'][1])}",
+                    f"{ps(run['loop'][2])} / {ps(check['loop'][2])}"]
+            rows.append(row)
+        out += table(["Period", "Rule", "clk WNS", "clk TNS", "clk fail", "Router WNS", "Router TNS",
+                      "Router fail", "Ports in WNS", "Ports out WNS", "Hold clk", "Loop"], rows)
+        rows = []
+        for unit, _ in UNITS:
+            row = [unit]
+            for name in FASTER:
+                for source in (runs, checks):
+                    row.append(sum(1 for path in source[name]["endpoints"]["clk"]
+                                   if path.slack < 0 and path.unit() == unit))
+            rows.append(row)
+        header = ["Unit"]
+        for name in FASTER:
+            header += [f"{label[name]}", "Router"]
+        out += ["Failing clk endpoints by unit in each timer (spec budgets):", ""]
+        out += table(header, rows)
+
     out += ["Run time", "--------", ""]
-    out += table(["Run", "SDC", "Seconds"], [[name, runs[name]["sdc"], f"{runs[name]['seconds']:.1f}"]
-                                             for name in RUNS])
+    rows = []
+    for name in RUNS:
+        rows.append([name, runs[name]["sdc"], f"{runs[name]['seconds']:.1f}",
+                     f"{checks[name]['seconds']:.1f}" if checks else "not run"])
+    out += table(["Run", "SDC", "OpenROAD (s)", "Router (s)"], rows)
 
     (output / "sta_summary.txt").write_text("\n".join(out))
     for name in FASTER:

@@ -3,14 +3,7 @@
 
 set started [clock milliseconds]
 
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
-}
-read_db $::env(DATABASE)
-read_spef $::env(SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] read_layout.tcl]
 
 set table [open $::env(TABLE) w]
 set excerpt $::env(EXCERPT)
@@ -70,11 +63,14 @@ proc path_row {label path_end {detail 1}} {
   if {$detail} {
     lassign [stages_of $path_end] depth slowest
   }
-  row $label [ps [get_property $path_end slack]] [get_full_name $start] [get_full_name $end] \
-    [expr {$start_clock eq "" ? "-" : [get_name $start_clock]}] \
-    [expr {$end_clock eq "" ? "-" : [get_name $end_clock]}] \
-    [kind_of $start] [kind_of $end] $depth [ps [get_property $path_end arrival]] \
-    [ps [get_property $path_end required]] $slowest
+  # OpenROAD's path ends have no arrival property, so it is read from the
+  # last point of the path.
+  set slack [get_property $path_end slack]
+  set arrival [get_property [lindex [get_property $path_end points] end] arrival]
+  row $label [ps $slack] [get_full_name $start] [get_full_name $end] \
+    [expr {$start_clock in {"" NULL} ? "-" : [get_name $start_clock]}] \
+    [expr {$end_clock in {"" NULL} ? "-" : [get_name $end_clock]}] \
+    [kind_of $start] [kind_of $end] $depth [ps $arrival] [ps [expr {$arrival + $slack}]] $slowest
 }
 
 # Worst path to each endpoint, with the count, worst slack and total
@@ -166,7 +162,8 @@ foreach {name objects bound} $bounds {
 }
 
 # Report excerpts
-set label "[format %.0f $clock_period] ps, [file tail $::env(SDC_FILE)]"
+set layout [expr {[info exists ::env(DEF_FILE)] ? $::env(DEF_FILE) : $::env(DATABASE)}]
+set label "[format %.0f $clock_period] ps, [file tail $::env(SDC_FILE)], [file tail $layout]"
 set file [open $excerpt w]
 puts $file "Worst paths at SS, $label, written by runs/grade/sta_grade.tcl"
 close $file

@@ -1,18 +1,12 @@
 # Full reports of chosen paths, one for each unit, at SS
 
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
-}
-read_db $::env(DATABASE)
-read_spef $::env(SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] read_layout.tcl]
 
 set excerpt $::env(EXCERPT)
 set file [open $excerpt w]
+set layout [expr {[info exists ::env(DEF_FILE)] ? $::env(DEF_FILE) : $::env(DATABASE)}]
 puts $file "Worst path of each unit at SS, [format %.0f [get_property [get_clocks clk] period]] ps,\
-  [file tail $::env(SDC_FILE)], written by runs/grade/sta_paths.tcl"
+  [file tail $::env(SDC_FILE)], [file tail $layout], written by runs/grade/sta_paths.tcl"
 close $file
 
 set reported {}
