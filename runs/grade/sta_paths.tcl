@@ -27,6 +27,9 @@ while {[gets $examples line] >= 0} {
   } else {
     set end_object [get_ports $end]
   }
+  if {[llength [find_timing_paths -from $start_object -to $end_object]] == 0} {
+    error "paths: no path from $start to $end"
+  }
   set file [open $excerpt a]
   puts $file "\n$unit"
   close $file
