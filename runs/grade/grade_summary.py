@@ -14,8 +14,8 @@ import re
 import sys
 from pathlib import Path
 
-RUNS = ["850", "950", "1000", "1050", "950_share", "1000_share", "1050_share"]
-FASTER = ["950", "1000", "1050"]
+RUNS = ["850", "900", "950", "1000", "1050", "900_share", "950_share", "1000_share", "1050_share"]
+FASTER = ["900", "950", "1000", "1050"]
 
 # First match wins, on the endpoint's instance, or the start's for an output port.
 UNITS = [
