@@ -161,7 +161,11 @@ foreach path $critical {
   set start_name [get_full_name $start]
   set end_kind [pin_kind $end]
   set start_kind [pin_kind $start]
-  if {"port" in [list $start_kind $end_kind]} {
+  # The implementation constraints hold the decoder loop to 500 ps, so its
+  # registers are listed apart from the paths that the period bounds.
+  if {[string match *u_channel*value* $start_name] && [string match *u_channel*value* $end_name]} {
+    set kind "decoder loop, 500 ps bound"
+  } elseif {"port" in [list $start_kind $end_kind]} {
     set kind "port"
   } elseif {"macro" in [list $start_kind $end_kind]} {
     set kind "through a macro"
