@@ -129,8 +129,12 @@ also run at 1.0 and 0.7 ns in both simulators, and at 1.111, 1.053, 0.952 and
 0.909 ns in Verilator. Every run other than ``workload`` and ``wholetile``
 passes at every one of these periods. At 1.0 ns the RTL decodes 3,943.4
 Mpixel/s in ``workload`` and 3,957.5 in ``wholetile`` (64.9 and 64.7 cycles a
-tile), below the 4,000 of four pixels a cycle, so both fail there. The cause
-was not traced. At 1.111 ns (900 MHz) both give 3,600.0 and pass. In a copy of
+tile), below the 4,000 of four pixels a cycle, so both fail there. The loss
+is the design's, not the bench's: the fourth quadrant of a tile arrives about
+160 ns after the tile is given its staging space, and from about 905 MHz that
+is more core cycles than the staging ring lets the fetch run ahead of lane 3
+(run r22, the grade study). At 1.111 ns (900 MHz) both give 3,600.0 and pass,
+and so does every other run of both releases, in both simulators. In a copy of
 the bench with an edge monitor added, all twelve runs of release 1.0 at nine
 periods from 0.7 to 1.25 ns kept every ``aclk`` edge at least 15 ps from a
 ``clk`` edge and every reset edge at least 3 ps from both, and every ``clk``
