@@ -234,6 +234,17 @@ give the cause and the fix of each run that decided something.
      - 0
      - 9,032
      - `Release 1.2 <r20_r21_release_1_2.rst>`_
+   * - r22
+     - c7198a1
+     - grade study, no release: rates at 850 to 1,100 MHz, release 1.2
+       retimed, trial layouts at 900 to 1,100 MHz (900 and 1,100 routed)
+     - +10.8 (1.2 at 1,111 ps); +65.9 / +410.1 (900 MHz trial, routed)
+     - 0
+     - +17.3 (FF, 900 MHz trial)
+     - 0
+     - 0
+     - 8,979 (900 MHz trial)
+     - `Grade study <r22_grade_study.rst>`_
 
 The checks that the project writes were each seen to fail once on a bad
 input: `Checks seen to fail <checks_on_bad_inputs.rst>`_.

@@ -87,6 +87,15 @@ Testbench rate bound            the twelve runs of both releases at   ``decode r
                                                                       bound fails at 1.0 ns (``3957.5 Mpixel/s
                                                                       is below the 4,000 Mpixel/s``). The other
                                                                       ten runs pass.
+Grade study rates               a log with its FIGURE line removed;   no FIGURE line, a failed run and a short
+(``runs/grade/rates.py``)       a run ending in a quad mismatch; a    trace each stop the runner, exit 1, and
+                                probe trace cut short                 no table is written
+Grade study timing              the loop pattern misspelt             ``loop: no register matches``, exit 2,
+(``runs/grade/sta_grade.tcl``)  (``*u_chanel*value*``)                no table
+Grade study summary             a table with its loop line removed;   ``no loop line``, FAIL;
+(``grade_summary.py``)          an endpoint outside every unit        ``no unit for endpoint``, FAIL
+Grade trial endpoints           the 1,000 MHz trial with a window of  ``trial: no clk endpoint within``
+(``flow/grade_trial.tcl``)      -500 ps of slack                      ``-500 ps of slack``, exit 1
 ==============================  ====================================  ==========================================
 
 The four-state check cannot see X-optimism in an ``if``: with the reset of

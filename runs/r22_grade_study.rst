@@ -1,0 +1,299 @@
+r22: choosing a faster core grade
+=================================
+
+The next release is to be a faster core speed grade of release 1.2: the same
+function, closed at a core clock above 850 MHz. This run measures, on 1.2's
+design (release 1.1's patched RTL in the compact floorplan), how the decode
+rate and the timing behave as the core clock rises with the fabric clock held
+at 600 MHz, and recommends the grade. It is a study, not a release. Nothing of
+releases 1.0, 1.1 and 1.2 was rebuilt or changed: every study build stands in
+a folder of its own under ``build/grade``, and the routed 1.2 database was
+only read. The work was done at commits 1a28568 to c7198a1 with 4 or 8
+threads a run.
+
+The bench first had to measure its rates at the core clock that it
+simulates. It now counts its two figures and their bound of four pixels a
+cycle at 1000 / ``+period_ns`` rounded to a whole MHz, and keeps the two
+clocks from sharing a time step at any period (testbench document, "Other
+core periods"). At 1.176 ns every run of both releases prints exactly what it
+printed before, and sign-off's lock, design and bench checks pass on all
+three configurations with their recorded figures (3,400 and 3,400). The whole
+list passes at 1.111 ns (900 MHz) for both releases in both simulators. At
+1.0 ns the ten runs that do not measure a rate pass, and ``workload`` and
+``wholetile`` fail on the bound, because the design does not reach four
+pixels a cycle there; the cause is below. The bench's bound was seen to fail
+on a core clock that the fabric cannot feed (checks seen to fail).
+
+Rate against the core clock
+---------------------------
+
+``runs/grade/rates.py`` runs the workload and the whole-tile runs on the
+patched RTL at each clock, with a probe (``runs/grade/rate_probe.sv``) bound
+into the design that only reads its signals. It writes
+``runs/grade/rates.tsv`` and ``runs/grade/summary.rst``, which hold every
+column below and more. The bench keeps its 100 ns memory latency and 2:1
+payloads, and seed 1 was run.
+
+=========  =========================  ==================  ==================  ============
+clk (MHz)  Workload Mpixel/s (px/cy)  Whole-tile          R beats (workload)  Need at 2:1
+=========  =========================  ==================  ==================  ============
+850        3,400.0 (4.000)            3,400.0 (4.000)     71.9%               6.91 GB/s
+900        3,600.0 (4.000)            3,600.0 (4.000)     76.1%               7.31 GB/s
+950        3,792.7 (3.992)            3,796.3 (3.996)     80.2%               7.72 GB/s
+1,000      3,943.4 (3.943)            3,957.5 (3.957)     83.4%               8.13 GB/s
+1,050      4,081.2 (3.887)            4,096.0 (3.901)     86.4%               8.53 GB/s
+1,100      3,868.9 (3.517)            3,716.3 (3.378)     81.8%               8.94 GB/s
+=========  =========================  ==================  ==================  ============
+
+The last column is the specification's own budget at each clock: 8 bytes of
+payload a core cycle at 2:1 and 64 bytes of header lines for every eight
+tiles, against 9.6 GB/s of AXI (6.8 GB/s of payload at 850 MHz, 8.8 GB/s at
+1,100). At 1,100 MHz the whole-tile window was not steady by the bench's own
+test. Two more clocks put the edge between 905 MHz, where both runs give
+exactly four pixels a cycle, and 910 MHz, where the workload loses two cycles
+in its window.
+
+The fabric is not what stops the rate. The R channel is busy at most 87% of
+the ``aclk`` cycles, and about 1.5 staging words are in the crossing on
+average. The loss from 950 MHz is in lane 3, which decodes the fourth
+quadrant of each tile, the last one fetched (more than 98% of the lanes'
+waiting cycles). The first word of that quadrant arrives about 160 ns after
+the tile is given its staging space, at every clock: 100 ns of memory, the
+tile's first 24 beats at 600 MHz and about 11 ns of command and pointer
+crossings. The time that the ring gives it is fixed in core cycles instead,
+about 182 cycles from the reservation to the round in which lane 3 starts,
+less any wait for room, and jobs wait for room 10 to 12% of the cycles,
+mostly just after a header line has taken its four words. The least margin
+of any tile falls from 13 cycles at 850 MHz to 9, 2, -4, -5 and -6 cycles at
+900 to 1,100 MHz. At 1,100 MHz a second loss joins it: with the command FIFO
+full in over half the cycles, the header cache's line fetched ahead is
+withdrawn whenever a new allocation arrives, 24 of 72 header lines are then
+fetched on demand, and the lanes sit idle 3.7% of the time.
+
+The request queue and the read requests outstanding are not the cause. The
+bursts in flight sit at the command FIFO's limit of eight for 51% of the
+``aclk`` cycles already at 850 MHz, and a what-if copy with 16 or 32 entries
+gave the same cycle counts at 950 and 1,000 MHz. In whole-tile reads a tile
+takes 286 cycles from allocation to valid while the rate holds, the queue's
+288 entries less two, because the queue paces the tiles, and it grows only
+once the rate falls (290 on average and 297 at most at 1,000 MHz). The
+workload loses as much with the queue never above 30 entries.
+
+Timing of release 1.2 as routed
+-------------------------------
+
+``make -f Makefile -f runs/grade/grade.mk grade`` times the final DEF of
+release 1.2 in OpenROAD, as sign-off does, with sign-off's SS parasitics,
+the SS libraries and the functional constraints with only the core period
+changed (``constraints/fbcd_func_N.sdc``). At 1,176 ps it reads +75.8 ps, as
+sign-off did in run r21. ``runs/grade/sta_summary.txt`` has every table,
+with the router's own timer beside it, and ``runs/grade/units_952.rpt`` the
+worst path of each unit in full.
+
+==========  ========  ==============  =========  =========  ====================
+Period      clk WNS   clk TNS         Failing    aclk WNS   Filter inputs (470)
+==========  ========  ==============  =========  =========  ====================
+1,176 ps    +75.8     0               0          +378.5     +181.2
+1,111 ps    +10.8     0               0          +378.5     +116.2
+1,053 ps    -47.2     -445.5          34         +378.5     +58.2
+1,000 ps    -100.2    -4,207.3        124        +378.5     +5.2
+952 ps      -148.2    -17,904.1       511        +378.5     -42.8 (79 failing)
+==========  ========  ==============  =========  =========  ====================
+
+Every failing endpoint is a register-to-register path inside ``clk``, except
+the 79 inputs at 952 ps. No path through a macro fails (+76.3 ps at 952 ps,
+estimates on the typical views), hold stays at +49.1 ps for ``clk`` and
++60.5 ps for ``aclk`` at SS, the reconstruction loop keeps +500.7 ps at
+952 ps, and the crossing bounds, which follow the period, keep over 300 ps.
+The failing endpoints by unit at 1,000 and 952 ps:
+
+==============================  ====================  ======================
+Unit                            1,000 ps              952 ps
+==============================  ====================  ======================
+lane unpack                     12, -100.2, -506.8    50, -148.2, -1,709.2
+reconstruction                  97, -87.4, -3,493.7   298, -135.4, -12,395.1
+dispatcher                      2, -10.6, -15.9       8, -58.6, -184.5
+header cache                    3, -35.2, -64.2       4, -83.2, -230.8
+request queue and head          0 (+25.0)             4, -23.0, -45.7
+request unit, rest              9, -24.9, -118.9      120, -72.9, -2,728.2
+tile buffer                     0 (+124.3)            0 (+76.3)
+fetch and crossing              1, -7.8, -7.8         27, -55.8, -610.6
+configuration                   0 (+226.2)            0 (+178.2)
+==============================  ====================  ======================
+
+The port paths were timed twice: at the specification's budgets, 470 ps in
+and 530 ps out at every period, and at budgets that keep the share of the
+period that these take at 1,176 ps (40% and 45%). Outputs pass under both
+rules at every period (+106.2 ps at 952 ps). Inputs fail only at 952 ps and
+only under the fixed budget, all from ``tex_ready`` into the request unit's
+387 spare registers, which it shifts.
+
+The grade should carry the specification's budgets in picoseconds. They are
+the specification's targets, and a share of a shorter period would hand the
+block more time and the texture filter less, which is the integrator's
+decision, not ours. The filter's output paths are registers, wires and
+buffers whose delay does not shrink with the clock. At 900 MHz the
+specification's 470 ps leaves the block +116.2 ps on its inputs as routed
+today.
+
+Trial layouts
+-------------
+
+``make RELEASE=compact GRADE_MHZ=N grade-trial`` synthesizes the patched
+sources again under the grade's own constraints file, with SLVT cells free
+(synthesis and every repair may use them), and lays the netlist out in
+release 1.2's floorplan through placement repair, the clock tree and global
+routing with repair (``flow/grade.mk``, ``flow/grade_trial.tcl``).
+``RELEASE=1.1`` takes release 1.1's outline and floorplan instead. The
+1,000 MHz trial came out with no failing endpoint, so no 950 MHz trial was
+needed, and the trial was repeated at 900, 1,050 and 1,100 MHz to find where
+timing, rather than the rate, would stop the grade. Figures are the flow's,
+at SS after repair on the global routes, with the implementation
+constraints, which also hold the decoder loop to 500 ps. The repair stops
+once every path has its 20 ps of setup margin, so the slack after it says
+that the grade closes, not by how much.
+
+======================  =========  =========  =========  =========  =========  =========
+Trial                   900        1,000      1,050      1,100      900 (1.1)  1,100 (1.1)
+======================  =========  =========  =========  =========  =========  =========
+Utilization at plan     64.7%      64.9%      65.0%      65.1%      49.9%      50.2%
+clk WNS outside loop    +37.3      +26.0      +22.9      +31.4      +29.1      +1.4
+Loop against 500 ps     +30.8      +34.4      +25.3      +32.1      +29.8      +35.0
+Failing endpoints       0          0          0          0          0          0
+Hold WNS at FF          +22.0      +22.0      +22.0      +22.0      +22.0      +22.0
+Cell area (um2)         8,979      9,043      9,068      9,126      8,973      9,157
+SLVT share              7.0%       9.3%       8.2%       9.4%       5.9%       7.3%
+Placed density          67.7%      68.1%      68.3%      68.8%      51.9%      52.9%
+Overflow                0          0          0          0          0          0
+Insertion at SS         296.5      300.9      306.2      305.4      326.8      327.6
+Skew at SS, derated     68.4       66.5       75.3       74.2       78.7       73.5
+======================  =========  =========  =========  =========  =========  =========
+
+Placed density is cells over the core that the macros and their halos leave,
+against the compact floorplan's ceiling of 75%. Overflow is zero in every
+trial. Between 7 and 121 gcell edges are over the adjusted capacity, all
+with free tracks; in the 1,000 MHz trial they lie in the channel west of the
+first bank column and at the ends of the queue block, as in release 1.2. Release 1.2 itself read +34.0 ps, 5.7% SLVT, 9,032 um2,
+303.3 ps and 73.3 ps at the same point of its flow.
+
+.. image:: ../doc/figures/grade_1000_cells.png
+   :width: 100%
+
+*The 1,000 MHz trial at global routing (commit c7198a1): placed cells, with
+the registers of the clk endpoints within 50 ps of failing highlighted. None
+fails. Most are decoder-loop registers against their 500 ps bound, in the
+lanes south and east of the bank columns; the unpackers' ``next_error``
+registers are the only ones that the period bounds.*
+
+.. image:: ../doc/figures/grade_1000_congestion.png
+   :width: 100%
+
+*Congestion of the same trial at global routing: the gcells over the
+adjusted capacity, all with free tracks.*
+
+The 900 and 1,100 MHz trials were also taken through detailed routing and
+the ECO stage (``make RELEASE=compact GRADE_MHZ=N eco``), with no DRC and no
+antenna violation. On the routed 900 MHz trial, OpenROAD on the final DEF
+with the flow's extraction reads +65.9 ps on ``clk`` at SS under the
+functional constraints alone, the flow reads +17.3 ps of hold at FF, and the
+own clock-tree check reads 273.2 ps of insertion and 64.7 ps of skew
+(``make check-clock-tree`` on that database). The routed 1,100 MHz trial
+reads 276.4 ps and 62.8 ps. Sign-off was not run on any trial.
+
+.. image:: ../doc/figures/grade_900_cells.png
+   :width: 100%
+
+*The 900 MHz trial at global routing (commit c7198a1), marked the same way.*
+
+RTL changes by unit
+-------------------
+
+No path fails in any trial, from 900 to 1,100 MHz, so no unit needs an RTL
+change for timing at any of these grades. The units whose paths fail when
+release 1.2's own database is only retimed hold the least margin in the
+trials too: the unpacker (``next_error`` at +26.0 ps at 1,000 MHz), the
+reconstruction and, in release 1.1's outline, the request unit's input
+paths (``req_kind`` into ``req_ready``, +1.4 ps at 1,100 MHz). These are the changes at the
+cause, should a grade need the margin. None changes the format, the order
+of returns or the reference model's output, and none costs rate, because
+each moves work into a cycle in which the lanes or the request unit do not
+wait on it. The flop counts are estimates from the widths in the RTL; none
+of these changes was made or simulated.
+
+=================  ====================================  =================================================  ==================================
+Unit               Path at 952 ps on 1.2                 Change                                             Cost
+=================  ====================================  =================================================  ==================================
+Lane unpack        ``parse_pos`` to ``next_error``       Sum the width codes as the code word is written,   About 40 flops for four lanes; the
+                   (-148.2, 23 levels)                   and compare with the length a cycle later, since   error is known one cycle later,
+                                                         ``next_error`` is read only when a job is taken    before the job is taken
+Lane unpack        ``read_pos`` to ``word_space``,       Form the next pixel's bit end a cycle ahead and    About 120 flops; no latency
+                   ``words_left`` (-76.0)                keep the words in hand as a register
+Reconstruction     ``residual_read`` to ``ahead_above``  Register the head of the residual buffer (or the   About 160 flops; one cycle more
+                   (-135.4, 21 levels)                   dequantized step); the one-cycle loop is           from a job's start to its first
+                                                         untouched                                          pixel, which the queue hides
+Request unit       ``tex_ready`` to 387 spare registers  Keep the spares in a circular buffer in which      Fewer cells than the shifter; no
+                   (-42.8, port)                         ``tex_ready`` moves a pointer                      latency
+Request unit       ``last_alloc`` to ``count`` (-72.9)   Hold the next free slot in a register              A few flops
+Header cache       ``alloc_rptr`` to ``look_valid``      Register the head of the allocation FIFO           About 24 flops; one cycle on a
+                   (-83.2)                                                                                  lookup, which runs ahead
+Dispatcher         ``track_head_q`` to                   Keep a registered flag that the head tile is       A few flops; no latency
+                   ``track_count_q`` (-58.6)             complete, and arbitrate on registered lane keys
+Fetch              ``tile_triple_q``, address step, fit  Form each a cycle ahead, at job take               About 80 flops; one cycle on a
+                   check (-55.8)                                                                            command, which runs ahead
+=================  ====================================  =================================================  ==================================
+
+The rate is another matter. Above 905 MHz it needs the staging ring to let
+the fetch run further ahead of lane 3, or the fourth quadrant to arrive
+sooner. A what-if copy of the RTL with a 256-word ring held four pixels a
+cycle to 1,000 MHz, and with a 16-entry command FIFO as well to 1,050 MHz
+(3.994 at 1,100). Those copies were only simulated and are not in the
+project. A 256-word ring needs staging macros beyond the two 128x64 macros
+that the requirements name, so it is a change of the requirements, not of
+the RTL alone. Within the two macros the candidates are to keep header lines
+out of the ring (the waits for room cluster after them), to fetch each
+quadrant's first beats ahead of the rest, and to stop withdrawing the header
+line fetched ahead. None of these was tried.
+
+Recommended grade
+-----------------
+
+We recommend a core clock of **900 MHz** (1,111 ps), with the fabric at
+600 MHz and every other budget as the specification's.
+
+* Rate: both runs hold exactly four pixels a cycle at 900 MHz (3,600.0
+  Mpixel/s) with the RTL as it is, and the whole bench list passes there in
+  both simulators. The edge lies between 905 and 910 MHz. At 950 MHz and
+  above four pixels a cycle needs the fetch changes above, one of which
+  changes the requirements' macros.
+* Timing: release 1.2's routed database already meets 1,111 ps at SS by
+  +10.8 ps on sign-off's parasitics, with hold, the clock tree, the IR grid
+  and every other figure unchanged. A layout from synthesis at 900 MHz (the
+  trial) gives +65.9 ps routed, 7.0% SLVT, 67.7% placed density against the
+  75% ceiling, 273.2 ps of insertion and 64.7 ps of skew, and no DRC. No RTL
+  change is needed for timing. The grade should be laid out from synthesis
+  at its own constraints, as the trial was, for the margin.
+* The compact outline suits the grade better than release 1.1's. At 900 MHz
+  the trial in 1.1's outline reads 326.8 ps of insertion and 78.7 ps of
+  skew with derates, 1.3 ps from the 80 ps limit, against 296.5 ps and
+  68.4 ps in the compact, because the compact's spine is a tap shorter. The
+  input paths also lose more in the larger outline: at 1,100 MHz the worst
+  (``req_kind`` into the ``req_ready`` register) keeps +1.4 ps there,
+  against +33.3 ps for the worst port path of the compact. The larger outline buys only
+  density, which the compact does not need (67.7% against the 75% ceiling).
+  Insertion and skew decide it.
+
+What was not run or is open
+---------------------------
+
+* Sign-off was not run on any trial. The trials' figures are the flow's and
+  OpenROAD's on the flow's extraction, which matched sign-off's in run r21.
+* Release 1.2 was retimed at SS only. Hold at FF and TT, and the shift mode,
+  were not timed at the new periods, and the power and IR drop at 900 MHz
+  were not computed (the dynamic share grows with the clock).
+* Each trial is one placement, and the rate study one seed with 2:1
+  payloads and 100 ns of memory latency. The two-cycle losses at 910 MHz
+  were not traced further.
+* The bench's whole list at 1.0 ns fails in ``workload`` and ``wholetile``
+  on the design's rate, as described above.
+* The router's timer reads the filter outputs 28.5 ps worse than OpenROAD's
+  and counts 30 more failing endpoints at 952 ps; the cause was not traced.
