@@ -198,7 +198,31 @@ with the flow's extraction reads +65.9 ps on ``clk`` at SS under the
 functional constraints alone, the flow reads +17.3 ps of hold at FF, and the
 own clock-tree check reads 273.2 ps of insertion and 64.7 ps of skew
 (``make check-clock-tree`` on that database). The routed 1,100 MHz trial
-reads 276.4 ps and 62.8 ps. Sign-off was not run on any trial.
+reads 276.4 ps and 62.8 ps.
+
+The sign-off command was then run on the routed 900 MHz trial, group by
+group, with a configuration of the trial (``runs/grade/fbcd_grade_900.toml``:
+release 1.2's, with the grade's constraints file, the trial's files and the
+workload's power at 1.111 ns). Every check that was run passed: the timing
+checks in both modes at SS, TT and FF, the logic checks (size, equivalence,
+the RTL check, structure, crossings), the layout checks (placement, macros,
+grid, routing, DRC, LVS by tracing, with antennas not applicable as in every
+ASAP7 run) and power and IR drop. The first power run failed on its own
+configuration, which ran the workload at 1.176 ns against the mode's
+1.111 ns; the workload was then given ``+period_ns=1.111``. The lock, the
+bench checks, coverage, mutants, the gate-level simulation, the faults and
+the record were not run on the trial.
+
+::
+
+  PASS  slack        36 of 36 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  sdc          21 of 21 items passed
+  setup_slack_func_SS_ns 0.065896   hold_slack_func_FF_ns 0.017342
+  clock_slew_ps 42.145              port_skew_ns 0.009015
+  PASS  ir           drop/VDD 1.1827 % (at most 2.5), drop/VSS 1.1233 %
+  power_mw=118.06
 
 .. image:: ../doc/figures/grade_900_cells.png
    :width: 100%
@@ -266,12 +290,13 @@ We recommend a core clock of **900 MHz** (1,111 ps), with the fabric at
   above four pixels a cycle needs the fetch changes above, one of which
   changes the requirements' macros.
 * Timing: release 1.2's routed database already meets 1,111 ps at SS by
-  +10.8 ps on sign-off's parasitics, with hold, the clock tree, the IR grid
-  and every other figure unchanged. A layout from synthesis at 900 MHz (the
-  trial) gives +65.9 ps routed, 7.0% SLVT, 67.7% placed density against the
-  75% ceiling, 273.2 ps of insertion and 64.7 ps of skew, and no DRC. No RTL
-  change is needed for timing. The grade should be laid out from synthesis
-  at its own constraints, as the trial was, for the margin.
+  +10.8 ps on sign-off's parasitics, with hold and the clock tree unchanged.
+  A layout from synthesis at 900 MHz (the trial) passes every sign-off check
+  that was run on it, with +65.9 ps of setup, +17.3 ps of hold at FF,
+  118.1 mW and 1.18% of IR drop, 7.0% SLVT, 67.7% placed density against the
+  75% ceiling, and 273.2 ps of insertion and 64.7 ps of skew by the own
+  check. No RTL change is needed for timing. The grade should be laid out
+  from synthesis at its own constraints, as the trial was, for the margin.
 * The compact outline suits the grade better than release 1.1's. At 900 MHz
   the trial in 1.1's outline reads 326.8 ps of insertion and 78.7 ps of
   skew with derates, 1.3 ps from the 80 ps limit, against 296.5 ps and
@@ -285,11 +310,13 @@ We recommend a core clock of **900 MHz** (1,111 ps), with the fabric at
 What was not run or is open
 ---------------------------
 
-* Sign-off was not run on any trial. The trials' figures are the flow's and
-  OpenROAD's on the flow's extraction, which matched sign-off's in run r21.
+* Sign-off was run on the 900 MHz trial only, and not whole: the lock, the
+  bench checks at 1.111 ns (design.json states 1.176 ns), coverage, mutants,
+  the gate-level simulation, the faults and the record were left out. The
+  other trials' figures are the flow's and OpenROAD's on the flow's
+  extraction.
 * Release 1.2 was retimed at SS only. Hold at FF and TT, and the shift mode,
-  were not timed at the new periods, and the power and IR drop at 900 MHz
-  were not computed (the dynamic share grows with the clock).
+  were not timed at the new periods.
 * Each trial is one placement, and the rate study one seed with 2:1
   payloads and 100 ns of memory latency. The two-cycle losses at 910 MHz
   were not traced further.
