@@ -238,7 +238,8 @@ give the cause and the fix of each run that decided something.
      - c7198a1
      - grade study, no release: rates at 850 to 1,100 MHz, release 1.2
        retimed, trial layouts at 900 to 1,100 MHz (900 and 1,100 routed),
-       sign-off checks on the 900 MHz trial by group, all passing
+       whole sign-off run of the 900 MHz trial: 28 passed, record failed
+       (no row for a trial)
      - +10.8 (1.2 at 1,111 ps); +65.9 / +410.1 (900 MHz trial, routed)
      - 0
      - +17.3 (FF, 900 MHz trial)

@@ -105,7 +105,8 @@ the 79 inputs at 952 ps. No path through a macro fails (+76.3 ps at 952 ps,
 estimates on the typical views), hold stays at +49.1 ps for ``clk`` and
 +60.5 ps for ``aclk`` at SS, the reconstruction loop keeps +500.7 ps at
 952 ps, and the crossing bounds, which follow the period, keep over 300 ps.
-The failing endpoints by unit at 1,000 and 952 ps:
+The failing endpoints by unit at 1,000 and 952 ps, as count, worst slack and
+TNS in ps, or the worst slack where none fails:
 
 ==============================  ====================  ======================
 Unit                            1,000 ps              952 ps
@@ -173,8 +174,9 @@ Placed density is cells over the core that the macros and their halos leave,
 against the compact floorplan's ceiling of 75%. Overflow is zero in every
 trial. Between 7 and 121 gcell edges are over the adjusted capacity, all
 with free tracks; in the 1,000 MHz trial they lie in the channel west of the
-first bank column and at the ends of the queue block, as in release 1.2. Release 1.2 itself read +34.0 ps, 5.7% SLVT, 9,032 um2,
-303.3 ps and 73.3 ps at the same point of its flow.
+first bank column and at the ends of the queue block, as in release 1.2.
+Release 1.2 itself read +34.0 ps, 5.7% SLVT, 9,032 um2, 303.3 ps and 73.3 ps
+at the same point of its flow.
 
 .. image:: ../doc/figures/grade_1000_cells.png
    :width: 100%
@@ -200,29 +202,32 @@ own clock-tree check reads 273.2 ps of insertion and 64.7 ps of skew
 (``make check-clock-tree`` on that database). The routed 1,100 MHz trial
 reads 276.4 ps and 62.8 ps.
 
-The sign-off command was then run on the routed 900 MHz trial, group by
-group, with a configuration of the trial (``runs/grade/fbcd_grade_900.toml``:
-release 1.2's, with the grade's constraints file, the trial's files and the
-workload's power at 1.111 ns). Every check that was run passed: the timing
-checks in both modes at SS, TT and FF, the logic checks (size, equivalence,
-the RTL check, structure, crossings), the layout checks (placement, macros,
-grid, routing, DRC, LVS by tracing, with antennas not applicable as in every
-ASAP7 run) and power and IR drop. The first power run failed on its own
-configuration, which ran the workload at 1.176 ns against the mode's
-1.111 ns; the workload was then given ``+period_ns=1.111``. The lock, the
-bench checks, coverage, mutants, the gate-level simulation, the faults and
-the record were not run on the trial.
+The sign-off command was then run on the routed 900 MHz trial with a
+configuration of the trial (``runs/grade/fbcd_grade_900.toml``): release
+1.2's, with the grade's constraints file, the trial's files and a copy of
+the design file that states the 1,111 ps clock (``runs/grade/design_900.json``),
+so that the bench, the gate-level simulation and the workload's power run at
+900 MHz. A first run by groups failed power on its own configuration, whose
+workload still ran at 1.176 ns against the mode's 1.111 ns. The whole run
+that followed ends in SIGNOFF FAIL with 28 checks passed and one failed, the
+record check, because runs/signoff.csv has no row for the trial: only a
+release records its figures there, and the study records none. The faults
+of release 1.1 were not listed, so that check had nothing to judge.
 
 ::
 
+  PASS  bench        16 of 16 items passed
+  PASS  gatesim      24 of 24 items passed
   PASS  slack        36 of 36 items passed
   PASS  clocks       16 of 16 items passed
-  PASS  electrical   13 of 13 items passed
-  PASS  sdc          21 of 21 items passed
-  setup_slack_func_SS_ns 0.065896   hold_slack_func_FF_ns 0.017342
-  clock_slew_ps 42.145              port_skew_ns 0.009015
-  PASS  ir           drop/VDD 1.1827 % (at most 2.5), drop/VSS 1.1233 %
-  power_mw=118.06
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  ERROR record       runs/signoff.csv has no row for fbcd_grade_900
+  SIGNOFF FAIL fbcd_grade_900 (not signed off): 28 passed; failed: record;
+    not applicable: frozen, antenna, rebuilt, levels, faults
+  figures: bench_decode_mpixel_per_s=3600 bench_wholetile_mpixel_per_s=3600
+    cell_area_um2=8978.7 power_mw=118.06 period_ns=1.111
+    setup_slack_ns=0.065896 hold_slack_ns=0.017342
 
 .. image:: ../doc/figures/grade_900_cells.png
    :width: 100%
@@ -237,8 +242,8 @@ change for timing at any of these grades. The units whose paths fail when
 release 1.2's own database is only retimed hold the least margin in the
 trials too: the unpacker (``next_error`` at +26.0 ps at 1,000 MHz), the
 reconstruction and, in release 1.1's outline, the request unit's input
-paths (``req_kind`` into ``req_ready``, +1.4 ps at 1,100 MHz). These are the changes at the
-cause, should a grade need the margin. None changes the format, the order
+paths (``req_kind`` into ``req_ready``, +1.4 ps at 1,100 MHz). These are the
+changes at the cause, should a grade need the margin. None changes the format, the order
 of returns or the reference model's output, and none costs rate, because
 each moves work into a cycle in which the lanes or the request unit do not
 wait on it. The flop counts are estimates from the widths in the RTL; none
@@ -291,8 +296,9 @@ We recommend a core clock of **900 MHz** (1,111 ps), with the fabric at
   changes the requirements' macros.
 * Timing: release 1.2's routed database already meets 1,111 ps at SS by
   +10.8 ps on sign-off's parasitics, with hold and the clock tree unchanged.
-  A layout from synthesis at 900 MHz (the trial) passes every sign-off check
-  that was run on it, with +65.9 ps of setup, +17.3 ps of hold at FF,
+  A layout from synthesis at 900 MHz (the trial) passes every check of a
+  whole sign-off run but the record, with +65.9 ps of setup, +17.3 ps of
+  hold at FF,
   118.1 mW and 1.18% of IR drop, 7.0% SLVT, 67.7% placed density against the
   75% ceiling, and 273.2 ps of insertion and 64.7 ps of skew by the own
   check. No RTL change is needed for timing. The grade should be laid out
@@ -303,17 +309,16 @@ We recommend a core clock of **900 MHz** (1,111 ps), with the fabric at
   68.4 ps in the compact, because the compact's spine is a tap shorter. The
   input paths also lose more in the larger outline: at 1,100 MHz the worst
   (``req_kind`` into the ``req_ready`` register) keeps +1.4 ps there,
-  against +33.3 ps for the worst port path of the compact. The larger outline buys only
-  density, which the compact does not need (67.7% against the 75% ceiling).
-  Insertion and skew decide it.
+  against +33.3 ps for the worst port path of the compact. The larger
+  outline buys only density, which the compact does not need (67.7% against
+  the 75% ceiling). Insertion and skew decide it.
 
 What was not run or is open
 ---------------------------
 
-* Sign-off was run on the 900 MHz trial only, and not whole: the lock, the
-  bench checks at 1.111 ns (design.json states 1.176 ns), coverage, mutants,
-  the gate-level simulation, the faults and the record were left out. The
-  other trials' figures are the flow's and OpenROAD's on the flow's
+* Sign-off was run on the 900 MHz trial only. Its record check fails for
+  want of a recorded row, and the faults of release 1.1 were not listed.
+  The other trials' figures are the flow's and OpenROAD's on the flow's
   extraction.
 * Release 1.2 was retimed at SS only. Hold at FF and TT, and the shift mode,
   were not timed at the new periods.
