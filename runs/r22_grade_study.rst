@@ -8,7 +8,7 @@ rate and the timing behave as the core clock rises with the fabric clock held
 at 600 MHz, and recommends the grade. It is a study, not a release. Nothing of
 releases 1.0, 1.1 and 1.2 was rebuilt or changed: every study build stands in
 a folder of its own under ``build/grade``, and the routed 1.2 database was
-only read. The work was done at commits 1a28568 to c7198a1 with 4 or 8
+only read. The work was done at commits 1a28568 to e4a83b8 with 4 or 8
 threads a run.
 
 The bench first had to measure its rates at the core clock that it
