@@ -89,7 +89,9 @@ Testbench rate bound            the twelve runs of both releases at   ``decode r
                                                                       ten runs pass.
 Grade study rates               a log with its FIGURE line removed;   no FIGURE line, a failed run and a short
 (``runs/grade/rates.py``)       a run ending in a quad mismatch; a    trace each stop the runner, exit 1, and
-                                probe trace cut short                 no table is written
+                                probe trace cut short; with           no table is written; ``cannot read``
+                                ``--seeds``, a trace of seed 43 with  ``... (25 fields)``, exit 1, no seed
+                                the two read-port fields cut          table
 Grade study timing              the loop pattern misspelt             ``loop: no register matches``, exit 2,
 (``runs/grade/sta_grade.tcl``)  (``*u_chanel*value*``)                no table
 Grade study summary             a table with its loop line removed;   ``no loop line``, FAIL;

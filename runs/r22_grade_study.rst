@@ -79,6 +79,70 @@ takes 286 cycles from allocation to valid while the rate holds, the queue's
 once the rate falls (290 on average and 297 at most at 1,000 MHz). The
 workload loses as much with the queue never above 30 entries.
 
+Other bench seeds
+-----------------
+
+The figures above are for seed 1, the seed that sign-off's bench list runs.
+The seed changes the widths and residuals inside each tile but not the
+tiles' lengths. ``rates.py --seeds 1-64`` runs both tests with 64 seeds at
+13 clocks and writes ``runs/grade/seeds.tsv``. A run is short when the bench
+fails its bound, which takes one cycle more than four pixels a cycle allow
+in the window (36,864 cycles for the workload, 5,120 for whole tiles). The
+lanes' hold cycles are split by what the held lane waited for. Either one of
+its staging reads was refused in the ten cycles before because the word had
+not yet been written, or every word it wanted was in staging and it was in
+the first eight cycles of its job.
+
+=========  ===================  ===================  ==========  ==========
+clk (MHz)  Workload short       Whole-tile short     Holds, not  Holds, job
+           (most cycles lost)   (most cycles lost)   arrived     start
+=========  ===================  ===================  ==========  ==========
+850        2 of 64 (3)          1 of 64 (2)          0           6
+860        6 of 64 (3)          1 of 64 (2)          0           10
+870        17 of 64 (2)         0 of 64              0           21
+875        13 of 64 (2)         0 of 64              0           14
+880        10 of 64 (3)         1 of 64 (2)          0           17
+885        9 of 64 (2)          2 of 64 (5)          1           16
+890        17 of 64 (2)         3 of 64 (2)          7           20
+895        22 of 64 (4)         6 of 64 (2)          16          23
+900        31 of 64 (5)         6 of 64 (2)          34          25
+905        36 of 64 (4)         7 of 64 (3)          42          27
+910        55 of 64 (7)         9 of 64 (4)          100         63
+950        64 of 64 (124)       64 of 64 (23)        6,165       211
+1,000      64 of 64 (622)       64 of 64 (97)        39,611      249
+=========  ===================  ===================  ==========  ==========
+
+The released clock is not free of it. At 850 MHz the workload with seeds 43
+and 45 and the whole-tile run with seed 59 lose 2 or 3 cycles, and the bench
+fails them (3,399.9 and 3,398.7 Mpixel/s with ``+seed=43`` and
+``+seed=59``, also without the probe). Release 1.0's RTL loses the same
+cycles at the same seeds (``runs/grade/seeds_1_0.tsv``), since the patch of
+release 1.1 does not touch the lanes or the dispatcher. Sign-off did not see
+it because its list runs these two tests at seed 1.
+
+At 850 MHz every hold comes 2 to 4 cycles after the held lane started a
+job, with its words already in staging. The lane is waiting for the
+dispatcher to read them. A lane sits out while its own read is pending and
+while its last read settles, so it gets at most one read in three cycles and
+holds at most four words, and a job whose first subblocks are wide can need
+words faster than that just after its start. A probe with the dispatcher's
+picks and the lanes' free room, run once and not committed, showed lane 3
+given two reads in the nine cycles before the hold of seed 43. This is a
+matter of cycles, not of the clock, and it only grows slowly with the clock
+because the arrival times of the words shift against the rounds.
+
+From 885 MHz the second kind of hold appears: the fourth quadrant's words
+arrive too late, which is the cause traced above for seed 1. At 900 MHz it
+is 34 of the 59 hold cycles, and from 950 MHz nearly all.
+
+So with the RTL as it is no clock holds four pixels a cycle for every seed,
+850 MHz included, and the losses stay at most 5 cycles in a window (0.014%)
+up to 905 MHz, then rise to 7 at 910 MHz and 124 at 950 MHz. Two RTL
+changes would remove the job-start holds, neither tried: let a lane in the
+first cycles of a job take reads in consecutive cycles, or read the first
+two words of the next job before its round starts (two more words in each
+lane's buffer, about 256 flops a lane).
+
 Timing of release 1.2 as routed
 -------------------------------
 
@@ -289,11 +353,17 @@ Recommended grade
 We recommend a core clock of **900 MHz** (1,111 ps), with the fabric at
 600 MHz and every other budget as the specification's.
 
-* Rate: both runs hold exactly four pixels a cycle at 900 MHz (3,600.0
-  Mpixel/s) with the RTL as it is, and the whole bench list passes there in
-  both simulators. The edge lies between 905 and 910 MHz. At 950 MHz and
-  above four pixels a cycle needs the fetch changes above, one of which
-  changes the requirements' macros.
+* Rate: at seed 1, which sign-off's bench list runs, both runs hold exactly
+  four pixels a cycle at 900 MHz (3,600.0 Mpixel/s) with the RTL as it is,
+  and the whole bench list passes there in both simulators. The edge lies
+  between 905 and 910 MHz. Over 64 seeds, 37 of the 128 runs at 900 MHz
+  fall short by at most 5 cycles, against 3 of 128 by at most 3 cycles at
+  850 MHz, and holds for words that have not arrived start at 885 MHz. A
+  grade that must hold four pixels a cycle for every seed needs the
+  dispatcher change at any clock, and the fetch changes as well above
+  880 MHz, so 880 MHz would then be the choice. At 950 MHz and above four
+  pixels a cycle needs the fetch changes above, one of which changes the
+  requirements' macros.
 * Timing: release 1.2's routed database already meets 1,111 ps at SS by
   +10.8 ps on sign-off's parasitics, with hold and the clock tree unchanged.
   A layout from synthesis at 900 MHz (the trial) passes every check of a
@@ -322,9 +392,13 @@ What was not run or is open
   extraction.
 * Release 1.2 was retimed at SS only. Hold at FF and TT, and the shift mode,
   were not timed at the new periods.
-* Each trial is one placement, and the rate study one seed with 2:1
-  payloads and 100 ns of memory latency. The two-cycle losses at 910 MHz
-  were not traced further.
+* Each trial is one placement. The rate study ran 64 seeds, all with 2:1
+  payloads and 100 ns of memory latency. The causes of the holds are
+  classed from the probe's fields, and a hold is traced cycle by cycle in
+  one case only (seed 43 at 850 MHz).
+* At 850 MHz releases 1.0 to 1.2 fall short of four pixels a cycle by 2 or
+  3 cycles with bench seeds 43 and 45 (workload) and 59 (whole tiles).
+  Sign-off's bench list runs seed 1 and passes.
 * The bench's whole list at 1.0 ns fails in ``workload`` and ``wholetile``
   on the design's rate, as described above.
 * The router's timer reads the filter outputs 28.5 ps worse than OpenROAD's

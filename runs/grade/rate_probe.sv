@@ -53,7 +53,11 @@ module fbcd_rate_probe (
   input logic [3:0]  hold_request,
   input logic [3:0]  job_active,
   input logic [3:0]  job_start,
-  input logic [3:0]  residual_pop
+  input logic [3:0]  residual_pop,
+
+  // staging read port
+  input logic [3:0]  payload_late,
+  input logic        header_read
 );
 
   integer trace;
@@ -89,12 +93,12 @@ module fbcd_rate_probe (
     cycle <= cycle + 1;
     if (!rst) begin
       // fields in the order of CORE_FIELDS in rates.py
-      $fdisplay(trace, "c %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d",
+      $fdisplay(trace, "c %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d",
                 cycle + 1, $countones(residual_pop), advance, hold_request, advance ? $countones(~job_active) : 0,
                 alloc_pointer, release_pointer, written_pointer, fabric_pointer, cmd_count, job_state, tile_fits,
                 job_valid, issue_active, line_valid && !line_ready, hdr_state, queue_count, queue_full,
                 head_valid && filling[head_slot], $countones(filling), req_valid && !req_ready, cmd_push, cmd_retire,
-                line_valid && line_ready, job_start);
+                line_valid && line_ready, job_start, payload_late, header_read);
 
       // Tiles are numbered in request order from the last configuration
       // packet, as the bench numbers the tiles of a run, and the first
@@ -194,5 +198,7 @@ bind fbcd fbcd_rate_probe u_rate_probe (
   .job_start       (round_start & {gen_lane[3].u_lane.start_waiting, gen_lane[2].u_lane.start_waiting,
                                    gen_lane[1].u_lane.start_waiting, gen_lane[0].u_lane.start_waiting}),
   .residual_pop    ({gen_lane[3].u_lane.u_recon.residual_pop, gen_lane[2].u_lane.u_recon.residual_pop,
-                     gen_lane[1].u_lane.u_recon.residual_pop, gen_lane[0].u_lane.u_recon.residual_pop})
+                     gen_lane[1].u_lane.u_recon.residual_pop, gen_lane[0].u_lane.u_recon.residual_pop}),
+  .payload_late    ((u_fetch.pword_valid && !u_fetch.pword_avail) ? 4'(1 << u_dispatch.request_lane_q) : 4'd0),
+  .header_read     (u_fetch.hword_take)
 );
