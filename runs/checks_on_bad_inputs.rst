@@ -94,6 +94,8 @@ Grade study rates               a log with its FIGURE line removed;   no FIGURE 
                                 the two read-port fields cut          table
 Grade study timing              the loop pattern misspelt             ``loop: no register matches``, exit 2,
 (``runs/grade/sta_grade.tcl``)  (``*u_chanel*value*``)                no table
+Grade study hold at FF          the 900 MHz run's table with its      ``expected two hold rows, found 1``,
+(``runs/grade/grade.mk``)       ``aclk`` hold row removed             make fails, the old excerpt stays
 Grade study summary             a table with its loop line removed;   ``no loop line``, FAIL;
 (``grade_summary.py``)          an endpoint outside every unit        ``no unit for endpoint``, FAIL
 Grade trial endpoints           the 1,000 MHz trial with a window of  ``trial: no clk endpoint within``

@@ -165,10 +165,13 @@ Period      clk WNS   clk TNS         Failing    aclk WNS   Filter inputs (470)
 ==========  ========  ==============  =========  =========  ====================
 
 Every failing endpoint is a register-to-register path inside ``clk``, except
-the 79 inputs at 952 ps. No path through a macro fails (+76.3 ps at 952 ps,
-estimates on the typical views), hold stays at +49.1 ps for ``clk`` and
-+60.5 ps for ``aclk`` at SS, the reconstruction loop keeps +500.7 ps at
-952 ps, and the crossing bounds, which follow the period, keep over 300 ps.
+the 79 inputs at 952 ps. Hold at FF on sign-off's FF parasitics does not move
+with the period: +16.3 ps for ``clk`` and +18.9 ps for ``aclk`` at 1,176,
+1,111 and 1,000 ps, which is sign-off's +16.3 ps of run r21
+(``runs/grade/hold_ff.txt``). No path through a macro fails (+76.3 ps at 952
+ps, estimates on the typical views), hold stays at +49.1 ps for ``clk`` and
++60.5 ps for ``aclk`` at SS, the reconstruction loop keeps +500.7 ps at 952
+ps, and the crossing bounds, which follow the period, keep over 300 ps.
 The failing endpoints by unit at 1,000 and 952 ps, as count, worst slack and
 TNS in ps, or the worst slack where none fails:
 
@@ -390,8 +393,9 @@ What was not run or is open
   want of a recorded row, and the faults of release 1.1 were not listed.
   The other trials' figures are the flow's and OpenROAD's on the flow's
   extraction.
-* Release 1.2 was retimed at SS only. Hold at FF and TT, and the shift mode,
-  were not timed at the new periods.
+* Release 1.2 was retimed for hold at SS and FF only. TT and the shift
+  mode, whose clocks run at 100 MHz whatever the grade, were not timed at
+  the new periods.
 * Each trial is one placement. The rate study ran 64 seeds, all with 2:1
   payloads and 100 ns of memory latency. The causes of the holds are
   classed from the probe's fields, and a hold is traced cycle by cycle in

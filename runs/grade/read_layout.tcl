@@ -1,4 +1,5 @@
-# Routed layout, SS parasitics and one set of constraints, as sign-off reads them
+# Routed layout, one corner's parasitics and one set of constraints, as
+# sign-off reads them
 
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib

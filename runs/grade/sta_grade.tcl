@@ -1,5 +1,6 @@
-# Setup, hold, port and crossing timing of the routed compact layout at SS,
-# for one set of functional constraints
+# Setup, hold, port and crossing timing of the routed compact layout at one
+# corner (SS unless CORNER says otherwise), for one set of functional
+# constraints
 
 set started [clock milliseconds]
 
@@ -165,7 +166,8 @@ foreach {name objects bound} $bounds {
 set layout [expr {[info exists ::env(DEF_FILE)] ? $::env(DEF_FILE) : $::env(DATABASE)}]
 set label "[format %.0f $clock_period] ps, [file tail $::env(SDC_FILE)], [file tail $layout]"
 set file [open $excerpt w]
-puts $file "Worst paths at SS, $label, written by runs/grade/sta_grade.tcl"
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+puts $file "Worst paths at $corner, $label, written by runs/grade/sta_grade.tcl"
 close $file
 foreach group {clk aclk} {
   report_checks -path_group $group -format full -digits 1 >> $excerpt
