@@ -405,5 +405,15 @@ What was not run or is open
   Sign-off's bench list runs seed 1 and passes.
 * The bench's whole list at 1.0 ns fails in ``workload`` and ``wholetile``
   on the design's rate, as described above.
-* The router's timer reads the filter outputs 28.5 ps worse than OpenROAD's
-  and counts 30 more failing endpoints at 952 ps; the cause was not traced.
+* The router's timer reads the filter outputs 28.6 ps worse than OpenROAD's
+  at every period. The output budget counts from a reference register near
+  the mean clock arrival, and the two timers take a different arrival of it
+  on the capture side. OpenROAD, which sign-off runs, takes its late
+  arrival (268.9 ps at SS) with no reconvergence credit. The router's timer
+  takes its early arrival (229.9 ps) with 10.4 ps of credit. The two timers
+  agree within 0.1 ps on every clock arrival, and the two reference
+  registers that they pick differ by 1.3 ps, so only the reading differs.
+  The early reading is the cautious one under OCV, and the filter outputs
+  keep +301.7 ps under it at 1,176 ps and +77.7 ps at 952 ps, so no result
+  of a release or of this study changes. The 30 more failing endpoints
+  that the router's timer counts at 952 ps were not traced.

@@ -19,8 +19,10 @@ grade_def = DEF_FILE=$(GRADE_LAYOUT)/fbcd.def TECH_LEF=$(TECH_LEF) CELL_LEFS="$(
 
 # The figures come from OpenROAD's timer on the final DEF, which is how
 # sign-off times the layout. The router's timer on its own database is
-# compared beside them, because it reads the filter outputs 28.5 ps worse
-# and at 952 ps counts 30 more failing endpoints than sign-off's timer.
+# compared beside them. It reads the filter outputs 28.6 ps worse, because it
+# counts the output budget from the reference register's early clock arrival
+# where OpenROAD takes the late one, and at 952 ps it counts 30 more failing
+# endpoints than sign-off's timer.
 $(STA_DIR)/%.tsv: $(GRADE_SCRIPTS) $(SDC_FILES) $(STA_SDC) $(TECH_LEF)
 	@mkdir -p $(@D)
 	@echo "grade: $* on $(call grade_sdc,$*)"
