@@ -10,7 +10,10 @@ written, which added R1 to R3. Release 1.1 fixes a fault of the released
 interface (A1), found by reading its AXI table against the AMBA AXI protocol
 specification, and the change was reviewed in the same way, which added E1
 to E5. The plan of the compact derivative (release 1.2) was reviewed in the
-same way, which added C1 to C4. Each row gives the failing case, its severity,
+same way, which added C1 to C4. The plan of the 1,000 MHz grade (release
+1.3) was reviewed in the same way, which added G1 to G6. Those rows give the
+state of the grade's RTL change, which is not yet complete. Each row gives
+the failing case, its severity,
 the fix and the test or run that covers it. Bench runs are named by their
 ``+test`` plusarg (see the testbench document).
 
@@ -297,3 +300,68 @@ the fix and the test or run that covers it. Bench runs are named by their
        8,095 to 8,453 um2 of scan cells.
      - The own utilization check on the compact floorplan (65.01% against
        65 +- 1) and the floorplan check in CI
+   * - G1
+     - A 16-entry command FIFO whose entries are freed only when the core
+       sees a burst's first beat (about 111 ns after the push) carries at
+       most about 7.7 GB/s of four-beat bursts once they queue, against
+       8.13 GB/s needed at 1,000 MHz, and a full FIFO withdraws the header
+       line fetched ahead.
+     - serious
+     - The FIFO keeps eight entries, each freed when the fabric takes it,
+       through a command read pointer returned in Gray code and cleared by
+       the crossing handshake. The header cache keeps its line fetched ahead
+       while the fetch unit pushes a tile.
+     - Run r23: at 1,000 MHz the share of aclk cycles at eight bursts fell
+       from 80.3% to 0%, and no header line was fetched on demand. The
+       crossing check of the grade's sign-off is not yet run.
+   * - G2
+     - Two tiles reserved back to back push 16 four-beat bursts, which the
+       fabric takes before the first beat returns, and a 4-bit count of
+       outstanding bursts wraps to 0. A core reset then sees the fabric
+       drained and the crossing restarts with bursts in flight, whose beats
+       land as the next tiles' data.
+     - serious
+     - The count is 8 bits (128 reserved one-beat bursts at most) and its
+       assertion is at 128.
+     - ``core_reset_inflight`` of the grade's own bench (every texel after
+       the reset checked). It passes on the grade's RTL. Up to 8 bursts in
+       flight were counted when it was written on release 1.1's RTL; the
+       most reached on the grade's RTL was not measured.
+   * - G3
+     - If a lane picks word n and then n+1 in the next cycle and word n is
+       refused, word n+1 reaches the lane first and is unpacked as word n.
+     - serious
+     - Not needed as the RTL stands: a lane is picked again only after its
+       last read was taken or refused. A change that lets a lane read in
+       consecutive cycles was simulated and not kept (run r23). The order
+       assertion is not yet written.
+     - ``header_fill_job_start`` of the grade's own bench passes on the
+       grade's RTL.
+   * - G4
+     - The draft gave 66% starting utilization and 70% placed density, and
+       its added area did not agree with the RTL's, so the compact's
+       65 +- 1 check would fail.
+     - serious
+     - The grade's own floorplan check is to hold the outline and pins to
+       1.2's and the starting utilization to at most 68.5%, derived in the
+       specification.
+     - Not yet run. The grade has not been synthesized or placed.
+   * - G5
+     - Quadrants 1 to 3 start at ``q * TILE_PITCH * 16`` bytes and need not
+       be 64-byte aligned, so each can have a chunk that straddles a 4 KB
+       page. A tile then takes up to 23 bursts, not 20.
+     - minor
+     - The specification sizes the bursts in flight from 23. The burst issue
+       splits a chunk at a page as it split a quadrant.
+     - Case file ``pages`` in the bench's ``cases`` run of the grade's design
+       file, and the chunk order checked at the port by the grade's own
+       bench. Both pass on the grade's RTL.
+   * - G6
+     - Only each quadrant's first chunk moves earlier. With width 7 in the
+       top subblocks of quadrant 3, lane 3 needs word 4 about 12 cycles into
+       its job, so the lead gained is about 5 ns rather than 20. The seeded
+       runs keep every quadrant at 8 words.
+     - minor
+     - Rate runs with such tiles and with unequal quadrant lengths, reported
+       beside the seeded ones.
+     - Not yet run. The rate runner runs only the bench's two rate tests.

@@ -195,6 +195,29 @@ boundary. While the fabric domain is in reset ``axi_arvalid`` and
 ``axi_rready`` are 0. Read addresses are taken in issue order and all of them
 use one ID, so the data of each burst arrives in the order of its address.
 
+Read sequence of a tile
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.0 to 1.2 read a tile's payload quadrant by quadrant: quadrant 0
+from its first word to its last, then quadrants 1, 2 and 3, each as bursts
+of at most 16 beats split at 4 KB boundaries.
+
+The 1,000 MHz grade (release 1.3) reads the four quadrants interleaved, in
+chunks of at most four words. Let ``L_q`` be the length of quadrant ``q`` in
+beats and ``A_q`` its first byte address (see Quadrants below). Round ``r``
+(0, 1, 2 and on) reads, for ``q`` = 0, 1, 2, 3 in turn and only where
+``L_q > 4r``, the beats ``4r`` to ``min(L_q, 4r+4) - 1`` of quadrant ``q``
+as one INCR burst at ``A_q + 64r``. A chunk that would cross a 4 KB boundary
+is read as two bursts, the first ending at the boundary. The rounds go on
+until every quadrant is read. For example, lengths 5, 2, 8 and 3 give
+bursts of 4, 2, 4 and 3 beats in round 0, then 1 and 4 beats (quadrants 0 and
+2) in round 1.
+
+In every release the bursts of one tile are issued in that order with no
+other read between them, so a header line read (four beats) falls only
+between two tiles' bursts. Releases 1.0 to 1.2 have at most nine bursts
+outstanding, as an assertion checks in every run. In release 1.3 only the staging buffer's 128 beats bound them.
+
 Read attributes (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -712,3 +712,79 @@ The pins keep 1.0's edges and layers: 178 signal pins of ``req_`` and
 the east, each edge 112.86 um long, on M4 at two tracks or more apart;
 ``scan_`` on the south and ``clk`` and ``rst_n`` at the north-east corner on
 M5.
+
+Faster grade at 1,000 MHz (release 1.3)
+---------------------------------------
+
+Release 1.3 is to be release 1.2's function, outline and pins closed at a
+1,000 MHz core clock (1.000 ns) for a faster part, with the fabric still at
+600 MHz. Its sign-off level is ``fbcd_1000``. Every target but the core
+period is the specification's, and the port budgets stay in picoseconds
+(470 and 530 ps on the filter side, 900 and 830 ps on AXI), because they are
+the filter's and the fabric's share of the path. Both rate figures must reach
+4,000 Mpixel/s. The grade's RTL is ``eco/rtl_1000.patch`` on top of release
+1.1's, built in a copy. This section describes the RTL as it stands. The
+layout has not been run.
+
+Rate and bandwidth
+~~~~~~~~~~~~~~~~~~
+
+At 2:1 the lanes need 512 bytes a tile every 64 ns, 8.0 GB/s, plus one
+64-byte header line in eight tiles, 8.13 GB/s against the 9.6 GB/s of the R
+channel (85%). The lanes run in lockstep, so every quadrant's first words are
+needed at the start of the tile's round, which is what limits release 1.2's
+RTL above about 885 MHz: the fourth quadrant was fetched last, 24 beats
+(40 ns) after the first.
+
+Chunk order
+~~~~~~~~~~~
+
+A tile's quadrants are fetched interleaved, in chunks of at most four words
+(``CHUNK_WORDS``). Round ``r`` takes words ``4r`` to ``4r+3`` of quadrant 0,
+then of quadrants 1, 2 and 3, leaving out a quadrant with no words left. Each
+chunk is one burst, split in two at a 4 KB page. For example, a tile with
+lengths 5, 2, 8 and 3 is fetched as six bursts of 4, 2, 4, 3, 1 and 4 words
+(quadrant 0 words 0 to 3, quadrant 1, quadrant 2 words 0 to 3, quadrant 3,
+then quadrant 0 word 4 and quadrant 2 words 4 to 7). The ring is reserved in
+this order, so every beat still lands at the staging write pointer.
+
+Each chunk round is an extent of its own in the ring. It is done when every
+quadrant with a chunk in that round has read it, so the first half of a 2:1
+tile returns to the ring before the lanes start the second. A round's
+extent is found by the tile's first word and the round number. The
+dispatcher reads word ``n`` of quadrant ``q`` at the quadrant's first word
+plus ``n`` plus the chunks of other quadrants that lie before it, which it
+adds up from the four lengths when it takes the job. It picks only a lane
+whose next word has arrived.
+
+Bursts in flight and the command crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 2:1 tile takes eight bursts, and a tile of four 17-word quadrants that
+cross 4 KB pages up to 23. A command FIFO entry is freed as soon as the
+fabric takes it. The fabric returns its command read pointer in Gray code
+(``u_axi.cmd_rptr_gray_q``), synchronized into ``clk`` like the other two
+pointers and cleared by the same handshake, so the ring alone limits the
+bursts in flight: at most 128, one a reserved word. The fabric's count of
+outstanding bursts is 8 bits, because a core reset's drain waits for it to
+reach zero, and a count that wrapped would let the crossing restart with
+bursts in flight. While the fetch unit pushes a tile's bursts, the header
+cache keeps its line fetched ahead waiting, since the fetch unit takes it
+within a few cycles.
+
+Job start
+~~~~~~~~~
+
+A lane still takes at most one staging read in three cycles. The seeded rate
+runs lose up to a few cycles at lane job starts (run records), which is not
+yet resolved.
+
+Timing and area
+~~~~~~~~~~~~~~~
+
+The core period is 1,000 ps with 35 ps of setup uncertainty. The
+reconstruction loop keeps one cycle, and the hit keeps its seven cycles. The
+grade's starting utilization in release 1.2's outline has a ceiling of 68.5%,
+which is still to be derived here from the 75% placed-density ceiling and
+the change's added cells, counted from its synthesis, before the grade's
+first floorplan.
