@@ -247,6 +247,18 @@ give the cause and the fix of each run that decided something.
      - 0
      - 8,979 (900 MHz trial)
      - `Grade study <r22_grade_study.rst>`_
+   * - r23
+     - (this commit)
+     - simulation of the 1,000 MHz grade's RTL change: both rate tests at
+       4.000 pixels a cycle at 850 to 1,000 MHz on seed 1, whole bench list
+       passes at 1.0 ns; seeds 1 to 64 still short at job starts
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Grade RTL change <r23_grade_rtl.rst>`_
 
 The checks that the project writes were each seen to fail once on a bad
 input: `Checks seen to fail <checks_on_bad_inputs.rst>`_.

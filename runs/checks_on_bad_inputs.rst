@@ -100,6 +100,13 @@ Grade study summary             a table with its loop line removed;   ``no loop 
 (``grade_summary.py``)          an endpoint outside every unit        ``no unit for endpoint``, FAIL
 Grade trial endpoints           the 1,000 MHz trial with a window of  ``trial: no clk endpoint within``
 (``flow/grade_trial.tcl``)      -500 ps of slack                      ``-500 ps of slack``, exit 1
+Lane word order (assertion of   the grade's dispatcher with its rule  ``lane_word_order`` fails at 362.5 ns of
+the 1,000 MHz grade's RTL)      that a lane sits out while its last   ``directed``, each lane having read a
+                                read settles removed                  word twice
+Chunk order at the AXI port     release 1.1's RTL, which reads each   BENCH FAIL in ``header_fill_job_start``
+(the grade's own bench)         quadrant whole                        and ``resets_midtile`` with the first
+                                                                      burst out of order (16 and 12 beats
+                                                                      where 4 were due)
 ==============================  ====================================  ==========================================
 
 The four-state check cannot see X-optimism in an ``if``: with the reset of

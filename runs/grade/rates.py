@@ -43,6 +43,9 @@ CORE_FIELDS = ["cycle", "pixels", "advance", "hold", "idle", "alloc", "release",
                "job_state", "tile_fits", "job_valid", "issue_active", "line_blocked", "hdr_state", "queue",
                "queue_full", "head_wait", "filling", "port_blocked", "push", "retire", "line_take",
                "job_start", "payload_late", "header_read"]
+# The interleaved fetch of the 1,000 MHz grade reserves a tile one chunk round
+# a cycle, and its probe adds quadrant 3's first word (--interleaved).
+INTERLEAVED = False
 JOB_EMPTY = 0
 JOB_WAIT = 3
 JOB_RESERVE = 4
@@ -216,8 +219,9 @@ def analyse(test, mhz, period, log_path, trace_path, returncode, seconds):
             raise StudyError(f"{trace_path}: burst {index} pushed in the window never completed")
         times = [start_ns + (pushed - start_cycle) * period_ns, addresses[index], firsts[index], lasts[index],
                  start_ns + (retires[index] - start_cycle) * period_ns]
-        if not (times[0] < times[1] < times[2] <= times[3] and times[2] < times[4]):
-            raise StudyError(f"{trace_path}: burst {index} does not follow push, address, beats and retire in order")
+        if not (times[0] < times[1] < times[2] <= times[3] and times[1] < times[4]):
+            raise StudyError(f"{trace_path}: burst {index} does not follow push, address, beats in order, "
+                             f"or its entry was freed before the fabric took it")
         entries.append(times)
     if not entries:
         raise StudyError(f"{trace_path}: no burst was pushed inside the window")
@@ -307,6 +311,16 @@ def analyse(test, mhz, period, log_path, trace_path, returncode, seconds):
     reservations = []
     for index, cycle in enumerate(defined):
         row = core[cycle]
+        first = index == 0 or core[defined[index - 1]][pointers[2]] != JOB_RESERVE
+        if INTERLEAVED and row[pointers[2]] == JOB_RESERVE:
+            if not first:
+                continue
+            # one cycle a chunk round; the probe gives quadrant 3's first word
+            quad3 = row[CORE_FIELDS.index("quad3_word")]
+            if quad3 is None:
+                raise StudyError(f"{trace_path}: the reservation at cycle {cycle} has no quadrant 3 word")
+            reservations.append((cycle, alloc_word[cycle] + ring_gap(quad3, row[pointers[0]])))
+            continue
         if row[pointers[2]] == JOB_RESERVE and (index == 0 or core[defined[index - 1]][pointers[2]] != JOB_RESERVE):
             fourth = cycle + 3
             if fourth not in alloc_word or core[fourth][pointers[2]] != JOB_RESERVE:
@@ -580,7 +594,14 @@ def main():
     parser.add_argument("--seeds", help="bench seeds FIRST-LAST, for a table of the seeds that fall short")
     parser.add_argument("--seed-table", default="runs/grade/seeds.tsv")
     parser.add_argument("--jobs", type=int, default=1, help="simulations run side by side")
+    parser.add_argument("--probe", default=PROBE, help="probe bound into the design")
+    parser.add_argument("--interleaved", action="store_true",
+                        help="the design fetches quadrants interleaved and its probe gives quadrant 3's first word")
     args = parser.parse_args()
+    if args.interleaved:
+        global INTERLEAVED
+        INTERLEAVED = True
+        CORE_FIELDS.append("quad3_word")
     clocks = CLOCKS
     if args.clocks:
         try:
@@ -598,7 +619,7 @@ def main():
         result = subprocess.run(["make", "--no-print-directory", "eco-sources"], cwd=ROOT)
         if result.returncode != 0:
             raise StudyError("make eco-sources failed")
-    sources = design["files"] + bench["files"] + [PROBE]
+    sources = design["files"] + bench["files"] + [args.probe]
     missing = [name for name in sources if not (ROOT / name).is_file()]
     if missing:
         raise StudyError(f"missing sources: {' '.join(missing)}")

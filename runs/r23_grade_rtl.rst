@@ -1,0 +1,164 @@
+r23: the 1,000 MHz grade's fetch and dispatch change, in simulation
+====================================================================
+
+Release 1.3 is to be release 1.2 closed at a 1,000 MHz core clock. Run r22
+found that timing allows it and the decode rate does not: lane 3 waits for
+the fourth quadrant's first words from about 885 MHz, and a lane's job start
+loses a few cycles in some seeded runs at every clock. This run changes the
+RTL at both causes and measures the change with the rate runner, before any
+layout. The change is ``eco/rtl_1000.patch``, applied on top of
+``eco/rtl.patch`` in a copy (``build/fbcd_1000/src``), with its own design
+file ``eco/design_1000.json`` at a 1.0 ns core period. ``rtl/`` and
+``eco/rtl.patch`` are unchanged, so releases 1.0 to 1.2 build as before. No
+layout was run.
+
+What changed
+------------
+
+The fetch unit takes a tile's four quadrants interleaved, in chunks of at
+most four words (``CHUNK_WORDS``): words 0 to 3 of quadrants 0, 1, 2 and 3,
+then words 4 to 7 of each, and so on, one burst a chunk, split at a 4 KB page
+as before. The ring is reserved in the same order, so beats still land at the
+staging write pointer in ring order and that pointer's crossing is as it
+was. The dispatcher steps each lane over the other quadrants' chunks by gaps
+that it works out from the four lengths when it takes the job.
+
+A command FIFO entry is now freed when the fabric takes it. The fabric's
+command read pointer goes back to the core in Gray code, through its own
+synchronizer, and is cleared by the same handshake as the other two
+pointers. The fabric's count of outstanding bursts is 8 bits, since 128
+reserved words allow 128 one-beat bursts, and its assertion is at 128. The
+header cache keeps its line fetched ahead while the fetch unit is pushing a
+tile's bursts.
+
+Two changes were found to be needed in the simulation, beyond the plan:
+
+* A tile reserves one ring extent for each chunk round, not one for the
+  whole tile. An extent is done when every quadrant with a chunk in that
+  round has read it. With one extent a tile, a tile's words stayed reserved
+  until the slowest lane had read its last word, often well into the next
+  round, and the ring then held only three tiles. The fetch fell behind and
+  the workload dropped to 3,232.5 Mpixel/s at 1,000 MHz (first attempt,
+  below).
+* The dispatcher picks only lanes whose next word has already arrived, from
+  the same synchronized write pointer that the staging read port checks. In
+  the first attempt, lanes waiting for late words took most read slots with
+  reads that were then refused.
+
+Rates
+-----
+
+``runs/grade/rates.py`` ran both rate tests on the grade's RTL with a probe of
+its own (``runs/grade/rate_probe_1000.sv``, ``--interleaved``), which traces
+the same signals as r22's and frees a command entry when the core sees the
+read pointer step. Seed 1, 2:1 payloads and 100 ns of memory latency, as the
+bench runs them. Figures are in ``runs/grade/rates_1000.tsv`` and
+``runs/grade/summary_1000.rst``.
+
+=========  =====================  =====================  ===================
+clk (MHz)  Workload (px/cycle)    Whole-tile (px/cycle)  R beats, workload
+=========  =====================  =====================  ===================
+850        3,400.0 (4.000)        3,400.0 (4.000)        71.9%
+900        3,600.0 (4.000)        3,600.0 (4.000)        76.1%
+950        3,799.7 (4.000)        3,800.0 (4.000)        80.3%
+1000       4,000.0 (4.000)        4,000.0 (4.000)        84.6%
+=========  =====================  =====================  ===================
+
+At 950 MHz the workload loses 3 cycles at one of lane 2's job starts, and the
+bench fails it (3,799.7 against 3,800).
+
+Before and after at 1,000 MHz, workload, seed 1 (r22 on release 1.2's RTL,
+then this run):
+
+=====================================  ===============  ===============
+Figure                                 Release 1.2 RTL  Grade RTL
+=====================================  ===============  ===============
+Mpixel/s (pixels a cycle)              3,943.4 (3.943)  4,000.0 (4.000)
+R channel busy, share of aclk cycles   83.4%            84.6%
+Bursts in flight, mean / most          7.77 / 8         16.01 / 20
+aclk cycles with eight bursts          80.3%            0.0%
+Cycles a job waits for ring room       11.2%            0.0%
+Ring words reserved, mean / most       104.5 / 128      102.7 / 116
+Fourth quadrant's first word (ns)      159.9 / 179.0    136.3 / 137.0
+Least slack of lane 3's start (clk)    -4               45
+Header lines fetched on demand         0 of 72          0 of 72
+Lane hold cycles (not arrived / job    525 / 4 / 0      0 / 0 / 0
+start / mid-job)
+=====================================  ===============  ===============
+
+Bench seeds
+-----------
+
+Seeds 1 to 64 of both rate tests ran at 850, 900, 950 and 1,000 MHz
+(``runs/grade/seeds_1000.tsv``, written by ``rates.py --seeds``). No hold
+is for a word that had not arrived. Every loss comes in the first eight
+cycles of a lane's job, with its words in staging, and is 1 to 5 cycles a
+run. The acceptance bar, four pixels a cycle for every seed at every one of
+the four clocks, is not met.
+
+=========  ======================  ======================
+clk (MHz)  Workload short (seeds)  Whole-tile short
+=========  ======================  ======================
+850        5                       1
+900        9                       2
+950        46                      7
+1000       31                      3
+=========  ======================  ======================
+
+The release 1.2 RTL had 2 and 1 short at 850 MHz and every seed short at
+1,000 MHz (r22).
+
+Attempts
+--------
+
+1. Interleaved fetch, one extent a tile, reads picked as before: the whole
+   bench list fails its rate at 1.0 ns (3,232.5 and 3,247.7 Mpixel/s). The
+   ring held three tiles, and lanes 2 and 3 took the read slots with refused
+   reads.
+2. Chunk-round extents and arrival-aware picks (this patch): the whole bench
+   list passes at 1.0 ns and at 1.176 ns, the ten new and old case files
+   included. Seeded runs lose only at job starts.
+3. A lane picked again while its last read settles in the feeder, so that a
+   lane can take a read every other cycle instead of every third: seeded runs
+   were no better (at 1,000 MHz 24 and 3 short, at 850 MHz 10 and 2), so the
+   job-start losses are not set by one lane's read rate. The change was not
+   kept.
+
+The job-start losses are still open. Neither of the plan's two job-start
+remedies has been tried as such: two words of a lane's next job read ahead
+into a deeper lane buffer, or consecutive reads with a refused read
+cancelling the later ones. Attempt 3 tested the read rate that the second
+one raises.
+
+Tests
+-----
+
+* Three new case files (``chunks``, ``unequal``, ``pages``), written by
+  ``tests/grade/make_grade_cases.py`` from the reference model, cover every
+  quadrant length from 1 to 17 in every position, unequal lengths with
+  surplus words, and chunks that cross a 4 KB page. The grade's design file
+  runs them in the bench's ``cases`` run. They pass on release 1.1's RTL and
+  on the grade's at 1.0 and 1.176 ns.
+* ``tests/grade/fbcd_grade_tb.sv`` is an extra bench of the grade's: a core
+  reset with bursts in flight, a header fill near a lane's job start, and
+  resets of each domain in the middle of an interleaved tile, each with every
+  texel checked and the port's burst order checked against the chunk order.
+  All three pass on the grade's RTL at 1.0 and 1.176 ns. On release 1.1's RTL
+  the order check fails, as it should, in two of them. Its weaknesses, found
+  while writing it: at most 8 bursts were seen in flight on 1.1 (the grade
+  was not measured), and that a header fill meets a job start exactly is
+  swept over gaps and latencies rather than observed.
+
+Not run or not met
+------------------
+
+* The seeded runs hold four pixels a cycle at no clock for every seed (table
+  above). Seeds 65 to 128 were not run.
+* The rate runs with wide top subblocks and with unequal quadrant lengths at
+  1,000 MHz were not made. The runner runs only the bench's two rate tests.
+* ``signoff run --only lock,design,bench`` was not run on ``fbcd_1000``, whose
+  configuration does not exist yet. No coverage or mutant run, no planted
+  fault of the change, no synthesis or layout.
+* The specification section, the AXI read sequence in the interface
+  document and the review rows were written for the change as it stands
+  here.
