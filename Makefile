@@ -105,6 +105,7 @@ layout:
 endif
 
 include flow/functional_eco.mk
+include flow/fbcd_1000.mk
 
 -include tools/equiv.mk
 include tools/checks.mk

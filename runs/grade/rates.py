@@ -595,6 +595,7 @@ def main():
     parser.add_argument("--seed-table", default="runs/grade/seeds.tsv")
     parser.add_argument("--jobs", type=int, default=1, help="simulations run side by side")
     parser.add_argument("--probe", default=PROBE, help="probe bound into the design")
+    parser.add_argument("--sources", default="eco-sources", help="make target that builds the design's copy")
     parser.add_argument("--interleaved", action="store_true",
                         help="the design fetches quadrants interleaved and its probe gives quadrant 3's first word")
     args = parser.parse_args()
@@ -616,9 +617,9 @@ def main():
     command = " ".join(["rates.py"] + sys.argv[1:])
 
     if not args.reuse:
-        result = subprocess.run(["make", "--no-print-directory", "eco-sources"], cwd=ROOT)
+        result = subprocess.run(["make", "--no-print-directory", args.sources], cwd=ROOT)
         if result.returncode != 0:
-            raise StudyError("make eco-sources failed")
+            raise StudyError(f"make {args.sources} failed")
     sources = design["files"] + bench["files"] + [args.probe]
     missing = [name for name in sources if not (ROOT / name).is_file()]
     if missing:

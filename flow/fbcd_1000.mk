@@ -1,0 +1,20 @@
+# Release 1.3, the 1,000 MHz core grade: release 1.1's patched sources with
+# the grade's own RTL patch applied on top, in a copy of their own, included
+# by the Makefile. Releases 1.0 to 1.2 never read this copy.
+
+GRADE_1000_DIR := $(BUILD)/fbcd_1000
+GRADE_1000_SOURCES := $(GRADE_1000_DIR)/src
+GRADE_1000_PATCH := eco/rtl_1000.patch
+
+$(GRADE_1000_DIR)/sources.sha: FORCE $(ECO_SOURCES)/applied
+	$(call stamp,$(GRADE_1000_PATCH) $(shell find $(ECO_SOURCES) -type f -not -name applied | sort),$(GRADE_1000_PATCH))
+
+$(GRADE_1000_SOURCES)/applied: $(GRADE_1000_DIR)/sources.sha
+	rm -rf $(GRADE_1000_SOURCES) && mkdir -p $(GRADE_1000_DIR)
+	cp -r $(ECO_SOURCES) $(GRADE_1000_SOURCES) && rm -f $(GRADE_1000_SOURCES)/applied
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(GRADE_1000_SOURCES) -i $(CURDIR)/$(GRADE_1000_PATCH)
+	@echo "$(GRADE_1000_PATCH)" > $@
+
+grade-1000-sources: $(GRADE_1000_SOURCES)/applied
+
+.PHONY: grade-1000-sources
