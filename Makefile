@@ -64,8 +64,6 @@ $(TECH_LEF) $(SET_RC_TCL) &: $(PLATFORM_DIR)/inputs.sha
 
 platform: $(TECH_LEF)
 
-synth: $(NETLIST)
-
 # Release that make signoff builds and signs off: 1.1 is the functional ECO
 # on release 1.0's routed database (flow/functional_eco.mk), and 1.0 the
 # routed database alone.
@@ -83,8 +81,26 @@ SIGNOFF_CONFIG := signoff/$(TOP)_compact.toml
 FINAL_DIR = $(LAYOUT_DIR)
 FINAL_DESIGN := eco/design.json
 include flow/compact.mk
+else ifeq ($(RELEASE),1000)
+# Release 1.3, the 1,000 MHz core grade of release 1.2 (flow/fbcd_1000.mk):
+# its own netlist and core period in 1.2's layout settings, with the layout,
+# views, views check and loop folders under build/fbcd_1000
+SIGNOFF_CONFIG := signoff/$(TOP)_1000.toml
+FINAL_DIR = $(LAYOUT_DIR)
+FINAL_DESIGN := eco/design_1000.json
+COMPACT_DIR := $(BUILD)/fbcd_1000
+include flow/compact.mk
+RELEASE_NETLIST := $(COMPACT_DIR)/synth/$(TOP).v
+LAYOUT_NETLIST := $(RELEASE_NETLIST)
+FUNC_SDC := constraints/$(TOP)_func_1000.sdc
+SDC_FILES := $(FUNC_SDC) $(filter-out constraints/$(TOP)_func.sdc,$(SDC_FILES))
+PIN_MAP := $(LAYOUT_DIR)/pin_map.png
+EARLY_CONFIG := $(SIGNOFF_CONFIG)
+# The outline is 1.2's, sized at 65% for 1.2's netlist, and the grade's
+# netlist may start above that up to this ceiling.
+UTILIZATION_CEILING := 68.5
 else
-$(error RELEASE is 1.0, 1.1 or compact, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, compact or 1000, not $(RELEASE))
 endif
 SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
 
@@ -106,6 +122,10 @@ endif
 
 include flow/functional_eco.mk
 include flow/fbcd_1000.mk
+
+# Synthesis of the release: release 1.0's netlist, or the grade's own
+RELEASE_NETLIST ?= $(NETLIST)
+synth: $(RELEASE_NETLIST)
 
 -include tools/equiv.mk
 include tools/checks.mk
@@ -148,6 +168,8 @@ ci:
 	$(MAKE) early
 	$(MAKE) RELEASE=compact place check-floorplan
 	$(MAKE) RELEASE=compact early
+	$(MAKE) grade-1000-sources
+	signoff run signoff/$(TOP)_1000.toml --only lock,design,bench
 
 # Sign-off
 EARLY_INPUT ?= $(NETLIST)
@@ -181,11 +203,15 @@ signoff-1.0:
 signoff-compact:
 	$(MAKE) --no-print-directory RELEASE=compact signoff
 
+# Release 1.3, the 1,000 MHz core grade of release 1.2 (flow/fbcd_1000.mk)
+signoff-1000:
+	$(MAKE) --no-print-directory RELEASE=1000 signoff
+
 # Own checks of the targets that the command does not measure
 checks:
 	@rm -rf $(CHECK_DIR)/results && mkdir -p $(CHECK_DIR)/results
 	-@$(MAKE) --no-print-directory check-clock-tree
-	-@python3 checks/utilization.py --def $(LAYOUT_DIR)/floorplan.def --target $(CORE_UTILIZATION) \
+	-@python3 checks/utilization.py --def $(LAYOUT_DIR)/floorplan.def $(if $(UTILIZATION_CEILING),--ceiling $(UTILIZATION_CEILING),--target $(CORE_UTILIZATION)) \
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) --result $(CHECK_DIR)/results/utilization.txt
 	-@python3 checks/slvt_share.py --config $(SIGNOFF_CONFIG) \
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) --result $(CHECK_DIR)/results/slvt_share.txt
@@ -197,4 +223,4 @@ checks:
 clean:
 	rm -rf $(BUILD)/platform $(BUILD)/synth $(BUILD)/bench $(BUILD)/model $(BUILD)/signoff
 
-.PHONY: all FORCE platform synth layout lint bench model-test ci early signoff signoff-1.0 signoff-compact checks clean
+.PHONY: all FORCE platform synth layout lint bench model-test ci early signoff signoff-1.0 signoff-compact signoff-1000 checks clean

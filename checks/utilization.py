@@ -67,6 +67,10 @@ def measure(arguments):
         raise CheckError(f"{arguments.def_file} holds {swapped} flops and {macros} macros")
 
     utilization = 100.0 * (cell_area + macro_area) / core_area
+    details = (f"cells {cell_area:.0f} um2 with {swapped} flops at scan size, {macros} macros {macro_area:.0f} um2, "
+               f"core {core_area:.0f} um2, {os.path.basename(arguments.def_file)}")
+    if arguments.ceiling is not None:
+        return f"{utilization:.2f}% (at most {arguments.ceiling}): {details}", utilization <= arguments.ceiling
     target = arguments.target
     figure = (f"{utilization:.2f}% (target {target:.0f} +- {TOLERANCE_PCT:.0f}): "
               f"cells {cell_area:.0f} um2 with {swapped} flops at scan size, {macros} macros {macro_area:.0f} um2, "
@@ -80,6 +84,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--result")
     parser.add_argument("--target", type=float, default=UTILIZATION_PCT, help="starting utilization (%%)")
+    parser.add_argument("--ceiling", type=float,
+                        help="upper bound (%%) in place of the target, for an outline kept from another release")
     arguments = parser.parse_args()
     run("utilization", arguments.result, lambda: measure(arguments))
 

@@ -167,7 +167,7 @@ class Checks:
             self.failed += 1
 
 
-def check_outline(checks, design, scan_design, masters, settings, target, tolerance):
+def check_outline(checks, design, scan_design, masters, settings, target, tolerance, ceiling=None):
     dbu = design["dbu"]
     x0, y0, x1, y1 = design["die"]
     width, height = (x1 - x0) / dbu, (y1 - y0) / dbu
@@ -207,6 +207,11 @@ def check_outline(checks, design, scan_design, masters, settings, target, tolera
         size_x, size_y, kind = masters[master]
         area += size_x * size_y
     utilization = 100.0 * area / core_area
+    if ceiling is not None:
+        checks.expect("utilization at the floorplan", utilization <= ceiling,
+                      f"{utilization:.1f}% of {core_area:.0f} um2 (setting {settings['CORE_UTILIZATION']}), "
+                      f"at most {ceiling}")
+        return
     checks.expect("utilization at the floorplan",
                   abs(utilization - target) <= tolerance
                   and float(settings["CORE_UTILIZATION"]) == target,
@@ -437,6 +442,8 @@ def main():
                         help="flow/layout.mk, then the files whose settings replace its own")
     parser.add_argument("--utilization-target", type=float, default=UTILIZATION_PCT)
     parser.add_argument("--utilization-tolerance", type=float, default=UTILIZATION_TOLERANCE_PCT)
+    parser.add_argument("--utilization-ceiling", type=float,
+                        help="an upper bound in place of the target and tolerance, for an outline kept from another release")
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--scan-def", required=True, help="DEF after the scan swap, before repair")
     parser.add_argument("--chains", required=True, help="chain order written by the scan stage")
@@ -451,7 +458,7 @@ def main():
         scan_design = read_def(args.scan_def, masters)
         chains = read_chains(args.chains)
         check_outline(checks, design, scan_design, masters, settings,
-                      args.utilization_target, args.utilization_tolerance)
+                      args.utilization_target, args.utilization_tolerance, args.utilization_ceiling)
         check_macros(checks, design, masters, grid)
         check_pins(checks, design, settings)
         check_chains(checks, design, chains, settings)

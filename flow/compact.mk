@@ -6,7 +6,8 @@
 # only what is not set here. Releases 1.0 and 1.1 never read this file, so
 # their databases stay as they were.
 
-COMPACT_DIR := $(BUILD)/compact
+# The 1,000 MHz grade (RELEASE=1000) sets its own folder.
+COMPACT_DIR ?= $(BUILD)/compact
 LAYOUT_DIR := $(COMPACT_DIR)/layout
 LAYOUT_NETLIST := $(BUILD)/eco/synth/$(TOP).v
 LAYOUT_SETTINGS_FILES := flow/layout.mk flow/compact.mk

@@ -18,3 +18,21 @@ $(GRADE_1000_SOURCES)/applied: $(GRADE_1000_DIR)/sources.sha
 grade-1000-sources: $(GRADE_1000_SOURCES)/applied
 
 .PHONY: grade-1000-sources
+
+# Synthesis of the grade's copy under its own functional constraints
+# SLVT is free, as in the grade trials (flow/grade.mk). Its share of the
+# instances is held to the specification's 32% at sign-off.
+GRADE_1000_DESIGN := eco/design_1000.json
+GRADE_1000_SDC := constraints/$(TOP)_func_1000.sdc
+GRADE_1000_NETLIST := $(GRADE_1000_DIR)/synth/$(TOP).v
+GRADE_1000_SYNTH_VT := L R SL
+
+ifneq ($(NETLIST),$(GRADE_1000_NETLIST))
+$(GRADE_1000_NETLIST): $(GRADE_1000_SOURCES)/applied FORCE
+	$(MAKE) --no-print-directory DESIGN_JSON=$(GRADE_1000_DESIGN) SYNTH_DIR=$(GRADE_1000_DIR)/synth NETLIST=$@ \
+	  FUNC_SDC=$(GRADE_1000_SDC) SYNTH_VT="$(GRADE_1000_SYNTH_VT)" $@
+endif
+
+grade-1000-synth: $(GRADE_1000_NETLIST)
+
+.PHONY: grade-1000-synth

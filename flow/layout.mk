@@ -274,7 +274,7 @@ LAYOUT_SETTINGS_FILES ?= flow/layout.mk
 UTILIZATION_TOLERANCE ?= 2
 check-floorplan: $(LAYOUT_DIR)/place.odb
 	python3 flow/check_floorplan.py $(addprefix --settings ,$(LAYOUT_SETTINGS_FILES)) \
-	  --utilization-target $(CORE_UTILIZATION) --utilization-tolerance $(UTILIZATION_TOLERANCE) --def $(LAYOUT_DIR)/place.def \
+	  $(if $(UTILIZATION_CEILING),--utilization-ceiling $(UTILIZATION_CEILING),--utilization-target $(CORE_UTILIZATION) --utilization-tolerance $(UTILIZATION_TOLERANCE)) --def $(LAYOUT_DIR)/place.def \
 	  --scan-def $(LAYOUT_DIR)/scan.def --chains $(LAYOUT_DIR)/scan_chains.txt \
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
 

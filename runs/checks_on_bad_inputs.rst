@@ -103,6 +103,8 @@ Grade trial endpoints           the 1,000 MHz trial with a window of  ``trial: n
 Lane word order (assertion of   the grade's dispatcher with its rule  ``lane_word_order`` fails at 362.5 ns of
 the 1,000 MHz grade's RTL)      that a lane sits out while its last   ``directed``, each lane having read a
                                 read settles removed                  word twice
+Utilization ceiling of the      release 1.2's floorplan (65.01%)      ``65.01% (at most 60.0)``, FAIL, exit 1
+grade (``utilization.py``)      held to a ceiling of 60%
 Chunk order at the AXI port     release 1.1's RTL, which reads each   BENCH FAIL in ``header_fill_job_start``
 (the grade's own bench)         quadrant whole                        and ``resets_midtile`` with the first
                                                                       burst out of order (16 and 12 beats
