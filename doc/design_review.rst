@@ -332,11 +332,12 @@ the fix and the test or run that covers it. Bench runs are named by their
        refused, word n+1 reaches the lane first and is unpacked as word n.
      - serious
      - Not needed as the RTL stands: a lane is picked again only after its
-       last read was taken or refused. A change that lets a lane read in
-       consecutive cycles was simulated and not kept (run r23). The order
-       assertion is not yet written.
-     - ``header_fill_job_start`` of the grade's own bench passes on the
-       grade's RTL.
+       last read was taken or refused, and the job-start losses were
+       removed by two more words in each lane's store instead (run r23). An
+       assertion checks the order of words into every lane in every run.
+     - ``lane_word_order`` in every bench run, seen to fail on a dispatcher
+       that reads a word twice; ``header_fill_job_start`` of the grade's own
+       bench passes on the grade's RTL.
    * - G4
      - The draft gave 66% starting utilization and 70% placed density, and
        its added area did not agree with the RTL's, so the compact's
@@ -345,7 +346,8 @@ the fix and the test or run that covers it. Bench runs are named by their
      - The grade's own floorplan check is to hold the outline and pins to
        1.2's and the starting utilization to at most 68.5%, derived in the
        specification.
-     - Not yet run. The grade has not been synthesized or placed.
+     - Run r23's synthesis: 8,342.9 um2 before scan, about 71% starting
+       utilization, which misses the ceiling (open). Not yet placed.
    * - G5
      - Quadrants 1 to 3 start at ``q * TILE_PITCH * 16`` bytes and need not
        be 64-byte aligned, so each can have a chunk that straddles a 4 KB

@@ -775,16 +775,32 @@ within a few cycles.
 Job start
 ~~~~~~~~~
 
-A lane still takes at most one staging read in three cycles. The seeded rate
-runs lose up to a few cycles at lane job starts (run records), which is not
-yet resolved.
+All four lanes start their jobs within six cycles of each other, and a lane
+whose top subblocks are wide needs a new word every few cycles from its
+start, while it can take at most one staging read in three cycles and the
+port serves the header cache too. With four words, a lane's store often
+held little of its next job when the job started, since the end of the
+current job filled it. The store now holds six words (``word_space`` counts
+to 6), so up to two more words of the next job are read ahead, and the
+seeded runs lose no cycle at 850 to 1,000 MHz (run r23). Reads of one lane
+stay in issue order, because a lane is picked again only after its last read
+was taken or refused, and an assertion checks the order of the words into
+every lane in every run.
 
 Timing and area
 ~~~~~~~~~~~~~~~
 
 The core period is 1,000 ps with 35 ps of setup uncertainty. The
-reconstruction loop keeps one cycle, and the hit keeps its seven cycles. The
-grade's starting utilization in release 1.2's outline has a ceiling of 68.5%,
-which is still to be derived here from the 75% placed-density ceiling and
-the change's added cells, counted from its synthesis, before the grade's
-first floorplan.
+reconstruction loop keeps one cycle, and the hit keeps its seven cycles.
+
+The grade's synthesis at its own constraints (run r23, before scan) has
+8,342.9 um2 of cells, 993 um2 more than release 1.1's RTL synthesized at
+the same constraints (run r22): 605 um2 in the lanes (two more words each
+and their selects), 198 um2 in the dispatcher (each job's gaps and tile
+word) and 173 um2 in the fetch unit (the extents' keys and counts). With
+the 12% that scan added in release 1.2, this gives about 71% starting
+utilization in release 1.2's outline, against the grade's ceiling of 68.5%.
+Even the locked die goal of 19,600 um2 would leave about 69%. The area must
+therefore come down before the grade's first floorplan, or the ceiling
+must be derived again from the 75% placed-density ceiling, which this
+section does not yet do.

@@ -31,7 +31,8 @@ reserved words allow 128 one-beat bursts, and its assertion is at 128. The
 header cache keeps its line fetched ahead while the fetch unit is pushing a
 tile's bursts.
 
-Two changes were found to be needed in the simulation, beyond the plan:
+Three changes were found to be needed in the simulation, beyond the plan's
+interleave and command crossing:
 
 * A tile reserves one ring extent for each chunk round, not one for the
   whole tile. An extent is done when every quadrant with a chunk in that
@@ -44,6 +45,12 @@ Two changes were found to be needed in the simulation, beyond the plan:
   the same synchronized write pointer that the staging read port checks. In
   the first attempt, lanes waiting for late words took most read slots with
   reads that were then refused.
+* Each lane's word store holds six words instead of four, so that up to two
+  more words of its next job are read ahead (the plan's first job-start
+  remedy). The job-start losses traced in the seeded runs came from a lane
+  whose store held little of its new job when the job started, while the
+  four lanes started within six cycles and the header cache took read slots
+  too.
 
 Rates
 -----
@@ -60,12 +67,10 @@ clk (MHz)  Workload (px/cycle)    Whole-tile (px/cycle)  R beats, workload
 =========  =====================  =====================  ===================
 850        3,400.0 (4.000)        3,400.0 (4.000)        71.9%
 900        3,600.0 (4.000)        3,600.0 (4.000)        76.1%
-950        3,799.7 (4.000)        3,800.0 (4.000)        80.3%
+950        3,800.0 (4.000)        3,800.0 (4.000)        80.3%
 1000       4,000.0 (4.000)        4,000.0 (4.000)        84.6%
 =========  =====================  =====================  ===================
 
-At 950 MHz the workload loses 3 cycles at one of lane 2's job starts, and the
-bench fails it (3,799.7 against 3,800).
 
 Before and after at 1,000 MHz, workload, seed 1 (r22 on release 1.2's RTL,
 then this run):
@@ -78,7 +83,7 @@ R channel busy, share of aclk cycles   83.4%            84.6%
 Bursts in flight, mean / most          7.77 / 8         16.01 / 20
 aclk cycles with eight bursts          80.3%            0.0%
 Cycles a job waits for ring room       11.2%            0.0%
-Ring words reserved, mean / most       104.5 / 128      102.7 / 116
+Ring words reserved, mean / most       104.5 / 128      94.7 / 116
 Fourth quadrant's first word (ns)      159.9 / 179.0    136.3 / 137.0
 Least slack of lane 3's start (clk)    -4               45
 Header lines fetched on demand         0 of 72          0 of 72
@@ -90,23 +95,14 @@ Bench seeds
 -----------
 
 Seeds 1 to 64 of both rate tests ran at 850, 900, 950 and 1,000 MHz
-(``runs/grade/seeds_1000.tsv``, written by ``rates.py --seeds``). No hold
-is for a word that had not arrived. Every loss comes in the first eight
-cycles of a lane's job, with its words in staging, and is 1 to 5 cycles a
-run. The acceptance bar, four pixels a cycle for every seed at every one of
-the four clocks, is not met.
-
-=========  ======================  ======================
-clk (MHz)  Workload short (seeds)  Whole-tile short
-=========  ======================  ======================
-850        5                       1
-900        9                       2
-950        46                      7
-1000       31                      3
-=========  ======================  ======================
-
-The release 1.2 RTL had 2 and 1 short at 850 MHz and every seed short at
-1,000 MHz (r22).
+(``runs/grade/seeds_1000.tsv``, written by ``rates.py --seeds``). Every one
+of the 512 runs holds exactly four pixels a cycle, with no lane hold in its
+window. Before the six-word store (attempt 2 below), no hold was for a word
+that had not arrived, but 5, 9, 46 and 31 workload seeds and 1, 2, 7 and 3
+whole-tile seeds lost 1 to 5 cycles at lane job starts at 850, 900, 950 and
+1,000 MHz. The release 1.2 RTL had 2 and 1 short at 850 MHz and every seed
+short at 1,000 MHz (r22). Seeds 65 to 128 are held out and were not run,
+since the RTL is not final (see the area below).
 
 Attempts
 --------
@@ -118,17 +114,14 @@ Attempts
 2. Chunk-round extents and arrival-aware picks (this patch): the whole bench
    list passes at 1.0 ns and at 1.176 ns, the ten new and old case files
    included. Seeded runs lose only at job starts.
-3. A lane picked again while its last read settles in the feeder, so that a
-   lane can take a read every other cycle instead of every third: seeded runs
-   were no better (at 1,000 MHz 24 and 3 short, at 850 MHz 10 and 2), so the
-   job-start losses are not set by one lane's read rate. The change was not
-   kept.
-
-The job-start losses are still open. Neither of the plan's two job-start
-remedies has been tried as such: two words of a lane's next job read ahead
-into a deeper lane buffer, or consecutive reads with a refused read
-cancelling the later ones. Attempt 3 tested the read rate that the second
-one raises.
+3. On attempt 2, a lane picked again while its last read settles in the
+   feeder, so that a lane can take a read every other cycle instead of every
+   third: seeded runs were no better (at 1,000 MHz 24 and 3 short, at
+   850 MHz 10 and 2), so the job-start losses are not set by one lane's read
+   rate. The change was not kept.
+4. On attempt 2, six words in each lane's store (this patch): no seed of 1 to
+   64 falls short at any of the four clocks. A store of eight slots with six
+   in use, tried first, gave the same.
 
 Tests
 -----
@@ -149,16 +142,42 @@ Tests
   was not measured), and that a header fill meets a job start exactly is
   swept over gaps and latencies rather than observed.
 
+Area
+----
+
+The grade's RTL was synthesized at its own constraints
+(``constraints/fbcd_func_1000.sdc``, SLVT allowed) into
+``build/fbcd_1000/synth``: 55,140 cells, 8,342.9 um2 before scan, 4.8% SLVT.
+Against release 1.1's RTL synthesized the same way in r22 (48,341 cells,
+7,349.6 um2):
+
+==================  =============  =============  ========
+Unit                r22 (um2)      r23 (um2)      Flops
+==================  =============  =============  ========
+each lane           960.8          1,112.1        +268
+``u_dispatch``      191.4          389.3          +308
+``u_fetch``         675.5          848.3          +281
+all                 7,349.6        8,342.9        +1,669
+==================  =============  =============  ========
+
+With scan at release 1.2's 12%, that is about 71% starting utilization in
+1.2's outline against the grade's ceiling of 68.5%, and about 69% even at
+the locked 19,600 um2. The grade cannot be laid out as it stands. The
+dispatcher's stored gaps (48 bits a lane) and the extents' tile keys are
+the first candidates to shrink.
+
 Not run or not met
 ------------------
 
-* The seeded runs hold four pixels a cycle at no clock for every seed (table
-  above). Seeds 65 to 128 were not run.
+* The starting utilization misses the grade's ceiling (above).
+* Seeds 65 to 128 were not run (held out until the RTL is final).
 * The rate runs with wide top subblocks and with unequal quadrant lengths at
   1,000 MHz were not made. The runner runs only the bench's two rate tests.
-* ``signoff run --only lock,design,bench`` was not run on ``fbcd_1000``, whose
-  configuration does not exist yet. No coverage or mutant run, no planted
-  fault of the change, no synthesis or layout.
+* ``signoff run signoff/fbcd_1000.toml --only lock,design,bench`` passes
+  (lock 3 of 3, design 14 of 14, bench 16 of 16, figures 4,000 and 4,000
+  Mpixel/s). It was not run on the other three configurations this time;
+  CI runs lock, design and bench of ``fbcd`` and ``fbcd_1_1``. No planted
+  fault of the change, no layout.
 * The specification section, the AXI read sequence in the interface
   document and the review rows were written for the change as it stands
   here.
