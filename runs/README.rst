@@ -248,7 +248,7 @@ give the cause and the fix of each run that decided something.
      - 8,979 (900 MHz trial)
      - `Grade study <r22_grade_study.rst>`_
    * - r23
-     - c2953ae, 4ffd0d6
+     - c2953ae, 7b2e76c
      - simulation and synthesis of the 1,000 MHz grade's RTL change: both
        rate tests at 4.000 pixels a cycle at 850 to 1,000 MHz for seeds 1 to
        64, whole bench list passes at 1.0 and 1.176 ns; synthesis 8,342.9 um2,
