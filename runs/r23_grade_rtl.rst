@@ -121,7 +121,12 @@ Attempts
    rate. The change was not kept.
 4. On attempt 2, six words in each lane's store (this patch): no seed of 1 to
    64 falls short at any of the four clocks. A store of eight slots with six
-   in use, tried first, gave the same.
+   in use, tried first, gave the same. So did the six-word store with only
+   five words in use (``word_space`` counting to 5, a copy not committed):
+   the whole bench list passed at 1.0 ns and no seed of 1 to 64 fell short
+   at the four clocks, so a five-word store, one word more than release
+   1.2's, may be enough, for about 300 um2 less than this patch. It was not
+   synthesized.
 
 Tests
 -----
@@ -162,9 +167,10 @@ all                 7,349.6        8,342.9        +1,669
 
 With scan at release 1.2's 12%, that is about 71% starting utilization in
 1.2's outline against the grade's ceiling of 68.5%, and about 69% even at
-the locked 19,600 um2. The grade cannot be laid out as it stands. The
-dispatcher's stored gaps (48 bits a lane) and the extents' tile keys are
-the first candidates to shrink.
+the locked 19,600 um2. The grade cannot be laid out as it stands. A
+five-word lane store (attempt 4) is the largest saving found, and the
+dispatcher's stored gaps (48 bits a lane) and the extents' tile keys are the
+next candidates.
 
 Not run or not met
 ------------------
