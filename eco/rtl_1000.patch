@@ -961,184 +961,187 @@
          checked_valid <= 1'b0;
        end
      end
+--- a/rtl/fbcd_lane.sv
++++ b/rtl/fbcd_lane.sv
+@@ -1,7 +1,7 @@
+ // Decoder lane, which decodes one 8x8 quadrant job in each 64-pixel round.
+ // A job stays in the queue of two until the unpacker has parsed it and a
+-// round has started it. The unpacker runs on the free clock and fills the
+-// residual FIFO, and the reconstruction runs on a clock gated by advance.
++// round has started it. The unpacker fills the residual FIFO, and the
++// reconstruction runs on a clock gated by advance.
+ module fbcd_lane #(
+   parameter int RESIDUAL_DEPTH = 6
+ ) (
+@@ -103,6 +103,7 @@
+   ) u_unpack (
+     .clk            (clk),
+     .rst            (rst),
++    .scan_en        (scan_en),
+     .word_valid     (word_valid),
+     .word_data      (word_data),
+     .word_error     (word_error),
 --- a/rtl/fbcd_lane_unpack.sv
 +++ b/rtl/fbcd_lane_unpack.sv
-@@ -32,8 +32,11 @@
+@@ -8,6 +8,7 @@
+ ) (
+   input  logic         clk,
+   input  logic         rst,
++  input  logic         scan_en,
+ 
+   input  logic         word_valid,
+   input  logic [127:0] word_data,
+@@ -32,8 +33,22 @@
    localparam logic [1:0] DRAIN  = 2'd3;
  
    // Word FIFO
--  logic [127:0] word_store [4];
--  logic [3:0]   word_bad;
-+  logic [127:0] word_store [6];
-+  logic [5:0]   word_bad;
-+  logic [2:0]   write_slot;
-+  logic [2:0]   read_slot;
-+  logic [2:0]   read_slot_next;
++  // Every word passes through a spare register into one of four slots, so
++  // the slots hold the words at the extraction position and after it and the
++  // spare a fifth, read ahead for the next job. A word moves on one cycle
++  // after extraction frees its slot, because the window stage may still read
++  // the slot's old word in that cycle, and it is still in time for the window
++  // stage, which reads a word one cycle after it is issued. A job's drain can
++  // step past the spare's word, which then just expires.
+   logic [127:0] word_store [4];
+   logic [3:0]   word_bad;
++  logic [127:0] spare_data;
++  logic         spare_bad;
++  logic         spare_valid;
++  logic [4:0]   spare_pos;
++  logic [4:0]   spare_ahead;
++  logic         spare_move;
++  logic         spare_passed;
    logic [4:0]   write_pos;
    logic [4:0]   read_pos;
    logic [4:0]   read_pos_next;
-@@ -41,10 +44,22 @@
+@@ -41,10 +56,52 @@
    logic [4:0]   write_pos_next;
    logic [2:0]   held_next;
  
-+  // slot after stepping n words through the six-word store
-+  function automatic logic [2:0] slot_add(input logic [2:0] slot, input logic [4:0] n);
-+    logic [5:0] sum;
-+    sum = {3'd0, slot} + {1'b0, n};
-+    for (int i = 0; i < 6; i++) begin
-+      if (sum >= 6'd6) begin
-+        sum = sum - 6'd6;
-+      end
++  assign spare_ahead = spare_pos - read_pos;
++  assign spare_move = spare_valid && (spare_ahead < 5'd4);
++  assign spare_passed = spare_valid && spare_ahead[4];
++
++  // The spare and each slot load on a clock of their own, gated by their
++  // load enable, which saves a hold multiplexer at each of their flops.
++  logic       spare_clk;
++  logic [3:0] slot_load;
++  logic [3:0] slot_clk;
++
++  fbcd_clock_gate u_spare_gate (
++    .clk       (clk),
++    .enable    (word_valid),
++    .scan_en   (scan_en),
++    .gated_clk (spare_clk)
++  );
++
++  always_ff @(posedge spare_clk) begin
++    spare_data <= word_data;
++    spare_bad <= word_error;
++    spare_pos <= write_pos;
++  end
++
++  for (genvar k = 0; k < 4; k++) begin : gen_slot
++    assign slot_load[k] = spare_move && (spare_pos[1:0] == 2'(k));
++
++    fbcd_clock_gate u_slot_gate (
++      .clk       (clk),
++      .enable    (slot_load[k]),
++      .scan_en   (scan_en),
++      .gated_clk (slot_clk[k])
++    );
++
++    always_ff @(posedge slot_clk[k]) begin
++      word_store[k] <= spare_data;
++      word_bad[k] <= spare_bad;
 +    end
-+    return sum[2:0];
-+  endfunction
++  end
 +
    always_ff @(posedge clk) begin
-     if (word_valid) begin
+-    if (word_valid) begin
 -      word_store[write_pos[1:0]] <= word_data;
 -      word_bad[write_pos[1:0]] <= word_error;
-+      word_store[write_slot] <= word_data;
-+      word_bad[write_slot] <= word_error;
++    if (rst) begin
++      spare_valid <= 1'b0;
++    end else if (word_valid) begin
++      spare_valid <= 1'b1;
++    end else if (spare_move || spare_passed) begin
++      spare_valid <= 1'b0;
      end
    end
  
-@@ -59,15 +74,18 @@
+@@ -59,13 +116,18 @@
    always_ff @(posedge clk) begin
      if (rst) begin
        write_pos <= 5'd0;
 -      word_space <= 3'd4;
-+      write_slot <= 3'd0;
-+      word_space <= 3'd6;
++      word_space <= 3'd5;
      end else begin
        write_pos <= write_pos_next;
 -      word_space <= 3'd4 - held_next;
-+      write_slot <= slot_add(write_slot, {4'd0, word_valid});
-+      word_space <= 3'd6 - held_next;
++      word_space <= 3'd5 - held_next;
      end
    end
  
++  // words at a position, from the spare while it still holds it
++  function automatic logic in_spare(input logic valid, input logic [4:0] at, input logic [4:0] pos);
++    return valid && (at == pos);
++  endfunction
++
    // Width-code parser
    logic [4:0]  parse_pos;
-+  logic [2:0]  parse_slot;
    logic [4:0]  parse_gap;
-   logic        parse_ready;
-   logic        parse_load;
-@@ -87,8 +105,8 @@
+@@ -87,8 +149,8 @@
    logic        take;
  
    assign parse_gap = write_pos - parse_pos;
 -  assign parse_ready = (parse_gap != 5'd0) && (parse_gap <= 5'd4);
 -  assign parse_codes = word_store[parse_pos[1:0]][63:0];
-+  assign parse_ready = (parse_gap != 5'd0) && (parse_gap <= 5'd6);
-+  assign parse_codes = word_store[parse_slot][63:0];
++  assign parse_ready = (parse_gap != 5'd0) && (parse_gap <= 5'd5);
++  assign parse_codes = in_spare(spare_valid, spare_pos, parse_pos) ? spare_data[63:0] : word_store[parse_pos[1:0]][63:0];
  
    always_comb begin
      for (int k = 0; k < 16; k++) begin
-@@ -109,7 +127,7 @@
+@@ -109,7 +171,7 @@
                       + {2'd0, parse_block_bits[23:18]};
    assign parse_need = {1'b0, parse_total} + 9'd4;
    assign parse_have = {1'b0, job_units, 3'd0};
 -  assign parse_error = word_bad[parse_pos[1:0]] || (code_over != 16'd0) || (parse_need > parse_have);
-+  assign parse_error = word_bad[parse_slot] || (code_over != 16'd0) || (parse_need > parse_have);
++  assign parse_error = (in_spare(spare_valid, spare_pos, parse_pos) ? spare_bad : word_bad[parse_pos[1:0]]) || (code_over != 16'd0) || (parse_need > parse_have);
  
    assign parse_load = job_waiting && parse_ready && !next_valid;
    assign job_parsed = parse_load;
-@@ -117,10 +135,12 @@
-   always_ff @(posedge clk) begin
-     if (rst) begin
-       parse_pos <= 5'd0;
-+      parse_slot <= 3'd0;
-       next_valid <= 1'b0;
-     end else begin
-       if (parse_load) begin
-         parse_pos <= parse_pos + job_units;
-+        parse_slot <= slot_add(parse_slot, job_units);
-       end
-       if (parse_load) begin
-         next_valid <= 1'b1;
-@@ -165,7 +185,7 @@
+@@ -165,7 +227,9 @@
    logic       drain_all;
    logic [4:0] drain_count;
    logic [4:0] read_step;
 -  logic [1:0] second_entry;
-+  logic [2:0] second_entry;
++  logic [4:0] second_pos;
++  logic       first_bad;
++  logic       second_bad;
  
    assign block = {pixel[5], pixel[2]};
    assign pixel_bits = job_block_bits[6*block +: 6];
-@@ -175,8 +195,8 @@
+@@ -175,8 +239,10 @@
    assign leaves_word = bit_end[7];
    assign words_ready = (!uses_first || (words_here != 5'd0)) && (!uses_second || (words_here[4:1] != 4'd0));
    assign room = reserved != COUNT_BITS'(RESIDUAL_DEPTH);
 -  assign second_entry = read_pos[1:0] + 2'd1;
 -  assign bad_read = (uses_first && word_bad[read_pos[1:0]]) || (uses_second && word_bad[second_entry]);
-+  assign second_entry = slot_add(read_slot, 5'd1);
-+  assign bad_read = (uses_first && word_bad[read_slot]) || (uses_second && word_bad[second_entry]);
++  assign second_pos = read_pos + 5'd1;
++  assign first_bad = in_spare(spare_valid, spare_pos, read_pos) ? spare_bad : word_bad[read_pos[1:0]];
++  assign second_bad = in_spare(spare_valid, spare_pos, second_pos) ? spare_bad : word_bad[second_pos[1:0]];
++  assign bad_read = (uses_first && first_bad) || (uses_second && second_bad);
  
    assign decode_step = (state == DECODE) && room && words_ready;
    assign fault_step = (state == FAULT) && room;
-@@ -185,6 +205,7 @@
- 
-   assign drain_all = words_left <= words_here;
-   assign read_pos_next = read_pos + read_step;
-+  assign read_slot_next = slot_add(read_slot, read_step);
-   assign drain_count = drain_all ? words_left : words_here;
- 
-   always_comb begin
-@@ -231,11 +252,13 @@
-     if (rst) begin
-       state <= IDLE;
-       read_pos <= 5'd0;
-+      read_slot <= 3'd0;
-       words_left <= 5'd0;
-       reserved <= '0;
-     end else begin
-       state <= state_next;
-       read_pos <= read_pos_next;
-+      read_slot <= read_slot_next;
-       if (take) begin
-         words_left <= next_units;
-       end else begin
-@@ -260,7 +283,7 @@
-   // Issue register
-   logic        issue_valid;
-   logic        issue_error;
--  logic [1:0]  issue_entry;
-+  logic [2:0]  issue_entry;
-   logic [6:0]  issue_offset;
-   logic [15:0] issue_widths;
- 
-@@ -275,14 +298,14 @@
-   always_ff @(posedge clk) begin
-     if (issue) begin
-       issue_error <= fault_step || bad_read;
--      issue_entry <= read_pos[1:0];
-+      issue_entry <= read_slot;
-       issue_offset <= bit_offset;
-       issue_widths <= job_codes[16*block +: 16];
-     end
-   end
- 
-   // Window stage: word read and byte-step shift
--  logic [1:0]   issue_entry_next;
-+  logic [2:0]   issue_entry_next;
-   logic [158:0] window_pair;
- 
-   logic        window_valid;
-@@ -294,7 +317,7 @@
-   logic [4:0]  window_place_b;
-   logic [4:0]  window_place_a;
- 
--  assign issue_entry_next = issue_entry + 2'd1;
-+  assign issue_entry_next = slot_add(issue_entry, 5'd1);
-   assign window_pair = {word_store[issue_entry_next][30:0], word_store[issue_entry]};
- 
-   always_ff @(posedge clk) begin
-@@ -362,7 +385,7 @@
+@@ -362,7 +428,8 @@
    always @(posedge clk) begin
      if (reset_seen && !rst) begin
        assert (!word_valid || word_space != 3'd0);
 -      assert (words_here <= 5'd4);
-+      assert (words_here <= 5'd6);
++      assert (words_here <= 5'd5);
++      assert (!(word_valid && spare_valid && !spare_move && !spare_passed));
        assert (!residual_pop || reserved != '0);
      end
    end
