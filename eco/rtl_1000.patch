@@ -995,6 +995,7 @@
    localparam logic [1:0] DRAIN  = 2'd3;
  
    // Word FIFO
+-  logic [127:0] word_store [4];
 +  // Every word passes through a spare register into one of four slots, so
 +  // the slots hold the words at the extraction position and after it and the
 +  // spare a fifth, read ahead for the next job. A word moves on one cycle
@@ -1002,7 +1003,7 @@
 +  // the slot's old word in that cycle, and it is still in time for the window
 +  // stage, which reads a word one cycle after it is issued. A job's drain can
 +  // step past the spare's word, which then just expires.
-   logic [127:0] word_store [4];
++  logic [3:0][127:0] word_store;
    logic [3:0]   word_bad;
 +  logic [127:0] spare_data;
 +  logic         spare_bad;
