@@ -36,3 +36,18 @@ endif
 grade-1000-synth: $(GRADE_1000_NETLIST)
 
 .PHONY: grade-1000-synth
+
+# Picture of the grade's routed layout, with the units that its RTL changed
+# highlighted
+GRADE_1000_LAYOUT := $(GRADE_1000_DIR)/layout
+
+$(GRADE_1000_LAYOUT)/changed_units.png: $(GRADE_1000_LAYOUT)/$(TOP).def flow/fbcd_1000_picture.tcl
+	$(if $(OPENROAD_GUI),,$(error tools/tools.mk names no OPENROAD_GUI to draw the layout picture))
+	@echo "layout: picture $@"
+	@LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) LAYOUT_DIR=$(GRADE_1000_LAYOUT) $(OPENROAD_GUI) flow/fbcd_1000_picture.tcl \
+	  > $(GRADE_1000_LAYOUT)/changed_units.log 2>&1 || { tail -20 $(GRADE_1000_LAYOUT)/changed_units.log; exit 1; }
+	@grep '^picture:' $(GRADE_1000_LAYOUT)/changed_units.log
+
+grade-1000-picture: $(GRADE_1000_LAYOUT)/changed_units.png
+
+.PHONY: grade-1000-picture
