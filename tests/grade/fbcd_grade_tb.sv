@@ -1,4 +1,4 @@
-// FBCD testbench of the chunked payload fetch, resets in flight and header fills at job start
+// FBCD testbench of the chunked payload fetch: resets in flight, header fills at job start and rates on stress tiles
 `timescale 1ns / 1ps
 module fbcd_grade_tb;
 
@@ -8,6 +8,7 @@ module fbcd_grade_tb;
   localparam real RESET_NS = 40.0;
   localparam longint PROGRESS_CYCLES = 20000;
   localparam int OFFER_CYCLES = 30000;
+  localparam real DECODE_PIXELS_PER_CYCLE = 4.0;
 
   // Clocks and resets
 
@@ -17,6 +18,7 @@ module fbcd_grade_tb;
 
   real period_ns;
   longint period_ps;
+  real core_mhz;
   logic clk = 1'b0;
   logic aclk = 1'b0;
   logic rst_n = 1'b0;
@@ -40,6 +42,7 @@ module fbcd_grade_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
     period_ps = longint'($floor(1000.0 * period_ns + 0.5));
+    core_mhz = $floor(1000.0 / period_ns + 0.5);
     fork
       for (longint n = 1; ; n++) begin
         #((clk_edge_ps(n) - clk_edge_ps(n - 1)) / 1000.0);
@@ -215,6 +218,10 @@ module fbcd_grade_tb;
   bit tex_stalled = 1'b0;
   logic [128:0] tex_stalled_quad;
 
+  // first return of each tile in a rate run
+  bit mark_returns = 1'b0;
+  longint first_return [int unsigned];
+
   // tiles and header lines whose fetch a fabric reset may have cut, with their waiting requests
   int lenient_tiles [int unsigned];
   int lenient_lines [int unsigned];
@@ -351,6 +358,7 @@ module fbcd_grade_tb;
       count_lenient(entry.tile, -1);
       if (error) lenient_errors++;
     end
+    if (mark_returns && !first_return.exists(entry.tile)) first_return[entry.tile] = cycle;
   endfunction
 
   // Requests
@@ -489,6 +497,62 @@ module fbcd_grade_tb;
       needed[q] = env.chance(STREAM_DATA, 25) ? 1 + env.below(STREAM_DATA, lengths[q]) : lengths[q];
     end
     build_tile(scene, tile, lengths, needed);
+  endfunction
+
+  // Adds total to the widths of the four channels of a subblock, at most 8 each
+  function automatic void spread_widths(ref logic [15:0][3:0] widths, input int subblock, input int total);
+    while (total > 0) begin
+      int k = 4 * subblock + env.below(STREAM_DATA, 4);
+      if (widths[k] < 8) begin
+        widths[k] = widths[k] + 1;
+        total--;
+      end
+    end
+  endfunction
+
+  // Widths of an 8-word quadrant whose residuals all lie in the top two subblocks. A total of 53 to
+  // 60 needs exactly eight words, and it is split at random between the left and the right subblock.
+  function automatic logic [15:0][3:0] top_widths();
+    logic [15:0][3:0] widths = '0;
+    int total = 53 + env.below(STREAM_DATA, 8);
+    int left = total - 32 + env.below(STREAM_DATA, 65 - total);
+    spread_widths(widths, 0, left);
+    spread_widths(widths, 1, total - left);
+    return widths;
+  endfunction
+
+  // A 2:1 tile, eight words a quadrant. Quadrants in wide have their residuals in the top two
+  // subblocks, the others are spread over all sixteen codes.
+  function automatic void build_wide_tile(scene_t scene, int unsigned tile, bit [3:0] wide);
+    bit [63:0] header;
+    /* verilator unroll_disable */
+    for (int q = 0; q < 4; q++) begin
+      logic [271:0][7:0] bytes;
+      int units;
+      random_quadrant(wide[q] ? top_widths() : widths_for(8), env.draw(STREAM_DATA), bytes, units);
+      if (units != 8) bench_fail($sformatf("tile builder: %0d units, wanted 8", units));
+      env.write_bytes(env.quadrant_address(scene, tile, q), bytes, 128);
+      header[8*q +: 8] = 8'd8;
+      header[32 + 8*q +: 8] = 8'(env.draw(STREAM_DATA));
+    end
+    for (int k = 0; k < 8; k++) env.write_byte(env.header_address(scene, tile) + 40'(k), header[8*k +: 8]);
+  endfunction
+
+  // Four different quadrant lengths of 1 to 17 words that sum to 32, as many words as a 2:1 tile
+  function automatic void unequal_lengths(output int lengths [4]);
+    bit distinct;
+    do begin
+      int total = 0;
+      for (int q = 0; q < 3; q++) begin
+        lengths[q] = 1 + env.below(STREAM_DATA, 17);
+        total += lengths[q];
+      end
+      lengths[3] = 32 - total;
+      distinct = lengths[3] >= 1 && lengths[3] <= 17;
+      for (int a = 0; a < 4; a++)
+        for (int b = a + 1; b < 4; b++)
+          if (lengths[a] == lengths[b]) distinct = 1'b0;
+    end while (!distinct);
   endfunction
 
   // Chunk order of the payload reads
@@ -658,18 +722,20 @@ module fbcd_grade_tb;
     return count;
   endfunction
 
-  // (a) Core reset with many short bursts outstanding. The two scenes use other addresses and other
-  // data, so a beat of an old burst that landed as new data gives a wrong quad.
+  // (a) Core reset with many bursts outstanding. The first scene's 9-word quadrants take three bursts
+  // each (4, 4 and 1 beats) and keep up to 34 in flight, more than a 5-bit count holds, and the
+  // second scene's take one or two beats. The two scenes use other addresses and other data, so a
+  // beat of an old burst that landed as new data gives a wrong quad.
   task automatic run_core_reset_inflight();
     scene_t scenes [2];
     int tiles = 48;
-    int thresholds [4] = '{8, 2, 7, 4};
+    int thresholds [4] = '{34, 2, 20, 8};
     int most = 0;
-    scenes[0] = '{40'h10_0000_0000, 40'h20_0000_0fc0, 10'd2, 2'd1};
+    scenes[0] = '{40'h10_0000_0000, 40'h20_0000_0fc0, 10'd20, 2'd1};
     scenes[1] = '{40'h30_0000_0040, 40'h40_0000_0000, 10'd2, 2'd2};
     foreach (scenes[s]) begin
       void'(add_scene(scenes[s], tiles));
-      for (int t = 0; t < tiles; t++) build_random_tile(scenes[s], t, 1, 2);
+      for (int t = 0; t < tiles; t++) build_random_tile(scenes[s], t, s == 0 ? 9 : 1, s == 0 ? 9 : 2);
     end
     env.axi_latency_ns = 500.0;
     env.axi_arready_wait = 0;
@@ -683,6 +749,16 @@ module fbcd_grade_tb;
       int mark = env.burst_log.size();
       int in_flight;
       longint start = cycle;
+      bit spread = 1'b1;
+
+      // Each burst of the round is answered 25 ns after the one before it, so the last beats return
+      // with gaps, in any of which a drain count that had wrapped would read zero.
+      fork
+        while (spread) begin
+          env.axi_latency_ns = 500.0 + 25.0 * (env.burst_log.size() - mark);
+          @(negedge clk);
+        end
+      join_none
       for (int t = 0; t < tiles; t++) push_texture(t, env.below(STREAM_TEST, 8), env.below(STREAM_TEST, 8));
       while (bursts_in_flight(mark) < thresholds[round]) begin
         if (cycle - start > 5000)
@@ -700,6 +776,9 @@ module fbcd_grade_tb;
       for (int t = 0; t < tiles; t++) push_texture(t, env.below(STREAM_TEST, 8), env.below(STREAM_TEST, 8), 1'b0);
       for (int t = tiles - 1; t >= 0; t -= 3) push_quadrants(t, 1'b0);
       pulse_core_reset(RESET_NS);
+      spread = 1'b0;
+      @(negedge clk);
+      env.axi_latency_ns = 500.0;
       if (bursts_in_flight(mark) == 0)
         bench_fail("core_reset_inflight: every old burst had ended at the release");
       wait_idle("after the core reset");
@@ -848,6 +927,90 @@ module fbcd_grade_tb;
     end
   endtask
 
+  // Rate runs on stress tiles
+
+  // The specification's rate at the simulated clock, such as "4,000 Mpixel/s of four pixels a cycle at
+  // the 1,000 MHz core clock"
+  function automatic string rate_bound();
+    return $sformatf("%s Mpixel/s of four pixels a cycle at the %s MHz core clock",
+                     grouped(longint'(DECODE_PIXELS_PER_CYCLE * core_mhz)), grouped(longint'(core_mhz)));
+  endfunction
+
+  function automatic string grouped(longint value);
+    string text = $sformatf("%0d", value);
+    for (int k = text.len() - 3; k > 0; k -= 3) text = {text.substr(0, k - 1), ",", text.substr(k, text.len() - 1)};
+    return text;
+  endfunction
+
+  // Tiles 0 to 767 are streamed as in the main testbench's workload, one quad in each quadrant, and
+  // the rate is taken from the first returns of tiles 128 and 704. The probe of the rate runner
+  // numbers the tiles from the last configuration packet, so no other request may come between.
+  task automatic stream_tiles(string name, string figure, scene_t scene);
+    int tiles = 768;
+    int first = 128;
+    int last = tiles - 64;
+    real pixels = 256.0 * (last - first);
+    real cycles;
+    real rate;
+    push_scene(scene);
+    wait_idle({name, " configuration"});
+    first_return.delete();
+    mark_returns = 1'b1;
+    for (int t = 0; t < tiles; t++) begin
+      while (request_queue.size() > 64) @(negedge clk);
+      push_quadrants(t);
+    end
+    wait_idle(name);
+    mark_returns = 1'b0;
+    if (!first_return.exists(first) || !first_return.exists(last))
+      bench_fail($sformatf("%s: tile %0d or %0d returned no quad", name, first, last));
+    cycles = real'(first_return[last] - first_return[first]);
+    rate = pixels * core_mhz / cycles;
+    $display("%s: tiles %0d to %0d returned their first quad %0.0f clk cycles apart, %0.3f pixels a cycle", name, first,
+             last, cycles, pixels / cycles);
+    $display("FIGURE %s_mpixel_per_s %0.1f", figure, rate);
+    if (rate < DECODE_PIXELS_PER_CYCLE * core_mhz)
+      bench_fail($sformatf("%s: decode rate %0.1f Mpixel/s is below the %s", name, rate, rate_bound()));
+  endtask
+
+  // (d) 2:1 tiles with wide top subblocks, so a lane needs its later words soon after its job
+  // starts. Half the tiles are wide in every quadrant, the rest in a random nonempty set.
+  task automatic run_rate_wide();
+    scene_t scene = '{40'h80_0000_0000, 40'h90_0000_0000, 10'd8, 2'd1};
+    int wide_quadrants [4] = '{0, 0, 0, 0};
+    int all_wide = 0;
+    void'(add_scene(scene, 768));
+    for (int t = 0; t < 768; t++) begin
+      bit [3:0] wide = env.chance(STREAM_DATA, 50) ? 4'hf : 4'(1 + env.below(STREAM_DATA, 15));
+      for (int q = 0; q < 4; q++) wide_quadrants[q] += wide[q];
+      if (wide == 4'hf) all_wide++;
+      build_wide_tile(scene, t, wide);
+    end
+    $display("rate_wide: quadrants 0, 1, 2 and 3 wide in %0d, %0d, %0d and %0d tiles, all four in %0d",
+             wide_quadrants[0], wide_quadrants[1], wide_quadrants[2], wide_quadrants[3], all_wide);
+    stream_tiles("rate_wide", "wide", scene);
+  endtask
+
+  // (e) Tiles of four different quadrant lengths that sum to 32 words. The pitch of 17 units gives
+  // every quadrant room for 17 words, so some chunks cross a 4 KB page.
+  task automatic run_rate_unequal();
+    scene_t scene = '{40'ha0_0000_0000, 40'hb0_0000_0000, 10'd17, 2'd2};
+    int longest [4] = '{0, 0, 0, 0};
+    void'(add_scene(scene, 768));
+    for (int t = 0; t < 768; t++) begin
+      int lengths [4];
+      int top = 0;
+      unequal_lengths(lengths);
+      for (int q = 1; q < 4; q++)
+        if (lengths[q] > lengths[top]) top = q;
+      longest[top]++;
+      build_tile(scene, t, lengths, lengths);
+    end
+    $display("rate_unequal: the longest quadrant is quadrant 0, 1, 2 and 3 in %0d, %0d, %0d and %0d tiles", longest[0],
+             longest[1], longest[2], longest[3]);
+    stream_tiles("rate_unequal", "unequal", scene);
+  endtask
+
   // Run
 
   initial begin
@@ -882,6 +1045,8 @@ module fbcd_grade_tb;
       "core_reset_inflight": run_core_reset_inflight();
       "header_fill_job_start": run_header_fill_job_start();
       "resets_midtile": run_resets_midtile();
+      "rate_wide": run_rate_wide();
+      "rate_unequal": run_rate_unequal();
       default: bench_fail({"unknown test ", test});
     endcase
 
