@@ -140,8 +140,19 @@ patch = "tests/faults/attr_early_write.patch"
 build = "make grade-1000-sources"
 fails = "bench"
 
-# Faults special to the grade
-# None yet. Each will go here with build = "make grade-1000-sources".
+# Faults special to the grade, planted in the grade's RTL patch. The first is
+# found by the grade's own bench (core_reset_inflight), the second by the
+# chunks and unequal cases of the main bench.
+
+[[fault]]
+patch = "tests/faults/drain_count_narrow.patch"
+build = "make grade-1000-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/chunk_offset_wrong.patch"
+build = "make grade-1000-sources"
+fails = "bench"
 
 # The grade's own bench: a core reset with bursts in flight, a header fill at
 # a job start and resets in an interleaved tile
