@@ -726,6 +726,16 @@ module fbcd_grade_tb;
   // each (4, 4 and 1 beats) and keep up to 34 in flight, more than a 5-bit count holds, and the
   // second scene's take one or two beats. The two scenes use other addresses and other data, so a
   // beat of an old burst that landed as new data gives a wrong quad.
+
+  // The memory's latency rises with each burst after spread_mark. This is a process of its own,
+  // because Verilator copies a forked process's automatic variables, so a flag local to the task
+  // never stopped a forked loop.
+  bit spread_latency = 1'b0;
+  int spread_mark = 0;
+
+  always @(negedge clk)
+    if (spread_latency) env.axi_latency_ns = 500.0 + 25.0 * (env.burst_log.size() - spread_mark);
+
   task automatic run_core_reset_inflight();
     scene_t scenes [2];
     int tiles = 48;
@@ -749,16 +759,11 @@ module fbcd_grade_tb;
       int mark = env.burst_log.size();
       int in_flight;
       longint start = cycle;
-      bit spread = 1'b1;
 
       // Each burst of the round is answered 25 ns after the one before it, so the last beats return
       // with gaps, in any of which a drain count that had wrapped would read zero.
-      fork
-        while (spread) begin
-          env.axi_latency_ns = 500.0 + 25.0 * (env.burst_log.size() - mark);
-          @(negedge clk);
-        end
-      join_none
+      spread_mark = mark;
+      spread_latency = 1'b1;
       for (int t = 0; t < tiles; t++) push_texture(t, env.below(STREAM_TEST, 8), env.below(STREAM_TEST, 8));
       while (bursts_in_flight(mark) < thresholds[round]) begin
         if (cycle - start > 5000)
@@ -776,7 +781,7 @@ module fbcd_grade_tb;
       for (int t = 0; t < tiles; t++) push_texture(t, env.below(STREAM_TEST, 8), env.below(STREAM_TEST, 8), 1'b0);
       for (int t = tiles - 1; t >= 0; t -= 3) push_quadrants(t, 1'b0);
       pulse_core_reset(RESET_NS);
-      spread = 1'b0;
+      spread_latency = 1'b0;
       @(negedge clk);
       env.axi_latency_ns = 500.0;
       if (bursts_in_flight(mark) == 0)
