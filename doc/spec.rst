@@ -780,12 +780,25 @@ whose top subblocks are wide needs a new word every few cycles from its
 start, while it can take at most one staging read in three cycles and the
 port serves the header cache too. With four words, a lane's store often
 held little of its next job when the job started, since the end of the
-current job filled it. The store now holds six words (``word_space`` counts
-to 6), so up to two more words of the next job are read ahead, and the
-seeded runs lose no cycle at 850 to 1,000 MHz (run r23). Reads of one lane
-stay in issue order, because a lane is picked again only after its last read
-was taken or refused, and an assertion checks the order of the words into
-every lane in every run.
+current job filled it. The store now holds five words, so the next job's
+first word, which carries its width codes, is read ahead, and the seeded
+runs lose no cycle at 850 to 1,000 MHz (run r23).
+
+Every word enters a spare register and moves into one of four slots one
+cycle after extraction frees that slot, because the window stage may still
+read the slot's old word in that cycle. The move is never late for the
+window stage, which reads a word one cycle after it is issued, and the
+parser reads the next job's codes from the spare or a slot. A drain at the
+end of a job can step past the spare's word, which then simply expires. The
+slots and the spare load on clocks gated by their load enables, which takes
+a hold multiplexer off each of their 650 flops.
+
+A six-word store was simulated first and gave the same rates at every seed,
+and so did that store with only five words in use, whose bench logs are
+identical to the five-word store's. Reads of one lane stay in issue order,
+because a lane is picked again only after its last read was taken or
+refused, and an assertion checks the order of the words into every lane in
+every run.
 
 Timing and area
 ~~~~~~~~~~~~~~~
@@ -794,13 +807,31 @@ The core period is 1,000 ps with 35 ps of setup uncertainty. The
 reconstruction loop keeps one cycle, and the hit keeps its seven cycles.
 
 The grade's synthesis at its own constraints (run r23, before scan) has
-8,342.9 um2 of cells, 993 um2 more than release 1.1's RTL synthesized at
-the same constraints (run r22): 605 um2 in the lanes (two more words each
-and their selects), 198 um2 in the dispatcher (each job's gaps and tile
-word) and 173 um2 in the fetch unit (the extents' keys and counts). With
-the 12% that scan added in release 1.2, this gives about 71% starting
-utilization in release 1.2's outline, against the grade's ceiling of 68.5%.
-Even the locked die goal of 19,600 um2 would leave about 69%. The area must
-therefore come down before the grade's first floorplan, or the ceiling
-must be derived again from the 75% placed-density ceiling, which this
-section does not yet do.
+7,660.6 um2 of cells, 311 um2 more than release 1.1's RTL synthesized at the
+same constraints (run r22).
+
+=====================  ============  ===========  ==========
+Unit                   1.1 RTL um2   grade um2    change
+=====================  ============  ===========  ==========
+Four lanes             3,843.2       3,754.8      -88.4
+Dispatcher             191.4         388.0        +196.6
+Fetch unit             675.5         851.2        +175.7
+Rest                   2,639.5       2,666.6      +27.1
+Total                  7,349.6       7,660.6      +311.0
+=====================  ============  ===========  ==========
+
+The lanes lose area, because the gated slots need no hold multiplexers,
+which more than pays for the spare word. The dispatcher keeps each queued
+job's gaps and tile word, and the fetch unit keeps the extents' tile, round
+and count.
+
+The outline is release 1.2's, so the grade's starting utilization is held
+to a ceiling instead of the 65% at which 1.2 was sized. The placeable area
+is the core less the macros with their halos, 17,906 - 4,487.5 = 13,418.3
+um2, and the placed density must stay under 75%, so the cells may grow to at
+most 10,064 um2 after repair, the clock tree and hold buffers. Release 1.2
+grew 9.1% from its scan netlist to routing, and the grade's first trial at
+1,000 MHz (run r22) 10.7%. Allowing 13%, the scan netlist may have at most
+10,064 / 1.13 = 8,906 um2 of cells, which with the 3,365 um2 of macros is
+68.5% of the core. The grade's scan netlist has 8,658 um2 of cells, a
+starting utilization of 67.15% by the floorplan check.
