@@ -155,11 +155,15 @@ build = "make grade-1000-sources"
 fails = "bench"
 
 # The grade's own bench: a core reset with bursts in flight, a header fill at
-# a job start and resets in an interleaved tile
+# a job start, resets in an interleaved tile and payload errors on a lane's
+# next job. Its two rate tests on stress tiles are run by runs/grade/rates.py
+# and not here, since under Verilator rate_unequal falls 0.5 Mpixel/s short
+# at 1.0 ns (run r23).
 
 [[extra_bench]]
 top = "fbcd_grade_tb"
 files = ["build/fbcd_1000/src/tb/fbcd_ref_pkg.sv", "build/fbcd_1000/src/tb/fbcd_tb_pkg.sv",
          "build/fbcd_1000/src/tb/fbcd_axi_memory.sv", "build/fbcd_1000/src/tb/fbcd_axi_monitor.sv",
          "tests/grade/fbcd_grade_tb.sv"]
-plusargs = ["+test=core_reset_inflight", "+test=header_fill_job_start", "+test=resets_midtile"]
+plusargs = ["+test=core_reset_inflight", "+test=header_fill_job_start", "+test=resets_midtile",
+            "+test=error_next_job"]

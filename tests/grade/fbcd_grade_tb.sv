@@ -1016,6 +1016,32 @@ module fbcd_grade_tb;
     stream_tiles("rate_unequal", "unequal", scene);
   endtask
 
+  // (f) Payload errors on the first word of a lane's next job. In a stream of 2:1 tiles, every third
+  // tile has an SLVERR beat on the first word of one quadrant, so while a lane decodes a good tile
+  // its spare word often holds the next job's first word with the error bit set. The good tile must
+  // still decode, and the next one must return the error.
+  task automatic run_error_next_job();
+    scene_t scene = '{40'hc0_0000_0000, 40'hd0_0000_0000, 10'd8, 2'd1};
+    int tiles = 96;
+    int errors = 0;
+    void'(add_scene(scene, tiles));
+    for (int t = 0; t < tiles; t++) build_wide_tile(scene, t, 4'h0);
+    push_scene(scene);
+    wait_idle("error_next_job configuration");
+    for (int t = 1; t < tiles; t += 3) begin
+      bit [39:0] base = env.quadrant_address(scene, t, t % 4);
+      env.error_windows.push_back('{base, base + 40'h10, 2'd2});
+      errors++;
+    end
+    for (int t = 0; t < tiles; t++) begin
+      while (request_queue.size() > 64) @(negedge clk);
+      push_quadrants(t);
+    end
+    wait_idle("error_next_job");
+    env.error_windows.delete();
+    $display("error_next_job: %0d tiles, %0d with an error on a quadrant's first word", tiles, errors);
+  endtask
+
   // Run
 
   initial begin
@@ -1052,6 +1078,7 @@ module fbcd_grade_tb;
       "resets_midtile": run_resets_midtile();
       "rate_wide": run_rate_wide();
       "rate_unequal": run_rate_unequal();
+      "error_next_job": run_error_next_job();
       default: bench_fail({"unknown test ", test});
     endcase
 
