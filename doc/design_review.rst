@@ -11,8 +11,7 @@ interface (A1), found by reading its AXI table against the AMBA AXI protocol
 specification, and the change was reviewed in the same way, which added E1
 to E5. The plan of the compact derivative (release 1.2) was reviewed in the
 same way, which added C1 to C4. The plan of the 1,000 MHz grade (release
-1.3) was reviewed in the same way, which added G1 to G6. Those rows give the
-state of the grade's RTL change, which is not yet complete. Each row gives
+1.3) was reviewed in the same way, which added G1 to G6. Each row gives
 the failing case, its severity,
 the fix and the test or run that covers it. Bench runs are named by their
 ``+test`` plusarg (see the testbench document).
@@ -313,7 +312,8 @@ the fix and the test or run that covers it. Bench runs are named by their
        while the fetch unit pushes a tile.
      - Run r23: at 1,000 MHz the share of aclk cycles at eight bursts fell
        from 80.3% to 0%, and no header line was fetched on demand. The
-       crossing check of the grade's sign-off is not yet run.
+       crossing check of the grade's sign-off passes with the command read
+       pointer as a third Gray crossing (runs r24 and r25).
    * - G2
      - Two tiles reserved back to back push 16 four-beat bursts, which the
        fabric takes before the first beat returns, and a 4-bit count of
@@ -323,18 +323,20 @@ the fix and the test or run that covers it. Bench runs are named by their
      - serious
      - The count is 8 bits (128 reserved one-beat bursts at most) and its
        assertion is at 128.
-     - ``core_reset_inflight`` of the grade's own bench (every texel after
-       the reset checked). It passes on the grade's RTL. Up to 8 bursts in
-       flight were counted when it was written on release 1.1's RTL; the
-       most reached on the grade's RTL was not measured.
+     - ``core_reset_inflight`` of the grade's own bench: up to 34 bursts in
+       flight at a reset, the memory answering each burst 25 ns after the
+       one before, every texel after the reset checked. It passes on the
+       grade's RTL, and fails on data with a 5-bit count (planted fault
+       ``drain_count_narrow``).
    * - G3
      - If a lane picks word n and then n+1 in the next cycle and word n is
        refused, word n+1 reaches the lane first and is unpacked as word n.
      - serious
      - Not needed as the RTL stands: a lane is picked again only after its
        last read was taken or refused, and the job-start losses were
-       removed by two more words in each lane's store instead (run r23). An
-       assertion checks the order of words into every lane in every run.
+       removed by one more word in each lane's store instead, held in a
+       spare register (run r23). An assertion checks the order of words
+       into every lane in every run.
      - ``lane_word_order`` in every bench run, seen to fail on a dispatcher
        that reads a word twice; ``header_fill_job_start`` of the grade's own
        bench passes on the grade's RTL.
@@ -346,8 +348,10 @@ the fix and the test or run that covers it. Bench runs are named by their
      - The grade's own floorplan check is to hold the outline and pins to
        1.2's and the starting utilization to at most 68.5%, derived in the
        specification.
-     - Run r23's synthesis: 8,342.9 um2 before scan, about 71% starting
-       utilization, which misses the ceiling (open). Not yet placed.
+     - The grade's floorplan check: 67.15% with the five-word store and its
+       gated slots (71.17% with the six-word store, run r23). Cell density
+       67.7% of the rows at placement and 72.5% routed, sign-off's placed
+       utilization 73.7% (run r24).
    * - G5
      - Quadrants 1 to 3 start at ``q * TILE_PITCH * 16`` bytes and need not
        be 64-byte aligned, so each can have a chunk that straddles a 4 KB
@@ -366,4 +370,8 @@ the fix and the test or run that covers it. Bench runs are named by their
      - minor
      - Rate runs with such tiles and with unequal quadrant lengths, reported
        beside the seeded ones.
-     - Not yet run. The rate runner runs only the bench's two rate tests.
+     - ``rate_wide`` and ``rate_unequal`` of the grade's own bench, seeds 1
+       to 16 at 850 to 1,000 MHz (run r23): four pixels a cycle at 850, 900
+       and 1,000 MHz. ``rate_unequal`` falls short in 11 of 16 seeds at
+       950 MHz (3.624 pixels a cycle), and ``rate_wide`` at 960 MHz, where
+       tiles outlive the eight tile-buffer slots' 512 cycles (open).

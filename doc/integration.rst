@@ -46,6 +46,25 @@ driver made for one serves the other. Only the views, the pin positions and
 the feed points differ. The figures of 1.2 are in the sections below, each
 marked, and the views of 1.2 are written to ``build/compact/views``.
 
+Release 1.3 is the faster grade of release 1.2, closed at a 1,000 MHz core
+clock with ``aclk`` still at 600 MHz. Its die, pin names, positions and
+layers, grid and feed points are 1.2's, so it drops into 1.2's slot. Its RTL
+differs inside the block: a tile's quadrants are read in chunks of four
+beats taken from each quadrant in turn, command entries are freed as the
+fabric takes them, and each lane reads one word of its next job ahead. At the
+ports it behaves as 1.2 does, except that a tile's read bursts come in the
+chunk order of the interface document ("Read sequence of a tile"), up to 23
+of them, and that many more reads can be outstanding on ID 0: up to 34 were
+seen in the grade's tests, and the staging buffer bounds them at 128. A
+fabric that accepts fewer outstanding reads only slows the block through
+``axi_arready``. Take 1.3 for a part whose core clock runs above 850 MHz, up
+to 1,000 MHz. It holds four pixels a cycle at 850, 900, 950 and 1,000 MHz in
+the bench's seeded runs, but on stress tiles of unequal quadrant lengths it
+falls short at 940 to 960 MHz (run r23), so a part binned in that band
+should not count on the full rate for such content. Its views are written to
+``build/fbcd_1000/views`` at the 1.0 ns period, and its power on the
+workload is 125.2 mW at 1,000 MHz (estimate, run r24).
+
 Clocks and resets
 -----------------
 
