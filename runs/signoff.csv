@@ -14,6 +14,21 @@ fbcd,setup_slack_ns,0.06375
 fbcd,synth_cells,47792
 fbcd,timed_endpoints,52708
 fbcd,wire_length_um,411403
+fbcd_1000,bench_decode_mpixel_per_s,4000
+fbcd_1000,bench_wholetile_mpixel_per_s,4000
+fbcd_1000,cell_area_um2,9698
+fbcd_1000,core_area_um2,17905.8
+fbcd_1000,die_area_um2,19106.1
+fbcd_1000,excepted_endpoints,3752
+fbcd_1000,exceptions,12
+fbcd_1000,hold_slack_ns,0.018107
+fbcd_1000,max_delays_ns,16.5
+fbcd_1000,period_ns,1
+fbcd_1000,power_mw,125.195
+fbcd_1000,setup_slack_ns,0.060107
+fbcd_1000,synth_cells,49225
+fbcd_1000,timed_endpoints,57756
+fbcd_1000,wire_length_um,393151
 fbcd_1_1,bench_decode_mpixel_per_s,3400
 fbcd_1_1,bench_wholetile_mpixel_per_s,3400
 fbcd_1_1,cell_area_um2,9041.07
