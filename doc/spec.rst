@@ -716,15 +716,15 @@ M5.
 Faster grade at 1,000 MHz (release 1.3)
 ---------------------------------------
 
-Release 1.3 is to be release 1.2's function, outline and pins closed at a
+Release 1.3 is release 1.2's function, outline and pins closed at a
 1,000 MHz core clock (1.000 ns) for a faster part, with the fabric still at
 600 MHz. Its sign-off level is ``fbcd_1000``. Every target but the core
 period is the specification's, and the port budgets stay in picoseconds
 (470 and 530 ps on the filter side, 900 and 830 ps on AXI), because they are
 the filter's and the fabric's share of the path. Both rate figures must reach
 4,000 Mpixel/s. The grade's RTL is ``eco/rtl_1000.patch`` on top of release
-1.1's, built in a copy. This section describes the RTL as it stands. The
-layout has not been run.
+1.1's, built in a copy. The grade is laid out in release 1.2's outline (run r24)
+and signed off as release 1.3 (run r26).
 
 Rate and bandwidth
 ~~~~~~~~~~~~~~~~~~

@@ -248,18 +248,56 @@ give the cause and the fix of each run that decided something.
      - 8,979 (900 MHz trial)
      - `Grade study <r22_grade_study.rst>`_
    * - r23
-     - c2953ae, 7b2e76c
+     - c2953ae, 7b2e76c, 86bf497, 0c8fb5b
      - simulation and synthesis of the 1,000 MHz grade's RTL change: both
        rate tests at 4.000 pixels a cycle at 850 to 1,000 MHz for seeds 1 to
-       64, whole bench list passes at 1.0 and 1.176 ns; synthesis 8,342.9 um2,
-       about 71% starting utilization against 68.5%
+       64 and held-out seeds 65 to 128, whole bench list passes at 1.0 and
+       1.176 ns; six-word store 8,342.9 um2 (71.17%), five-word store with
+       gated slots 7,660.6 um2 (67.15% against 68.5%); stress tiles short at
+       950 MHz
      - \-
      - \-
      - \-
      - \-
      - \-
-     - \-
+     - 7,660.6 (synthesis)
      - `Grade RTL change <r23_grade_rtl.rst>`_
+   * - r24
+     - 86bf497, 66a6041, b7ac17a
+     - layout of the grade in 1.2's outline to GDS, ECO stage with nothing
+       to change; whole sign-off in the project's build: 27 passed,
+       coverage and mutants failed on a bench time-out under Verilator
+       (fixed), record failed (no row yet)
+     - +60.1 / +321.4
+     - 0
+     - +18.1 (FF)
+     - 0
+     - 0
+     - 9,698.0
+     - `Grade layout <r24_grade_layout.rst>`_
+   * - r25
+     - ddf328f
+     - ``make signoff-1000 --record`` on a clean clone: SIGNOFF PASS (29
+       passed), own checks 5 of 5, views check within 0.61 ps
+     - +60.1 / +321.4
+     - 0
+     - +18.1 (FF)
+     - 0
+     - 0
+     - 9,698.0
+     - `Release 1.3 <r25_r26_release_1_3.rst>`_
+   * - r26
+     - 71e5e19
+     - ``make signoff-1000 --release`` on a clean clone of the release
+       commit: SIGNOFF PASS under the release bars (30 passed, lock and
+       record included), own checks 5 of 5, views check within 0.61 ps
+     - +60.1 / +321.4
+     - 0
+     - +18.1 (FF)
+     - 0
+     - 0
+     - 9,698.0
+     - `Release 1.3 <r25_r26_release_1_3.rst>`_
 
 The checks that the project writes were each seen to fail once on a bad
 input: `Checks seen to fail <checks_on_bad_inputs.rst>`_.

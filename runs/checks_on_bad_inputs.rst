@@ -109,6 +109,24 @@ Chunk order at the AXI port     release 1.1's RTL, which reads each   BENCH FAIL
 (the grade's own bench)         quadrant whole                        and ``resets_midtile`` with the first
                                                                       burst out of order (16 and 12 beats
                                                                       where 4 were due)
+Drain after a core reset        the grade's RTL with a 5-bit count    BENCH FAIL in ``core_reset_inflight``
+(``core_reset_inflight``)       of outstanding bursts                 (``request 10 ... returned error 1``);
+                                                                      before its bursts were spread it passed
+                                                                      with a 4-bit count
+Spare word's error bit          the grade's RTL with ``at == pos``    BENCH FAIL in ``error_next_job`` at
+(``error_next_job``)            inverted in the first word's error    461.5 ns, ``returned error 1`` for a
+                                bit (mutant 105 of sign-off)          good tile
+Stress rate tests               the rate bound raised to 4,010        BENCH FAIL each: ``decode rate``
+(``rate_wide``,                 Mpixel/s; one expected quad           ``4000.0 Mpixel/s is below the 4,010``;
+``rate_unequal``)               corrupted; widths too small for 8     the quad mismatch; ``tile builder: 7``
+                                words; window marks left out          ``units, wanted 8``; ``tile 128 or 704``
+                                                                      ``returned no quad``
+Rate runner, stress tiles       a log without its window line, a      an ERROR row each, the table still
+(``rates.py --stress``)         FIGURE that does not match its        written and exit 1; a FAIL row for the
+                                cycles, a deleted trace, the          corrupted quad, the raised bound counted
+                                corrupted-quad and raised-bound       short; the time-out stopped and
+                                logs, a 0.2 s time-out, a missing     reported; ``missing sources``, exit 1
+                                RTL file
 ==============================  ====================================  ==========================================
 
 The four-state check cannot see X-optimism in an ``if``: with the reset of

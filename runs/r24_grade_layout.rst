@@ -135,6 +135,11 @@ Views check                               within 0.61 ps, 363 ports
 Power and drop rest on the macros' typical views and are estimates. The
 record and release runs of the grade are r25 and r26.
 
+At commit 0c8fb5b, ``signoff run --only lock,design,bench`` passed on
+``fbcd``, ``fbcd_1_1`` and ``fbcd_compact``, each with its own ``--out``,
+with the bench figures of releases 1.0 to 1.2 unchanged (3,400 and 3,400
+Mpixel/s each).
+
 Not run or not checked
 ----------------------
 
