@@ -72,9 +72,23 @@ Cell area / wire length                  9,698.0 um2 / 393 mm
 =======================================  =================================
 
 In the same clone, after r26, ``make signoff-1.0``, ``make signoff``
-(release 1.1) and ``make signoff-compact`` (release 1.2) were started with
-``SIGNOFF_FLAGS="-j 8"``, one after the other; their results follow below
-once they end.
+(release 1.1) and ``make signoff-compact`` (release 1.2) ran with
+``SIGNOFF_FLAGS="-j 8"``, one after the other, each building its own layout
+in the clone's build folder:
+
+- ``make signoff-1.0``: SIGNOFF PASS on ``signoff/fbcd.toml`` (29 passed,
+  the record check against r13's figures among them), own checks 5 of 5
+  (insertion 294.7 ps, skew 69.9 ps, chains 1,728 to 1,729 and 342), views
+  check within 0.66 ps over 352 ports, loop +726.8 ps. 22 minutes 24
+  seconds.
+- ``make signoff``: SIGNOFF PASS on ``signoff/fbcd_1_1.toml`` (31 passed,
+  frozen, goals, faults and the record check against r16's figures among
+  them), own checks 5 of 5, views check within 0.67 ps over 363 ports, loop
+  +726.8 ps. 24 minutes 27 seconds.
+- ``make signoff-compact``: SIGNOFF PASS on ``signoff/fbcd_compact.toml``
+  (30 passed, the record check against r20's figures among them), own checks
+  5 of 5, views check within 0.63 ps over 363 ports, loop +720.7 ps. 24
+  minutes 54 seconds.
 
 Not run or not checked: the sign-off command's antenna check has no rules
 for ASAP7 and ASAP7 has no LVS deck here (as for every release), the
