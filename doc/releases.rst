@@ -1,0 +1,338 @@
+FBCD releases
+=============
+
+Every release of FBCD builds on the one before it. Release 1.0 is the
+frozen design of the specification, at an 850 MHz core clock in an outline
+of 24,568 um2. Release 1.1 adds one configuration register to it as a
+functional ECO on 1.0's routed database. Release 1.2 lays 1.1 out again in
+an outline of 19,106 um2, and release 1.3 closes 1.2's outline at a
+1,000 MHz core clock.
+
+=======  =======  ===========  ==========  ==========================  =============================
+Release  Commit   Release run  Record run  Rebuilt by                  Sign-off configuration
+=======  =======  ===========  ==========  ==========================  =============================
+1.0      a57e9ef  r14          r13         ``make signoff-1.0``        ``signoff/fbcd.toml``
+1.1      bf795ea  r17          r16         ``make signoff``            ``signoff/fbcd_1_1.toml``
+1.2      bacd62e  r21          r20         ``make signoff-compact``    ``signoff/fbcd_compact.toml``
+1.3      71e5e19  r26          r25         ``make signoff-1000``       ``signoff/fbcd_1000.toml``
+=======  =======  ===========  ==========  ==========================  =============================
+
+A release is signed off only when the installed ``signoff`` command ends in
+SIGNOFF PASS on a clean clone of the release commit under the release bars
+(``SIGNOFF_FLAGS="--release"``). The record run before it
+(``SIGNOFF_FLAGS="--record"``) writes the figures that the record check of
+later runs compares against. The targets and the measured figures of every
+release are in the README's targets table, and the runs are recorded in
+``runs/``.
+
+Sign-off in every release
+-------------------------
+
+The points below hold for every release, because they come from the kit,
+the macro models or the way the checks were set up.
+
+Figures that rest on the macros' typical Liberty views (paths through the
+macros, their power and their drop) are estimates. ASAP7 has no LVS deck
+here, so sign-off traced metal to the cells' pins and took the macros as LEF
+black boxes. The kit has no antenna rules either (see the run records).
+
+The equivalence checks compare with ``scan_en`` at 0 only, and the crossing
+check did not search the shift mode. The four-state check cannot see
+X-optimism in an ``if``. A random two-state start of the simulator was tried
+on 24 runs only, and the bench's list runs the random starts in Verilator.
+
+Sign-off's RTL check rests a few compare points on 20,000 random cycles
+rather than on a proof:
+
+=============  ============================================================
+Release        Compare points resting on random cycles
+=============  ============================================================
+1.0 and 1.1    one (``u_req.head[3]``)
+1.2            three (``u_req.head[0]``, ``[7]`` and ``[8]``)
+1.3            four (the unpackers' ``next_error``)
+=============  ============================================================
+
+Release 1.2 has three such points against one in 1.1, with the same
+synthesized netlist. The cause was not traced.
+
+The IR solver drops a feed point without a message when its square holds no
+M7 mesh node. To avoid that, each feed is written as five points (run r05).
+
+Release 1.0
+-----------
+
+Release 1.0 is commit a57e9ef, signed off in run r14, with run r13 as its
+record run. Its RTL is the locked ``rtl/``.
+
+The RTL was frozen again at commit f9b3a5d, after the request lookahead
+that review case S2 asked for (a 288-entry request queue with a head
+register and a clock gate for each entry, and a header line fetched ahead).
+The outline was derived again from the changed scan netlist at 50% starting
+utilization and an aspect ratio of 3:2. The die is 191.97 x 127.98 um
+(24,568 um2) and the core 187.65 x 123.66 um (23,205 um2). From the freeze
+on, an RTL change needs a reason from a report, a review or a failing test.
+
+The release came after four fixes of the hand-off (run r12). The assertions
+now wait for the first reset, so the resets pass from a random start. The
+loop's 500 ps bound moved to constraints that only synthesis and the layout
+read. The Liberty models are written from sign-off's SPEF, and the flow's
+view of hold was brought to sign-off's. None of the fixes changed the
+synthesized netlist.
+
+``make signoff-1.0`` rebuilds release 1.0 alone on ``signoff/fbcd.toml`` in
+the same way as ``make signoff`` rebuilds release 1.1 (see below), and its
+figures are those of run r14.
+
+Open in release 1.0:
+
+* The flow reads hold at FF up to 0.7 ps better than sign-off on the worst
+  ``aclk`` path. The rest of the difference was traced to the extraction and
+  to the input budgets' reference register, and fixed (run r12).
+* The IR map picture of releases 1.0 and 1.1 is drawn from release 1.0's
+  layout (run r10/r11).
+
+Release 1.1
+-----------
+
+Release 1.1 is commit bf795ea, signed off in run r17, with run r16 as its
+record run. It adds the configuration register AXI_ATTR (register 4), which
+gives ARCACHE, ARPROT and ARQOS of every read.
+
+Release 1.0 drives these signals with 0, which marks every read Device
+Non-bufferable and Secure under the AMBA AXI protocol specification (the
+sections on memory types and on access permissions). The L2 fabric may then
+not allocate the lines that neighbouring tiles read again, and a GPU in the
+Non-secure world has every read refused, so every tile would return
+``tex_error``. AXI_ATTR resets to normal write-back cacheable, non-secure,
+unprivileged data.
+
+The change was made as a functional ECO on release 1.0's routed database
+(run r15). 614 cells were added, and no cell of 1.0 moved, was removed or
+was resized. The ECO's goals were 0 start cells moved and at most 1,206
+cells added, twice the planned edit.
+
+Release 1.1 keeps 1.0's RTL, constraints and layout scripts as they are.
+Its RTL, reference model and testbench changes are the patches in ``eco/``,
+which make applies to a copy in ``build/eco/src``. Its sign-off
+configuration is ``signoff/fbcd_1_1.toml``. It has the same limits as 1.0,
+a frozen table that keeps 1.0's ports, placement, pins, pin order and
+outline, the ECO's goals and two planted faults of the change. Review row A1
+and cases E1 to E5 of the design review give the fault, the review of the
+change and what covers each case.
+
+``make signoff`` builds release 1.1 in these steps:
+
+#. It rebuilds release 1.0 from synthesis to its final routed database and
+   GDS.
+#. It patches and synthesizes the 1.1 copy and applies the functional ECO to
+   1.0's database (``make functional-eco``).
+#. It runs the sign-off command on ``signoff/fbcd_1_1.toml`` in both modes.
+#. It writes the hand-off views (GDS, LEF, Liberty at three corners,
+   netlist, SPEF and SDC) into ``build/views``, from the SPEF that sign-off
+   timed at each corner.
+#. It times the views under a parent against the block (``make
+   views-check``), reports the reconstruction loop's slack against its
+   one-cycle requirement (``make loop-slack``) and runs the project's own
+   checks (``make checks``).
+
+The IR figures of 1.1 are from its own sign-off, although its IR map
+picture is release 1.0's (see above).
+
+Open in release 1.1:
+
+* In the first ECO trial, the timer of the editing session read 11 ``aclk``
+  endpoints 678 ps short, where a fresh session of the same database reads
+  +238.6 ps, as sign-off does. The cause was not traced. The ECO now times
+  the edit in a session of its own (run r15).
+* The claim that no burst of an older tile is still to be pushed when a
+  barrier changes AXI_ATTR rests on an argument (specification, "Read
+  attributes") and on an assertion in every bench run, not on a proof.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit bacd62e, signed off in run r21, with run r20 as its
+record run. It is the compact derivative, for the eight copies of FBCD in a
+GPU. Release 1.1's design, with its RTL unchanged, was laid out again from
+synthesis in an outline derived at 65% starting utilization, a die of
+169.29 x 112.86 um (19,106 um2) against 24,568 um2. The floorplan study
+that chose its arrangement is run r18.
+
+``make signoff-compact SIGNOFF_FLAGS="--release -j 8"`` on a clean clone of
+the release commit (run r21) ends in SIGNOFF PASS in both modes at SS, TT and
+FF under the release bars, with the lock check and the record check
+passing. The project's own checks and the views check pass as well. In the
+same clone, ``make signoff-1.0`` and ``make signoff`` (1.1) again end in
+SIGNOFF PASS, with their record checks passing against runs r13 and r16.
+
+Release 1.2 keeps 1.1's RTL, patches, tests and sign-off configuration and
+changes only the layout. Its settings (``flow/compact.mk``) take the place
+of 1.0's for the outline, the halos, the request-queue block and the
+placer's density. Its floorplan script (``flow/floorplan_compact.tcl``)
+places the header tag above the east bank column and the ways against the
+staging channel, and it is built in ``build/compact``. Its sign-off
+configuration is ``signoff/fbcd_compact.toml``, with the compact limits
+(release 1.0's and a goal of at most 19,600 um2 of die). The
+specification's section "Compact floorplan" gives its width and height
+budget, and review cases C1 to C4 give what covers each fault of its plan.
+Release 1.2 has its own IR map (run r21).
+
+.. image:: figures/routed_compact.png
+   :alt: Routed FBCD release 1.2: request-queue block and tile buffer west, header tag above the east bank column, header ways north-east, staging macros east
+
+*Routed cells of release 1.2, the compact derivative, from its release run
+r21, with the request queue's entries and clock gates highlighted. The
+wires are left out.*
+
+``make signoff-compact`` builds release 1.2. It synthesizes the 1.1 copy and
+lays it out in ``build/compact`` from the floorplan to GDS, with the
+congestion map at global routing and a picture of the routed cells. It then
+runs the sign-off command on ``signoff/fbcd_compact.toml``, writes the views
+into ``build/compact/views``, checks them at a parent level, reports the
+loop's slack and runs the project's own checks on the compact layout.
+``make RELEASE=compact LAYOUT_DIR=build/compact/NAME compact-study`` with
+other floorplan settings builds one arrangement of the floorplan study.
+
+Open in release 1.2:
+
+* Release 1.2 starts at 65% utilization, not at the requirements' 50%. The
+  derivative was asked for as an area recovery of the released design, and
+  its own utilization check holds it to 65% +- 1. Releases 1.0 and 1.1 keep
+  the 50% outline.
+* The floorplan study compared one placement of each arrangement, since the
+  placer's result does not depend on a seed here. The skew of 1.2 (70.3 ps)
+  leaves 9.7 ps to the 80 ps limit, about as much as 1.1.
+
+Core grade study (run r22)
+--------------------------
+
+Run r22 is a study for a faster core grade. It is not a release and changed
+no release.
+
+For the study, the testbench takes its two rate figures from the core clock
+that it simulates (1000 / ``+period_ns``, rounded to a whole MHz) and holds
+the design to four pixels a cycle at that clock. At 1.176 ns it prints what
+it printed before, so releases 1.0 to 1.2 and their recorded figures are
+unchanged.
+
+With the fabric at 600 MHz, the study found the following:
+
+* The design holds four pixels a cycle up to 905 MHz at the bench's seed.
+* Release 1.2 as routed meets 900 MHz by +10.8 ps.
+* Trial layouts close timing in the compact outline up to 1,100 MHz.
+* The 900 MHz trial passes every check of a whole sign-off run but the
+  record, which has no row for a trial.
+
+The study therefore recommends a 900 MHz grade in the compact outline.
+
+The study has three parts:
+
+* ``python3 runs/grade/rates.py`` runs the bench's rate runs at 850 to
+  1,100 MHz with a probe bound into the design, and writes
+  ``runs/grade/rates.tsv`` and ``summary.rst``. With ``--seeds 1-64 --jobs
+  12`` and a list of clocks it writes the seed table ``runs/grade/seeds.tsv``.
+* ``make -f Makefile -f runs/grade/grade.mk grade`` times release 1.2's
+  routed database at the faster periods and writes
+  ``runs/grade/sta_summary.txt``.
+* ``make RELEASE=compact GRADE_MHZ=N grade-trial`` synthesizes the design
+  under ``constraints/fbcd_func_N.sdc`` and lays it out in the compact
+  floorplan through global routing in ``build/grade/N``. ``RELEASE=1.1``
+  takes 1.1's outline, and ``eco`` in place of ``grade-trial`` routes the
+  trial.
+
+Open after the study:
+
+* At a core period of 1.0 ns the bench's ``workload`` and ``wholetile`` runs
+  fail on their bound. The design decodes 3.94 and 3.96 pixels a cycle there,
+  because the staging ring does not let the fetch run far enough ahead of the
+  fourth quadrant (run r22). The other ten runs pass, and the whole list
+  passes at 1.111 ns (900 MHz).
+* With bench seeds other than the list's, the design falls a few cycles
+  short of four pixels a cycle. At 850 MHz the workload with seeds 43 and 45
+  and the whole-tile run with seed 59 lose 2 or 3 cycles and fail the bench,
+  in releases 1.0 to 1.2 alike. The cause is that a lane just after its job
+  starts can need words faster than the dispatcher reads them for it. At
+  900 MHz, 37 of 128 seeded runs lose up to 5 cycles (run r22). Sign-off's
+  list runs these tests at seed 1, which passes.
+* Sign-off's timer counts the filter output budget from the late clock
+  arrival of its reference register, with no reconvergence credit. It
+  therefore reads those outputs 28.6 ps better than the early reading that
+  the router's timer takes (run r22). The outputs of release 1.2 keep
+  +301.7 ps under the early reading.
+* The 900 MHz trial is not signed off. Its whole sign-off run fails the
+  record check, since a trial records no figures, and lists no faults. The
+  other trials' figures are the flow's, one placement each, and the study's
+  rate figures are all at 2:1 with 100 ns of memory latency.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 71e5e19, signed off in run r26, with run r25 as its
+record run. It is the 1,000 MHz core grade of release 1.2, for a faster
+part. It keeps release 1.2's function, outline, pins and grid and is closed
+at a 1.0 ns core clock, with the fabric still at 600 MHz.
+
+``make signoff-1000 SIGNOFF_FLAGS="--release -j 8"`` on a clean clone of the
+release commit (run r26) ends in SIGNOFF PASS under the release bars (30
+passed), with the lock and record checks passing. The project's own checks
+(5 of 5) and the views check (within 0.61 ps) pass as well. In the same
+clone, ``make signoff-1.0``, ``make signoff`` (1.1) and ``make
+signoff-compact`` (1.2) again end in SIGNOFF PASS, with their record checks
+passing against runs r13, r16 and r20.
+
+The RTL change (``eco/rtl_1000.patch``, with the design file
+``eco/design_1000.json``) fetches a tile's quadrants interleaved in
+four-word chunks, frees command entries as the fabric takes them and reads
+one word of each lane's next job ahead (run r23). Review cases G1 to G6
+give what covers each fault of its plan. The design starts at 67.15%
+utilization in 1.2's outline against the grade's ceiling of 68.5%, so the
+part drops into 1.2's slot. Its layout is run r24, and the README's picture
+shows its routed cells from run r25, with the fetch unit, the dispatcher,
+the unpackers and the fabric side marked.
+
+Both rate tests of release 1.3 hold four pixels a cycle at 850, 900, 950 and
+1,000 MHz for bench seeds 1 to 64 and for the held-out seeds 65 to 128. In
+simulation, 1.3 therefore removes the shortfall of releases 1.0 to 1.2 at
+seeds 43, 45 and 59 (see the grade study above). On stress tiles of unequal
+quadrant lengths it falls short at 940 to 960 MHz (see below).
+
+``make signoff-1000`` builds release 1.3. It patches release 1.1's copy with
+``eco/rtl_1000.patch`` into ``build/fbcd_1000/src``, synthesizes it at
+``constraints/fbcd_func_1000.sdc`` and lays it out with release 1.2's
+settings in ``build/fbcd_1000``. It then runs the sign-off command on
+``signoff/fbcd_1000.toml`` and, as the other targets do, writes and checks
+the views, reports the loop's slack and runs the project's own checks.
+``make RELEASE=1000 grade-1000-picture`` draws the routed cells with the
+changed units marked.
+
+The grade's RTL is simulated with the rate runner of the grade study::
+
+  python3 runs/grade/rates.py --design eco/design_1000.json \
+      --sources grade-1000-sources --probe runs/grade/rate_probe_1000.sv \
+      --interleaved
+
+With ``--seeds`` the runner writes the seed tables
+``runs/grade/seeds_1000.tsv`` and ``seeds_1000_held_out.tsv``, and with
+``--stress`` it runs the grade bench's stress tiles into
+``runs/grade/stress_1000.tsv``.
+
+Open in release 1.3:
+
+* Stress tiles (run r23). Tiles of unequal quadrant lengths fall short of
+  four pixels a cycle in 11 of 16 seeds at 950 MHz (3.624 at least) and at
+  940 and 960 MHz, and 2:1 tiles with wide top subblocks fall short at
+  960 MHz, where a tile outlives the eight tile-buffer slots' 512 cycles. Why
+  only some seeds and clocks fall into that state was not found, and no fix
+  was tried. At 850, 900 and 1,000 MHz every stress run holds. Under
+  Verilator, ``rate_unequal`` with seed 1 gives 3,999.5 Mpixel/s at 1.0 ns,
+  so the stress rate tests are run by the rate runner and not by sign-off.
+* The rate probe cannot show a late word on release 1.3's RTL, since the
+  dispatcher never asks for a word that has not arrived. Its hold causes
+  therefore count late words as job-start holds.
+* Release 1.3 reads one word of a lane's next job ahead where the plan named
+  two. Six words held the same rates at every seed but put the starting
+  utilization at 71.17% against the 68.5% ceiling (run r23).
+* A mutant of release 1.3 (the first word's error bit read from the wrong
+  place) survives the locked testbench. It is caught only by the grade's own
+  ``error_next_job``, which counts while a grade is closed but not at a
+  release. The main testbench, which is locked, would need that test.
