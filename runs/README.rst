@@ -298,6 +298,18 @@ give the cause and the fix of each run that decided something.
      - 0
      - 9,698.0
      - `Release 1.3 <r25_r26_release_1_3.rst>`_
+   * - r27
+     - 68419a5
+     - grade bench, ``rate_unequal`` seed 1 at 1.0 ns under the project's
+       simulator and Verilator: 4,000.0 against 3,999.5 Mpixel/s, from
+       stimulus drawn in a different order; equal after the bench's fix
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Two simulators <r27_two_simulators.rst>`_
 
 The checks that the project writes were each seen to fail once on a bad
 input: `Checks seen to fail <checks_on_bad_inputs.rst>`_.

@@ -127,6 +127,11 @@ Rate runner, stress tiles       a log without its window line, a      an ERROR r
                                 corrupted-quad and raised-bound       short; the time-out stopped and
                                 logs, a 0.2 s time-out, a missing     reported; ``missing sources``, exit 1
                                 RTL file
+Dump comparison                 a dump cut in the middle of line      exit 2, ``cannot parse`` at line 14,433;
+(``first_difference.py``)       14,433, a missing dump, a dump cut    exit 2 for the missing file; exit 1, the
+                                at a line boundary                    cut dump differs from the whole one
+Round trace reader              a trace whose last state line is      exit 2, ``cannot read`` with the line;
+(``read_rounds.py``)            cut short, a missing trace            exit 2, ``No such file or directory``
 ==============================  ====================================  ==========================================
 
 The four-state check cannot see X-optimism in an ``if``: with the reset of

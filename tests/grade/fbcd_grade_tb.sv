@@ -386,10 +386,20 @@ module fbcd_grade_tb;
     push_config(3, 40'(scene.quant_mode), to_queue);
   endfunction
 
+  // A random quad of the span x span quads from (qx, qy). Simulators evaluate the arguments of a call
+  // in different orders, so each draw is a statement of its own, qx ahead of qy, and every simulator
+  // sends the same requests.
+  function automatic void push_random(int unsigned tile, int qx, int qy, int span, bit to_queue = 1'b1);
+    int x;
+    int y;
+    x = qx + env.below(STREAM_TEST, span);
+    y = qy + env.below(STREAM_TEST, span);
+    push_texture(tile, x, y, to_queue);
+  endfunction
+
   // one quad in each quadrant
   function automatic void push_quadrants(int unsigned tile, bit to_queue = 1'b1);
-    for (int q = 0; q < 4; q++)
-      push_texture(tile, 4 * (q % 2) + env.below(STREAM_TEST, 4), 4 * (q / 2) + env.below(STREAM_TEST, 4), to_queue);
+    for (int q = 0; q < 4; q++) push_random(tile, 4 * (q % 2), 4 * (q / 2), 4, to_queue);
   endfunction
 
   function automatic void push_whole(int unsigned tile);
@@ -449,7 +459,7 @@ module fbcd_grade_tb;
     end
     #(release_time - 1.5 * period_ns - $realtime);
     @(negedge clk);
-    if (tile_after >= 0) push_texture(tile_after, env.below(STREAM_TEST, 8), env.below(STREAM_TEST, 8));
+    if (tile_after >= 0) push_random(tile_after, 0, 0, 8);
     #(release_time - $realtime);
     arst_n = 1'b1;
   endtask
@@ -477,9 +487,12 @@ module fbcd_grade_tb;
     bit [63:0] header;
     /* verilator unroll_disable */
     for (int q = 0; q < 4; q++) begin
+      logic [15:0][3:0] widths;
       logic [271:0][7:0] bytes;
       int units;
-      random_quadrant(widths_for(needed[q]), env.draw(STREAM_DATA), bytes, units);
+      // widths ahead of the seed, as in push_random
+      widths = widths_for(needed[q]);
+      random_quadrant(widths, env.draw(STREAM_DATA), bytes, units);
       if (units != needed[q]) bench_fail($sformatf("tile builder: %0d units, wanted %0d", units, needed[q]));
       for (int k = 16 * units; k < 272; k++) bytes[k] = 8'(env.draw(STREAM_DATA));
       env.write_bytes(env.quadrant_address(scene, tile, q), bytes, 16 * lengths[q]);
@@ -527,9 +540,11 @@ module fbcd_grade_tb;
     bit [63:0] header;
     /* verilator unroll_disable */
     for (int q = 0; q < 4; q++) begin
+      logic [15:0][3:0] widths;
       logic [271:0][7:0] bytes;
       int units;
-      random_quadrant(wide[q] ? top_widths() : widths_for(8), env.draw(STREAM_DATA), bytes, units);
+      widths = wide[q] ? top_widths() : widths_for(8);
+      random_quadrant(widths, env.draw(STREAM_DATA), bytes, units);
       if (units != 8) bench_fail($sformatf("tile builder: %0d units, wanted 8", units));
       env.write_bytes(env.quadrant_address(scene, tile, q), bytes, 128);
       header[8*q +: 8] = 8'd8;
@@ -764,7 +779,7 @@ module fbcd_grade_tb;
       // with gaps, in any of which a drain count that had wrapped would read zero.
       spread_mark = mark;
       spread_latency = 1'b1;
-      for (int t = 0; t < tiles; t++) push_texture(t, env.below(STREAM_TEST, 8), env.below(STREAM_TEST, 8));
+      for (int t = 0; t < tiles; t++) push_random(t, 0, 0, 8);
       while (bursts_in_flight(mark) < thresholds[round]) begin
         if (cycle - start > 5000)
           bench_fail($sformatf("core_reset_inflight: only %0d bursts in flight, wanted %0d", bursts_in_flight(mark),
@@ -778,7 +793,7 @@ module fbcd_grade_tb;
 
       // the next scene, its tiles and the same tile numbers again
       push_scene(next, 1'b0);
-      for (int t = 0; t < tiles; t++) push_texture(t, env.below(STREAM_TEST, 8), env.below(STREAM_TEST, 8), 1'b0);
+      for (int t = 0; t < tiles; t++) push_random(t, 0, 0, 8, 1'b0);
       for (int t = tiles - 1; t >= 0; t -= 3) push_quadrants(t, 1'b0);
       pulse_core_reset(RESET_NS);
       spread_latency = 1'b0;
@@ -925,7 +940,7 @@ module fbcd_grade_tb;
         push_quadrants(tile);
         push_quadrants(tile + 12);
         push_quadrants(tile + 1);
-        for (int t = 0; t < 8; t++) push_texture((tile + 3 + t) % tiles, env.below(STREAM_TEST, 8), env.below(STREAM_TEST, 8));
+        for (int t = 0; t < 8; t++) push_random((tile + 3 + t) % tiles, 0, 0, 8);
         wait_idle("traffic after the reset");
         if (lenient_tiles.size() > 0) bench_fail("resets_midtile: lenient requests left after the traffic");
       end
