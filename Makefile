@@ -99,8 +99,31 @@ EARLY_CONFIG := $(SIGNOFF_CONFIG)
 # The outline is 1.2's, sized at 65% for 1.2's netlist, and the grade's
 # netlist may start above that up to this ceiling.
 UTILIZATION_CEILING := 68.5
+else ifeq ($(RELEASE),1.4)
+# Release 1.4, the grade with whole rounds, payload reads first and spare
+# cells (flow/fbcd_1_4.mk): release 1.3's settings in a folder of its own
+SIGNOFF_CONFIG := signoff/$(TOP)_1_4.toml
+FINAL_DIR = $(LAYOUT_DIR)
+FINAL_DESIGN := eco/design_1_4.json
+COMPACT_DIR := $(BUILD)/fbcd_1_4
+include flow/compact.mk
+RELEASE_NETLIST := $(COMPACT_DIR)/synth/$(TOP).v
+LAYOUT_NETLIST := $(RELEASE_NETLIST)
+FUNC_SDC := constraints/$(TOP)_func_1000.sdc
+SDC_FILES := $(FUNC_SDC) $(filter-out constraints/$(TOP)_func.sdc,$(SDC_FILES))
+PIN_MAP := $(LAYOUT_DIR)/pin_map.png
+EARLY_CONFIG := $(SIGNOFF_CONFIG)
+UTILIZATION_CEILING := 68.5
+# Spare cells, added after global placement (doc/spec.rst, spare cells)
+SPARE_SCRIPT := flow/spares.tcl
+SPARE_GROUP := NAND2x1_ASAP7_75t_L:2 NOR2x1_ASAP7_75t_L:2 AO21x1_ASAP7_75t_L:1 AO22x1_ASAP7_75t_L:2 \
+               XOR2x1_ASAP7_75t_L:1 INVx1_ASAP7_75t_L:3 BUFx2_ASAP7_75t_L:1 SDFHx1_ASAP7_75t_R:1 \
+               TIEHIx1_ASAP7_75t_L:1 TIELOx1_ASAP7_75t_L:1
+SPARE_DISTANCE := 25
+SPARE_UNITS := gen_lane* u_dispatch.* u_fetch.* u_req.* u_hdr.* u_tbuf.*
+SPARE_UNIT_AREA := 300
 else
-$(error RELEASE is 1.0, 1.1, compact or 1000, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, compact, 1000 or 1.4, not $(RELEASE))
 endif
 SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
 
@@ -122,6 +145,7 @@ endif
 
 include flow/functional_eco.mk
 include flow/fbcd_1000.mk
+include flow/fbcd_1_4.mk
 
 # Synthesis of the release: release 1.0's netlist, or the grade's own
 RELEASE_NETLIST ?= $(NETLIST)
@@ -170,6 +194,8 @@ ci:
 	$(MAKE) RELEASE=compact early
 	$(MAKE) grade-1000-sources
 	signoff run signoff/$(TOP)_1000.toml --only lock,design,bench
+	$(MAKE) release-1.4-sources
+	signoff run signoff/$(TOP)_1_4.toml --only lock,design,bench
 
 # Sign-off
 EARLY_INPUT ?= $(NETLIST)
@@ -207,6 +233,10 @@ signoff-compact:
 signoff-1000:
 	$(MAKE) --no-print-directory RELEASE=1000 signoff
 
+# Release 1.4, the grade with whole rounds and spare cells (flow/fbcd_1_4.mk)
+signoff-1.4:
+	$(MAKE) --no-print-directory RELEASE=1.4 signoff
+
 # Own checks of the targets that the command does not measure
 checks:
 	@rm -rf $(CHECK_DIR)/results && mkdir -p $(CHECK_DIR)/results
@@ -223,4 +253,4 @@ checks:
 clean:
 	rm -rf $(BUILD)/platform $(BUILD)/synth $(BUILD)/bench $(BUILD)/model $(BUILD)/signoff
 
-.PHONY: all FORCE platform synth layout lint bench model-test ci early signoff signoff-1.0 signoff-compact signoff-1000 checks clean
+.PHONY: all FORCE platform synth layout lint bench model-test ci early signoff signoff-1.0 signoff-compact signoff-1000 signoff-1.4 checks clean

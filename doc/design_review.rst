@@ -11,7 +11,9 @@ interface (A1), found by reading its AXI table against the AMBA AXI protocol
 specification, and the change was reviewed in the same way, which added E1
 to E5. The plan of the compact derivative (release 1.2) was reviewed in the
 same way, which added C1 to C4. The plan of the 1,000 MHz grade (release
-1.3) was reviewed in the same way, which added G1 to G6. Each row gives
+1.3) was reviewed in the same way, which added G1 to G6, and so was the
+change of release 1.4 (whole rounds and payload reads first), which added
+W1 to W6. Each row gives
 the failing case, its severity,
 the fix and the test or run that covers it. Bench runs are named by their
 ``+test`` plusarg (see the testbench document).
@@ -375,3 +377,67 @@ the fix and the test or run that covers it. Bench runs are named by their
        and 1,000 MHz. ``rate_unequal`` falls short in 11 of 16 seeds at
        950 MHz (3.624 pixels a cycle), and ``rate_wide`` at 960 MHz, where
        tiles outlive the eight tile-buffer slots' 512 cycles (open).
+   * - W1
+     - With three or five lanes the first draft's rule, that lane 0 starts a
+       job only when every lane holds one, never starts some tiles. With
+       three lanes a single tile leaves lane 0 holding quadrant 3 while lanes
+       1 and 2 are empty, and a configuration packet behind it then waits
+       for ever.
+     - serious
+     - Lane 0 starts whenever its own queue holds a job, as in release 1.3,
+       and lanes 1 and up start a job only in a round in which lane 0 started
+       one. Lane 0 gets the first job of every row of lanes, so no lane waits
+       for it forever.
+     - The specification's whole-round argument for 3, 4 and 5 lanes. The
+       benches run four lanes only; 3 and 5 lanes were not simulated.
+   * - W2
+     - The draft did not say what a fabric reset does to jobs already handed
+       out. If a lost fetch withdrew the jobs of some lanes, the queues would
+       fall out of step and every later tile would be split again.
+     - serious
+     - A tile's error flag is fixed when its header is read, before any job
+       is handed out, and a lost fetch never withdraws a job: the jobs run
+       and read their words as errors. Only a core reset removes queued jobs,
+       together with the start flag. The specification now says so.
+     - ``resets_midtile`` and ``core_reset_inflight`` of the grade's own
+       bench, and the main bench's ``fabric_reset`` and ``resets`` runs, on
+       release 1.4's RTL.
+   * - W3
+     - With the draft's rule, lane 3's job arrives three cycles after lane
+       0's and the AND was one cycle old, so a tile whose first job reached
+       lane 0 up to about four cycles before lane 0's start lost a round that
+       release 1.3 did not lose. Near the slots' 512 cycles that could cost
+       rate at some clocks.
+     - serious
+     - The rule of W1 keeps release 1.3's cut-off at lane 0's round start,
+       so no tile starts later than in release 1.3.
+     - The rate runner's sweep of release 1.4 from 850 to 1,000 MHz in 10
+       MHz steps, seeds 1 to 32 (run r29).
+   * - W4
+     - With payload reads always first, a backlog of payload words after the
+       texel port held the lanes back keeps the port busy in nearly every
+       cycle, and a header line fetched on demand waits a few hundred cycles
+       (about 370 at 850 MHz for a ring of 17-word quadrants).
+     - minor
+     - The header cache takes the port once it has waited 16 cycles, so a
+       line of four words waits at most about 68 cycles.
+     - ``header_fill_job_start`` and ``backpressure`` runs on release 1.4's
+       RTL; the wait bound is argued, not measured.
+   * - W5
+     - The draft gave no reset value for its new flops, and the first round
+       start after a core reset reads one of them.
+     - minor
+     - The start flag is cleared by a core reset, so the first round after
+       it runs empty unless lane 0 holds a job.
+     - The four-state check of release 1.4 and the main bench's
+       ``core_reset`` and ``resets`` runs.
+   * - W6
+     - The grade's section gave the placeable area as 13,418.3 um2 where its
+       own figures give 13,418.5, and 8,906 um2 of cells with the macros is
+       68.53% of the core. At exactly 68.5% the cells may reach 8,900.6 um2,
+       which leaves about 240 um2 over the grade's scan netlist.
+     - minor
+     - The figures are corrected. The spare cells are placed after global
+       placement and count in the placed density, which leaves about
+       277 um2 under the 75% ceiling.
+     - The floorplan check and the placed density of release 1.4 (run r30).

@@ -827,11 +827,334 @@ and count.
 
 The outline is release 1.2's, so the grade's starting utilization is held
 to a ceiling instead of the 65% at which 1.2 was sized. The placeable area
-is the core less the macros with their halos, 17,906 - 4,487.5 = 13,418.3
+is the core less the macros with their halos, 17,906 - 4,487.5 = 13,418.5
 um2, and the placed density must stay under 75%, so the cells may grow to at
 most 10,064 um2 after repair, the clock tree and hold buffers. Release 1.2
 grew 9.1% from its scan netlist to routing, and the grade's first trial at
 1,000 MHz (run r22) 10.7%. Allowing 13%, the scan netlist may have at most
 10,064 / 1.13 = 8,906 um2 of cells, which with the 3,365 um2 of macros is
-68.5% of the core. The grade's scan netlist has 8,658 um2 of cells, a
+68.53% of the core, and the ceiling is 68.5% (8,900 um2 of cells). The grade's scan netlist has 8,658 um2 of cells, a
 starting utilization of 67.15% by the floorplan check.
+
+Release 1.4: whole rounds and payload reads first
+-------------------------------------------------
+
+Release 1.4 is the 1,000 MHz grade of release 1.3 with two changes to the
+dispatcher and the staging read port, so that it holds four pixels a cycle at
+every core clock from 850 to 1,000 MHz, and with spare cells in its layout
+(see the next section). Its sign-off level is ``fbcd_1_4``, whose limits are
+the grade's. The RTL is ``eco/rtl_1_4.patch`` on top of the grade's, built in
+a copy of its own. The port list, the interface, the tile format and every
+other rule of the grade are unchanged.
+
+The trigger
+~~~~~~~~~~~
+
+The lanes start their rounds from one free-running count, lane ``d`` at
+count ``2d``, and the count also runs while the lanes are idle. In release
+1.3 a lane started the job at the head of its queue at its own round start,
+whether or not the other lanes of the tile had theirs. The four jobs of a
+tile reach the lanes one a cycle, lane 0's first. When lane 0's job arrived
+one cycle after lane 0's round start, lane 0 ran an empty round, but the
+jobs of lanes 1 to 3 arrived before their starts two, four and six cycles
+later, and they started them. The tile was then split over two rounds:
+quadrants 1 to 3 were decoded in one round and quadrant 0 in the next.
+
+A split keeps itself. Lane 0 is then always one tile behind lanes 1 to 3,
+and every later tile is split in the same way, because each lane takes the
+next job of its own queue. A split tile holds its tile-buffer slot for two
+decode rounds instead of one, so its time from allocation to valid grows by
+up to a round. At 950 MHz with seed 1 of ``rate_unequal`` the first tile
+split at cycle 193 and every tile after it stayed split, which took the time
+from allocation to valid from 504 to between 541 and 610 cycles. With eight
+slots a tile may take at most 512 cycles at four pixels a cycle, so the rate
+fell to 3.64 pixels a cycle. Whether the first job misses lane 0's start by
+a cycle depends only on the phase of the memory latency against the round
+count, which is why 925 and 975 MHz passed while 940 to 960 MHz failed. The
+probe's held cycles of release 1.3 were all in lanes 1 to 3, the lanes that
+ran ahead (run r28).
+
+Whole rounds
+~~~~~~~~~~~~
+
+Lanes 1 and up now start a job only in a round in which lane 0 started one.
+Lane 0 starts the job at the head of its queue at its round start, as
+before. The dispatcher registers at lane 0's round start whether lane 0's
+queue held a job (``lead_took_q``, cleared by a core reset) and gives every
+other lane that flag as a start enable (``round_take``) beside its round
+start. In a round where lane 0 ran empty, every lane runs empty.
+
+A lane never waits for its job when lane 0 took one. Jobs are handed out in
+tile order, one a cycle, to lanes 0, 1, 2 and 3 in turn, and a tile's
+descriptor stays offered until its fourth job is taken. If lane 0's job was
+queued by lane 0's round start, lane ``d``'s job is queued ``d`` cycles later
+at most, before lane ``d`` starts ``2d`` advancing cycles after lane 0. A
+lane always has room for it, since its queue holds at most the jobs that
+lane 0's held before, and lane 0 had room for its own. So with four lanes a
+tile's jobs start in one round, and the queues stay in step from a core
+reset on.
+
+This removes the trigger rather than its effect: lanes 1 to 3 can no longer
+run ahead of lane 0, so no tile is split and a tile holds its slot for one
+decode round. The cut-off for a tile's jobs is still lane 0's round start,
+as in release 1.3, so no tile starts later than before. A tile that release
+1.3 would have split now starts quadrants 1 to 3 one round later, together
+with quadrant 0, and is valid at the same cycle.
+
+With three or five lanes a tile's jobs fill more than one row of lanes, but
+the rule keeps every row in one round. Lane 0 gets the first job of each
+row, before the others, so no lane waits for lane 0 forever.
+
+A fabric reset does not take jobs back. A tile's error flag is fixed when
+its header is read, before its descriptor is offered, and an error tile gets
+no jobs at all. The jobs of a tile whose fetch is lost later stay queued and
+run a round each, reading their words as errors, and the tile completes with
+its error flag. Only a core reset removes queued jobs, together with the
+flag. A configuration packet waits for an empty queue and no fill in
+flight, so no job waits for a round across it, and the quantizer mode that
+a lane reads at its round start is always the one of its tile.
+
+Payload reads first
+~~~~~~~~~~~~~~~~~~~
+
+Whole rounds leave one rarer loss at a job start. A lane gets at most one
+staging read in three cycles, and in release 1.3 the header cache and the
+dispatcher shared the read port with alternating priority. When a header
+line fill met the start of a job whose top subblocks are wide, a refused
+payload read cost that lane two cycles, and the lane held for one cycle at
+its third pixel (``rate_unequal``, seed 6 at 910 MHz, cycle 33,859: one held
+cycle, 36,865 cycles for the 576 tiles of the window instead of 36,864).
+
+Payload reads now win the port, and the header cache reads in the cycles
+without one, until it has waited 16 cycles (``hword_wait_q``). It then takes
+the port for its next word. The dispatcher asks only for words that have
+arrived and only for lanes with room, so in steady state about half the
+port's cycles are free and a header word waits a cycle or two. The limit
+matters after the texel port has held the lanes back while the ring filled:
+the lanes then read in nearly every cycle until the backlog is gone, a few
+hundred cycles at 850 MHz, and without the limit a header line fetched on
+demand would wait that long. With it a line of four words waits at most
+about 68 cycles. A payload read refused by a header read after such a wait
+is handled as in the grade: the lane is picked again, and its words stay in
+order.
+
+Area and timing
+~~~~~~~~~~~~~~~
+
+The change adds one flop and a gate for each lane's start enable in the
+dispatcher and lanes, and a 5-bit wait counter in the read port, less the
+port's priority flop, about 4 um2 in all. The start enables come from flops,
+so they add no logic level to the round start path. Release 1.4's synthesis
+at the grade's constraints has 7,657.7 um2 of cells against the grade's
+7,660.6 um2 (run r29), and its starting utilization stays under the grade's
+68.5% ceiling. The spare cells of the next section are placed after global
+placement and count in the placed density, not in the starting utilization.
+
+Spare cells (release 1.4)
+-------------------------
+
+Release 1.4 carries spare cells, so that a fix found after the layout is
+frozen can be made in the metal and via layers alone. The spares are
+ordinary cells of the kit, placed in groups over the standard-cell area and
+powered like their neighbours, with their inputs tied and their outputs
+open. The flow adds them during placement (``flow/spares.tcl``) only for a
+release that sets ``SPARE_SCRIPT``, so releases 1.0 to 1.3 are placed
+exactly as before. The group, the reach and the units below are the
+settings ``SPARE_GROUP``, ``SPARE_DISTANCE``, ``SPARE_UNITS`` and
+``SPARE_UNIT_AREA``.
+
+Group
+~~~~~
+
+Every group holds the same cells:
+
+=====================  =====  ===========  ====================================
+Cell                   Count  um2 each     Use
+=====================  =====  ===========  ====================================
+NAND2x1_ASAP7_75t_L    2      0.087        AND and OR terms with an inverter
+NOR2x1_ASAP7_75t_L     2      0.087
+AO21x1_ASAP7_75t_L     1      0.087        set-or-hold term of a flop
+AO22x1_ASAP7_75t_L     2      0.131        2:1 mux, with an inverter on the
+                                           select
+XOR2x1_ASAP7_75t_L     1      0.175        polarity or compare bit
+INVx1_ASAP7_75t_L      3      0.044
+BUFx2_ASAP7_75t_L      1      0.073        driver for a long route
+SDFHx1_ASAP7_75t_R     1      0.365        register
+TIEHIx1_ASAP7_75t_L    1      0.044        constant one for a fix
+TIELOx1_ASAP7_75t_L    1      0.044        ties every input of the group
+Total                  15     1.531
+=====================  =====  ===========  ====================================
+
+The kit has no 2:1 multiplexer cell, so a mux is an AO22 with an inverter
+on its select. The gates are LVT, because a fix usually joins a path that
+has to stay within the period at SS, and the flop is the RVT scan flop
+that the scan swap uses for most of the design's registers. No spare is SLVT.
+
+We sized the group from three fixes of the kind that tends to come late:
+
+* A changed reset value of a four-bit field. Each bit's reset term is
+  inverted, or its AND becomes an OR: one gate a bit.
+* A gated enable. The old enable is ANDed with a new condition (a NAND2 and
+  an inverter), and the condition may need a register.
+* A one-bit status. A sticky flop is set by an event and cleared on read
+  (an AO21 and a NOR2 in front of it), and a 2:1 mux puts it on the read
+  data (an AO22 and an inverter).
+
+Together they take about a dozen gates and two flops. A group holds the
+gates, and the second flop comes from a neighbouring group, since every
+point of the core reaches about three groups (see below).
+
+Reach
+~~~~~
+
+A spare joins the logic by two new routes, one from the logic to its input
+and one from its output back. We allow the two together 5% of the period at
+SS, 50 ps, and derive from that how far a group may lie from the logic that
+it serves. The routes run on M2 to M4, whose mean values in the flow's wire
+model are 34.3 ohm/um and 0.176 fF/um. An x1 driver of the kit's SS tables
+(AO21x1 or NAND2x1, about 5.2 ps/fF) loads the wire's capacitance, and the
+wire's resistance charges half of its own capacitance and the 1 fF input at
+its end:
+
+=============  ============  ============
+Route length   One route     Both routes
+=============  ============  ============
+20 um          20.2 ps       40 ps
+25 um          25.6 ps       51 ps
+30 um          31.2 ps       62 ps
+=============  ============  ============
+
+The reach is therefore 25 um, measured along x plus y, which is the
+shortest route. Every standard-cell point of the core (a point in a row and
+outside every macro with its halo) must have a whole group, every one of
+its cells, within 25 um. A spare BUFx2 (2.6 ps/fF) ahead of a long return
+route halves that route's share.
+
+Number and place
+~~~~~~~~~~~~~~~~
+
+Groups go where the logic is, found from the cells after global placement.
+Each unit below gets one group for every 300 um2 of its cells, at least
+one. Its cells are split by place into that many parts of equal count, each
+cut across the longer side of its box, and a part's group goes to the cell
+nearest the part's mean. The figures are from a placement of release 1.3's
+netlist with spares:
+
+=================================  ===========  ======
+Unit                               Cells (um2)  Groups
+=================================  ===========  ======
+Lanes (``gen_lane*``)              4,259        14
+Dispatcher (``u_dispatch``)        432          1
+Fetch unit (``u_fetch``)           948          3
+Request unit (``u_req``)           1,927        6
+Header cache (``u_hdr``)           696          2
+Tile-buffer crossbar (``u_tbuf``)  160          1
+Total                                           27
+=================================  ===========  ======
+
+The cell areas are those of the scan netlist as placed. Further groups then
+cover the rest of the core, sampled every 1 um. While some point lies more
+than 22 um from every group, the farthest one is taken, and a group goes to
+the point within 22 um of it, on a 2 um grid, that reaches the most points
+not yet covered. The 3 um kept from the reach are for legalization, which
+spread a group's cells over at most 2.5 um. A group's point must have rows
+2 um away on all four sides.
+
+The placement above took 24 further groups, 51 in all. The macros cut the
+rows into channels and strips that a group at the logic's centre does not
+reach: the bank pin channels, the staging channel, the 3.1 um fabric strip
+east of the staging macros and the request-queue block between the port
+strip and the tile buffer. Most further groups stand there, and coverage
+alone would take about 42 groups. A standard-cell point then has 3.0
+groups within reach on average and at least one, and 92% of points have two
+or more, so a fix of two to three dozen gates and up to three flops finds
+its cells within 25 um.
+
+Creation
+~~~~~~~~
+
+The spares are added after global placement and before electrical repair,
+so that detailed placement legalizes them together with every other cell.
+A group's cells start side by side in three rows around its point, with
+placement status PLACED. The detailed placer keeps a cell out of a region
+unless the cell belongs to the region's group, so a group whose point lies
+in the request-queue block joins the block's group. Cells are named
+``spare_g<N>_<kind>_<index>`` (for example ``spare_g14_ao22_1``), where the
+kind is the cell name up to its drive strength, and the flow prints one line
+a group with its point and the unit that it serves.
+
+Every input of a group is tied to the group's TIELOx1, on the net
+``spare_g<N>_tie_low``, and every output is open. The TIEHIx1 drives
+nothing until a fix needs a constant one. The gates, the tie cells and the
+tie nets are ``set_dont_touch``, so that repair neither resizes, removes
+nor buffers them, and a fix clears that on the cells that it takes.
+
+Spare flop
+~~~~~~~~~~
+
+The flop's D, SI and SE are tied low, so it stays in functional mode and
+loads 0. Its clock pin is on ``clk`` like any register, and the clock-tree
+stage hangs it on the ungated net of its nearest tap. We chose this over a
+clock pin tied low for two reasons. A flop with a constant clock is an
+unclocked register, which the timer's setup check lists as such and which
+sign-off would have to accept. A fix that takes the
+flop also changes only its data and output wiring, and its clock arrival is
+already within the tree's skew. The flop is not ``set_dont_touch``, because
+the tree builder stops at a register that it may not touch.
+
+The flop's clock pin counts in insertion delay and skew like every other
+sink. Its D is constant and its QN drives nothing, so the timer finds no
+setup or hold check at it until a fix connects it, and the fix is then
+timed with the rest of the design. The 51 flops add 0.4% to the design's
+13,694 registers. Although a scan flop, it stays off the
+chains with SE low, and the floorplan check leaves spare flops out of its
+chain count. A fix that puts one on a chain restitches that chain in metal.
+
+Area and density
+~~~~~~~~~~~~~~~~
+
+Release 1.3's netlist, placed with and without spares in the same flow:
+
+====================================  ================  ================
+Figure                                Without spares    With spares
+====================================  ================  ================
+Spare groups and cells                \-                51 and 765
+Spare area                            \-                78.1 um2
+Placed density (cells over rows)      67.7%             68.3%
+Worst ``clk`` slack at placement      -62.4 ps          -62.3 ps
+Decoder loop slack at placement       14.9 ps           14.6 ps
+====================================  ================  ================
+
+The spares add 0.6 points to the placed density. Release 1.3 routed at
+72.5% of the rows (run r24), so with the same growth through the tree and
+repair the spares would bring it to about 73.1%, under the 75% ceiling. The
+starting utilization (67.15% against the 68.5% ceiling) is read from the
+scan netlist at the floorplan, before the spares exist, and does not
+change. The utilization and SLVT checks read every instance, spares
+included. The spares add 765 instances and no SLVT cell, so release 1.3's
+SLVT share of 8.08% of 61,013 instances would fall to about 7.98%.
+
+Checks
+~~~~~~
+
+With spares, the floorplan check (``make check-floorplan``) also holds the
+placed design to this section:
+
+======================  ====================================================
+Check                   Rule
+======================  ====================================================
+spare distance setting  The reach is at most 25 um.
+spare names             Every ``spare_*`` cell is placed and named
+                        ``spare_g<N>_<kind>_<index>``.
+spare count             Groups are numbered from 0 without a gap, each unit
+                        gets at least its share by cell area from the scan
+                        DEF, and there are 15 cells in each group.
+spare group set         Every group holds exactly the cells of the table
+                        above.
+spare connections       Inputs are on a tie cell of the same group, clock
+                        pins on ``clk``, and outputs are open.
+spare spread            Every standard-cell point, on a 1 um grid, lies
+                        within 25 um along x plus y of every cell of some
+                        group.
+every flop on a chain   Spare flops are left out.
+======================  ====================================================
