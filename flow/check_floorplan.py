@@ -2,9 +2,11 @@
 """Hold the placed fbcd and the layout settings to the floorplan and scan targets."""
 
 import argparse
+import fnmatch
+import math
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 # Targets
 UTILIZATION_PCT = 50.0
@@ -25,6 +27,11 @@ PIN_SIDES = [
     (re.compile(r"^(clk|rst_n)$"), "north-east", "PIN_LAYER_VERTICAL"),
     (re.compile(r"^scan_"), "south", "PIN_LAYER_VERTICAL"),
 ]
+# Spare cells: reach of a group along a route, and the grid on which the
+# standard-cell area is sampled
+SPARE_DISTANCE_UM = 25.0
+SPARE_SAMPLE_UM = 1.0
+SPARE_NAME = re.compile(r"^spare_g(\d+)_([a-z0-9]+)_(\d+)$")
 FIRST_SYNC_STAGE = re.compile(r"(^|[./])stage1($|[^A-Za-z0-9_])")
 RESET_SYNC_FLOP = re.compile(r"(^|[./])stage[12]_n($|[^A-Za-z0-9_])")
 
@@ -81,6 +88,23 @@ def read_lefs(paths):
     if grid is None:
         raise Unreadable("no LEF gives a MANUFACTURINGGRID")
     return masters, grid
+
+
+def read_cell_pins(paths):
+    """Class and signal pins (direction and use) of each cell."""
+    cells = {}
+    for path in paths:
+        text = read_text(path)
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1\b", text, re.M | re.S):
+            body = match.group(2)
+            kind = re.search(r"CLASS\s+([^;]+);", body)
+            pins = {}
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\b", body, re.M | re.S):
+                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+                use = re.search(r"USE\s+(\w+)", pin.group(2))
+                pins[pin.group(1)] = (direction.group(1) if direction else None, use.group(1) if use else "SIGNAL")
+            cells[match.group(1)] = {"class": " ".join(kind.group(1).split()) if kind else "", "pins": pins}
+    return cells
 
 
 def section(text, name, path):
@@ -312,7 +336,7 @@ def read_chains(path):
     return chains
 
 
-def check_chains(checks, design, chains, settings):
+def check_chains(checks, design, chains, settings, spares=False):
     components = design["components"]
     count = int(settings["SCAN_CHAINS"])
     checks.expect("chain count", sorted(chain["index"] for chain in chains) == list(range(count)),
@@ -418,13 +442,170 @@ def check_chains(checks, design, chains, settings):
         checks.expect(f"chain lengths on {domain}", max(values) - min(values) <= 1,
                       ", ".join(str(value) for value in values))
 
+    # Spare flops stay off the chains until a fix takes them.
+    spare_flops = {name for name, c in components.items()
+                   if spares and SPARE_NAME.match(name) and re.match(r"^(SDF|DFF)", c["master"])}
     left_out = [name for name, c in components.items()
-                if c["master"].startswith("SDF") and name not in on_chain]
+                if c["master"].startswith("SDF") and name not in on_chain and name not in spare_flops]
     plain = [name for name, c in components.items()
-             if re.match(r"^(DFF|DHL|DLL)", c["master"]) and not RESET_SYNC_FLOP.search(name)]
+             if re.match(r"^(DFF|DHL|DLL)", c["master"]) and not RESET_SYNC_FLOP.search(name)
+             and name not in spare_flops]
     checks.expect("every flop on a chain", not left_out and not plain,
                   f"{len(on_chain)} on chains, {len(left_out)} scan flops left out, "
-                  f"{len(plain)} flops not swapped" + (f", such as {(left_out + plain)[0]}" if left_out or plain else ""))
+                  f"{len(plain)} flops not swapped" + (f", such as {(left_out + plain)[0]}" if left_out or plain else "")
+                  + (f", {len(spare_flops)} spare flops off the chains" if spares else ""))
+
+
+def standard_cell_points(design, masters, step):
+    """Points of the core on a grid that lie in a row and outside every macro
+    with its halo."""
+    dbu = design["dbu"]
+    rows = []
+    for site, x, y, count_x, count_y, step_x, step_y in design["rows"]:
+        site_x, site_y, kind = masters["site " + site]
+        rows.append((x, y, x + (count_x - 1) * step_x + round(site_x * dbu),
+                     y + (count_y - 1) * step_y + round(site_y * dbu)))
+    keep_outs = []
+    for component in design["components"].values():
+        size_x, size_y, kind = masters[component["master"]]
+        if kind != "BLOCK" or component["placed"] is None:
+            continue
+        x, y, orient = component["placed"]
+        left, bottom, right, top = component["halo"] or (0, 0, 0, 0)
+        keep_outs.append((x - left, y - bottom, x + round(size_x * dbu) + right, y + round(size_y * dbu) + top))
+    x0, y0 = min(row[0] for row in rows), min(row[1] for row in rows)
+    x1, y1 = max(row[2] for row in rows), max(row[3] for row in rows)
+    grid = round(step * dbu)
+    points = []
+    for y in range(y0 + grid // 2, y1, grid):
+        spans = [(row[0], row[2]) for row in rows if row[1] <= y < row[3]]
+        blocked = [box for box in keep_outs if box[1] <= y < box[3]]
+        for x in range(x0 + grid // 2, x1, grid):
+            if any(left <= x < right for left, right in spans) \
+                    and not any(box[0] <= x < box[2] for box in blocked):
+                points.append((x / dbu, y / dbu))
+    return points
+
+
+def check_spares(checks, design, scan_design, masters, cells, group_spec, distance, units, unit_area):
+    dbu = design["dbu"]
+    components = design["components"]
+
+    # The set of one group
+    expected = Counter()
+    for entry in group_spec.split():
+        match = re.match(r"^(\S+):(\d+)$", entry)
+        if not match or match.group(1) not in cells:
+            raise Unreadable(f"spare group entry {entry} is no CELL:COUNT of the LEFs")
+        expected[match.group(1)] += int(match.group(2))
+    ties = {master for master in expected if cells[master]["class"] in ("CORE TIELOW", "CORE TIEHIGH")}
+    if not any(cells[master]["class"] == "CORE TIELOW" for master in ties):
+        raise Unreadable("the spare group has no tie-low cell")
+    checks.expect("spare distance setting", distance <= SPARE_DISTANCE_UM,
+                  f"{distance} um, at most {SPARE_DISTANCE_UM}")
+
+    groups = defaultdict(dict)
+    misnamed = []
+    for name, component in components.items():
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(name)
+        if not match or component["placed"] is None:
+            misnamed.append(name)
+            continue
+        groups[int(match.group(1))][name] = component
+    checks.expect("spare names", bool(groups) and not misnamed,
+                  f"{sum(len(group) for group in groups.values())} spare cells in {len(groups)} groups"
+                  + (f", {len(misnamed)} unplaced or not named spare_g<N>_<kind>_<index>, such as {misnamed[0]}"
+                     if misnamed else ""))
+    if not groups:
+        return
+
+    # Count: each unit's share by its cells at the scan netlist, at least one
+    wanted = 0
+    shares = []
+    for pattern in units.split():
+        area = sum(masters[c["master"]][0] * masters[c["master"]][1] for name, c in scan_design["components"].items()
+                   if fnmatch.fnmatchcase(name, pattern) and masters[c["master"]][2] != "BLOCK"
+                   and not c["master"].startswith("TAPCELL"))
+        if area == 0:
+            raise Unreadable(f"no cell of the scan DEF matches the spare unit {pattern}")
+        share = max(1, math.floor(area / unit_area + 0.5))
+        shares.append(f"{pattern} {share}")
+        wanted += share
+    count = sum(len(group) for group in groups.values())
+    size = sum(expected.values())
+    missing = sorted(set(range(max(groups) + 1)) - set(groups))
+    checks.expect("spare count", len(groups) >= wanted and count == len(groups) * size and not missing,
+                  f"{count} cells in {len(groups)} groups of {size}, at least {wanted} groups among the units "
+                  f"({', '.join(shares)})"
+                  + (f", missing groups: {', '.join(str(number) for number in missing[:5])}" if missing else ""))
+
+    # Set and connections of each group
+    net_of = {}
+    for net, terminals in design["nets"].items():
+        for terminal in terminals:
+            net_of[terminal] = net
+    clock_net = net_of.get(("PIN", "clk"))
+    wrong_set = []
+    wrong_pins = []
+    for number, group in sorted(groups.items()):
+        have = Counter(component["master"] for component in group.values())
+        if have != expected:
+            missing = expected - have
+            extra = have - expected
+            wrong_set.append(f"group {number}" + (f" lacks {dict(missing)}" if missing else "")
+                             + (f" has extra {dict(extra)}" if extra else ""))
+        tie_nets = {net_of.get((name, pin)) for name, component in group.items() if component["master"] in ties
+                    for pin, (direction, use) in cells[component["master"]]["pins"].items() if direction == "OUTPUT"}
+        tie_nets.discard(None)
+        for name, component in sorted(group.items()):
+            if component["master"] in ties:
+                continue
+            for pin, (direction, use) in sorted(cells[component["master"]]["pins"].items()):
+                if use in ("POWER", "GROUND"):
+                    continue
+                net = net_of.get((name, pin))
+                if direction == "OUTPUT" and net is not None:
+                    wrong_pins.append(f"{name}/{pin} drives {net}")
+                elif direction == "INPUT" and use == "CLOCK" and (net is None or net != clock_net):
+                    wrong_pins.append(f"{name}/{pin} is on {net}, not on the clock")
+                elif direction == "INPUT" and use != "CLOCK" and net not in tie_nets:
+                    wrong_pins.append(f"{name}/{pin} is on {net}, not on a tie cell of group {number}")
+    checks.expect("spare group set", not wrong_set,
+                  f"{len(groups) - len(wrong_set)} of {len(groups)} groups hold "
+                  + " ".join(f"{master}:{number}" for master, number in sorted(expected.items()))
+                  + (f"; {len(wrong_set)} do not, such as {wrong_set[0]}" if wrong_set else ""))
+    checks.expect("spare connections", not wrong_pins,
+                  "inputs on the group's tie cells, clock pins on clk, outputs open"
+                  + (f"; {len(wrong_pins)} pins otherwise, such as {wrong_pins[0]}" if wrong_pins else ""))
+
+    # Spread: a point reaches a group when every cell of the group lies
+    # within the distance along x plus y.
+    extremes = []
+    for group in groups.values():
+        sums = []
+        differences = []
+        for component in group.values():
+            x, y, orient = component["placed"]
+            size_x, size_y, kind = masters[component["master"]]
+            centre_x, centre_y = x / dbu + size_x / 2, y / dbu + size_y / 2
+            sums.append(centre_x + centre_y)
+            differences.append(centre_x - centre_y)
+        extremes.append((min(sums), max(sums), min(differences), max(differences)))
+    points = standard_cell_points(design, masters, SPARE_SAMPLE_UM)
+    if not points:
+        raise Unreadable("no standard-cell point found in the placed DEF")
+    worst = (0.0, None)
+    for x, y in points:
+        reach = min(max(x + y - low_sum, high_sum - x - y, x - y - low_difference, high_difference - x + y)
+                    for low_sum, high_sum, low_difference, high_difference in extremes)
+        if reach > worst[0]:
+            worst = (reach, (x, y))
+    gap, place = worst
+    checks.expect("spare spread", gap <= distance,
+                  f"{len(points)} standard-cell points every {SPARE_SAMPLE_UM} um, the farthest at "
+                  f"({place[0]:.1f}, {place[1]:.1f}) um is {gap:.1f} um from a whole group, at most {distance}")
 
 
 def check_layers(checks, design, settings):
@@ -448,7 +629,15 @@ def main():
     parser.add_argument("--scan-def", required=True, help="DEF after the scan swap, before repair")
     parser.add_argument("--chains", required=True, help="chain order written by the scan stage")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEFs")
+    parser.add_argument("--spares", metavar="GROUP",
+                        help="cells of one spare group as CELL:COUNT words; checks the spare cells too")
+    parser.add_argument("--spare-distance", type=float, default=SPARE_DISTANCE_UM,
+                        help="largest distance in um along x plus y from a standard-cell point to a whole group")
+    parser.add_argument("--spare-units", default="", help="instance name patterns of the units that get groups")
+    parser.add_argument("--spare-unit-area", type=float, default=0.0, help="um2 of a unit's cells for each group")
     args = parser.parse_args()
+    if args.spares is not None and (not args.spare_units.split() or args.spare_unit_area <= 0):
+        parser.error("--spares needs --spare-units and a positive --spare-unit-area")
 
     checks = Checks()
     try:
@@ -461,8 +650,11 @@ def main():
                       args.utilization_target, args.utilization_tolerance, args.utilization_ceiling)
         check_macros(checks, design, masters, grid)
         check_pins(checks, design, settings)
-        check_chains(checks, design, chains, settings)
+        check_chains(checks, design, chains, settings, spares=args.spares is not None)
         check_layers(checks, design, settings)
+        if args.spares is not None:
+            check_spares(checks, design, scan_design, masters, read_cell_pins(args.lef), args.spares,
+                         args.spare_distance, args.spare_units, args.spare_unit_area)
     except Unreadable as error:
         print(f"FAIL  input: {error}")
         checks.failed += 1

@@ -107,7 +107,11 @@ FLOORPLAN_SETTINGS := CORE_UTILIZATION DIE_ASPECT DIE_WIDTH DIE_HEIGHT MACRO_HAL
                       $(FLOORPLAN_EXTRA_SETTINGS)
 PDN_SETTINGS := MACRO_HALO PDN_M6_PITCH PDN_M7_PITCH PDN_FEED_PITCH
 SCAN_SETTINGS := SCAN_CHAINS SCAN_ENABLE_BUFFER PLACE_DENSITY
-PLACE_SETTINGS := PLACE_DONT_USE PLACE_DENSITY MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER LOOP_REGISTERS
+# Spare cells join the placement only where SPARE_SCRIPT is set, so that
+# the stamps of releases without spares stay as they were.
+SPARE_SETTINGS = $(if $(SPARE_SCRIPT),SPARE_SCRIPT SPARE_GROUP SPARE_DISTANCE SPARE_UNITS SPARE_UNIT_AREA)
+PLACE_SETTINGS := PLACE_DONT_USE PLACE_DENSITY MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER LOOP_REGISTERS \
+                  $(SPARE_SETTINGS)
 CTS_SETTINGS := DONT_USE CTS_TAP_PITCH CTS_SPINE_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_GATE_GROUP CTS_GROUP_GATE
 TREE_SETTINGS := $(CTS_SETTINGS) MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER \
                  SETUP_MARGIN HOLD_MARGIN
@@ -149,7 +153,7 @@ $(LAYOUT_DIR)/scan.sha: FORCE $(LAYOUT_DIR)/pdn.odb
 	$(call stamp,flow/scan.tcl $(LAYOUT_DIR)/pdn.odb $(LAYOUT_VIEWS),$(call settings_of,$(SCAN_SETTINGS)))
 
 $(LAYOUT_DIR)/place.sha: FORCE $(LAYOUT_DIR)/scan.odb $(LAYOUT_SDC)
-	$(call stamp,flow/place.tcl $(LAYOUT_DIR)/scan.odb $(LAYOUT_SDC) $(SDC_FILES) $(LAYOUT_VIEWS),$(call settings_of,$(PLACE_SETTINGS)))
+	$(call stamp,flow/place.tcl $(SPARE_SCRIPT) $(LAYOUT_DIR)/scan.odb $(LAYOUT_SDC) $(SDC_FILES) $(LAYOUT_VIEWS),$(call settings_of,$(PLACE_SETTINGS)))
 
 $(LAYOUT_DIR)/cts_trial.sha: FORCE $(LAYOUT_DIR)/place.odb
 	$(call stamp,flow/cts_trial.tcl $(LAYOUT_DIR)/place.odb $(LAYOUT_SDC) $(SDC_FILES) $(LAYOUT_VIEWS),$(call settings_of,$(CTS_SETTINGS)))
@@ -276,7 +280,8 @@ check-floorplan: $(LAYOUT_DIR)/place.odb
 	python3 flow/check_floorplan.py $(addprefix --settings ,$(LAYOUT_SETTINGS_FILES)) \
 	  $(if $(UTILIZATION_CEILING),--utilization-ceiling $(UTILIZATION_CEILING),--utilization-target $(CORE_UTILIZATION) --utilization-tolerance $(UTILIZATION_TOLERANCE)) --def $(LAYOUT_DIR)/place.def \
 	  --scan-def $(LAYOUT_DIR)/scan.def --chains $(LAYOUT_DIR)/scan_chains.txt \
-	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) $(if $(SPARE_SCRIPT),--spares "$(SPARE_GROUP)" \
+	    --spare-distance $(SPARE_DISTANCE) --spare-units "$(SPARE_UNITS)" --spare-unit-area $(SPARE_UNIT_AREA))
 
 layout: place picture check-floorplan cts route route-picture eco gds pin-map
 

@@ -43,6 +43,11 @@ set_routing_layers -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAY
 # uncertainty and derates.
 global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY)
 
+# Spare cells, where the release asks for them
+if {[info exists ::env(SPARE_SCRIPT)] && $::env(SPARE_SCRIPT) ne ""} {
+  source $::env(SPARE_SCRIPT)
+}
+
 # Electrical repair
 # This also builds the buffer tree of scan_en, which drives every scan flop
 # and is held constant by case analysis, so the ports under it are included.

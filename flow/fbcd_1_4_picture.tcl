@@ -1,0 +1,53 @@
+# Routed cells of release 1.4 in OpenROAD's GUI, with the wires left out, the
+# dispatcher that its RTL changed in yellow and the spare cells in red
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(LAYOUT_DIR)/$::env(DESIGN).def
+foreach control {"Nets/Power" "Nets/Ground" "Nets/Signal" "Nets/Clock" "Nets/Reset" "Nets/Scan"} {
+  gui::set_display_controls $control visible false
+}
+
+# Highlight groups 1 and 4 are OpenROAD's yellow and red. The dispatcher
+# keeps the colour of the 1,000 MHz grade's picture.
+set units {
+  dispatcher {^u_dispatch\.}  1
+  spare      {^spare_g[0-9]+_} 4
+}
+set counts [dict create]
+foreach {unit pattern colour} $units {
+  dict set counts $unit 0
+}
+
+set block [ord::get_db_block]
+set spare_groups [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach {unit pattern colour} $units {
+    if {[regexp $pattern [$inst getName]]} {
+      select -type Inst -name [$inst getName] -highlight $colour
+      dict incr counts $unit
+      if {$unit eq "spare"} {
+        dict set spare_groups [lindex [split [$inst getName] _] 1] 1
+      }
+      break
+    }
+  }
+}
+foreach {unit pattern colour} $units {
+  if {[dict get $counts $unit] == 0} {
+    error "picture: no cell of the $unit matches $pattern"
+  }
+}
+puts "picture: [dict get $counts dispatcher] cells of the dispatcher highlighted"
+puts "picture: [dict get $counts spare] spare cells in [dict size $spare_groups] groups highlighted"
+
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+save_image -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
+  -resolution 0.2 $::env(LAYOUT_PICTURE)
+exit
