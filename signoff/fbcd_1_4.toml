@@ -155,9 +155,27 @@ patch = "tests/faults/chunk_offset_wrong.patch"
 build = "make release-1.4-sources"
 fails = "bench"
 
+# Faults of release 1.4's own change, planted in its RTL patch, each found by
+# the main bench. A lane's queue that gives up a job its decoder never started
+# leaves the tile unfinished, so every traffic run times out.
+
+[[fault]]
+patch = "tests/faults/queue_drops_untaken_job.patch"
+build = "make release-1.4-sources"
+fails = "bench"
+
+# A header read that is not held off by a payload read takes the read port in
+# the same cycle, and the dispatcher's read-return assertion fails.
+
+[[fault]]
+patch = "tests/faults/header_read_unheld.patch"
+build = "make release-1.4-sources"
+fails = "bench"
+
 # The grade's own bench: a core reset with bursts in flight, a header fill at
 # a job start, resets in an interleaved tile, payload errors on a lane's next
-# job, and the two rate runs on stress tiles at the grade's clock. The
+# job, the phase of a tile's jobs against the lanes' rounds, and the two rate
+# runs on stress tiles at the grade's clock and at 950 and 960 MHz. The
 # command runs an extra bench in every run but a release, which rests on the
 # locked bench and the rate runner's tables.
 
@@ -167,4 +185,5 @@ files = ["build/fbcd_1_4/src/tb/fbcd_ref_pkg.sv", "build/fbcd_1_4/src/tb/fbcd_tb
          "build/fbcd_1_4/src/tb/fbcd_axi_memory.sv", "build/fbcd_1_4/src/tb/fbcd_axi_monitor.sv",
          "tests/grade/fbcd_grade_tb.sv"]
 plusargs = ["+test=core_reset_inflight", "+test=header_fill_job_start", "+test=resets_midtile",
-            "+test=error_next_job", "+test=rate_wide", "+test=rate_unequal"]
+            "+test=error_next_job", "+test=rate_wide", "+test=rate_unequal", "+test=round_phase",
+            "+test=rate_unequal +period_ns=1.053", "+test=rate_wide +period_ns=1.042"]

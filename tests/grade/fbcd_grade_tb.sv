@@ -1,5 +1,142 @@
 // FBCD testbench of the chunked payload fetch: resets in flight, header fills at job start and rates on stress tiles
 `timescale 1ns / 1ps
+
+// Checks bound into the lanes and the fetch unit
+
+package fbcd_grade_check_pkg;
+  bit [3:0]  lanes_bound = '0;
+  bit        lead_seen = 1'b0;
+  bit        lead_took = 1'b0;
+  bit [2:0]  lead_slot = '0;
+  longint    lead_rounds = 0;
+  longint    full_rounds = 0;
+  longint    lane_rounds = 0;
+  bit [63:0] arrival_offsets = '0;
+  bit        port_bound = 1'b0;
+  longint    payload_reads = 0;
+  longint    header_reads = 0;
+  int        longest_header_wait = 0;
+endpackage
+
+// Bound into every lane. Lane 0 notes whether its round start took a job and of which slot. Each later
+// lane starts 2, 4 or 6 advance cycles after lane 0, and must then take a job of the same slot, or none
+// where lane 0 ran empty. Lane 0 also notes how many advance cycles after its round start a job reached
+// its empty queue. A flattened copy of the design has no lane to bind to, and the bench then says so.
+module fbcd_round_check (
+  input logic       clk,
+  input logic       rst,
+  input logic       advance,
+  input logic       round_start,
+  input logic       job_arrived,
+  input logic       queue_empty,
+  input logic       job_start,
+  input logic [2:0] job_slot
+);
+
+  import fbcd_tb_pkg::bench_fail;
+  import fbcd_grade_check_pkg::*;
+
+  int lane = -1;
+  int offset = -1;
+
+  // lane number from the instance name gen_lane[d]
+  initial begin
+    string path = $sformatf("%m");
+    for (int k = 0; k + 9 < path.len(); k++)
+      if (path.substr(k, k + 8) == "gen_lane[") lane = path.getc(k + 9) - "0";
+    if (lane < 0 || lane > 3 || lanes_bound[lane]) bench_fail({"round check: no lane number of its own in ", path});
+    else lanes_bound[lane] = 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst !== 1'b0) begin
+      if (lane == 0) lead_seen = 1'b0;
+      offset = -1;
+    end else if (lane == 0) begin
+      if (advance === 1'b1 && offset >= 0) offset = (offset + 1) % 64;
+      if (job_arrived === 1'b1 && queue_empty === 1'b1 && offset >= 0) arrival_offsets[offset] = 1'b1;
+      if (round_start === 1'b1) begin
+        offset = 0;
+        lead_seen = 1'b1;
+        lead_took = job_start === 1'b1;
+        lead_slot = job_slot;
+        lead_rounds++;
+        if (lead_took) full_rounds++;
+      end
+    end else if (round_start === 1'b1) begin
+      lane_rounds++;
+      if (job_start === 1'b1 && !lead_seen)
+        bench_fail($sformatf("round check: lane %0d started a job of slot %0d before lane 0 ran a round", lane, job_slot));
+      else if (job_start === 1'b1 && !lead_took)
+        bench_fail($sformatf("round check: lane %0d started a job of slot %0d in a round where lane 0 ran empty", lane, job_slot));
+      else if (job_start === 1'b1 && job_slot != lead_slot)
+        bench_fail($sformatf("round check: lane %0d started a job of slot %0d in the round where lane 0 started slot %0d", lane,
+                             job_slot, lead_slot));
+      else if (job_start !== 1'b1 && lead_seen && lead_took)
+        bench_fail($sformatf("round check: lane 0 started a job of slot %0d and lane %0d ran empty in the same round", lead_slot,
+                             lane));
+    end
+  end
+
+endmodule
+
+bind fbcd_lane fbcd_round_check u_round_check (
+  .clk         (clk),
+  .rst         (rst),
+  .advance     (advance),
+  .round_start (round_start),
+  .job_arrived (assign_valid && assign_ready),
+  .queue_empty (!start_waiting),
+  .job_start   (round_start && u_recon.job_waiting),
+  .job_slot    (u_recon.job_slot)
+);
+
+// Bound into the fetch unit. Payload reads win the staging read port, so a payload read whose word
+// has arrived is refused only for a header read that has waited HEADER_WAIT_LIMIT cycles, the read
+// port's bound on a header read's wait.
+module fbcd_port_check (
+  input logic clk,
+  input logic rst,
+  input logic payload_want,
+  input logic payload_ready,
+  input logic header_want,
+  input logic header_ready
+);
+
+  import fbcd_tb_pkg::bench_fail;
+  import fbcd_grade_check_pkg::*;
+
+  localparam int HEADER_WAIT_LIMIT = 16;
+
+  int header_wait = 0;
+
+  initial port_bound = 1'b1;
+
+  always @(posedge clk) begin
+    if (rst !== 1'b0) begin
+      header_wait = 0;
+    end else begin
+      if (payload_want === 1'b1 && payload_ready !== 1'b1 && header_wait < HEADER_WAIT_LIMIT)
+        bench_fail($sformatf("port check: a payload read was refused with its word arrived, for a header read that had waited %0d cycles",
+                             header_wait));
+      if (payload_want === 1'b1 && payload_ready === 1'b1) payload_reads++;
+      if (header_want === 1'b1 && header_ready === 1'b1) header_reads++;
+      header_wait = header_want === 1'b1 && header_ready !== 1'b1 ? header_wait + 1 : 0;
+      if (header_wait > longest_header_wait) longest_header_wait = header_wait;
+    end
+  end
+
+endmodule
+
+bind fbcd_fetch fbcd_port_check u_port_check (
+  .clk           (clk),
+  .rst           (rst),
+  .payload_want  (pword_valid && pword_avail),
+  .payload_ready (pword_ready),
+  .header_want   (hword_valid && hword_avail),
+  .header_ready  (hword_ready)
+);
+
 module fbcd_grade_tb;
 
   import fbcd_tb_pkg::*;
@@ -1057,6 +1194,66 @@ module fbcd_grade_tb;
     $display("error_next_job: %0d tiles, %0d with an error on a quadrant's first word", tiles, errors);
   endtask
 
+  // (g) Short streams after idle gaps of 0 to 70 cycles. The round count runs on while the lanes
+  // are idle, so the first tile's jobs reach the lanes at a phase of the round that moves by a cycle
+  // from one stream to the next. Every quad is checked, and each tile after the first of a stream
+  // must return its first quad exactly 64 cycles after the tile before.
+  task automatic run_round_phase();
+    scene_t scene = '{40'he0_0000_0000, 40'hf0_0000_0000, 10'd8, 2'd1};
+    int streams = 71;
+    int length = 12;
+    void'(add_scene(scene, streams * length));
+    for (int t = 0; t < streams * length; t++) build_wide_tile(scene, t, 4'h0);
+    env.axi_latency_ns = 100.0;
+    push_scene(scene);
+    wait_idle("round_phase configuration");
+
+    for (int gap = 0; gap < streams; gap++) begin
+      int unsigned first = gap * length;
+      wait_cycles(gap);
+      first_return.delete();
+      mark_returns = 1'b1;
+      for (int k = 0; k < length; k++) push_quadrants(first + k);
+      wait_idle("round_phase stream");
+      mark_returns = 1'b0;
+      for (int k = 1; k < length; k++) begin
+        longint interval = first_return[first + k] - first_return[first + k - 1];
+        if (interval != 64)
+          bench_fail($sformatf("round_phase: after a gap of %0d cycles, tile %0d of the stream returned %0d cycles after the one before, not 64",
+                               gap, k, interval));
+      end
+    end
+
+    // arrivals around lane 0's round start, where the bench can see the rounds
+    if (fbcd_grade_check_pkg::lanes_bound != 4'h0) begin
+      bit [63:0] seen = fbcd_grade_check_pkg::arrival_offsets;
+      $display("round_phase: jobs reached lane 0's empty queue in %0d of the 64 advance cycles of its round", $countones(seen));
+      for (int p = -8; p <= 8; p++)
+        if (!seen[(p + 64) % 64])
+          bench_fail($sformatf("round_phase: no job reached lane 0's empty queue %0d advance cycles from its round start", p));
+    end
+    $display("round_phase: %0d streams of %0d tiles, each tile 64 cycles after the one before", streams, length);
+  endtask
+
+  // The checks bound into the design are absent where it is flattened, as for mutants.
+  function automatic void check_summary();
+    bit [3:0] lanes = fbcd_grade_check_pkg::lanes_bound;
+    if (lanes == 4'h0) begin
+      $display("round check: not bound, as the design has no lane instances");
+    end else begin
+      if (lanes != 4'hf) bench_fail($sformatf("round check: bound in lanes %b only", lanes));
+      if (fbcd_grade_check_pkg::lead_rounds == 0) bench_fail("round check: lane 0 ran no round");
+      $display("round check: %0d rounds of lane 0, %0d with a tile started in every lane, %0d starts of lanes 1 to 3 checked",
+               fbcd_grade_check_pkg::lead_rounds, fbcd_grade_check_pkg::full_rounds, fbcd_grade_check_pkg::lane_rounds);
+    end
+    if (!fbcd_grade_check_pkg::port_bound)
+      $display("port check: not bound, as the design has no fetch instance");
+    else
+      $display("port check: %0d payload and %0d header reads, a header read waited up to %0d cycles",
+               fbcd_grade_check_pkg::payload_reads, fbcd_grade_check_pkg::header_reads,
+               fbcd_grade_check_pkg::longest_header_wait);
+  endfunction
+
   // Run
 
   initial begin
@@ -1094,6 +1291,7 @@ module fbcd_grade_tb;
       "rate_wide": run_rate_wide();
       "rate_unequal": run_rate_unequal();
       "error_next_job": run_error_next_job();
+      "round_phase": run_round_phase();
       default: bench_fail({"unknown test ", test});
     endcase
 
@@ -1103,6 +1301,7 @@ module fbcd_grade_tb;
              requests_taken, requests_lost, quads_returned, error_quads, lenient_errors);
     $display("fbcd_grade_tb: %0d core and %0d fabric resets, %0d bursts, %0d tile fetches and %0d header lines in order, %0d clk cycles of %0.3f ns",
              core_resets, fabric_resets, env.burst_log.size(), fetches_checked, header_reads, cycle, period_ns);
+    check_summary();
     $display("BENCH PASS");
     $finish;
   end
