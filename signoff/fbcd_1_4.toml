@@ -183,7 +183,7 @@ fails = "bench"
 top = "fbcd_grade_tb"
 files = ["build/fbcd_1_4/src/tb/fbcd_ref_pkg.sv", "build/fbcd_1_4/src/tb/fbcd_tb_pkg.sv",
          "build/fbcd_1_4/src/tb/fbcd_axi_memory.sv", "build/fbcd_1_4/src/tb/fbcd_axi_monitor.sv",
-         "tests/grade/fbcd_grade_tb.sv"]
+         "tests/grade/fbcd_grade_tb.sv", "tests/grade/fbcd_1_4_checks.sv"]
 plusargs = ["+test=core_reset_inflight", "+test=header_fill_job_start", "+test=resets_midtile",
             "+test=error_next_job", "+test=rate_wide", "+test=rate_unequal", "+test=round_phase",
             "+test=rate_unequal +period_ns=1.053", "+test=rate_wide +period_ns=1.042"]
