@@ -310,6 +310,19 @@ give the cause and the fix of each run that decided something.
      - \-
      - \-
      - `Two simulators <r27_two_simulators.rst>`_
+   * - r30
+     - 50070de
+     - release 1.4 in release 1.2's outline with 51 spare groups: placement,
+       clock tree, global routing, detailed routing, ECO (no change), GDS;
+       whole sign-off in the project's build, 29 passed, record failed (no
+       row yet)
+     - +48.4 / +361.8
+     - 0
+     - +19.5 (FF)
+     - 0
+     - 0
+     - 9,672.0
+     - `Release 1.4 layout <r30_layout_1_4.rst>`_
 
 The checks that the project writes were each seen to fail once on a bad
 input: `Checks seen to fail <checks_on_bad_inputs.rst>`_.
