@@ -310,6 +310,19 @@ give the cause and the fix of each run that decided something.
      - \-
      - \-
      - `Two simulators <r27_two_simulators.rst>`_
+   * - r28
+     - 31eb131
+     - rate runner on release 1.3, four tests at 850 to 1,000 MHz in 5 and
+       10 MHz steps, seeds 1 to 16, and a cycle trace of ``rate_unequal``
+       seed 1 at 950 MHz: short at 930 to 995 MHz from tiles split over two
+       rounds
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Trigger of release 1.3's shortfall <r28_trigger_1_3.rst>`_
    * - r30
      - 50070de
      - release 1.4 in release 1.2's outline with 51 spare groups: placement,

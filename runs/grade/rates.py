@@ -52,6 +52,23 @@ GRADE_BENCH = "tests/grade/fbcd_grade_tb.sv"
 STRESS_TESTS = ["rate_wide", "rate_unequal"]
 STRESS_TIMEOUT_S = 600
 
+# The memory model's latency is set by a second bound module, which also
+# reports the value in force at the first read burst. The first beat must
+# then follow that burst by the latency plus one to two aclk cycles.
+LATENCY_MODULE = "runs/grade/rate_latency.sv"
+BENCH_LATENCY_NS = 100.0
+LATENCY_LINE = re.compile(r"^rate_latency: first read burst at (\S+) ns, memory latency (\S+) ns$")
+EDGE_SLACK_NS = 0.05
+
+# Verilator builds as the sign-off command builds benches
+VERILATOR = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+             "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL", "-DUNIT_DELAY=",
+             "--x-initial", "unique", "--x-assign", "unique", "-MAKEFLAGS", "OPT_FAST=-O1", "-MAKEFLAGS",
+             "OPT_GLOBAL=-O1"]
+VERILATOR_BUILD_JOBS = 4
+VERILATOR_BUILD_TIMEOUT_S = 1800
+VERILATOR_STACK_BYTES = 1000000000
+
 # fields of the probe's core-clock line
 CORE_FIELDS = ["cycle", "pixels", "advance", "hold", "idle", "alloc", "release", "written", "fabric", "commands",
                "job_state", "tile_fits", "job_valid", "issue_active", "line_blocked", "hdr_state", "queue",
@@ -115,6 +132,9 @@ def read_log(test, log_path, returncode):
         raise StudyError(f"{log_path}: the simulator exited with {returncode}")
     if any("[ProcAssertFail]" in line or "Assertion failed" in line for line in lines):
         raise StudyError(f"{log_path}: an assertion failed")
+    stops = [line for line in lines if re.search(r"%(Error|Fatal)\b", line)]
+    if stops:
+        raise StudyError(f"{log_path}: the simulation reported {stops[0].strip()!r}")
     window = None
     figure = None
     for line in lines:
@@ -177,6 +197,33 @@ def read_trace(trace_path):
     return core, fabric, marks, tiles, reads
 
 
+def check_latency(log_path, trace_path, fabric, latency_ns):
+    reported = None
+    for line in Path(log_path).read_text().splitlines():
+        match = LATENCY_LINE.match(line)
+        if match:
+            reported = float(match.group(2))
+            break
+    if reported is None:
+        raise StudyError(f"{log_path}: no line of the latency module at the first read burst")
+    if abs(reported - latency_ns) > 0.001:
+        raise StudyError(f"{log_path}: the memory latency was {reported:g} ns at the first read burst, "
+                         f"not {latency_ns:g} ns")
+
+    # first beat against the first burst, from the probe's aclk lines
+    issued = next((row for row in fabric if row[2]), None)
+    beat = next((row for row in fabric if row[1] and issued is not None and row[5] > issued[5]), None)
+    if issued is None or beat is None:
+        raise StudyError(f"{trace_path}: no read burst or no beat after it")
+    aclk_ns = 1000.0 / FABRIC_MHZ
+    gap = beat[5] - issued[5]
+    low = latency_ns + aclk_ns - EDGE_SLACK_NS
+    high = latency_ns + 2 * aclk_ns + EDGE_SLACK_NS
+    if not low <= gap <= high:
+        raise StudyError(f"{trace_path}: the first beat came {gap:.3f} ns after the first read burst, outside "
+                         f"{low:.3f} to {high:.3f} ns for a memory latency of {latency_ns:g} ns")
+
+
 def ring_gap(ahead, behind):
     return (ahead - behind) % 256
 
@@ -185,10 +232,14 @@ def share(count, total):
     return count / total if total else float("nan")
 
 
-def analyse(test, mhz, period, log_path, trace_path, returncode, seconds):
+def analyse(test, mhz, period, log_path, trace_path, returncode, seconds, latency_ns=None):
+    """Figures of one run. With latency_ns (the stress runs) the memory latency is checked as well, and the
+    longest allocation to valid of every tile in the run is added."""
     window, figure, verdict = read_log(test, log_path, returncode)
     first, last, cycles = window[:3]
     core, fabric, marks, tiles, reads = read_trace(trace_path)
+    if latency_ns is not None:
+        check_latency(log_path, trace_path, fabric, latency_ns)
 
     # the bench's window, found in the probe's marks of the last configuration
     epoch = max(key[0] for key in marks)
@@ -407,7 +458,7 @@ def analyse(test, mhz, period, log_path, trace_path, returncode, seconds):
     commands_full = sum(1 for count, active in zip(column["commands"], column["issue_active"])
                         if count == COMMAND_ENTRIES and active)
     mean = statistics.fmean
-    return {
+    result = {
         "test": test,
         "clk_mhz": mhz,
         "period_ns": period,
@@ -484,6 +535,10 @@ def analyse(test, mhz, period, log_path, trace_path, returncode, seconds):
         "needed_max": max(needed),
         "seconds": seconds,
     }
+    if latency_ns is not None:
+        result["memory_latency_ns"] = latency_ns
+        result["alloc_valid_run_max"] = max(valid - allocated for _, _, allocated, valid in tiles)
+    return result
 
 
 def budget(mhz):
@@ -541,39 +596,53 @@ def judged(run):
     return run["verdict"] in ("pass", "rate", "unsteady")
 
 
-def write_stress_table(results, clocks, tests, path, command):
+def write_stress_table(results, latencies, clocks, tests, path, command):
+    """A summary row for each clock and test, and latency when the run sweeps it, then a row for each run."""
+    swept = latencies != [None]
     summary = ["clk_mhz", "test", "seeds", "short", "short_seeds", "failed", "failed_seeds", "least_mpixel_per_s",
                "least_pixels_per_cycle", "most_cycles_lost", "holds_not_arrived", "holds_job_start", "holds_mid_job",
-               "least_fourth_slack"]
+               "least_fourth_slack", "most_alloc_valid", "most_alloc_valid_run"]
     columns = ["clk_mhz", "test", "seed", "verdict", "bench_figure", "pixels_per_cycle", "cycles", "cycles_lost",
                "hold_cycles_by_lane", "holds_not_arrived", "holds_job_start", "holds_mid_job",
-               "fourth_slack_cycles_min", "r_share", "bursts_max", "ring_max", "seconds", "message"]
-    formats = {"bench_figure": "{:.1f}", "pixels_per_cycle": "{:.4f}", "r_share": "{:.4f}", "seconds": "{:.1f}"}
+               "fourth_slack_cycles_min", "r_share", "bursts_max", "ring_max", "seconds", "message", "latency_max",
+               "alloc_valid_run_max"]
+    if swept:
+        summary.insert(0, "memory_latency_ns")
+        columns.insert(0, "memory_latency_ns")
+    formats = {"bench_figure": "{:.1f}", "pixels_per_cycle": "{:.4f}", "r_share": "{:.4f}", "seconds": "{:.1f}",
+               "memory_latency_ns": "{:g}"}
     with open(path, "w") as table:
         table.write(f"# Generated by {SCRIPT} ({command}); rate runs on stress tiles over the bench's own window, "
                     "runs that fall short of four pixels a cycle or fail, and the lanes' hold cycles by cause summed "
-                    "over the seeds, aclk 600 MHz\n")
+                    "over the seeds, aclk 600 MHz; most_alloc_valid is the longest clk cycles from a tile's "
+                    "allocation to its slot turning valid over the window's tiles, most_alloc_valid_run over every "
+                    "tile of the run\n")
         table.write("\t".join(summary) + "\n")
-        for mhz, _ in clocks:
-            for test in tests:
-                runs = [result for result in results if result["clk_mhz"] == mhz and result["test"] == test]
-                good = [result for result in runs if judged(result)]
-                short = [result for result in good if result["verdict"] != "pass"]
-                failed = [result for result in runs if not judged(result)]
-                cells = [mhz, test, len(runs), len(short),
-                         ",".join(str(result["seed"]) for result in short) or "-", len(failed),
-                         ",".join(str(result["seed"]) for result in failed) or "-"]
-                if good:
-                    cells += [f"{min(result['bench_figure'] for result in good):.1f}",
-                              f"{min(result['pixels_per_cycle'] for result in good):.4f}",
-                              max(result["cycles"] - result["pixels"] // 4 for result in good),
-                              sum(result["holds_not_arrived"] for result in good),
-                              sum(result["holds_job_start"] for result in good),
-                              sum(result["holds_mid_job"] for result in good),
-                              min(result["fourth_slack_cycles_min"] for result in good)]
-                else:
-                    cells += ["-"] * 7
-                table.write("\t".join(str(cell) for cell in cells) + "\n")
+        for latency in latencies:
+            for mhz, _ in clocks:
+                for test in tests:
+                    runs = [result for result in results if result["clk_mhz"] == mhz and result["test"] == test
+                            and (not swept or result["memory_latency_ns"] == latency)]
+                    good = [result for result in runs if judged(result)]
+                    short = [result for result in good if result["verdict"] != "pass"]
+                    failed = [result for result in runs if not judged(result)]
+                    cells = [f"{latency:g}"] if swept else []
+                    cells += [mhz, test, len(runs), len(short),
+                              ",".join(str(result["seed"]) for result in short) or "-", len(failed),
+                              ",".join(str(result["seed"]) for result in failed) or "-"]
+                    if good:
+                        cells += [f"{min(result['bench_figure'] for result in good):.1f}",
+                                  f"{min(result['pixels_per_cycle'] for result in good):.4f}",
+                                  max(result["cycles"] - result["pixels"] // 4 for result in good),
+                                  sum(result["holds_not_arrived"] for result in good),
+                                  sum(result["holds_job_start"] for result in good),
+                                  sum(result["holds_mid_job"] for result in good),
+                                  min(result["fourth_slack_cycles_min"] for result in good),
+                                  max(result["latency_max"] for result in good),
+                                  max(result["alloc_valid_run_max"] for result in good)]
+                    else:
+                        cells += ["-"] * 9
+                    table.write("\t".join(str(cell) for cell in cells) + "\n")
         table.write("\n# Every run\n")
         table.write("\t".join(columns) + "\n")
         for result in results:
@@ -667,22 +736,48 @@ def write_summary(results, clocks, path, command):
     Path(path).write_text("\n".join(text))
 
 
+def seed_range(text):
+    try:
+        first_seed, last_seed = (int(value) for value in text.split("-"))
+    except ValueError:
+        raise StudyError(f"--seeds {text}: expected FIRST-LAST")
+    return list(range(first_seed, last_seed + 1))
+
+
+def build_verilator(top, files, includes, folder):
+    """One Verilator program for a bench top, built in its own folder. A failed build is a StudyError."""
+    folder.mkdir(parents=True, exist_ok=True)
+    log_path = folder / "build.log"
+    command_line = (VERILATOR + ["-j", str(VERILATOR_BUILD_JOBS), "--top-module", top, "--Mdir", str(folder / "obj"),
+                                 "-o", "bench"] + includes + files)
+    returncode, seconds = simulate(command_line, log_path, VERILATOR_BUILD_TIMEOUT_S)
+    program = folder / "obj" / "bench"
+    if returncode != 0 or not program.is_file():
+        errors = [line for line in log_path.read_text(errors="replace").splitlines() if line.startswith("%Error")]
+        raise StudyError(f"Verilator did not build {top} (exit {returncode}): "
+                         f"{errors[0] if errors else 'see ' + str(log_path)}")
+    print(f"built {top} with Verilator in {seconds:.0f} s", flush=True)
+    return program
+
+
 def stress(args, clocks, design, build, command):
     tests = args.stress.split(",")
     unknown = [test for test in tests if test not in STRESS_TESTS + TESTS]
     if unknown or not tests:
         raise StudyError(f"--stress {args.stress}: expected some of {','.join(STRESS_TESTS + TESTS)}")
-    seeds = [1]
-    if args.seeds:
+    seeds = seed_range(args.seeds) if args.seeds else [1]
+    latencies = [None]
+    if args.latency:
         try:
-            first_seed, last_seed = (int(value) for value in args.seeds.split("-"))
+            latencies = [float(value) for value in args.latency.split(",")]
         except ValueError:
-            raise StudyError(f"--seeds {args.seeds}: expected FIRST-LAST")
-        seeds = list(range(first_seed, last_seed + 1))
+            raise StudyError(f"--latency {args.latency}: expected NS,...")
+        if any(value <= 0 for value in latencies):
+            raise StudyError(f"--latency {args.latency}: every latency must be positive")
 
     # The grade's bench takes the main bench's packages and models, not its top.
     bench = design["bench"]
-    grade_files = [name for name in bench["files"] if Path(name).name != "fbcd_tb.sv"] + [GRADE_BENCH]
+    grade_files = [name for name in bench["files"] if Path(name).name != "fbcd_tb.sv"] + [args.grade_bench]
     benches = {test: (GRADE_TOP, grade_files) if test in STRESS_TESTS else (bench["top"], bench["files"])
                for test in tests}
 
@@ -690,16 +785,26 @@ def stress(args, clocks, design, build, command):
         result = subprocess.run(["make", "--no-print-directory", args.sources], cwd=ROOT)
         if result.returncode != 0:
             raise StudyError(f"make {args.sources} failed")
-    needed = design["files"] + [name for _, files in benches.values() for name in files] + [args.probe]
+    needed = (design["files"] + [name for _, files in benches.values() for name in files] + [args.probe, LATENCY_MODULE])
     missing = sorted({name for name in needed if not (ROOT / name).is_file()})
     if missing:
         raise StudyError(f"missing sources: {' '.join(missing)}")
     simulator, models = (None, None) if args.reuse else stress_settings()
     includes = [f"-I{folder}" for folder in bench.get("inc", [])]
 
+    # Verilator: each top once, before any run
+    programs = {}
+    if args.simulator == "verilator" and not args.reuse:
+        files_of = dict(benches[test] for test in tests)
+        with concurrent.futures.ThreadPoolExecutor(max_workers=len(files_of)) as pool:
+            built = pool.map(lambda top: build_verilator(top, models + design["files"] + files_of[top]
+                                                         + [args.probe, LATENCY_MODULE], includes,
+                                                         build / f"verilator_{top}"), list(files_of))
+            programs = dict(zip(files_of, built))
+
     # A run that cannot be judged is kept as a failed row with its reason.
-    def run(test, mhz, period, seed):
-        name = f"{test}_{mhz}_s{seed}"
+    def run(test, mhz, period, seed, latency):
+        name = f"{test}_{mhz}_s{seed}" + ("" if latency is None else f"_l{latency:g}")
         log_path = build / f"{name}.log"
         trace_path = build / f"{name}.trace"
         timing = build / f"{name}.seconds"
@@ -713,20 +818,32 @@ def stress(args, clocks, design, build, command):
             else:
                 top, files = benches[test]
                 plusargs = [f"+test={test}", f"+period_ns={period:.3f}", f"+rate_trace={trace_path}", f"+seed={seed}"]
-                command_line = (simulator + ["--top", top, "--seed", "1"] + includes + models + design["files"] + files
-                                + [args.probe] + plusargs)
-                returncode, seconds = simulate(command_line, log_path, STRESS_TIMEOUT_S)
+                if latency is not None:
+                    plusargs.append(f"+axi_latency_ns={latency:g}")
+                if args.no_order_check and test in STRESS_TESTS:
+                    plusargs.append("+check_order=0")
+                trace_path.unlink(missing_ok=True)
+                if programs:
+                    command_line = (["prlimit", f"--stack={VERILATOR_STACK_BYTES}", str(programs[top]),
+                                     "+verilator+seed+1"] + plusargs)
+                    returncode, seconds = simulate(command_line, log_path, STRESS_TIMEOUT_S)
+                else:
+                    command_line = (simulator + ["--top", top, "--seed", "1"] + includes + models + design["files"]
+                                    + files + [args.probe, LATENCY_MODULE] + plusargs)
+                    returncode, seconds = simulate(command_line, log_path, STRESS_TIMEOUT_S)
                 timing.write_text(f"{returncode} {seconds:.2f}\n")
             if returncode == -1:
                 raise StudyError(f"{log_path}: the simulation was stopped after {STRESS_TIMEOUT_S} s")
-            result = analyse(test, mhz, period, log_path, trace_path, returncode, seconds)
+            result = analyse(test, mhz, period, log_path, trace_path, returncode, seconds,
+                             BENCH_LATENCY_NS if latency is None else latency)
         except Exception as error:
             lines = log_path.read_text(errors="replace").splitlines() if log_path.is_file() else []
             fails = [line for line in lines if line.startswith("BENCH FAIL")]
             result = {"test": test, "clk_mhz": mhz, "period_ns": period, "verdict": "fail" if fails else "error",
                       "message": fails[-1] if fails else str(error), "seconds": seconds}
         result["seed"] = seed
-        line = f"{test} at {mhz} MHz, seed {seed}: "
+        result["memory_latency_ns"] = BENCH_LATENCY_NS if latency is None else latency
+        line = f"{test} at {mhz} MHz" + ("" if latency is None else f", latency {latency:g} ns") + f", seed {seed}: "
         if judged(result):
             line += (f"{result['bench_figure']:,.1f} Mpixel/s, {result['pixels_per_cycle']:.3f} pixels a cycle, holds "
                      f"{result['holds_not_arrived']} / {result['holds_job_start']} / {result['holds_mid_job']}, "
@@ -736,10 +853,11 @@ def stress(args, clocks, design, build, command):
         print(line, flush=True)
         return result
 
-    cases = [(test, mhz, period, seed) for mhz, period in clocks for test in tests for seed in seeds]
+    cases = [(test, mhz, period, seed, latency) for latency in latencies for mhz, period in clocks for test in tests
+             for seed in seeds]
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(lambda case: run(*case), cases))
-    write_stress_table(results, clocks, tests, ROOT / args.stress_table, command)
+    write_stress_table(results, latencies, clocks, tests, ROOT / args.stress_table, command)
     print(f"wrote {args.stress_table}")
     failed = [result for result in results if not judged(result)]
     if failed:
@@ -766,7 +884,20 @@ def main():
                         help="run the grade bench's rate runs on stress tiles (rate_wide,rate_unequal, and workload or "
                         "wholetile of the main bench beside them) for --seeds and --clocks, with the simulator from SIM")
     parser.add_argument("--stress-table", default="runs/grade/stress_1000.tsv")
+    parser.add_argument("--latency", help="memory latencies of the bench's AXI model in ns, as NS,..., for --stress "
+                        f"(default: the bench's own {BENCH_LATENCY_NS:g} ns)")
+    parser.add_argument("--simulator", choices=["sim", "verilator"], default="sim",
+                        help="with --stress: the simulator from SIM (sim), or Verilator, which builds each bench top "
+                        "once and runs its program for each case")
+    parser.add_argument("--grade-bench", default=GRADE_BENCH,
+                        help="with --stress: the grade bench's file, such as a copy of a given commit's")
+    parser.add_argument("--no-order-check", action="store_true",
+                        help="with --stress: run the grade bench with +check_order=0, for RTL that fetches a tile's "
+                        "quadrants one after another")
     args = parser.parse_args()
+    if args.stress is None and (args.latency or args.simulator != "sim" or args.no_order_check
+                                or args.grade_bench != GRADE_BENCH):
+        raise StudyError("--latency, --simulator, --grade-bench and --no-order-check apply to --stress runs only")
     if args.interleaved:
         global INTERLEAVED
         INTERLEAVED = True
