@@ -140,3 +140,60 @@ because it follows the phase of the fetch's latency against the round count,
 as the trace shows. At 850 to 905, 920, 925, 980 and 1,000 MHz every run
 holds. The 910 and 915 MHz cells are the one-cycle hold of seed 6 described
 above.
+
+Memory latency
+--------------
+
+With ``--latency`` the rate runner sets the memory latency of both benches'
+AXI models (``runs/grade/rate_latency.sv``, which checks the first beat's
+time against it). At 1,000 and 850 MHz it ran latencies of 60 to 160 ns in
+20 ns steps with seeds 1 to 16 on release 1.2's RTL (the order check of the
+grade bench off, since 1.2 fetches quadrants one after another) and on
+release 1.3's. The sign-off benches keep their own 100 ns. Cells give the
+least pixels a cycle and the number of seeds short.
+
+Release 1.2 (``runs/grade/latency_1_2.tsv``):
+
+=========  ========  ================  ================  ================  ================
+clk (MHz)  Latency   ``rate_wide``     ``rate_unequal``  workload          wholetile
+=========  ========  ================  ================  ================  ================
+850        60 ns     3.9999, 2 short   3.9995, 5 short   4.000             4.000
+850        80 ns     4.000             3.9983, 16 short  4.000             4.000
+850        100 ns    4.000             3.973, 16 short   4.000             4.000
+850        120 ns    3.986, 16 short   3.772, 16 short   3.979, 16 short   3.972, 16 short
+850        140 ns    3.397, 16 short   2.717, 16 short   3.391, 16 short   3.256, 16 short
+850        160 ns    3.031, 16 short   2.505, 16 short   3.024, 16 short   2.903, 16 short
+1000       60 ns     4.000             3.9984, 16 short  4.000             4.000
+1000       80 ns     4.000             3.961, 16 short   3.9997, 2 short   4.000
+1000       100 ns    3.964, 16 short   2.992, 16 short   3.938, 16 short   3.928, 16 short
+1000       120 ns    3.338, 16 short   2.675, 16 short   3.336, 16 short   3.201, 16 short
+1000       140 ns    2.928, 16 short   2.410, 16 short   2.923, 16 short   2.807, 16 short
+1000       160 ns    2.606, 16 short   2.213, 16 short   2.344, 16 short   2.337, 16 short
+=========  ========  ================  ================  ================  ================
+
+Release 1.3 (``runs/grade/latency_1_3.tsv``):
+
+=========  ========  ================  ================  ================  ================
+clk (MHz)  Latency   ``rate_wide``     ``rate_unequal``  workload          wholetile
+=========  ========  ================  ================  ================  ================
+850        60 ns     4.000             4.000             4.000             4.000
+850        80 ns     4.000             4.000             4.000             4.000
+850        100 ns    4.000             4.000             4.000             4.000
+850        120 ns    3.498, 16 short   4.000             3.584, 16 short   3.547, 16 short
+850        140 ns    4.000             3.9920, 16 short  4.000             4.000
+850        160 ns    3.9972, 16 short  3.958, 16 short   4.000             4.000
+1000       60 ns     4.000             4.000             4.000             4.000
+1000       80 ns     4.000             4.000             4.000             4.000
+1000       100 ns    4.000             4.000             4.000             4.000
+1000       120 ns    4.000             3.986, 16 short   4.000             4.000
+1000       140 ns    3.830, 16 short   3.877, 16 short   3.939, 16 short   3.854, 16 short
+1000       160 ns    2.701, 16 short   2.692, 16 short   3.634, 16 short   3.589, 16 short
+=========  ========  ================  ================  ================  ================
+
+At 1,000 MHz release 1.3 holds four pixels a cycle on all four tests up to
+100 ns, and release 1.2 only up to 60 ns, where ``rate_unequal`` still
+falls short. At 850 MHz release 1.3 holds up to 100 ns, but at 120 ns every
+seed of ``rate_wide``, ``workload`` and ``wholetile`` falls short and at 140
+ns they hold again, which is the split of the trace at another phase: a
+longer latency moves the first job's arrival against the round count just
+as a clock does.
