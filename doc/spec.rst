@@ -945,7 +945,7 @@ The change adds one flop and a gate for each lane's start enable in the
 dispatcher and lanes, and a 5-bit wait counter in the read port, less the
 port's priority flop, about 4 um2 in all. The start enables come from flops,
 so they add no logic level to the round start path. Release 1.4's synthesis
-at the grade's constraints has 7,657.7 um2 of cells against the grade's
+at the grade's constraints has 7,635.3 um2 of cells against the grade's
 7,660.6 um2 (run r29), and its starting utilization stays under the grade's
 68.5% ceiling. The spare cells of the next section are placed after global
 placement and count in the placed density, not in the starting utilization.

@@ -191,8 +191,8 @@ clk (MHz)  Latency   ``rate_wide``     ``rate_unequal``  workload          whole
 =========  ========  ================  ================  ================  ================
 
 At 1,000 MHz release 1.3 holds four pixels a cycle on all four tests up to
-100 ns, and release 1.2 only up to 60 ns, where ``rate_unequal`` still
-falls short. At 850 MHz release 1.3 holds up to 100 ns, but at 120 ns every
+100 ns. Release 1.2, which is not sold for 1,000 MHz, holds ``workload``
+and ``wholetile`` there up to 60 ns and ``rate_unequal`` at no latency. At 850 MHz release 1.3 holds up to 100 ns, but at 120 ns every
 seed of ``rate_wide``, ``workload`` and ``wholetile`` falls short and at 140
 ns they hold again, which is the split of the trace at another phase: a
 longer latency moves the first job's arrival against the round count just

@@ -13,7 +13,7 @@ it through routing, the scripted ECO stage and the GDS. A whole
 Placement and global routing
 ----------------------------
 
-Synthesis gave 7,657.7 um2 of cells before scan against the grade's
+Synthesis gave 7,635.3 um2 of cells before scan against the grade's
 7,660.6 um2, so the change costs no area that synthesis can see. The scan
 netlist starts at 67.01% utilization against the 68.5% ceiling (67.15% for
 release 1.3). The flow added 51 spare groups, 765 cells and 78.1 um2, and
