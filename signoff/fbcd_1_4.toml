@@ -174,7 +174,8 @@ fails = "bench"
 
 # The grade's own bench: a core reset with bursts in flight, a header fill at
 # a job start, resets in an interleaved tile, payload errors on a lane's next
-# job, the phase of a tile's jobs against the lanes' rounds, and the two rate
+# job, the phase of a tile's jobs against the lanes' rounds, header line
+# reads at dense job starts (header_port), and the two rate
 # runs on stress tiles at the grade's clock and at 950 and 960 MHz. The
 # command runs an extra bench in every run but a release, which rests on the
 # locked bench and the rate runner's tables.
@@ -186,4 +187,4 @@ files = ["build/fbcd_1_4/src/tb/fbcd_ref_pkg.sv", "build/fbcd_1_4/src/tb/fbcd_tb
          "tests/grade/fbcd_grade_tb.sv", "tests/grade/fbcd_1_4_checks.sv"]
 plusargs = ["+test=core_reset_inflight", "+test=header_fill_job_start", "+test=resets_midtile",
             "+test=error_next_job", "+test=rate_wide", "+test=rate_unequal", "+test=round_phase",
-            "+test=rate_unequal +period_ns=1.053", "+test=rate_wide +period_ns=1.042"]
+            "+test=header_port", "+test=rate_unequal +period_ns=1.053", "+test=rate_wide +period_ns=1.042"]

@@ -1116,6 +1116,51 @@ module fbcd_grade_tb;
     $display("round_phase: %0d streams of %0d tiles, each tile 64 cycles after the one before", streams, length);
   endtask
 
+  // (h) Header line fills while dense quadrants decode. Each tile has two neighbouring quadrants of 17
+  // words, every width code at or near 8, whose lanes need a word every four cycles for the whole job,
+  // and two quadrants of one word. The dense pair moves on by a quadrant from tile to tile. The stream
+  // takes every other tile, so the lookups reach a new header line every fourth tile, and its words
+  // are read from staging while the lanes decode. Each tile after the first must return its first
+  // quad exactly 64 cycles after the tile before.
+  task automatic run_header_port();
+    scene_t scene = '{40'h68_0000_0000, 40'h78_0000_0000, 10'd17, 2'd2};
+    int tiles = 320;
+    int late = 0;
+    longint longest = 64;
+    void'(add_scene(scene, 2 * tiles));
+    for (int t = 0; t < tiles; t++) begin
+      int lengths [4] = '{1, 1, 1, 1};
+      lengths[t % 4] = 17;
+      lengths[(t + 1) % 4] = 17;
+      build_tile(scene, 2 * t, lengths, lengths);
+    end
+    env.axi_latency_ns = 40.0;
+    push_scene(scene);
+    wait_idle("header_port configuration");
+
+    first_return.delete();
+    mark_returns = 1'b1;
+    for (int t = 0; t < tiles; t++) begin
+      while (request_queue.size() > 64) @(negedge clk);
+      push_quadrants(2 * t);
+    end
+    wait_idle("header_port");
+    mark_returns = 1'b0;
+
+    for (int t = 1; t < tiles; t++) begin
+      longint interval = first_return[2 * t] - first_return[2 * t - 2];
+      if (interval != 64) late++;
+      if (interval > longest) longest = interval;
+      if (interval != 64 && verbose)
+        $display("header_port: tile %0d returned %0d cycles after the one before", 2 * t, interval);
+    end
+    $display("header_port: %0d tiles over %0d header lines, %0d returned other than 64 cycles after the one before, up to %0d",
+             tiles, header_reads, late, longest);
+    if (late > 0)
+      bench_fail($sformatf("header_port: %0d of %0d tiles returned other than 64 cycles after the one before, up to %0d",
+                           late, tiles - 1, longest));
+  endtask
+
   // The checks bound into the design are absent where it is flattened, as for mutants.
   function automatic void check_summary();
     bit [3:0] lanes = fbcd_grade_check_pkg::lanes_bound;
@@ -1173,6 +1218,7 @@ module fbcd_grade_tb;
       "rate_unequal": run_rate_unequal();
       "error_next_job": run_error_next_job();
       "round_phase": run_round_phase();
+      "header_port": run_header_port();
       default: bench_fail({"unknown test ", test});
     endcase
 
