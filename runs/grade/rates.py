@@ -407,13 +407,18 @@ def analyse(test, mhz, period, log_path, trace_path, returncode, seconds, latenc
             if fourth not in alloc_word or core[fourth][pointers[2]] != JOB_RESERVE:
                 raise StudyError(f"{trace_path}: the reservation at cycle {cycle} does not last four cycles")
             reservations.append((cycle, alloc_word[fourth]))
-    lane3_starts = [cycle for cycle in defined if core[cycle][pointers[3]] & 8]
+    # A lane 3 start before the next reservation has no tile of its own and
+    # is passed over. Release 1.4 starts a lane's job only in a round in which
+    # lane 0 took one, which the probe's job_start does not see, so such marks
+    # occur there. Earlier releases show none, and their matching is unchanged.
+    lane3_starts = iter(cycle for cycle in defined if core[cycle][pointers[3]] & 8)
     leads = []
     arrival_cycle = iter(defined)
     arrived_at = None
-    for (reserved_at, word), started in zip(reservations, lane3_starts):
-        if started <= reserved_at:
-            raise StudyError(f"{trace_path}: lane 3 started a job at {started} before its tile was reserved at {reserved_at}")
+    for reserved_at, word in reservations:
+        started = next((cycle for cycle in lane3_starts if cycle > reserved_at), None)
+        if started is None:
+            break
         while arrived_at is None or written_word[arrived_at] <= word:
             arrived_at = next(arrival_cycle, None)
             if arrived_at is None:
