@@ -6,7 +6,8 @@ frozen design of the specification, at an 850 MHz core clock in an outline
 of 24,568 um2. Release 1.1 adds one configuration register to it as a
 functional ECO on 1.0's routed database. Release 1.2 lays 1.1 out again in
 an outline of 19,106 um2, and release 1.3 closes 1.2's outline at a
-1,000 MHz core clock.
+1,000 MHz core clock. Release 1.4 is 1.3 with its rate held at every clock
+from 850 to 1,000 MHz and with spare cells for metal-only fixes.
 
 =======  =======  ===========  ==========  ==========================  =============================
 Release  Commit   Release run  Record run  Rebuilt by                  Sign-off configuration
@@ -15,6 +16,7 @@ Release  Commit   Release run  Record run  Rebuilt by                  Sign-off 
 1.1      bf795ea  r17          r16         ``make signoff``            ``signoff/fbcd_1_1.toml``
 1.2      bacd62e  r21          r20         ``make signoff-compact``    ``signoff/fbcd_compact.toml``
 1.3      71e5e19  r26          r25         ``make signoff-1000``       ``signoff/fbcd_1000.toml``
+1.4      130edfc  r32          r31         ``make signoff-1.4``        ``signoff/fbcd_1_4.toml``
 =======  =======  ===========  ==========  ==========================  =============================
 
 A release is signed off only when the installed ``signoff`` command ends in
@@ -50,6 +52,7 @@ Release        Compare points resting on random cycles
 1.0 and 1.1    one (``u_req.head[3]``)
 1.2            three (``u_req.head[0]``, ``[7]`` and ``[8]``)
 1.3            four (the unpackers' ``next_error``)
+1.4            two (``u_req.head[5]`` and ``[8]``)
 =============  ============================================================
 
 Release 1.2 has three such points against one in 1.1, with the same
@@ -318,14 +321,32 @@ With ``--seeds`` the runner writes the seed tables
 
 Open in release 1.3:
 
-* Stress tiles (run r23). Tiles of unequal quadrant lengths fall short of
-  four pixels a cycle in 11 of 16 seeds at 950 MHz (3.624 at least) and at
-  940 and 960 MHz, and 2:1 tiles with wide top subblocks fall short at
-  960 MHz, where a tile outlives the eight tile-buffer slots' 512 cycles. Why
-  only some seeds and clocks fall into that state was not found, and no fix
-  was tried. At 850, 900 and 1,000 MHz every stress run holds. Under
-  Verilator, ``rate_unequal`` with seed 1 gives 3,999.5 Mpixel/s at 1.0 ns,
-  so the stress rate tests are run by the rate runner and not by sign-off.
+* Stress tiles and the workload (runs r23 and r28). Release 1.3 falls
+  short of four pixels a cycle at many clocks between 850 and 1,000 MHz:
+  ``rate_unequal`` at 930 and 940 to 970 MHz, ``rate_wide`` at 960, 965
+  and 985 MHz, and the main bench's own ``workload`` and ``wholetile`` in
+  every seed at 975 and 985 to 995 MHz, by about 11%. The cause, found in
+  run r28, is a tile whose four jobs start in two rounds: when lane 0's
+  first job misses lane 0's round start by a cycle, lanes 1 to 3 run ahead,
+  every later tile is split in the same way, and tiles then outlive the
+  eight tile-buffer slots' 512 cycles. Whether a run falls into that state
+  depends on the phase of the memory latency against the round count, so
+  it also happens at 850 MHz with a memory latency of 120 ns. At 850, 900
+  and 1,000 MHz with the specification's 100 ns every run holds. Release
+  1.4 fixes it.
+* A one-cycle hold at a job start (run r28). With alternating priority at
+  the staging read port, a header line read can refuse a lane's payload
+  read at the start of a job with wide top subblocks, and the lane holds
+  one cycle (``rate_unequal``, seed 6 at 910 and 915 MHz). Release 1.4
+  gives payload reads the port first.
+* The two simulators (run r27). The grade bench drew two random values in
+  one call, whose arguments the project's simulator evaluates left to right
+  and Verilator right to left, so ``rate_unequal`` saw other tiles under
+  Verilator and gave 3,999.5 Mpixel/s at 1.0 ns. The bench now draws each
+  value in a statement of its own. The design itself behaved the same in
+  both simulators. The locked main testbench has the same pattern in about
+  twenty places, so its runs see other stimulus in Verilator than in the
+  project's simulator, each run still checking its own results.
 * The rate probe cannot show a late word on release 1.3's RTL, since the
   dispatcher never asks for a word that has not arrived. Its hold causes
   therefore count late words as job-start holds.
@@ -336,3 +357,89 @@ Open in release 1.3:
   place) survives the locked testbench. It is caught only by the grade's own
   ``error_next_job``, which counts while a grade is closed but not at a
   release. The main testbench, which is locked, would need that test.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 130edfc, signed off in run r32, with run r31 as its
+record run. It is release 1.3 with two changes to the dispatcher and the
+staging read port, so that it holds four pixels a cycle at every core clock
+from 850 to 1,000 MHz, and with 51 groups of spare cells for metal-only
+fixes. Its function at the ports, outline, pins, grid and feed points are
+release 1.3's, so it drops into 1.2's slot.
+
+``make signoff-1.4 SIGNOFF_FLAGS="--release -j 8"`` on a clean clone of the
+release commit (run r32) ends in SIGNOFF PASS under the release bars (30
+passed), with the lock and record checks passing. The project's own checks
+(5 of 5) and the views check (within 0.57 ps) pass as well. In the same clone, ``make signoff-1.0``, ``make signoff`` (1.1), ``make
+signoff-compact`` (1.2) and ``make signoff-1000`` (1.3) again end in
+SIGNOFF PASS, with their record checks passing against runs r13, r16, r20
+and r25 (run r32).
+
+The RTL change (``eco/rtl_1_4.patch`` on top of the grade's patch, with
+the design file ``eco/design_1_4.json``) is in the specification's section
+on release 1.4. Lanes 1 and up start a job only in a round in which lane 0
+started one, so that a tile's four jobs always start in one round, and
+payload reads win the staging read port, with header reads taking it after
+waiting 16 cycles. Review cases W1 to W6 give what covers each fault of its
+plan. The cause it removes was found in run r28, and the change was
+simulated in run r29. The spare cells are in the specification's section of
+that name. Release 1.4 starts at 67.01% utilization against the grade's
+ceiling of 68.5%, and its layout is run r30. The README's picture shows its
+routed cells with the dispatcher and the spare groups marked.
+
+In the rate runner (run r29), release 1.4 holds four pixels a cycle on
+``rate_wide``, ``rate_unequal``, ``workload`` and ``wholetile`` at every
+clock from 850 to 1,000 MHz in 10 MHz steps with seeds 1 to 32, and at 850,
+900, 950 and 1,000 MHz with seeds 1 to 64, except ``rate_unequal`` at
+1,000 MHz: seed 25 of the first sweep and seeds 25, 33, 42, 48, 50, 54 and
+61 of the second fall one or two cycles short (3,999.8 to 3,999.9 Mpixel/s
+against 4,000). Its tiles take at most 506 cycles from allocation to valid,
+against 647 in release 1.3 and the slots' 512. At 1,000 MHz it holds all
+four tests with seeds 1 to 16 up to a memory latency of 100 ns, as release
+1.3 does, and at 850 MHz up to 120 ns, where release 1.3 falls short.
+Under Verilator it holds all four tests at 850, 900, 950 and 1,000 MHz with
+seeds 1 to 16.
+
+``make signoff-1.4`` builds release 1.4. It patches the grade's copy with
+``eco/rtl_1_4.patch`` into ``build/fbcd_1_4/src``, synthesizes it at the
+grade's constraints and lays it out with release 1.2's settings and the
+spare cells in ``build/fbcd_1_4``, then runs the sign-off command on
+``signoff/fbcd_1_4.toml``, the views and their check, the loop's slack and
+the project's own checks. ``make RELEASE=1.4 release-1.4-picture`` draws
+the routed cells with the dispatcher and the spare groups marked. The rate
+runner simulates it with::
+
+  python3 runs/grade/rates.py --design eco/design_1_4.json \
+      --sources release-1.4-sources --probe runs/grade/rate_probe_1000.sv \
+      --interleaved --stress
+
+Open in release 1.4:
+
+* ``rate_unequal`` at 1,000 MHz falls one or two cycles short in 7 of 64
+  seeds (run r29). A quadrant whose first chunk follows long chunks of the
+  quadrants before it arrives only a few cycles before its lane's round
+  starts, since unequal tiles take 85% of the read channel at that clock,
+  and a lane takes at most one staging read in three cycles, so a lane
+  whose job has wide top subblocks holds for a cycle. Release 1.3 holds the
+  same cycles. Removing them needs consecutive reads for one lane, or two
+  words of the next job read ahead, neither of which release 1.4 makes.
+
+* The rate runs on stress tiles are in the extra bench of ``fbcd_1_4``,
+  which sign-off runs in every run but a release. The release itself rests
+  on the locked bench and on the rate runner's tables (run r29).
+* One mutant survived release 1.4's sign-off: the top bit of the header
+  wait counter inverted, which lets header reads win the port at once. The
+  bench's port check saw it, but that check is bound into the lanes and
+  the fetch unit, and the mutants are run on a flattened copy. The grade
+  bench's ``header_port`` test, added after the release commit (ce44066),
+  catches it at the ports and joins the extra bench. The locked main
+  testbench does not catch it.
+* The mutant of release 1.3 that only the grade bench's ``error_next_job``
+  catches (the first word's error bit read from the wrong place) is still
+  missed by the locked main testbench on release 1.4.
+* The spare cells were not tried in a metal-only fix. The spare flops are
+  off the scan chains, so scan tests none of them, nor a fix that later
+  uses one.
+* With three or five lanes the whole-round rule was argued, not simulated:
+  the benches run four lanes.

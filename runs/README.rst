@@ -323,6 +323,18 @@ give the cause and the fix of each run that decided something.
      - \-
      - \-
      - `Trigger of release 1.3's shortfall <r28_trigger_1_3.rst>`_
+   * - r29
+     - 9db3494
+     - release 1.4's RTL in the rate runner: four tests at 850 to 1,000 MHz,
+       seeds 1 to 32 and 1 to 64, latency 60 to 160 ns; held at every clock
+       but ``rate_unequal`` at 1,000 MHz, 7 of 64 seeds 1 or 2 cycles short
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Release 1.4's RTL in simulation <r29_rtl_1_4.rst>`_
    * - r30
      - 50070de
      - release 1.4 in release 1.2's outline with 51 spare groups: placement,
@@ -336,6 +348,30 @@ give the cause and the fix of each run that decided something.
      - 0
      - 9,672.0
      - `Release 1.4 layout <r30_layout_1_4.rst>`_
+   * - r31
+     - 50070de
+     - ``make signoff-1.4 --record`` on a clean clone: SIGNOFF PASS (29
+       passed), own checks 5 of 5, views check within 0.57 ps
+     - +48.4 / +361.8
+     - 0
+     - +19.5 (FF)
+     - 0
+     - 0
+     - 9,672.0
+     - `Release 1.4 <r31_r32_release_1_4.rst>`_
+   * - r32
+     - 130edfc
+     - ``make signoff-1.4 --release`` on a clean clone of the release
+       commit: SIGNOFF PASS under the release bars (30 passed, lock and
+       record included); in the same clone the targets of 1.0 to 1.3 pass
+       with their record checks
+     - +48.4 / +361.8
+     - 0
+     - +19.5 (FF)
+     - 0
+     - 0
+     - 9,672.0
+     - `Release 1.4 <r31_r32_release_1_4.rst>`_
 
 The checks that the project writes were each seen to fail once on a bad
 input: `Checks seen to fail <checks_on_bad_inputs.rst>`_.

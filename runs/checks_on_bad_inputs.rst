@@ -132,6 +132,14 @@ Dump comparison                 a dump cut in the middle of line      exit 2, ``
                                 at a line boundary                    cut dump differs from the whole one
 Round trace reader              a trace whose last state line is      exit 2, ``cannot read`` with the line;
 (``read_rounds.py``)            cut short, a missing trace            exit 2, ``No such file or directory``
+Spare cells in the floorplan     a placed DEF with group 14 (the       FAIL ``spare count`` (missing groups:
+check (``check_floorplan.py``   dispatcher's) deleted; the good DEF   14) and ``spare spread`` (25.8 um, at most
+``--spares``)                   with a reach of 20 um                 25.0), exit 1; FAIL ``spare spread``
+                                                                      (24.0 um, at most 20.0), exit 1
+Release 1.4's round and port    release 1.3's RTL under release       FAIL in every run: ``lane 1 started a job``
+checks (grade bench)            1.4's extra bench                     ``of slot 0 in a round where lane 0 ran``
+                                                                      ``empty``; a payload read refused for a
+                                                                      header read that had waited 0 cycles
 ==============================  ====================================  ==========================================
 
 The four-state check cannot see X-optimism in an ``if``: with the reset of
