@@ -394,7 +394,9 @@ clock from 850 to 1,000 MHz in 10 MHz steps with seeds 1 to 32, and at 850,
 900, 950 and 1,000 MHz with seeds 1 to 64, except ``rate_unequal`` at
 1,000 MHz: seed 25 of the first sweep and seeds 25, 33, 42, 48, 50, 54 and
 61 of the second fall one or two cycles short (3,999.8 to 3,999.9 Mpixel/s
-against 4,000). Its tiles take at most 506 cycles from allocation to valid,
+against 4,000). Seeds 65 to 128, run once as held out, show the same at
+1,000 MHz in 14 of 64 seeds, by up to five cycles, and hold everywhere
+else. Its tiles take at most 506 cycles from allocation to valid,
 against 647 in release 1.3 and the slots' 512. At 1,000 MHz it holds all
 four tests with seeds 1 to 16 up to a memory latency of 100 ns, as release
 1.3 does, and at 850 MHz up to 120 ns, where release 1.3 falls short.

@@ -150,3 +150,26 @@ Verilator and runs it for each case. Release 1.4 held all four tests at
 runs (``runs/grade/accept_1_4_verilator.tsv``), as the grade bench now
 draws the same stimulus in both simulators (run r27).
 
+Held-out seeds
+--------------
+
+Seeds 65 to 128 were run once, after the RTL was final and after every
+table above, at 850, 900, 950 and 1,000 MHz (``runs/grade/held_out_1_4.tsv``).
+They hold every test at 850, 900 and 950 MHz. At 1,000 MHz ``rate_unequal``
+falls short in 14 of the 64 seeds (66, 68, 73, 81, 82, 83, 84, 91, 95, 98,
+104, 107, 118 and 122), by one to five cycles in the window (3,999.5 Mpixel/s
+at worst), with the worst tile at 509 cycles from allocation to valid; the
+other three tests hold. These are the same late first chunks as above.
+
+Not run or unchecked
+--------------------
+
+* The rate probe marks a lane's job start as a round start with a job
+  queued, which release 1.4 no longer starts unless lane 0 did. The runner
+  passes over such marks, so the held cycles at job start and the fourth
+  quadrant's lead in release 1.4's tables are approximate. The verdicts,
+  pixels a cycle and tile times are not affected.
+* The tables name the work copies of the RTL and a copy of the grade bench
+  from commit 1fdeddf with which they were made; the RTL is that of
+  ``eco/rtl_1_4.patch`` and the bench's rate tests are unchanged since.
+* Three and five lanes were not simulated.
