@@ -868,11 +868,11 @@ up to a round. At 950 MHz with seed 1 of ``rate_unequal`` the first tile
 split at cycle 193 and every tile after it stayed split, which took the time
 from allocation to valid from 504 to between 541 and 610 cycles. With eight
 slots a tile may take at most 512 cycles at four pixels a cycle, so the rate
-fell to 3.64 pixels a cycle. Whether the first job misses lane 0's start by
-a cycle depends only on the phase of the memory latency against the round
-count, which is why 925 and 975 MHz passed while 940 to 960 MHz failed. The
-probe's held cycles of release 1.3 were all in lanes 1 to 3, the lanes that
-ran ahead (run r28).
+fell to 3.64 pixels a cycle. Whether the first job misses lane 0's start by a cycle depends only on the
+phase of the memory latency against the round count, which is why the
+clocks that fail are scattered between 910 and 995 MHz, and why a longer
+memory latency can make 850 MHz fail too (run r28). The probe's held
+cycles of release 1.3 were all in lanes 1 to 3, the lanes that ran ahead.
 
 Whole rounds
 ~~~~~~~~~~~~
