@@ -13,7 +13,8 @@ to E5. The plan of the compact derivative (release 1.2) was reviewed in the
 same way, which added C1 to C4. The plan of the 1,000 MHz grade (release
 1.3) was reviewed in the same way, which added G1 to G6, and so was the
 change of release 1.4 (whole rounds and payload reads first), which added
-W1 to W6. Each row gives
+W1 to W6, and its later extent queue of 24 entries, which added W7 to W12.
+Each row gives
 the failing case, its severity,
 the fix and the test or run that covers it. Bench runs are named by their
 ``+test`` plusarg (see the testbench document).
@@ -441,3 +442,65 @@ the fix and the test or run that covers it. Bench runs are named by their
        placement and count in the placed density, which leaves about
        277 um2 under the 75% ceiling.
      - The floorplan check and the placed density of release 1.4 (run r30).
+   * - W7
+     - The plan said that 24 extents remove the wait without a latency
+       range. At 1,000 MHz and 120 ns the fetch of quadrant 3's first word
+       can take 173 cycles plus 8 to the job start, against the lead of about
+       181 that the lane queues allow, and four 32-word tiles with three
+       header lines in the ring leave 30 words, so the next tile still waits
+       for ring words.
+     - minor
+     - The specification now says that the change removes the extent wait
+       only, that the lane queues and the ring words still bound the lead,
+       and that a longer latency needs a deeper ring and lane queues. The
+       specification's memory latency is 100 ns.
+     - The rate runner's latency sweep of 60 to 160 ns at 1,000 MHz, seeds
+       1 to 16 (run r33).
+   * - W8
+     - If the jobs of tiles lost in a fabric reset reported their chunks done
+       after the handshake had cleared the queue, a new tile reserved at the
+       same ring words would have the same keys, and a stale report would
+       release its round before every lane had read it.
+     - none
+     - The case cannot occur. The ring drains in ``LOST`` as the lanes read
+       the lost words as errors, and the handshake clears the queue only
+       once it is empty, so every report reaches its own extent first. The
+       change of release 1.4 section now says so.
+     - The main bench's ``fabric_reset`` and ``resets`` runs and the grade
+       bench's ``resets_midtile`` on release 1.4's RTL.
+   * - W9
+     - With five lanes the lane queues can hold parts of five tiles, which
+       need 29 extents, so 24 makes a tile wait for extents again.
+     - minor
+     - The specification states that 24 is enough for three and four lanes,
+       and that with five the queue causes a wait, never a stop, since the
+       lanes keep releasing older extents.
+     - Argued in the specification. Five lanes were not built.
+   * - W10
+     - After a core reset alone the queue holds extents of jobs that the
+       reset removed. A header line reserved before the handshake would be
+       cleared by it, and the header cache would wait for it forever.
+     - none
+     - The case cannot occur, because nothing is reserved outside ``RUN``.
+       The specification now says so.
+     - The main bench's ``core_reset`` and ``resets`` runs, with a request
+       in the first cycle after each reset, and the grade bench's
+       ``core_reset_inflight``.
+   * - W11
+     - Before the first handshake the 5-bit extent pointers can hold 24 to
+       31, which index entries that the queue does not have, where every
+       code of the 16-entry queue was legal.
+     - minor
+     - The handshake clears the pointers before ``RUN``. An assertion holds
+       both pointers under 24 and the count at most 24 in ``RUN`` and
+       ``LOST``.
+     - The assertion in every run, and the main bench's ``resets`` runs
+       from a random two-state start under Verilator.
+   * - W12
+     - The 75% placed-density ceiling was not checked again with the larger
+       queue and the spare cells.
+     - minor
+     - The specification gives the scan netlist's figure (8,779.9 um2,
+       67.8%), and the placed density with the spares is read at global
+       placement.
+     - The floorplan check and the placed density of release 1.4 (run r34).

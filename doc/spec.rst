@@ -836,12 +836,13 @@ grew 9.1% from its scan netlist to routing, and the grade's first trial at
 68.53% of the core, and the ceiling is 68.5% (8,900 um2 of cells). The grade's scan netlist has 8,658 um2 of cells, a
 starting utilization of 67.15% by the floorplan check.
 
-Release 1.4: whole rounds and payload reads first
--------------------------------------------------
+Release 1.4: whole rounds, payload reads first and 24 extents
+-------------------------------------------------------------
 
-Release 1.4 is the 1,000 MHz grade of release 1.3 with two changes to the
-dispatcher and the staging read port, so that it holds four pixels a cycle at
-every core clock from 850 to 1,000 MHz, and with spare cells in its layout
+Release 1.4 is the 1,000 MHz grade of release 1.3 with changes to the
+dispatcher, the staging read port and the ring's extent queue, so that it
+holds four pixels a cycle at every core clock from 850 to 1,000 MHz, and
+with spare cells in its layout
 (see the next section). Its sign-off level is ``fbcd_1_4``, whose limits are
 the grade's. The RTL is ``eco/rtl_1_4.patch`` on top of the grade's, built in
 a copy of its own. The port list, the interface, the tile format and every
@@ -938,16 +939,99 @@ about 68 cycles. A payload read refused by a header read after such a wait
 is handled as in the grade: the lane is picked again, and its words stay in
 order.
 
+Extent queue of 24 entries
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Whole rounds and payload reads first hold every test at every clock below
+1,000 MHz. At 1,000 MHz ``rate_unequal`` still lost one to five cycles in
+some seeds (7 of seeds 1 to 64), always at a lane 3 job start, when
+quadrant 3's first word reached the staging ring only six or seven cycles
+before lane 3 started the job. A word needs about eight cycles from the
+synchronized write pointer through the dispatcher's read and the lane's
+parser to a job start.
+
+The lead of a tile is set by its reservation in the ring. The fetch unit
+reserves a tile, one extent for each chunk round, only when both the ring
+words and the extent queue have room for the whole tile. The extent queue
+had 16 entries. A ``rate_unequal`` tile has 32 words in four quadrants of 1
+to 17 words, so its longest quadrant often takes four or five chunk rounds,
+and four such tiles with a header line or two need more than 16 extents.
+The next tile then waited for an older tile's last round to be released,
+although the ring had room for its words. In seed 25 at 1,000 MHz the fetch
+unit waited from cycle 10,829 to 10,866 with 89 of 128 words in use and a
+32-word tile to place. That tile was reserved 145 cycles before lane 3
+started it, against 181 on average, while the fetch of quadrant 3's first
+word takes 136 cycles on average and up to 153 at 85% of the read channel
+and 100 ns of memory latency. The margin at the job start is what was left,
+six cycles.
+
+The extent queue now has 24 entries, so it never limits the reservation
+before the lane queues do. A lane accepts a job only while fewer than two of
+its jobs wait to start, and the fetch unit reserves the next tile only after
+the dispatcher has taken the last one's descriptor. So at most four tiles
+hold extents at once: the tile that the lanes decode, two that wait in the
+lane queues and one that is reserved and offered. A quadrant of at most 17
+words has at most five chunk rounds, and the header cache has at most four
+lines in the ring. Four tiles of five rounds and four lines take 24
+extents. Done extents leave the queue one a cycle, so a tile can still wait
+a few cycles for the last rounds of the tile that the lanes just finished.
+An error tile reserves nothing, and a quadrant longer than 17 words makes
+its tile an error before any reservation. With three lanes the lane queues
+hold at most three tiles, so 24 is enough there too. With five lanes they
+can hold parts of five tiles, which need 29 extents, and a queue of 24 then
+makes a tile wait but never stops the ring, because the lanes keep reading
+and releasing older extents.
+
+With the queue sized this way a tile is reserved as soon as the lane queues
+and the ring words allow, about three tiles (182 cycles) ahead of lane 3's
+start. This removes the wait itself, not its effect at one clock. It does
+not lengthen that lead, which the two-job lane queues and the 128 ring words
+still bound. A memory latency of 120 ns at 1,000 MHz adds 20 cycles to the
+fetch, close to the 182, and four 32-word tiles with header lines in the
+ring can still wait for ring words. Run r33 gives the highest latency that
+holds the rate. A longer latency needs a deeper ring and lane queues, not
+more extents.
+It changes no rule of the ring. Extents are still reserved in order,
+released in order, and found by the tile's first word and the round, and no
+two live extents share a key, because live tiles start at different words
+of the 128-word ring. The head and tail pointers are 5 bits and wrap from 23
+to 0, and the count is 6 bits. Like the rest of the ring's registers they
+are crossing registers, which a core reset leaves alone and the fabric
+handshake clears. Until the first handshake they can hold any code, up to
+31, and an assertion holds them under 24 and the count at most 24 from then
+on. A fabric reset does not clear a live extent. The ring drains in
+``LOST`` as the lanes read the lost words as errors, so every chunk report
+reaches its own extent before the handshake clears the queue, and no report
+can meet a new tile at the same words. A core reset alone clears the queue
+only through the handshake, and nothing is reserved before it.
+
+A faster read path for one lane was tried first. With consecutive staging
+reads for one lane, the same seeds fell short by the same cycles, because
+the first word of the job had not arrived earlier. The dispatcher is
+therefore unchanged by this step.
+
+The queue grows by eight entries of 24 bits (start word 8, tile word 7,
+round 4, lanes left 3, and the done and line flags), 192 flops, with eight
+more key comparators and a 24-way selection of the next extent's start
+word. Synthesis puts it at 132 um2 before scan (7,767.4 against 7,635.3
+um2). The scan netlist has 8,779.9 um2 of cells, a starting utilization of
+67.8%, 120 um2 under the 8,900 um2 that the 68.5% ceiling allows. The placed
+density, spare cells included, is held to 75% at global placement (run
+r34). The wrapped pointer adds a 5-bit compare in front of the
+release pointer's selection, which is off the decoder loop and the hit path.
+
 Area and timing
 ~~~~~~~~~~~~~~~
 
-The change adds one flop and a gate for each lane's start enable in the
-dispatcher and lanes, and a 5-bit wait counter in the read port, less the
-port's priority flop, about 4 um2 in all. The start enables come from flops,
-so they add no logic level to the round start path. Release 1.4's synthesis
-at the grade's constraints has 7,635.3 um2 of cells against the grade's
-7,660.6 um2 (run r29), and its starting utilization stays under the grade's
-68.5% ceiling. The spare cells of the next section are placed after global
+Whole rounds add one flop and a gate for each lane's start enable in the
+dispatcher and lanes, and payload reads first a 5-bit wait counter in the
+read port, less the port's priority flop, about 4 um2 in all. The start
+enables come from flops, so they add no logic level to the round start
+path. With those two changes release 1.4's synthesis at the grade's
+constraints had 7,635.3 um2 of cells against the grade's 7,660.6 um2 (run
+r29). The eight more extents bring it to 7,767.4 um2, of which the fetch
+unit has 982.3 um2 (run r33), and the starting utilization stays under the
+grade's 68.5% ceiling. The spare cells of the next section are placed after global
 placement and count in the placed density, not in the starting utilization.
 
 Spare cells (release 1.4)
