@@ -100,8 +100,9 @@ EARLY_CONFIG := $(SIGNOFF_CONFIG)
 # netlist may start above that up to this ceiling.
 UTILIZATION_CEILING := 68.5
 else ifeq ($(RELEASE),1.4)
-# Release 1.4, the grade with whole rounds, payload reads first and spare
-# cells (flow/fbcd_1_4.mk): release 1.3's settings in a folder of its own
+# Release 1.4, the grade with whole rounds, payload reads first, 24 extents
+# and spare cells (flow/fbcd_1_4.mk): release 1.3's settings in a folder of
+# its own
 SIGNOFF_CONFIG := signoff/$(TOP)_1_4.toml
 FINAL_DIR = $(LAYOUT_DIR)
 FINAL_DESIGN := eco/design_1_4.json
@@ -233,7 +234,8 @@ signoff-compact:
 signoff-1000:
 	$(MAKE) --no-print-directory RELEASE=1000 signoff
 
-# Release 1.4, the grade with whole rounds and spare cells (flow/fbcd_1_4.mk)
+# Release 1.4, the grade with whole rounds, 24 extents and spare cells
+# (flow/fbcd_1_4.mk)
 signoff-1.4:
 	$(MAKE) --no-print-directory RELEASE=1.4 signoff
 

@@ -1,5 +1,6 @@
 # Routed cells of release 1.4 in OpenROAD's GUI, with the wires left out, the
-# dispatcher that its RTL changed in yellow and the spare cells in red
+# dispatcher and the fetch unit that its RTL changed highlighted and the spare
+# cells in red
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
@@ -10,10 +11,11 @@ foreach control {"Nets/Power" "Nets/Ground" "Nets/Signal" "Nets/Clock" "Nets/Res
   gui::set_display_controls $control visible false
 }
 
-# Highlight groups 1 and 4 are OpenROAD's yellow and red. The dispatcher
-# keeps the colour of the 1,000 MHz grade's picture.
+# Highlight groups 1, 2 and 4 are OpenROAD's yellow, cyan and red. The
+# dispatcher keeps the colour of the 1,000 MHz grade's picture.
 set units {
   dispatcher {^u_dispatch\.}  1
+  fetch      {^u_fetch\.}     2
   spare      {^spare_g[0-9]+_} 4
 }
 set counts [dict create]
@@ -44,6 +46,7 @@ foreach {unit pattern colour} $units {
   }
 }
 puts "picture: [dict get $counts dispatcher] cells of the dispatcher highlighted"
+puts "picture: [dict get $counts fetch] cells of the fetch unit highlighted"
 puts "picture: [dict get $counts spare] spare cells in [dict size $spare_groups] groups highlighted"
 
 set die [$block getDieArea]

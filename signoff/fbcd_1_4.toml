@@ -1,6 +1,7 @@
-# Release 1.4: the 1,000 MHz grade with whole rounds, payload reads first and
-# spare cells, synthesized under the grade's core period and laid out in
-# release 1.2's outline and floorplan. The limits equal the grade's.
+# Release 1.4: the 1,000 MHz grade with whole rounds, payload reads first, an
+# extent queue of 24 entries and spare cells, synthesized under the grade's
+# core period and laid out in release 1.2's outline and floorplan. The limits
+# equal the grade's.
 include = ["signoff/fbcd_1_4.limits.toml", "$power_sources"]
 design = "eco/design_1_4.json"
 
@@ -172,11 +173,26 @@ patch = "tests/faults/header_read_unheld.patch"
 build = "make release-1.4-sources"
 fails = "bench"
 
+# The extent queue's pointers wrap from 23 to 0. A head that does not wrap,
+# or a tail that wraps one entry early, releases the ring at the wrong words
+# once 24 extents have passed.
+
+[[fault]]
+patch = "tests/faults/extent_head_unwrapped.patch"
+build = "make release-1.4-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/extent_tail_short.patch"
+build = "make release-1.4-sources"
+fails = "bench"
+
 # The grade's own bench: a core reset with bursts in flight, a header fill at
 # a job start, resets in an interleaved tile, payload errors on a lane's next
 # job, the phase of a tile's jobs against the lanes' rounds, header line
 # reads at dense job starts (header_port), and the two rate
-# runs on stress tiles at the grade's clock and at 950 and 960 MHz. The
+# runs on stress tiles at the grade's clock and at 950 and 960 MHz, and at
+# the grade's clock with a seed whose tiles once ran out of ring extents. The
 # command runs an extra bench in every run but a release, which rests on the
 # locked bench and the rate runner's tables.
 
@@ -187,4 +203,5 @@ files = ["build/fbcd_1_4/src/tb/fbcd_ref_pkg.sv", "build/fbcd_1_4/src/tb/fbcd_tb
          "tests/grade/fbcd_grade_tb.sv", "tests/grade/fbcd_1_4_checks.sv"]
 plusargs = ["+test=core_reset_inflight", "+test=header_fill_job_start", "+test=resets_midtile",
             "+test=error_next_job", "+test=rate_wide", "+test=rate_unequal", "+test=round_phase",
-            "+test=header_port", "+test=rate_unequal +period_ns=1.053", "+test=rate_wide +period_ns=1.042"]
+            "+test=header_port", "+test=rate_unequal +period_ns=1.053", "+test=rate_wide +period_ns=1.042",
+            "+test=rate_unequal +seed=25"]
