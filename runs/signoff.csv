@@ -46,19 +46,19 @@ fbcd_1_1,timed_endpoints,53172
 fbcd_1_1,wire_length_um,423331
 fbcd_1_4,bench_decode_mpixel_per_s,4000
 fbcd_1_4,bench_wholetile_mpixel_per_s,4000
-fbcd_1_4,cell_area_um2,9672.02
+fbcd_1_4,cell_area_um2,9831.44
 fbcd_1_4,core_area_um2,17905.8
 fbcd_1_4,die_area_um2,19106.1
-fbcd_1_4,excepted_endpoints,3768
+fbcd_1_4,excepted_endpoints,4154
 fbcd_1_4,exceptions,12
-fbcd_1_4,hold_slack_ns,0.019549
+fbcd_1_4,hold_slack_ns,0.018332
 fbcd_1_4,max_delays_ns,16.5
 fbcd_1_4,period_ns,1
-fbcd_1_4,power_mw,125.56
-fbcd_1_4,setup_slack_ns,0.048432
-fbcd_1_4,synth_cells,48845
-fbcd_1_4,timed_endpoints,57779
-fbcd_1_4,wire_length_um,404835
+fbcd_1_4,power_mw,125.81
+fbcd_1_4,setup_slack_ns,0.04942
+fbcd_1_4,synth_cells,49848
+fbcd_1_4,timed_endpoints,58557
+fbcd_1_4,wire_length_um,402437
 fbcd_compact,bench_decode_mpixel_per_s,3400
 fbcd_compact,bench_wholetile_mpixel_per_s,3400
 fbcd_compact,cell_area_um2,9032.28
