@@ -190,7 +190,8 @@ fails = "bench"
 # The grade's own bench: a core reset with bursts in flight, a header fill at
 # a job start, resets in an interleaved tile, payload errors on a lane's next
 # job, the phase of a tile's jobs against the lanes' rounds, header line
-# reads at dense job starts (header_port), and the two rate
+# reads at dense job starts (header_port, at 40 ns and at 105 ns of memory
+# latency), and the two rate
 # runs on stress tiles at the grade's clock and at 950 and 960 MHz, and at
 # the grade's clock with a seed whose tiles once ran out of ring extents. The
 # command runs an extra bench in every run but a release, which rests on the
@@ -204,4 +205,4 @@ files = ["build/fbcd_1_4/src/tb/fbcd_ref_pkg.sv", "build/fbcd_1_4/src/tb/fbcd_tb
 plusargs = ["+test=core_reset_inflight", "+test=header_fill_job_start", "+test=resets_midtile",
             "+test=error_next_job", "+test=rate_wide", "+test=rate_unequal", "+test=round_phase",
             "+test=header_port", "+test=rate_unequal +period_ns=1.053", "+test=rate_wide +period_ns=1.042",
-            "+test=rate_unequal +seed=25"]
+            "+test=rate_unequal +seed=25", "+test=header_port +latency_ns=105"]

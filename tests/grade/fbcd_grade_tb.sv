@@ -1127,6 +1127,7 @@ module fbcd_grade_tb;
     int tiles = 320;
     int late = 0;
     longint longest = 64;
+    real latency_ns = 40.0;
     void'(add_scene(scene, 2 * tiles));
     for (int t = 0; t < tiles; t++) begin
       int lengths [4] = '{1, 1, 1, 1};
@@ -1134,7 +1135,8 @@ module fbcd_grade_tb;
       lengths[(t + 1) % 4] = 17;
       build_tile(scene, 2 * t, lengths, lengths);
     end
-    env.axi_latency_ns = 40.0;
+    void'($value$plusargs("latency_ns=%f", latency_ns));
+    env.axi_latency_ns = latency_ns;
     push_scene(scene);
     wait_idle("header_port configuration");
 
