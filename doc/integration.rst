@@ -72,28 +72,31 @@ Release 1.4 is release 1.3 with its rate held at every core clock from 850
 to 1,000 MHz and with spare cells. Its die, pin names, positions and
 layers, grid and feed points are 1.2's and 1.3's, so it drops into 1.2's
 slot, and at the ports it behaves as 1.3 does. Inside, the lanes of a tile
-always start in one round and payload reads win the staging read port, so
+always start in one round, payload reads win the staging read port and the
+ring's extent queue has room for every tile that the lane queues allow, so
 it no longer falls into the state in which release 1.3 loses about a tenth
 of its rate at some clocks and memory latencies (run r28): release 1.3's
 own workload falls short at 975 and 985 to 995 MHz, and its stress tiles at
-930 to 985 MHz. It holds four pixels a cycle at every clock from 850 to 1,000 MHz on the
-rate runner's four tests, except that tiles of unequal quadrant lengths
-lose one or two cycles in 7 of 64 seeds at 1,000 MHz (run r29). At
-1,000 MHz it holds the full rate up to a memory latency of 100 ns, as 1.3
-does, and at 850 MHz up to 120 ns (seeds 1 to 16, run r29), against the
-specification's 100 ns. Take 1.4 for every new part above 850 MHz, and in
-place of 1.3 wherever the core clock can change with load or temperature.
-Its views are written to ``build/fbcd_1_4/views`` at the 1.0 ns period, and
-its power on the workload is 125.6 mW at 1,000 MHz (estimate, run r30).
+930 to 985 MHz. It holds four pixels a cycle at every clock from 850 to
+1,000 MHz on the rate runner's four tests (run r33). With seeds 1 to 16 it
+holds the full rate up to a memory latency of 120 ns at 1,000 MHz, where
+1.3 holds up to 100 ns, and up to 140 ns at 850 MHz, against the
+specification's 100 ns. Take 1.4 from commit 410e7b3 for every new part
+above 850 MHz, and in place of 1.3 wherever the core clock can change with
+load or temperature. Its first declaration, 130edfc, loses one to five
+cycles on tiles of unequal quadrant lengths at 1,000 MHz (run r29) and is
+replaced. Its views are written to ``build/fbcd_1_4/views`` at the 1.0 ns
+period, and its power on the workload is 125.8 mW at 1,000 MHz (estimate,
+run r35).
 
-Release 1.4 carries 51 groups of 15 spare cells (78.1 um2): two NAND2, two
+Release 1.4 carries 52 groups of 15 spare cells (79.6 um2): two NAND2, two
 NOR2, an AO21, two AO22, an XOR2, three inverters, a BUFx2, a scan flop and
 a tie-high and tie-low cell, named ``spare_g<N>_<kind>_<index>``. There is
 a group within 25 um, along x plus y, of every standard-cell point of the
-core, and 27 of them stand among the lanes, the dispatcher, the fetch unit,
+core, and 28 of them stand among the lanes, the dispatcher, the fetch unit,
 the request unit, the header cache and the tile buffer's crossbar, found
 from where those units' cells were placed (the specification's section on
-spare cells, and the picture of run r30). Their inputs are tied low and
+spare cells, and the picture of run r34). Their inputs are tied low and
 their outputs open. The gates and tie cells are ``dont_touch``. The spare
 flops are clocked from ``clk`` as tree sinks with their data tied low, and
 are off the scan chains. A metal-only fix takes its cells from the nearest

@@ -7,7 +7,8 @@ of 24,568 um2. Release 1.1 adds one configuration register to it as a
 functional ECO on 1.0's routed database. Release 1.2 lays 1.1 out again in
 an outline of 19,106 um2, and release 1.3 closes 1.2's outline at a
 1,000 MHz core clock. Release 1.4 is 1.3 with its rate held at every clock
-from 850 to 1,000 MHz and with spare cells for metal-only fixes.
+from 850 to 1,000 MHz and with spare cells for metal-only fixes. It was
+declared twice, and its second declaration replaces the first.
 
 =======  =======  ===========  ==========  ==========================  =============================
 Release  Commit   Release run  Record run  Rebuilt by                  Sign-off configuration
@@ -16,7 +17,7 @@ Release  Commit   Release run  Record run  Rebuilt by                  Sign-off 
 1.1      bf795ea  r17          r16         ``make signoff``            ``signoff/fbcd_1_1.toml``
 1.2      bacd62e  r21          r20         ``make signoff-compact``    ``signoff/fbcd_compact.toml``
 1.3      71e5e19  r26          r25         ``make signoff-1000``       ``signoff/fbcd_1000.toml``
-1.4      130edfc  r32          r31         ``make signoff-1.4``        ``signoff/fbcd_1_4.toml``
+1.4      410e7b3  r36          r35         ``make signoff-1.4``        ``signoff/fbcd_1_4.toml``
 =======  =======  ===========  ==========  ==========================  =============================
 
 A release is signed off only when the installed ``signoff`` command ends in
@@ -52,7 +53,8 @@ Release        Compare points resting on random cycles
 1.0 and 1.1    one (``u_req.head[3]``)
 1.2            three (``u_req.head[0]``, ``[7]`` and ``[8]``)
 1.3            four (the unpackers' ``next_error``)
-1.4            two (``u_req.head[5]`` and ``[8]``)
+1.4            13 (``u_fetch.cmd_fifo_q[1]``, ``cmd_wptr_gray_q`` and 10 more;
+               two, ``u_req.head[5]`` and ``[8]``, at 130edfc)
 =============  ============================================================
 
 Release 1.2 has three such points against one in 1.1, with the same
@@ -361,47 +363,51 @@ Open in release 1.3:
 Release 1.4
 -----------
 
-Release 1.4 is commit 130edfc, signed off in run r32, with run r31 as its
-record run. It is release 1.3 with two changes to the dispatcher and the
-staging read port, so that it holds four pixels a cycle at every core clock
-from 850 to 1,000 MHz, and with 51 groups of spare cells for metal-only
-fixes. Its function at the ports, outline, pins, grid and feed points are
-release 1.3's, so it drops into 1.2's slot.
+Release 1.4 is commit 410e7b3, signed off in run r36, with run r35 as its
+record run. It is release 1.3 with three changes to the dispatcher, the
+staging read port and the ring's extent queue, so that it holds four pixels
+a cycle at every core clock from 850 to 1,000 MHz, and with 52 groups of
+spare cells for metal-only fixes. Its function at the ports, outline, pins,
+grid and feed points are release 1.3's, so it drops into 1.2's slot.
+
+Release 1.4 was first declared at commit 130edfc (record run r31, release
+run r32) with the first two changes only. That build still fell one to five
+cycles short on tiles of unequal quadrant lengths at 1,000 MHz, and the
+second declaration replaces it. A part taken from 130edfc behaves the same
+at the ports, with the rate shortfall listed below.
 
 ``make signoff-1.4 SIGNOFF_FLAGS="--release -j 8"`` on a clean clone of the
-release commit (run r32) ends in SIGNOFF PASS under the release bars (30
-passed), with the lock and record checks passing. The project's own checks
-(5 of 5) and the views check (within 0.57 ps) pass as well. In the same clone, ``make signoff-1.0``, ``make signoff`` (1.1), ``make
-signoff-compact`` (1.2) and ``make signoff-1000`` (1.3) again end in
-SIGNOFF PASS, with their record checks passing against runs r13, r16, r20
-and r25 (run r32).
+release commit (run r36) ends in SIGNOFF PASS under the release bars,
+30 passed, with the lock and record checks passing. The project's own
+checks (5 of 5) and the views check (within 0.56 ps) pass as well. In the
+same clone, ``make signoff-1.0``, ``make signoff``
+(1.1), ``make signoff-compact`` (1.2) and ``make signoff-1000`` (1.3) again
+end in SIGNOFF PASS, with their record checks passing against runs r13,
+r16, r20 and r25 (run r36).
 
 The RTL change (``eco/rtl_1_4.patch`` on top of the grade's patch, with
 the design file ``eco/design_1_4.json``) is in the specification's section
 on release 1.4. Lanes 1 and up start a job only in a round in which lane 0
-started one, so that a tile's four jobs always start in one round, and
-payload reads win the staging read port, with header reads taking it after
-waiting 16 cycles. Review cases W1 to W6 give what covers each fault of its
-plan. The cause it removes was found in run r28, and the change was
-simulated in run r29. The spare cells are in the specification's section of
-that name. Release 1.4 starts at 67.01% utilization against the grade's
-ceiling of 68.5%, and its layout is run r30. The README's picture shows its
-routed cells with the dispatcher and the spare groups marked.
+started one, so that a tile's four jobs always start in one round. Payload
+reads win the staging read port, with header reads taking it after waiting
+16 cycles. The extent queue has 24 entries instead of 16, so that the fetch
+unit no longer waits for extents while the ring has room for a tile. Review
+cases W1 to W12 give what covers each fault of the plan. The causes were
+found in runs r28 and r33, and the changes were simulated in runs r29 and
+r33. The spare cells are in the specification's section of that name.
+Release 1.4 starts at 67.83% utilization against the grade's ceiling of
+68.5%, and its layout is run r34. The README's picture shows its routed
+cells with the dispatcher, the fetch unit and the spare groups marked.
 
-In the rate runner (run r29), release 1.4 holds four pixels a cycle on
+In the rate runner (run r33), release 1.4 holds four pixels a cycle on
 ``rate_wide``, ``rate_unequal``, ``workload`` and ``wholetile`` at every
 clock from 850 to 1,000 MHz in 10 MHz steps with seeds 1 to 32, and at 850,
-900, 950 and 1,000 MHz with seeds 1 to 64, except ``rate_unequal`` at
-1,000 MHz: seed 25 of the first sweep and seeds 25, 33, 42, 48, 50, 54 and
-61 of the second fall one or two cycles short (3,999.8 to 3,999.9 Mpixel/s
-against 4,000). Seeds 65 to 128, run once as held out, show the same at
-1,000 MHz in 14 of 64 seeds, by up to five cycles, and hold everywhere
-else. Its tiles take at most 506 cycles from allocation to valid,
-against 647 in release 1.3 and the slots' 512. At 1,000 MHz it holds all
-four tests with seeds 1 to 16 up to a memory latency of 100 ns, as release
-1.3 does, and at 850 MHz up to 120 ns, where release 1.3 falls short.
-Under Verilator it holds all four tests at 850, 900, 950 and 1,000 MHz with
-seeds 1 to 16.
+900, 950 and 1,000 MHz with seeds 1 to 64, in the project's simulator, and
+at those four clocks with seeds 1 to 16 under Verilator. Seeds 65 to 128, run once as held out, hold everywhere as well.
+Its tiles take at most 504 cycles from allocation to valid, against 647 in
+release 1.3 and the slots' 512. With seeds 1 to 16 it holds all four tests
+up to a memory latency of 120 ns at 1,000 MHz, where release 1.3 holds up to
+100 ns, and up to 140 ns at 850 MHz.
 
 ``make signoff-1.4`` builds release 1.4. It patches the grade's copy with
 ``eco/rtl_1_4.patch`` into ``build/fbcd_1_4/src``, synthesizes it at the
@@ -409,8 +415,8 @@ grade's constraints and lays it out with release 1.2's settings and the
 spare cells in ``build/fbcd_1_4``, then runs the sign-off command on
 ``signoff/fbcd_1_4.toml``, the views and their check, the loop's slack and
 the project's own checks. ``make RELEASE=1.4 release-1.4-picture`` draws
-the routed cells with the dispatcher and the spare groups marked. The rate
-runner simulates it with::
+the routed cells with the changed units and the spare groups marked. The
+rate runner simulates it with::
 
   python3 runs/grade/rates.py --design eco/design_1_4.json \
       --sources release-1.4-sources --probe runs/grade/rate_probe_1000.sv \
@@ -418,30 +424,35 @@ runner simulates it with::
 
 Open in release 1.4:
 
-* ``rate_unequal`` at 1,000 MHz falls one or two cycles short in 7 of 64
-  seeds (run r29). A quadrant whose first chunk follows long chunks of the
-  quadrants before it arrives only a few cycles before its lane's round
-  starts, since unequal tiles take 85% of the read channel at that clock,
-  and a lane takes at most one staging read in three cycles, so a lane
-  whose job has wide top subblocks holds for a cycle. Release 1.3 holds the
-  same cycles. Removing them needs consecutive reads for one lane, or two
-  words of the next job read ahead, neither of which release 1.4 makes.
-
+* Release 1.4 as first declared (130edfc) falls one or two cycles short on
+  ``rate_unequal`` at 1,000 MHz in 7 of seeds 1 to 64, and by up to five
+  cycles in 14 of the held-out seeds 65 to 128 (run r29). Its fetch unit
+  waited for a 16-entry extent queue while the ring had room, so a tile's
+  quadrant 3 arrived only six or seven cycles before lane 3's start (run
+  r33). Run r29 put this down to the lane's read rate, which a trial with
+  consecutive reads showed to be wrong. The second declaration does not
+  have the shortfall.
 * The rate runs on stress tiles are in the extra bench of ``fbcd_1_4``,
   which sign-off runs in every run but a release. The release itself rests
-  on the locked bench and on the rate runner's tables (run r29).
-* One mutant survived release 1.4's sign-off: the top bit of the header
-  wait counter inverted, which lets header reads win the port at once. The
-  bench's port check saw it, but that check is bound into the lanes and
-  the fetch unit, and the mutants are run on a flattened copy. The grade
-  bench's ``header_port`` test, added after the release commit (ce44066),
-  catches it at the ports and joins the extra bench. The locked main
-  testbench does not catch it.
+  on the locked bench and on the rate runner's tables (run r33).
+* One mutant survived both declarations' sign-off: the top bit of the
+  header wait counter inverted, which lets header reads win the port at
+  once. The bench's port check saw it, but that check is bound into the
+  lanes and the fetch unit, and the mutants are run on a flattened copy.
+  The grade bench's ``header_port`` caught it at the ports on the first
+  declaration's RTL (ce44066). With 24 extents the payload words arrive
+  early and ``header_port`` at 40 ns no longer sees it, so the extra bench
+  now also runs ``header_port`` at 105 ns of memory latency, which catches
+  it (bec7e3f, after the release commit). The locked main testbench does
+  not catch it.
 * The mutant of release 1.3 that only the grade bench's ``error_next_job``
   catches (the first word's error bit read from the wrong place) is still
   missed by the locked main testbench on release 1.4.
 * The spare cells were not tried in a metal-only fix. The spare flops are
   off the scan chains, so scan tests none of them, nor a fix that later
   uses one.
-* With three or five lanes the whole-round rule was argued, not simulated:
-  the benches run four lanes.
+* With three or five lanes the whole-round rule and the extent queue's size
+  were argued, not simulated: the benches run four lanes. With five lanes
+  24 extents would let a tile wait again (review case W9).
+* Beyond 120 ns of memory latency at 1,000 MHz the lead of a tile is bound
+  by the lane queues and the ring words, and the rate falls (run r33).

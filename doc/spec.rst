@@ -1144,7 +1144,9 @@ not yet covered. The 3 um kept from the reach are for legalization, which
 spread a group's cells over at most 2.5 um. A group's point must have rows
 2 um away on all four sides.
 
-The placement above took 24 further groups, 51 in all. The macros cut the
+The placement above took 24 further groups, 51 in all, on release 1.4's
+first netlist. Its netlist with 24 extents spreads over a little more of
+the rows and takes 52 (run r34). The macros cut the
 rows into channels and strips that a group at the logic's centre does not
 reach: the bank pin channels, the staging channel, the 3.1 um fabric strip
 east of the staging macros and the request-queue block between the port
@@ -1189,8 +1191,8 @@ the tree builder stops at a register that it may not touch.
 The flop's clock pin counts in insertion delay and skew like every other
 sink. Its D is constant and its QN drives nothing, so the timer finds no
 setup or hold check at it until a fix connects it, and the fix is then
-timed with the rest of the design. The 51 flops add 0.4% to the design's
-13,694 registers. Although a scan flop, it stays off the
+timed with the rest of the design. The 52 flops add 0.4% to the design's
+13,894 registers. Although a scan flop, it stays off the
 chains with SE low, and the floorplan check leaves spare flops out of its
 chain count. A fix that puts one on a chain restitches that chain in metal.
 

@@ -372,6 +372,53 @@ give the cause and the fix of each run that decided something.
      - 0
      - 9,672.0
      - `Release 1.4 <r31_r32_release_1_4.rst>`_
+   * - r33
+     - a8ae998
+     - release 1.4 with an extent queue of 24 entries in the rate runner:
+       four tests at 850 to 1,000 MHz, seeds 1 to 32 and 1 to 64, under
+       Verilator with seeds 1 to 16, latency 60 to 160 ns; every run holds
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Release 1.4's extent queue in simulation <r33_extents_1_4.rst>`_
+   * - r34
+     - a8ae998
+     - release 1.4 with 24 extents and 52 spare groups: placement, clock
+       tree, global routing, detailed routing, ECO (no change), GDS
+     - +49.4 / +388.8
+     - 0
+     - +18.6 (FF, flow)
+     - 0
+     - 0
+     - 9,831.4
+     - `Release 1.4 laid out again <r34_layout_1_4_extents.rst>`_
+   * - r35
+     - a8ae998
+     - ``make signoff-1.4 --record`` on a clean clone: SIGNOFF PASS (29
+       passed), own checks 5 of 5, views check within 0.56 ps
+     - +49.4 / +388.8
+     - 0
+     - +18.3 (FF)
+     - 0
+     - 0
+     - 9,831.4
+     - `Release 1.4 again <r35_r36_release_1_4.rst>`_
+   * - r36
+     - 410e7b3
+     - ``make signoff-1.4 --release`` on a clean clone of the release
+       commit: SIGNOFF PASS under the release bars (30 passed, lock and
+       record included); in the same clone the targets of 1.0 to 1.3 pass
+       with their record checks
+     - +49.4 / +388.8
+     - 0
+     - +18.3 (FF)
+     - 0
+     - 0
+     - 9,831.4
+     - `Release 1.4 again <r35_r36_release_1_4.rst>`_
 
 The checks that the project writes were each seen to fail once on a bad
 input: `Checks seen to fail <checks_on_bad_inputs.rst>`_.
