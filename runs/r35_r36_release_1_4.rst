@@ -98,3 +98,6 @@ Target                       Verdict         Record (run)     Views check       
 ``make signoff-compact``     PASS, 30        17 of 17 (r20)   within 0.63 ps    23 min
 ``make signoff-1000`` (1.3)  PASS, 30        17 of 17 (r25)   within 0.61 ps    27 min
 ===========================  ==============  ===============  ================  ============
+
+CI (``.ci/run`` on a clean clone of 82ef9f8 with an empty ``HOME``) passed
+in 11 min 9 s, with lock, design and bench of ``fbcd_1_4``.
