@@ -75,9 +75,10 @@ Configuration registers
 -----------------------
 
 Every register resets with the core domain, to 0 except for AXI_ATTR. A
-packet with a register number not in this table has no effect on any
-register, but it still acts as a barrier and still invalidates both caches.
-Register 4 exists from release 1.1 on. In release 1.0 it is not in the table,
+packet with a register number not in this table (5 to 14, and 15 before
+release 1.5) has no effect on any register, but it still acts as a barrier
+and still invalidates both caches. Register 4 exists from release 1.1 on, and
+register 15 from release 1.5 on. In release 1.0 it is not in the table,
 and the read attributes are the constants that the AXI port table gives for
 that release.
 
@@ -101,6 +102,10 @@ Number  Name          Bits    Meaning
                               (normal, write-back, read and write
                               allocate), ARPROT 3'b010 (unprivileged,
                               non-secure, data) and ARQOS 0. Release 1.1.
+15      FENCE         \-      Release 1.5. Writes nothing and keeps both
+                              caches: a barrier alone, which the shader core
+                              uses to drain the block (see below). The value
+                              is ignored.
 ======  ============  ======  ===============================================
 
 Value bits outside the listed field are ignored. Addresses wrap modulo 2^40.
@@ -109,10 +114,68 @@ A configuration packet is a barrier. It is taken from the request port like a
 texture request, but it is applied only once every texture request taken
 before it has returned its texel, no tile fill is in flight and no header
 line fetched ahead is in flight. Behind a full request queue it therefore
-waits for up to 292 returns. While it waits, ``req_ready`` is 0. When it is
+waits for up to 293 returns (288 queued requests, four in the texel
+output and one in the port register). While it waits, ``req_ready`` is 0. When it is
 applied, the register is written, every tile leaves the tile directory and
 every header leaves the header cache, so that every later texture request
 misses and is fetched with the new settings.
+
+Fence (release 1.5)
+~~~~~~~~~~~~~~~~~~~
+
+A packet to FENCE waits and is applied exactly as every other configuration
+packet, but it writes no register, and the tile directory and the header
+cache keep every tile and header that they hold. Its only effect is the wait.
+The shader core uses it to find the point at which FBCD is idle, for example
+before it stops ``clk`` or changes its frequency.
+
+The drain point of a fence is the first rising edge of ``clk`` after the edge
+that took the fence at which ``req_ready`` is 1. ``req_ready`` is 0 from the
+edge after the fence's transfer until the fence is applied, and it is 1 on
+the edge after that, so no request is taken between the fence and its drain
+point. At the drain point:
+
+* every texture request taken before the fence has returned its quad (its
+  ``tex_valid`` and ``tex_ready`` transfer has happened);
+* no tile fill and no header line fetched ahead is in flight;
+* no AXI read is outstanding at the AXI port, and none is still to be
+  issued, with the two exceptions below.
+
+The first exception is a tile whose lanes finish before its last payload
+word has arrived. That happens when a quadrant's length is longer than its
+codes need (the surplus is still fetched) or when a lane finds the tile in
+error before its last word. The tile is complete, and its quads return,
+once its four lanes have decoded their pixels, so a fence can be applied
+while bursts of that tile are outstanding at the AXI port or are still
+waiting in the fetch unit to be issued. They are issued and finished on
+their own after the drain point, and their data is only drained from the
+staging ring. A fence does not wait for them. A shader core that needs the
+AXI port idle, and not only ``clk`` stoppable, must allow for this until a
+later release makes the fence wait for the staging ring to empty.
+
+The second exception is a core reset. The fabric domain finishes, with
+``axi_rready`` at 1, every read whose address was requested before a core
+reset, including an address still offered on ``axi_arvalid`` when the reset
+came, which is accepted later, and drops their data (see Resets). A fence
+does not wait for them. If no texture request has been taken since the last
+core reset, such reads can still be outstanding, or still be accepted, at
+the drain point. Once a texture request taken after the reset has returned,
+they are finished, because the fabric issues the reads of that request only
+after it has finished them.
+
+A texture request taken after a fence, for a tile that the tile directory
+held before the fence, is a hit: it returns within the hit latency below
+and causes no AXI read. A header that the header cache held before the
+fence is used again in the same way. A tile that completed as an error tile
+before the fence has already left the directory, so a request for it after
+the fence fetches it again.
+
+A fence taken during a fabric reset, or just before one, waits for the tiles
+in flight, which complete as the fabric reset rules below say, and keeps
+every tile that completed correctly. Every burst that was in flight is lost
+with the reset, so no AXI read is outstanding at its drain point. A fence in
+the first cycle after the fabric reset ends is applied as soon as nothing
+taken before it is waiting.
 
 Texel port
 ----------
@@ -147,7 +210,8 @@ The testbench checks these rules:
   while ``tex_ready`` is 1, has ``tex_valid`` asserted with its quad no later
   than the seventh rising edge of ``clk`` after the edge that took it. A
   tile stays valid in the directory at least until the next request that
-  allocates a slot. So a request for the tile of the last returned quad,
+  allocates a slot, or the next configuration packet to a register other
+  than FENCE. So a request for the tile of the last returned quad,
   with no request in between, is such a hit.
 * Progress. While ``tex_ready`` is held at 1 and the AXI slave answers every
   read address within 200 ``clk`` cycles and sends its beats without gaps,
@@ -407,6 +471,21 @@ A configuration packet while a header         It waits until the line's
 line fetched ahead is in flight               fill ends, then applies, and
                                               the line is cleared with the
                                               rest of the header cache.
+A fence behind queued requests, fills or a    It waits as any packet does,
+header line fetched ahead (release 1.5)       then applies. The tiles and the
+                                              line stay in the caches.
+A texture request in the cycle after a        It is taken at the drain point
+fence is applied, for a tile that the         at the earliest, is a hit and
+directory holds (release 1.5)                 returns within the hit latency,
+                                              with no AXI read.
+A packet to register 0 to 14 after a          It applies as in release 1.4
+fence (release 1.5)                           and empties both caches; the
+                                              fence changes nothing for it.
+Two fences back to back (release 1.5)         The second is taken at the
+                                              first's drain point at the
+                                              earliest and applies when it
+                                              reaches the port register, as
+                                              nothing is left to wait for.
 ============================================  ==================================
 
 Resets

@@ -1244,3 +1244,192 @@ spare spread            Every standard-cell point, on a 1 um grid, lies
                         group.
 every flop on a chain   Spare flops are left out.
 ======================  ====================================================
+
+Release 1.5: the fence
+----------------------
+
+Release 1.5 adds configuration register 15, FENCE. A packet to FENCE is a
+barrier exactly as every configuration packet is, but it writes no register
+and leaves the tile directory and the header cache as they are. The shader
+core sends one before it stops ``clk`` or changes its frequency, and the
+first cycle after the fence's transfer in which ``req_ready`` is 1 again is
+the point at which the block is idle (the interface's section on the fence
+gives the exact rule). Before 1.5 the only drain was a packet that also
+emptied both caches, so every tile and header line was fetched again after
+each idle period.
+
+Release 1.5 is made in the metal and via layers alone, from the spare cells
+of release 1.4's routed database. Its sign-off level is ``fbcd_1_5``, with
+release 1.4's limits. The RTL change is ``eco/rtl_1_5.patch`` on top of 1.4's
+patch chain, built in a copy of its own (``make release-1.5-sources``), and
+the layout is the ECO stage below on the database that ``make signoff-1.4``
+signs off. Ports, pins, outline, placement, the clock tree and every other
+rule of release 1.4 are unchanged.
+
+What the barrier drives
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.4 one condition in ``u_req``, ``config_go``, applies a packet.
+It is true when a packet is in the port register, the request queue and the
+texel output are empty, no slot is filling and no header line fetched ahead
+is pending. Every use of it, of the cache invalidation and of the register
+write:
+
+========================  ===============================  ================
+Signal and unit           Use                              With a fence
+========================  ===============================  ================
+``config_go``, ``u_req``  ``in_go``: reloads the port      kept
+                          register and the skid, so the
+                          packet leaves and ``req_ready``
+                          rises on the next edge
+``config_go``, ``u_req``  Clears ``present`` of all eight  not for a fence
+                          slots (the tile directory)
+``cfg_write``, ``u_cfg``  Writes the register that         kept; register
+                          ``cfg_reg`` names, 0 to 4        15 matches no
+                                                           register
+``cache_invalidate``,     Clears ``valid0`` and            not for a fence
+``u_hdr``                 ``valid1``, the 128 header
+                          valid bits
+``cache_invalidate``,     Clears ``checked_valid``, the    not for a fence
+``u_hdr``                 lookahead's record of the last
+                          line checked for a fetch ahead
+``cache_invalidate``,     Assertion                        kept, holds for
+``u_hdr``                 ``invalidate_when_idle``         the fence too
+``line_pending``,         Holds ``config_go`` while a      kept
+``u_hdr``                 header line fetched ahead is
+                          requested and not yet filled
+========================  ===============================  ================
+
+The fetch unit and the dispatcher use none of these signals. They read the
+register values (the bases, the pitch, QUANT_MODE in the lanes and AXI_ATTR
+in every command), which a fence does not change. The request queue's
+lookahead takes part only through ``queue_empty``, which ``config_go``
+waits for. So the fence changes two uses: the directory's clear and the
+header cache's clear, both behind ``!fence`` where ``fence`` is the register
+field of the port register equal to 15. A request for a tile that the
+directory holds, taken after a fence, finds the tile present, counts on its
+slot and is read from the tile buffer, so it is a hit under the hit-latency
+rule with no AXI read.
+
+We considered holding the fence, unlike other packets, until the fabric
+domain has finished the bursts of a core reset, so that the drain point
+would also cover them. That needs the crossing's state in ``u_req`` and a
+term in the port register's load, which is the request port's critical
+path, and it buys nothing for a clock stop, since the fabric finishes those
+bursts on ``aclk`` and drops their data. The interface states the case
+instead.
+
+The edit at gate level
+~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis merged the invalidation with the core reset. In 1.4's routed
+netlist one AO21 (``remap4621``) forms ``config_go`` or ``rst`` on net
+``_3388_``, and one INVx4 (``_4540_``) turns it into ``_3659_``, the
+active-low hold term of all 137 flops that the invalidation clears: the 128
+header valid bits, ``checked_valid`` and the eight ``present`` bits. No
+other load hangs on ``_3659_``, so the edit goes between the two cells:
+
+``_4540_/A = _3388_ and keep_n``, with ``keep_n = not (fence and not rst)``
+
+``_3388_`` already holds ``rst``, so during a core reset the term stays 1
+whatever the port register holds. ``rst`` must still gate ``keep_n``,
+because the port register's data has no reset and its field can read 15
+while the core is in reset. The decode uses nets that run on M1 to M4 next
+to the port register: the QN outputs of ``u_req.in_data[40]`` to ``[42]``
+(nets ``_0562_`` to ``_0564_``), the inverter of bit 43's QN
+(``u_req._04366_``, the true bit) and an inverted copy of the core reset
+(``_3024_``, from ``_3922_``). Bit 43's own QN net and the reset net at the
+AO21 (``net2260``) reach M5 to M7, and rerouting them would change those
+layers, so they are not used.
+
+=====================  =====================================  ===========
+Spare                  Function                               Group
+=====================  =====================================  ===========
+NOR2                   bits 40 and 41 both 1                  44, beside
+                                                              the port
+                                                              register
+INV                    QN of bit 43 again
+NOR2                   bits 42 and 43 both 1
+NAND2                  not ``fence``
+INV                    ``fence``
+NAND2                  ``keep_n``, from ``fence`` and the
+                       inverted reset
+BUFx2                  drives ``keep_n`` to the AO21
+AO21                   ``_3388_ and keep_n`` (B stays on the  16, beside
+                       tie net), which takes ``_4540_/A``     ``remap4621``
+                       off ``_3388_``
+=====================  =====================================  ===========
+
+The port register sits at the west edge (x about 20 to 31 um) and the
+invalidation root in the north centre beside the header cache (x about
+94 um), so no group reaches both. Each part therefore takes the group that
+has its cells free and lies nearest to the nets that it joins, measured as
+the sum, over those nets, of the distance along x plus y from the group's
+centre to the net's nearest pin. For the decode that is group 44 at
+(21.8, 97.7) um with 52.6 um, just ahead of group 24 at (37.7, 95.6) um
+with 53.0 um, and for the AO21 group 16 at (95.8, 90.7) um with 7.0 um. The
+ECO stage makes the same query and stops if the edit list names another
+group. Each group keeps its other cells free for a later fix: group 44 an
+INV, the XOR2, both AO22, the AO21, the flop and the TIEHI, group 16 all
+but its AO21.
+
+The new wire ``keep_n`` is about 80 um long, more than three times the
+25 um reach of the spare plan, so it gets the spare BUFx2. The reach
+budgets 50 ps for a fix on a path that is near the period. Here the
+decode's inputs come straight from flops, and the AO21's ``_3388_`` input
+had 276.7 ps of setup slack at SS in release 1.4 (from ``u_req.filling[0]``
+to ``u_hdr.valid1[8]``), so neither the long wire nor the added gate comes
+near the period. The run record gives the routes and the slack after the
+edit.
+
+What the fence does not cover
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``config_go`` waits for the texel output, the queue, the fills and the
+line fetched ahead, but not for the fetch unit. A tile is complete once its
+four lanes have decoded their pixels, and a lane's unpacker then still
+drains the words that its codes did not need. When a quadrant is longer
+than its codes need, or a lane finds an error early, bursts of the tile can
+therefore still be outstanding, or still wait to be issued, when a packet is
+applied. For the fence this means that its drain point does not always mean
+an idle AXI port, which the interface states as an exception. For AXI_ATTR
+it means that bursts of an earlier tile can leave with the new attributes,
+which release 1.4 has too and which the assertion
+``attr_held_while_issuing`` in ``u_fetch`` catches.
+
+The fix is one more term in ``config_go``: the fetch unit's
+``ring_empty`` (no extent in the ring and none being reserved), which
+holds only once every word of every burst pushed has arrived and been
+read. In 1.4's netlist ``config_go`` is not one net. The idle term
+``_3387_`` feeds the port register's load and two of ``u_cfg``'s write
+decodes, and the invalidation has its own copy, so the term has to be
+added in at least two places, and ``ring_empty`` has no net of its own and
+needs a zero test of the 6-bit extent count, from the fetch unit's place
+east of the header cache. That is a second edit of about a dozen gates,
+which is not part of release 1.5.
+
+The ECO stage
+~~~~~~~~~~~~~
+
+``flow/spare_eco.tcl`` reads release 1.4's final routed database and the edit
+list ``eco/fence_edit.txt``. For each spare of the list it checks that the
+spare is free (every input on its group's tie net, no output net) and in the
+nearest group with those cells free, clears its ``dont_touch``, moves its
+inputs off the tie net onto the nets of the edit, and connects its output.
+It then moves the loads that the list names. Nothing is added, removed,
+moved or resized. The touched nets (the edit's nets, the nets that gain or
+lose a pin, and the two tie nets) lose their wires and are routed again by
+incremental global routing and detailed routing. Every other wire stays as
+it is. The stage then extracts the result, reports the changed paths at SS
+and FF before and after, and writes the DEF and GDS that sign-off reads.
+
+We asked for the touched nets on M2 to M4, to keep them off the grid's M5
+to M7 straps and the clock spine, but the router allows it only in part.
+With the signal layers set to M2 to M4, and then with M5 to M7 also
+blocked in the global router, the rerouted nets still took segments on M5
+and M6, and a detailed router limited to M2 to M4 took up wires above M4
+all over the design (68,798 violations). The stage therefore asks
+for M2 to M4 and blocks M5 to M7 in the global router, and runs the
+detailed router over the flow's range, which leaves a few segments of the
+long nets on M5 and M6. M7 and V6 keep every shape, and the sign-off's
+frozen check holds them.
