@@ -225,6 +225,8 @@ ci:
 	signoff run signoff/$(TOP)_1000.toml --only lock,design,bench
 	$(MAKE) release-1.4-sources
 	signoff run signoff/$(TOP)_1_4.toml --only lock,design,bench
+	$(MAKE) release-1.5-sources
+	signoff run signoff/$(TOP)_1_5.toml --only lock,design,bench
 
 # Sign-off
 EARLY_INPUT ?= $(NETLIST)

@@ -57,10 +57,13 @@ $(RELEASE_1_5_LAYOUT)/edit.sha: FORCE $(RELEASE_1_4_FINAL)/eco.odb $(RELEASE_1_4
 	  $(RELEASE_1_4_FINAL)/eco.odb $(RELEASE_1_4_FINAL)/eco.spef $(LAYOUT_SDC) $(SDC_FILES) $(FAST_VIEWS) $(RCX_RULES),\
 	  ECO_MIN_LAYER=$(ECO_MIN_LAYER) ECO_MAX_LAYER=$(ECO_MAX_LAYER) ECO_BLOCKED_LAYERS=$(ECO_BLOCKED_LAYERS) $(call settings_of,$(ROUTE_SETTINGS)))
 
-$(RELEASE_1_5_LAYOUT)/eco.odb $(RELEASE_1_5_LAYOUT)/eco.spef $(RELEASE_1_5_LAYOUT)/$(TOP).def &: $(RELEASE_1_5_LAYOUT)/edit.sha
+# The ECO leaves the scan chains as they are, so 1.4's list stands for them.
+$(RELEASE_1_5_LAYOUT)/eco.odb $(RELEASE_1_5_LAYOUT)/eco.spef $(RELEASE_1_5_LAYOUT)/$(TOP).def \
+$(RELEASE_1_5_LAYOUT)/scan_chains.txt &: $(RELEASE_1_5_LAYOUT)/edit.sha $(RELEASE_1_4_FINAL)/scan_chains.txt
 	@echo "layout: ECO of release 1.5 from spare cells, log in $(RELEASE_1_5_LAYOUT)/edit.log"
 	@$(SPARE_ECO_ENV) $(PNR) flow/spare_eco.tcl > $(RELEASE_1_5_LAYOUT)/edit.log 2>&1 || { tail -40 $(RELEASE_1_5_LAYOUT)/edit.log; exit 1; }
 	@grep '^spare_eco:' $(RELEASE_1_5_LAYOUT)/edit.log
+	cp $(RELEASE_1_4_FINAL)/scan_chains.txt $(RELEASE_1_5_LAYOUT)/scan_chains.txt
 
 $(RELEASE_1_5_LAYOUT)/gds.sha: FORCE $(RELEASE_1_5_LAYOUT)/$(TOP).def
 	$(call stamp,flow/gds.py flow/check_gds_layers.py $(RELEASE_1_5_LAYOUT)/$(TOP).def $(KLAYOUT_TECH) $(LAYER_LIST) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS),$(GDS_ALLOW_EMPTY))
