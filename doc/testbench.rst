@@ -675,6 +675,170 @@ The check has been seen to fail on these inputs:
        expected 1111 010 0000 (AXI_ATTR 02f)``, the request for tile 0 after
        the first reset of the sweep
 
+Fence (release 1.5)
+-------------------
+
+Release 1.5 adds register 15, FENCE, a configuration packet that waits like
+every other packet but writes nothing and keeps the tile directory and the
+header cache (interface document, Fence). The bench checks the drain point of
+every fence in every run, that is the first ``clk`` edge after the fence's
+transfer at which ``req_ready`` is 1. At that edge every texture request taken
+before the fence must have returned on an earlier edge, and no read may be
+outstanding at the AXI port. The interface allows two exceptions, and the
+bench takes them as follows. While no texture request has been taken since
+the last core reset, bursts from before it may still be outstanding. In the
+surplus case below, reads of the surplus tile, and of no other, may be
+outstanding, and they must still end. With ``+fence_strict`` the bench drops
+the surplus exception and holds that fence to an idle AXI port as well.
+
+The monitor counts the read address handshakes and the last beats that it sees
+at the AXI port, and a fall of ``arst_n`` ends every burst in flight. The other
+half of the core reset rule is checked at every core reset: the first texture
+request taken after it must not return before every burst whose address was
+taken before that request has delivered its last beat.
+
+A fence leaves the hit probe valid, so a probe after a fence expects a hit
+within seven edges. The loop of ``directed`` that checks the invalidation by
+each packet now sends register 14 in place of 15. In ``traffic`` and
+``backpressure`` the random packets to registers 4 to 15 may be fences, but
+seeds 1 and 2 draw none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 60 18
+
+   * - Case
+     - What is sent and checked
+     - Run
+   * - Kept tile
+     - A tile, then a fence with nothing to wait for, a hit probe on the tile
+       and a second tile of its header line. The fence must drain on the
+       second edge after its transfer. The probe must hit and read nothing,
+       and the second tile must read its payload but not the header line.
+     - ``directed``
+   * - Register 14
+     - A fence with a packet to register 14 right behind it, then the tile
+       again. Its payload and its header line must be fetched again.
+     - ``directed``
+   * - Back to back
+     - Two fences and a hit probe right behind them, then one fence and a
+       probe. Each probe must be taken at the last drain point, hit and read
+       nothing, and the second fence must drain on the second edge after its
+       transfer.
+     - ``directed``
+   * - Full queue
+     - 284 hits on a valid tile and eight requests for two fresh tiles, which
+       fetch the next header line ahead, then a fence and more requests, with
+       ``tex_ready`` at 0. Exactly 293 are taken. Once ``tex_ready`` rises
+       the drain checks apply, and behind the fence a hit on a fresh tile and
+       a tile of the line fetched ahead must read nothing again.
+     - ``directed``
+   * - Surplus
+     - A tile whose quadrants are 17 units long and need one, then a fence.
+       The memory holds the last surplus burst back 3 us, so the tile can
+       return before it. Every read outstanding at the drain point must be
+       one of that tile's, and the held burst must end within 10 us. With
+       ``+fence_strict`` the fence must drain after its last beat.
+     - ``directed``
+   * - Core reset
+     - Tile 24 under the reset configuration is decoded. Its header is
+       written so that it reads no surplus. A core reset then comes while the
+       header line fetch of a lost request is held back 2 us, and a fence is
+       offered through the release. The fence must drain on the second edge
+       after its transfer with that burst still outstanding, since it does
+       not wait for it. Tile 24 must then be fetched again and return after
+       that burst, and a fence behind it must find no read outstanding.
+       Every fourth step of the sweep also offers a fence through the
+       release, ahead of tile 0.
+     - ``core_reset``
+   * - Fabric reset
+     - A decoded tile, then a fill held back 2 us and cut by a fabric reset,
+       with a fence offered four cycles after the fall. The fence waits for
+       the cut tile. The decoded tile must not be fetched again, and the cut
+       tile must be fetched again only if it completed as an error tile. A
+       fence on the first edge after a second fabric reset, with nothing
+       waiting, must drain on the second edge after its transfer, and a probe
+       behind it must hit and read nothing. Steps 1, 5 and 6 of every eight
+       of the sweep queue a fence behind the fill, offer one during the reset
+       or offer one on the first edge after it. There, a tile that the fence
+       waited for and that decoded correctly must not be fetched again.
+     - ``fabric_reset``
+
+The interface document says that a fence with nothing left to wait for
+applies when it reaches the port register, and that ``req_ready`` is 0 from
+the edge after the transfer until the fence is applied and 1 on the edge after
+that. The bench reads this as a drain point exactly on the second edge after
+the transfer, also for a fence on the first cycle after either reset. A return
+on the drain edge itself counts as too late, because the fence is applied only
+once that return has happened.
+
+The twelve runs were made in the simulator and in Verilator at 1.0 and 1.176
+ns on the release 1.5 RTL, and at 1.0 ns on the release 1.4 RTL (also at 1.176
+ns in the simulator). At 1.176 ns ``directed`` takes about 116,000 cycles up
+to the surplus case, ``core_reset`` 203,000 and ``fabric_reset`` 225,000. Both
+simulators give the same results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - RTL
+     - Failing runs
+     - First failure
+   * - Release 1.5, ``+fence_strict``
+     - ``directed``
+     - ``the drain point of a fence came 391 clk edges after it was taken,
+       with reads outstanding at the AXI port: 1`` (355 edges at 1.176 ns),
+       the surplus case. Every other case passes.
+   * - Release 1.4
+     - ``directed``, ``core_reset``, ``fabric_reset``
+     - ``a hit on tile 00580 ... had no quad by the seventh edge`` (the kept
+       tile), the same for tile 00018 (tile 24 after the core reset case),
+       and ``tile 16392, decoded before the fabric reset, was fetched
+       again`` (sweep step 1)
+
+The release 1.5 RTL ends a fill, and so lets a waiting packet apply, once the
+words that the decode reads have arrived. A surplus burst can then still be
+outstanding at the drain point. The bench was first written to the
+interface's earlier rule, which allowed no such read, and failed there. The
+interface now states the case as an exception (design review, F1), and the
+twelve runs pass on release 1.5 with the surplus exception (one read
+outstanding at the drain point, its last beat 2,918 ns later at 1.0 ns). The
+strict check stays as a listed miss: ``make fence-strict`` runs
+``directed`` with ``+fence_strict`` and fails on release 1.5. The same holds
+for every other configuration packet.
+
+In copies of the bench with the earlier cases taken out, release 1.4 also
+fails the back-to-back fences and the fence with a hit in the next cycle
+(``a hit on tile 00841 ... had no quad by the seventh edge``), the full queue
+case (tile 1449 fetches the header line again) and the fence during a fabric
+reset (the decoded tile is fetched again). The checks
+were also seen to fail on copies of the release 1.5 RTL with one fault each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Fault
+     - First failure
+   * - Register 14 treated as a fence
+     - ``tile 401 was not fetched again after a packet to register 14``
+   * - The packet after a fence keeps both caches
+     - ``tile 1408 was not fetched again after a fence and a packet to
+       register 14``
+   * - A fence applies with quads still in the texel output
+     - ``req_ready rose ... after a fence was taken, with 2 of the 292
+       texture requests before it not returned`` in ``directed``, and
+       likewise in both reset runs
+   * - A fence waits 8,192 cycles
+     - ``a fence with nothing to wait for had its drain point 8193 clk edges
+       after it was taken, expected 2``, and in ``core_reset`` ``the fence
+       drained ... with 0 reads outstanding, so it waited for the burst from
+       before the reset``
+   * - The tile directory kept over a core reset
+     - ``request 2375, the first taken after a core reset, returned with 1 of
+       the bursts taken before it still outstanding``
+
 Reset runs
 ----------
 

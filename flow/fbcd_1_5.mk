@@ -92,3 +92,16 @@ $(RELEASE_1_5_LAYOUT)/eco_spares.png: $(RELEASE_1_5_LAYOUT)/$(TOP).def flow/fbcd
 release-1.5-picture: $(RELEASE_1_5_LAYOUT)/eco_spares.png
 
 .PHONY: release-1.5-picture
+
+# Listed miss: the fence behind a surplus tile held to an idle AXI port
+# (design review, F1). Release 1.5 fails it, so it is not in the bench list.
+RELEASE_1_5_FILES = $(shell python3 -c 'import json; d = json.load(open("$(RELEASE_1_5_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))')
+
+fence-strict: $(RELEASE_1_5_SOURCES)/applied
+	@mkdir -p $(RELEASE_1_5_DIR)/fence_strict
+	@$(SIM) --top fbcd_tb --seed 1 $(MODEL_FILES) $(RELEASE_1_5_FILES) +test=directed +fence_strict +period_ns=1.0 \
+	  > $(RELEASE_1_5_DIR)/fence_strict/directed.log 2>&1; \
+	verdict="$$(tail -n 1 $(RELEASE_1_5_DIR)/fence_strict/directed.log)"; \
+	echo "fence-strict: $$verdict"; test "$$verdict" = "BENCH PASS"
+
+.PHONY: fence-strict
