@@ -14,6 +14,12 @@ same way, which added C1 to C4. The plan of the 1,000 MHz grade (release
 1.3) was reviewed in the same way, which added G1 to G6, and so was the
 change of release 1.4 (whole rounds and payload reads first), which added
 W1 to W6, and its later extent queue of 24 entries, which added W7 to W12.
+The fence of release 1.5 (its specification section and the interface's
+rules) was read by one reviewer with the requirements, who worked a fence
+behind a full queue, after each reset, during fills, a line fetched ahead
+and a fabric reset, between two AXI_ATTR packets, back to back, before a
+hit, with an error tile and before a packet to register 14 through it,
+with probes in the simulator, which added F1 to F5.
 Each row gives
 the failing case, its severity,
 the fix and the test or run that covers it. Bench runs are named by their
@@ -504,3 +510,61 @@ the fix and the test or run that covers it. Bench runs are named by their
        67.8%), and the placed density with the spares is read at global
        placement.
      - The floorplan check and the placed density of release 1.4 (run r34).
+   * - F1
+     - A tile whose quadrants are longer than their codes need (17 words,
+       width codes 0) completes once its lanes have decoded, while their
+       unpackers still wait for the surplus words. A fence is then applied
+       with 2 reads outstanding at the AXI port, and with a 40-cycle pause
+       of the slave after each address, 15 of the tile's 26 reads are
+       issued after the drain point. A tile that a lane finds in error
+       early does the same.
+     - serious
+     - Not fixed in release 1.5. The interface states the case as an
+       exception of the drain point, so a shader core that needs the AXI
+       port idle knows that it cannot rely on the fence for it. The fix, a
+       wait for the fetch unit's empty ring in ``config_go``, is described
+       in the specification's fence section and needs a second edit.
+     - Open. ``directed`` checks the exception as stated (one read of the
+       surplus tile outstanding at the drain point, none of another tile),
+       and ``make fence-strict``, the same run held to an idle AXI port,
+       fails on release 1.5 as a listed miss.
+   * - F2
+     - The same case with an AXI_ATTR packet after the tile: reads 21 to
+       26 of a tile taken before the packet leave with the new ARCACHE,
+       against the read attributes rule, and the assertion
+       ``attr_held_while_issuing`` fails. Release 1.4 has the same fault.
+     - serious
+     - Not fixed. It has the same cause and the same fix as F1, and is
+       listed as an open fault of releases 1.4 and 1.5.
+     - Open. The reviewer's probe, and a copy of the bench whose tiles were
+       built in another order, in which ``directed``'s AXI_ATTR check fails
+       on releases 1.4 and 1.5 (a surplus read of tile 2103 issued with the
+       old value). The committed bench's order does not drive it.
+   * - F3
+     - With ``tex_ready`` at 0, 293 texture requests are taken (288 in the
+       queue, four in the texel output, one in the port register) before a
+       packet, not 292.
+     - minor
+     - The interface now says 293.
+     - ``directed``'s fence behind a full queue, which takes exactly 293.
+   * - F4
+     - An address offered on ``axi_arvalid`` when a core reset came is
+       accepted after the reset and after a fence's drain point, which the
+       text on reads issued before the reset did not cover.
+     - minor
+     - The interface's core-reset exception now covers every read whose
+       address was requested before the reset, accepted or not.
+     - ``core_reset``'s fence through the release with a header fetch of a
+       lost request accepted and held back, which drains with that burst
+       outstanding. An address not yet accepted when the reset comes is not
+       driven by the bench.
+   * - F5
+     - A first run of the ECO stage, with the detailed router limited to
+       M2 to M4, left 68,798 violations, 8,998 nets routed anew, clk setup
+       at +10.3 ps and hold at FF at -11.4 ps.
+     - serious
+     - The detailed router now gets the flow's layer range, and the stage
+       routes only the 16 touched nets: 0 violations, every timing figure
+       equal to release 1.4's.
+     - The ECO run record, and sign-off's frozen check with
+       ``nets_rerouted`` 16.

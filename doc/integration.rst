@@ -102,6 +102,39 @@ flops are clocked from ``clk`` as tree sinks with their data tied low, and
 are off the scan chains. A metal-only fix takes its cells from the nearest
 groups and clears ``dont_touch`` on them.
 
+Release 1.5 is release 1.4 with configuration register 15, FENCE, made in
+the metal and via layers alone from 1.4's spare cells. Its cells, places,
+pins, outline, grid and clock tree are 1.4's, so it drops into 1.4's slot,
+and its views replace 1.4's (``build/fbcd_1_5/views``). Every other register
+and packet behaves as in 1.4.
+
+The shader core drains the block with a fence: it sends a configuration
+packet with register number 15 (the value is ignored) and waits for the
+first ``clk`` edge after the fence's transfer at which ``req_ready`` is 1.
+At that edge every texture request sent before the fence has returned its
+quad, no tile fill or header line fetched ahead is in flight, and both
+caches still hold what they held, so the tiles that the filter reads again
+after the idle period are hits. The core can then stop ``clk`` or change
+its frequency, and sends the next request when ``clk`` runs again. Two
+cases can leave AXI reads outstanding, or still to be issued, at that edge
+(the interface's section on the fence): a tile whose payload is longer than
+its codes need, or that a lane found in error early, and reads requested
+before a core reset when no texture request has been taken since. They
+finish on ``aclk`` without the core, so a ``clk`` stop is safe, but a
+shader core that must see the AXI port idle, for example before it stops
+``aclk``, cannot rely on the fence for it in release 1.5.
+
+The ECO changes the masks of M2 to M6 and V1 to V5, and the M1 mask gains
+only shapes that lie inside existing M1 (the comparison of 1.4's and 1.5's
+GDS, run r37). Every base layer, M7 and V6 are 1.4's. It takes eight spares
+from two groups: from group 44, west of the port register, two NOR2, two
+NAND2, two inverters and the BUFx2, and from group 16, a fetch-unit group
+beside the header cache, the AO21. The other 50 groups are untouched: 14
+among the lanes, one by the dispatcher, four by the fetch unit with group
+16's 14 free cells, six by the request unit, two by the header cache, one
+by the tile buffer's crossbar and 23 more over the rest of the core, with
+group 44's inverter, XOR2, two AO22, AO21, flop and tie-high still free.
+
 Clocks and resets
 -----------------
 
