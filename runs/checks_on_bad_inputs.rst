@@ -140,6 +140,15 @@ Release 1.4's round and port    release 1.3's RTL under release       FAIL in ev
 checks (grade bench)            1.4's extra bench                     ``of slot 0 in a round where lane 0 ran``
                                                                       ``empty``; a payload read refused for a
                                                                       header read that had waited 0 cycles
+Spare choice of the ECO stage   an edit list that takes the AO21 of   stopped before the edit: ``the list takes``
+(``spare_eco.tcl``)             group 25, and one that takes the      ``group 25, but group 16 is the nearest``
+                                decode from group 24                  ``with the cells free``, and the same for
+                                                                      group 24 against 44, exit 1
+Mask comparison                 a missing GDS                         ``mask_diff: FAIL cannot read``, exit 1
+(``mask_diff.py``)
+Fence checks of release 1.5     release 1.4's RTL under release       FAIL in ``directed``, ``core_reset`` and
+(main testbench)                1.5's bench, and five copies of       ``fabric_reset`` on 1.4, and on each faulty
+                                1.5's RTL with one fault each         copy (testbench document, Fence)
 ==============================  ====================================  ==========================================
 
 The four-state check cannot see X-optimism in an ``if``: with the reset of

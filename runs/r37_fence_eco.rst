@@ -130,6 +130,15 @@ router's layer setting and an adjustment of 1.0 on M5 to M7 did not keep
 the rerouted nets below M5. Keeping them there would need every touched
 net's old route below M5 as well, which the edit list now chooses.
 
-Not checked here: the bench, coverage, mutants and faults of ``fbcd_1_5``
-(they need the fence tests), and the fault of F1, which no bench run
-drives.
+Bench, coverage, mutants and faults
+-----------------------------------
+
+With the fence tests in (commit 1a61c1d), ``signoff run --only
+lock,design,bench,coverage,mutants,faults -j 8`` on ``fbcd_1_5`` passed all
+six checks: 16 of 16 bench items, 99.7% of lines and 99.4% of branches by
+the main bench alone, with no uncovered point in ``u_req``, 30 of 30 and 20
+of 20 drawn mutants caught (one more was equivalent), and 10 of 10 faults,
+the two of the fence among them, each failing the bench. The bench list
+(the main bench's 12 runs and the extra bench's 12) passed 48 of 48 at 1.0
+and 1.176 ns. ``make fence-strict``, the surplus case held to an idle AXI
+port, fails as F1 says.
