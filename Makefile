@@ -244,7 +244,7 @@ early: $(EARLY_INPUT)
 # --release holds the run to the release bars.
 SIGNOFF_FLAGS ?=
 
-signoff: $(LAYOUT_NETLIST) layout $(if $(filter 1.1,$(RELEASE)),functional-eco) $(if $(filter 1.5,$(RELEASE)),release-1.5-eco)
+signoff: $(LAYOUT_NETLIST) layout $(if $(filter 1.1,$(RELEASE)),functional-eco) $(if $(filter 1.5,$(RELEASE)),release-1.5-eco release-1.5-synth)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -D power_sources=$(LAYOUT_DIR)/power_sources.toml; status=$$?; \
 	$(MAKE) --no-print-directory corner-spef || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
