@@ -59,6 +59,21 @@ fbcd_1_4,setup_slack_ns,0.04942
 fbcd_1_4,synth_cells,49848
 fbcd_1_4,timed_endpoints,58557
 fbcd_1_4,wire_length_um,402437
+fbcd_1_5,bench_decode_mpixel_per_s,4000
+fbcd_1_5,bench_wholetile_mpixel_per_s,4000
+fbcd_1_5,cell_area_um2,9831.44
+fbcd_1_5,core_area_um2,17905.8
+fbcd_1_5,die_area_um2,19106.1
+fbcd_1_5,excepted_endpoints,4154
+fbcd_1_5,exceptions,12
+fbcd_1_5,hold_slack_ns,0.018332
+fbcd_1_5,max_delays_ns,16.5
+fbcd_1_5,period_ns,1
+fbcd_1_5,power_mw,125.81
+fbcd_1_5,setup_slack_ns,0.049421
+fbcd_1_5,synth_cells,50033
+fbcd_1_5,timed_endpoints,58557
+fbcd_1_5,wire_length_um,402593
 fbcd_compact,bench_decode_mpixel_per_s,3400
 fbcd_compact,bench_wholetile_mpixel_per_s,3400
 fbcd_compact,cell_area_um2,9032.28
