@@ -1400,13 +1400,18 @@ which release 1.4 has too and which the assertion
 The fix is one more term in ``config_go``: the fetch unit's
 ``ring_empty`` (no extent in the ring and none being reserved), which
 holds only once every word of every burst pushed has arrived and been
-read. In 1.4's netlist ``config_go`` is not one net. The idle term
-``_3387_`` feeds the port register's load and two of ``u_cfg``'s write
-decodes, and the invalidation has its own copy, so the term has to be
-added in at least two places, and ``ring_empty`` has no net of its own and
-needs a zero test of the 6-bit extent count, from the fetch unit's place
-east of the header cache. That is a second edit of about a dozen gates,
-which is not part of release 1.5.
+read. In 1.4's netlist ``config_go`` is not one net, but one of its
+factors, ``net4386`` (from ``_4267_``, an AND5 of the slots' filling
+bits and the output count), feeds only the idle term ``_3387_`` (the port
+register's load and two of ``u_cfg``'s write decodes) and the
+invalidation's AO21, so one AND there would reach every use. What makes it
+a larger edit is ``ring_empty`` itself. It has no net of its own, so it
+needs a zero test of the 6-bit extent count and the reserve state in the
+fetch unit, and the extent count is cleared by the crossing's handshake,
+not by the core reset, so the term also needs the crossing's state, or a
+packet right after a reset would read an unknown count. That is a second
+edit of about a dozen gates and a spec change for packets during a fabric
+reset, which is not part of release 1.5.
 
 The ECO stage
 ~~~~~~~~~~~~~
