@@ -419,6 +419,43 @@ give the cause and the fix of each run that decided something.
      - 0
      - 9,831.4
      - `Release 1.4 again <r35_r36_release_1_4.rst>`_
+   * - r37
+     - 1cda309, 1a61c1d
+     - release 1.5's ECO stage on release 1.4's routed database: eight
+       spares from two groups found by query, 16 nets routed again, M7 and
+       V6 unchanged; ``signoff --only`` of structure, equiv, frozen,
+       routing, rtl, bench, coverage, mutants and faults passes
+     - +47.1 / +381.0
+     - 0
+     - +18.6 (FF)
+     - 0
+     - 0
+     - 9,831.4
+     - `Fence ECO <r37_fence_eco.rst>`_
+   * - r38
+     - 85e57bf
+     - ``make signoff-1.5 --record`` on a clean clone: SIGNOFF PASS (30
+       passed), own checks 5 of 5, views check within 0.56 ps; 15 figures
+       recorded
+     - +49.4 / \-
+     - 0
+     - +18.3 (FF)
+     - 0
+     - 0
+     - 9,831.4
+     - `Release 1.5 <r38_r39_release_1_5.rst>`_
+   * - r39
+     - 6e1ae86
+     - ``make signoff-1.5 --release`` on a clean clone of the release
+       commit: SIGNOFF PASS under the release bars (31 passed, lock and
+       record included)
+     - +49.4 / \-
+     - 0
+     - +18.3 (FF)
+     - 0
+     - 0
+     - 9,831.4
+     - `Release 1.5 <r38_r39_release_1_5.rst>`_
 
 The checks that the project writes were each seen to fail once on a bad
 input: `Checks seen to fail <checks_on_bad_inputs.rst>`_.
