@@ -476,6 +476,11 @@ grid and clock tree are 1.4's, so it drops into 1.4's slot.
 release commit (run r39) ends in SIGNOFF PASS under the release bars,
 31 passed, with the lock and record checks passing. The project's own checks
 (5 of 5) and the views check pass as well.
+At the release commit, ``make signoff-1.0``, ``make signoff`` (1.1),
+``make signoff-compact`` (1.2), ``make signoff-1000`` (1.3) and ``make
+signoff-1.4``, each on a clean clone of its own, again end in SIGNOFF PASS,
+with their record checks passing against runs r13, r16, r20, r25 and r35
+(run r39).
 
 The change is in the specification's section on release 1.5 and in the
 interface's section on the fence. The RTL is ``eco/rtl_1_5.patch`` on top of

@@ -448,7 +448,8 @@ give the cause and the fix of each run that decided something.
      - 6e1ae86
      - ``make signoff-1.5 --release`` on a clean clone of the release
        commit: SIGNOFF PASS under the release bars (31 passed, lock and
-       record included)
+       record included); the targets of 1.0 to 1.4 pass with their record
+       checks, each in a clean clone of it
      - +49.4 / \-
      - 0
      - +18.3 (FF)

@@ -91,6 +91,26 @@ The synthesized netlist of 1.5 is only what the equivalence check compares
 the ECO's result with. The layout's cells are 1.4's, so every layout figure
 is 1.4's.
 
+Older releases at the release commit
+------------------------------------
+
+Each older release's target ran on a clean clone of 6e1ae86 of its own,
+one after another, with an empty build folder, eight threads and
+``SIGNOFF_FLAGS="-j 8"``, so that its record check compares with its own
+record run:
+
+==========================  =======  ========================  =================  =======
+Target                      Release  Verdict                   Record check       Time
+==========================  =======  ========================  =================  =======
+``make signoff-1.0``        1.0      SIGNOFF PASS, 29 passed   17 of 17           27 min
+``make signoff``            1.1      SIGNOFF PASS, 31 passed   17 of 17           32 min
+``make signoff-compact``    1.2      SIGNOFF PASS, 30 passed   17 of 17           26 min
+``make signoff-1000``       1.3      SIGNOFF PASS, 30 passed   17 of 17           25 min
+``make signoff-1.4``        1.4      SIGNOFF PASS, 30 passed   17 of 17           24 min
+==========================  =======  ========================  =================  =======
+
+Each also passed its own checks (5 of 5) and its views check.
+
 Not run: the held-out seeds of the rate runner, since the ECO does not
 change the rate path, and the fault of review case F1 in any sign-off
 bench, where it would fail (``make fence-strict``).
