@@ -111,6 +111,9 @@ Target                      Release  Verdict                   Record check     
 
 Each also passed its own checks (5 of 5) and its views check.
 
+``.ci/run`` on a clean clone of 1219c5f, with an empty ``HOME``, passed in
+17 min 55 s while the older releases' runs used eight of the cores.
+
 Not run: the held-out seeds of the rate runner, since the ECO does not
 change the rate path, and the fault of review case F1 in any sign-off
 bench, where it would fail (``make fence-strict``).
