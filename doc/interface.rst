@@ -113,7 +113,10 @@ Value bits outside the listed field are ignored. Addresses wrap modulo 2^40.
 A configuration packet is a barrier. It is taken from the request port like a
 texture request, but it is applied only once every texture request taken
 before it has returned its texel, no tile fill is in flight and no header
-line fetched ahead is in flight. Behind a full request queue it therefore
+line fetched ahead is in flight. From release 1.6 on it also waits until no
+AXI read is outstanding or still to be issued for any request taken before
+it, and after a core reset until the fabric domain has finished the reads
+issued before the reset. Behind a full request queue it therefore
 waits for up to 293 returns (288 queued requests, four in the texel
 output and one in the port register). While it waits, ``req_ready`` is 0. When it is
 applied, the register is written, every tile leaves the tile directory and
@@ -139,9 +142,10 @@ point. At the drain point:
   ``tex_valid`` and ``tex_ready`` transfer has happened);
 * no tile fill and no header line fetched ahead is in flight;
 * no AXI read is outstanding at the AXI port, and none is still to be
-  issued, with the two exceptions below.
+  issued. In release 1.5 this has the two exceptions below. Release 1.6
+  has neither.
 
-The first exception is a tile whose lanes finish before its last payload
+The first exception, in release 1.5 only, is a tile whose lanes finish before its last payload
 word has arrived. That happens when a quadrant's length is longer than its
 codes need (the surplus is still fetched) or when a lane finds the tile in
 error before its last word. The tile is complete, and its quads return,
@@ -150,10 +154,12 @@ while bursts of that tile are outstanding at the AXI port or are still
 waiting in the fetch unit to be issued. They are issued and finished on
 their own after the drain point, and their data is only drained from the
 staging ring. A fence does not wait for them. A shader core that needs the
-AXI port idle, and not only ``clk`` stoppable, must allow for this until a
-later release makes the fence wait for the staging ring to empty.
+AXI port idle, and not only ``clk`` stoppable, must allow for this on
+release 1.5 (see the integration notes). Release 1.6 applies every packet
+only once the fetch unit has read out its staging ring, which is after the
+last word of every such tile has arrived.
 
-The second exception is a core reset. The fabric domain finishes, with
+The second exception, in release 1.5 only, is a core reset. The fabric domain finishes, with
 ``axi_rready`` at 1, every read whose address was requested before a core
 reset, including an address still offered on ``axi_arvalid`` when the reset
 came, which is accepted later, and drops their data (see Resets). A fence
@@ -161,7 +167,9 @@ does not wait for them. If no texture request has been taken since the last
 core reset, such reads can still be outstanding, or still be accepted, at
 the drain point. Once a texture request taken after the reset has returned,
 they are finished, because the fabric issues the reads of that request only
-after it has finished them.
+after it has finished them. In release 1.6 a packet taken after a core reset
+waits for the handshake between the two domains, which follows those reads,
+so a fence's drain point comes after them too.
 
 A texture request taken after a fence, for a tile that the tile directory
 held before the fence, is a hit: it returns within the hit latency below
@@ -175,7 +183,9 @@ in flight, which complete as the fabric reset rules below say, and keeps
 every tile that completed correctly. Every burst that was in flight is lost
 with the reset, so no AXI read is outstanding at its drain point. A fence in
 the first cycle after the fabric reset ends is applied as soon as nothing
-taken before it is waiting.
+taken before it is waiting. In release 1.6 that includes the handshake
+between the two domains that follows every fabric reset, about 40 ``clk``
+cycles at 1.0 ns after ``arst_n`` rises.
 
 Texel port
 ----------
@@ -295,7 +305,11 @@ read whose data is still arriving when a later packet is applied. The value
 in force is that of the last AXI_ATTR packet applied since the last core
 reset, or the reset value 0x02F if there was none. Because a packet is a
 barrier, every read for a request taken before the packet carries the old
-value and every read for a request taken after it the new one. The three
+value and every read for a request taken after it the new one. Releases 1.4
+and 1.5 break this for the reads of a tile that completed before its last
+word arrived (a surplus or an early error, as in the fence's first
+exception), which can leave after the packet with the new value. Release
+1.6 applies the packet only once those reads have finished. The three
 outputs are defined only while ``axi_arvalid`` is 1. A fabric reset leaves
 AXI_ATTR as it is.
 

@@ -1438,3 +1438,175 @@ for M2 to M4 and blocks M5 to M7 in the global router, and runs the
 detailed router over the flow's range, which leaves a few segments of the
 long nets on M5 and M6. M7 and V6 keep every shape, and the sign-off's
 frozen check holds them.
+
+Release 1.6: packets wait for the ring
+--------------------------------------
+
+Release 1.6 makes every configuration packet, registers 0 to 15, wait for
+the fetch unit as well. In release 1.5 a tile is complete once its four
+lanes have decoded it, while words that its codes did not need are still
+being fetched (see what the fence does not cover, above). A packet could
+therefore be applied with reads of that tile outstanding or still waiting
+in the fetch unit, so a fence's drain point did not mean an idle AXI port,
+and an AXI_ATTR packet could give those reads the new attributes against
+the read-attributes rule. Releases 1.4 and 1.5 both have the second fault.
+
+Release 1.6 is made in the metal and via layers alone, from the spare cells
+that release 1.5 left. Its sign-off level is ``fbcd_1_6``, with release
+1.5's limits. The RTL change is ``eco/rtl_1_6.patch`` on top of 1.5's patch
+chain, built in a copy of its own (``make release-1.6-sources``), and the
+layout is the ECO stage of release 1.5 on the database that ``make
+signoff-1.5`` signs off. Ports, pins, outline, placement, the clock tree
+and every other rule of release 1.5 are unchanged.
+
+The term
+~~~~~~~~
+
+``config_go`` gains one factor, ``fetch_idle`` from ``u_fetch``:
+
+``fetch_idle = (cross_q == RUN || cross_q == LOST) && ext_count_q == 0 && !reserving``
+
+An extent leaves the queue only once every word in it has been read, and a
+word is read only after it has arrived, so an empty queue with no
+reservation in progress means that every word of every burst pushed has
+arrived and been read. Every burst belongs to an extent from the cycle
+that reserves it. A tile that is still waiting for ring space has not
+reserved anything, but its slot is filling, which ``config_go`` already
+waits for. A header line takes its extent in the cycle that it is taken,
+and a line fetched ahead is then pending, which ``config_go`` also waits
+for. So at the drain point no read is outstanding and none is still to be
+issued.
+
+The reservation term is implied by the slot term, since a tile reserves
+only while its slot is filling. We keep it because the fetch unit's own
+assertion ``idle_with_no_burst_left`` states what ``fetch_idle`` promises
+(no reservation and no burst left to push), independent of ``u_req``.
+
+The crossing term matters after a reset. The extent count, like the ring
+pointers, is cleared by the crossing's handshake and not by the core reset,
+so between a core reset and the handshake it holds whatever it held, and
+after power-up it is unknown. ``cross_q`` is reset by the core reset to
+CLEAR_WAIT, so ``fetch_idle`` reads 0 from the first edge of a core reset
+until the handshake has cleared the count and the crossing is back in RUN,
+and no unknown count reaches ``config_go``.
+
+================================  =========================================
+Crossing state                    A packet
+================================  =========================================
+RUN                               waits until the ring is empty
+LOST (fabric reset seen, ring     waits until the lanes have read the ring
+not yet drained)                  out, the rest of it as lost words
+CLEAR_WAIT, RELEASE (after a      waits for the handshake and for RUN
+core reset or a fabric reset)
+================================  =========================================
+
+After a core reset the handshake waits for the fabric domain to finish
+every burst that it issued before the reset, so a packet taken after a core
+reset is applied only once those reads are finished. The fence's second
+exception of release 1.5 therefore goes away in 1.6.
+
+During a fabric reset the crossing stays in LOST until the fabric's reset
+ends, and it reaches CLEAR_WAIT only with the ring empty. The lanes read
+every word that did not arrive as a lost word once the write pointer has
+been frozen, eight cycles into LOST, so the ring drains without the fabric,
+and a packet then goes while the fabric is still in reset. The AXI port is
+in reset and has nothing outstanding. A packet can wait for the end of a
+fabric reset in two cases: a tile that had not yet reserved its ring space
+when the fabric reset came keeps its slot filling until fetching resumes,
+as in release 1.5, and a packet in CLEAR_WAIT waits for the handshake,
+which cannot start while the fabric is in reset. It cannot wait for ever,
+because the handshake takes about 40 ``clk`` cycles at 1.0 ns once both
+resets have ended and the fabric has finished the bursts of the last core
+reset (2 and 8 ``aclk`` cycles of synchronizer and settling each way, and
+the same in ``clk``).
+
+No deadlock
+~~~~~~~~~~~
+
+A waiting packet holds the port register, so no request is taken after it,
+and the ring must empty on its own. It does in every state in which a
+packet can arrive, because every extent in the ring is read out without a
+further request:
+
+* A tile that has reserved its extents has been described to the
+  dispatcher or will be, its bursts are pushed as command FIFO entries free
+  up, and the fabric issues every entry. Its lanes read every word of its
+  quadrants, those that the codes need and the surplus.
+* A tile in error still has every word read. A lane that finds an error
+  early keeps reading its quadrant's words to the end, and a tile with a
+  header error reserves no extent.
+* A header line fetched ahead is read by the header cache when it fills,
+  as in release 1.5, whose ``config_go`` already waits for it.
+* A full lane queue drains as the lanes decode. Decoded tiles are written
+  to the tile buffer, which does not wait for the texel port.
+* A slave that holds ``axi_arready`` or ``axi_rvalid`` low for a long time
+  makes the wait longer by as much, and no longer.
+* A fabric reset and a core reset are covered by the table above.
+
+Cost
+~~~~
+
+The wait that release 1.6 adds is the time between a tile's completion and
+the arrival of its last word. It is longest for a tile whose four lanes
+find an error in their first words, with 17-word quadrants. At 600 MHz
+``aclk`` the 68 beats of that tile arrive in about 113 ns, and its first
+chunk of four words from each quadrant (16 beats) in the first 27 ns, so
+the tile completes about 86 ns before its last beat arrives, and the packet
+waits about 90 ``clk`` cycles more than in release 1.5 at 1.0 ns. Every
+burst address has been accepted well before the first beat returns, so the
+figure is the same at 100 ns and at 120 ns of memory latency. A tile
+whose quadrants are only longer than its codes need completes about 64
+cycles after its lanes start and waits 10 to 20 cycles at most. After a
+core reset, a packet now also waits for the handshake, which is the
+memory latency, the beats still to come of the bursts that the fabric had
+issued (at most 128 words, 213 ns) and about 40 cycles, so at most about
+375 cycles at 120 ns and 355 at 100 ns.
+
+A packet is applied only when nothing else is in flight, so this wait
+cannot lower the sustained rates, which are measured with no packet in
+their window.
+
+The edit at gate level
+~~~~~~~~~~~~~~~~~~~~~~
+
+The three factors of ``fetch_idle`` already have nets in release 1.5's
+routed netlist, in the fetch unit in the north centre of the block (x about
+98 to 108 um):
+
+==========================  =================================  ============
+Net                         Function                           Driver
+==========================  =================================  ============
+``u_fetch._03660_``         ``ext_count_q == 0``, an AND of     AND2 after
+                            the six count flops' QN outputs     an AND5
+``net1480``                 ``!reserving``                      INVx2
+``_3428_``                  ``cross_q[1]``, which is RUN or     INVx1 on the
+                            LOST in the crossing's encoding     QN
+==========================  =================================  ============
+
+The synthesized encoding is CLEAR_WAIT 00, RELEASE 01, RUN 10 and LOST 11,
+so one bit gives the crossing term. The specification of release 1.5 named
+``net4386`` as the insertion point, the one factor of ``config_go`` that
+reaches every use. It is driven from the west (``rebuffer4386`` at x about
+26 um), but both of its loads, the idle term ``_4270_`` and the
+invalidation's ``remap4621``, sit beside the fetch unit at x about 94 um.
+So the new logic sits next to both its inputs and its loads, and no long
+wire or buffer is needed:
+
+=====================  ============================================  =====
+Spare                  Function                                      Group
+=====================  ============================================  =====
+NAND2                  ring busy, from ``u_fetch._03660_`` and        16
+                       ``net1480``
+NAND2                  not (``net4386`` and ``cross_q[1]``)
+NOR2                   ``eco_config_idle``, which takes
+                       ``_4270_/B`` and ``remap4621/A1`` off
+                       ``net4386``
+=====================  ============================================  =====
+
+Group 16, at (95.8, 90.7) um, whose AO21 release 1.5 took, is nearest to
+the four nets with 30.4 um by the ECO stage's query, ahead of groups 26
+(72.2 um) and 25 (72.8 um). It keeps an INV, both AO22, the XOR2, the
+BUFx2, the flop and the TIEHI free, and group 44 beside the port register
+keeps what it kept after 1.5. No spare flop is used, so the question of a
+stale registered term does not arise and the scan chains are unchanged.
+Run r40 gives the routes and the slack before and after.
