@@ -184,8 +184,11 @@ every tile that completed correctly. Every burst that was in flight is lost
 with the reset, so no AXI read is outstanding at its drain point. A fence in
 the first cycle after the fabric reset ends is applied as soon as nothing
 taken before it is waiting. In release 1.6 that includes the handshake
-between the two domains that follows every fabric reset, about 40 ``clk``
-cycles at 1.0 ns after ``arst_n`` rises.
+between the two domains that follows every fabric reset, once the core
+domain has seen the reset end, so the wait depends on when the fence is
+offered. A fence offered on the first edge after ``arst_n`` rises can still
+be applied before the handshake, and one offered a few edges later waits up
+to about 40 ``clk`` cycles at 1.0 ns.
 
 Texel port
 ----------

@@ -1480,7 +1480,10 @@ issued.
 The reservation term is implied by the slot term, since a tile reserves
 only while its slot is filling. We keep it because the fetch unit's own
 assertion ``idle_with_no_burst_left`` states what ``fetch_idle`` promises
-(no reservation and no burst left to push), independent of ``u_req``.
+(no reservation and no burst left to push), independent of ``u_req``. A
+fault that drops the term lets no packet go early, for the same reason,
+and only that assertion finds it, in a run where a tile reserves into an
+empty ring (a miss on a tile whose header lines are cached).
 
 The crossing term matters after a reset. The extent count, like the ring
 pointers, is cleared by the crossing's handshake and not by the core reset,
@@ -1510,15 +1513,23 @@ ends, and it reaches CLEAR_WAIT only with the ring empty. The lanes read
 every word that did not arrive as a lost word once the write pointer has
 been frozen, eight cycles into LOST, so the ring drains without the fabric,
 and a packet then goes while the fabric is still in reset. The AXI port is
-in reset and has nothing outstanding. A packet can wait for the end of a
-fabric reset in two cases: a tile that had not yet reserved its ring space
-when the fabric reset came keeps its slot filling until fetching resumes,
-as in release 1.5, and a packet in CLEAR_WAIT waits for the handshake,
-which cannot start while the fabric is in reset. It cannot wait for ever,
-because the handshake takes about 40 ``clk`` cycles at 1.0 ns once both
+in reset and has nothing outstanding. A packet can still wait for the end
+of a fabric reset in three cases:
+
+* a tile that had not yet reserved its ring space when the fabric reset
+  came keeps its slot filling until fetching resumes, as in release 1.5;
+* a header line fetched ahead that was still waiting to be taken cannot be
+  taken outside RUN, and ``line_pending`` holds the packet until it has
+  been fetched and filled (the review's probe of a fence taken 4 cycles
+  into a 400 ns fabric reset applied it 200 cycles after ``arst_n`` rose);
+* a packet in CLEAR_WAIT waits for the handshake, which cannot start while
+  the fabric is in reset.
+
+It cannot wait for ever, because each of these ends once the fabric is out
+of reset: the handshake takes about 40 ``clk`` cycles at 1.0 ns once both
 resets have ended and the fabric has finished the bursts of the last core
 reset (2 and 8 ``aclk`` cycles of synchronizer and settling each way, and
-the same in ``clk``).
+the same in ``clk``), and the tile and the line are then fetched as usual.
 
 No deadlock
 ~~~~~~~~~~~
@@ -1547,20 +1558,37 @@ Cost
 ~~~~
 
 The wait that release 1.6 adds is the time between a tile's completion and
-the arrival of its last word. It is longest for a tile whose four lanes
-find an error in their first words, with 17-word quadrants. At 600 MHz
-``aclk`` the 68 beats of that tile arrive in about 113 ns, and its first
-chunk of four words from each quadrant (16 beats) in the first 27 ns, so
-the tile completes about 86 ns before its last beat arrives, and the packet
-waits about 90 ``clk`` cycles more than in release 1.5 at 1.0 ns. Every
+the last read of its last word. The figures below were measured by
+simulator probes on the RTL in the review of run r40, one tile ahead of the
+packet:
+
+==================================  ===========  ===========  ============
+Tile ahead of the packet            100 ns       120 ns       slave pauses
+                                    latency      latency      40 cycles
+==================================  ===========  ===========  ============
+Quadrants longer than their codes   33 cycles    33 cycles    1,013 cycles
+need (17 words each)
+Error in every quadrant's first     13 cycles    13 cycles    1,013 cycles
+word
+==================================  ===========  ===========  ============
+
+A surplus tile costs most, because its lanes' five-word queues stay full
+while they decode the 64 pixels, so most of the surplus is still in the
+ring when the tile completes and is then read through the one staging
+port. A lane that finds an error early still runs its whole 64-pixel round
+before the tile completes, and drains its words during that round. Every
 burst address has been accepted well before the first beat returns, so the
-figure is the same at 100 ns and at 120 ns of memory latency. A tile
-whose quadrants are only longer than its codes need completes about 64
-cycles after its lanes start and waits 10 to 20 cycles at most. After a
-core reset, a packet now also waits for the handshake, which is the
-memory latency, the beats still to come of the bursts that the fabric had
-issued (at most 128 words, 213 ns) and about 40 cycles, so at most about
-375 cycles at 120 ns and 355 at 100 ns.
+figures are the same at 100 ns and at 120 ns. A slave that pauses after
+each address instead adds the pause for each burst of the tile still to be
+issued when it completes, about 16 bursts of a 68-word tile.
+
+After a core reset a packet now also waits for the handshake, which
+follows the fabric's last beat of the bursts issued before the reset. The
+review measured 18 cycles after an idle core reset, 34 cycles after
+power-up with a packet as the first request, and 225 cycles after a core
+reset with 100 words outstanding at 120 ns. The bound is the memory
+latency, the beats still to come (at most 128 words, 213 ns) and about 40
+cycles, so about 375 cycles at 120 ns and 355 at 100 ns.
 
 A packet is applied only when nothing else is in flight, so this wait
 cannot lower the sustained rates, which are measured with no packet in
@@ -1569,44 +1597,85 @@ their window.
 The edit at gate level
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The three factors of ``fetch_idle`` already have nets in release 1.5's
-routed netlist, in the fetch unit in the north centre of the block (x about
-98 to 108 um):
+Every wire that the ECO stage routes again is taken up and laid anew, so a
+net that already runs on M7 changes that layer when it gains or loses a
+pin. The edit therefore joins only nets that run on M1 to M4 in release
+1.5's routed database. That rules out the two insertion points that the
+fence section suggests: ``net4386`` climbs to M7 on its way from
+``rebuffer4386`` in the west to its loads beside the fetch unit, and so does
+the extent count's zero test ``u_fetch._03660_`` (run r40 tried both and
+changed M7 and V6). The edit instead builds the zero test again from the
+count flops' QN outputs and ANDs ``fetch_idle`` into the header cache's
+idle term, which ``config_go`` and the invalidation both take:
 
-==========================  =================================  ============
-Net                         Function                           Driver
-==========================  =================================  ============
-``u_fetch._03660_``         ``ext_count_q == 0``, an AND of     AND2 after
-                            the six count flops' QN outputs     an AND5
-``net1480``                 ``!reserving``                      INVx2
-``_3428_``                  ``cross_q[1]``, which is RUN or     INVx1 on the
-                            LOST in the crossing's encoding     QN
-==========================  =================================  ============
+============================  ============================================
+Net                           Function
+============================  ============================================
+``_1881_`` to ``_1886_``      QN of ``ext_count_q[0]`` to ``[5]``
+``_3424_``                    ``reserving``, an AND3 of the job state bits
+``_1888_``                    QN of ``cross_q[1]``
+``_3133_``, ``u_hdr._0831_``  the two terms of the header cache's idle
+                              state, ORed in ``_4270_`` (the port
+                              register's load term of ``config_go``) and
+                              in ``remap4620`` (the invalidation's)
+============================  ============================================
 
-The synthesized encoding is CLEAR_WAIT 00, RELEASE 01, RUN 10 and LOST 11,
-so one bit gives the crossing term. The specification of release 1.5 named
-``net4386`` as the insertion point, the one factor of ``config_go`` that
-reaches every use. It is driven from the west (``rebuffer4386`` at x about
-26 um), but both of its loads, the idle term ``_4270_`` and the
-invalidation's ``remap4621``, sit beside the fetch unit at x about 94 um.
-So the new logic sits next to both its inputs and its loads, and no long
-wire or buffer is needed:
+The synthesized encoding of the crossing is CLEAR_WAIT 00, RELEASE 01, RUN
+10 and LOST 11, so ``cross_q[1]`` alone is the crossing term. Both
+``_4270_`` and ``remap4620`` compute ``(_3133_ or u_hdr._0831_)`` and a
+term that the other factors of ``config_go`` share, so an AO22 that forms
+``(_3133_ and fetch_idle) or (u_hdr._0831_ and fetch_idle)`` and drives
+both OR inputs of both cells gates every use of ``config_go``, the register
+write, the port register's reload and the invalidation, and nothing else.
 
 =====================  ============================================  =====
 Spare                  Function                                      Group
 =====================  ============================================  =====
-NAND2                  ring busy, from ``u_fetch._03660_`` and        16
-                       ``net1480``
-NAND2                  not (``net4386`` and ``cross_q[1]``)
-NOR2                   ``eco_config_idle``, which takes
-                       ``_4270_/B`` and ``remap4621/A1`` off
-                       ``net4386``
+AO22                   count bits 0 and 1 zero (B inputs tied)       16
+AO22                   count bits 2 and 3 zero
+NAND2                  not (bits 0 to 3 zero)
+NAND2                  not (bits 4 and 5 zero)
+NOR2                   ``eco_ring_empty``, the count zero
+NOR2                   ``eco_crossing_free``, not reserving and
+                       ``cross_q[1]``
+AO21                   ``eco_fetch_idle`` (B tied)                   25
+AO22                   ``eco_header_idle``, which takes
+                       ``_4270_/A1``, ``_4270_/A2``,
+                       ``remap4620/A1`` and ``remap4620/A2``
 =====================  ============================================  =====
 
-Group 16, at (95.8, 90.7) um, whose AO21 release 1.5 took, is nearest to
-the four nets with 30.4 um by the ECO stage's query, ahead of groups 26
-(72.2 um) and 25 (72.8 um). It keeps an INV, both AO22, the XOR2, the
-BUFx2, the flop and the TIEHI free, and group 44 beside the port register
-keeps what it kept after 1.5. No spare flop is used, so the question of a
-stale registered term does not arise and the scan chains are unchanged.
-Run r40 gives the routes and the slack before and after.
+The ECO stage's query puts the first part in group 16 at (95.8, 90.7) um,
+79.5 um from its nine nets summed, ahead of groups 26 (136.5 um) and 14
+(140.9 um), and the second in group 25 at (88.7, 97.7) um, 13.4 um from its
+nets, ahead of groups 31 and 30 (68 um). Group 16 then keeps its XOR2, three
+INV, BUFx2, flop and TIEHI free, and group 25 everything but its AO21 and
+one AO22. No route is longer than 20 um, so no buffer is needed, and no
+spare flop is used, so no stale registered term can arise and the scan
+chains are unchanged. Run r40 gives the routes and the slack before and
+after.
+
+Extent keys that repeat (releases 1.4 to 1.6)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The review of release 1.6 found a fault that 1.4 brought in and that 1.6
+keeps. A tile's extents are found by the tile's first ring word, 7 bits,
+and the chunk round. A tile that starts exactly 128 words after an older
+tile whose later rounds are still in the ring gets the same keys, and the
+older tile's chunk-done strobes then also count down the newer tile's
+extent of the same round. That extent never reads as done, the head of
+the ring stops there, and the block stops returning quads. It needs a tile
+no longer than the part of the older tile already released, behind a tile
+that fills the ring to that word. The review's case is a 68-word tile at
+word 93 (width 0, four 17-word quadrants), a 60-word tile at word 33, and a
+16-word tile (lengths 13, 1, 1 and 1) that reserves at word 93 once the
+first tile's first round has been released.
+
+The fix is a key one bit wider (``alloc_q[7:0]``) carried through the
+tile's start, the dispatcher's feed and ``pchunk_tile``, or a check in
+``tile_fits`` that holds a reservation while the head extent is a tile
+extent with the same key. Either needs about 24 comparators or a 24-to-1
+selection of 7 bits, far beyond the spare cells, so it waits for the next
+layout release. Until then it is an erratum of releases 1.4 to 1.6 (see the
+integration notes), and ``make ring-alias`` runs the review's case, which
+fails on all three.
+
