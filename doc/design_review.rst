@@ -19,7 +19,15 @@ rules) was read by one reviewer with the requirements, who worked a fence
 behind a full queue, after each reset, during fills, a line fetched ahead
 and a fabric reset, between two AXI_ATTR packets, back to back, before a
 hit, with an error tile and before a packet to register 14 through it,
-with probes in the simulator, which added F1 to F5.
+with probes in the simulator, which added F1 to F5. The fix of F1 and F2
+in release 1.6 (every packet waits for the fetch unit's ring) was read in
+the same way, with the requirements, its specification section and the
+interface, against a surplus tile and an early error tile before a fence
+and before AXI_ATTR, a packet as a tile reserves its first extent, a full
+ring, the first cycle after each reset and during a fabric reset, a line
+fetched ahead, back-to-back packets and a slave that pauses 40 cycles
+after each address, with probes in the simulator, which added P1 to P5.
+The ECO stage's first runs added P6.
 Each row gives
 the failing case, its severity,
 the fix and the test or run that covers it. Bench runs are named by their
@@ -519,27 +527,28 @@ the fix and the test or run that covers it. Bench runs are named by their
        issued after the drain point. A tile that a lane finds in error
        early does the same.
      - serious
-     - Not fixed in release 1.5. The interface states the case as an
-       exception of the drain point, so a shader core that needs the AXI
-       port idle knows that it cannot rely on the fence for it. The fix, a
-       wait for the fetch unit's empty ring in ``config_go``, is described
-       in the specification's fence section and needs a second edit.
-     - Open. ``directed`` checks the exception as stated (one read of the
-       surplus tile outstanding at the drain point, none of another tile),
-       and ``make fence-strict``, the same run held to an idle AXI port,
-       fails on release 1.5 as a listed miss.
+     - Release 1.5 states the case as an exception of the drain point.
+       Release 1.6 fixes it: every packet also waits for the fetch unit's
+       ``fetch_idle`` (the crossing running or lost and the ring empty),
+       made from spare cells on 1.5's routed database.
+     - Closed in release 1.6. The bench checks the strict drain at every
+       fence in every run, and ``fence_drain`` (also run inside
+       ``directed``) drives surplus and early-error tiles with and without
+       a slave that pauses 40 cycles after each address. It fails on
+       release 1.5 (run r40) and passes on 1.6 (runs r41 and r42).
    * - F2
      - The same case with an AXI_ATTR packet after the tile: reads 21 to
        26 of a tile taken before the packet leave with the new ARCACHE,
        against the read attributes rule, and the assertion
        ``attr_held_while_issuing`` fails. Release 1.4 has the same fault.
      - serious
-     - Not fixed. It has the same cause and the same fix as F1, and is
-       listed as an open fault of releases 1.4 and 1.5.
-     - Open. The reviewer's probe, and a copy of the bench whose tiles were
-       built in another order, in which ``directed``'s AXI_ATTR check fails
-       on releases 1.4 and 1.5 (a surplus read of tile 2103 issued with the
-       old value). The committed bench's order does not drive it.
+     - Fixed in release 1.6 by the same term as F1. Releases 1.4 and 1.5
+       keep it, as an erratum in the integration notes.
+     - Closed in release 1.6. ``surplus_attributes`` (also run inside
+       ``directed``) applies AXI_ATTR behind a surplus tile with the slow
+       slave and checks every read of that tile at the AXI port for the
+       old value, with the assertion in the run. It fails on release 1.5
+       (run r40) and passes on 1.6 (runs r41 and r42).
    * - F3
      - With ``tex_ready`` at 0, 293 texture requests are taken (288 in the
        queue, four in the texel output, one in the port register) before a
@@ -568,3 +577,78 @@ the fix and the test or run that covers it. Bench runs are named by their
        equal to release 1.4's.
      - The ECO run record, and sign-off's frozen check with
        ``nets_rerouted`` 16.
+   * - P1
+     - Extent keys repeat. A tile's extents are found by its first ring
+       word (7 bits) and the chunk round, so a tile that starts 128 words
+       after an older tile whose later rounds are still in the ring shares
+       their keys. In the reviewer's case (a 68-word tile at word 93, a
+       60-word tile and a 16-word tile that reserves at word 93 once the
+       first tile's first round is released), the first tile's chunk-done
+       strobes count down the third's round-1 extent, which never reads as
+       done. The ring's head stops there and request 35 is not returned
+       within 20,000 cycles. Releases 1.4 and 1.5 fail the same way.
+     - serious
+     - Not fixed. An 8-bit key, or a check that holds a reservation while
+       the head extent has the same key, needs about 24 comparators or a
+       24-to-1 selection, far beyond the spare cells, so it waits for the
+       next layout release. The integration notes give it as an erratum of
+       releases 1.4 to 1.6.
+     - Open. ``make ring-alias`` runs the case (``+test=ring_alias``) and
+       fails on release 1.6 as a listed miss.
+   * - P2
+     - The draft's cost figures were wrong: a surplus tile adds 33 cycles,
+       not 10 to 20, because the lanes' queues stay full while they decode
+       and most of the surplus is read after the tile completes; an early
+       error tile adds 13, not about 90, because an error lane still runs
+       its 64-pixel round; and a slave that pauses after each address adds
+       the pause for every burst still to be issued (1,013 cycles at 40
+       cycles), not the pause once.
+     - minor
+     - The specification gives the measured figures and the rule per
+       burst.
+     - The reviewer's probes at 1.0 and 1.176 ns, 100 and 120 ns of memory
+       latency and the slow slave (run r40).
+   * - P3
+     - A header line fetched ahead that waits to be taken when a fabric
+       reset comes cannot be taken outside RUN, and ``line_pending`` holds
+       a packet until the fabric is back: a fence taken 4 cycles into a
+       400 ns fabric reset was applied 200 cycles after ``arst_n`` rose.
+       The draft named two cases of waiting for the end of a fabric reset,
+       not three.
+     - minor
+     - The specification lists the third case. Every case ends once the
+       fabric is out of reset, so no packet waits for ever.
+     - The reviewer's probe (run r40). The bench's ``fabric_reset`` fences
+       pass but do not time this case.
+   * - P4
+     - The interface said that a fence in the first cycle after a fabric
+       reset waits for the handshake, about 40 cycles. A fence offered on
+       the first edge after ``arst_n`` rises is applied 3 cycles later,
+       while the crossing is still in LOST; one offered 1 to 5 edges later
+       waits 30 to 36 cycles.
+     - minor
+     - The interface now says that the wait depends on when the fence is
+       offered, up to about 40 cycles.
+     - The reviewer's probe (run r40) and ``fabric_reset``'s fences in the
+       first cycles after the reset, which allow the wait.
+   * - P5
+     - The draft gave group 16's spares left after 1.6 as one INV, where
+       three INV and a NOR2 were left.
+     - minor
+     - The edit changed after P6, and the specification lists what each
+       group keeps.
+     - The ECO stage's query log (run r40).
+   * - P6
+     - The draft's edit took ``net4386`` and the existing zero test
+       ``u_fetch._03660_``, both of which run on M7 in release 1.5. The
+       stage routes a touched net anew, so M7 and V6 changed (0.41 um2 of
+       M7), and a second edit with its fetch-side part in group 26 still
+       put one M7 segment on two nets.
+     - serious
+     - The edit joins only nets that run on M1 to M4 in release 1.5: the
+       count flops' QN outputs, the reserve and crossing terms and the
+       header cache's idle terms, with both parts beside their nets (groups
+       16 and 25). M7 and V6 keep every shape.
+     - The layer comparison of run r40 and sign-off's frozen check, which
+       holds M7 and V6 (runs r41 and r42).
+
