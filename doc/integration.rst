@@ -135,6 +135,81 @@ among the lanes, one by the dispatcher, four by the fetch unit with group
 by the tile buffer's crossbar and 23 more over the rest of the core, with
 group 44's inverter, XOR2, two AO22, AO21, flop and tie-high still free.
 
+Release 1.6 is release 1.5 with every configuration packet also waiting for
+the fetch unit's ring, made in the metal and via layers alone from the spare
+cells that 1.5 left. Its cells, places, pins, outline, grid and clock tree
+are 1.5's, so it drops into 1.5's slot (and 1.4's), and its views replace
+1.5's (``build/fbcd_1_6/views``). The registers, the fence and every other
+packet behave as in 1.5, except that a packet now waits until no AXI read
+is outstanding or still to be issued for any request taken before it. The
+fence's drain point is therefore strict: at that edge the AXI port is idle,
+and stays idle until the next texture request, also behind a tile whose
+payload is longer than its codes need, a tile that a lane found in error
+early, and a core reset. A shader core can stop ``aclk`` as well as
+``clk`` there. The wait is longer by up to 33 cycles behind a surplus tile
+with a slave that accepts addresses at once, by the slave's pause for each
+burst still to be issued with a slower one, and by up to about 375 cycles
+at 120 ns of memory latency after a core reset with reads outstanding
+(the specification's section on release 1.6). The sustained rates do not
+change.
+
+The ECO changes the masks of M2 to M6 and V1 to V5 from release 1.5, and the
+same layers from release 1.4's base, so a part made from 1.4's or 1.5's base
+layers needs those ten masks (M1 gains only shapes inside existing M1; run
+r40). Every base layer, M7 and V6 stay. It takes eight spares: from group 16
+by the fetch unit, two AO22, two NAND2 and two NOR2, and from group 25 by
+the header cache, the AO21 and one AO22. The spares left near each unit:
+
+=============================  =======================================================
+Unit                           Groups and free cells after release 1.6
+=============================  =======================================================
+Lanes                          14 groups, all 15 cells each
+Dispatcher                     group 14, all cells
+Fetch unit                     groups 15, 17 and 18 whole; group 16 keeps its XOR2,
+                               three INV, BUFx2, flop and TIEHI
+Request unit                   groups 19 to 24, all cells
+Header cache                   group 26 whole; group 25 keeps one AO22, two NAND2,
+                               two NOR2, the XOR2, three INV, BUFx2, flop and TIEHI
+Tile buffer's crossbar         group 27, all cells
+Rest of the core               23 groups whole; group 44, west of the port
+                               register, keeps an INV, the XOR2, both AO22, the
+                               AO21, the flop and the TIEHI
+=============================  =======================================================
+
+Errata of releases 1.4 and 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two faults of the earlier parts are fixed in 1.6 (the design review's F1 and
+F2):
+
+* Release 1.5: a fence's drain point can come with reads of a surplus or
+  early error tile outstanding, or still to be issued, and after a core
+  reset with reads from before it. ``clk`` can still be stopped there,
+  because those reads finish on ``aclk`` without the core. A shader core
+  that must see the AXI port idle needs a bound on the fabric's read
+  latency: after the drain point it waits that bound plus 68 beats of
+  ``aclk`` (the longest tile), and a slave that may hold an address back
+  without limit leaves no software workaround.
+* Releases 1.4 and 1.5: an AXI_ATTR packet can give the remaining reads of
+  such a tile the new attributes. The same wait works on 1.5, with a fence
+  and the wait before the AXI_ATTR packet. On 1.4 any packet, for example
+  QUANT_MODE written with its current value, followed by the wait does the
+  same, but it empties both caches.
+
+A compressor that never writes a quadrant longer than its codes need avoids
+both faults, except for tiles whose reads end in an error.
+
+Erratum of releases 1.4 to 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tile that starts exactly 128 staging words after an older tile, while the
+older tile's later chunk rounds are still in the ring, shares their extent
+keys, and the block then stops returning quads until a core reset (the
+design review's P1). It needs the newer tile to be shorter than the older
+one. No order of requests avoids it, but a compressor that writes every
+tile's payload at one length does, and a core reset recovers the block.
+The fix needs a new layout.
+
 Clocks and resets
 -----------------
 
