@@ -298,7 +298,8 @@ zero start, pass on it.
    * - ``+test=wholetile``
      - 128 sequential tiles at 2:1, all 64 quads of each, tile after tile,
        ``tex_ready`` always 1. Prints the whole-tile figure and fails below
-       four pixels a cycle or when its window is not steady.
+       four pixels a cycle or when its window is not steady. From release
+       1.6 the header port test (``header_port``) follows.
      - S2, R1
      - 9,000
    * - ``+test=traffic +seed=1``
@@ -306,7 +307,8 @@ zero start, pass on it.
        hits behind misses, 80% texel ready, short arready waits, EXOKAY
        beats, configuration packets in traffic (bases, quant mode, register
        numbers above 3, which from release 1.1 include AXI_ATTR), a move to
-       a configuration whose addresses wrap at 2^40, and hit probes.
+       a configuration whose addresses wrap at 2^40, and hit probes. From
+       release 1.6 a fence follows a group of requests with a chance of 3%.
      - Return rules, barrier
      - 60,000
    * - ``+test=backpressure +seed=2``
@@ -324,27 +326,32 @@ zero start, pass on it.
        quadrants that end in width 0, full queues on one tile, over seven
        and over eight tiles and ahead of a packet, a lookup into a line
        fetched ahead, and a packet while such a line is in flight. From
-       release 1.1 also AXI_ATTR written in traffic.
-     - O1 to O5, S1, R1, header cache
+       release 1.1 also AXI_ATTR written in traffic, from release 1.5 the
+       fence cases, and from release 1.6 ``fence_drain`` and
+       ``surplus_attributes`` at the end.
+     - O1 to O5, S1, R1, F1, F2, header cache
      - 77,000
    * - ``+test=errors``
      - SLVERR and DECERR on header lines and payload beats, error beats in a
        surplus, bad lengths and width codes, widths 0 and 8, quadrants across
        4 KB, an error in a line fetched ahead, a tile error with a full
        queue, and a header line with an error that must evict nothing.
+       From release 1.6 ``error_next_job`` follows.
      - L3, L5, R1
      - 21,000
    * - ``+test=core_reset``
      - Core reset swept over 96 ``clk`` and 48 ``aclk`` cycles from the first
        beat of a fill, then a core reset with a full queue. From release
-       1.1 AXI_ATTR over the resets.
-     - L1
+       1.1 AXI_ATTR over the resets, and from release 1.6 a last core reset
+       while a surplus tile still has reads to come.
+     - L1, F1
      - 198,000
    * - ``+test=fabric_reset``
      - Fabric reset swept over 80 ``aclk`` and 48 ``clk`` cycles from the
        first beat of a fill, then a fabric reset with a full queue. From
-       release 1.1 AXI_ATTR over the resets.
-     - L1, L2
+       release 1.1 AXI_ATTR over the resets, and from release 1.6 a last
+       fabric reset while an early error tile still has reads to come.
+     - L1, L2, F1
      - 204,000
    * - ``+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+2``
      - Both resets at 40 ns, alone, together and overlapping, in random
@@ -363,6 +370,34 @@ zero start, pass on it.
 The ``cases`` run names its cases in the plusarg, at present
 ``+cases=badlen,boundary,modes,ratio2,surplus,ways,widths``, because a bench
 cannot list a folder. A new case file needs its name added there.
+
+Sign-off allows at most twelve bench runs, so the tests added in release 1.6
+run at the end of runs of the list. Each of them can also be run alone, and
+``ring_alias`` runs only alone (section Release 1.6):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Plusargs
+     - Contents
+     - Runs inside
+   * - ``+test=fence_drain``
+     - Fences behind surplus and early error tiles
+     - ``directed``
+   * - ``+test=surplus_attributes``
+     - AXI_ATTR behind a surplus tile
+     - ``directed``
+   * - ``+test=header_port``
+     - Header reads against dense jobs, at 110 ns of memory latency unless
+       ``+latency_ns`` gives another
+     - ``wholetile``
+   * - ``+test=error_next_job``
+     - SLVERR on the first word of a lane's next job
+     - ``errors``
+   * - ``+test=ring_alias``
+     - Extent keys that repeat. Releases 1.4 to 1.6 fail it.
+     - None. ``make ring-alias`` runs it as a listed miss.
 
 Throughput figures
 ------------------
@@ -684,12 +719,15 @@ header cache (interface document, Fence). The bench checks the drain point of
 every fence in every run, that is the first ``clk`` edge after the fence's
 transfer at which ``req_ready`` is 1. At that edge every texture request taken
 before the fence must have returned on an earlier edge, and no read may be
-outstanding at the AXI port. The interface allows two exceptions, and the
-bench takes them as follows. While no texture request has been taken since
-the last core reset, bursts from before it may still be outstanding. In the
-surplus case below, reads of the surplus tile, and of no other, may be
-outstanding, and they must still end. With ``+fence_strict`` the bench drops
-the surplus exception and holds that fence to an idle AXI port as well.
+outstanding at the AXI port. The interface allows two exceptions in release
+1.5, and release 1.5's bench took them as follows. While no texture request
+had been taken since the last core reset, bursts from before it could still
+be outstanding. In the surplus case below, reads of the surplus tile, and of
+no other, could be outstanding, and they had to end later. With
+``+fence_strict`` that bench dropped the surplus exception and held the fence
+to an idle AXI port as well. Release 1.6 has neither exception, and its bench
+drops both and the plusarg. It keeps the cases below with the changes that
+the section on release 1.6 gives.
 
 The monitor counts the read address handshakes and the last beats that it sees
 at the AXI port, and a fall of ``arst_n`` ends every burst in flight. The other
@@ -701,7 +739,8 @@ A fence leaves the hit probe valid, so a probe after a fence expects a hit
 within seven edges. The loop of ``directed`` that checks the invalidation by
 each packet now sends register 14 in place of 15. In ``traffic`` and
 ``backpressure`` the random packets to registers 4 to 15 may be fences, but
-seeds 1 and 2 draw none.
+seeds 1 and 2 draw none. Release 1.6 adds fences to these runs (section
+Release 1.6).
 
 .. list-table::
    :header-rows: 1
@@ -738,7 +777,8 @@ seeds 1 and 2 draw none.
        The memory holds the last surplus burst back 3 us, so the tile can
        return before it. Every read outstanding at the drain point must be
        one of that tile's, and the held burst must end within 10 us. With
-       ``+fence_strict`` the fence must drain after its last beat.
+       ``+fence_strict`` the fence must drain after its last beat. Release
+       1.6 always requires that, in ``fence_drain``.
      - ``directed``
    * - Core reset
      - Tile 24 under the reset configuration is decoded. Its header is
@@ -749,7 +789,8 @@ seeds 1 and 2 draw none.
        not wait for it. Tile 24 must then be fetched again and return after
        that burst, and a fence behind it must find no read outstanding.
        Every fourth step of the sweep also offers a fence through the
-       release, ahead of tile 0.
+       release, ahead of tile 0. Release 1.6 requires the first fence to
+       drain after the held burst.
      - ``core_reset``
    * - Fabric reset
      - A decoded tile, then a fill held back 2 us and cut by a fabric reset,
@@ -768,7 +809,8 @@ The interface document says that a fence with nothing left to wait for
 applies when it reaches the port register, and that ``req_ready`` is 0 from
 the edge after the transfer until the fence is applied and 1 on the edge after
 that. The bench reads this as a drain point exactly on the second edge after
-the transfer, also for a fence on the first cycle after either reset. A return
+the transfer, also for a fence on the first cycle after a fabric reset, and in
+release 1.5 after a core reset. A return
 on the drain edge itself counts as too late, because the fence is applied only
 once that return has happened.
 
@@ -801,18 +843,19 @@ The release 1.5 RTL ends a fill, and so lets a waiting packet apply, once the
 words that the decode reads have arrived. A surplus burst can then still be
 outstanding at the drain point. The bench was first written to the
 interface's earlier rule, which allowed no such read, and failed there. The
-interface now states the case as an exception (design review, F1), and the
-twelve runs pass on release 1.5 with the surplus exception (one read
-outstanding at the drain point, its last beat 2,918 ns later at 1.0 ns). The
-strict check stays as a listed miss: ``make fence-strict`` runs
-``directed`` with ``+fence_strict`` and fails on release 1.5. The same holds
-for every other configuration packet.
+interface states the case as an exception of release 1.5 (design review,
+F1), and the twelve runs pass on release 1.5 with the surplus exception (one
+read outstanding at the drain point, its last beat 2,918 ns later at 1.0 ns).
+The strict check is a listed miss of release 1.5: ``make fence-strict`` runs
+``directed`` of release 1.5's bench with ``+fence_strict`` and fails. The same
+holds for every other configuration packet. Release 1.6's bench has no such
+plusarg, because every fence is held to the strict drain.
 
 In copies of the bench with the earlier cases taken out, release 1.4 also
 fails the back-to-back fences and the fence with a hit in the next cycle
 (``a hit on tile 00841 ... had no quad by the seventh edge``), the full queue
 case (tile 1449 fetches the header line again) and the fence during a fabric
-reset (the decoded tile is fetched again). The checks
+reset (the decoded tile is fetched again). The checks of release 1.5's bench
 were also seen to fail on copies of the release 1.5 RTL with one fault each:
 
 .. list-table::
@@ -838,6 +881,237 @@ were also seen to fail on copies of the release 1.5 RTL with one fault each:
    * - The tile directory kept over a core reset
      - ``request 2375, the first taken after a core reset, returned with 1 of
        the bursts taken before it still outstanding``
+
+Release 1.6
+-----------
+
+Release 1.6 applies every configuration packet only once the fetch unit has
+read out its staging ring, which comes after the last word of every burst it
+has issued (interface document, Fence). At a fence's drain point no AXI read
+is then outstanding or still to be issued, also behind a surplus tile, behind
+a tile that a lane finds in error before its last word, and after a core
+reset. Release 1.6's bench holds every fence of every run to this strict
+drain. It has neither of release 1.5's exceptions, and ``+fence_strict`` is
+gone. Two checks run at every fence:
+
+* At the drain point no read is outstanding at the AXI port and
+  ``axi_arvalid`` is 0, outside fabric reset.
+* After the drain point the monitor fails on any new read address offered
+  before a texture request behind the fence has been taken. Every read
+  belongs to a texture request, so such an address can only belong to a
+  request ahead of the fence.
+
+The check of the first texture request after a core reset stays as it was.
+The cases below drive the tiles that left reads behind in release 1.5. Most
+of them use a slave that holds ``axi_arready`` low for 40 ``aclk`` cycles
+after every address, so that a tile's later bursts still wait in the block
+when its quads have returned. An early error tile has quadrants of 17 words
+that its codes need in full, and SLVERR on the first word of each quadrant,
+so that every lane finds the error at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 60 18
+
+   * - Case
+     - What is sent and checked
+     - Run
+   * - Held surplus burst
+     - The surplus case of release 1.5: a tile of 17-word quadrants that need
+       one word, a fence and a request for the tile, with the last surplus
+       burst held back 3 us. The fence must drain after that burst's last
+       beat, and the tile must have returned at least 1 us before that beat.
+     - ``fence_drain``
+   * - Slow ``axi_arready``
+     - With the slow slave, a fence behind a surplus tile, then behind an
+       early error tile, then behind a normal tile with a surplus tile and an
+       early error tile after it. No request follows a fence for 300
+       cycles. Every read of the tiles must have ended before the drain
+       point, and at least one of them must have been issued after the
+       tiles returned. After the first fence a probe must hit the surplus
+       tile.
+     - ``fence_drain``
+   * - AXI_ATTR behind a surplus tile
+     - With the slow slave, a surplus tile, AXI_ATTR with every bit of the
+       value in force inverted, and a tile behind the packet. Every read of
+       the surplus tile must carry the old value, and at least one of them
+       must have been issued after the tile returned. The tile behind the
+       packet must be taken only after the surplus tile's last read has
+       ended, and each of its reads must carry the new value.
+     - ``surplus_attributes``
+   * - Core reset
+     - The core reset case of release 1.5, in which the fence offered
+       through the release must now drain after the held header line burst
+       of the lost request. Tile 24 must then miss.
+     - ``core_reset``
+   * - Reset with reads to come
+     - With the slow slave, an early error tile and a surplus tile, in this
+       order before a core reset and the other way round before a fabric
+       reset, since the tile fetched second is the one with reads left. Once
+       both have returned comes the reset, with a fence offered through the
+       release of the core reset or taken during the fabric reset, and no
+       request for 300 cycles. A read must be outstanding at the reset, and
+       fewer than the two tiles' 136 payload words requested. After the core
+       reset every read of the tiles must have ended before the drain
+       point. Both tiles are then requested again without errors. After the
+       core reset both are read again. After the fabric reset the error tile
+       is read again and the surplus tile, decoded before the reset, is not.
+     - ``core_reset``, ``fabric_reset``
+
+``fence_drain`` and ``surplus_attributes`` run at the end of ``directed`` and
+also alone. In ``traffic`` and ``backpressure`` a fence now follows each group
+of texture requests with a chance of 3%, drawn from a random stream of its
+own. The texture requests and other packets drawn stay those of release 1.5.
+Seed 1 of ``traffic`` draws 30 fences and seed 2 of ``backpressure`` 29.
+
+Header port and a lane's next job
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two mutants of sign-off survived the release bench of releases 1.4 and 1.5.
+The grade's own bench catches them, and release 1.6 adds ports of its two tests
+to the release bench. Because the bench list has no room for a thirteenth
+run, ``header_port`` runs at the end of ``wholetile`` and ``error_next_job``
+at the end of ``errors``. The time limit of ``wholetile`` goes from 100 to
+150 us for that.
+
+``header_port`` requests 320 tiles, every other tile number. Two
+neighbouring quadrants of each tile hold 17 words with width codes at or near
+8, so their lanes need a word about every four cycles for the whole job, and
+the other two hold one word. The lookups reach a new header line every fourth
+tile, and the header words are read from staging while the lanes decode. The
+memory answers after 110 ns, so the payload words arrive only just before
+they are needed, and a header read that takes the staging read port ahead of
+them delays a lane. At 100 ns or less such a read costs nothing, and from
+about 114 ns the tiles are late on their own. Every tile must return its
+first quad exactly 64 cycles after the one before. ``+latency_ns=N`` sets
+another latency.
+
+``error_next_job`` decodes 48 tiles of 2:1, and every third tile from tile 1
+has SLVERR on the first word of one quadrant. A lane then often holds that
+word in its spare register while it still decodes the tile before. The tile
+before must decode correctly, and the scoreboard expects ``tex_error`` for
+every quad of the tile with the error.
+
+Extent keys that repeat
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``ring_alias`` runs the design review's case P1. It lays out a 68-word tile
+(17 words a quadrant), a 60-word tile and a 16-word tile, all with every
+width code 0, so that the third tile reserves its ring space at the first
+one's start word, 128 words on, while the first one's later rounds are still
+in the ring. It first requests one tile of each header line, then one quad in
+each quadrant of ten tiles from the first one on, and a fence. Releases 1.4
+to 1.6 stop returning quads there:
+
+.. code-block:: text
+
+   BENCH FAIL request 35 for tile 00db3 was not returned within 20000 clk cycles
+
+The test is not in the bench list. ``make ring-alias`` runs it on release
+1.6 at 1.0 ns in the simulator and fails, as a listed miss, until the extent
+keys are fixed.
+
+Results of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~
+
+These runs were made in the simulator (run r40). On release 1.6 the twelve
+runs of the list and the twelve runs of the grade's own bench pass at 1.0 and
+1.176 ns, 48 of 48. At 1.176 ns ``directed`` takes 127,194 cycles,
+``core_reset`` 209,074, ``fabric_reset`` 227,217, ``backpressure +seed=2``
+161,681 and ``wholetile`` with the header port 29,784.
+
+On release 1.5 the new bench fails as follows, at 1.0 ns. The other eight runs
+of the list pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - First failure
+   * - ``fence_drain``
+     - ``the drain point of a fence came 392 clk edges after it was taken,
+       with reads outstanding at the AXI port: 1``, the held surplus burst
+       (354 edges at 1.176 ns)
+   * - ``surplus_attributes``
+     - The assertion ``attr_held_while_issuing``, then ``read burst at
+       20043d0d90 has ARCACHE 1111 ARPROT 000 ARQOS 0100, expected 0000 111
+       1011 (AXI_ATTR 5f0)``
+   * - ``directed``
+     - The same as ``fence_drain``, after 391 edges
+   * - ``traffic +seed=1``
+     - The same, after 392 edges
+   * - ``backpressure +seed=2``
+     - The same, after 3,703 edges
+   * - ``core_reset``
+     - ``the drain point of a fence came 2 clk edges after it was taken,
+       with reads outstanding at the AXI port: 2``, a fence offered through
+       the release in the sweep
+
+Each check that fires behind another one was seen to fail on release 1.5's
+RTL in a copy of the bench with the checks ahead of it disabled:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - First failure
+   * - Held surplus burst
+     - ``fence behind a held surplus burst: drain point at 863.500 ns,
+       before the last surplus beat`` in ``fence_drain``, and at 126,139.5
+       ns in ``directed``
+   * - Read address offered at the drain point
+     - ``the drain point of a fence came 478 clk edges after it was taken,
+       with the read address 20040fb060 offered at the AXI port``
+   * - Read address after the drain point (monitor)
+     - ``read burst at 20040fdd90 was offered 12.332 ns after the drain point
+       of a fence, before any texture request behind the fence was taken``
+   * - Slow ``axi_arready``
+     - ``fence behind a surplus tile with slow arready: the read burst at
+       20040f8330 of tile 1472 had not ended at the drain point (4265.500
+       ns)``
+   * - Old value on the surplus tile's reads, with the monitor's attribute
+       check disabled
+     - ``AXI_ATTR behind a surplus tile: the read burst at 20043d0e10 of
+       tile 1536 carried AXI_ATTR 5f0, expected the old value 20f``
+   * - Core reset
+     - ``fence after a core reset: the fence drained at 224465.500 ns,
+       before the burst from before the reset ended``
+   * - Reset with reads to come
+     - ``fence through a core reset behind reads still to come: the read
+       burst at 204f2acb30 had not ended at the drain point (229079.500
+       ns)``
+
+Two faults of release 1.6 are planted for sign-off, and the two mutants were
+planted by hand in copies of the release 1.6 RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fault
+     - First failure
+   * - The fetch unit reports idle while it reserves a tile's first extent
+       (``tests/faults/idle_ignores_reserve.patch``)
+     - The fetch unit's assertion ``idle_with_no_burst_left``, in 9 of the
+       12 runs at 1.0 ns (all but ``workload``, ``wholetile`` and
+       ``core_reset``)
+   * - Only a fence waits for the ring
+       (``tests/faults/idle_for_fences_only.patch``)
+     - ``surplus_attributes`` and ``directed``: ``attr_held_while_issuing``,
+       then a read with the new AXI_ATTR
+   * - The top bit of the header wait counter inverted
+     - ``header port: 7 of 319 tiles returned other than 64 clk cycles after
+       the one before, up to 66`` in ``wholetile`` at 1.0 ns. It passes at
+       1.176 ns.
+   * - The first word's error bit taken from the wrong place
+     - ``request 963 for tile 00000 quad (0,2) returned error 1 ...,
+       expected error 0`` in ``errors``, a quad of a clean tile
+
+``header_port`` sees the counter mutant only at 1.0 ns and only between about
+105 and 113 ns of memory latency. It should therefore be swept again over the
+latency after any change to the fetch or staging timing.
 
 Reset runs
 ----------
@@ -942,6 +1216,12 @@ R1    ``wholetile`` with its bar of four pixels a cycle over sequential
       tiles that cross header lines. ``directed`` and ``errors`` for a lookup
       into a line fetched ahead, an error in it, and a packet while it is in
       flight
+F1    The strict drain at every fence of every run, ``fence_drain`` in
+      ``directed``, and the last reset of ``core_reset`` and
+      ``fabric_reset`` (release 1.6)
+F2    ``surplus_attributes`` in ``directed`` (release 1.6)
+P1    ``ring_alias``, outside the bench list (``make ring-alias``), which
+      fails on releases 1.4 to 1.6
 ====  ======================================================================
 
 Reading of the interface document

@@ -149,6 +149,37 @@ Mask comparison                 a missing GDS                         ``mask_dif
 Fence checks of release 1.5     release 1.4's RTL under release       FAIL in ``directed``, ``core_reset`` and
 (main testbench)                1.5's bench, and five copies of       ``fabric_reset`` on 1.4, and on each faulty
                                 1.5's RTL with one fault each         copy (testbench document, Fence)
+Strict drain of release 1.6     release 1.5's RTL under release       FAIL in ``fence_drain`` (``the drain point
+                                1.6's main testbench                  of a fence came 392 clk edges after it was
+                                                                      taken, with reads outstanding at the AXI
+                                                                      port: 1``), ``directed``, ``traffic
+                                                                      +seed=1``, ``backpressure +seed=2`` and
+                                                                      ``core_reset``
+Other drain checks of 1.6       release 1.5's RTL under copies of     each check fails once, for example ``read
+                                that bench, each with the checks      burst at 20040fdd90 was offered 12.332 ns
+                                that fire ahead of one check          after the drain point of a fence, ...``
+                                disabled                              (the monitor) and ``fence after a core
+                                                                      reset: the fence drained at 224465.500 ns,
+                                                                      before the burst from before the reset
+                                                                      ended`` (testbench document, Release 1.6)
+Old AXI_ATTR on surplus reads   release 1.5's RTL under               ``the read burst at 20043d0e10 of tile
+                                ``surplus_attributes``, with the      1536 carried AXI_ATTR 5f0, expected the
+                                monitor's attribute check disabled    old value 20f``; with the monitor's check
+                                in a copy of the bench                in place, ``attr_held_while_issuing`` and
+                                                                      then the monitor fail first
+Faults of release 1.6           the planted faults                    assertion ``idle_with_no_burst_left``
+                                ``idle_ignores_reserve.patch`` and    fails in 9 of the 12 runs;
+                                ``idle_for_fences_only.patch``        ``surplus_attributes`` and ``directed``
+                                                                      fail on ``attr_held_while_issuing`` and a
+                                                                      read with the new AXI_ATTR
+Header port, next job's error   copies of release 1.6's RTL with the  ``header port: 7 of 319 tiles returned
+                                header wait counter's top bit         other than 64 clk cycles after the one
+                                inverted; with the first word's       before`` in ``wholetile``, at 1.0 ns only;
+                                error bit taken from the wrong place  ``request 963 for tile 00000 quad (0,2)
+                                                                      returned error 1`` in ``errors``
+Extent keys (listed miss)       release 1.6's RTL under ``make        ``BENCH FAIL request 35 for tile 00db3 was
+                                ring-alias``                          not returned within 20000 clk cycles``, so
+                                                                      the target fails
 ==============================  ====================================  ==========================================
 
 The four-state check cannot see X-optimism in an ``if``: with the reset of
