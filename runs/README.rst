@@ -457,6 +457,32 @@ give the cause and the fix of each run that decided something.
      - 0
      - 9,831.4
      - `Release 1.5 <r38_r39_release_1_5.rst>`_
+   * - r40
+     - bac589b
+     - release 1.6's ECO stage on release 1.5's routed database: eight
+       spares from groups 16 and 25 found by query, 20 nets routed again,
+       M7 and V6 unchanged after two edits that changed them; ``signoff
+       --only`` of lock, design, bench, faults, structure, equiv, frozen,
+       routing and rtl passes
+     - +47.1 / +381.1
+     - 0
+     - +18.6 (FF)
+     - 0
+     - 0
+     - 9,831.4
+     - `Ring ECO <r40_ring_eco.rst>`_
+   * - r41
+     - bac589b
+     - ``make signoff-1.6 --record`` on a clean clone: SIGNOFF PASS (30
+       passed), own checks 5 of 5, views check within 0.56 ps; 15 figures
+       recorded
+     - +49.4 / \-
+     - 0
+     - +18.3 (FF)
+     - 0
+     - 0
+     - 9,831.4
+     - `Release 1.6 <r41_r42_release_1_6.rst>`_
 
 The checks that the project writes were each seen to fail once on a bad
 input: `Checks seen to fail <checks_on_bad_inputs.rst>`_.

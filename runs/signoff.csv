@@ -74,6 +74,21 @@ fbcd_1_5,setup_slack_ns,0.049421
 fbcd_1_5,synth_cells,50033
 fbcd_1_5,timed_endpoints,58557
 fbcd_1_5,wire_length_um,402593
+fbcd_1_6,bench_decode_mpixel_per_s,4000
+fbcd_1_6,bench_wholetile_mpixel_per_s,4000
+fbcd_1_6,cell_area_um2,9831.44
+fbcd_1_6,core_area_um2,17905.8
+fbcd_1_6,die_area_um2,19106.1
+fbcd_1_6,excepted_endpoints,4154
+fbcd_1_6,exceptions,12
+fbcd_1_6,hold_slack_ns,0.018333
+fbcd_1_6,max_delays_ns,16.5
+fbcd_1_6,period_ns,1
+fbcd_1_6,power_mw,125.806
+fbcd_1_6,setup_slack_ns,0.049421
+fbcd_1_6,synth_cells,49992
+fbcd_1_6,timed_endpoints,58557
+fbcd_1_6,wire_length_um,402717
 fbcd_compact,bench_decode_mpixel_per_s,3400
 fbcd_compact,bench_wholetile_mpixel_per_s,3400
 fbcd_compact,cell_area_um2,9032.28
