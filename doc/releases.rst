@@ -9,7 +9,9 @@ an outline of 19,106 um2, and release 1.3 closes 1.2's outline at a
 1,000 MHz core clock. Release 1.4 is 1.3 with its rate held at every clock
 from 850 to 1,000 MHz and with spare cells for metal-only fixes. It was
 declared twice, and its second declaration replaces the first. Release 1.5
-adds the fence register to 1.4 as a metal-only ECO from those spare cells.
+adds the fence register to 1.4 as a metal-only ECO from those spare cells,
+and release 1.6 makes every configuration packet wait for the fetch unit's
+staging ring, as a second metal-only ECO on 1.5's routed database.
 
 =======  =======  ===========  ==========  ==========================  =============================
 Release  Commit   Release run  Record run  Rebuilt by                  Sign-off configuration
@@ -20,6 +22,7 @@ Release  Commit   Release run  Record run  Rebuilt by                  Sign-off 
 1.3      71e5e19  r26          r25         ``make signoff-1000``       ``signoff/fbcd_1000.toml``
 1.4      410e7b3  r36          r35         ``make signoff-1.4``        ``signoff/fbcd_1_4.toml``
 1.5      6e1ae86  r39          r38         ``make signoff-1.5``        ``signoff/fbcd_1_5.toml``
+1.6      b5d22fd  r42          r41         ``make signoff-1.6``        ``signoff/fbcd_1_6.toml``
 =======  =======  ===========  ==========  ==========================  =============================
 
 A release is signed off only when the installed ``signoff`` command ends in
@@ -58,6 +61,8 @@ Release        Compare points resting on random cycles
 1.4            13 (``u_fetch.cmd_fifo_q[1]``, ``cmd_wptr_gray_q`` and 10 more;
                two, ``u_req.head[5]`` and ``[8]``, at 130edfc)
 1.5            15 (``u_fetch.cmd_fifo_q[1]`` and 12 more)
+1.6            14 (``u_fetch.alloc_q[2]``, ``u_fetch.ext_count_q[0]`` and
+               ``[1]`` and 11 more)
 =============  ============================================================
 
 Release 1.2 has three such points against one in 1.1, with the same
@@ -541,4 +546,89 @@ Open in release 1.5:
   locked bench in release 1.5's release run too (run r39). The fence tests
   are in the patched copy of the main bench, which could take tests for
   them as well. That was not done.
+
+Release 1.6 fixes the first three of these and adds the fences in
+``traffic`` and ``backpressure`` and the tests that catch the two mutants.
+
+Release 1.6
+-----------
+
+Release 1.6 is commit b5d22fd, signed off in run r42, with run r41 as its
+record run. It is release 1.5 with every configuration packet also waiting
+for the fetch unit's ``fetch_idle``: the crossing running or lost, no
+extent in the staging ring and none being reserved. A fence's drain point
+is then strict, with no AXI read outstanding or still to be issued, also
+behind a tile whose quadrants are longer than their codes need, behind a
+tile that a lane finds in error early, and after a core reset, and an
+AXI_ATTR packet no longer reaches an earlier tile's reads (the design
+review's F1 and F2). The change is a second metal-only ECO, on release
+1.5's routed database, from eight of the spare cells that 1.5 left. Its
+cells, places, pins, outline, grid and clock tree are 1.5's, so it drops
+into 1.5's slot.
+
+``make signoff-1.6 SIGNOFF_FLAGS="--release -j 8"`` on a clean clone of the
+release commit (run r42) ends in SIGNOFF PASS under the release bars, with
+the lock and record checks passing, and the project's own checks and the
+views check pass as well. At the release commit, ``make signoff-1.0``,
+``make signoff`` (1.1), ``make signoff-compact`` (1.2), ``make
+signoff-1000`` (1.3), ``make signoff-1.4`` and ``make signoff-1.5``, each on
+a clean clone of its own, end in SIGNOFF PASS with their record checks
+passing (run r42).
+
+The change is in the specification's section on release 1.6 and in the
+interface's sections on configuration packets, the fence and the read
+attributes. The RTL is ``eco/rtl_1_6.patch`` on top of 1.5's chain, with
+the design file ``eco/design_1_6.json``, and the tests are
+``eco/tb_1_6.patch`` on the main testbench: the strict drain at every fence
+in every run, ``fence_drain`` and ``surplus_attributes`` inside
+``directed``, which fail on release 1.5 (run r40), fences in ``traffic`` and
+``backpressure``, and ``header_port`` and ``error_next_job`` inside
+``wholetile`` and ``errors``, which catch the two mutants that survived the
+release bench of 1.4 and 1.5. The two planted faults of the change, a term
+that ignores the reserve state and one that holds only fences, each fail
+the bench. The ECO stage is release 1.5's, with the edit list
+``eco/ring_edit.txt``: six spares of group 16 rebuild the extent count's
+zero test beside the fetch unit, and an AO21 and an AO22 of group 25 AND
+``fetch_idle`` into the header cache's idle term, which every use of
+``config_go`` takes. Only the 20 nets that it touched are routed again, and
+every one of them ran on M1 to M4 before, so that M7 and V6 keep every
+shape (run r40). The changed paths have +185.6 ps of setup slack at SS and
++114.0 ps of hold slack at FF, and every other timing figure is 1.5's.
+
+The masks that change, by a comparison of the GDS files layer by layer
+(``make RELEASE=1.6 release-1.6-masks``, run r40), are M2 to M6 and V1 to V5,
+both from release 1.5 and from release 1.4's base. M1 gains shapes inside
+existing M1 only. M7, V6 and every base layer are unchanged.
+
+In the rate runner release 1.6 holds four pixels a cycle on ``rate_wide``,
+``rate_unequal``, ``workload`` and ``wholetile`` at 850, 900, 950 and
+1,000 MHz with seeds 1 to 16 (``runs/grade/accept_1_6.tsv``), and the bench
+list and the extra bench pass 48 of 48 runs at 1.0 and 1.176 ns.
+
+``make signoff-1.6`` builds release 1.5's database from the tree as ``make
+signoff-1.5`` does, patches 1.5's copy into ``build/fbcd_1_6/src``,
+synthesizes it for the equivalence check, runs the ECO stage and the GDS in
+``build/fbcd_1_6/layout``, and then runs the sign-off command on
+``signoff/fbcd_1_6.toml``, the views and their check, the loop's slack and
+the project's own checks. ``make RELEASE=1.6 release-1.6-picture`` draws the
+routed cells with 1.5's and 1.6's spares and rerouted nets marked apart.
+
+Open in release 1.6:
+
+* Extent keys repeat (design review, P1, also in releases 1.4 and 1.5). A
+  tile that starts 128 staging words after an older tile whose later rounds
+  are still in the ring shares their keys, and the block stops returning
+  quads. The fix needs a new layout. ``make ring-alias`` runs the case and
+  fails, and the integration notes give it as an erratum.
+* A header line fetched ahead that waits to be taken when a fabric reset
+  comes holds a packet until the fabric is back (P3). The bench does not
+  time this case.
+* The wait that 1.6 adds rests on the review's probes for its figures, not
+  on a committed test.
+* The rerouted nets take M5 and M6 segments, although the global router
+  had those layers blocked, as in release 1.5.
+* ``header_port`` sees the header wait counter's mutant only at 1.0 ns and
+  only between about 105 and 113 ns of memory latency, so it must be swept
+  again after any change to the fetch or staging timing.
+* The spare flops stay off the scan chains. Release 1.6 uses none.
 

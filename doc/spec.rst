@@ -1411,7 +1411,8 @@ fetch unit, and the extent count is cleared by the crossing's handshake,
 not by the core reset, so the term also needs the crossing's state, or a
 packet right after a reset would read an unknown count. That is a second
 edit of about a dozen gates and a spec change for packets during a fabric
-reset, which is not part of release 1.5.
+reset, which is not part of release 1.5. Release 1.6 makes that change
+(next section).
 
 The ECO stage
 ~~~~~~~~~~~~~
