@@ -29,9 +29,43 @@ A release is signed off only when the installed ``signoff`` command ends in
 SIGNOFF PASS on a clean clone of the release commit under the release bars
 (``SIGNOFF_FLAGS="--release"``). The record run before it
 (``SIGNOFF_FLAGS="--record"``) writes the figures that the record check of
-later runs compares against. The targets and the measured figures of every
-release are in the README's targets table, and the runs are recorded in
-``runs/``.
+later runs compares against. The targets and the measured figures of
+release 1.0 and the last three releases are in the README's targets table,
+with each target's limit. Those of releases 1.1 to 1.3 are below, from their
+release runs, and the runs are recorded in ``runs/``.
+
+=================================  ================  ================  ================
+Target                             Release 1.1       Release 1.2       Release 1.3
+                                   (run r17)         (run r21)         (run r26)
+=================================  ================  ================  ================
+Core clock                         850 MHz           850 MHz           1,000 MHz
+Setup at SS, extracted, 5% OCV     +63.8 ps func,    +75.8 ps func,    +60.1 ps func,
+                                   +5,406 ps shift   +5,475 ps shift   +4,832 ps shift
+Reconstruction loop                +726.8 ps at SS   +720.7 ps at SS   +546.7 ps at SS
+Hold at SS and FF                  +45.0 ps SS,      +49.1 ps SS,      +43.1 ps SS,
+                                   +14.7 ps FF       +16.3 ps FF       +18.1 ps FF
+Core clock insertion (own check)   294.7 ps at SS    281.7 ps at SS    270.7 ps at SS
+Core clock skew (own check)        69.8 ps at SS     70.3 ps at SS     64.8 ps at SS
+                                   with derates      with derates      with derates
+SLVT share                         4.62%             5.73%             8.08%
+Starting utilization               49.76% (1.0's     65.01%            67.15%
+                                   outline)
+Routing and grid layers            M1 to M7          M1 to M7          M1 to M7
+No shape on M8, M9, V7, V8 in GDS  none (own check)  none (own check)  none (own check)
+Static IR drop (estimate)          1.18% VDD,        1.10% VDD,        1.21% VDD,
+                                   1.21% VSS         1.08% VSS         1.20% VSS
+Decode rate, sustained workload    3,400.0 Mpixel/s  3,400.0 Mpixel/s  4,000.0 Mpixel/s
+Decode rate, whole-tile reads      3,400.0 Mpixel/s  3,400.0 Mpixel/s  4,000.0 Mpixel/s
+Die area                           24,568 um2        19,106 um2        19,106 um2
+Full scan shift (own check)        8 chains pass;    8 chains pass;    8 chains pass;
+                                   chain 2 1,828,    1,742 to 1,743    1,903 to 1,904
+                                   chain 7 353       on clk, 353       on clk, 361
+Stress tiles, 850 to 1,000 MHz     \-                \-                short at 930
+                                                                       to 995 MHz (r28)
+ECO: start cells moved             0                 \-                \-
+ECO: cells added                   614               \-                \-
+ECO: cells removed, resized        \-                \-                \-
+=================================  ================  ================  ================
 
 Sign-off in every release
 -------------------------
@@ -567,13 +601,11 @@ cells, places, pins, outline, grid and clock tree are 1.5's, so it drops
 into 1.5's slot.
 
 ``make signoff-1.6 SIGNOFF_FLAGS="--release -j 8"`` on a clean clone of the
-release commit (run r42) ends in SIGNOFF PASS under the release bars, with
-the lock and record checks passing, and the project's own checks and the
-views check pass as well. At the release commit, ``make signoff-1.0``,
-``make signoff`` (1.1), ``make signoff-compact`` (1.2), ``make
-signoff-1000`` (1.3), ``make signoff-1.4`` and ``make signoff-1.5``, each on
-a clean clone of its own, end in SIGNOFF PASS with their record checks
-passing (run r42).
+release commit (run r42) ends in SIGNOFF PASS under the release bars, 31
+passed, with the lock and record checks passing. The project's own checks
+(5 of 5) and the views check (within 0.56 ps) pass as well. The targets of
+releases 1.0 to 1.5 are run again at the release commit, each on a clean
+clone of its own, and run r42's record gives their verdicts.
 
 The change is in the specification's section on release 1.6 and in the
 interface's sections on configuration packets, the fence and the read

@@ -483,6 +483,18 @@ give the cause and the fix of each run that decided something.
      - 0
      - 9,831.4
      - `Release 1.6 <r41_r42_release_1_6.rst>`_
+   * - r42
+     - b5d22fd
+     - ``make signoff-1.6 --release`` on a clean clone of the release
+       commit: SIGNOFF PASS under the release bars (31 passed, lock and
+       record included), own checks 5 of 5, views check within 0.56 ps
+     - +49.4 / \-
+     - 0
+     - +18.3 (FF)
+     - 0
+     - 0
+     - 9,831.4
+     - `Release 1.6 <r41_r42_release_1_6.rst>`_
 
 The checks that the project writes were each seen to fail once on a bad
 input: `Checks seen to fail <checks_on_bad_inputs.rst>`_.

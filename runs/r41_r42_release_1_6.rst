@@ -32,3 +32,47 @@ survived the release bench of 1.4 and 1.5, were drawn again and caught by
 ``wholetile`` and ``errors``. The faults check passed all 12, the ten of
 releases 1.1 to 1.5 and the two of 1.6. The 15 figures of ``fbcd_1_6`` are
 in ``runs/signoff.csv``.
+
+Run r42 is ``make signoff-1.6 SIGNOFF_FLAGS="--release -j 8" THREADS=8`` on a
+clean clone of the release commit b5d22fd, which adds run r41's figures. It
+took 34 minutes and ends in SIGNOFF PASS under the release bars:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       9 of 9 items passed, 198 s
+   PASS  bench        16 of 16 items passed, 603 s
+   PASS  coverage     3 of 3 items passed, 927 s
+   PASS  mutants      2 of 2 items passed, 1111 s
+   PASS  faults       12 of 12 items passed, 376 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS fbcd_1_6: 31 passed; not applicable: antenna, rebuilt, levels
+   views check: PASS, models within 0.56 ps of the block over 363 ports at SS, TT, FF (tolerance 1.0 ps), block and models on sign-off's SPEF
+   checks: 5 passed, 0 failed
+
+Every recorded figure equals run r41's. The release run counts the release
+bench alone, and it caught 30 of 30 and 20 of 20 mutants, 26 and 105
+among them. Coverage is 1,333 of 1,337 lines and 649 of 653 branches, and
+none of the four points that no run reaches lies in the lines of the
+change (two are in the fetch unit's job state machine and header wait, one
+in the header cache and one in the lanes).
+
+Against release 1.5 (run r39) and the targets:
+
+==============================  ================  ================
+Figure                          1.5 (r39)         1.6 (r42)
+==============================  ================  ================
+Setup at SS, ``func``           +49.4 ps          +49.4 ps
+Hold at SS and FF               +41.3 / +18.3 ps  +41.3 / +18.3 ps
+Clock insertion and skew        280.7 / 68.6 ps   280.7 / 68.6 ps
+SLVT share                      8.31%             8.31%
+IR drop, VDD and VSS            1.19% / 1.30%     1.19% / 1.30%
+Power on the workload           125.81 mW         125.81 mW
+Wire length                     402,593 um        402,717 um
+Synthesized cells (rtl check)   50,033            49,992
+Nets rerouted by the ECO        16 (from 1.4)     20 (from 1.5)
+==============================  ================  ================
+
+The synthesized netlist is the one that sign-off's equivalence check
+compares with the ECO's result, not the layout's netlist, which stays
+release 1.4's.
