@@ -179,7 +179,9 @@ Header port, next job's error   copies of release 1.6's RTL with the  ``header p
                                                                       returned error 1`` in ``errors``
 Extent keys (listed miss)       release 1.6's RTL under ``make        ``BENCH FAIL request 35 for tile 00db3 was
                                 ring-alias``                          not returned within 20000 clk cycles``, so
-                                                                      the target fails
+                                                                      ``make`` stops with exit 2
+Picture of both ECOs            an edit list with no spare, as the    ``picture: /tmp/empty_edit.txt names no``
+(``fbcd_1_6_picture.tcl``)      second of the two lists               ``spare``, exit 1
 ==============================  ====================================  ==========================================
 
 The four-state check cannot see X-optimism in an ``if``: with the reset of
