@@ -1560,8 +1560,9 @@ Cost
 
 The wait that release 1.6 adds is the time between a tile's completion and
 the last read of its last word. The figures below were measured by
-simulator probes on the RTL in the review of run r40, one tile ahead of the
-packet:
+simulator probes on the RTL in the review of run r40, at 1.0 ns with one
+tile ahead of the packet (at 1.176 ns the error tile adds only 1 to 2
+cycles):
 
 ==================================  ===========  ===========  ============
 Tile ahead of the packet            100 ns       120 ns       slave pauses
