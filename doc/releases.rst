@@ -603,9 +603,13 @@ into 1.5's slot.
 ``make signoff-1.6 SIGNOFF_FLAGS="--release -j 8"`` on a clean clone of the
 release commit (run r42) ends in SIGNOFF PASS under the release bars, 31
 passed, with the lock and record checks passing. The project's own checks
-(5 of 5) and the views check (within 0.56 ps) pass as well. The targets of
-releases 1.0 to 1.5 are run again at the release commit, each on a clean
-clone of its own, and run r42's record gives their verdicts.
+(5 of 5) and the views check (within 0.56 ps) pass as well. At the release
+commit, ``make signoff-1.0``, ``make signoff`` (1.1), ``make
+signoff-compact`` (1.2), ``make signoff-1000`` (1.3), ``make signoff-1.4``
+and ``make signoff-1.5``, each on a clean clone of its own, again end in
+SIGNOFF PASS, with their record checks passing (17 of 17 each) against runs
+r13, r16, r20, r25, r35 and r38, and their own checks and views checks
+passing (run r42).
 
 The change is in the specification's section on release 1.6 and in the
 interface's sections on configuration packets, the fence and the read

@@ -487,7 +487,9 @@ give the cause and the fix of each run that decided something.
      - b5d22fd
      - ``make signoff-1.6 --release`` on a clean clone of the release
        commit: SIGNOFF PASS under the release bars (31 passed, lock and
-       record included), own checks 5 of 5, views check within 0.56 ps
+       record included), own checks 5 of 5, views check within 0.56 ps;
+       the targets of 1.0 to 1.5 pass with their record checks, each in a
+       clean clone of it; CI passes in 15 min 29 s
      - +49.4 / \-
      - 0
      - +18.3 (FF)

@@ -76,3 +76,23 @@ Nets rerouted by the ECO        16 (from 1.4)     20 (from 1.5)
 The synthesized netlist is the one that sign-off's equivalence check
 compares with the ECO's result, not the layout's netlist, which stays
 release 1.4's.
+
+At the release commit each older release's target ran once more, each on a
+clean clone of b5d22fd with an empty build folder, one after another
+(``SIGNOFF_FLAGS="-j 8" THREADS=8``):
+
+=========================  ====================  ======  =======  ==========
+Target                     Verdict               Record  Checks   Time
+=========================  ====================  ======  =======  ==========
+``make signoff-1.0``       SIGNOFF PASS, 29      17/17   5 of 5   22 min
+``make signoff`` (1.1)     SIGNOFF PASS, 31      17/17   5 of 5   24 min
+``make signoff-compact``   SIGNOFF PASS, 30      17/17   5 of 5   21 min
+``make signoff-1000``      SIGNOFF PASS, 30      17/17   5 of 5   25 min
+``make signoff-1.4``       SIGNOFF PASS, 30      17/17   5 of 5   24 min
+``make signoff-1.5``       SIGNOFF PASS, 31      17/17   5 of 5   28 min
+=========================  ====================  ======  =======  ==========
+
+Each views check passed as well. ``.ci/run`` on a clean clone of 8367dfc
+with an empty home folder passed in 15 min 29 s, with the lock, design and
+bench checks of ``fbcd_1_6`` added.
+
