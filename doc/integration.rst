@@ -112,14 +112,15 @@ The shader core drains the block with a fence: it sends a configuration
 packet with register number 15 (the value is ignored) and waits for the
 first ``clk`` edge after the fence's transfer at which ``req_ready`` is 1.
 At that edge every texture request sent before the fence has returned its
-quad, no tile fill or header line fetched ahead is in flight, and both
-caches still hold what they held, so the tiles that the filter reads again
-after the idle period are hits. The core can then stop ``clk`` or change
-its frequency, and sends the next request when ``clk`` runs again. Two
-cases can leave AXI reads outstanding, or still to be issued, at that edge
-(the interface's section on the fence): a tile whose payload is longer than
-its codes need, or that a lane found in error early, and reads requested
-before a core reset when no texture request has been taken since. They
+quad on an earlier edge, no tile fill or header line fetched ahead is in
+flight, and both caches still hold what they held, so the tiles that the
+filter reads again after the idle period are hits. The core can then stop
+``clk`` or change its frequency, and sends the next request when ``clk``
+runs again. Run both clocks before asserting either reset. Two cases can
+leave AXI reads outstanding, or still to be issued, at that edge (the
+interface's section on the fence): a tile whose payload is longer than its
+codes need, or that a lane found in error early, and reads requested before
+a core reset when no texture request has been taken since. They
 finish on ``aclk`` without the core, so a ``clk`` stop is safe, but a
 shader core that must see the AXI port idle, for example before it stops
 ``aclk``, cannot rely on the fence for it in release 1.5.
@@ -146,12 +147,14 @@ fence's drain point is therefore strict: at that edge the AXI port is idle,
 and stays idle until the next texture request, also behind a tile whose
 payload is longer than its codes need, a tile that a lane found in error
 early, and a core reset. A shader core can stop ``aclk`` as well as
-``clk`` there. The wait is longer by up to 33 cycles behind a surplus tile
-with a slave that accepts addresses at once, by the slave's pause for each
-burst still to be issued with a slower one, and by up to about 375 cycles
-at 120 ns of memory latency after a core reset with reads outstanding
-(the specification's section on release 1.6). The sustained rates do not
-change.
+``clk`` there. Requests may be sent while ``aclk`` is stopped. Hits return,
+and a miss waits until ``aclk`` runs again. Run both clocks before asserting
+either reset. Behind a surplus tile the wait is longer by at most 33 cycles
+with a slave that accepts addresses at once, and by the slave's pause for
+each burst still to be issued with a slower one. After a core reset with
+reads outstanding it is longer by at most the memory latency, 213 ns for
+the beats still to come and 40 ``clk`` cycles (the specification's section
+on release 1.6). The sustained rates do not change.
 
 The ECO changes the masks of M2 to M6 and V1 to V5 from release 1.5, and the
 same layers from release 1.4's base, so a part made from 1.4's or 1.5's base
@@ -220,8 +223,8 @@ clk      850 MHz from the shader core's clock spine, entering at the
          north-east corner. The block's insertion delay is at most
          350 ps, so that the filter's registers balance with it.
 aclk     600 MHz, the L2 fabric's clock, asynchronous to ``clk``.
-rst_n    Active low, may be asserted and released at any time; hold it
-         low for at least 40 ns.
+rst_n    Active low, may be asserted and released at any time while
+         both clocks run. Hold it low for at least 40 ns.
 arst_n   Active low, same rules. The AXI slave that serves FBCD must be
          reset by this same signal: FBCD drops every burst in flight at
          a fabric reset and expects no further beat of them.
@@ -230,9 +233,10 @@ arst_n   Active low, same rules. The AXI slave that serves FBCD must be
 Either reset may be applied alone. The interface document lists what each
 does at the ports. At power-up both resets must be asserted, because the
 flops of a domain, its reset synchronizer included, hold no defined value
-until its own reset has acted. The block's assertions wait for that first
-reset, so a chip simulation that starts FBCD from a random or unknown state
-sees none of them fire before it.
+until its own reset has acted. Run both clocks before asserting either
+reset. The block's assertions wait for that first reset, so a chip
+simulation that starts FBCD from a random or unknown state sees none of
+them fire before it.
 
 The core clock's insertion delay, from the ``clk`` pin to the registers and
 macro clock pins, is what the filter's registers must be balanced with. The
@@ -307,7 +311,8 @@ AXI
 ---
 
 FBCD issues INCR read bursts of at most 16 beats of 128 bits with one ID,
-never across a 4 KB boundary, and keeps ``axi_rready`` high outside reset.
+never across a 4 KB boundary, and keeps ``axi_rready`` high outside the
+fabric reset window that the interface document gives.
 It has no write channels. The constant attributes are in the interface
 document.
 

@@ -38,7 +38,8 @@ Request port
 The request port is a valid/ready channel on ``clk``. A transfer takes place
 on a rising edge where ``req_valid`` and ``req_ready`` are both 1. While
 ``req_valid`` is 1 and ``req_ready`` is 0 the requester holds every ``req_``
-input stable. ``req_ready`` is 0 while the core domain is in reset.
+input stable. ``req_ready`` is 0 while the core domain is in reset (see
+Resets).
 
 =========  =====  ===========  ================================================
 Port       Dir    Width        Description
@@ -138,8 +139,8 @@ edge after the fence's transfer until the fence is applied, and it is 1 on
 the edge after that, so no request is taken between the fence and its drain
 point. At the drain point:
 
-* every texture request taken before the fence has returned its quad (its
-  ``tex_valid`` and ``tex_ready`` transfer has happened);
+* every texture request taken before the fence has returned its quad on an
+  earlier edge (its ``tex_valid`` and ``tex_ready`` transfer);
 * no tile fill and no header line fetched ahead is in flight;
 * no AXI read is outstanding at the AXI port, and none is still to be
   issued. In release 1.5 this has the two exceptions below. Release 1.6
@@ -187,15 +188,15 @@ taken before it is waiting. In release 1.6 that includes the handshake
 between the two domains that follows every fabric reset, once the core
 domain has seen the reset end, so the wait depends on when the fence is
 offered. A fence offered on the first edge after ``arst_n`` rises can still
-be applied before the handshake, and one offered a few edges later waits up
-to about 40 ``clk`` cycles at 1.0 ns.
+be applied before the handshake, and one offered a few edges later waits at
+most 40 ``clk`` cycles.
 
 Texel port
 ----------
 
 The texel port is a valid/ready channel on ``clk``, with the same rules as the
 request port, FBCD being the sender. ``tex_valid`` is 0 while the core domain
-is in reset.
+is in reset (see Resets).
 
 =========  =====  ======  =====================================================
 Port       Dir    Width   Description
@@ -257,8 +258,9 @@ axi_arlock    out    1      Constant 0 (normal access).
 axi_arqos     out    4      Release 1.1: ARQOS of AXI_ATTR. Release 1.0:
                             constant 0.
 axi_rvalid    in     1      Read data valid.
-axi_rready    out    1      Read data ready. 1 whenever the fabric domain is
-                            out of reset.
+axi_rready    out    1      Read data ready. 1 at every ``aclk`` edge from
+                            the fourth after ``arst_n`` rises until it
+                            falls again.
 axi_rdata     in     128    Read data. Byte ``k`` of the beat is at bits
                             ``[8k+7:8k]``.
 axi_rresp     in     2      OKAY (0) or EXOKAY (1) mark good data. SLVERR (2)
@@ -269,8 +271,9 @@ axi_rid       in     4      Ignored, since only ID 0 is used.
 
 Every burst is INCR, at most 16 beats long, and never crosses a 4 KB address
 boundary. While the fabric domain is in reset ``axi_arvalid`` and
-``axi_rready`` are 0. Read addresses are taken in issue order and all of them
-use one ID, so the data of each burst arrives in the order of its address.
+``axi_rready`` are 0 (see Resets). Read addresses are taken in issue order
+and all of them use one ID, so the data of each burst arrives in the order
+of its address.
 
 Read sequence of a tile
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -414,20 +417,24 @@ directory by tile index. A texture request looks the tile up when it is
 taken. On a hit it is counted on the slot. On a miss a free slot is allocated
 and filled. A slot is free when no taken request still waits on it and no
 fill is in flight for it; a free slot still holds its tile, which later
-requests can hit. The slot allocated on a miss is the lowest-numbered empty
-slot, or, with none empty, the next free slot in round-robin order after the
-last allocated one. When no slot is free, ``req_ready`` is 0 until one is.
-The request that finds no free slot waits in the port register, so one
-request more than the free slots may be taken before ``req_ready`` falls.
+requests can hit. A slot is empty when it holds no tile: after a core reset,
+after a packet that empties the directory, and once the error tile that it
+held has no request left waiting on it. The slot allocated on a miss is the
+lowest-numbered empty slot, or, with none empty, the next free slot in
+round-robin order after the last allocated one. When no slot is free,
+``req_ready`` is 0 until one is. The request that finds no free slot waits
+in the port register, so one request more than the free slots may be taken
+before ``req_ready`` falls.
 
 Taken texture requests wait in a request queue of 288 entries until their
 quads are read. With ``tex_ready`` held at 0 and the tile valid, FBCD takes
 exactly 294 texture requests before ``req_ready`` falls: 288 in the queue,
 four quads read into the texel output, one in the port register and one in
-the skid register behind it. ``req_ready`` rises again once a quad leaves the
-texel port. A full queue of whole-tile requests refers to six tiles at most,
-so the queue, and not the eight slots, limits how far requests run ahead
-only when the filter reads many quads of each tile.
+the skid register behind it. A request can be taken again from the third
+``clk`` edge after a quad leaves the texel port. A full queue of whole-tile
+requests refers to six tiles at most, so the queue, and not the eight slots,
+limits how far requests run ahead only when the filter reads many quads of
+each tile.
 
 The header cache holds 128 headers, in 64 sets of two ways, set by bits
 [5:0] of the tile index. A header miss fetches the 64-byte line of eight
@@ -436,15 +443,19 @@ header goes into the way that already holds the same tile, else into an
 empty way (way 0 first), else into the way that was used less recently. A
 lookup that hits, and a fill, make their way the more recently used one.
 
-The header cache also fetches one line ahead. When a tile of line ``L`` is
-looked up (line ``L`` holds tiles ``8L`` to ``8L+7``), line ``L+1`` is not
-in the cache, and no header line is in flight, line ``L+1`` is fetched too,
-so a stream of consecutive tiles never waits for a header. At most one
-header line is in flight at a time, and header lines are read from AXI in
-the order of their lookups. A lookup that needs the line in flight waits for
-it and does not fetch it again. If that line arrives with an error, the
-waiting tile is an error tile, no header of the line enters the cache, and a
-later lookup in the line fetches it again.
+The header cache also fetches one line ahead, so a stream of consecutive
+tiles never waits for a header. Line ``L`` holds tiles ``8L`` to ``8L+7``.
+After a lookup in line ``L`` has read its header, line ``L+1`` is checked,
+unless a line fetched ahead is pending or the last check was made for line
+``L``. If its first header, tile ``8L+8``, is not in the cache, line ``L+1``
+is fetched. A lookup that waits while the fetch unit cannot take that line
+withdraws it, and the next lookup checks again. A packet that empties the
+cache also clears the record of the last check. Line 0 follows line
+0x1FFFF. At most one header line is in flight at a time, and header lines
+are read from AXI in the order of their lookups. A lookup that needs the
+line in flight waits for it and does not fetch it again. If that line
+arrives with an error, the waiting tile is an error tile, no header of the
+line enters the cache, and a later lookup in the line fetches it again.
 
 Because line ``L+1`` can be held before any request asks for its tiles,
 headers in memory may be rewritten only ahead of a configuration packet,
@@ -509,32 +520,41 @@ Resets
 ------
 
 Each clock domain has its own reset, and a reset of one domain alone leaves
-the other running. Each reset must be held low for at least 40 ns, which is
-34 ``clk`` cycles and 24 ``aclk`` cycles. It may be asserted at any time,
-including in the middle of any transfer, and both may be asserted in any
-order or overlap.
+the other running. Each reset must be held low for at least 40 ns. Both
+clocks must run while either reset is low. ``rst_n`` must span 34 rising
+edges of ``clk``, and ``arst_n`` 24 of ``aclk`` and 34 of ``clk``, because
+the core sees a fabric reset on ``clk``. A reset may be asserted at any time
+while both clocks run, including in the middle of any transfer, and both may
+be asserted in any order or overlap.
 
 Core reset (``rst_n``).
   Every texture request and configuration packet that was taken is lost,
   and no quad is returned for it. The configuration registers take their
-  reset values, and the tile directory and the header cache are cleared. ``req_ready`` and
-  ``tex_valid`` are 0 from the third ``clk`` edge after ``rst_n`` falls, at
-  the latest, until the third edge after ``rst_n`` rises, at the earliest.
-  A transfer taken on an earlier edge is lost with the rest. The fabric domain finishes every burst
-  already issued on AXI with ``axi_rready`` at 1, drops the data and then
-  issues new bursts only for requests taken after the reset.
+  reset values, and the tile directory and the header cache are cleared.
+  ``req_ready`` and ``tex_valid`` are 0 at every ``clk`` edge from the
+  fourth after ``rst_n`` falls through the third after it rises. A transfer
+  on one of the first three edges after the fall is lost with the rest. The
+  fabric domain finishes every burst already issued on AXI with
+  ``axi_rready`` at 1, drops the data and then issues new bursts only for
+  requests taken after the reset. Until the fabric sees the reset, at most
+  3 ``clk`` and 3 ``aclk`` cycles after ``rst_n`` falls, it can still issue
+  reads queued for requests taken before the reset, with the attributes
+  that those requests were taken with.
 
 Fabric reset (``arst_n``).
-  ``axi_arvalid`` and ``axi_rready`` are 0 from the third ``aclk`` edge
-  after ``arst_n`` falls, at the latest, until the third edge after
-  ``arst_n`` rises, at the earliest. Every burst that was in flight is lost. The AXI slave, reset by the
-  same signal, sends no further beat of those bursts. Every tile whose data
-  was lost completes as an error tile, so every taken texture request still
-  returns. A tile whose header or payload fetch was in flight when
-  ``arst_n`` fell, or started within three ``clk`` edges after it fell, may
-  complete either as an error tile or correctly; every
-  other tile decodes correctly, and tiles that were already decoded stay
-  valid. Fetching resumes once the fabric domain is out of reset.
+  ``axi_arvalid`` and ``axi_rready`` are 0 at every ``aclk`` edge from the
+  fourth after ``arst_n`` falls through the third after it rises, and
+  ``axi_rready`` is 1 at every later edge while the fabric domain is out of
+  reset. Every burst that was in flight is lost. The AXI slave, reset by
+  the same signal, sends no further beat of those bursts. Every tile whose
+  data was lost completes as an error tile, so every taken texture request
+  still returns. A tile whose header or payload fetch was in flight (from
+  the edge that takes the request that allocates it until every beat of its
+  header line and payload has arrived) when ``arst_n`` fell, or started
+  within three ``clk`` edges after it fell, may complete either as an error
+  tile or correctly; every other tile decodes correctly, and tiles that were
+  already decoded stay valid. Fetching resumes once the fabric domain is out
+  of reset.
 
 After either reset ends, the first request may be offered on the first edge;
 ``req_ready`` shows when it is taken.

@@ -59,6 +59,7 @@ Request queue                          288 entries of slot and quad, four and a
 =====================================  ==========================================
 
 The lanes are the sizing parameter ``NUM_DECODERS`` (3 to 5, 4 planned). The
+rate figures are those of four lanes. Three and five lanes have none. The
 requirements' estimates add up to 46,500 cells for four lanes before scan,
 clock tree and repair.
 
@@ -354,17 +355,19 @@ register's valid bit; the entries need no reset.
 
 A configuration packet still waits until the queue, the texel output and
 every fill are empty, and also until no header line fetched ahead is in
-flight. Behind a full queue it waits for up to D + 4 returns (292).
+flight. Behind a full queue it waits for up to D + 5 returns (293).
 
 Header line fetched ahead
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-When a tile of header line ``L`` is looked up and line ``L+1`` is neither in
-the cache nor in flight, ``u_hdr`` requests line ``L+1`` as well. Presence is
-read from the tag word of the line's first set with its valid bits, once for
-each new line, in two extra cycles of the tag port. At most one header line
-is in flight at a time, because ``u_fetch`` returns header words in the order
-the lines were requested. The fill of a line fetched ahead starts from the
+After a lookup in header line ``L`` has read its header, ``u_hdr`` checks
+line ``L+1``, unless a line fetched ahead is pending or its last check was
+made for line ``L``, and requests line ``L+1`` when the line's first header
+is not in the cache. The interface document gives the full rule. Presence is
+read from the tag word of the line's first set with its valid bits, in two
+extra cycles of the tag port. At most one header line is in flight at a
+time, because ``u_fetch`` returns header words in the order the lines were
+requested. The fill of a line fetched ahead starts from the
 idle state only when ``hline_arrived`` is 1, so it never holds a lookup while
 memory answers, and it takes the same 16 port cycles of merged writes as a
 demand fill. Every fill first reads the line's four words once for their
@@ -1527,7 +1530,7 @@ of a fabric reset in three cases:
   the fabric is in reset.
 
 It cannot wait for ever, because each of these ends once the fabric is out
-of reset: the handshake takes about 40 ``clk`` cycles at 1.0 ns once both
+of reset: the handshake takes at most 40 ``clk`` cycles once both
 resets have ended and the fabric has finished the bursts of the last core
 reset (2 and 8 ``aclk`` cycles of synchronizer and settling each way, and
 the same in ``clk``), and the tile and the line are then fetched as usual.
@@ -1588,9 +1591,9 @@ After a core reset a packet now also waits for the handshake, which
 follows the fabric's last beat of the bursts issued before the reset. The
 review measured 18 cycles after an idle core reset, 34 cycles after
 power-up with a packet as the first request, and 225 cycles after a core
-reset with 100 words outstanding at 120 ns. The bound is the memory
-latency, the beats still to come (at most 128 words, 213 ns) and about 40
-cycles, so about 375 cycles at 120 ns and 355 at 100 ns.
+reset with 100 words outstanding at 120 ns. The wait is at most the memory
+latency, 213 ns for the beats still to come (at most 128 words) and 40
+``clk`` cycles.
 
 A packet is applied only when nothing else is in flight, so this wait
 cannot lower the sustained rates, which are measured with no packet in
