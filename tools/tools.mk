@@ -10,6 +10,10 @@ OPENROAD_GUI = openroad -gui -exit -no_init -threads $(THREADS)
 # OpenSTA reads the timing models at a parent level beside laypnr.
 STA = sta -exit -no_init -no_splash -threads $(THREADS)
 SIM = poppy sim
+# A parameter of the simulated top, as $(call SIM_PARAMETER,NAME,VALUE)
+SIM_PARAMETER = -G$(1)=$(2)
+# What the simulator prints for a failed assertion, as a fixed string for grep -F
+SIM_ASSERT_FAILED = [ProcAssertFail]
 EQUIV = eqcheck
 LINT = gatesyn lint --rules chip
 
