@@ -211,6 +211,7 @@ synth: $(RELEASE_NETLIST)
 
 -include tools/equiv.mk
 include tools/checks.mk
+include tests/lanes.mk
 
 # Checks
 lint: lint-rules
