@@ -31,7 +31,7 @@ RATE_FAILS = [
     re.compile(r"BENCH FAIL decode rate \S+ Mpixel/s is below"),
     re.compile(r"BENCH FAIL whole-tile rate \S+ Mpixel/s is below"),
     re.compile(r"BENCH FAIL whole tiles: the halves of the window took \d+ and \d+ cycles"),
-    re.compile(r"BENCH FAIL rate_(wide|unequal): decode rate \S+ Mpixel/s is below"),
+    re.compile(r"BENCH FAIL rate_(wide|unequal|surplus): decode rate \S+ Mpixel/s is below"),
 ]
 WINDOW_LINES = {
     "workload": re.compile(r"^workload: tiles (\d+) to (\d+) returned their first quad (\d+) clk cycles apart$"),
@@ -41,15 +41,18 @@ WINDOW_LINES = {
                             r"\d+\.\d+ pixels a cycle$"),
     "rate_unequal": re.compile(r"^rate_unequal: tiles (\d+) to (\d+) returned their first quad (\d+) clk cycles apart, "
                                r"\d+\.\d+ pixels a cycle$"),
+    "rate_surplus": re.compile(r"^rate_surplus: tiles (\d+) to (\d+) returned their first quad (\d+) clk cycles apart, "
+                               r"\d+\.\d+ pixels a cycle$"),
 }
 FIGURES = {"workload": "decode_mpixel_per_s", "wholetile": "wholetile_mpixel_per_s", "rate_wide": "wide_mpixel_per_s",
-           "rate_unequal": "unequal_mpixel_per_s"}
+           "rate_unequal": "unequal_mpixel_per_s", "rate_surplus": "surplus_mpixel_per_s"}
 
 # Rate runs of the grade's own bench on stress tiles: 2:1 tiles with wide top
-# subblocks, and unequal quadrant lengths of 32 words a tile
+# subblocks, unequal quadrant lengths of 32 words a tile, and whole 2:1 tiles
+# whose codes need fewer words than their lengths
 GRADE_TOP = "fbcd_grade_tb"
 GRADE_BENCH = "tests/grade/fbcd_grade_tb.sv"
-STRESS_TESTS = ["rate_wide", "rate_unequal"]
+STRESS_TESTS = ["rate_wide", "rate_unequal", "rate_surplus"]
 STRESS_TIMEOUT_S = 600
 
 # The memory model's latency is set by a second bound module, which also
@@ -886,7 +889,7 @@ def main():
     parser.add_argument("--interleaved", action="store_true",
                         help="the design fetches quadrants interleaved and its probe gives quadrant 3's first word")
     parser.add_argument("--stress", nargs="?", const=",".join(STRESS_TESTS),
-                        help="run the grade bench's rate runs on stress tiles (rate_wide,rate_unequal, and workload or "
+                        help="run the grade bench's rate runs on stress tiles (rate_wide,rate_unequal,rate_surplus, and workload or "
                         "wholetile of the main bench beside them) for --seeds and --clocks, with the simulator from SIM")
     parser.add_argument("--stress-table", default="runs/grade/stress_1000.tsv")
     parser.add_argument("--latency", help="memory latencies of the bench's AXI model in ns, as NS,..., for --stress "

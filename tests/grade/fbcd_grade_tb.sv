@@ -1049,6 +1049,88 @@ module fbcd_grade_tb;
     stream_tiles("rate_unequal", "unequal", scene);
   endtask
 
+  // (i) Whole tiles whose codes need fewer words than their lengths. Every quadrant is 8 words long
+  // (2:1) and its sixteen width codes are drawn from 0 to 3, so its codes need 2 to 7 words and the
+  // rest is random surplus. All 64 quads of tiles 0 to 79 are read in raster order, tile after tile,
+  // and the rate is taken from the first returns of tiles 12 and 76. +surplus_lengths=unequal gives
+  // each tile four different lengths that sum to 32 words instead, and +surplus_widest=N draws the
+  // codes from 0 to N. A quadrant whose codes would need more words than its length has codes taken
+  // down at random until they fit.
+  task automatic run_rate_surplus();
+    scene_t scene = '{40'h18_0000_0000, 40'h28_0000_0000, 10'd32, 2'd1};
+    int tiles = 80;
+    int first = 12;
+    int last = 76;
+    int widest = 3;
+    string shape = "equal";
+    int surplus = 0;
+    int total = 0;
+    real pixels = 256.0 * (last - first);
+    real cycles;
+    real rate;
+    void'($value$plusargs("surplus_widest=%d", widest));
+    void'($value$plusargs("surplus_lengths=%s", shape));
+    if (shape != "equal" && shape != "unequal") bench_fail({"rate_surplus: +surplus_lengths is equal or unequal, not ", shape});
+    if (widest < 0 || widest > 8) bench_fail($sformatf("rate_surplus: +surplus_widest=%0d is outside 0 to 8", widest));
+    void'(add_scene(scene, tiles));
+
+    for (int t = 0; t < tiles; t++) begin
+      bit [63:0] header;
+      int lengths [4] = '{8, 8, 8, 8};
+      if (shape == "unequal") unequal_lengths(lengths);
+      /* verilator unroll_disable */
+      for (int q = 0; q < 4; q++) begin
+        logic [15:0][3:0] widths;
+        logic [271:0][7:0] bytes;
+        int units;
+        int sum = 0;
+        /* verilator unroll_disable */
+        for (int k = 0; k < 16; k++) begin
+          widths[k] = 4'(env.below(STREAM_DATA, widest + 1));
+          sum += int'(widths[k]);
+        end
+        while ((64 + 16 * sum + 127) / 128 > lengths[q]) begin
+          int k = env.below(STREAM_DATA, 16);
+          if (widths[k] != 0) begin
+            widths[k] = widths[k] - 1;
+            sum--;
+          end
+        end
+        random_quadrant(widths, env.draw(STREAM_DATA), bytes, units);
+        for (int k = 16 * units; k < 272; k++) bytes[k] = 8'(env.draw(STREAM_DATA));
+        env.write_bytes(env.quadrant_address(scene, t, q), bytes, 16 * lengths[q]);
+        header[8*q +: 8] = 8'(lengths[q]);
+        header[32 + 8*q +: 8] = 8'(env.draw(STREAM_DATA));
+        surplus += lengths[q] - units;
+        total += lengths[q];
+      end
+      for (int k = 0; k < 8; k++) env.write_byte(env.header_address(scene, t) + 40'(k), header[8*k +: 8]);
+    end
+    $display("rate_surplus: %0d tiles of %s lengths, codes 0 to %0d, %0d of their %0d words surplus", tiles, shape, widest,
+             surplus, total);
+
+    push_scene(scene);
+    wait_idle("rate_surplus configuration");
+    first_return.delete();
+    mark_returns = 1'b1;
+    for (int t = 0; t < tiles; t++) begin
+      while (request_queue.size() > 128) @(negedge clk);
+      push_whole(t);
+    end
+    wait_idle("rate_surplus");
+    mark_returns = 1'b0;
+    if (!first_return.exists(first) || !first_return.exists(last))
+      bench_fail($sformatf("rate_surplus: tile %0d or %0d returned no quad", first, last));
+    cycles = real'(first_return[last] - first_return[first]);
+    rate = pixels * core_mhz / cycles;
+    $display("rate_surplus: tiles %0d to %0d returned their first quad %0.0f clk cycles apart, %0.3f pixels a cycle", first,
+             last, cycles, pixels / cycles);
+    $display("rate_surplus: %0.2f clk cycles a tile", cycles / (last - first));
+    $display("FIGURE surplus_mpixel_per_s %0.1f", rate);
+    if (rate < DECODE_PIXELS_PER_CYCLE * core_mhz)
+      bench_fail($sformatf("rate_surplus: decode rate %0.1f Mpixel/s is below the %s", rate, rate_bound()));
+  endtask
+
   // (f) Payload errors on the first word of a lane's next job. In a stream of 2:1 tiles, every third
   // tile has an SLVERR beat on the first word of one quadrant, so while a lane decodes a good tile
   // its spare word often holds the next job's first word with the error bit set. The good tile must
@@ -1218,6 +1300,7 @@ module fbcd_grade_tb;
       "resets_midtile": run_resets_midtile();
       "rate_wide": run_rate_wide();
       "rate_unequal": run_rate_unequal();
+      "rate_surplus": run_rate_surplus();
       "error_next_job": run_error_next_job();
       "round_phase": run_round_phase();
       "header_port": run_header_port();
