@@ -6,9 +6,11 @@ would, and checks every returned quad against the reference model. It
 instantiates the design once, as ``dut``, with an AXI memory model on the
 fabric side and a monitor of the AXI rules beside it. Everything it knows of
 the design comes from the FBCD interface document: it looks only at the ports,
-never inside ``dut``, and it overrides no parameter. A run is chosen by
-plusargs (``+test=NAME``, ``+seed=N``), and sign-off runs each entry of the
-design description once, in Verilator, from the project root, with
+never inside ``dut``. From release 1.7 the bench has one parameter of its own,
+``NUM_DECODERS`` (4 unless the build sets another), which it passes to the
+design, so that the same bench can be built at three and five lanes. A run is
+chosen by plusargs (``+test=NAME``, ``+seed=N``), and sign-off runs each entry
+of the design description once, in Verilator, from the project root, with
 ``+period_ns`` added last.
 
 Structure
@@ -327,8 +329,9 @@ zero start, pass on it.
        and over eight tiles and ahead of a packet, a lookup into a line
        fetched ahead, and a packet while such a line is in flight. From
        release 1.1 also AXI_ATTR written in traffic, from release 1.5 the
-       fence cases, and from release 1.6 ``fence_drain`` and
-       ``surplus_attributes`` at the end.
+       fence cases, from release 1.6 ``fence_drain`` and
+       ``surplus_attributes`` at the end, and from release 1.7 ``ring_keys``
+       and ``ring_alias`` after them.
      - O1 to O5, S1, R1, F1, F2, header cache
      - 77,000
    * - ``+test=errors``
@@ -371,9 +374,10 @@ The ``cases`` run names its cases in the plusarg, at present
 ``+cases=badlen,boundary,modes,ratio2,surplus,ways,widths``, because a bench
 cannot list a folder. A new case file needs its name added there.
 
-Sign-off allows at most twelve bench runs, so the tests added in release 1.6
-run at the end of runs of the list. Each of them can also be run alone, and
-``ring_alias`` runs only alone (section Release 1.6):
+Sign-off allows at most twelve bench runs, so the tests added in releases 1.6
+and 1.7 run at the end of runs of the list. Each of them can also be run
+alone. ``lane_tail`` runs only at three and five lanes, in ``make lanes``
+(section Release 1.7):
 
 .. list-table::
    :header-rows: 1
@@ -397,7 +401,15 @@ run at the end of runs of the list. Each of them can also be run alone, and
      - ``errors``
    * - ``+test=ring_alias``
      - Extent keys that repeat. Releases 1.4 to 1.6 fail it.
-     - None. ``make ring-alias`` runs it as a listed miss.
+     - ``directed`` from release 1.7. On release 1.6 ``make ring-alias``
+       runs it alone as a listed miss.
+   * - ``+test=ring_keys``
+     - Extent keys that repeat, with every width code needed (release 1.7)
+     - ``directed``
+   * - ``+test=lane_tail``
+     - Tiles that no later tile follows, at three to five lanes (release
+       1.7)
+     - None. ``make lanes`` runs it at three and five lanes.
 
 Throughput figures
 ------------------
@@ -1007,9 +1019,10 @@ to 1.6 stop returning quads there:
 
    BENCH FAIL request 35 for tile 00db3 was not returned within 20000 clk cycles
 
-The test is not in the bench list. ``make ring-alias`` runs it on release
-1.6 at 1.0 ns in the simulator and fails, as a listed miss, until the extent
-keys are fixed.
+The test is not in release 1.6's bench list. ``make ring-alias`` runs it on
+release 1.6 at 1.0 ns in the simulator and fails, as a listed miss, until the
+extent keys are fixed. Release 1.7's bench runs it at the end of ``directed``
+(section Release 1.7).
 
 Results of release 1.6
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1112,6 +1125,129 @@ planted by hand in copies of the release 1.6 RTL:
 ``header_port`` sees the counter mutant only at 1.0 ns and only between about
 105 and 113 ns of memory latency. It should therefore be swept again over the
 latency after any change to the fetch or staging timing.
+
+Release 1.7
+-----------
+
+Release 1.6's RTL has three faults that its bench does not catch, or catches
+only in a test outside the list. Release 1.7's bench (``eco/tb_1_7.patch`` on
+release 1.6's bench) adds a test for each of the first two, and the grade's
+bench adds a rate test for the third (``rate_surplus``, in Grade tests of the
+chunked payload fetch). All three tests fail on release 1.6. They are meant to pass
+on release 1.7 once its RTL change (``eco/rtl_1_7.patch``) lands, which has
+yet to be confirmed on that RTL. Every run below was made in the simulator
+on release 1.6's RTL with release 1.7's bench, unless it says otherwise.
+
+Extent keys with needed words
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ring_keys`` plays the progress rule of the interface document against a
+ring whose extent keys repeat, this time with quadrants whose width codes
+need exactly their lengths, so that no word of the three tiles is surplus.
+
+#. Packets to registers 0 to 4, then one quad of a warm tile of header line
+   37 and, once it has returned, one quad of a second tile of that line. The
+   second fetches line 38 ahead, and the bench fails the case if line 38 was
+   not fetched.
+#. One random quad in each quadrant of tiles X, Y and Z of line 37, twelve
+   requests back to back. X has lengths 12, 16, 17 and 15 (60 words), Y four
+   quadrants of 17 words (68 words) and Z lengths 2, 5, 14 and 14 (35
+   words). X and Y fill the 128-word ring, so Z reserves its first word 128
+   words after X's while X's chunk rounds 3 and 4 are still in the ring.
+   No header line may be read while the twelve quads are on their way, since
+   a line would take ring words between the tiles.
+#. One quad in each quadrant of the eight tiles of line 38, which need the
+   whole ring again.
+
+Every quad must match the model and return within 20,000 cycles. Depending
+on how many of X's round 3 chunks are read after Z's reservation, release
+1.6 releases Z's extent of that round early, and Z's first quad never
+returns, or never releases it, and the ring stops at it once the tiles of
+line 38 need its words. The last step catches the second outcome, which
+leaves the twelve quads of the case correct. A copy of the test with Y one
+word shorter, so that Z starts 127 words after X, passed on release 1.6 for
+every seed and period below, so the stops come from the repeated keys.
+
+``ring_keys`` runs at the end of ``directed``, followed by ``ring_alias``.
+Alone it takes about 2,700 cycles, and it fails on release 1.6 at every seed
+tried:
+
+=========  ======  ==============================  ===========================
+Period     Seeds   Z's first quad never returns    A tile of line 38 stops
+=========  ======  ==============================  ===========================
+1.021 ns   1-50    2                               48
+1.0 ns     1-50    6                               44
+=========  ======  ==============================  ===========================
+
+Inside ``directed``, at the design's 1.0 ns, the run fails with
+``request 3061 for tile 00133 was not returned within 20000 clk cycles``
+(``request 3045 for tile 0012c`` at 1.176 ns). Verilator stops at request
+3050 for the same tile, because the two simulators evaluate the random quad
+coordinates of a call in different orders from the first request on, and
+alone it stops seed 1 at the same request as the simulator. With
+``ring_keys`` left out, ``directed`` stops in ``ring_alias`` at ``tile
+00db2``.
+
+Three and five lanes
+~~~~~~~~~~~~~~~~~~~~
+
+The specification allows three to five decoder lanes (``NUM_DECODERS``), and
+the progress rule holds for each. ``lane_tail`` decodes twelve 2:1 tiles in
+twelve header lines, one random quad of each, and offers each request only
+once the quad before it has returned. No later tile then fills the lanes
+behind a tile's jobs. With three or five lanes a tile's four jobs do not
+start on lane 0 in every case, and on release 1.6 a round whose first lane
+has no job never starts the others:
+
+=======  =============  ===================================================
+Lanes    Seeds          Release 1.6
+=======  =============  ===================================================
+3        1-10           The second tile of the run never returns (request
+                        1, the power-up request being request 0)
+4        1-10           Passes (about 3,200 cycles)
+5        1-10           The fifth tile never returns (request 4)
+=======  =============  ===================================================
+
+These hold at 1.0 and at 1.176 ns. ``make lanes`` builds the bench at three
+and five lanes from the copy of the sources in ``LANES_SOURCES``
+(``build/fbcd_1_7/src`` unless set), and runs ``lane_tail``, ``cases`` with
+the list's case files, and ``traffic +seed=1`` at 1.0 ns in each, six runs in
+about 5 seconds. It fails on any run that does not end in ``BENCH PASS`` or
+that reports a failed assertion. On release 1.6 all six runs fail on the
+progress rule (``cases`` at request 34 with three lanes and 49 with five,
+``traffic`` at request 13).
+
+The rate checks ask for four pixels a cycle, which the specification gives
+for four decoders only. At three or five lanes the bench prints the figure and
+says that the check was left out. Four set-up checks only make sure that a
+case set up what it is meant to test, namely that reads of a tile were still
+to come when it returned. With three lanes a tile takes two rounds, so all
+its reads can be issued before it returns. These checks print their message
+at three or five lanes instead of failing, and the drain checks of the same
+cases still apply:
+
+=================================  ==========================================
+Check                              Left out at three or five lanes
+=================================  ==========================================
+Workload rate                      Bar of four pixels a cycle
+Whole-tile rate                    Bar of four pixels a cycle. The steady
+                                   window and the header lines are checked.
+Header port                        Each tile 64 cycles after the one before
+Fence behind a held surplus burst  The tile returned 1 us before the burst
+Fences with slow ``axi_arready``   A read issued after the tiles returned
+AXI_ATTR behind a surplus tile     A read issued after the tile returned
+Resets with reads to come          A read outstanding and words to come at
+                                   the reset
+=================================  ==========================================
+
+To tell these from the fault, the twelve runs and the two new tests were
+also made at three and five lanes on a copy of release 1.6's RTL in which
+every lane starts the job at the head of its queue at its own round start,
+as in release 1.3. This copy is no fix and is not kept. With the checks above
+left out, every run passed at both lane counts except ``directed``, which
+stopped in ``ring_alias`` (three lanes) and ``ring_keys`` (five lanes), on
+the repeated extent keys. Before they were left out, the set-up checks of
+``directed``, ``core_reset`` and ``fabric_reset`` failed with three lanes.
 
 Reset runs
 ----------
@@ -1220,8 +1356,9 @@ F1    The strict drain at every fence of every run, ``fence_drain`` in
       ``directed``, and the last reset of ``core_reset`` and
       ``fabric_reset`` (release 1.6)
 F2    ``surplus_attributes`` in ``directed`` (release 1.6)
-P1    ``ring_alias``, outside the bench list (``make ring-alias``), which
-      fails on releases 1.4 to 1.6
+P1    ``ring_alias`` and ``ring_keys``, at the end of ``directed`` from
+      release 1.7. Both fail on releases 1.4 to 1.6, where ``make
+      ring-alias`` runs ``ring_alias`` alone.
 ====  ======================================================================
 
 Reading of the interface document
@@ -1332,4 +1469,6 @@ from the project root:
 
 The project's simulator takes ``-f tb/files.f --top fbcd_tb`` and the same
 plusargs (see the tool notes in ``tools/``). ``+verbose`` prints every taken
-request with its expected result and every reset.
+request with its expected result and every reset. Verilator builds the bench
+at another lane count with ``-GNUM_DECODERS=5``, and the simulator with the
+option that ``SIM_PARAMETER`` in ``tools/tools.mk`` gives.
