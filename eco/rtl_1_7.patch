@@ -177,7 +177,7 @@ diff -ruN a/rtl/fbcd_dispatch.sv b/rtl/fbcd_dispatch.sv
    logic [5:0]            round_q;
 -  logic                  lead_took_q;
 +  logic [LANES-1:0]      lane_start;
-+  logic [2:0]            lead_ahead_q [1:LANES-1];
++  logic [1:0]            lead_ahead_q [1:LANES-1];
  
    // tile completion
    logic [2:0]            track_slot_q [8];
@@ -358,13 +358,13 @@ diff -ruN a/rtl/fbcd_dispatch.sv b/rtl/fbcd_dispatch.sv
 +  // job of lane 0. Lane d starts its k-th job only once lane 0 has started
 +  // its own k-th, in this round or before. A lane that ran ahead of lane 0
 +  // would split every later tile over two rounds. Lane 0 always starts, so
-+  // no lane waits for a job that is not yet handed out. The count of lane 0's
-+  // starts ahead of lane d stays within 3, the jobs that a lane's queue and
-+  // hand-out can hold.
++  // no lane waits for a job that is not yet handed out. Lane 0's starts run
++  // at most 2 ahead of lane d's: at 2 ahead, lane d's next job was handed out
++  // before lane 0's last, so lane d starts it at its own round start.
 +  always_comb begin
 +    round_take[0] = 1'b1;
 +    for (int d = 1; d < LANES; d++) begin
-+      round_take[d] = (lead_ahead_q[d] != 3'd0);
++      round_take[d] = (lead_ahead_q[d] != 2'd0);
 +    end
 +    for (int d = 0; d < LANES; d++) begin
 +      lane_start[d] = round_start[d] && round_take[d] && lane_queued[d];
@@ -377,9 +377,9 @@ diff -ruN a/rtl/fbcd_dispatch.sv b/rtl/fbcd_dispatch.sv
      for (int d = 1; d < LANES; d++) begin
 -      round_take[d] = lead_took_q;
 +      if (rst) begin
-+        lead_ahead_q[d] <= 3'd0;
++        lead_ahead_q[d] <= 2'd0;
 +      end else begin
-+        lead_ahead_q[d] <= lead_ahead_q[d] + {2'd0, lane_start[0]} - {2'd0, lane_start[d]};
++        lead_ahead_q[d] <= lead_ahead_q[d] + {1'b0, lane_start[0]} - {1'b0, lane_start[d]};
 +      end
      end
    end
@@ -389,7 +389,7 @@ diff -ruN a/rtl/fbcd_dispatch.sv b/rtl/fbcd_dispatch.sv
        tracker_room: assert (!(tile_take && (track_count_q == 4'd8)));
        read_returns_in_step: assert (pword_rvalid == read_valid_q2);
 +      for (int d = 1; d < LANES; d++) begin
-+        lead_ahead_bound: assert (lead_ahead_q[d] <= 3'd3);
++        lead_ahead_bound: assert (lead_ahead_q[d] <= 2'd2);
 +      end
 +      for (int d = 0; d < LANES; d++) begin
 +        words_kept_on_head: assert (!(codes_valid_q && (codes_lane_q == LANE_BITS'(d)))
