@@ -59,9 +59,10 @@ Request queue                          288 entries of slot and quad, four and a
 =====================================  ==========================================
 
 The lanes are the sizing parameter ``NUM_DECODERS`` (3 to 5, 4 planned). The
-rate figures are those of four lanes. Three and five lanes have none. The
-requirements' estimates add up to 46,500 cells for four lanes before scan,
-clock tree and repair.
+rate figures are those of four lanes. Three and five lanes have none. From
+release 1.7 the figures hold for every 2:1 tile, whatever share of a
+quadrant's length its codes use. The requirements' estimates add up to
+46,500 cells for four lanes before scan, clock tree and repair.
 
 Microarchitecture
 -----------------
@@ -153,14 +154,21 @@ cycles of a tile at the decode rate.
 
 **Tile descriptor** (``u_fetch`` to ``u_dispatch``): ``tile_valid``,
 ``tile_ready``, ``tile_slot[2:0]``, ``tile_error``, ``tile_header[63:0]``,
-``tile_start[3:0][6:0]`` (ring word where each quadrant's payload starts).
+``tile_start[3:0][6:0]`` (ring word where each quadrant's payload starts)
+and, from release 1.7, ``tile_key[7:0]`` (the allocation pointer at the
+tile's first word, wrap bit included, which names the tile's extents).
 One for every job, in order, once its bursts are reserved and queued.
 
 **Payload read** (``u_dispatch`` from ``u_fetch``): ``pword_valid``,
 ``pword_ready``, ``pword_addr[6:0]``; two cycles after the transfer
 ``pword_rvalid``, ``pword_rdata[127:0]``, ``pword_rerror``. ``pword_ready`` is
-1 only for a word that has arrived (or is lost). ``pquad_done`` (pulse) with
-``pquad_start[6:0]`` releases a quadrant extent after its last word is read.
+1 only for a word that has arrived (or is lost). ``pchunk_done`` (pulse) with
+``pchunk_tile[7:0]`` (the tile's key) and ``pchunk_rounds`` (one bit a chunk
+round, five at ``CHUNK_WORDS`` = 4) counts down, in each round of the mask,
+the extent of that tile and round by one quadrant. The dispatcher sends it
+with a quadrant's last word of a chunk, and with the last word that a job
+reads, whose mask then also covers every later round of the quadrant
+(release 1.7).
 
 **Lane** (``u_dispatch`` and ``u_tbuf`` with lane ``d``), all on ``clk``:
 
@@ -172,9 +180,11 @@ assign_slot[2:0]       in
 assign_quadrant[1:0]   in
 assign_steps[7:0]      in     Step code of channel ``c`` at ``[2c+1:2c]``
 assign_units[4:0]      in     Quadrant length, 1 to 17
-word_valid             in     One staging word of the lane's jobs, in order;
-word_data[127:0]       in     exactly ``units`` words for each job
-word_error             in
+word_valid             in     One staging word of the lane's jobs, in order.
+word_data[127:0]       in     A job gets the words that its width codes
+word_error             in     need, at least 2 and at most ``units``, and
+                              all ``units`` words when it has 1 or 2 units
+                              or its first word has an error (release 1.7)
 word_space[2:0]        out    Free entries of the lane's word FIFO of four.
                               The dispatcher subtracts the words it has read
                               for the lane that are still on their way
@@ -182,6 +192,9 @@ quant_mode[1:0]        in     From ``u_cfg``, static while jobs run
 scan_en                in     For the lane's clock gate
 round_start            in     Pulse: the lane begins a 64-pixel round and
                               takes its next job, or runs empty without one
+round_take             in     1: the lane may start a job at this round
+                              start. Always 1 for lane 0 (release 1.4)
+job_queued             out    A job waits to start (release 1.4)
 advance                in     Registered. The reconstruction pipeline of
                               every lane moves this cycle
 hold_request           out    1: the lane cannot produce its next pixel on
@@ -225,7 +238,9 @@ each odd pixel, so in one cycle lane ``d`` writes bank
 ``(k - d) mod 8`` for a common ``k``, and up to eight lanes never meet on a
 bank. Jobs are handed to lanes in tile order, job ``j`` (quadrant ``j mod 4``
 of the ``j div 4``-th tile) to lane ``j mod N``. A lane whose queue is empty at
-its ``round_start`` runs an empty round.
+its ``round_start`` runs an empty round. So does a lane ``d`` of 1 and up
+whose next job would start ahead of lane 0's job of the same row (see
+"Whole rounds" in the release 1.4 section).
 
 ``advance`` is a register: ``advance <= ~|hold_request``. A lane raises
 ``hold_request`` only for a job that has started and whose next residuals are
@@ -238,13 +253,17 @@ Staging ring
 The staging buffer is a ring of 128 words. ``u_fetch`` keeps the allocation
 pointer (next word to reserve) and the release pointer, both 8 bits with a
 wrap bit, and a queue of extents in reservation order (a header line of four
-words, or one quadrant). Space is reserved for a whole extent before any of
-its bursts is queued, and a tile's four quadrants are reserved together, in
-tile order. Header lines are reserved as they are requested and may run
-ahead of payloads. An extent is released when its reader reports it done
-(``hline_done`` or ``pquad_done``), and the release pointer moves over done
-extents in order only, and never past the synchronized write pointer. So no
-word is written before everything reserved ahead of it in the ring is read.
+words, or one chunk round of a tile from release 1.3). Space is reserved for
+a whole extent before any of its bursts is queued, and a tile's extents are
+reserved together, in tile order. Header lines are reserved as they are
+requested and may run ahead of payloads. An extent is done when its readers
+report it (``hline_done``, or ``pchunk_done`` from every quadrant with a
+chunk in it). The release pointer moves over done extents in order only,
+and from release 1.7 only over an extent whose last word has arrived, or
+whose words are lost in a fabric reset. So a word is written only after
+every word reserved ahead of it has arrived and has been read, or was not
+needed by its job. Words beyond those that a job's codes need are fetched
+but never read from the ring (release 1.7).
 
 Each lane gates the clock of its reconstruction pipeline with one
 ``fbcd_clock_gate`` enabled by ``advance``. Its word FIFO and unpacker run on
@@ -752,12 +771,14 @@ then quadrant 0 word 4 and quadrant 2 words 4 to 7). The ring is reserved in
 this order, so every beat still lands at the staging write pointer.
 
 Each chunk round is an extent of its own in the ring. It is done when every
-quadrant with a chunk in that round has read it, so the first half of a 2:1
-tile returns to the ring before the lanes start the second. A round's
-extent is found by the tile's first word and the round number. The
-dispatcher reads word ``n`` of quadrant ``q`` at the quadrant's first word
-plus ``n`` plus the chunks of other quadrants that lie before it, which it
-adds up from the four lengths when it takes the job. It picks only a lane
+quadrant with a chunk in that round has read it, or from release 1.7 has
+stopped before it, so the first half of a 2:1 tile returns to the ring
+before the lanes start the second. A round's extent is found by the tile's
+key and the round number. The key is the tile's first word, with the ring's
+wrap bit from release 1.7. The dispatcher reads word ``n`` of quadrant ``q``
+at the quadrant's first word plus ``n`` plus the chunks of other quadrants
+that lie before it, which it adds up from the four lengths when it takes the
+job. It picks only a lane
 whose next word has arrived.
 
 Bursts in flight and the command crossing
@@ -881,12 +902,20 @@ cycles of release 1.3 were all in lanes 1 to 3, the lanes that ran ahead.
 Whole rounds
 ~~~~~~~~~~~~
 
-Lanes 1 and up now start a job only in a round in which lane 0 started one.
-Lane 0 starts the job at the head of its queue at its round start, as
-before. The dispatcher registers at lane 0's round start whether lane 0's
-queue held a job (``lead_took_q``, cleared by a core reset) and gives every
-other lane that flag as a start enable (``round_take``) beside its round
-start. In a round where lane 0 ran empty, every lane runs empty.
+Lanes 1 and up now start a job only in the round in which lane 0 starts
+the job of the same row of lanes, or later. Lane 0 starts the job at the
+head of its queue at its round start, as before. The ``k``-th job of lane
+``d`` comes right after the ``k``-th job of lane 0 in tile order, and lane
+``d`` starts it only once lane 0 has started its own ``k``-th job, in that
+round or an earlier one. The dispatcher gives each lane a start enable
+(``round_take``) beside its round start, always 1 for lane 0. Release 1.4
+set the enable of lanes 1 and up from one flag, registered at lane 0's
+round start when lane 0's queue held a job. From release 1.7 the dispatcher
+counts, for each lane ``d`` of 1 and up, lane 0's starts ahead of lane
+``d``'s (``lead_ahead_q[d]``, 2 bits, cleared by a core reset), and the
+enable is 1 while that count is not 0. With four lanes both forms start the
+same jobs in the same rounds, and in a round where lane 0 runs empty, every
+lane runs empty.
 
 A lane never waits for its job when lane 0 took one. Jobs are handed out in
 tile order, one a cycle, to lanes 0, 1, 2 and 3 in turn, and a tile's
@@ -905,16 +934,19 @@ as in release 1.3, so no tile starts later than before. A tile that release
 1.3 would have split now starts quadrants 1 to 3 one round later, together
 with quadrant 0, and is valid at the same cycle.
 
-With three or five lanes a tile's jobs fill more than one row of lanes, but
-the rule keeps every row in one round. Lane 0 gets the first job of each
-row, before the others, so no lane waits for lane 0 forever.
+With three or five lanes a tile's jobs do not fill whole rows of lanes, so
+a tile's last jobs can sit on lanes 1 and up with no job of that tile on
+lane 0. From release 1.7 they start once lane 0's job of their row has
+started, and lane 0 starts every job that it holds, so no lane waits for a
+job that is not yet handed out and every tile completes without a later
+tile behind it. The release 1.7 section gives an example.
 
 A fabric reset does not take jobs back. A tile's error flag is fixed when
 its header is read, before its descriptor is offered, and an error tile gets
 no jobs at all. The jobs of a tile whose fetch is lost later stay queued and
 run a round each, reading their words as errors, and the tile completes with
 its error flag. Only a core reset removes queued jobs, together with the
-flag. A configuration packet waits for an empty queue and no fill in
+start counts. A configuration packet waits for an empty queue and no fill in
 flight, so no job waits for a round across it, and the quantizer mode that
 a lane reads at its round start is always the one of its tile.
 
@@ -994,19 +1026,22 @@ fetch, close to the 182, and four 32-word tiles with header lines in the
 ring can still wait for ring words. Run r33 gives the highest latency that
 holds the rate. A longer latency needs a deeper ring and lane queues, not
 more extents.
+
 It changes no rule of the ring. Extents are still reserved in order,
-released in order, and found by the tile's first word and the round, and no
-two live extents share a key, because live tiles start at different words
-of the 128-word ring. The head and tail pointers are 5 bits and wrap from 23
-to 0, and the count is 6 bits. Like the rest of the ring's registers they
-are crossing registers, which a core reset leaves alone and the fabric
-handshake clears. Until the first handshake they can hold any code, up to
-31, and an assertion holds them under 24 and the count at most 24 from then
-on. A fabric reset does not clear a live extent. The ring drains in
-``LOST`` as the lanes read the lost words as errors, so every chunk report
-reaches its own extent before the handshake clears the queue, and no report
-can meet a new tile at the same words. A core reset alone clears the queue
-only through the handshake, and nothing is reserved before it.
+released in order, and found by the tile's key and the round. From release
+1.7 the key is the tile's first word with the ring's wrap bit, 8 bits, so no
+two live tile extents share a key (the release 1.7 section gives the
+reason). Releases 1.4 to 1.6 keyed on the first word alone. The head and
+tail pointers are 5 bits and wrap from 23 to 0, and the count is 6 bits.
+Like the rest of the ring's registers they are crossing registers, which a
+core reset leaves alone and the fabric handshake clears. Until the first
+handshake they can hold any code, up to 31, and an assertion holds them
+under 24 and the count at most 24 from then on. A fabric reset does not
+clear a live extent. The ring drains in ``LOST`` as the lanes read the lost
+words as errors, so every chunk report reaches its own extent before the
+handshake clears the queue, and no report can meet a new tile at the same
+words. A core reset alone clears the queue only through the handshake, and
+nothing is reserved before it.
 
 A faster read path for one lane was tried first. With consecutive staging
 reads for one lane, the same seeds fell short by the same cycles, because
@@ -1390,8 +1425,9 @@ What the fence does not cover
 
 ``config_go`` waits for the texel output, the queue, the fills and the
 line fetched ahead, but not for the fetch unit. A tile is complete once its
-four lanes have decoded their pixels, and a lane's unpacker then still
-drains the words that its codes did not need. When a quadrant is longer
+four lanes have decoded their pixels, while words that its codes did not
+need can still be on their way (up to release 1.6 a lane's unpacker also
+drained them from the ring after the decode). When a quadrant is longer
 than its codes need, or a lane finds an error early, bursts of the tile can
 therefore still be outstanding, or still wait to be issued, when a packet is
 applied. For the fence this means that its drain point does not always mean
@@ -1400,22 +1436,21 @@ it means that bursts of an earlier tile can leave with the new attributes,
 which release 1.4 has too and which the assertion
 ``attr_held_while_issuing`` in ``u_fetch`` catches.
 
-The fix is one more term in ``config_go``: the fetch unit's
-``ring_empty`` (no extent in the ring and none being reserved), which
-holds only once every word of every burst pushed has arrived and been
-read. In 1.4's netlist ``config_go`` is not one net, but one of its
-factors, ``net4386`` (from ``_4267_``, an AND5 of the slots' filling
-bits and the output count), feeds only the idle term ``_3387_`` (the port
-register's load and two of ``u_cfg``'s write decodes) and the
-invalidation's AO21, so one AND there would reach every use. What makes it
-a larger edit is ``ring_empty`` itself. It has no net of its own, so it
-needs a zero test of the 6-bit extent count and the reserve state in the
-fetch unit, and the extent count is cleared by the crossing's handshake,
-not by the core reset, so the term also needs the crossing's state, or a
-packet right after a reset would read an unknown count. That is a second
-edit of about a dozen gates and a spec change for packets during a fabric
-reset, which is not part of release 1.5. Release 1.6 makes that change
-(next section).
+The fix is one more term in ``config_go``: the fetch unit's ``ring_empty``
+(no extent in the ring and none being reserved), which holds only once every
+word of every burst pushed has arrived and every word that a decode needs
+has been read. In 1.4's netlist ``config_go`` is not one net, but one of its
+factors, ``net4386`` (from ``_4267_``, an AND5 of the slots' filling bits
+and the output count), feeds only the idle term ``_3387_`` (the port
+register's load and two of ``u_cfg``'s write decodes) and the invalidation's
+AO21, so one AND there would reach every use. What makes it a larger edit is
+``ring_empty`` itself. It has no net of its own, so it needs a zero test of
+the 6-bit extent count and the reserve state in the fetch unit, and the
+extent count is cleared by the crossing's handshake, not by the core reset,
+so the term also needs the crossing's state, or a packet right after a reset
+would read an unknown count. That is a second edit of about a dozen gates
+and a spec change for packets during a fabric reset, which is not part of
+release 1.5. Release 1.6 makes that change (next section).
 
 The ECO stage
 ~~~~~~~~~~~~~
@@ -1470,10 +1505,16 @@ The term
 
 ``fetch_idle = (cross_q == RUN || cross_q == LOST) && ext_count_q == 0 && !reserving``
 
-An extent leaves the queue only once every word in it has been read, and a
-word is read only after it has arrived, so an empty queue with no
-reservation in progress means that every word of every burst pushed has
-arrived and been read. Every burst belongs to an extent from the cycle
+An extent leaves the queue only once it is done and its last word has
+arrived, or the fabric is lost and the write pointer frozen. It is done
+once every quadrant with a chunk in it has read that chunk or, from release
+1.7, stopped before it. So an empty queue with no reservation in progress
+means that every word of every burst pushed has arrived and every word that
+a decode needs has been read. In release 1.6 the arrival follows from the
+reads, since every word is read and a word is read only after it has
+arrived. From release 1.7 a job that stops early frees its later rounds
+before their words arrive, so the fetch unit checks the arrival itself (see
+the release 1.7 section). Every burst belongs to an extent from the cycle
 that reserves it. A tile that is still waiting for ring space has not
 reserved anything, but its slot is filling, which ``config_go`` already
 waits for. A header line takes its extent in the cycle that it is taken,
@@ -1514,11 +1555,11 @@ exception of release 1.5 therefore goes away in 1.6.
 
 During a fabric reset the crossing stays in LOST until the fabric's reset
 ends, and it reaches CLEAR_WAIT only with the ring empty. The lanes read
-every word that did not arrive as a lost word once the write pointer has
-been frozen, eight cycles into LOST, so the ring drains without the fabric,
-and a packet then goes while the fabric is still in reset. The AXI port is
-in reset and has nothing outstanding. A packet can still wait for the end
-of a fabric reset in three cases:
+every word that they need and that did not arrive as a lost word once the
+write pointer has been frozen, eight cycles into LOST, so the ring drains
+without the fabric, and a packet then goes while the fabric is still in
+reset. The AXI port is in reset and has nothing outstanding. A packet can
+still wait for the end of a fabric reset in three cases:
 
 * a tile that had not yet reserved its ring space when the fabric reset
   came keeps its slot filling until fetching resumes, as in release 1.5;
@@ -1540,16 +1581,20 @@ No deadlock
 
 A waiting packet holds the port register, so no request is taken after it,
 and the ring must empty on its own. It does in every state in which a
-packet can arrive, because every extent in the ring is read out without a
-further request:
+packet can arrive, because every extent in the ring is done and its words
+arrive without a further request:
 
 * A tile that has reserved its extents has been described to the
   dispatcher or will be, its bursts are pushed as command FIFO entries free
-  up, and the fabric issues every entry. Its lanes read every word of its
-  quadrants, those that the codes need and the surplus.
-* A tile in error still has every word read. A lane that finds an error
-  early keeps reading its quadrant's words to the end, and a tile with a
-  header error reserves no extent.
+  up, and the fabric issues every entry. From release 1.7 its jobs start
+  with no later tile behind them, at three to five lanes too. Its lanes
+  read the words that the dispatcher sends, and each job's last word also
+  marks the rounds of its surplus done (release 1.7). Up to release 1.6
+  the lanes read the surplus as well.
+* A tile in error still has its extents done. A lane that finds an error
+  drains the words that the dispatcher sends for the job (the whole length
+  when the first word has the error), and a tile with a header error
+  reserves no extent.
 * A header line fetched ahead is read by the header cache when it fills,
   as in release 1.5, whose ``config_go`` already waits for it.
 * A full lane queue drains as the lanes decode. Decoded tiles are written
@@ -1562,7 +1607,8 @@ Cost
 ~~~~
 
 The wait that release 1.6 adds is the time between a tile's completion and
-the last read of its last word. The figures below were measured by
+the last read of its last word, and from release 1.7 the arrival of its
+last word if that comes later. The figures below were measured by
 simulator probes on the RTL in the review of run r40, at 1.0 ns with one
 tile ahead of the packet (at 1.176 ns the error tile adds only 1 to 2
 cycles):
@@ -1577,15 +1623,17 @@ Error in every quadrant's first     13 cycles    13 cycles    1,013 cycles
 word
 ==================================  ===========  ===========  ============
 
-A surplus tile costs most, because its lanes' five-word queues stay full
-while they decode the 64 pixels, so most of the surplus is still in the
-ring when the tile completes and is then read through the one staging
-port. A lane that finds an error early still runs its whole 64-pixel round
-before the tile completes, and drains its words during that round. Every
-burst address has been accepted well before the first beat returns, so the
-figures are the same at 100 ns and at 120 ns. A slave that pauses after
-each address instead adds the pause for each burst of the tile still to be
-issued when it completes, about 16 bursts of a 68-word tile.
+The figures are release 1.6's. There a surplus tile costs most, because its
+lanes' five-word stores stay full while they decode the 64 pixels, so most
+of the surplus is still in the ring when the tile completes and is then read
+through the one staging port. From release 1.7 the surplus is not read, and
+the packet waits only for its last words to arrive. A lane that finds an
+error early still runs its whole 64-pixel round before the tile completes,
+and drains its words during that round. Every burst address has been
+accepted well before the first beat returns, so the figures are the same at
+100 ns and at 120 ns. A slave that pauses after each address instead adds
+the pause for each burst of the tile still to be issued when it completes,
+about 16 bursts of a 68-word tile.
 
 After a core reset a packet now also waits for the handshake, which
 follows the fabric's last beat of the bursts issued before the reset. The
@@ -1659,28 +1707,163 @@ spare flop is used, so no stale registered term can arise and the scan
 chains are unchanged. Run r40 gives the routes and the slack before and
 after.
 
-Extent keys that repeat (releases 1.4 to 1.6)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.7: a new layout with three mends
+------------------------------------------
 
-The review of release 1.6 found a fault that 1.4 brought in and that 1.6
-keeps. A tile's extents are found by the tile's first ring word, 7 bits,
-and the chunk round. A tile that starts exactly 128 words after an older
-tile whose later rounds are still in the ring gets the same keys, and the
-older tile's chunk-done strobes then also count down the newer tile's
-extent of the same round. That extent never reads as done, the head of
-the ring stops there, and the block stops returning quads. It needs a tile
-no longer than the part of the older tile already released, behind a tile
-that fills the ring to that word. The review's case is a 68-word tile at
-word 93 (width 0, four 17-word quadrants), a 60-word tile at word 33, and a
-16-word tile (lengths 13, 1, 1 and 1) that reserves at word 93 once the
-first tile's first round has been released.
+Release 1.7 is a new layout of the 1,000 MHz grade. It keeps release 1.4's
+outline, floorplan, pins, spare cells and limits, and takes release 1.6's
+RTL (the FENCE register, and packets that wait for the fetch unit's ring)
+with three mends in the fetch unit, the dispatcher and the lanes. Because
+the layout is new, the mends are not limited to spare cells. Its sign-off
+level is ``fbcd_1_7``, with release 1.4's limits. The RTL change is
+``eco/rtl_1_7.patch`` on top of 1.6's patch chain, built in a copy of its
+own. The ports, the interface and the tile format are unchanged.
 
-The fix is a key one bit wider (``alloc_q[7:0]``) carried through the
-tile's start, the dispatcher's feed and ``pchunk_tile``, or a check in
-``tile_fits`` that holds a reservation while the head extent is a tile
-extent with the same key. Either needs about 24 comparators or a 24-to-1
-selection of 7 bits, far beyond the spare cells, so it waits for the next
-layout release. Until then it is an erratum of releases 1.4 to 1.6 (see the
-integration notes), and ``make ring-alias`` runs the review's case, which
-fails on all three.
+Extent keys with the wrap bit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+A tile's extents are found by the tile's key and the chunk round. The key
+is the allocation pointer at the tile's first word with its wrap bit, 8 bits
+(``reserve_tile_q`` in the fetch unit). It goes to the dispatcher as
+``tile_key[7:0]``, is carried in each feeder entry and comes back with every
+chunk-done strobe as ``pchunk_tile[7:0]``. Releases 1.4 to 1.6 used the
+7-bit ring word alone.
+
+The testbench's ``ring_keys`` shows why the wrap bit is needed. Tiles X, Y
+and Z of 60, 68 and 35 words are reserved back to back. If X starts at
+pointer 16, Y starts at 76 and fills the ring with X, and Z can reserve
+only once X's rounds 0 to 2 (48 words) have been released. Z then starts at
+pointer 144, ring word 16 again, while X's rounds 3 and 4 are still live.
+With 7-bit keys X and Z both had key 16, so X's strobes for round 3 also
+counted down Z's round 3. With the wrap bit their keys are 16 and 144.
+
+Two live tiles cannot share the 8-bit key. They would have to start 256
+words apart, and a tile that starts 256 words after another needs the ring
+released past every word of the older one. Header-line extents keep their
+7-bit start word as key. Two live lines cannot share it, because a line is
+reserved only while at most 124 words are in use, so every live line starts
+less than 128 words before the new one.
+
+Lane start rule
+~~~~~~~~~~~~~~~
+
+Job ``j`` goes to lane ``j mod N``. Up to release 1.6, lanes 1 and up
+started a job only in a round in which lane 0 started one. With four lanes
+every tile puts one job on each lane, and that always holds. With three or
+five lanes a tile's last jobs can sit on lanes 1 and up with no lane 0 job
+beside them. With three lanes, for example, tile 0 puts jobs 0 to 3 on
+lanes 0, 1, 2 and 0, and tile 1 puts jobs 4 to 7 on lanes 1, 2, 0 and 1.
+If tile 1 is requested only after tile 0 has returned, lanes 0, 1 and 2
+start jobs 6, 4 and 5 in one round, and job 7 then waited on lane 1 for a
+round in which lane 0 started a job, which only a later tile could give. So
+tile 1 never returned without a tile behind it, and a configuration packet
+behind it waited for ever. Tiles complete in order, so
+later tiles that get no jobs (error tiles) queued behind it as well and
+could take every slot.
+
+Now lane ``d`` (``d`` >= 1) starts its ``k``-th job only once lane 0 has
+started its own ``k``-th job, in that round or an earlier one. The
+dispatcher keeps, for each lane ``d`` >= 1, a 2-bit count
+``lead_ahead_q[d]`` of lane 0's starts ahead of lane ``d``'s, and
+``round_take[d]`` is 1 while that count is not 0. It takes every lane's
+``job_queued`` (``lane_queued[N-1:0]``) in place of lane 0's alone, to see
+which lanes start. In the example, lane 0 has started jobs 0, 3 and 6 and
+lane 1 jobs 1 and 4, so lane 1's count is 1 and it starts job 7 in the next
+round.
+
+The count never passes 2. Lane 0's ``k``-th start means that lane ``d``'s
+``(k-1)``-th job was handed out before it, so at a count of 2 lane ``d``
+holds that job and starts it at its own round start, ``2d`` cycles later,
+before lane 0 can start again (assertion ``lead_ahead_bound``). In the
+example lane 1's count reaches 2 when lane 0 starts job 6, and falls back
+to 1 when lane 1 starts job 4 two cycles later. Lane 0 always starts the
+job that it holds, so no lane waits for a job that is not yet handed out,
+and every tile returns with no later request behind it at three, four and
+five lanes.
+
+At four lanes a tile's jobs are handed out within three cycles of lane 0's,
+so lanes 1 to 3 start in exactly the rounds in which lane 0 starts, as
+before. The four-lane rates are unchanged: the rate runs give identical
+figures and tile spacings on releases 1.6 and 1.7. The reason for whole
+rounds still holds there, since a lane that ran ahead of lane 0 would split
+every later tile over two rounds.
+
+Surplus words left in the ring
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A payload may be longer than its codes need. Up to release 1.6 the feeder
+read every word of a quadrant's length into the lane, which dropped the
+surplus in its ``DRAIN`` state. While the lane decoded, its five-word store
+filled with surplus words and the next job's words queued behind them, so
+2:1 tiles whose codes need 2 to 7 of their 8 words took about 72 cycles a
+tile.
+
+The dispatcher now takes the 16 width codes from a job's first word as it
+returns from staging. It adds them from the read data into four 6-bit block
+sums in a register, and in the next cycle cuts the job at the words that the
+codes need, ``ceil((64 + 16 * sum of codes) / 128)``, at least 2 and at most
+the quadrant's length. The minimum is 2 because the feeder has read the
+job's second word before the count is known. The count is applied in the
+cycle in which the second word's read lands. Jobs of length 1 or 2, and jobs
+whose first word carries an error bit, keep their length. For example, an
+8-word quadrant whose codes add up to 20 needs 64 + 320 = 384 bits, three
+words, so the feeder stops after word 2. With every code 0 it needs one word
+and stops after word 1.
+
+The lane's parser works out the same count from the same word and moves its
+parse position to the next job one cycle after the load. The next load
+cannot come earlier, since a job is taken first. The lane drains only to
+that count.
+
+The feeder's last word of a cut job sends one chunk-done strobe whose mask
+(``pchunk_rounds``, one bit a chunk round, in place of the 4-bit round
+number) covers its round and every later round of the quadrant, so the
+rounds of the surplus are released without being read. In the example,
+word 2 lies in round 0, and its strobe covers rounds 0 and 1.
+
+A cut job frees later rounds before their words arrive. An extent therefore
+leaves the ring only when it is done and its last word has arrived (the
+synchronized write pointer has passed its end), or when the fabric is lost
+and the pointer frozen. The release pointer never passes unwritten words,
+and the ring, and with it ``fetch_idle``, which configuration packets wait
+for, reads empty only once every burst has landed. The fabric still reads
+every word of each payload. Only the staging reads into the lanes stop.
+
+Every 2:1 tile now decodes in 64 cycles, whatever share of a quadrant's
+length its codes use. The grade bench's ``rate_surplus`` holds four pixels
+a cycle at 850, 900, 970 and 1,000 MHz.
+
+Assertions
+~~~~~~~~~~
+
+The change adds three assertions, checked in every bench run:
+
+=================================  ==============  ===============================
+Assertion                          Unit            Holds
+=================================  ==============  ===============================
+``chunk_done_once_per_round``      ``u_fetch``     A chunk-done strobe counts
+                                                   down exactly one live tile
+                                                   extent for each round in its
+                                                   mask
+``lead_ahead_bound``               ``u_dispatch``  ``lead_ahead_q[d]`` is at
+                                                   most 2
+``words_kept_on_head``             ``u_dispatch``  A job's word count reaches
+                                                   its feeder while the job is
+                                                   at the head, has sent a word
+                                                   and does not leave in that
+                                                   cycle
+=================================  ==============  ===============================
+
+Area and timing
+~~~~~~~~~~~~~~~
+
+Synthesis gives 7,859 um2 of standard cells against release 1.6's 7,766
+um2, and 50,264 cells against 49,992 (50,277 instances with the 13
+macros). Of the 93 um2, the dispatcher takes 61 (the feeders' cuts, the
+code sums and the start counts), the fetch unit 8 (the wider keys and the
+arrival check) and each lane 6 (the parser's count). That netlist was
+synthesized with 3-bit start counts, three flops more than the RTL holds.
+The floorplan of release 1.4 takes it at a starting utilization of 68.4%,
+against the grade's ceiling of 68.5%. The code sums run from the staging
+read data into a register, and the total and the cut are formed from that
+register in the next cycle, off the decoder loop and the hit path.
