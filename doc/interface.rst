@@ -397,7 +397,7 @@ A tile is an error tile if any of these holds: its header line arrived with
 an error response on any beat; a quadrant length in its header is outside 1
 to 17; a width code above 8 in any quadrant; any quadrant needs more bits
 than its length gives; or a beat that its decode reads arrived with an error
-response. Beats of the surplus of a quadrant are not read, and their
+response. Beats of the surplus of a quadrant are not decoded, and their
 response code does not count. Every quad returned from an error tile has
 ``tex_error`` = 1 and ``tex_data`` = 0.
 
