@@ -179,6 +179,24 @@ Rest of the core               23 groups whole; group 44, west of the port
                                AO21, the flop and the TIEHI
 =============================  =======================================================
 
+Release 1.7 is a new layout of the 1,000 MHz grade in release 1.4's outline
+and pin placement, with release 1.6's RTL and three mends inside the block.
+Its ports and the rules at them are unchanged, the fence and its strict
+drain point included, so it drops into 1.6's slot (and 1.4's and 1.5's). A
+tile's staging extents are now keyed with the ring's wrap bit, so a tile
+that starts 128 staging words after an older one no longer stops the block,
+as it could in releases 1.4 to 1.6 until a core reset. Lanes 1 and up start
+a job once lane 0 has started its job of the same row, so a build with three
+or five lanes returns every tile without a later tile behind it, and the
+four-lane block keeps its rates. Each lane now gets from staging only the
+words that its quadrant's width codes need, so every 2:1 tile decodes at
+four pixels a cycle whatever share of a quadrant's length its codes use,
+while the fabric still reads every payload word and a packet still waits
+until all of them have arrived. The specification's section on release 1.7
+gives the details. Because the layout is new, every mask is new, and
+integration must take 1.7's own views (timing models, LEF, netlist and
+SPEF), not those of an earlier release.
+
 Errata of releases 1.4 and 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -201,17 +219,6 @@ F2):
 
 A compressor that never writes a quadrant longer than its codes need avoids
 both faults, except for tiles whose reads end in an error.
-
-Erratum of releases 1.4 to 1.6
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-A tile that starts exactly 128 staging words after an older tile, while the
-older tile's later chunk rounds are still in the ring, shares their extent
-keys, and the block then stops returning quads until a core reset (the
-design review's P1). It needs the newer tile to be shorter than the older
-one. No order of requests avoids it, but a compressor that writes every
-tile's payload at one length does, and a core reset recovers the block.
-The fix needs a new layout.
 
 Clocks and resets
 -----------------
