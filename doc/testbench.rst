@@ -401,8 +401,7 @@ alone. ``lane_tail`` runs only at three and five lanes, in ``make lanes``
      - ``errors``
    * - ``+test=ring_alias``
      - Extent keys that repeat. Releases 1.4 to 1.6 fail it.
-     - ``directed`` from release 1.7. On release 1.6 ``make ring-alias``
-       runs it alone as a listed miss.
+     - ``directed``
    * - ``+test=ring_keys``
      - Extent keys that repeat, with every width code needed (release 1.7)
      - ``directed``
@@ -1019,9 +1018,7 @@ to 1.6 stop returning quads there:
 
    BENCH FAIL request 35 for tile 00db3 was not returned within 20000 clk cycles
 
-The test is not in release 1.6's bench list. ``make ring-alias`` runs it on
-release 1.6 at 1.0 ns in the simulator and fails, as a listed miss, until the
-extent keys are fixed. Release 1.7's bench runs it at the end of ``directed``
+Release 1.7's bench runs it at the end of ``directed``, after ``ring_keys``
 (section Release 1.7).
 
 Results of release 1.6
@@ -1357,8 +1354,7 @@ F1    The strict drain at every fence of every run, ``fence_drain`` in
       ``fabric_reset`` (release 1.6)
 F2    ``surplus_attributes`` in ``directed`` (release 1.6)
 P1    ``ring_alias`` and ``ring_keys``, at the end of ``directed`` from
-      release 1.7. Both fail on releases 1.4 to 1.6, where ``make
-      ring-alias`` runs ``ring_alias`` alone.
+      release 1.7. Both fail on releases 1.4 to 1.6.
 ====  ======================================================================
 
 Reading of the interface document
