@@ -27,8 +27,9 @@ and before AXI_ATTR, a packet as a tile reserves its first extent, a full
 ring, the first cycle after each reset and during a fabric reset, a line
 fetched ahead, back-to-back packets and a slave that pauses 40 cycles
 after each address, with probes in the simulator, which added P1 to P5.
-The ECO stage's first runs added P6.
-Each row gives
+The ECO stage's first runs added P6. Release 1.7 closes P1 and W1, and its
+change was reviewed in the same way (see the review of release 1.7 after
+the table). Each row gives
 the failing case, its severity,
 the fix and the test or run that covers it. Bench runs are named by their
 ``+test`` plusarg (see the testbench document).
@@ -150,8 +151,14 @@ the fix and the test or run that covers it. Bench runs are named by their
      - serious
      - The lane takes every word of its quadrant's length and drops the
        surplus; the extent is released after its last word is read.
-       Surplus data is legal, and its response code is not checked.
-     - ``directed`` and ``cases`` (surplus)
+       Surplus data is legal, and its response code is not checked. From
+       release 1.7 the lane gets only the words that its codes need (at
+       least two), and the surplus rounds are released once their words
+       have arrived.
+     - ``directed`` and ``cases`` (surplus); from release 1.7 also
+       ``rate_surplus`` of the grade's bench, and the planted faults
+       ``cut_without_minimum`` and ``extent_pops_unwritten``, which the
+       bench finds
    * - S2
      - The filter reads all 64 quads of a tile, then of the next. The 32-entry
        queue holds only half a tile, so the next tile's miss starts about 32
@@ -399,12 +406,17 @@ the fix and the test or run that covers it. Bench runs are named by their
        1 and 2 are empty, and a configuration packet behind it then waits
        for ever.
      - serious
-     - Lane 0 starts whenever its own queue holds a job, as in release 1.3,
-       and lanes 1 and up start a job only in a round in which lane 0 started
-       one. Lane 0 gets the first job of every row of lanes, so no lane waits
-       for it forever.
-     - The specification's whole-round argument for 3, 4 and 5 lanes. The
-       benches run four lanes only; 3 and 5 lanes were not simulated.
+     - Lane 0 starts whenever its own queue holds a job, as in release 1.3.
+       In release 1.4 lanes 1 and up start a job only in a round in which
+       lane 0 started one, which still left a tile's last jobs on lanes 1
+       and up waiting for a later tile at three and five lanes. From
+       release 1.7 lane ``d`` starts its ``k``-th job once lane 0 has
+       started its own ``k``-th job, so no lane waits for a job that is not
+       yet handed out.
+     - Closed in release 1.7. ``lane_tail`` and ``make lanes`` run the
+       release bench at three and five lanes. They fail on release 1.6 and
+       pass on 1.7, and the bench finds the planted fault
+       ``lanes_start_alone``.
    * - W2
      - The draft did not say what a fabric reset does to jobs already handed
        out. If a lost fetch withdrew the jobs of some lanes, the queues would
@@ -588,13 +600,13 @@ the fix and the test or run that covers it. Bench runs are named by their
        done. The ring's head stops there and request 35 is not returned
        within 20,000 cycles. Releases 1.4 and 1.5 fail the same way.
      - serious
-     - Not fixed. An 8-bit key, or a check that holds a reservation while
-       the head extent has the same key, needs about 24 comparators or a
-       24-to-1 selection, far beyond the spare cells, so it waits for the
-       next layout release. The integration notes give it as an erratum of
-       releases 1.4 to 1.6.
-     - Open. ``make ring-alias`` runs the case (``+test=ring_alias``) and
-       fails on release 1.6 as a listed miss.
+     - Fixed in release 1.7, a new layout, since the fix needs about 24
+       comparators, far beyond the spare cells. The key holds the ring's
+       wrap bit (8 bits, ``tile_key`` and ``pchunk_tile``), so no two live
+       tiles share it. Releases 1.4 to 1.6 keep the fault.
+     - Closed in release 1.7. ``ring_keys`` and ``ring_alias`` run at the
+       end of ``directed``. They fail on release 1.6 and pass on 1.7, and
+       the bench finds the planted fault ``extent_key_unlapped``.
    * - P2
      - The draft's cost figures were wrong: a surplus tile adds 33 cycles,
        not 10 to 20, because the lanes' queues stay full while they decode
@@ -652,3 +664,85 @@ the fix and the test or run that covers it. Bench runs are named by their
      - The layer comparison of run r40 and sign-off's frozen check, which
        holds M7 and V6 (runs r41 and r42).
 
+Review of release 1.7
+---------------------
+
+The RTL change of release 1.7 (extent keys with the ring's wrap bit, the
+lane start rule by job count, and jobs cut at the words that their codes
+need) was reviewed in the same way. The review worked concrete cases
+through the change with simulator probes, about 1,000 runs of random cut,
+surplus and short tiles, width codes above 8, error beats, packets and
+resets, with the resets swept over every offset after a tile's first
+payload beat:
+
+* A probe compared the dispatcher's word count with the lane's, job by job,
+  over about 639,000 jobs, among them codes above 8, codes that need more
+  words than the length, error beats on the first, second, needed and
+  surplus words, 907 core resets and 2,118 fabric resets. No job differed.
+* The start counts reached at most 2 at three and five lanes, and 1 at four
+  lanes.
+* At four lanes 156 rate runs gave the same figures and tile spacings on
+  releases 1.6 and 1.7.
+* 3,485 fences drained with no read outstanding.
+* Stress runs with ``CHUNK_WORDS`` at 2 and at 8 passed.
+
+None of its findings comes from the RTL change itself:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - The documents still described release 1.6. The specification said
+       that a lane gets exactly ``units`` words for each job, that an
+       extent leaves the queue only once every word in it is read, that
+       lanes read the surplus and a lane in error reads its quadrant to the
+       end, and that no lane waits for lane 0 forever because lane 0 gets
+       the first job of each row. The integration notes kept the erratum
+       of repeated extent keys.
+     - minor
+     - The specification, the interface and the integration notes now
+       state release 1.7's rules, with a section on the three mends, and
+       the erratum is removed.
+     - The review's reading of the documents against the RTL.
+   * - N2
+     - Not from release 1.7, and release 1.6 has it too. The interface's
+       progress rule (every request returns within 20,000 ``clk`` cycles
+       while the slave answers every read address within 200 ``clk``
+       cycles) fails with a slave that accepts each read address 100
+       ``aclk`` cycles (about 167 ``clk`` cycles) after the last and
+       answers 15 ns later, within the 200 cycles. On a stream of 68-word
+       tiles with full-width codes, one quad a tile and ``tex_ready`` at 1,
+       each tile takes about 3,400 ``clk`` cycles, and the seventh request
+       misses the bound (``request 6 not returned within 20000 clk
+       cycles``), on 1.6 and 1.7 at four lanes and on 1.7 at five. Up to
+       seven tiles ahead, 24 bursts each, at 200 ``clk`` cycles a burst
+       take about 34,000 ``clk`` cycles.
+     - medium
+     - Open. The rule needs a bound for each burst, or a bound derived
+       from this worst case. Release 1.7 leaves it as it is, because its
+       change adds no other work, and it stays an open item.
+     - The review's probe ``cutstress`` with ``+cs_long=1
+       +cs_arhold=100 +cs_latency=15 +cs_burst=1``, which is not part of
+       the bench.
+   * - N3
+     - Not from release 1.7, and release 1.6 has it too. ``CHUNK_WORDS``
+       = 16 fails at reset, since ``tile_rounds = (longest + 15) >> 4``
+       is held in 5 bits and wraps for a longest quadrant of 17 words,
+       while the specification gives no legal range for ``CHUNK_WORDS``.
+     - minor
+     - Open. The design is built at ``CHUNK_WORDS`` = 4 only. The legal
+       range is to be stated with the next change (2, 4 and 8 were seen to
+       work).
+     - The review's stress runs at ``CHUNK_WORDS`` 2, 8 and 16.
+
+The review did not examine synthesis, area, scan, equivalence, the gate
+level or the layout, nor the timing of the new path from the staging read
+data through the code sums. It ran no ``CHUNK_WORDS`` of 1 or other than a
+power of two, and no lane count outside 3 to 5. The grade's bench was not
+run at three or five lanes, because its round check assumes four lanes.
