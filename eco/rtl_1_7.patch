@@ -464,7 +464,17 @@ diff -ruN a/rtl/fbcd_dispatch.sv b/rtl/fbcd_dispatch.sv
 diff -ruN a/rtl/fbcd_fetch.sv b/rtl/fbcd_fetch.sv
 --- a/rtl/fbcd_fetch.sv
 +++ b/rtl/fbcd_fetch.sv
-@@ -46,6 +46,7 @@
+@@ -5,7 +5,8 @@
+ // quadrants are fetched interleaved, CHUNK_WORDS words of each in turn, so
+ // that every lane's first words arrive early. Words are read back through one
+ // port shared by the header cache and the dispatcher, and an extent returns to
+-// the ring only when it and every extent ahead of it is read.
++// the ring only when it and every extent ahead of it is done with and has
++// arrived.
+ module fbcd_fetch #(
+   parameter int CHUNK_WORDS = 4
+ ) (
+@@ -46,6 +47,7 @@
    output logic              tile_error,
    output logic [63:0]       tile_header,
    output logic [3:0][6:0]   tile_start,
@@ -472,7 +482,7 @@ diff -ruN a/rtl/fbcd_fetch.sv b/rtl/fbcd_fetch.sv
  
    input  logic              pword_valid,
    output logic              pword_ready,
-@@ -54,8 +55,8 @@
+@@ -54,8 +56,8 @@
    output logic [127:0]      pword_rdata,
    output logic              pword_rerror,
    input  logic              pchunk_done,
@@ -483,7 +493,7 @@ diff -ruN a/rtl/fbcd_fetch.sv b/rtl/fbcd_fetch.sv
    output logic [7:0]        payload_written,
    output logic [7:0]        payload_released,
    output logic              payload_frozen,
-@@ -117,7 +118,8 @@
+@@ -117,7 +119,8 @@
    logic [7:0]          ext_start_q [EXTENTS];
    logic [EXTENTS-1:0]  ext_done_q;
    logic [EXTENTS-1:0]  ext_line_q;
@@ -493,7 +503,7 @@ diff -ruN a/rtl/fbcd_fetch.sv b/rtl/fbcd_fetch.sv
    logic [3:0]          ext_round_q [EXTENTS];
    logic [2:0]          ext_left_q [EXTENTS];
    logic [4:0]          ext_head_q;
-@@ -126,6 +128,7 @@
+@@ -126,6 +129,7 @@
    logic         ext_push;
    logic         ext_pop;
    logic [7:0]   ext_end;
@@ -501,7 +511,7 @@ diff -ruN a/rtl/fbcd_fetch.sv b/rtl/fbcd_fetch.sv
    logic [4:0]   ext_next;
    logic [4:0]   ext_tail_next;
    logic [7:0]   hdr_start_q [4];
-@@ -160,8 +163,8 @@
+@@ -160,8 +164,8 @@
    logic         reserving;
    logic [3:0]   reserve_round_q;
    logic [4:0]   reserve_offset;
@@ -512,7 +522,7 @@ diff -ruN a/rtl/fbcd_fetch.sv b/rtl/fbcd_fetch.sv
    logic [6:0]   round_words;
    logic [2:0]   round_lanes;
    logic         round_last;
-@@ -333,10 +336,15 @@
+@@ -333,10 +337,15 @@
  
    assign used = alloc_q - release_q;
    assign ext_push = line_take || reserving;
@@ -529,7 +539,7 @@ diff -ruN a/rtl/fbcd_fetch.sv b/rtl/fbcd_fetch.sv
    assign hdr_head_start = hdr_start_q[hdr_head_q];
  
    // Ring pointers and queues are crossing registers: a core reset leaves
-@@ -386,8 +394,10 @@
+@@ -386,8 +395,10 @@
  
    // A tile takes one extent for each chunk round, found by the tile's first
    // word and the round, and done once every quadrant with a chunk in that
@@ -542,7 +552,7 @@ diff -ruN a/rtl/fbcd_fetch.sv b/rtl/fbcd_fetch.sv
    always_ff @(posedge clk) begin
      for (int k = 0; k < EXTENTS; k++) begin
        if (ext_push && (ext_tail_q == 5'(k))) begin
-@@ -396,7 +406,7 @@
+@@ -396,7 +407,7 @@
          ext_tile_q[k] <= reserve_tile;
          ext_round_q[k] <= reserve_round_q;
          ext_left_q[k] <= round_lanes;
@@ -551,7 +561,7 @@ diff -ruN a/rtl/fbcd_fetch.sv b/rtl/fbcd_fetch.sv
          ext_done_q[k] <= (ext_left_q[k] == 3'd1);
          ext_left_q[k] <= ext_left_q[k] - 3'd1;
        end else if (hline_done && ext_line_q[k] && (ext_start_q[k][6:0] == hdr_head_start[6:0])) begin
-@@ -538,7 +548,7 @@
+@@ -538,7 +549,7 @@
        job_error_q <= job_error;
      end
      if (reserving && (reserve_round_q == 4'd0)) begin
@@ -560,7 +570,7 @@ diff -ruN a/rtl/fbcd_fetch.sv b/rtl/fbcd_fetch.sv
        for (int q = 0; q < 4; q++) begin
          tile_start_q[q] <= alloc_q[6:0] + quad_offset[q];
        end
-@@ -547,7 +557,7 @@
+@@ -547,7 +558,7 @@
  
    // Each reservation cycle takes one chunk round: its words, and the
    // quadrants that have a chunk in it.
@@ -569,7 +579,7 @@ diff -ruN a/rtl/fbcd_fetch.sv b/rtl/fbcd_fetch.sv
    assign reserve_offset = 5'(reserve_round_q * CHUNK_WORDS);
  
    always_comb begin
-@@ -622,6 +632,8 @@
+@@ -622,6 +633,8 @@
      end
    end
  
@@ -578,7 +588,7 @@ diff -ruN a/rtl/fbcd_fetch.sv b/rtl/fbcd_fetch.sv
    // ---------------------------------------------------------------------------
    // burst issue: chunks of each quadrant in turn, split at 4 KB pages
  
-@@ -785,6 +797,20 @@
+@@ -785,6 +798,20 @@
    // The checks start after the first reset, since no flop is defined before it.
    logic reset_seen = 1'b0;
  
@@ -599,7 +609,7 @@ diff -ruN a/rtl/fbcd_fetch.sv b/rtl/fbcd_fetch.sv
    always_ff @(posedge clk) begin
      if (rst) begin
        reset_seen <= 1'b1;
-@@ -805,6 +831,7 @@
+@@ -805,6 +832,7 @@
        attr_held_while_issuing: assert (!issue_active_q || (read_attr == $past(read_attr)));
        idle_with_no_burst_left: assert (!fetch_idle || (!issue_active_q && (job_state_q != JOB_RESERVE)));
        release_behind_writes: assert (!((cross_q == RUN) && ext_pop && (written_q - ext_end) > 8'd128));
