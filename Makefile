@@ -123,63 +123,8 @@ SPARE_GROUP := NAND2x1_ASAP7_75t_L:2 NOR2x1_ASAP7_75t_L:2 AO21x1_ASAP7_75t_L:1 A
 SPARE_DISTANCE := 25
 SPARE_UNITS := gen_lane* u_dispatch.* u_fetch.* u_req.* u_hdr.* u_tbuf.*
 SPARE_UNIT_AREA := 300
-else ifeq ($(RELEASE),1.5)
-# Release 1.5, the fence, a metal-only ECO on release 1.4's routed database
-# (flow/fbcd_1_5.mk): release 1.4's layout is built as it is, and the ECO,
-# views, views check and loop report go to build/fbcd_1_5
-SIGNOFF_CONFIG := signoff/$(TOP)_1_5.toml
-FINAL_DIR = $(BUILD)/fbcd_1_5/layout
-FINAL_DESIGN := eco/design_1_5.json
-COMPACT_DIR := $(BUILD)/fbcd_1_4
-include flow/compact.mk
-RELEASE_NETLIST := $(COMPACT_DIR)/synth/$(TOP).v
-LAYOUT_NETLIST := $(RELEASE_NETLIST)
-FUNC_SDC := constraints/$(TOP)_func_1000.sdc
-SDC_FILES := $(FUNC_SDC) $(filter-out constraints/$(TOP)_func.sdc,$(SDC_FILES))
-PIN_MAP := $(LAYOUT_DIR)/pin_map.png
-EARLY_CONFIG := $(SIGNOFF_CONFIG)
-UTILIZATION_CEILING := 68.5
-# Spare cells, added after global placement (doc/spec.rst, spare cells)
-SPARE_SCRIPT := flow/spares.tcl
-SPARE_GROUP := NAND2x1_ASAP7_75t_L:2 NOR2x1_ASAP7_75t_L:2 AO21x1_ASAP7_75t_L:1 AO22x1_ASAP7_75t_L:2 \
-               XOR2x1_ASAP7_75t_L:1 INVx1_ASAP7_75t_L:3 BUFx2_ASAP7_75t_L:1 SDFHx1_ASAP7_75t_R:1 \
-               TIEHIx1_ASAP7_75t_L:1 TIELOx1_ASAP7_75t_L:1
-SPARE_DISTANCE := 25
-SPARE_UNITS := gen_lane* u_dispatch.* u_fetch.* u_req.* u_hdr.* u_tbuf.*
-SPARE_UNIT_AREA := 300
-VIEWS_DIR := $(BUILD)/fbcd_1_5/views
-VIEWS_CHECK_DIR := $(BUILD)/fbcd_1_5/views_check
-LOOP_DIR := $(BUILD)/fbcd_1_5/loop
-else ifeq ($(RELEASE),1.6)
-# Release 1.6, packets wait for the fetch unit's ring, a second metal-only
-# ECO on release 1.5's routed database (flow/fbcd_1_6.mk): releases 1.4's and
-# 1.5's layouts are built as they are, and the ECO, views, views check and
-# loop report go to build/fbcd_1_6
-SIGNOFF_CONFIG := signoff/$(TOP)_1_6.toml
-FINAL_DIR = $(BUILD)/fbcd_1_6/layout
-FINAL_DESIGN := eco/design_1_6.json
-COMPACT_DIR := $(BUILD)/fbcd_1_4
-include flow/compact.mk
-RELEASE_NETLIST := $(COMPACT_DIR)/synth/$(TOP).v
-LAYOUT_NETLIST := $(RELEASE_NETLIST)
-FUNC_SDC := constraints/$(TOP)_func_1000.sdc
-SDC_FILES := $(FUNC_SDC) $(filter-out constraints/$(TOP)_func.sdc,$(SDC_FILES))
-PIN_MAP := $(LAYOUT_DIR)/pin_map.png
-EARLY_CONFIG := $(SIGNOFF_CONFIG)
-UTILIZATION_CEILING := 68.5
-# Spare cells, added after global placement (doc/spec.rst, spare cells)
-SPARE_SCRIPT := flow/spares.tcl
-SPARE_GROUP := NAND2x1_ASAP7_75t_L:2 NOR2x1_ASAP7_75t_L:2 AO21x1_ASAP7_75t_L:1 AO22x1_ASAP7_75t_L:2 \
-               XOR2x1_ASAP7_75t_L:1 INVx1_ASAP7_75t_L:3 BUFx2_ASAP7_75t_L:1 SDFHx1_ASAP7_75t_R:1 \
-               TIEHIx1_ASAP7_75t_L:1 TIELOx1_ASAP7_75t_L:1
-SPARE_DISTANCE := 25
-SPARE_UNITS := gen_lane* u_dispatch.* u_fetch.* u_req.* u_hdr.* u_tbuf.*
-SPARE_UNIT_AREA := 300
-VIEWS_DIR := $(BUILD)/fbcd_1_6/views
-VIEWS_CHECK_DIR := $(BUILD)/fbcd_1_6/views_check
-LOOP_DIR := $(BUILD)/fbcd_1_6/loop
 else
-$(error RELEASE is 1.0, 1.1, compact, 1000, 1.4, 1.5 or 1.6, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, compact, 1000 or 1.4, not $(RELEASE))
 endif
 SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
 
@@ -276,7 +221,7 @@ early: $(EARLY_INPUT)
 # --release holds the run to the release bars.
 SIGNOFF_FLAGS ?=
 
-signoff: $(LAYOUT_NETLIST) layout $(if $(filter 1.1,$(RELEASE)),functional-eco) $(if $(filter 1.5,$(RELEASE)),release-1.5-eco release-1.5-synth) $(if $(filter 1.6,$(RELEASE)),release-1.6-eco release-1.6-synth)
+signoff: $(LAYOUT_NETLIST) layout $(if $(filter 1.1,$(RELEASE)),functional-eco)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -D power_sources=$(LAYOUT_DIR)/power_sources.toml; status=$$?; \
 	$(MAKE) --no-print-directory corner-spef || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
@@ -301,15 +246,6 @@ signoff-1000:
 signoff-1.4:
 	$(MAKE) --no-print-directory RELEASE=1.4 signoff
 
-# Release 1.5, the fence, made from release 1.4's spare cells (flow/fbcd_1_5.mk)
-signoff-1.5:
-	$(MAKE) --no-print-directory RELEASE=1.5 signoff
-
-# Release 1.6, packets wait for the fetch unit's ring, made from the spare
-# cells that release 1.5 left (flow/fbcd_1_6.mk)
-signoff-1.6:
-	$(MAKE) --no-print-directory RELEASE=1.6 signoff
-
 # Own checks of the targets that the command does not measure
 checks:
 	@rm -rf $(CHECK_DIR)/results && mkdir -p $(CHECK_DIR)/results
@@ -326,4 +262,4 @@ checks:
 clean:
 	rm -rf $(BUILD)/platform $(BUILD)/synth $(BUILD)/bench $(BUILD)/model $(BUILD)/signoff
 
-.PHONY: all FORCE platform synth layout lint bench model-test ci early signoff signoff-1.0 signoff-compact signoff-1000 signoff-1.4 signoff-1.5 signoff-1.6 checks clean
+.PHONY: all FORCE platform synth layout lint bench model-test ci early signoff signoff-1.0 signoff-compact signoff-1000 signoff-1.4 checks clean
