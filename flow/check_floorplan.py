@@ -353,8 +353,10 @@ def check_chains(checks, design, chains, settings, spares=False):
     def is_buffer(inst):
         return inst != "PIN" and re.match(r"^(BUF|HB)", components[inst]["master"]) is not None
 
+    # Repair also drives a high-fanout link from a clock inverter
+    # (CKINVDC), which inverts as INV does.
     def is_inverter(inst):
-        return inst != "PIN" and re.match(r"^INV", components[inst]["master"]) is not None
+        return inst != "PIN" and re.match(r"^(CK)?INV", components[inst]["master"]) is not None
 
     def reaches(net, target, inverted=False, depth=0):
         """Whether net reaches the pin target through buffers and pairs of
