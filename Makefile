@@ -123,8 +123,31 @@ SPARE_GROUP := NAND2x1_ASAP7_75t_L:2 NOR2x1_ASAP7_75t_L:2 AO21x1_ASAP7_75t_L:1 A
 SPARE_DISTANCE := 25
 SPARE_UNITS := gen_lane* u_dispatch.* u_fetch.* u_req.* u_hdr.* u_tbuf.*
 SPARE_UNIT_AREA := 300
+else ifeq ($(RELEASE),1.7)
+# Release 1.7, a new layout of the 1,000 MHz grade from release 1.6's RTL
+# with its own fixes (flow/fbcd_1_7.mk), laid out as release 1.4 is
+SIGNOFF_CONFIG := signoff/$(TOP)_1_7.toml
+FINAL_DIR = $(LAYOUT_DIR)
+FINAL_DESIGN := eco/design_1_7.json
+COMPACT_DIR := $(BUILD)/fbcd_1_7
+include flow/compact.mk
+RELEASE_NETLIST := $(COMPACT_DIR)/synth/$(TOP).v
+LAYOUT_NETLIST := $(RELEASE_NETLIST)
+FUNC_SDC := constraints/$(TOP)_func_1000.sdc
+SDC_FILES := $(FUNC_SDC) $(filter-out constraints/$(TOP)_func.sdc,$(SDC_FILES))
+PIN_MAP := $(LAYOUT_DIR)/pin_map.png
+EARLY_CONFIG := $(SIGNOFF_CONFIG)
+UTILIZATION_CEILING := 68.5
+# Spare cells, with release 1.4's group, pitch and units
+SPARE_SCRIPT := flow/spares.tcl
+SPARE_GROUP := NAND2x1_ASAP7_75t_L:2 NOR2x1_ASAP7_75t_L:2 AO21x1_ASAP7_75t_L:1 AO22x1_ASAP7_75t_L:2 \
+               XOR2x1_ASAP7_75t_L:1 INVx1_ASAP7_75t_L:3 BUFx2_ASAP7_75t_L:1 SDFHx1_ASAP7_75t_R:1 \
+               TIEHIx1_ASAP7_75t_L:1 TIELOx1_ASAP7_75t_L:1
+SPARE_DISTANCE := 25
+SPARE_UNITS := gen_lane* u_dispatch.* u_fetch.* u_req.* u_hdr.* u_tbuf.*
+SPARE_UNIT_AREA := 300
 else
-$(error RELEASE is 1.0, 1.1, compact, 1000 or 1.4, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, compact, 1000, 1.4 or 1.7, not $(RELEASE))
 endif
 SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
 
@@ -149,6 +172,7 @@ include flow/fbcd_1000.mk
 include flow/fbcd_1_4.mk
 include flow/fbcd_1_5.mk
 include flow/fbcd_1_6.mk
+include flow/fbcd_1_7.mk
 
 # Synthesis of the release: release 1.0's netlist, or the grade's own
 RELEASE_NETLIST ?= $(NETLIST)
@@ -246,6 +270,11 @@ signoff-1000:
 signoff-1.4:
 	$(MAKE) --no-print-directory RELEASE=1.4 signoff
 
+# Release 1.7, a new layout of the grade with release 1.6's RTL and its own
+# fixes (flow/fbcd_1_7.mk)
+signoff-1.7:
+	$(MAKE) --no-print-directory RELEASE=1.7 signoff
+
 # Own checks of the targets that the command does not measure
 checks:
 	@rm -rf $(CHECK_DIR)/results && mkdir -p $(CHECK_DIR)/results
@@ -262,4 +291,4 @@ checks:
 clean:
 	rm -rf $(BUILD)/platform $(BUILD)/synth $(BUILD)/bench $(BUILD)/model $(BUILD)/signoff
 
-.PHONY: all FORCE platform synth layout lint bench model-test ci early signoff signoff-1.0 signoff-compact signoff-1000 signoff-1.4 checks clean
+.PHONY: all FORCE platform synth layout lint bench model-test ci early signoff signoff-1.0 signoff-compact signoff-1000 signoff-1.4 signoff-1.7 checks clean

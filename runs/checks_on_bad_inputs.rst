@@ -182,6 +182,12 @@ Extent keys (listed miss)       release 1.6's RTL under ``make        ``BENCH FA
                                                                       ``make`` stops with exit 2
 Picture of both ECOs            an edit list with no spare, as the    ``picture: /tmp/empty_edit.txt names no``
 (``fbcd_1_6_picture.tcl``)      second of the two lists               ``spare``, exit 1
+Chain link through a clock      copies of release 1.7's placed DEF    ``FAIL chain 1 stitching: ... 1 breaks``
+inverter pair                   in which either inverter of the       ``such as u_req.stage_data\[8\]$_DFFE_PP_``
+(``check_floorplan.py``)        pair ``CKINVDCx20`` and ``INVx1``     ``to u_req.head\[0\]$_DFFE_PP_``, exit 1 on
+                                on one link is made a buffer          each
+Picture of release 1.7          a copy of release 1.7's placed DEF    ``picture: no cell of the lanes matches``
+(``fbcd_1_7_picture.tcl``)      with the lanes renamed ``gen_lanx``   ``^gen_lane\\\[[0-9]\\\]\.``, exit 1
 ==============================  ====================================  ==========================================
 
 The four-state check cannot see X-optimism in an ``if``: with the reset of
