@@ -228,6 +228,8 @@ ci:
 	signoff run signoff/$(TOP)_1_5.toml --only lock,design,bench
 	$(MAKE) release-1.6-sources
 	signoff run signoff/$(TOP)_1_6.toml --only lock,design,bench
+	$(MAKE) release-1.7-sources
+	signoff run signoff/$(TOP)_1_7.toml --only lock,design,bench
 
 # Sign-off
 EARLY_INPUT ?= $(NETLIST)
