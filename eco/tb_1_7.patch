@@ -1,28 +1,19 @@
 diff -ruN a/tb/fbcd_tb.sv b/tb/fbcd_tb.sv
 --- a/tb/fbcd_tb.sv
 +++ b/tb/fbcd_tb.sv
-@@ -1,6 +1,9 @@
+@@ -1,6 +1,11 @@
  // FBCD top-level testbench
  `timescale 1ns / 1ps
 -module fbcd_tb;
 +module fbcd_tb #(
-+  // decoder lanes of the design, 3 to 5
++  // Decoder lanes of the design under test, 3 to 5. The bench never sets the
++  // design's parameter, so a run at 3 or 5 lanes builds a copy of the RTL
++  // with that default and sets this one to match.
 +  parameter int NUM_DECODERS = 4
 +);
  
    import fbcd_tb_pkg::*;
    import fbcd_ref_pkg::*;
-@@ -125,7 +128,9 @@
-   logic [3:0]   axi_rid;
-   logic [7:0]   scan_out;
- 
--  fbcd dut (
-+  fbcd #(
-+    .NUM_DECODERS (NUM_DECODERS)
-+  ) dut (
-     .clk         (clk),
-     .rst_n       (rst_n),
-     .aclk        (aclk),
 @@ -847,6 +852,15 @@
                       grouped(longint'(DECODE_PIXELS_PER_CYCLE * core_mhz)), grouped(longint'(core_mhz)));
    endfunction

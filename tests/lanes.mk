@@ -1,5 +1,8 @@
 # Release bench at three and five decoder lanes, included by the Makefile.
-# LANES_SOURCES names the source copy whose RTL and bench are run.
+# LANES_SOURCES names the source copy whose RTL and bench are run. The bench
+# never sets the design's parameters, so each lane count gets a copy of the
+# RTL whose NUM_DECODERS default is that count, and the bench's own
+# parameter is set to match.
 
 LANES_SOURCES ?= $(BUILD)/fbcd_1_7/src
 LANES_DIR := $(BUILD)/lanes
@@ -12,9 +15,13 @@ LANES_RUNS := +test=lane_tail;+test=cases +cases=$(LANES_CASES);+test=traffic +s
 lanes:
 	@test -f $(LANES_SOURCES)/tb/files.f || { echo "lanes: no bench in $(LANES_SOURCES), set LANES_SOURCES to a source copy" >&2; exit 1; }
 	@mkdir -p $(LANES_DIR)
-	@files="$$(sed -e '/^\/\//d' -e 's|^rtl/|$(LANES_SOURCES)/rtl/|' -e 's|^tb/|$(LANES_SOURCES)/tb/|' $(LANES_SOURCES)/tb/files.f)"; \
-	runs='$(LANES_RUNS)'; passed=0; failed=0; \
+	@runs='$(LANES_RUNS)'; passed=0; failed=0; \
 	for lanes in $(LANES_COUNTS); do \
+	  rtl=$(LANES_DIR)/rtl$$lanes; rm -rf $$rtl && cp -r $(LANES_SOURCES)/rtl $$rtl; \
+	  sed -i 's/^\(  parameter int NUM_DECODERS = \)4,$$/\1'$$lanes',/' $$rtl/fbcd.sv; \
+	  grep -q "^  parameter int NUM_DECODERS = $$lanes,$$" $$rtl/fbcd.sv || \
+	    { echo "lanes: cannot set NUM_DECODERS to $$lanes in $$rtl/fbcd.sv" >&2; exit 1; }; \
+	  files="$$(sed -e '/^\/\//d' -e "s|^rtl/|$$rtl/|" -e 's|^tb/|$(LANES_SOURCES)/tb/|' $(LANES_SOURCES)/tb/files.f)"; \
 	  run=0; IFS=';'; \
 	  for words in $$runs; do \
 	    unset IFS; run=$$((run + 1)); log=$(LANES_DIR)/lanes$${lanes}_run$$run.log; \
