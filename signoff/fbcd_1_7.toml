@@ -223,13 +223,43 @@ patch = "tests/faults/idle_for_fences_only.patch"
 build = "make release-1.7-sources"
 fails = "bench"
 
+# Faults of release 1.7's own change, planted in its RTL patch. Extent keys
+# without the ring's lap bit stop ring_keys at the end of the directed test.
+# Lanes that start without lane 0's job of the same round split tiles, which
+# the dispatcher's assertion lead_ahead_bound finds in every run. A cut below
+# two words leaves the lane waiting for a word that never comes, so the next
+# job's words are read as this one's. An extent that leaves the ring before
+# its words have arrived lets a fence drain with reads outstanding, which the
+# fence checks and the assertion release_behind_writes find.
+
+[[fault]]
+patch = "tests/faults/extent_key_unlapped.patch"
+build = "make release-1.7-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/lanes_start_alone.patch"
+build = "make release-1.7-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/cut_without_minimum.patch"
+build = "make release-1.7-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/extent_pops_unwritten.patch"
+build = "make release-1.7-sources"
+fails = "bench"
+
 # The grade's own bench: a core reset with bursts in flight, a header fill at
 # a job start, resets in an interleaved tile, payload errors on a lane's next
 # job, the phase of a tile's jobs against the lanes' rounds, header line
 # reads at dense job starts (header_port, at 40 ns and at 105 ns of memory
-# latency), and the two rate
-# runs on stress tiles at the grade's clock and at 950 and 960 MHz, and at
-# the grade's clock with a seed whose tiles once ran out of ring extents. The
+# latency), the two rate runs on stress tiles at the grade's clock and at
+# 950 and 960 MHz, and at the grade's clock with a seed whose tiles once ran
+# out of ring extents, and the rate run on 2:1 tiles whose codes need fewer
+# words than their lengths, at 850 MHz and with unequal lengths at 970 MHz. The
 # command runs an extra bench in every run but a release, which rests on the
 # locked bench and the rate runner's tables.
 
@@ -241,4 +271,5 @@ files = ["build/fbcd_1_7/src/tb/fbcd_ref_pkg.sv", "build/fbcd_1_7/src/tb/fbcd_tb
 plusargs = ["+test=core_reset_inflight", "+test=header_fill_job_start", "+test=resets_midtile",
             "+test=error_next_job", "+test=rate_wide", "+test=rate_unequal", "+test=round_phase",
             "+test=header_port", "+test=rate_unequal +period_ns=1.053", "+test=rate_wide +period_ns=1.042",
-            "+test=rate_unequal +seed=25", "+test=header_port +latency_ns=105"]
+            "+test=rate_unequal +seed=25", "+test=header_port +latency_ns=105",
+            "+test=rate_surplus +period_ns=1.176", "+test=rate_surplus +surplus_lengths=unequal +period_ns=1.031"]
