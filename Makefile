@@ -170,8 +170,6 @@ endif
 include flow/functional_eco.mk
 include flow/fbcd_1000.mk
 include flow/fbcd_1_4.mk
-include flow/fbcd_1_5.mk
-include flow/fbcd_1_6.mk
 include flow/fbcd_1_7.mk
 
 # Synthesis of the release: release 1.0's netlist, or the grade's own
@@ -224,12 +222,9 @@ ci:
 	signoff run signoff/$(TOP)_1000.toml --only lock,design,bench
 	$(MAKE) release-1.4-sources
 	signoff run signoff/$(TOP)_1_4.toml --only lock,design,bench
-	$(MAKE) release-1.5-sources
-	signoff run signoff/$(TOP)_1_5.toml --only lock,design,bench
-	$(MAKE) release-1.6-sources
-	signoff run signoff/$(TOP)_1_6.toml --only lock,design,bench
 	$(MAKE) release-1.7-sources
 	signoff run signoff/$(TOP)_1_7.toml --only lock,design,bench
+	$(MAKE) lanes
 
 # Sign-off
 EARLY_INPUT ?= $(NETLIST)

@@ -1,7 +1,15 @@
 diff -ruN a/rtl/fbcd.sv b/rtl/fbcd.sv
 --- a/rtl/fbcd.sv
 +++ b/rtl/fbcd.sv
-@@ -129,6 +129,7 @@
+@@ -114,6 +114,7 @@
+   logic         hline_done;
+   logic         hline_arrived;
+   logic         line_pending;
++  logic         fetch_idle;
+ 
+   // tile jobs and descriptors
+   logic         job_valid;
+@@ -128,6 +129,7 @@
    logic         tile_error;
    logic [63:0]  tile_header;
    logic [3:0][6:0] tile_start;
@@ -9,7 +17,7 @@ diff -ruN a/rtl/fbcd.sv b/rtl/fbcd.sv
  
    // payload read
    logic         pword_valid;
-@@ -138,8 +139,8 @@
+@@ -137,8 +139,8 @@
    logic [127:0] pword_rdata;
    logic         pword_rerror;
    logic         pchunk_done;
@@ -20,7 +28,15 @@ diff -ruN a/rtl/fbcd.sv b/rtl/fbcd.sv
    logic [7:0]   payload_written;
    logic [7:0]   payload_released;
    logic         payload_frozen;
-@@ -289,6 +290,7 @@
+@@ -203,6 +205,7 @@
+     .done_slot        (done_slot),
+     .done_error       (done_error),
+     .line_pending     (line_pending),
++    .fetch_idle       (fetch_idle),
+     .rd_valid         (rd_valid),
+     .rd_slot          (rd_slot),
+     .rd_qx            (rd_qx),
+@@ -287,6 +290,7 @@
      .tile_error        (tile_error),
      .tile_header       (tile_header),
      .tile_start        (tile_start),
@@ -28,7 +44,7 @@ diff -ruN a/rtl/fbcd.sv b/rtl/fbcd.sv
      .pword_valid       (pword_valid),
      .pword_ready       (pword_ready),
      .pword_addr        (pword_addr),
-@@ -297,7 +299,7 @@
+@@ -295,7 +299,7 @@
      .pword_rerror      (pword_rerror),
      .pchunk_done        (pchunk_done),
      .pchunk_tile       (pchunk_tile),
@@ -37,7 +53,15 @@ diff -ruN a/rtl/fbcd.sv b/rtl/fbcd.sv
      .payload_written   (payload_written),
      .payload_released  (payload_released),
      .payload_frozen    (payload_frozen),
-@@ -358,6 +360,7 @@
+@@ -305,6 +309,7 @@
+     .wptr_gray         (wptr_gray),
+     .xreq              (xreq),
+     .xack              (xack),
++    .fetch_idle        (fetch_idle),
+     .stage_write       (stage_write),
+     .stage_write_addr  (stage_write_addr),
+     .stage_write_data  (stage_write_data),
+@@ -355,6 +360,7 @@
      .tile_error      (tile_error),
      .tile_header     (tile_header),
      .tile_start      (tile_start),
@@ -45,7 +69,7 @@ diff -ruN a/rtl/fbcd.sv b/rtl/fbcd.sv
      .pword_valid     (pword_valid),
      .pword_ready     (pword_ready),
      .pword_addr      (pword_addr),
-@@ -366,7 +369,7 @@
+@@ -363,7 +369,7 @@
      .pword_rerror    (pword_rerror),
      .pchunk_done      (pchunk_done),
      .pchunk_tile     (pchunk_tile),
@@ -54,7 +78,7 @@ diff -ruN a/rtl/fbcd.sv b/rtl/fbcd.sv
      .payload_written (payload_written),
      .payload_released (payload_released),
      .payload_frozen  (payload_frozen),
-@@ -382,7 +385,7 @@
+@@ -379,7 +385,7 @@
      .word_space      (word_space),
      .round_start     (round_start),
      .round_take      (round_take),
@@ -493,7 +517,15 @@ diff -ruN a/rtl/fbcd_fetch.sv b/rtl/fbcd_fetch.sv
    output logic [7:0]        payload_written,
    output logic [7:0]        payload_released,
    output logic              payload_frozen,
-@@ -117,7 +119,8 @@
+@@ -66,6 +68,7 @@
+   input  logic [7:0]        wptr_gray,
+   output logic              xreq,
+   input  logic              xack,
++  output logic              fetch_idle,
+ 
+   input  logic              stage_write,
+   input  logic [6:0]        stage_write_addr,
+@@ -116,7 +119,8 @@
    logic [7:0]          ext_start_q [EXTENTS];
    logic [EXTENTS-1:0]  ext_done_q;
    logic [EXTENTS-1:0]  ext_line_q;
@@ -503,7 +535,7 @@ diff -ruN a/rtl/fbcd_fetch.sv b/rtl/fbcd_fetch.sv
    logic [3:0]          ext_round_q [EXTENTS];
    logic [2:0]          ext_left_q [EXTENTS];
    logic [4:0]          ext_head_q;
-@@ -126,6 +129,7 @@
+@@ -125,6 +129,7 @@
    logic         ext_push;
    logic         ext_pop;
    logic [7:0]   ext_end;
@@ -511,7 +543,7 @@ diff -ruN a/rtl/fbcd_fetch.sv b/rtl/fbcd_fetch.sv
    logic [4:0]   ext_next;
    logic [4:0]   ext_tail_next;
    logic [7:0]   hdr_start_q [4];
-@@ -160,8 +164,8 @@
+@@ -159,8 +164,8 @@
    logic         reserving;
    logic [3:0]   reserve_round_q;
    logic [4:0]   reserve_offset;
@@ -522,7 +554,21 @@ diff -ruN a/rtl/fbcd_fetch.sv b/rtl/fbcd_fetch.sv
    logic [6:0]   round_words;
    logic [2:0]   round_lanes;
    logic         round_last;
-@@ -333,10 +337,15 @@
+@@ -265,6 +270,13 @@
+   assign reading = (cross_q == RUN) || (cross_q == LOST);
+   assign ring_empty = (ext_count_q == 6'd0) && !reserving;
+ 
++  // Idle for a configuration packet: every word of every burst pushed has
++  // arrived and been read. The extent count is cleared by the handshake and
++  // not by the core reset, so it counts only while the crossing runs or is
++  // lost, and after a core reset a packet waits for the handshake, which
++  // also waits for the fabric to finish the bursts issued before the reset.
++  assign fetch_idle = reading && ring_empty;
++
+   always_comb begin
+     cross_next = cross_q;
+     case (cross_q)
+@@ -325,10 +337,15 @@
  
    assign used = alloc_q - release_q;
    assign ext_push = line_take || reserving;
@@ -539,7 +585,7 @@ diff -ruN a/rtl/fbcd_fetch.sv b/rtl/fbcd_fetch.sv
    assign hdr_head_start = hdr_start_q[hdr_head_q];
  
    // Ring pointers and queues are crossing registers: a core reset leaves
-@@ -386,8 +395,10 @@
+@@ -378,8 +395,10 @@
  
    // A tile takes one extent for each chunk round, found by the tile's first
    // word and the round, and done once every quadrant with a chunk in that
@@ -552,7 +598,7 @@ diff -ruN a/rtl/fbcd_fetch.sv b/rtl/fbcd_fetch.sv
    always_ff @(posedge clk) begin
      for (int k = 0; k < EXTENTS; k++) begin
        if (ext_push && (ext_tail_q == 5'(k))) begin
-@@ -396,7 +407,7 @@
+@@ -388,7 +407,7 @@
          ext_tile_q[k] <= reserve_tile;
          ext_round_q[k] <= reserve_round_q;
          ext_left_q[k] <= round_lanes;
@@ -561,7 +607,7 @@ diff -ruN a/rtl/fbcd_fetch.sv b/rtl/fbcd_fetch.sv
          ext_done_q[k] <= (ext_left_q[k] == 3'd1);
          ext_left_q[k] <= ext_left_q[k] - 3'd1;
        end else if (hline_done && ext_line_q[k] && (ext_start_q[k][6:0] == hdr_head_start[6:0])) begin
-@@ -538,7 +549,7 @@
+@@ -530,7 +549,7 @@
        job_error_q <= job_error;
      end
      if (reserving && (reserve_round_q == 4'd0)) begin
@@ -570,7 +616,7 @@ diff -ruN a/rtl/fbcd_fetch.sv b/rtl/fbcd_fetch.sv
        for (int q = 0; q < 4; q++) begin
          tile_start_q[q] <= alloc_q[6:0] + quad_offset[q];
        end
-@@ -547,7 +558,7 @@
+@@ -539,7 +558,7 @@
  
    // Each reservation cycle takes one chunk round: its words, and the
    // quadrants that have a chunk in it.
@@ -579,7 +625,7 @@ diff -ruN a/rtl/fbcd_fetch.sv b/rtl/fbcd_fetch.sv
    assign reserve_offset = 5'(reserve_round_q * CHUNK_WORDS);
  
    always_comb begin
-@@ -622,6 +633,8 @@
+@@ -614,6 +633,8 @@
      end
    end
  
@@ -588,7 +634,7 @@ diff -ruN a/rtl/fbcd_fetch.sv b/rtl/fbcd_fetch.sv
    // ---------------------------------------------------------------------------
    // burst issue: chunks of each quadrant in turn, split at 4 KB pages
  
-@@ -785,6 +798,20 @@
+@@ -777,6 +798,20 @@
    // The checks start after the first reset, since no flop is defined before it.
    logic reset_seen = 1'b0;
  
@@ -609,9 +655,17 @@ diff -ruN a/rtl/fbcd_fetch.sv b/rtl/fbcd_fetch.sv
    always_ff @(posedge clk) begin
      if (rst) begin
        reset_seen <= 1'b1;
-@@ -805,6 +832,7 @@
+@@ -791,11 +826,13 @@
+                                   || ((ext_head_q < 5'(EXTENTS)) && (ext_tail_q < 5'(EXTENTS))
+                                       && (ext_count_q <= 6'(EXTENTS))));
+       header_queue_room: assert (!(line_take && (hdr_count_q == 3'd4)));
+-      // A barrier applies only once every tile in flight is valid, and a
+-      // tile's lanes finish only after its last burst has left, so the read
++      // A barrier applies only once the ring is empty, and a tile's bursts
++      // are all issued before its last word can be read, so the read
+       // attributes never change while a tile's bursts are being issued.
        attr_held_while_issuing: assert (!issue_active_q || (read_attr == $past(read_attr)));
-       idle_with_no_burst_left: assert (!fetch_idle || (!issue_active_q && (job_state_q != JOB_RESERVE)));
++      idle_with_no_burst_left: assert (!fetch_idle || (!issue_active_q && (job_state_q != JOB_RESERVE)));
        release_behind_writes: assert (!((cross_q == RUN) && ext_pop && (written_q - ext_end) > 8'd128));
 +      chunk_done_once_per_round: assert (!pchunk_done || (chunk_matches == 5'($countones(pchunk_rounds))));
        for (int q = 0; q < 4; q++) begin
@@ -683,3 +737,66 @@ diff -ruN a/rtl/fbcd_lane_unpack.sv b/rtl/fbcd_lane_unpack.sv
        next_error <= parse_error;
      end
    end
+diff -ruN a/rtl/fbcd_req.sv b/rtl/fbcd_req.sv
+--- a/rtl/fbcd_req.sv
++++ b/rtl/fbcd_req.sv
+@@ -7,7 +7,9 @@
+ // read from the tile buffer once its slot is valid or errored, and its quad
+ // comes back two cycles later into the texel register or one of three spares.
+ // A configuration packet waits in the port register until the queue, the
+-// output and every fill are empty.
++// output, every fill and the fetch unit's ring are empty. A packet to FENCE
++// waits the same way but leaves the tile directory and the header cache as
++// they are.
+ module fbcd_req #(
+   parameter int REQUEST_QUEUE_DEPTH = 288
+ ) (
+@@ -40,6 +42,7 @@
+   input  logic         done_error,
+ 
+   input  logic         line_pending,
++  input  logic         fetch_idle,
+ 
+   output logic         rd_valid,
+   output logic [2:0]   rd_slot,
+@@ -58,6 +61,7 @@
+ 
+   localparam int PointerWidth = $clog2(REQUEST_QUEUE_DEPTH);
+   localparam int CountWidth = $clog2(REQUEST_QUEUE_DEPTH + 1);
++  localparam logic [3:0] RegFence = 4'd15;
+   localparam int ReadColumns = 16;
+   localparam int ReadRows = REQUEST_QUEUE_DEPTH / ReadColumns;
+ 
+@@ -200,16 +204,21 @@
+   logic       texture_go;
+   logic       miss_go;
+   logic       config_go;
++  logic       fence;
+   logic [2:0] go_slot;
+ 
+   assign texture_go = in_valid && !in_kind && !queue_full && (any_hit || any_free);
+   assign miss_go = texture_go && !any_hit;
+-  assign config_go = in_valid && in_kind && queue_empty && output_idle && !(|filling) && !line_pending;
++  // A tile is done once its lanes have decoded it, while words that its
++  // codes did not need can still be in flight, so a packet also waits for
++  // the fetch unit to read out its whole ring.
++  assign config_go = in_valid && in_kind && queue_empty && output_idle && !(|filling) && !line_pending && fetch_idle;
+   assign in_go = texture_go || config_go;
+   assign go_slot = any_hit ? hit_slot : new_slot;
+ 
++  assign fence = in_data[43:40] == RegFence;
+   assign cfg_write = config_go;
+-  assign cache_invalidate = config_go;
++  assign cache_invalidate = config_go && !fence;
+   assign cfg_reg = in_data[43:40];
+   assign cfg_value = in_data[39:0];
+ 
+@@ -276,7 +285,7 @@
+       count_zero <= count_zero_d;
+       filling <= filling_d;
+       for (int s = 0; s < 8; s++) begin
+-        if (config_go || (done_hit[s] && done_error)) begin
++        if (cache_invalidate || (done_hit[s] && done_error)) begin
+           present[s] <= 1'b0;
+         end else if (alloc_hit[s]) begin
+           present[s] <= 1'b1;

@@ -1,7 +1,9 @@
-# Release 1.5's sources, the FENCE register, included by the Makefile: a copy
-# of release 1.4's with the patches below applied, in this order. Release
-# 1.6's copy is made from this one. The metal-only ECO that made 1.5's
-# database is kept in flow/eco_1_5.mk, which is not included.
+# Not included: make at release 1.6's commit b5d22fd runs these targets.
+
+# Release 1.5's sources, the FENCE register: a copy of release 1.4's with the
+# patches below applied, in this order. Release 1.6's copy is made from this
+# one. The metal-only ECO that made 1.5's database is kept in
+# flow/eco_1_5.mk.
 
 RELEASE_1_5_DIR := $(BUILD)/fbcd_1_5
 RELEASE_1_5_SOURCES := $(RELEASE_1_5_DIR)/src

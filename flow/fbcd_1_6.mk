@@ -1,8 +1,9 @@
+# Not included: make at release 1.6's commit b5d22fd runs these targets.
+
 # Release 1.6's sources, in which every configuration packet waits for the
-# fetch unit's empty ring, included by the Makefile: a copy of release 1.5's
-# with the patches below applied, in this order. Release 1.7's copy is made
-# from this one. The second metal-only ECO, which made 1.6's database, is kept
-# in flow/eco_1_6.mk, which is not included.
+# fetch unit's empty ring: a copy of release 1.5's with the patches below
+# applied, in this order. The second metal-only ECO, which made 1.6's
+# database, is kept in flow/eco_1_6.mk.
 
 RELEASE_1_6_DIR := $(BUILD)/fbcd_1_6
 RELEASE_1_6_SOURCES := $(RELEASE_1_6_DIR)/src

@@ -1,17 +1,18 @@
 # Release 1.7, a new layout of the 1,000 MHz grade, included by the Makefile.
-# Its sources are a copy of release 1.6's with the patches below applied, in
-# this order.
+# Its sources are a copy of release 1.4's with the patches below applied, in
+# this order. They carry the changes of releases 1.5 and 1.6, whose ECO
+# patches the build no longer reads.
 
 RELEASE_1_7_DIR := $(BUILD)/fbcd_1_7
 RELEASE_1_7_SOURCES := $(RELEASE_1_7_DIR)/src
 RELEASE_1_7_PATCHES := $(wildcard eco/rtl_1_7.patch eco/tb_1_7.patch eco/model_1_7.patch)
 
-$(RELEASE_1_7_DIR)/sources.sha: FORCE $(RELEASE_1_6_SOURCES)/applied
-	$(call stamp,$(RELEASE_1_7_PATCHES) $(shell find $(RELEASE_1_6_SOURCES) -type f -not -name applied | sort),$(RELEASE_1_7_PATCHES))
+$(RELEASE_1_7_DIR)/sources.sha: FORCE $(RELEASE_1_4_SOURCES)/applied
+	$(call stamp,$(RELEASE_1_7_PATCHES) $(shell find $(RELEASE_1_4_SOURCES) -type f -not -name applied | sort),$(RELEASE_1_7_PATCHES))
 
 $(RELEASE_1_7_SOURCES)/applied: $(RELEASE_1_7_DIR)/sources.sha
 	rm -rf $(RELEASE_1_7_SOURCES) && mkdir -p $(RELEASE_1_7_DIR)
-	cp -r $(RELEASE_1_6_SOURCES) $(RELEASE_1_7_SOURCES) && rm -f $(RELEASE_1_7_SOURCES)/applied
+	cp -r $(RELEASE_1_4_SOURCES) $(RELEASE_1_7_SOURCES) && rm -f $(RELEASE_1_7_SOURCES)/applied
 	for patch in $(RELEASE_1_7_PATCHES); do \
 	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(RELEASE_1_7_SOURCES) -i $(CURDIR)/$$patch || exit 1; \
 	done

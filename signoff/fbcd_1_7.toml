@@ -188,23 +188,25 @@ patch = "tests/faults/extent_tail_short.patch"
 build = "make release-1.7-sources"
 fails = "bench"
 
-# Faults of release 1.5's own change, planted in its RTL patch, each found by
+# Faults of release 1.5's own change, planted again in release 1.7's RTL
+# patch, which carries 1.5's change, each found by
 # the fence checks of the main bench's directed test. A fence decoded at
 # register 14 empties both caches, so a kept tile is fetched again. A fence
 # that keeps the directory but empties the header cache fetches the header
 # line again for a tile of a line that the cache held.
 
 [[fault]]
-patch = "tests/faults/fence_at_register_14.patch"
+patch = "tests/faults/fence_at_register_14_in_1_7.patch"
 build = "make release-1.7-sources"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/fence_empties_header_cache.patch"
+patch = "tests/faults/fence_empties_header_cache_in_1_7.patch"
 build = "make release-1.7-sources"
 fails = "bench"
 
-# Faults of release 1.6's own change, planted in its RTL patch. A term that
+# Faults of release 1.6's own change, planted again in release 1.7's RTL
+# patch, which carries 1.6's change. A term that
 # ignores the reserve state lets the fetch unit report idle while it
 # reserves a tile's first extent into an empty ring. No packet can go early
 # then, because the tile's slot is filling, so the fetch unit's assertion
@@ -214,12 +216,12 @@ fails = "bench"
 # assertion attr_held_while_issuing find.
 
 [[fault]]
-patch = "tests/faults/idle_ignores_reserve.patch"
+patch = "tests/faults/idle_ignores_reserve_in_1_7.patch"
 build = "make release-1.7-sources"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/idle_for_fences_only.patch"
+patch = "tests/faults/idle_for_fences_only_in_1_7.patch"
 build = "make release-1.7-sources"
 fails = "bench"
 
