@@ -501,7 +501,9 @@ the fix and the test or run that covers it. Bench runs are named by their
      - The specification states that 24 is enough for three and four lanes,
        and that with five the queue causes a wait, never a stop, since the
        lanes keep releasing older extents.
-     - Argued in the specification. Five lanes were not built.
+     - Argued in the specification. From release 1.7, ``make lanes`` builds
+       five lanes and runs ``lane_tail``, the case files and ``traffic``
+       with no stop. No rate is measured there.
    * - W10
      - After a core reset alone the queue holds extents of jobs that the
        reset removed. A header line reserved before the handshake would be

@@ -1299,9 +1299,9 @@ each idle period.
 Release 1.5 is made in the metal and via layers alone, from the spare cells
 of release 1.4's routed database. Its sign-off level is ``fbcd_1_5``, with
 release 1.4's limits. The RTL change is ``eco/rtl_1_5.patch`` on top of 1.4's
-patch chain, built in a copy of its own (``make release-1.5-sources``), and
-the layout is the ECO stage below on the database that ``make signoff-1.4``
-signs off. Ports, pins, outline, placement, the clock tree and every other
+patch chain, built in a copy of its own (``make release-1.5-sources`` at
+release 1.6's commit b5d22fd), and the layout is the ECO stage below on the
+database that ``make signoff-1.4`` signs off. Ports, pins, outline, placement, the clock tree and every other
 rule of release 1.4 are unchanged.
 
 What the barrier drives
@@ -1493,9 +1493,9 @@ the read-attributes rule. Releases 1.4 and 1.5 both have the second fault.
 Release 1.6 is made in the metal and via layers alone, from the spare cells
 that release 1.5 left. Its sign-off level is ``fbcd_1_6``, with release
 1.5's limits. The RTL change is ``eco/rtl_1_6.patch`` on top of 1.5's patch
-chain, built in a copy of its own (``make release-1.6-sources``), and the
-layout is the ECO stage of release 1.5 on the database that ``make
-signoff-1.5`` signs off. Ports, pins, outline, placement, the clock tree
+chain, built in a copy of its own (``make release-1.6-sources`` at release
+1.6's commit b5d22fd), and the layout is the ECO stage of release 1.5 on the
+database that ``make signoff-1.5`` signs off at that commit. Ports, pins, outline, placement, the clock tree
 and every other rule of release 1.5 are unchanged.
 
 The term

@@ -857,8 +857,9 @@ interface's earlier rule, which allowed no such read, and failed there. The
 interface states the case as an exception of release 1.5 (design review,
 F1), and the twelve runs pass on release 1.5 with the surplus exception (one
 read outstanding at the drain point, its last beat 2,918 ns later at 1.0 ns).
-The strict check is a listed miss of release 1.5: ``make fence-strict`` runs
-``directed`` of release 1.5's bench with ``+fence_strict`` and fails. The same
+The strict check is a listed miss of release 1.5: ``make fence-strict``, at
+release 1.6's commit b5d22fd, runs ``directed`` of release 1.5's bench with
+``+fence_strict`` and fails. The same
 holds for every other configuration packet. Release 1.6's bench has no such
 plusarg, because every fence is held to the strict drain.
 
@@ -1128,12 +1129,17 @@ Release 1.7
 
 Release 1.6's RTL has three faults that its bench does not catch, or catches
 only in a test outside the list. Release 1.7's bench (``eco/tb_1_7.patch`` on
-release 1.6's bench) adds a test for each of the first two, and the grade's
-bench adds a rate test for the third (``rate_surplus``, in Grade tests of the
-chunked payload fetch). All three tests fail on release 1.6. They are meant to pass
-on release 1.7 once its RTL change (``eco/rtl_1_7.patch``) lands, which has
-yet to be confirmed on that RTL. Every run below was made in the simulator
-on release 1.6's RTL with release 1.7's bench, unless it says otherwise.
+release 1.4's bench, carrying the bench changes of 1.5 and 1.6 too) adds a
+test for each of the first two, and the grade's bench adds a rate test for
+the third (``rate_surplus``, in Grade tests of the chunked payload fetch).
+All three tests fail on release 1.6 and pass on release 1.7. The tables
+below give the runs on release 1.6's RTL with release 1.7's bench, in the
+simulator unless they say otherwise. On release 1.7's RTL, ``ring_keys``
+passes alone at 1.021 ns for seeds 1 to 12, ``directed`` (with
+``ring_keys`` and ``ring_alias``) passes at 1.0 and 1.176 ns, ``lane_tail``
+passes at three, four and five lanes, ``make lanes`` passes all six runs,
+and ``rate_surplus`` decodes four pixels a cycle at 850, 900, 970 and
+1,000 MHz, in both of its length forms.
 
 Extent keys with needed words
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1401,9 +1407,10 @@ A few rules leave room, and the bench takes these readings:
 * A line fetched ahead that arrives with an error is treated like any other
   header line with an error: it enters nothing, and a fill that enters
   nothing evicts nothing.
-* "Waits for up to 292 returns" is read as: a packet offered behind 292
-  texture requests with ``tex_ready`` at 0 is taken at once, and nothing is
-  taken behind it until all 292 have returned.
+* The barrier behind a full queue (the interface's "up to 293 returns") is
+  tested as: a packet offered behind 292 texture requests with ``tex_ready``
+  at 0 is taken at once, and nothing is taken behind it until all 292 have
+  returned.
 * A core reset brings back AXI_ATTR 0x02F, but the interface document does
   not say what an address carries that is still waiting on ``axi_arready``
   at the reset, or whether reads of lost requests may still be issued while
