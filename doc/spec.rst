@@ -1857,13 +1857,12 @@ Assertion                          Unit            Holds
 Area and timing
 ~~~~~~~~~~~~~~~
 
-Synthesis gives 7,859 um2 of standard cells against release 1.6's 7,766
-um2, and 50,264 cells against 49,992 (50,277 instances with the 13
-macros). Of the 93 um2, the dispatcher takes 61 (the feeders' cuts, the
-code sums and the start counts), the fetch unit 8 (the wider keys and the
-arrival check) and each lane 6 (the parser's count). That netlist was
-synthesized with 3-bit start counts, three flops more than the RTL holds.
-The floorplan of release 1.4 takes it at a starting utilization of 68.4%,
-against the grade's ceiling of 68.5%. The code sums run from the staging
+Synthesis gives 7,857 um2 of standard cells against release 1.6's 7,766
+um2, and 50,281 cells against 49,992, macros left out. Of the 91 um2, the
+dispatcher takes 55 (the feeders' cuts, the code sums and the start
+counts), the fetch unit 9 (the wider keys and the arrival check) and each
+lane 6 (the parser's count). The floorplan of release 1.4 takes it at a
+starting utilization of 68.4%, against the grade's ceiling of 68.5%, so
+little room is left for a later change in this outline. The code sums run from the staging
 read data into a register, and the total and the cut are formed from that
 register in the next cycle, off the decoder loop and the hit path.
