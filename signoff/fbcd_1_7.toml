@@ -177,14 +177,16 @@ fails = "bench"
 # The extent queue's pointers wrap from 23 to 0. A head that does not wrap,
 # or a tail that wraps one entry early, releases the ring at the wrong words
 # once 24 extents have passed.
+# Release 1.7's RTL patch holds both pointer lines as context, so each
+# fault also gives that patch the faulted line.
 
 [[fault]]
-patch = "tests/faults/extent_head_unwrapped.patch"
+patch = "tests/faults/extent_head_unwrapped_in_1_7.patch"
 build = "make release-1.7-sources"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/extent_tail_short.patch"
+patch = "tests/faults/extent_tail_short_in_1_7.patch"
 build = "make release-1.7-sources"
 fails = "bench"
 
