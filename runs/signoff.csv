@@ -89,6 +89,21 @@ fbcd_1_6,setup_slack_ns,0.049421
 fbcd_1_6,synth_cells,49992
 fbcd_1_6,timed_endpoints,58557
 fbcd_1_6,wire_length_um,402717
+fbcd_1_7,bench_decode_mpixel_per_s,4000
+fbcd_1_7,bench_wholetile_mpixel_per_s,4000
+fbcd_1_7,cell_area_um2,10003.3
+fbcd_1_7,core_area_um2,17905.8
+fbcd_1_7,die_area_um2,19106.1
+fbcd_1_7,excepted_endpoints,4236
+fbcd_1_7,exceptions,12
+fbcd_1_7,hold_slack_ns,0.018806
+fbcd_1_7,max_delays_ns,16.5
+fbcd_1_7,period_ns,1
+fbcd_1_7,power_mw,126.113
+fbcd_1_7,setup_slack_ns,0.035902
+fbcd_1_7,synth_cells,50281
+fbcd_1_7,timed_endpoints,58970
+fbcd_1_7,wire_length_um,410743
 fbcd_compact,bench_decode_mpixel_per_s,3400
 fbcd_compact,bench_wholetile_mpixel_per_s,3400
 fbcd_compact,cell_area_um2,9032.28
