@@ -1715,9 +1715,11 @@ outline, floorplan, pins, spare cells and limits, and takes release 1.6's
 RTL (the FENCE register, and packets that wait for the fetch unit's ring)
 with three mends in the fetch unit, the dispatcher and the lanes. Because
 the layout is new, the mends are not limited to spare cells. Its sign-off
-level is ``fbcd_1_7``, with release 1.4's limits. The RTL change is
-``eco/rtl_1_7.patch`` on top of 1.6's patch chain, built in a copy of its
-own. The ports, the interface and the tile format are unchanged.
+level is ``fbcd_1_7``, with release 1.6's limits. The RTL change is
+``eco/rtl_1_7.patch`` on release 1.4's sources, built in a copy of its own
+(``make release-1.7-sources``). It carries the changes of releases 1.5 and
+1.6 with its own, so the build reads none of their ECO patches. The ports,
+the interface and the tile format are unchanged.
 
 Extent keys with the wrap bit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -188,6 +188,13 @@ inverter pair                   in which either inverter of the       ``such as 
                                 on one link is made a buffer          each
 Picture of release 1.7          a copy of release 1.7's placed DEF    ``picture: no cell of the lanes matches``
 (``fbcd_1_7_picture.tcl``)      with the lanes renamed ``gen_lanx``   ``^gen_lane\\\[[0-9]\\\]\.``, exit 1
+Three and five lanes            release 1.6's RTL with release 1.7's  ``0 passed, 6 failed``, make stops with
+(``make lanes``)                bench (``LANES_SOURCES``)             exit 2
+Faults of release 1.7           the planted faults                    ``chunk_done_once_per_round``,
+                                ``extent_key_unlapped``,              ``lead_ahead_bound`` and
+                                ``lanes_start_alone``,                ``release_behind_writes`` fail, and
+                                ``cut_without_minimum`` and           ``cut_without_minimum`` returns error
+                                ``extent_pops_unwritten``             quads (sign-off's faults check, run r45)
 ==============================  ====================================  ==========================================
 
 The four-state check cannot see X-optimism in an ``if``: with the reset of

@@ -49,8 +49,8 @@ for 1.6's RTL at a lane's reconstruction. The layout below meets it.
 Layout
 ------
 
-``make RELEASE=1.7 THREADS=8 layout`` from the working tree (RTL as at
-a185660) took 3 min 41 s:
+``make RELEASE=1.7 THREADS=8 layout`` at 9d5d1ed (the RTL of a185660) took
+5 min 25 s, beside a coverage run:
 
 .. code-block:: text
 
