@@ -11,7 +11,9 @@ from 850 to 1,000 MHz and with spare cells for metal-only fixes. It was
 declared twice, and its second declaration replaces the first. Release 1.5
 adds the fence register to 1.4 as a metal-only ECO from those spare cells,
 and release 1.6 makes every configuration packet wait for the fetch unit's
-staging ring, as a second metal-only ECO on 1.5's routed database.
+staging ring, as a second metal-only ECO on 1.5's routed database. Release
+1.7 lays the grade out again in 1.4's outline, with 1.6's RTL and three
+mends that did not fit in spare cells.
 
 =======  =======  ===========  ==========  ==========================  =============================
 Release  Commit   Release run  Record run  Rebuilt by                  Sign-off configuration
@@ -21,8 +23,11 @@ Release  Commit   Release run  Record run  Rebuilt by                  Sign-off 
 1.2      bacd62e  r21          r20         ``make signoff-compact``    ``signoff/fbcd_compact.toml``
 1.3      71e5e19  r26          r25         ``make signoff-1000``       ``signoff/fbcd_1000.toml``
 1.4      410e7b3  r36          r35         ``make signoff-1.4``        ``signoff/fbcd_1_4.toml``
-1.5      6e1ae86  r39          r38         ``make signoff-1.5``        ``signoff/fbcd_1_5.toml``
-1.6      b5d22fd  r42          r41         ``make signoff-1.6``        ``signoff/fbcd_1_6.toml``
+1.5      6e1ae86  r39          r38         ``make signoff-1.5`` at     ``signoff/fbcd_1_5.toml``
+                                           b5d22fd
+1.6      b5d22fd  r42          r41         ``make signoff-1.6`` at     ``signoff/fbcd_1_6.toml``
+                                           b5d22fd
+1.7      217947b  r46          r45         ``make signoff-1.7``        ``signoff/fbcd_1_7.toml``
 =======  =======  ===========  ==========  ==========================  =============================
 
 A release is signed off only when the installed ``signoff`` command ends in
@@ -31,41 +36,45 @@ SIGNOFF PASS on a clean clone of the release commit under the release bars
 (``SIGNOFF_FLAGS="--record"``) writes the figures that the record check of
 later runs compares against. The targets and the measured figures of
 release 1.0 and the last three releases are in the README's targets table,
-with each target's limit. Those of releases 1.1 to 1.3 are below, from their
-release runs, and the runs are recorded in ``runs/``.
+with each target's limit. Those of releases 1.1 to 1.4 are below, from their
+release runs, and the runs are recorded in ``runs/``. The ECO stages of
+releases 1.5 and 1.6 left the build with release 1.7, so their targets run
+at release 1.6's commit b5d22fd.
 
-=================================  ================  ================  ================
-Target                             Release 1.1       Release 1.2       Release 1.3
-                                   (run r17)         (run r21)         (run r26)
-=================================  ================  ================  ================
-Core clock                         850 MHz           850 MHz           1,000 MHz
-Setup at SS, extracted, 5% OCV     +63.8 ps func,    +75.8 ps func,    +60.1 ps func,
-                                   +5,406 ps shift   +5,475 ps shift   +4,832 ps shift
-Reconstruction loop                +726.8 ps at SS   +720.7 ps at SS   +546.7 ps at SS
-Hold at SS and FF                  +45.0 ps SS,      +49.1 ps SS,      +43.1 ps SS,
-                                   +14.7 ps FF       +16.3 ps FF       +18.1 ps FF
-Core clock insertion (own check)   294.7 ps at SS    281.7 ps at SS    270.7 ps at SS
-Core clock skew (own check)        69.8 ps at SS     70.3 ps at SS     64.8 ps at SS
-                                   with derates      with derates      with derates
-SLVT share                         4.62%             5.73%             8.08%
-Starting utilization               49.76% (1.0's     65.01%            67.15%
+=================================  ================  ================  ================  ================
+Target                             Release 1.1       Release 1.2       Release 1.3       Release 1.4
+                                   (run r17)         (run r21)         (run r26)         (run r36)
+=================================  ================  ================  ================  ================
+Core clock                         850 MHz           850 MHz           1,000 MHz         1,000 MHz
+Setup at SS, extracted, 5% OCV     +63.8 ps func,    +75.8 ps func,    +60.1 ps func,    +49.4 ps func,
+                                   +5,406 ps shift   +5,475 ps shift   +4,832 ps shift   +4,820 ps shift
+Reconstruction loop                +726.8 ps at SS   +720.7 ps at SS   +546.7 ps at SS   +547.1 ps at SS
+Hold at SS and FF                  +45.0 ps SS,      +49.1 ps SS,      +43.1 ps SS,      +41.3 ps SS,
+                                   +14.7 ps FF       +16.3 ps FF       +18.1 ps FF       +18.3 ps FF
+Core clock insertion (own check)   294.7 ps at SS    281.7 ps at SS    270.7 ps at SS    280.7 ps at SS
+Core clock skew (own check)        69.8 ps at SS     70.3 ps at SS     64.8 ps at SS     68.6 ps at SS
+                                   with derates      with derates      with derates      with derates
+SLVT share                         4.62%             5.73%             8.08%             8.31%
+Starting utilization               49.76% (1.0's     65.01%            67.15%            67.83%
                                    outline)
-Routing and grid layers            M1 to M7          M1 to M7          M1 to M7
-No shape on M8, M9, V7, V8 in GDS  none (own check)  none (own check)  none (own check)
-Static IR drop (estimate)          1.18% VDD,        1.10% VDD,        1.21% VDD,
-                                   1.21% VSS         1.08% VSS         1.20% VSS
-Decode rate, sustained workload    3,400.0 Mpixel/s  3,400.0 Mpixel/s  4,000.0 Mpixel/s
-Decode rate, whole-tile reads      3,400.0 Mpixel/s  3,400.0 Mpixel/s  4,000.0 Mpixel/s
-Die area                           24,568 um2        19,106 um2        19,106 um2
-Full scan shift (own check)        8 chains pass;    8 chains pass;    8 chains pass;
-                                   chain 2 1,828,    1,742 to 1,743    1,903 to 1,904
-                                   chain 7 353       on clk, 353       on clk, 361
-Stress tiles, 850 to 1,000 MHz     \-                \-                short at 930
-                                                                       to 995 MHz (r28)
-ECO: start cells moved             0                 \-                \-
-ECO: cells added                   614               \-                \-
-ECO: cells removed, resized        \-                \-                \-
-=================================  ================  ================  ================
+Routing and grid layers            M1 to M7          M1 to M7          M1 to M7          M1 to M7
+No shape on M8, M9, V7, V8 in GDS  none (own check)  none (own check)  none (own check)  none (own check)
+Static IR drop (estimate)          1.18% VDD,        1.10% VDD,        1.21% VDD,        1.19% VDD,
+                                   1.21% VSS         1.08% VSS         1.20% VSS         1.30% VSS
+Decode rate, sustained workload    3,400.0 Mpixel/s  3,400.0 Mpixel/s  4,000.0 Mpixel/s  4,000.0 Mpixel/s
+Decode rate, whole-tile reads      3,400.0 Mpixel/s  3,400.0 Mpixel/s  4,000.0 Mpixel/s  4,000.0 Mpixel/s
+Die area                           24,568 um2        19,106 um2        19,106 um2        19,106 um2
+Full scan shift (own check)        8 chains pass;    8 chains pass;    8 chains pass;    8 chains pass;
+                                   chain 2 1,828,    1,742 to 1,743    1,903 to 1,904    1,932 to 1,933
+                                   chain 7 353       on clk, 353       on clk, 361       on clk, 361; 52
+                                                                                         spare flops off
+Stress tiles, 850 to 1,000 MHz     \-                \-                short at 930      holds at every
+                                                                       to 995 MHz (r28)  clock, seeds 1
+                                                                                         to 64 (r33)
+ECO: start cells moved             0                 \-                \-                \-
+ECO: cells added                   614               \-                \-                \-
+ECO: cells removed, resized        \-                \-                \-                \-
+=================================  ================  ================  ================  ================
 
 Sign-off in every release
 -------------------------
@@ -654,8 +663,7 @@ Open in release 1.6:
 * Extent keys repeat (design review, P1, also in releases 1.4 and 1.5). A
   tile that starts 128 staging words after an older tile whose later rounds
   are still in the ring shares their keys, and the block stops returning
-  quads. The fix needs a new layout. ``make ring-alias`` runs the case and
-  fails, and the integration notes give it as an erratum.
+  quads. Release 1.7 mends it in a new layout.
 * A header line fetched ahead that waits to be taken when a fabric reset
   comes holds a packet until the fabric is back (P3). The bench does not
   time this case.
@@ -668,3 +676,116 @@ Open in release 1.6:
   again after any change to the fetch or staging timing.
 * The spare flops stay off the scan chains. Release 1.6 uses none.
 
+
+Release 1.7
+-----------
+
+Release 1.7 is commit 217947b, signed off in run r46, with run r45 as its
+record run. It is a new layout of the 1,000 MHz grade in release 1.4's
+outline, floorplan, pin placement and spare-cell settings, under limits
+equal to release 1.6's (``signoff/fbcd_1_7.limits.toml``). Its RTL is
+release 1.6's, with the fence and the packet wait, and three mends that no
+spare cells could hold:
+
+* A tile's extents are found by an 8-bit key, the ring's lap bit included,
+  so a tile that starts 128 words after one whose later rounds are still in
+  the ring no longer shares their keys and stops the block.
+* Lane d starts its k-th job once lane 0 has started its own k-th job, in
+  that round or an earlier one, so with three or five lanes every tile
+  returns without a later request behind it. Four lanes start exactly as
+  before.
+* The dispatcher cuts each job at the words that its width codes need (at
+  least two), and the words it leaves are released in the ring without
+  passing through the lane, so 2:1 tiles whose codes need fewer words than
+  their lengths decode at 64 cycles a tile. An extent leaves the ring only
+  once its words have arrived, so the packet wait of 1.6 still covers every
+  burst.
+
+The ports, outline and pins are 1.6's, so 1.7 drops into 1.6's slot, but
+every mask and every view is new. The specification's section on release
+1.7 explains the three mends, and the integration notes give the release's
+paragraph.
+
+``make signoff-1.7 SIGNOFF_FLAGS="--release -j 8"`` on a clean clone of the
+release commit (run r46) ends in SIGNOFF PASS under the release bars, with
+the lock and record checks passing. The project's own checks (5 of 5) and
+the views check (within 0.59 ps) pass as well.
+
+The RTL is ``eco/rtl_1_7.patch`` and the bench ``eco/tb_1_7.patch``, both on
+release 1.4's sources, so that they carry the changes of 1.5 and 1.6 as well
+and the build reads none of the ECO patches of those releases. The design
+file is ``eco/design_1_7.json``. The tests of the mends are:
+
+* ``ring_keys`` and then ``ring_alias`` at the end of ``directed``, the
+  repeated keys with every word needed and the design review's first case;
+* ``lane_tail``, twelve tiles one at a time, and ``make lanes``, which runs
+  it with the case files and ``traffic`` on copies of the RTL at three and
+  five lanes (in CI);
+* ``rate_surplus`` in the grade's bench, 2:1 tiles whose codes need 2 to 7
+  of their 8 words, at 850 MHz and with unequal lengths at 970 MHz in the
+  extra bench, and in the rate runner's stress list.
+
+Each fails on release 1.6's RTL and passes on 1.7's. In the rate runner
+release 1.7 holds four pixels a cycle on ``rate_wide``, ``rate_unequal``,
+``rate_surplus``, ``workload`` and ``wholetile`` at 850, 900, 950 and 1,000
+MHz with seeds 1 to 16, with no hold cycle (``runs/grade/accept_1_7.tsv``).
+Four faults of the change are planted in 1.7's patch (extent keys without
+the lap bit, lanes that start alone, a cut below two words and an extent
+that leaves before its words arrive), and the four faults of 1.5's and 1.6's
+changes and the two of 1.4's extent pointers are planted there again. The
+faults check passes all 16, the mutants check 30 of 30 and 20 of 20, and
+coverage is 99.5% of lines and 99.1% of branches by the release bench.
+
+Against release 1.6, from the record run r45:
+
+==============================  ================  ================
+Figure                          1.6 (r41)         1.7 (r45)
+==============================  ================  ================
+Setup at SS, ``func``           +49.4 ps          +35.9 ps
+Hold at SS and FF               +41.3 / +18.3 ps  +45.0 / +18.8 ps
+Reconstruction loop             +547.1 ps         +534.1 ps
+Clock insertion and skew        280.7 / 68.6 ps   272.0 / 64.0 ps
+SLVT share                      8.31%             8.82%
+Starting utilization            67.83%            68.37%
+IR drop, VDD and VSS            1.19% / 1.30%     1.19% / 1.20%
+Power on the workload           125.81 mW         126.11 mW
+Wire length                     402,717 um        410,743 um
+Synthesized cells               49,992            50,281
+==============================  ================  ================
+
+The worst setup path still starts at ``tex_ready`` and ends in the request
+block, as in release 1.4. ``make signoff-1.7`` copies release 1.4's sources
+into ``build/fbcd_1_7/src``, applies the two patches, synthesizes the copy
+under the grade's constraints, lays it out in ``build/fbcd_1_7/layout`` as
+release 1.4 is laid out, and then runs the sign-off command on
+``signoff/fbcd_1_7.toml``, the views and their check, the loop's slack and
+the project's own checks. ``make RELEASE=1.7 release-1.7-picture`` draws the
+routed cells with the changed units and the spare groups marked.
+
+Open in release 1.7:
+
+* The interface's progress rule (every request returns within 20,000
+  ``clk`` cycles while the slave answers every address within 200) fails
+  behind a slave that takes each address about 167 ``clk`` cycles after the
+  last and answers 15 ns later, with tiles of 68 words: the seventh request
+  misses the bound. Release 1.6 does the same. The rule needs a bound per
+  burst or one derived from this case (design review, N2).
+* The specification gives no range for ``CHUNK_WORDS``, and 16 fails at
+  reset, as in 1.6, since the tile's round count is 5 bits wide there. The
+  design is built at 4 only (N3).
+* The starting utilization is 68.37% against the ceiling of 68.5%, so a
+  later RTL change in this outline has about 23 um2 of cells left.
+* Three and five lanes run in the simulator only (``make lanes``). They are
+  neither laid out nor signed off, and have no rate figures.
+* The packet wait's cost figures are release 1.6's. With the surplus words
+  left in the ring they were not measured again.
+* A header line fetched ahead that waits to be taken when a fabric reset
+  comes holds a packet until the fabric is back (P3), untimed by the bench,
+  as in 1.6.
+* ``header_port`` sees the header wait counter's mutant (its top bit
+  inverted, sign-off's mutant 26, caught in 1.7's mutants check by
+  ``wholetile``) only in narrow bands of memory latency. At 1.0 ns on 1.7's
+  RTL the release bench's test passes from 40 to 113 ns and returns tiles
+  late from 115 ns, and a copy with that mutant made by hand fails at 60 ns
+  and at 100 to 113 ns and passes at 40, 80 and 95 ns.
+* The spare flops stay off the scan chains.

@@ -497,6 +497,54 @@ give the cause and the fix of each run that decided something.
      - 0
      - 9,831.4
      - `Release 1.6 <r41_r42_release_1_6.rst>`_
+   * - r43
+     - 9d5d1ed
+     - release 1.7 laid out from the working tree; ``signoff --only`` of
+       timing and layout (14 of 14), mutants (30 of 30, 20 of 20) and
+       coverage pass; lock, design and bench pass once the bench stopped
+       setting the design's parameter
+     - +35.9 / \-
+     - 0
+     - +18.8 (FF)
+     - 0
+     - 0
+     - 10,003
+     - `Layout 1.7 <r43_layout_1_7.rst>`_
+   * - r44
+     - f058712
+     - ``make signoff-1.7 --record`` on a clean clone: SIGNOFF FAIL, 28
+       passed, faults 14 of 16 (two faults of 1.4 whose build failed)
+     - +35.9 / \-
+     - 0
+     - +18.8 (FF)
+     - 0
+     - 0
+     - 10,003
+     - `Release 1.7 <r44_r46_release_1_7.rst>`_
+   * - r45
+     - 61651aa
+     - ``make signoff-1.7 --record`` on a clean clone: SIGNOFF PASS (29
+       passed), own checks 5 of 5, views check within 0.59 ps; 15 figures
+       recorded
+     - +35.9 / \-
+     - 0
+     - +18.8 (FF)
+     - 0
+     - 0
+     - 10,003
+     - `Release 1.7 <r44_r46_release_1_7.rst>`_
+   * - r46
+     - 217947b
+     - ``make signoff-1.7 --release`` on a clean clone of the release
+       commit: SIGNOFF PASS under the release bars (30 passed, lock and
+       record included), own checks 5 of 5, views check within 0.59 ps
+     - +35.9 / \-
+     - 0
+     - +18.8 (FF)
+     - 0
+     - 0
+     - 10,003
+     - `Release 1.7 <r44_r46_release_1_7.rst>`_
 
 The checks that the project writes were each seen to fail once on a bad
 input: `Checks seen to fail <checks_on_bad_inputs.rst>`_.
