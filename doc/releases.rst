@@ -709,7 +709,14 @@ paragraph.
 ``make signoff-1.7 SIGNOFF_FLAGS="--release -j 8"`` on a clean clone of the
 release commit (run r46) ends in SIGNOFF PASS under the release bars, with
 the lock and record checks passing. The project's own checks (5 of 5) and
-the views check (within 0.59 ps) pass as well.
+the views check (within 0.59 ps) pass as well. At the release commit,
+``make signoff-1.4`` and ``make signoff-1.0``, each on a clean clone of its
+own, again end in SIGNOFF PASS with their record checks passing (17 of 17
+each, against runs r35 and r13), their own checks 5 of 5 and their views
+checks passing. ``make signoff`` (1.1), ``make signoff-compact`` (1.2) and
+``make signoff-1000`` (1.3) were not run again there. CI on a clean clone
+of e791876 ran their lock, design and bench checks and the placement and
+early sign-off of 1.0 and 1.2, and passed in 19 min 5 s.
 
 The RTL is ``eco/rtl_1_7.patch`` and the bench ``eco/tb_1_7.patch``, both on
 release 1.4's sources, so that they carry the changes of 1.5 and 1.6 as well

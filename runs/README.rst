@@ -537,7 +537,9 @@ give the cause and the fix of each run that decided something.
      - 217947b
      - ``make signoff-1.7 --release`` on a clean clone of the release
        commit: SIGNOFF PASS under the release bars (30 passed, lock and
-       record included), own checks 5 of 5, views check within 0.59 ps
+       record included), own checks 5 of 5, views check within 0.59 ps;
+       the targets of 1.0 and 1.4 pass with their record checks, each in a
+       clean clone of it; CI passes in 19 min 5 s
      - +35.9 / \-
      - 0
      - +18.8 (FF)

@@ -104,3 +104,20 @@ Cell area after routing         9,831.4 um2       10,003.3 um2
 Wire length                     402,717 um        410,743 um
 Synthesized cells               49,992            50,281
 ==============================  ================  ================
+
+At the release commit two older releases' targets ran once more, each on a
+clean clone of 217947b with an empty build folder, one after another
+(``SIGNOFF_FLAGS="-j 8" THREADS=8``; 1.4's with 6 threads beside CI):
+
+=========================  ====================  ======  =======  ==========
+Target                     Verdict               Record  Checks   Time
+=========================  ====================  ======  =======  ==========
+``make signoff-1.4``       SIGNOFF PASS, 30      17/17   5 of 5   39 min
+``make signoff-1.0``       SIGNOFF PASS, 29      17/17   5 of 5   26 min
+=========================  ====================  ======  =======  ==========
+
+Both views checks passed (within 0.56 and 0.66 ps). The targets of 1.1, 1.2
+and 1.3 were not run at this commit. ``.ci/run`` on a clean clone of e791876
+with an empty home folder passed in 19 min 5 s, with 1.4's target running
+beside it; it now runs the lock, design and bench checks of 1.7 and ``make
+lanes`` in place of those of 1.5 and 1.6.
