@@ -726,12 +726,19 @@ None of its findings comes from the RTL change itself:
        seven tiles ahead, 24 bursts each, at 200 ``clk`` cycles a burst
        take about 34,000 ``clk`` cycles.
      - medium
-     - Open. The rule needs a bound for each burst, or a bound derived
-       from this worst case. Release 1.7 leaves it as it is, because its
-       change adds no other work, and it stays an open item.
+     - Closed with no change to the design. The interface's progress rule
+       now also limits how long the slave may hold a read address, and
+       gives no bound for a slower slave. The specification derives the
+       bound (Sizes and rates).
      - The review's probe ``cutstress`` with ``+cs_long=1
        +cs_arhold=100 +cs_latency=15 +cs_burst=1``, which is not part of
-       the bench.
+       the bench, for the slow slave. At the new limits a probe outside
+       the bench requested one quad from each of 288 fresh 68-word tiles,
+       each in a header line of its own, with addresses taken 12 ``aclk``
+       cycles apart and the first beat about 200 ns later, at 1.0 ns. The
+       longest wait was 4,365 cycles at four lanes, 5,377 at three and
+       4,367 at five. The bench checks the bound in every run, but none of
+       its runs drives a slave at these limits.
    * - N3
      - Not from release 1.7, and release 1.6 has it too. ``CHUNK_WORDS``
        = 16 fails at reset, since ``tile_rounds = (longest + 15) >> 4``

@@ -227,11 +227,14 @@ The testbench checks these rules:
   allocates a slot, or the next configuration packet to a register other
   than FENCE. So a request for the tile of the last returned quad,
   with no request in between, is such a hit.
-* Progress. While ``tex_ready`` is held at 1 and the AXI slave answers every
-  read address within 200 ``clk`` cycles and sends its beats without gaps,
-  every texture request returns within 20,000 ``clk`` cycles after it was
-  taken. No pattern of tiles, headers, lengths or response codes may stop
-  this.
+* Progress. While ``tex_ready`` is held at 1, every texture request returns
+  within 20,000 ``clk`` cycles after it was taken, provided the AXI slave
+  takes every read address within 20 ``clk`` cycles after ``axi_arvalid``
+  offers it, sends the burst's first beat within 200 ``clk`` cycles after
+  taking the address and sends the beats of a burst without gaps. A slower
+  slave delays the returns, and no bound is given for it. No pattern of
+  tiles, headers, lengths or response codes may stop a request from
+  returning.
 
 AXI read port
 -------------

@@ -56,6 +56,16 @@ Request queue                          288 entries of slot and quad, four and a
                                        half whole tiles of requests, from the
                                        latency of "Request queue and
                                        lookahead" below
+Progress bound                         a request waits on at most nine tile
+                                       fills, one in each slot and then its own.
+                                       At the slave limits of the interface's
+                                       progress rule, a 68-word tile's 23 bursts
+                                       and its header line take at most 24 x 20 +
+                                       200 + 72 x 1.67 = 800 cycles at 1,000 MHz,
+                                       and about 150 more for the crossings and
+                                       the decode, even with nothing overlapped.
+                                       Nine such fills and 293 returns come to
+                                       about 8,900 of the 20,000 cycles
 =====================================  ==========================================
 
 The lanes are the sizing parameter ``NUM_DECODERS`` (3 to 5, 4 planned). The

@@ -207,7 +207,10 @@ Checks
    * - A hit on the tile of the last returned quad, taken with nothing waiting
        and ``tex_ready`` at 1, has ``tex_valid`` by the seventh edge
      - Return rules (hit latency)
-   * - Every taken request returns within 20,000 ``clk`` cycles, in every run
+   * - Every taken request returns within 20,000 ``clk`` cycles, in every
+       run. The runs whose slave holds ``axi_arready`` longer than the
+       rule's 20 cycles are held to the bound too, which their traffic
+       meets
      - Return rules (progress)
    * - The workload decodes at least four pixels a core cycle (3,400
        Mpixel/s at 850 MHz), and whole-tile reads return as many over a
